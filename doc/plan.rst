@@ -1,0 +1,490 @@
+Caraway-ICE plan
+================
+
+Caraway-ICE is the write-path inline crypto engine of an enterprise SSD
+controller. Records arrive on a 128-bit AXI4-Stream input, are encrypted with
+AES-XTS or AES-CCM under 128-bit or 256-bit keys, and leave in input order on a
+128-bit AXI4-Stream output. It is built in the ASAP7 PDK for 1.0 GHz at the slow
+corner. This plan is the specification of the design with its floorplan and
+clocking. It derives the main sizes and margins and says how each known risk is
+handled.
+
+Levels and units
+----------------
+
+We harden one lane and place it four times. The top holds the dispatcher, the
+reorder buffer, the register ring and the four lanes.
+
+=====  ===============  ==========================  =================  ============================
+level  module           instances                   planned instances  SRAMs
+=====  ===============  ==========================  =================  ============================
+top    ``caraway_ice``  1                           13,000 of its own  flow table (256x32), two
+                                                                       reorder data (256x128), two
+                                                                       reorder tag (256x32)
+lane   ``ice_lane``     ``u_lane0`` to ``u_lane3``  24,000 each        round-key store and two
+                                                                       context SRAMs (64x256)
+=====  ===============  ==========================  =================  ============================
+
+Together that is about 109,000 placed instances and 17 SRAMs. The lane is
+instantiated with no parameter override.
+
+Along the spine, the top's west part holds ``ice_ingress``, ``ice_flow_table``,
+``ice_ccm_format`` and ``ice_dispatch``, near the input. The middle holds
+``ice_ring_node``, ``ice_cfg_cdc`` and ``ice_cfg`` beside the clock root. The
+east part holds ``ice_rob`` and ``ice_egress``, near the output. A lane contains
+``ice_lane_queue``, two ``ice_round`` units, ``ice_key_store``, ``ice_context``
+and ``ice_lane_out``.
+
+Ports, registers, record formats, outcomes and resets are specified in
+Caraway-ICE interface (sections Top ports, Records, Flow table, Register ring,
+Requests that meet, Resets and Lane ports). The microarchitecture is in
+Caraway-ICE lane and Caraway-ICE top. The standards are FIPS 197 (AES), IEEE Std
+1619 (XTS) and NIST SP 800-38C (CCM).
+
+Round units
+-----------
+
+``ROUND_UNITS`` in the RTL package is 2. The requirement accepts 2 or 3, and we
+fix it at 2 for two reasons:
+
+* The round-key store is one single-port 64x256 SRAM that gives one word of two
+  round keys a cycle. Three units would need three round keys a cycle.
+* With three units the loop has six stages, and AES-256 takes 5 passes, so the
+  CBC-MAC chain is 2 + 5 x 6 + 2 = 34 cycles. The requirement bounds it at 32.
+
+With two units the loop has four stages (each unit is two stages, the S-box split
+between them, then MixColumns and AddRoundKey). It holds four blocks. AES-256
+takes 7 passes (28 cycles) and AES-128 takes 5 (20 cycles), so a lane accepts an
+AES-256 block every 7 cycles and an AES-128 block every 5. The key store is read
+in every cycle of a full loop. Round key 0 of each of the 8 key slots is held in
+flops at the loop entry, because the SRAM has no eighth read slot for it.
+
+Throughput
+----------
+
+============================================  =================================  ==========
+traffic at 1.0 GHz                            derivation                         rate
+============================================  =================================  ==========
+four lanes, AES-256, peak                     4 x 128 bits / 7 cycles            73.1 Gb/s
+four lanes, XTS-AES-256, 512-byte data units  32 data blocks and 1 tweak op a    70.9 Gb/s
+                                              unit, 73.1 x 32 / 33
+four lanes, AES-128, peak                     4 x 128 bits / 5 cycles            102.4 Gb/s
+one XTS-AES-256 flow                          128 bits / 7 cycles                18.3 Gb/s
+one XTS-AES-128 flow                          128 bits / 5 cycles                25.6 Gb/s
+one CCM-AES-256 flow                          one block a chain turn,            4.0 Gb/s
+                                              2 + 28 + 2 = 32 cycles
+one CCM-AES-128 flow                          2 + 20 + 2 = 24 cycles             5.3 Gb/s
+============================================  =================================  ==========
+
+The write stream of a PCIe Gen4 x4 link is 63 Gb/s, so sustained XTS-AES-256
+has 12% of margin with a tweak op in every 512-byte data unit. The full rates
+hold only when beats of several flows interleave with flows on all four lanes,
+because a flow stays on its lane.
+
+A CCM payload op runs two AES ops, one for the counter and one for the MAC, so
+CCM on all lanes carries at most half the AES rate (36.6 Gb/s at AES-256). One
+CCM flow issues two AES ops each 32 cycles against the lane's 4.6, so a lane is
+full only with three or more CCM flows on it.
+
+Sizes
+-----
+
+Utilisation is standard-cell area (taps and buffers included, fill excluded)
+over core area less macro area. The lane estimate is:
+
+===========================================  ======
+lane item                                    um2
+===========================================  ======
+logic and flops                              2,900
+round key 0 registers (8 slots of 128 bits)  440
+hold buffers at the SRAM inputs              290
+cells                                        3,630
+cells at 56% (3,630 / 0.56)                  6,482
+SRAMs (3 x 33.25 x 46.8 um, 1,556 each)      4,668
+needed, before halos                         11,150
+start outline, 150 x 77 um                   11,550
+===========================================  ======
+
+The 400 um2 left over pays for halos of about 1 um on the SRAM sides that face
+cells. The hold buffers are there because the SRAM models ask for about 50 ps of
+hold on every input at every corner, which takes several buffers an input.
+
+The top SRAMs are too tall for the spine when upright, so we turn them by 90
+degrees (R90 or R270, chosen so that the pins face the logic). Their pins are
+288 nm and 528 nm apart, which leaves room for a via on each.
+
+===================  ============  ============  ========  ============
+SRAM                 um            count         um2 each  orientation
+===================  ============  ============  ========  ============
+``fakeram7_64x256``  33.25 x 46.8  12, 3 a lane  1,556     R0 or MY
+``fakeram_256x128``  16.72 x 84.0  2             1,404     R90 or R270
+``fakeram7_256x32``  8.36 x 42.0   3             351       R90 or R270
+===================  ============  ============  ========  ============
+
+The spine is about 40 x 310 um (12,400 um2). Its SRAMs take 3,862 um2, which
+leaves 8,538 um2. At the lane's mean of about 0.12 um2 an instance, the top's
+13,000 instances need about 1,570 um2, so the spine has room for the buffers of
+the buses that cross it. Two rows of two lanes with a 10 um channel give a width
+of 2 x 150 + 10 = 310 um, and two lanes and the spine give a height of
+2 x 77 + 40 = 194 um. We start the die at 310 x 194 um.
+
+Pins
+~~~~
+
+Every lane pin sits on the edge that faces the spine. Lanes 2 and 3 are
+mirrored about the x axis, so one abstract serves all four. The lane pins are on
+M5 at 0.384 um, every eighth track.
+
+================================================  =====  ==========================
+lane pins                                         count  place on the 150 um edge
+================================================  =====  ==========================
+request group, 151 bits and its valid and ready   153    west end, 58.8 um
+response group, 138 bits and its valid and ready  140    east end, 53.8 um
+``clk``, ``rst_n``, ``clk_en``, ``busy``          4      middle, ``clk`` at centre
+``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``  9      middle
+total                                             306    117.5 um, 32 um to spare
+================================================  =====  ==========================
+
+====================================================  =====  ====================================
+top pins                                              count  edge and pitch
+====================================================  =====  ====================================
+input stream (138 inputs, ``s_axis_tready``)          139    west, within the spine, 26.7 um on
+                                                             M4 and M6 at 0.192 um (0.384 um a
+                                                             layer)
+output stream (140 outputs, ``m_axis_tready``)        141    east, within the spine, 27.1 um at
+                                                             the same pitch
+register ring                                         66     south, beside the channel between
+                                                             lanes 2 and 3
+``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``      4      south, in that channel
+``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``    41     south
+south total                                           111    71 um on M7 at 0.64 um
+====================================================  =====  ====================================
+
+The ring and test wires run north on M7 over lanes 2 and 3, since the lanes
+route only up to M6.
+
+Instance counts
+~~~~~~~~~~~~~~~
+
+The planned sizes are 24,000 instances a lane and 13,000 at the top. The locked
+sign-off limits carry planned sizes of 48,000 for the lane and 26,000 for the
+top, twice these estimates. The first synthesis decides. Its counts go into the
+runs/ record of the first synthesis, and the figures in this plan will be
+corrected from them. No logic is added to reach a size.
+
+Note that the two figures do not give the same lane. At 0.12 um2 an instance,
+48,000 instances are about 5,800 um2 of cells and need about 15,000 um2 of lane
+at 56%. If synthesis lands near that figure, the lane outline and the die grow
+with it.
+
+Timing budgets
+--------------
+
+========================  =========  =======  =================  ================
+clock                     mode       period   setup uncertainty  hold uncertainty
+========================  =========  =======  =================  ================
+``clk``                   ``func``   1000 ps  30 ps              10 ps
+``ring_clk``              ``func``   5 ns     150 ps             10 ps
+``clk`` and ``ring_clk``  ``shift``  10 ns    30 ps and 150 ps   10 ps
+========================  =========  =======  =================  ================
+
+Setup is checked at SS, 0.63 V and 100 C, and hold at FF, both with a derate of
+5% early and late on cells and nets. On the core, 1000 ps less 30 ps leaves 970
+ps. With the late derate on the data path, a flop-to-flop path can take about
+920 ps of nominal delay, setup and clock-to-output included, less the derate on
+the parts of the launch and capture clocks that are not shared.
+
+The SRAM models have one timing view, with 218 ps from clock to read data and
+50 ps of setup and hold on every input. It serves at every corner, and the
+constraints derate it by 10%, as sign-off requires for a macro with only a
+typical view. Every slack through an SRAM is therefore an estimate. A read
+leaves about 730 ps for the wire and logic to the next register.
+
+Port budgets count from the mean clock arrival at the registers. Every port is
+registered on the block side.
+
+===========================================  ========  =========================
+interface                                    outside   inside, before derate
+===========================================  ========  =========================
+input stream, ``s_axis_tready`` included     450 ps    520 ps
+output stream, ``m_axis_tready`` included    400 ps    570 ps
+register ring, each way                      2.0 ns    2.85 ns
+every port in ``shift``                      3.0 ns    6.97 ns
+===========================================  ========  =========================
+
+The lane boundary
+~~~~~~~~~~~~~~~~~
+
+Every lane input and output is registered inside the lane, and the top side of
+each lane port is registered too. A boundary path is therefore one flop to
+another flop with a wire across the spine between them. We split its cycle
+between the levels:
+
+======================================================  ======
+part of a boundary path                                 budget
+======================================================  ======
+top register, its wire and buffers, to the lane pin     500 ps
+lane pin to the lane register, setup included           470 ps
+uncertainty                                             30 ps
+======================================================  ======
+
+The lane's constraints set 500 ps of input and output delay on its ports, and
+the top is timed against the lane's own timing view. The longest top-side net
+is the request bus, which runs about 150 um from the dispatcher to the east
+lanes and fans out to all four lanes. The lane side is a short wire from the pin
+to the port register.
+
+The top's clock tree drives each lane clock pin early by the lane's own
+insertion delay, which the lane's timing view carries. Lane and top registers at
+the two ends of a boundary path then see the clock together. Neither level's
+own sign-off checks this, since each times the other by its view. A script of
+ours confirms it with flat timing. It reads both levels' final netlists, links
+the top, reads each level's parasitics (the lane's once for each of the four
+instances), applies the top's constraints, and reports setup at SS and hold at
+FF for every path that crosses a lane pin. It fails on any negative slack. Hold
+inside a hardened block reads a few picoseconds worse flat than alone, so we
+repair the lane's hold with 10 ps of margin beyond its uncertainty.
+
+The ring crossing
+~~~~~~~~~~~~~~~~~
+
+``ice_cfg_cdc`` carries requests from ``ring_clk`` to ``clk`` and read data
+back, each by a toggle synchronized in two flops and data held until the toggle
+is seen. The held data paths and the reset inputs are bounded at 1.0 ns by
+``set_max_delay -ignore_clock_latency``, with hold not checked on them. A toggle
+takes at least two cycles of the receiving clock (2 ns on ``clk``, 10 ns on
+``ring_clk``), so the data has settled before it is sampled.
+
+Clocking
+--------
+
+``clk`` (core, 1.0 GHz) and ``ring_clk`` (register ring, 200 MHz) are
+asynchronous. In ``func`` each runs at its own rate. In ``shift``, ``scan_en``
+is held high and both clock ports carry the 100 MHz scan clock.
+
+The top clock root is at the centre of the spine, fed from the ``clk`` pin up
+the channel between lanes 2 and 3. Each lane clock pin sits at the middle of its
+port edge, so each is 100 um from the root (80 um along the spine and 20 um
+across it), and the four branches are equal.
+
+Clock gates
+~~~~~~~~~~~
+
+* Each lane has one root gate (``ice_clock_gate``) at its clock pin. The
+  dispatcher decides each lane's enable one cycle ahead of its first request,
+  registers it, and holds it while the lane reports ``busy`` or is in reset.
+* The lane registers ``clk_en`` and ``rst_n`` on the ungated clock next to the
+  root gate, and the gate opens on either. A lane is therefore reset whatever
+  the dispatcher holds, and the path from the enable register to the gate is
+  short.
+* Inside both levels, synthesis infers the gates of pipeline stages and of
+  registers with enables. The loop registers load only with a valid block, so
+  that their gates close between blocks.
+* Every gate's test enable is ``scan_en``.
+* The SRAM clock pins hang on the register tree, not on a tree of their own.
+  SRAM chip enables are forced low while ``scan_en`` is high.
+
+Scan
+~~~~
+
+Scan is inserted after the floorplan and stitched by location after global
+placement. No chain crosses a clock domain or ends on a synchronizer's first
+stage.
+
+==========  ======  ============  =======================================
+level       chains  clock         top ports ``scan_in`` and ``scan_out``
+==========  ======  ============  =======================================
+lane ``n``  4       ``clk``       4n + c for chain c, so 0 to 15
+top         3       ``clk``       16 to 18
+top         1       ``ring_clk``  19
+==========  ======  ============  =======================================
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each is taken through an
+``ice_sync`` two-flop synchronizer into a synchronous reset, so every flop is a
+scan flop. A reset also clears the other domain's half of the ring handshake
+through a synchronizer there. The minimum length is therefore four ``ring_clk``
+cycles, 20 ns, with both clocks running. The lane takes ``rst_n`` from the top as
+a synchronous input. What each reset clears is in Caraway-ICE interface, Resets.
+
+Floorplan
+---------
+
+Lanes 0 and 1 sit above the spine and lanes 2 and 3 below it, mirrored about the
+x axis. The channel between the two lanes of a row is 10 um. Only the clock and
+reset feeds run in the channel between lanes 2 and 3, and no bus passes through
+a channel.
+
+In a lane:
+
+* The three SRAMs stay upright (R0 or MY). Their 520 signal pins sit on every M4
+  track of one edge, so turned by 90 degrees two neighbouring pins could not
+  both take a via.
+* They stand along the edge away from the spine, each with its pin edge facing
+  logic, never another macro or the lane boundary. The round-key SRAM is between
+  the two round units.
+* We start with ctx0 at the west end (MY, pins east), round unit 0, the key
+  store (R0, pins west), round unit 1, and ctx1 at the east end (R0, pins west).
+  The band of about 30 um between the SRAMs and the port edge holds the queue,
+  the context logic, the output buffer and the port registers.
+* Unit 0's column faces the pin edges of both ctx0 and the key store, so the
+  trial placement and route of the lane floorplan must show its escape. That
+  trial sets the final order and the escape channels before the outline is
+  fixed.
+
+In the top:
+
+* The west part of the spine holds ingress, flow table, formatter and
+  dispatcher, with the flow table SRAM on the south edge, pins north.
+* The middle holds the ring node, the handshake and the clock root.
+* The reorder data SRAMs lie end to end on the north edge of the east part (R90,
+  pins south) and the tag SRAMs on the south edge (R270, pins north). The
+  arbiter and the egress sit between them.
+* Wires from lanes 1 and 3 reach the spine's logic over these SRAMs on M5 and
+  M7. The SRAMs block only M1 to M4.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+* Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+* The lane grid is M1 and M2 rails with M5 and M6 straps. Its supply pins are
+  on M6.
+* The top adds M7 straps that land on the lane supply pins, and an M8 and M9
+  mesh fed from a 50 um bump array with VDD and VSS alternating. That is about
+  24 bump sites over the die, 12 a rail.
+* Each bump is modelled as the M9 points under a 16 um pad. Each rail's nearest
+  bumps are 71 um apart (50 um times the square root of 2), and M9 is 0.4 ohm a
+  square, so the mesh needs wide M8 and M9 straps. An early IR run on this
+  pattern sizes them.
+
+Power
+-----
+
+========================================  ===========================
+full load, XTS-AES-256                    mW
+========================================  ===========================
+lane SRAMs, 12 x 3 mW                     36.0
+reorder data SRAMs, 2 x 3 mW              6.0
+flow table and tag SRAMs, 3 x 1.5 mW      4.5
+flops and clock                           about 30
+logic                                     about 20
+total                                     about 95 (96.5 from the
+                                          rounded parts)
+========================================  ===========================
+
+The SRAM figures are the requirement's, with every macro counted as enabled
+every cycle. Over 310 x 194 um (0.060 mm2) the total is about 1.6 W/mm2. Every
+figure that rests on this assumed SRAM power is an estimate, and the first
+routed run replaces the rest.
+
+The requirement allows 3% of static drop per rail at 1.25 times full-load
+power. Static drop scales with the current, so that is 2.4% at full load, and
+the drops of the two levels add. We share the 2.4% between them:
+
+========================================  ======================================
+level                                     static drop at full load, per rail
+========================================  ======================================
+top (bumps to lane supply pins)           2.1%
+lane (supply pins to cells)               0.3%
+together, times 1.25                      3.0%
+========================================  ======================================
+
+The power targets are measured on the routed netlist with the bench's three
+workloads (``test=workload``, ``test=quarter`` and ``test=idle``). Cell power
+here means standard-cell power, SRAMs excluded.
+
+==============================  ==================  ==============================================
+target                          limit               how we meet it
+==============================  ==================  ==============================================
+idle cell power                 at most 15% of      lane root gates closed, top registers gated
+                                full load           by their enables
+quarter-load cell power         at most 40% of      gates inside the lane, since the root gate
+                                full load           stays open (see below)
+flops behind a clock gate       at least 92%        only synchronizers and the lane enable and
+                                                    reset registers are ungated
+SRAMs enabled in an idle cycle  none                chip enables driven only by an access
+SLVT instances                  at most 35%         LVT and RVT first, SLVT only where repair
+                                                    needs it
+==============================  ==================  ==============================================
+
+At quarter load each lane receives about one block every 28 cycles, and an
+AES-256 block spends 28 cycles in the loop. The root gate is therefore open
+nearly all the time, and the quarter-load target rests on the loop registers'
+own gates.
+
+Known risks
+-----------
+
+S-box and MixColumns congestion
+   At 56% on six layers the XOR trees of the round units are the densest logic
+   in the lane, and their columns beside the key store also carry the SRAM pin
+   escapes. The trial placement and route reports routing overflow there. Where
+   it overflows, we pad the round-unit cells so that the band below the SRAMs
+   takes more of the cell area. The utilisation, defined over the whole lane,
+   stays at 56%.
+
+Round-key word fanned out to both round units
+   The 256-bit word leaves the key store on its pin edge. Unit 0 takes its half
+   there. Unit 1's half passes through the two delay registers that the pass
+   timing needs anyway, and we place them along the route across the key store,
+   so that no single wire spans both columns in one cycle.
+
+The chain loop
+   At AES-256 the chain is exactly 2 + 28 + 2 = 32 cycles, the requirement's
+   bound, so no stage can be added in the entry, the loop, the exit or the
+   forward of the MAC value. Long paths there are mended by placement and sizing
+   only. The single-flow CCM run checks one payload block every 32 cycles.
+
+Gating enables near each lane's clock root
+   The enable crosses the boundary as a registered signal, within the 500 ps
+   top budget, and is registered again beside the root gate. The gate's own
+   enable path is therefore one short flop-to-gate path inside the lane.
+
+128-bit buses across the spine and narrow channels
+   The request bus fans out from one register to four lanes, and four response
+   buses gather into the reorder buffer. All of them stay in the spine, since
+   every lane pin faces it. At the busiest cut, near the middle, about 500 wires
+   cross against about 1,100 M4 and M6 tracks before power straps (485 on M4
+   beside the data SRAMs and 625 on M6). If the flat run shows the request bus
+   over its 500 ps, the dispatcher's request register is duplicated for the west
+   and east lanes.
+
+Changes after the second review
+-------------------------------
+
+CCM position in the flow table
+   A CCM record's header and AAD beats can interleave with other flows' beats,
+   so each flow needs its own position. One in-record bit cannot hold it. The
+   table word has 32 bits, and the entry uses 16 of them. The other 16 hold the
+   count of formatted AAD bytes still to come. It is ``a + 2`` after the header
+   (at most 0xff01), 16 less after each AAD beat, and 0 in the payload. The
+   first AAD beat gets ``a`` written into its first two bytes, so the flow must
+   also know that no AAD beat has come yet. That needs a 17th bit, which sits in
+   a flop per flow beside the in-record bit. The position is written back
+   after each CCM header and AAD beat. The SRAM has one port, so the next
+   lookup waits a cycle, and a lookup of the same flow takes the written value
+   from the write-back register. The input port carries 128 Gb/s against the
+   lanes' 73.1 Gb/s, so the lost cycles do not limit the rate.
+
+The lane's response buffer
+   The loop cannot stop. A block leaves it 28 cycles after entering (20 at
+   AES-128) whatever the reorder arbiter does, so the first plan's two-entry
+   buffer overflows when the arbiter holds a lane back. The lane now reserves a
+   buffer entry when it issues an op that gives a response (two for an op that
+   also gives a tag), and issues no such op without one. An entry is held from
+   issue until its response leaves, about 33 cycles at AES-256, and the lane
+   issues an op every 7 cycles. Full rate therefore needs five entries, and six
+   when an op also gives a tag. Caraway-ICE lane gives the depth, which also
+   absorbs stalls of the arbiter.
+
+Status of the figures
+---------------------
+
+Nothing in this plan has been measured yet. The sizes, rates, budgets and power
+above are derived or estimated. The runs/ records of the first synthesis, the
+trial placement and route of the lane floorplan, the utilisation script on the
+placed lane and the early IR run will replace them, and this plan will be
+corrected from those records. Figures that rest on the SRAMs' assumed power or
+on their single timing view remain estimates after those runs.
