@@ -1,0 +1,45 @@
+source flow/ice_lane/setup.tcl
+
+read_db $build_dir/3_place.odb
+read_sdc $sdc_file
+set_dont_use $dont_use
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# CLOCK TREE
+# The SRAM clock pins stay on the tree with the flops. Taking them off and
+# hanging them on a leaf afterwards put them 65 to 100 um from a leaf of their
+# own gated clock and quadrupled the hold buffers.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again now that the tree exists.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $report_dir/clock_skew.rpt
+report_clock_latency -digits 1 >> $report_dir/clock_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $report_dir/clock_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $report_dir/clock_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $build_dir/4_clock.odb
+write_def $build_dir/4_clock.def

@@ -1,0 +1,117 @@
+set design ice_lane
+set build_dir build/ice_lane
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# KIT
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lef_dir/fakeram7_64x256.lef
+
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  # The SRAM has a single view, so both corners read the same file.
+  read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
+}
+
+# DESIGN INPUTS
+set netlist build/synth/ice_lane/synth.v
+if {[info exists ::env(LAYOUT_NETLIST)]} {
+  set netlist $::env(LAYOUT_NETLIST)
+}
+set sdc_file constraints/ice_lane.sdc
+if {[info exists ::env(LAYOUT_SDC)]} {
+  set sdc_file $::env(LAYOUT_SDC)
+}
+
+# CELLS
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tie_high TIEHIx1_ASAP7_75t_R/H
+set tie_low TIELOx1_ASAP7_75t_R/L
+set port_buffer BUFx4_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# FLOORPLAN
+# The first synthesis gave 4,400 um2 of cells, 5,020 with scan flops, taps and
+# port buffers. At 56% that needs 8,960 um2 beside the 4,668 of SRAM, and the
+# halos and pin mouths take 880 more. The width stays at 150 um so that two
+# lanes and a channel fit the die, so the height grows from 77.2 to 97.2 um.
+set die_width 150.012                   ;# 2778 sites
+set die_height 97.2                     ;# 360 rows
+set utilisation_target 56
+set sram_master fakeram7_64x256
+set key_sram_pattern *key*              ;# the other two are the context SRAMs, in name order
+set sram_halo 1.08
+set sram_pin_channel 10.0
+set sram_mouth_depth 3.24
+set tap_distance 25
+
+# West to east along the far edge: SRAM role, orientation, channel on its west
+# side ("flush" puts it against the east edge). Context 0 serves the loop entry,
+# the key SRAM stands between the two round units, and context 1 serves the exit.
+# The key and context 1 pin edges share the east channel; of the three orders
+# tried this one left the fewest over-full routing cells.
+set sram_row {
+  {context0 MY 0}
+  {key MY 22.14}
+  {context1 R0 flush}
+}
+
+# PINS
+set pin_layer M5
+set pin_layers {M5}
+set pin_pitch 0.288
+set pin_depth 0.24
+set request_start 4.0
+set response_end 146.0
+
+# POWER GRID
+# A strap pair every 20 rows keeps each M2 rail run to 2.7 um, since the lane
+# has only 0.3 % of drop to spend.
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.30}     ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.4 0.513}
+set sram_grid_halo 1.0
+
+# PLACEMENT
+set place_density 0.64
+set scan_chains 4
+set scan_enable_port scan_en
+set sync_first_stage_pattern *first_stage*
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set setup_margin 0
+set hold_margin 6                      ;# ps; flat timing reads block hold about 5 ps worse
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -1,0 +1,18 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+lane_development_order_a,global route,,,,0,,
+lane_development_order_b,global route,,,,0,,
+lane_development_order_g,global route,,,,0,,
+lane_development_place,placement,412.3,0.0,-10.4,0,,977
+lane_development_clock,clock tree,320.8,0.0,-45.4,,,1093
+lane_development_route,detailed route,323.5,0.0,-38.2,0,0,
+lane_development_repair,repair round,338.6,0.0,9.5,,0,
+lane_outline_77um,floorplan,,,,,,4987
+lane_order_a_place,placement,67.0,0.0,-6.4,0,,5258
+lane_order_b_place,placement,60.2,0.0,-6.7,0,,5271
+lane_order_g_place,placement,41.6,0.0,-5.9,0,,
+lane_sram_clocks_on_leaf,clock tree,0.1,0.0,6.3,,,5963
+lane_clock,clock tree,21.4,0.0,6.5,,,5614
+lane_route,detailed route,12.9,0.0,8.8,0,0,5688
+top_south_pins_before,global route,,,,3,,
+top_south_pins_after,global route,402.9,0.0,-12.0,0,,849
+top_development_place,placement,384.2,0.0,-12.0,0,,869
