@@ -1,0 +1,103 @@
+// Round keys of the eight key slots, key 0 in flops and keys 1 to 14 in pairs in the round-key SRAM.
+module ice_key_store
+  import ice_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // loop reads, one word a pass
+  input  logic read_enable,
+  input  logic [5:0] read_address,          // {key slot, pass}
+  input  logic unit0_second_valid,          // a block in the second stage of unit 0
+  input  logic unit1_first_valid,           // a block in the first stage of unit 1
+  output logic [127:0] unit0_key,
+  output logic [127:0] unit1_key,
+
+  // round key 0 at the loop entry
+  input  logic [2:0] entry_key,
+  output logic [127:0] entry_round_key,
+
+  // key writes
+  input  logic write_valid,
+  input  logic [3:0] write_number,
+  input  logic [2:0] write_key,
+  input  logic [127:0] write_data
+);
+
+  // ROUND KEY 0
+  logic [127:0] round_key0 [KEY_SLOTS];
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < KEY_SLOTS; slot++) begin
+      if (reset) begin
+        round_key0[slot] <= '0;
+      end else if (write_valid && write_number == 4'd0 && write_key == 3'(slot)) begin
+        round_key0[slot] <= write_data;
+      end
+    end
+  end
+
+  assign entry_round_key = round_key0[entry_key];
+
+  // PAIRING OF ODD AND EVEN KEYS
+  logic [127:0] odd_key;
+  logic word_write;
+  logic [2:0] word_pass;
+
+  always_ff @(posedge clk) begin
+    if (write_valid && write_number[0]) begin
+      odd_key <= write_data;
+    end
+  end
+
+  assign word_write = write_valid && write_number != 4'd0 && !write_number[0];
+  assign word_pass = write_number[3:1] - 3'd1;
+
+  // ROUND-KEY SRAM
+  logic [255:0] read_data;
+
+  ice_sram_64x256 u_sram (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable((read_enable || word_write) && !reset),
+    .write(word_write),
+    .address(word_write ? {write_key, word_pass} : read_address),
+    .write_data({odd_key, write_data}),
+    .read_data(read_data)
+  );
+
+  // KEY WORD AND UNIT 1 DELAY
+  // Unit 1 reaches AddRoundKey two cycles after unit 0, and the word register is
+  // reloaded for the next block in between, so its half is carried two more cycles.
+  logic read_pending;
+  logic [255:0] key_word;
+  logic [127:0] unit1_delay [2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_enable && !word_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      key_word <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unit0_second_valid) begin
+      unit1_delay[0] <= key_word[127:0];
+    end
+    if (unit1_first_valid) begin
+      unit1_delay[1] <= unit1_delay[0];
+    end
+  end
+
+  assign unit0_key = key_word[255:128];
+  assign unit1_key = unit1_delay[1];
+
+endmodule

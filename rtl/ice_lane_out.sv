@@ -1,0 +1,122 @@
+// Response buffer of a lane toward the reorder buffer, with a place reserved for every issued response.
+module ice_lane_out
+  import ice_pkg::*;
+  import ice_lane_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+
+  input  logic reserve,
+  output logic room,
+
+  input  logic push,
+  input  logic [ROB_INDEX_BITS-1:0] push_rob,
+  input  logic push_tag,
+  input  logic [127:0] push_data,
+
+  output logic rsp_valid,
+  input  logic rsp_ready,
+  output logic [ROB_INDEX_BITS-1:0] rsp_rob,
+  output logic rsp_tag,
+  output logic [127:0] rsp_data,
+
+  output logic pending
+);
+
+  localparam int FIFO_DEPTH = RESPONSE_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
+  localparam int COUNT_BITS = $clog2(RESPONSE_DEPTH + 1);
+  localparam int WIDTH = ROB_INDEX_BITS + 1 + 128;
+
+  // RESERVATIONS
+  // A place is held from issue until the response leaves, because the loop cannot stop
+  // for a full buffer. The reservation is taken in the first entry stage, and that stage
+  // counts as reserved already.
+  logic [COUNT_BITS-1:0] committed;
+  logic pop;
+
+  assign pop = rsp_valid && rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      committed <= '0;
+    end else begin
+      committed <= committed + COUNT_BITS'(reserve) - COUNT_BITS'(pop);
+    end
+  end
+
+  assign room = 32'(committed) + 32'(reserve) < RESPONSE_DEPTH;
+  assign pending = committed != '0;
+
+  // FIFO BEHIND THE OUTPUT REGISTER
+  logic [WIDTH-1:0] fifo_data [FIFO_DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0] fifo_count;
+  logic fifo_empty;
+  logic output_load;
+  logic fifo_write;
+  logic fifo_read;
+
+  assign fifo_empty = fifo_count == '0;
+  assign output_load = (!rsp_valid || pop) && (push || !fifo_empty);
+  assign fifo_read = output_load && !fifo_empty;
+  assign fifo_write = push && !(output_load && fifo_empty);
+
+  function automatic logic [POINTER_BITS-1:0] advance(logic [POINTER_BITS-1:0] pointer);
+    return 32'(pointer) == FIFO_DEPTH - 1 ? '0 : pointer + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (fifo_write) begin
+        write_pointer <= advance(write_pointer);
+      end
+      if (fifo_read) begin
+        read_pointer <= advance(read_pointer);
+      end
+      fifo_count <= fifo_count + COUNT_BITS'(fifo_write) - COUNT_BITS'(fifo_read);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_write) begin
+      fifo_data[write_pointer] <= {push_rob, push_tag, push_data};
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic [WIDTH-1:0] fifo_head;
+
+  always_comb begin
+    fifo_head = fifo_data[0];
+    for (int i = 1; i < FIFO_DEPTH; i++) begin
+      if (32'(read_pointer) == i) begin
+        fifo_head = fifo_data[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_valid <= 1'b0;
+    end else if (!rsp_valid || pop) begin
+      rsp_valid <= push || !fifo_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      if (fifo_empty) begin
+        {rsp_rob, rsp_tag, rsp_data} <= {push_rob, push_tag, push_data};
+      end else begin
+        {rsp_rob, rsp_tag, rsp_data} <= fifo_head;
+      end
+    end
+  end
+
+endmodule
