@@ -233,7 +233,9 @@ never written after reset starts an error record.
 
 Software gives no two enabled flows the same lane and slot. XTS uses the data
 key for the payload and the tweak key for the header, both of the entry's size.
-CCM uses the data key.
+CCM uses the data key. The tweak key slot of a CCM flow is not kept: the engine
+holds the flow's position in a record in that field, and ``TABLE_READ`` returns
+it as zero.
 
 Register ring
 -------------
@@ -294,8 +296,11 @@ A read packet to this node comes back with its data word replaced by the
 register and the accept bit set. A write to ``KEY_DATA`` or ``STATUS`` is always
 taken. A write to ``FLOW``, ``KEY_COMMIT`` or ``TABLE_READ`` is a request to the
 core and enters a four-entry FIFO. The node sets the accept bit only when the FIFO
-has room and the core is out of reset. A packet that comes back without it was not
-taken, and the master sends it again.
+has room and the core is out of reset. A ``KEY_COMMIT`` also needs the previous
+``KEY_COMMIT`` to have reached the core, because the node keeps one copy of the
+key words for the FIFO. A packet that comes back without it was not taken, and the
+master sends it again. A read of any other address, and a write to an address not
+listed, passes on unchanged without the accept bit.
 
 The master sends a write to this node only after its previous write to this
 node has come back accepted. Requests therefore reach the core in the order the

@@ -1,0 +1,99 @@
+// Output stream: in-order reads of the reorder buffer into a registered AXI4-Stream port.
+module ice_egress (
+  input  logic clk,
+  input  logic reset,
+
+  // Reorder buffer
+  input  logic head_done,
+  output logic read,
+  input  logic read_pending,
+  input  logic read_valid,
+  input  logic [127:0] read_data,       // AES byte order
+  input  logic [10:0] read_info,        // error, tag beat, last, flow
+
+  output logic m_axis_tvalid,
+  input  logic m_axis_tready,
+  output logic [127:0] m_axis_tdata,
+  output logic [7:0] m_axis_tid,
+  output logic m_axis_tlast,
+  output logic [1:0] m_axis_tuser
+);
+
+  // OUTPUT REGISTER AND BUFFER
+  // m_axis_tready goes straight to the load enable of the output register and the buffer
+  // count, because the register must move on at the edge where tready is high.
+  logic out_valid;
+  logic [127:0] out_data;
+  logic [10:0] out_info;
+  logic out_load;
+
+  logic [127:0] buffer_data [2];
+  logic [10:0] buffer_info [2];
+  logic [1:0] buffer_count;
+  logic buffer_read;
+  logic buffer_write;
+  logic bypass;
+  logic push;
+  logic pop;
+
+  assign out_load = ~out_valid | m_axis_tready;
+  assign pop = out_load & (buffer_count != 2'd0);
+  assign bypass = out_load & (buffer_count == 2'd0) & read_valid;
+  assign push = read_valid & ~bypass;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      out_valid <= 1'b0;
+      buffer_count <= '0;
+      buffer_read <= 1'b0;
+      buffer_write <= 1'b0;
+    end else begin
+      if (out_load)
+        out_valid <= (buffer_count != 2'd0) | read_valid;
+      buffer_count <= buffer_count + 2'(push) - 2'(pop);
+      if (pop)
+        buffer_read <= ~buffer_read;
+      if (push)
+        buffer_write <= ~buffer_write;
+    end
+
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
+    always_ff @(posedge clk)
+      if (push && buffer_write == 1'(i)) begin
+        buffer_data[i] <= read_data;
+        buffer_info[i] <= read_info;
+      end
+  end
+
+  // Error entries leave with zero data.
+  logic [127:0] next_data;
+  logic [10:0] next_info;
+
+  assign next_data = pop ? buffer_data[buffer_read] : read_data;
+  assign next_info = pop ? buffer_info[buffer_read] : read_info;
+
+  always_ff @(posedge clk)
+    if (pop | bypass) begin
+      out_data <= next_info[10] ? 128'h0 : next_data;
+      out_info <= next_info;
+    end
+
+  // READ ISSUE
+  // Beats held, arriving or requested must fit the output register and the two-entry buffer.
+  logic [2:0] committed;
+
+  assign committed = 3'(buffer_count) + 3'(out_valid) + 3'(read_valid) + 3'(read_pending)
+                   - 3'(out_valid & m_axis_tready);
+  assign read = ~reset & head_done & (committed <= 3'd2);
+
+  // PORTS
+  always_comb
+    for (int k = 0; k < 16; k++)
+      m_axis_tdata[8 * k +: 8] = out_data[127 - 8 * k -: 8];
+
+  assign m_axis_tvalid = out_valid;
+  assign m_axis_tid = out_info[7:0];
+  assign m_axis_tlast = out_info[8];
+  assign m_axis_tuser = {out_info[10], out_info[9]};
+
+endmodule
