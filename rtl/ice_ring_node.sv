@@ -256,7 +256,9 @@ module ice_ring_node
     end
 
   always_ff @(posedge ring_clk)
-    if (result_valid & result_kind == KIND_READ)
+    if (ring_reset)
+      read_data <= '0;
+    else if (result_valid & result_kind == KIND_READ)
       read_data <= result_data;
 
 endmodule
