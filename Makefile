@@ -1,0 +1,180 @@
+include tools/tools.mk
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+SIM_DIR := $(BUILD)/sim
+RUNS_DIR := $(BUILD)/signoff-runs
+VIEWS_DIR := $(BUILD)/views
+
+# LAYOUT
+# The layout's own make fragment gives the stage targets; these name what the rest of this file uses.
+LANE_SDC := constraints/ice_lane.func.sdc
+TOP_SDC := constraints/caraway_ice.func.sdc
+LANE_PLACE_TARGET := lane-place
+LANE_PLACED_DEF := $(BUILD)/ice_lane/3_place.def
+LANE_PLACED_NETLIST := $(BUILD)/ice_lane/3_place.v
+FLOORPLAN_CHECK_TARGET := check-floorplan
+LAYOUT_TARGETS := lane-eco top-place
+VIEW_TARGETS :=
+SIGNOFF_SCRIPTS :=
+-include flow/layout.mk
+
+# The project's own sign-off checks add their targets to SIGNOFF_SCRIPTS.
+-include scripts/checks.mk
+
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SECONDARY:
+.PHONY: all sim model synth synth-lane synth-top equiv-lane equiv-top layout views signoff lock ci FORCE
+
+all: synth sim
+
+# DESIGN FILES
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(2); print(" ".join(value) if isinstance(value, list) else value)' designs/$(1).json)
+
+RTL_ice_lane := $(call design_field,ice_lane,["files"])
+RTL_caraway_ice := $(call design_field,caraway_ice,["files"])
+BENCH_TOP := $(call design_field,caraway_ice,["bench"]["top"])
+BENCH_FILES := $(call design_field,caraway_ice,["bench"]["files"])
+SIM_MODELS := $(wildcard sim/*.v)
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and the versions of its tools. It is rewritten only when
+# these change, so a stage is redone on a change of content and not of date.
+define write_stamp
+@mkdir -p $(@D)
+@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# SIMULATION
+# The bench runs in Verilator as in sign-off, with the SRAM and clock-gate models of sim/. A run passes when
+# its last line, the simulator's own report aside, is BENCH PASS and nothing failed before it.
+VERILATOR_VERSION := $(shell verilator --version 2>/dev/null)
+
+$(SIM_DIR)/inputs.sha: $(RTL_caraway_ice) $(SIM_MODELS) $(BENCH_FILES) FORCE
+	$(call write_stamp,$(VERILATOR_VERSION))
+
+$(SIM_DIR)/obj/bench: $(SIM_DIR)/inputs.sha
+	verilator --cc --main --exe --timing --timescale 1ns/1ps --prefix Vbench -o bench \
+	  --output-groups $(THREADS) --output-split-cfuncs 1000 -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/obj \
+	  $(RTL_caraway_ice) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(SIM_DIR)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(SIM_DIR)/obj/bench
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/caraway_ice.json"))["bench"]["plusargs"]))' \
+	  > $(SIM_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  $(SIM_DIR)/obj/bench +verilator+seed+1 $$args +period_ns=1 > $(SIM_DIR)/$$name.log 2>&1 < /dev/null; \
+	  if [ "$$(grep -v '^- ' $(SIM_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(SIM_DIR)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "pass  $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$name ($(SIM_DIR)/$$name.log)"; \
+	  fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	echo "bench: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# MODEL
+model:
+	python3 -m pytest -q model
+
+# SYNTHESIS
+$(SYNTH_DIR)/%/inputs.sha: $$(RTL_$$*) constraints/$$*.func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call write_stamp,$(SYNTH_VERSION))
+
+$(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha
+	rm -rf $(@D)/stages $(@D)/hints
+	$(SYNTH) $* $(@D) $(THREADS) $(RTL_$*) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+synth-lane: $(SYNTH_DIR)/ice_lane/synth.v
+synth-top: $(SYNTH_DIR)/caraway_ice/synth.v
+synth: synth-lane synth-top
+
+# EQUIVALENCE
+# equiv-LEVEL proves a netlist of the level equal to its RTL: the synthesized one unless NETLIST names another.
+$(SYNTH_DIR)/%/ref.v: $(SYNTH_DIR)/%/inputs.sha
+	$(SYNTH_REF) --top $* $(if $(filter caraway_ice,$*),--blackbox ice_lane) -o $@ $(RTL_$*) \
+	  > $(@D)/ref.log 2>&1 || { tail -n 30 $(@D)/ref.log; exit 1; }
+
+equiv-lane: NETLIST ?= $(SYNTH_DIR)/ice_lane/synth.v
+equiv-lane: $(SYNTH_DIR)/ice_lane/ref.v $(SYNTH_DIR)/ice_lane/synth.v
+	$(call equiv_check,ice_lane,$(NETLIST),'clk',on,rst_n: 0)
+
+equiv-top: NETLIST ?= $(SYNTH_DIR)/caraway_ice/synth.v
+equiv-top: $(SYNTH_DIR)/caraway_ice/ref.v $(SYNTH_DIR)/caraway_ice/synth.v
+	$(call equiv_check,caraway_ice,$(NETLIST),'clk'$(comma) 'ring_clk',off,rst_n: 0$(comma) ring_rst_n: 0)
+
+# LAYOUT AND HAND-OFF VIEWS
+# Each level is handed over as GDS, abstract, timing views at the three corners, netlist, parasitics and
+# constraints of both modes.
+layout: $(LAYOUT_TARGETS)
+
+HANDOFF_ice_lane := final.gds ice_lane.lef ice_lane_SS.lib ice_lane_TT.lib ice_lane_FF.lib final.v final.spef
+HANDOFF_caraway_ice := final.gds caraway_ice.lef caraway_ice_SS.lib caraway_ice_TT.lib caraway_ice_FF.lib \
+  final.v final.spef
+
+views: layout $(VIEW_TARGETS)
+	rm -rf $(VIEWS_DIR)
+	$(foreach level,ice_lane caraway_ice,mkdir -p $(VIEWS_DIR)/$(level) && \
+	  cp $(addprefix $(BUILD)/$(level)/,$(HANDOFF_$(level))) constraints/$(level).func.sdc \
+	  constraints/$(level).shift.sdc $(VIEWS_DIR)/$(level)/ &&) true
+
+# SIGN-OFF
+lock:
+	signoff lock
+
+signoff: views
+	signoff run signoff/ice_lane.toml -j $(THREADS)
+	signoff run signoff/caraway_ice.toml -j $(THREADS)
+	$(if $(SIGNOFF_SCRIPTS),$(MAKE) $(SIGNOFF_SCRIPTS))
+
+# CI
+# Every step runs, and the closing line counts them.
+CI_STEPS := lock bench-lane bench-top model place-lane equiv-lane early-lane early-top floorplan
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "CI STEP FAILED: $$step"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-lock:
+	signoff lock
+
+ci-bench-lane:
+	signoff run signoff/ice_lane.toml --only lock,design,bench -j $(THREADS) --out $(RUNS_DIR)/ci-ice_lane-bench
+
+ci-bench-top:
+	signoff run signoff/caraway_ice.toml --only lock,design,bench -j $(THREADS) --out $(RUNS_DIR)/ci-caraway_ice-bench
+
+ci-model: model
+
+ci-place-lane: $(LANE_PLACE_TARGET)
+
+# The steps on the placed lane place it first, so that they never judge an older layout.
+ci-equiv-lane: $(LANE_PLACE_TARGET)
+	$(MAKE) --no-print-directory equiv-lane NETLIST=$(LANE_PLACED_NETLIST)
+
+ci-early-lane: $(LANE_PLACE_TARGET)
+	signoff run signoff/ice_lane.toml --early $(LANE_PLACED_DEF) -j $(THREADS) --out $(RUNS_DIR)/ci-ice_lane-early
+
+ci-early-top: synth-top
+	signoff run signoff/caraway_ice.toml --early $(SYNTH_DIR)/caraway_ice/synth.v -j $(THREADS) \
+	  --out $(RUNS_DIR)/ci-caraway_ice-early
+
+ci-floorplan: $(FLOORPLAN_CHECK_TARGET)
+

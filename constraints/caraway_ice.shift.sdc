@@ -1,0 +1,53 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# Both clock ports carry the 100 MHz scan clock in shift.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# MODE
+# Shift holds scan_en high: every flop takes its scan input, every clock gate is open and the SRAMs are disabled.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so their delays carry 10% in place of 5%.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# DESIGN RULES
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORTS ON CLK
+set core [at_mean_arrival clk]
+set ring_ports [get_ports {ring_in_* ring_out_* ring_rst_n scan_in[19] scan_out[19]}]
+set core_inputs [delete_from_list [all_inputs -no_clocks] $ring_ports]
+set core_outputs [delete_from_list [all_outputs] $ring_ports]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# PORTS ON RING_CLK
+set ring [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[19]}]
+set ring_outputs [get_ports {ring_out_* scan_out[19]}]
+set_input_delay {*}$ring -max 3000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 3000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs

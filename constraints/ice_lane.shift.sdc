@@ -1,0 +1,38 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCK
+# The clock port carries the 100 MHz scan clock in shift.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# MODE
+# Shift holds scan_en high: every flop takes its scan input, the clock gates are open and the SRAMs are disabled.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM view is typical only, so its delays carry 10% in place of 5%.
+set sram_cells [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# DESIGN RULES
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORTS
+set core [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$core -max 3000 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 3000 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

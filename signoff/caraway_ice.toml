@@ -1,0 +1,68 @@
+include = "signoff/caraway_ice.limits.toml"
+design = "designs/caraway_ice.json"
+
+[files]
+synth = "build/synth/caraway_ice/synth.v"
+def = "build/caraway_ice/final.def"
+gds = "build/caraway_ice/final.gds"
+
+# Scan ports carry no data in functional mode, so they get the budget of a lane port.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/caraway_ice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/caraway_ice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "ice_lane"
+lef = "build/ice_lane/ice_lane.lef"
+gds = "build/ice_lane/final.gds"
+lib = { slow = "build/ice_lane/ice_lane_SS.lib", typical = "build/ice_lane/ice_lane_TT.lib", fast = "build/ice_lane/ice_lane_FF.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each taken through a two-flop synchronizer in both clock domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift every flop takes its scan input, so the resets reach no flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request_toggle", "u_cfg_cdc.acknowledge_toggle"]
+reason = "toggles of the ring handshake, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_kind", "u_cfg_cdc.held_flow", "u_cfg_cdc.held_data", "u_ring_node.commit_key", "u_cfg_cdc.result_busy_held", "u_cfg_cdc.result_data_held"]
+reason = "request and result words, held from before their toggle until the other side has taken them"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"

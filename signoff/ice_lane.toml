@@ -1,0 +1,51 @@
+include = "signoff/ice_lane.limits.toml"
+design = "designs/ice_lane.json"
+
+[files]
+synth = "build/synth/ice_lane/synth.v"
+def = "build/ice_lane/final.def"
+gds = "build/ice_lane/final.gds"
+
+# The lane's ports meet registers of the top, so each side has half the period.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ice_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ice_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# The top's SRAMs, for the bench, which runs the lane inside the top
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
