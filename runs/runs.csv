@@ -16,3 +16,17 @@ lane_route,detailed route,12.9,0.0,8.8,0,0,5688
 top_south_pins_before,global route,,,,3,,
 top_south_pins_after,global route,402.9,0.0,-12.0,0,,849
 top_development_place,placement,384.2,0.0,-12.0,0,,869
+lane_signoff_place,placement,51.6,0.0,-6.4,0,,5228
+lane_signoff_clock,clock tree,26.1,0.0,6.2,,,5586
+lane_signoff_route,detailed route,54.3,0.0,8.6,0,0,
+lane_signoff_final,repair round,54.2,0.0,12.0,,0,5633
+lane_full_signoff,sign-off,43.4,0.0,11.4,,0,5642
+lane_layout_pins_off_straps,sign-off,30.0,0.0,11.5,,,5630
+lane_layout_scan_enable,sign-off,30.0,0.0,11.5,,,5630
+top_trial_place,placement,-375.7,-978.9,-7.2,0,,
+top_trial_clock,clock tree,21.2,0.0,6.0,,,
+top_trial_route,detailed route,,,,0,1653,
+top_place,placement,-118.2,-637.6,-6.9,0,,
+top_clock,clock tree,4.9,0.0,6.7,,,
+top_route,detailed route,,,,0,1669,
+lane_final_signoff,sign-off,54.9,0.0,11.6,,0,5633

@@ -12,4 +12,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 1600 $picture
+save_image -width 1000 $picture

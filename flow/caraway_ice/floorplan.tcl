@@ -4,7 +4,6 @@ source flow/common/scan.tcl
 
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_file
 
 # OUTLINE
 # Two lanes and a channel across, two lanes and the spine up.
@@ -57,6 +56,9 @@ foreach entry $spine_srams {
     set orient R270
   }
   place_fixed_macro $inst [snap_up $x 0.054] $y $orient
+  foreach layer $sram_access_layers {
+    align_pins_to_tracks $inst $layer
+  }
   puts "floorplan: $role [$inst getName] at $x $y $orient"
 }
 
@@ -86,7 +88,7 @@ place_port_row $stream_ports east $stream_start $stream_pin_pitch $stream_pin_la
 # lanes no way sideways either, so the pins keep 1 um clear of the straps.
 set blocked [strap_stretches $m7_strap $die_width 1.0]
 set channel_middle [expr {($lane_width + $lane_channel_x) / 2}]
-place_port_row {clk rst_n ring_clk ring_rst_n} south [expr {$channel_middle - 3.0}] 2.0 $south_pin_layer $pin_depth $blocked
+place_port_row {clk rst_n ring_clk ring_rst_n} south [expr {$channel_middle - 3.0}] 1.0 $south_pin_layer $pin_depth $blocked
 
 set ring_ports {}
 foreach bus {ring_in_valid ring_in_data ring_out_valid ring_out_data} {
@@ -96,6 +98,9 @@ place_port_row $ring_ports south [expr {$lane_width - 2.0}] -$south_pin_pitch $s
 
 set test_ports [concat scan_en [port_bits scan_in] [port_bits scan_out]]
 place_port_row $test_ports south [expr {$lane_channel_x + 2.0}] $south_pin_pitch $south_pin_layer $pin_depth $blocked
+
+# TEST ENABLES
+connect_clock_gate_tests $scan_enable_port
 
 # TIE CELLS
 insert_tiecells $tie_low -prefix tie_low_

@@ -3,7 +3,7 @@ source flow/common/floorplan.tcl
 source flow/common/scan.tcl
 
 read_db $build_dir/2_pdn.odb
-read_sdc $sdc_file
+read_modes $modes
 set_dont_use $dont_use
 
 # WIRE ESTIMATES
@@ -23,16 +23,23 @@ foreach {index clock} $scan_chains {
   dict lappend chains_of_clock $clock $index
 }
 dict for {clock indices} $chains_of_clock {
-  set flops [order_by_location [scan_flops_of_clock $clock] 5.4]
-  foreach index $indices part [split_list $flops [llength $indices]] {
+  foreach index $indices part [chains_by_column [scan_flops_of_clock $clock] [llength $indices] 5.4] {
     stitch_scan_chain "scan_in\[$index\]" "scan_out\[$index\]" $part $sync_first_stage_pattern
   }
 }
 global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR
+# The scan enable is constant in both modes, and repair leaves the net of a
+# port under case analysis as it is. The case is lifted while ports are
+# buffered and limits repaired, so that the scan enable gets a buffer tree.
+foreach {mode sdc} $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+}
 buffer_ports -buffer_cell $port_buffer
 repair_design
+read_modes $modes
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -41,11 +48,8 @@ check_placement -verbose
 # TIMING AT PLACEMENT
 estimate_parasitics -placement
 report_design_area
-report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/place_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $report_dir/place_hold.rpt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_scenes $modes place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
 
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def

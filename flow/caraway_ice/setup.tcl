@@ -19,38 +19,29 @@ foreach vt {R L SL} {
 read_lef $lef_dir/fakeram_256x128.lef
 read_lef $lef_dir/fakeram7_256x32.lef
 
-# The routed lane writes its own abstract; until then the floorplanned one serves.
-set lane_lef build/ice_lane/ice_lane.lef
-if {![file exists $lane_lef]} {
-  set lane_lef build/ice_lane/ice_lane_floorplan.lef
-}
-read_lef $lane_lef
+# The top takes the routed lane's abstract and its timing view of each corner.
+read_lef build/ice_lane/ice_lane.lef
 
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
-  read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
-  foreach view [glob -nocomplain build/ice_lane/ice_lane_$corner.lib] {
-    read_liberty -corner $corner $view
-  }
+source flow/common/timing.tcl
+if {![info exists lib_corners]} {
+  set lib_corners {SS FF}
 }
+read_libraries $lib_corners [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x32.lib build/ice_lane/ice_lane_CORNER.lib]
 
 # DESIGN INPUTS
 set netlist build/synth/caraway_ice/synth.v
 if {[info exists ::env(LAYOUT_NETLIST)]} {
   set netlist $::env(LAYOUT_NETLIST)
 }
-set sdc_file constraints/caraway_ice.sdc
+set sdc_file constraints/caraway_ice.func.sdc
 if {[info exists ::env(LAYOUT_SDC)]} {
   set sdc_file $::env(LAYOUT_SDC)
 }
+set shift_sdc_file constraints/caraway_ice.shift.sdc
+if {[info exists ::env(LAYOUT_SHIFT_SDC)]} {
+  set shift_sdc_file $::env(LAYOUT_SHIFT_SDC)
+}
+set modes [list func $sdc_file shift $shift_sdc_file]
 
 # CELLS
 set site asap7sc7p5t
@@ -69,6 +60,7 @@ set tap_distance 25
 
 set data_master fakeram_256x128
 set tag_master fakeram7_256x32
+set sram_access_layers {M5 M4}         ;# the turned SRAMs' pins sit on tracks of both
 set flow_table_pattern *flow*           ;# the other two 256x32 are the reorder tags, in name order
 
 # Along the spine: SRAM role, side, west edge. Each bank's tag SRAM stands
@@ -96,7 +88,7 @@ set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 2.0}
 set bump_pitch 50.0
 set pad_size 16.0
-set mesh_width 1.6
+set mesh_width 2.0
 set mesh_spacing 4.8                    ;# VDD and VSS straps of a pair both lie under every pad
 set mesh_pitch 25.0
 
@@ -106,7 +98,24 @@ set scan_enable_port scan_en
 set sync_first_stage_pattern *first_stage*
 set scan_chains {16 clk 17 clk 18 clk 19 ring_clk}
 
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_slew_limit 60                 ;# ps, the kit's limit at the clock pins of registers, met at SS
+set clock_slew_target 50                ;# ps; aimed at 60 the tree left 62 at a register
+set clock_buffer_distance 40            ;# um; longer trunks across the spine reached 160 ps
+set setup_margin 0
+set hold_margin 0
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -25,12 +25,56 @@ proc place_fixed_macro {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Stretches of an edge taken by strap pairs, as {begin end} in microns.
+# Moves a turned macro by less than a track so that its signal pins lie on the
+# tracks of a layer; the router reaches no pin off them. Returns the count of
+# pins still off a track.
+proc align_pins_to_tracks {inst layer} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+  if {$vertical} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set centers {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend centers [expr {$vertical ? $x : $y}]
+    }
+  }
+  set offset [expr {([lindex $centers 0] - $origin) % $step}]
+  if {$offset > $step / 2} {
+    set offset [expr {$offset - $step}]
+  }
+  lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  if {$vertical} {
+    $inst setLocation [expr {$x - $offset}] $y
+  } else {
+    $inst setLocation $x [expr {$y - $offset}]
+  }
+  $inst setPlacementStatus $status
+  set off_track 0
+  foreach center $centers {
+    if {($center - $offset - $origin) % $step != 0} {
+      incr off_track
+    }
+  }
+  puts "floorplan: [$inst getName] moved [expr {-$offset}] dbu along $layer, [llength $centers] pins, $off_track off its tracks"
+  return $off_track
+}
+
+# Stretches of an edge taken by strap pairs, as {begin end} in microns. The
+# offset is the centre of the first strap of a pair.
 proc strap_stretches {strap extent margin} {
   lassign $strap width spacing pitch offset
   set stretches {}
   for {set x $offset} {$x < $extent} {set x [expr {$x + $pitch}]} {
-    lappend stretches [list [expr {$x - $margin}] [expr {$x + 2 * $width + $spacing + $margin}]]
+    set begin [expr {$x - $width / 2.0}]
+    lappend stretches [list [expr {$begin - $margin}] [expr {$begin + 2 * $width + $spacing + $margin}]]
   }
   return $stretches
 }

@@ -49,6 +49,62 @@ proc swap_scan_flops {scan_enable_port inverter} {
   return $swapped
 }
 
+# Removes the buffers, inverters and tie cells that drive a net nobody reads,
+# and the nets behind them that nobody reads then.
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_drivers $input
+  }
+}
+
+# Synthesis ties the test enable of the clock gates it infers low. Every gate
+# must pass the clock in shift, so each one takes the scan enable.
+proc connect_clock_gate_tests {scan_enable_port} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_pin [$inst findITerm SE]
+    set old_net [$test_pin getNet]
+    if {$old_net eq $enable_net} {
+      continue
+    }
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    if {$old_net ne "NULL"} {
+      remove_dead_drivers $old_net
+    }
+    incr joined
+  }
+  puts "scan: $joined clock gate test enables joined to $scan_enable_port"
+  return $joined
+}
+
 # Scan flops clocked by one clock, by the timer.
 proc scan_flops_of_clock {clock} {
   set flops {}
@@ -62,19 +118,32 @@ proc scan_flops_of_clock {clock} {
   return $flops
 }
 
-# Orders flops along a snake over bands of rows, so each chain link is short.
-proc order_by_location {flops band_height} {
+# Orders flops along a snake over bands of rows, so each chain link is short,
+# from the bottom band up or from the top band down.
+proc order_by_location {flops band_height upward} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set band [expr {int($y / ($band_height * $dbu))}]
     set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
+    lappend keyed [list [expr {$upward ? $band : -$band}] $along $inst]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Parts the flops into two columns of equal count a chain, west to east. Each
+# chain runs up its first column and down its second, so both of its ends lie
+# at the south edge, where the scan ports are.
+proc chains_by_column {flops chains band_height} {
+  set by_x [lsort -integer -index 0 [lmap inst $flops {list [lindex [$inst getLocation] 0] $inst}]]
+  set ordered {}
+  foreach {up down} [split_list [lmap item $by_x {lindex $item 1}] [expr {2 * $chains}]] {
+    lappend ordered [concat [order_by_location $up $band_height 1] [order_by_location $down $band_height 0]]
   }
   return $ordered
 }
@@ -133,16 +202,7 @@ proc stitch_scan_chain {scan_in scan_out flops sync_pattern} {
   set old_net [$output_port getNet]
   if {$old_net ne "NULL"} {
     $output_port disconnect
-    foreach pin [$old_net getITerms] {
-      set driver [$pin getInst]
-      set master [[$driver getMaster] getName]
-      if {[string match TIE* $master] && [llength [$old_net getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    remove_dead_drivers $old_net
   }
   $output_port connect $net
   puts "scan: $scan_in to $scan_out through [llength $flops] flops"

@@ -1,7 +1,7 @@
 source flow/ice_lane/setup.tcl
 
 read_db $build_dir/3_place.odb
-read_sdc $sdc_file
+read_modes $modes
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -13,17 +13,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # own gated clock and quadrupled the hold buffers.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement
 
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again now that the tree exists.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_modes $modes
 
 # TIMING REPAIR
+# Every scene takes part, so the scan links get their hold buffers in shift too.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -34,11 +33,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/clock_skew.rpt
 report_clock_latency -digits 1 >> $report_dir/clock_skew.rpt
-report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $report_dir/clock_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $report_dir/clock_hold.rpt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_scenes $modes clock
 report_design_area
 
 write_db $build_dir/4_clock.odb

@@ -4,7 +4,6 @@ source flow/common/scan.tcl
 
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_file
 
 # OUTLINE
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
@@ -81,6 +80,9 @@ place_port_row $response_ports south $response_end -$pin_pitch $pin_layer $pin_d
 set middle [expr {$die_width / 2}]
 place_port_row {clk clk_en rst_n busy} south $middle $pin_pitch $pin_layer $pin_depth $blocked
 place_port_row [concat scan_en [port_bits scan_in] [port_bits scan_out]] south [expr {$middle - 4 * $pin_pitch}] -$pin_pitch $pin_layer $pin_depth $blocked
+
+# TEST ENABLES
+connect_clock_gate_tests $scan_enable_port
 
 # TIE CELLS
 insert_tiecells $tie_low -prefix tie_low_

@@ -3,7 +3,7 @@ source flow/common/floorplan.tcl
 source flow/common/scan.tcl
 
 read_db $build_dir/2_pdn.odb
-read_sdc $sdc_file
+read_modes $modes
 set_dont_use $dont_use
 
 # WIRE ESTIMATES
@@ -17,17 +17,24 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-set flops [order_by_location [scan_flops_of_clock clk] 5.4]
 set chain 0
-foreach part [split_list $flops $scan_chains] {
+foreach part [chains_by_column [scan_flops_of_clock clk] $scan_chains 5.4] {
   stitch_scan_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $part $sync_first_stage_pattern
   incr chain
 }
 global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR
+# The scan enable is constant in both modes, and repair leaves the net of a
+# port under case analysis as it is. The case is lifted while ports are
+# buffered and limits repaired, so that its eight thousand loads get a buffer tree.
+foreach {mode sdc} $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+}
 buffer_ports -buffer_cell $port_buffer
 repair_design
+read_modes $modes
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -36,11 +43,7 @@ check_placement -verbose
 # TIMING AT PLACEMENT
 estimate_parasitics -placement
 report_design_area
-report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/place_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $report_dir/place_hold.rpt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_scenes $modes place
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
 
 write_db $build_dir/3_place.odb

@@ -18,28 +18,27 @@ foreach vt {R L SL} {
 }
 read_lef $lef_dir/fakeram7_64x256.lef
 
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
-  # The SRAM has a single view, so both corners read the same file.
-  read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
+# The SRAM has a single view, so every corner reads the same file.
+source flow/common/timing.tcl
+if {![info exists lib_corners]} {
+  set lib_corners {SS FF}
 }
+read_libraries $lib_corners [list $lib_dir/fakeram7_64x256.lib]
 
 # DESIGN INPUTS
 set netlist build/synth/ice_lane/synth.v
 if {[info exists ::env(LAYOUT_NETLIST)]} {
   set netlist $::env(LAYOUT_NETLIST)
 }
-set sdc_file constraints/ice_lane.sdc
+set sdc_file constraints/ice_lane.func.sdc
 if {[info exists ::env(LAYOUT_SDC)]} {
   set sdc_file $::env(LAYOUT_SDC)
 }
+set shift_sdc_file constraints/ice_lane.shift.sdc
+if {[info exists ::env(LAYOUT_SHIFT_SDC)]} {
+  set shift_sdc_file $::env(LAYOUT_SHIFT_SDC)
+}
+set modes [list func $sdc_file shift $shift_sdc_file]
 
 # CELLS
 set site asap7sc7p5t
@@ -102,6 +101,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+set clock_slew_limit 60                 ;# ps, the kit's limit at the clock pins of registers, met at SS
 set setup_margin 0
 set hold_margin 6                      ;# ps; flat timing reads block hold about 5 ps worse
 

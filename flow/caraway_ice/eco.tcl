@@ -1,0 +1,29 @@
+source flow/caraway_ice/setup.tcl
+source flow/common/eco.tcl
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_modes $modes
+set_dont_use $dont_use
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+read_spef $build_dir/5_route.spef
+
+# REPAIR ROUND
+set before [cell_snapshot]
+global_route -start_incremental
+repair_constant_port_nets $modes $scan_enable_port
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+puts "eco: [release_changed_wires $before] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build_dir/6_eco.odb
