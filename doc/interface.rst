@@ -314,7 +314,7 @@ master sent them, and a refused round key cannot be overtaken by a later word.
      - meaning
    * - 0
      - ``lost``
-     - sticky: an accepted request was dropped by a core reset before it was carried out
+     - sticky: a core reset came while an accepted request was in the FIFO or the handshake, so it may not have been carried out
    * - 1
      - ``flow_busy``
      - sticky: a table write found its flow in mid-record and left the entry unchanged
@@ -329,6 +329,11 @@ master sent them, and a refused round key cannot be overtaken by a later word.
      - ``READ_DATA`` holds the result of the last ``TABLE_READ``; cleared by the next ``TABLE_READ``
 
 Round keys are write-only.
+
+A request whose completion had not crossed back to the ring when the core reset
+came may or may not have been carried out, and ``lost`` is set in both cases.
+Every request is safe to repeat, so software that finds ``lost`` set after a
+core reset sends its last requests again.
 
 Loading keys
 ~~~~~~~~~~~~

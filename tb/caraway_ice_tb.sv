@@ -1,0 +1,1589 @@
+// Top-level testbench of Caraway-ICE, checked beat by beat against the reference model.
+module caraway_ice_tb;
+  import ice_ref_pkg::*;
+  import ice_vector_pkg::*;
+
+  // RING REGISTERS
+  localparam logic [3:0] NODE = 4'h1;
+  localparam logic [3:0] OTHER_NODE = 4'h2;
+  localparam logic [15:0] ADDRESS_FLOW = 16'h0000;
+  localparam logic [15:0] ADDRESS_KEY_DATA = 16'h0100;
+  localparam logic [15:0] ADDRESS_KEY_COMMIT = 16'h0104;
+  localparam logic [15:0] ADDRESS_TABLE_READ = 16'h0105;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0106;
+  localparam logic [15:0] ADDRESS_READ_DATA = 16'h0107;
+  localparam int STATUS_LOST = 0;
+  localparam int STATUS_FLOW_BUSY = 1;
+  localparam int STATUS_PENDING = 2;
+  localparam int STATUS_CORE_RESET = 3;
+  localparam int STATUS_READ_VALID = 4;
+
+  localparam bit XTS = 1'b0;
+  localparam bit CCM = 1'b1;
+  localparam bit AES128 = 1'b0;
+  localparam bit AES256 = 1'b1;
+
+  // DESIGN PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [127:0] s_axis_tdata = '0;
+  logic [7:0] s_axis_tid = '0;
+  logic s_axis_tlast = 1'b0;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic [127:0] m_axis_tdata;
+  logic [7:0] m_axis_tid;
+  logic m_axis_tlast;
+  logic [1:0] m_axis_tuser;
+  logic ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  caraway_ice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tid(s_axis_tid),
+    .s_axis_tlast(s_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tid(m_axis_tid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "";
+  real period_ns = 1.0;
+  int errors = 0;
+  ice_model model;
+
+  function automatic real now_ns();
+    return $realtime / 1.0ns;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0.3f ns: %s", now_ns(), message);
+    if (errors >= 25) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  // CLOCKS
+  // The ring clock runs at 5.003 ns with an odd offset, so the two domains drift through every phase.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever begin
+      #(period_ns * 0.5ns);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #1.37ns;
+    forever begin
+      ring_clk = 1'b1;
+      #2.501ns;
+      ring_clk = 1'b0;
+      #2.502ns;
+    end
+  end
+
+  // RESET WINDOWS
+  // A domain is in reset from the third edge after its reset falls to the third edge after it rises,
+  // so its ports are idle from the fourth edge after the fall through the fourth edge after the rise.
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int core_last_low = 0;
+  bit core_seen_quiet = 1'b0;
+  int ring_low_edges = 0;
+  int ring_high_edges = 0;
+  int ring_last_low = 0;
+  bit ring_seen_quiet = 1'b0;
+
+  logic core_quiet;
+  logic core_judge;
+  logic core_flush;
+  logic ring_quiet;
+  logic ring_judge;
+  logic ring_flush;
+  logic ring_send_allowed;
+
+  always @(posedge clk) begin
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+    core_high_edges <= rst_n ? core_high_edges + 1 : 0;
+    if (rst_n && core_low_edges != 0)
+      core_last_low <= core_low_edges;
+    if (core_quiet)
+      core_seen_quiet <= 1'b1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_low_edges <= ring_rst_n ? 0 : ring_low_edges + 1;
+    ring_high_edges <= ring_rst_n ? ring_high_edges + 1 : 0;
+    if (ring_rst_n && ring_low_edges != 0)
+      ring_last_low <= ring_low_edges;
+    if (ring_quiet)
+      ring_seen_quiet <= 1'b1;
+  end
+
+  assign core_quiet = !rst_n ? (core_low_edges + 1 >= 4)
+                             : (core_high_edges + 1 <= 4 && (core_low_edges != 0 ? core_low_edges : core_last_low) >= 4);
+  assign core_judge = core_seen_quiet || core_quiet;
+  assign core_flush = !rst_n && core_low_edges + 1 == 4;
+  assign ring_quiet = !ring_rst_n ? (ring_low_edges + 1 >= 4)
+                                  : (ring_high_edges + 1 <= 4 && (ring_low_edges != 0 ? ring_low_edges : ring_last_low) >= 4);
+  assign ring_judge = ring_seen_quiet || ring_quiet;
+  assign ring_flush = !ring_rst_n && ring_low_edges + 1 == 4;
+  assign ring_send_allowed = ring_rst_n && ring_high_edges + 1 >= 4 && ring_judge;
+
+  // PORT ASSERTIONS
+  int input_failures;
+  int output_failures;
+
+  ice_axis_checker #(.NAME("s_axis"), .WIDTH(137), .DESIGN_DRIVES_VALID(1'b0)) u_input_checker (
+    .clk(clk),
+    .judge(core_judge),
+    .quiet(core_quiet),
+    .valid(s_axis_tvalid),
+    .ready(s_axis_tready),
+    .payload({s_axis_tdata, s_axis_tid, s_axis_tlast}),
+    .failures(input_failures)
+  );
+
+  ice_axis_checker #(.NAME("m_axis"), .WIDTH(139), .DESIGN_DRIVES_VALID(1'b1)) u_output_checker (
+    .clk(clk),
+    .judge(core_judge),
+    .quiet(core_quiet),
+    .valid(m_axis_tvalid),
+    .ready(m_axis_tready),
+    .payload({m_axis_tdata, m_axis_tid, m_axis_tlast, m_axis_tuser}),
+    .failures(output_failures)
+  );
+
+  // STREAM SOURCE
+  typedef struct packed {
+    bit valid;
+    beat_t beat;
+    int gap;
+  } source_item_t;
+
+  source_item_t source_queue [$];
+  beat_t lineup [256][$];               // records waiting for release, per flow
+  int input_beats = 0;
+  int expected_peak = 0;
+  bit first_after_reset = 1'b0;
+  int first_after_reset_edge = 0;
+
+  // STREAM SINK
+  int sink_ready_percent = 100;
+  bit sink_long_stalls = 1'b0;          // now and then hold ready low long enough to fill the reorder buffer
+  int sink_stall = 0;
+  int output_beats = 0;
+  beat_t output_log [$];
+  real output_time [$];
+
+  function automatic void check_output();
+    beat_t got;
+    beat_t want;
+    got.data = m_axis_tdata;
+    got.id = m_axis_tid;
+    got.last = m_axis_tlast;
+    got.user = m_axis_tuser;
+    output_beats++;
+    output_log.push_back(got);
+    output_time.push_back(now_ns());
+    if (model.expected.size() == 0) begin
+      fail($sformatf("extra output beat: tid %0d tuser %b tlast %b data %h", got.id, got.user, got.last, got.data));
+      return;
+    end
+    want = model.expected.pop_front();
+    if (got !== want)
+      fail($sformatf("output beat %0d: tid %0d tuser %b tlast %b data %h, expected tid %0d tuser %b tlast %b data %h",
+                     output_beats, got.id, got.user, got.last, got.data, want.id, want.user, want.last, want.data));
+  endfunction
+
+  // Every stream event of an edge is handled here, in a fixed order, so that no two processes race on the model.
+  always @(posedge clk) begin
+    source_item_t item;
+
+    // OUTPUT
+    if (core_judge && !core_quiet && m_axis_tvalid === 1'b1 && m_axis_tready)
+      check_output();
+
+    // INPUT
+    if (core_judge && !core_quiet && s_axis_tvalid && s_axis_tready === 1'b1) begin
+      model.take(s_axis_tid, s_axis_tdata, s_axis_tlast);
+      input_beats++;
+      if (model.expected.size() > expected_peak)
+        expected_peak = model.expected.size();
+      if (first_after_reset && rst_n) begin
+        first_after_reset_edge = core_high_edges + 1;
+        first_after_reset = 1'b0;
+      end
+    end
+
+    // RESET FLUSH
+    if (core_flush) begin
+      model.reset_core();
+      first_after_reset = 1'b1;
+    end
+
+    // NEXT INPUT BEAT
+    if (!s_axis_tvalid || s_axis_tready === 1'b1) begin
+      item = '0;
+      if (source_queue.size() != 0 && source_queue[0].gap > 0)
+        source_queue[0].gap = source_queue[0].gap - 1;
+      else if (source_queue.size() != 0)
+        item = source_queue.pop_front();
+      s_axis_tvalid <= item.valid;
+      s_axis_tdata <= item.valid ? item.beat.data : {$urandom, $urandom, $urandom, $urandom};
+      s_axis_tid <= item.valid ? item.beat.id : 8'($urandom);
+      s_axis_tlast <= item.valid ? item.beat.last : 1'($urandom);
+    end
+
+    // OUTPUT READY
+    if (sink_stall > 0) begin
+      sink_stall--;
+      m_axis_tready <= 1'b0;
+    end else begin
+      if (sink_long_stalls && $urandom_range(499, 0) == 0)
+        sink_stall = $urandom_range(1500, 200);
+      m_axis_tready <= $urandom_range(99, 0) < sink_ready_percent;
+    end
+  end
+
+  function automatic void queue_beat(beat_t beat, int gap);
+    source_item_t item;
+    item.valid = 1'b1;
+    item.beat = beat;
+    item.gap = gap;
+    source_queue.push_back(item);
+  endfunction
+
+  function automatic void release_round_robin(int flows [$], int gap);
+    bit any;
+    do begin
+      any = 1'b0;
+      foreach (flows[i])
+        if (lineup[flows[i]].size() != 0) begin
+          queue_beat(lineup[flows[i]].pop_front(), gap);
+          any = 1'b1;
+        end
+    end while (any);
+  endfunction
+
+  function automatic void release_random(int gap_limit);
+    int flows [$];
+    int pick;
+    forever begin
+      flows.delete();
+      for (int flow = 0; flow < 256; flow++)
+        if (lineup[flow].size() != 0)
+          flows.push_back(flow);
+      if (flows.size() == 0)
+        break;
+      pick = flows[$urandom_range(flows.size() - 1, 0)];
+      queue_beat(lineup[pick].pop_front(), $urandom_range(gap_limit, 0));
+    end
+  endfunction
+
+  function automatic void release_flow(int flow);
+    while (lineup[flow].size() != 0)
+      queue_beat(lineup[flow].pop_front(), 0);
+  endfunction
+
+  task automatic wait_source_empty();
+    while (source_queue.size() != 0 || s_axis_tvalid)
+      @(posedge clk);
+  endtask
+
+  function automatic void clear_log();
+    output_log.delete();
+    output_time.delete();
+  endfunction
+
+  // Waits for every expected beat and then for a quiet spell in which nothing extra may appear.
+  task automatic drain(string phase, int limit_cycles = 60000);
+    int waited;
+    wait_source_empty();
+    waited = 0;
+    while (model.expected.size() != 0 && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.expected.size() != 0) begin
+      fail($sformatf("%s: %0d output beats missing, next expected tid %0d tuser %b data %h", phase,
+                     model.expected.size(), model.expected[0].id, model.expected[0].user, model.expected[0].data));
+      model.expected.delete();
+    end
+    repeat (200)
+      @(posedge clk);
+    $display("%0.3f ns: %s drained, %0d beats in, %0d out", now_ns(), phase, input_beats, output_beats);
+  endtask
+
+  // RING MASTER
+  typedef struct packed {
+    int serial;
+    bit filler;
+    logic [31:0] command;
+    logic [31:0] data;
+    longint edge_sent;
+  } ring_packet_t;
+
+  typedef struct packed {
+    bit dropped;
+    logic [31:0] command;
+    logic [31:0] data;
+  } ring_result_t;
+
+  ring_packet_t ring_send_queue [$];
+  ring_packet_t ring_flight [$];
+  ring_result_t ring_results [int];
+  real ring_sent_ns [int];
+  int ring_next_serial = 0;
+  bit ring_filler_on = 1'b0;
+  longint ring_edges = 0;
+  longint ring_latency = -1;
+  int ring_refusals = 0;
+  int ring_packets = 0;
+  bit ring_send_phase = 1'b0;
+  ring_packet_t ring_sending = '0;
+  bit ring_receive_phase = 1'b0;
+  logic [31:0] ring_receive_command = '0;
+  longint ring_receive_edge = 0;
+
+  function automatic logic [31:0] ring_command(logic [3:0] node, bit write, logic [15:0] address);
+    return {node, 1'b0, write, 10'h000, address};
+  endfunction
+
+  function automatic void ring_match(logic [31:0] command, logic [31:0] data, longint edge_received);
+    ring_packet_t sent;
+    ring_result_t result;
+    if (ring_flight.size() == 0) begin
+      fail($sformatf("ring packet %h %h returned with nothing sent", command, data));
+      return;
+    end
+    sent = ring_flight.pop_front();
+    if (ring_latency < 0)
+      ring_latency = edge_received - sent.edge_sent;
+    else if (edge_received - sent.edge_sent != ring_latency)
+      fail($sformatf("ring latency %0d edges, earlier %0d", edge_received - sent.edge_sent, ring_latency));
+    if (sent.command[31:28] != NODE) begin
+      if ({command, data} !== {sent.command, sent.data})
+        fail($sformatf("packet for another node changed from %h %h to %h %h", sent.command, sent.data, command, data));
+    end else begin
+      if ((command & ~32'h0800_0000) !== sent.command)
+        fail($sformatf("ring command %h came back as %h", sent.command, command));
+      if (sent.command[26] && data !== sent.data)
+        fail($sformatf("ring write data %h came back as %h", sent.data, data));
+      if (!sent.command[26] && command[27] !== 1'b1)
+        fail($sformatf("ring read %h came back without the accept bit", sent.command));
+    end
+    if (!sent.filler) begin
+      result.dropped = 1'b0;
+      result.command = command;
+      result.data = data;
+      ring_results[sent.serial] = result;
+    end
+  endfunction
+
+  function automatic void ring_drop_flight();
+    ring_result_t result;
+    result = '0;
+    result.dropped = 1'b1;
+    foreach (ring_flight[i])
+      if (!ring_flight[i].filler)
+        ring_results[ring_flight[i].serial] = result;
+    ring_flight.delete();
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+
+    // RECEIVE
+    if (ring_quiet) begin
+      if (ring_judge && ring_out_valid !== 1'b0)
+        fail("ring_out_valid high while the ring is in reset");
+      if (ring_flush)
+        ring_drop_flight();
+      ring_receive_phase = 1'b0;
+    end else if (ring_judge) begin
+      if (ring_out_valid === 1'b1) begin
+        if (!ring_receive_phase) begin
+          ring_receive_command = ring_out_data;
+          ring_receive_edge = ring_edges;
+          ring_receive_phase = 1'b1;
+        end else begin
+          ring_receive_phase = 1'b0;
+          ring_match(ring_receive_command, ring_out_data, ring_receive_edge);
+        end
+      end else if (ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid unknown");
+      end else if (ring_receive_phase && ring_rst_n) begin
+        fail("ring packet cut after its command word");
+        ring_receive_phase = 1'b0;
+      end
+    end
+
+    // SEND
+    if (ring_send_phase) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= ring_sending.data;
+      ring_send_phase = 1'b0;
+    end else if (!ring_rst_n && ring_quiet && ring_filler_on) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= {OTHER_NODE, 12'($urandom), 16'($urandom)};
+    end else if (ring_send_allowed && (ring_send_queue.size() != 0 || ring_filler_on)) begin
+      if (ring_send_queue.size() != 0) begin
+        ring_sending = ring_send_queue.pop_front();
+      end else begin
+        ring_sending.serial = -1;
+        ring_sending.filler = 1'b1;
+        ring_sending.command = {OTHER_NODE, 12'($urandom), 16'($urandom)};
+        ring_sending.data = $urandom;
+      end
+      ring_sending.edge_sent = ring_edges;
+      if (!ring_sending.filler)
+        ring_sent_ns[ring_sending.serial] = now_ns();
+      ring_flight.push_back(ring_sending);
+      ring_packets++;
+      ring_in_valid <= 1'b1;
+      ring_in_data <= ring_sending.command;
+      ring_send_phase = 1'b1;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= $urandom;
+    end
+  end
+
+  real last_sent_ns = 0.0;
+
+  task automatic ring_transfer(logic [31:0] command, logic [31:0] data, output ring_result_t result);
+    ring_packet_t packet;
+    int serial;
+    int waited;
+    serial = ring_next_serial++;
+    packet = '0;
+    packet.serial = serial;
+    packet.command = command;
+    packet.data = data;
+    ring_send_queue.push_back(packet);
+    waited = 0;
+    while (!ring_results.exists(serial)) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited == 4000) begin
+        fail($sformatf("ring packet %h %h never came back", command, data));
+        result = '0;
+        result.dropped = 1'b1;
+        return;
+      end
+    end
+    result = ring_results[serial];
+    ring_results.delete(serial);
+    last_sent_ns = ring_sent_ns.exists(serial) ? ring_sent_ns[serial] : 0.0;
+    ring_sent_ns.delete(serial);
+  endtask
+
+  // One try of a write, which reports whether the node took it.
+  task automatic ring_write_once(logic [15:0] address, logic [31:0] data, output bit accepted);
+    ring_result_t result;
+    ring_transfer(ring_command(NODE, 1'b1, address), data, result);
+    accepted = !result.dropped && result.command[27] === 1'b1;
+    if (!accepted && !result.dropped)
+      ring_refusals++;
+    if (!accepted && (address[15:2] == ADDRESS_KEY_DATA[15:2] || address == ADDRESS_STATUS) && ring_rst_n)
+      fail($sformatf("write to %h refused, although it is always taken", address));
+  endtask
+
+  // The master resends a refused write until the node takes it.
+  real last_accept_ns = 0.0;
+  real last_accepted_sent_ns = 0.0;
+  int last_write_tries = 0;
+
+  task automatic ring_write(logic [15:0] address, logic [31:0] data);
+    bit accepted;
+    last_write_tries = 0;
+    do begin
+      ring_write_once(address, data, accepted);
+      last_write_tries++;
+      if (last_write_tries == 5000) begin
+        fail($sformatf("write to %h refused 5000 times", address));
+        return;
+      end
+    end while (!accepted);
+    last_accept_ns = now_ns();
+    last_accepted_sent_ns = last_sent_ns;
+  endtask
+
+  task automatic ring_read(logic [15:0] address, output logic [31:0] value);
+    ring_result_t result;
+    ring_transfer(ring_command(NODE, 1'b0, address), 32'($urandom), result);
+    value = result.dropped ? 'x : result.data;
+  endtask
+
+  // REGISTER ACCESS
+  task automatic read_status(output logic [31:0] status);
+    ring_read(ADDRESS_STATUS, status);
+    if (status[31:5] !== '0)
+      fail($sformatf("STATUS reads %h, with bits above 4 set", status));
+  endtask
+
+  task automatic wait_not_pending();
+    logic [31:0] status;
+    for (int poll = 0; poll < 2000; poll++) begin
+      read_status(status);
+      if (status[STATUS_PENDING] === 1'b0)
+        return;
+    end
+    fail("STATUS.pending never cleared");
+  endtask
+
+  task automatic clear_status();
+    ring_write(ADDRESS_STATUS, 32'h0000_0003);
+  endtask
+
+  task automatic table_read(int flow, output logic [31:0] value);
+    logic [31:0] status;
+    ring_write(ADDRESS_TABLE_READ, 32'(flow));
+    for (int poll = 0; poll < 2000; poll++) begin
+      read_status(status);
+      if (status[STATUS_PENDING] === 1'b0 && status[STATUS_READ_VALID] === 1'b1)
+        break;
+      if (poll == 1999)
+        fail($sformatf("TABLE_READ of flow %0d never completed", flow));
+    end
+    ring_read(ADDRESS_READ_DATA, value);
+  endtask
+
+  // A CCM flow's tweak key field holds its record position and reads back as zero.
+  function automatic logic [16:0] entry_readback(logic [16:0] entry);
+    entry_readback = entry;
+    if (entry[1])
+      entry_readback[16:14] = 3'b0;
+  endfunction
+
+  task automatic check_entry(int flow, logic [16:0] written);
+    logic [31:0] value;
+    logic [16:0] expected;
+    expected = entry_readback(written);
+    table_read(flow, value);
+    if (value !== {15'h0, expected})
+      fail($sformatf("READ_DATA of flow %0d is %h, expected %h", flow, value, {15'h0, expected}));
+  endtask
+
+  // Writes a flow entry, waits until it is carried out and reports whether the flow was in mid-record.
+  task automatic table_write_raw(int flow, logic [16:0] entry, output bit busy);
+    logic [31:0] status;
+    ring_write(ADDRESS_FLOW + 16'(flow), 32'(entry));
+    wait_not_pending();
+    read_status(status);
+    busy = status[STATUS_FLOW_BUSY];
+  endtask
+
+  task automatic table_write(int flow, logic [16:0] entry);
+    bit busy;
+    table_write_raw(flow, entry, busy);
+    if (busy)
+      fail($sformatf("table write to idle flow %0d set flow_busy", flow));
+    else
+      model.write_entry(flow, entry);
+  endtask
+
+  // Rewrites the entry of a flow whose last beat has just gone in, retrying while the flow is still in mid-record.
+  task automatic table_switch(int flow, logic [16:0] entry);
+    bit busy;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      table_write_raw(flow, entry, busy);
+      if (!busy) begin
+        model.write_entry(flow, entry);
+        return;
+      end
+      clear_status();
+    end
+    fail($sformatf("flow %0d stayed in mid-record", flow));
+  endtask
+
+  task automatic configure_flow(int flow, bit ccm, bit aes256, int lane, int slot, int data_key, int tweak_key);
+    table_write(flow, flow_entry(1'b1, ccm, aes256, lane, slot, data_key, tweak_key));
+  endtask
+
+  // KEYS
+  function automatic logic [255:0] test_key(int number);
+    logic [255:0] key;
+    for (int i = 0; i < 8; i++)
+      key[32*i +: 32] = (32'h9e3779b9 * 32'(8*number + i + 1)) ^ (32'h85ebca6b * 32'(number));
+    return key;
+  endfunction
+
+  task automatic write_key_data(block_t round_key);
+    for (int j = 0; j < 4; j++)
+      ring_write(ADDRESS_KEY_DATA + 16'(j), round_key[127 - 32*j -: 32]);
+  endtask
+
+  task automatic commit_key(int lane, int slot, int number, block_t round_key);
+    ring_write(ADDRESS_KEY_COMMIT, {23'h0, 4'(number), 3'(slot), 2'(lane)});
+    model.write_round_key(lane, slot, number, round_key);
+  endtask
+
+  // Loads one expanded key into a slot of every lane in the mask, writing the KEY_DATA words once for all.
+  task automatic load_key(logic [3:0] lanes, int slot, logic [255:0] key, bit aes256, int first = 0);
+    schedule_t schedule;
+    schedule = expand_key(key, aes256);
+    for (int number = first; number <= (aes256 ? 14 : 10); number++) begin
+      write_key_data(schedule[number]);
+      for (int lane = 0; lane < 4; lane++)
+        if (lanes[lane])
+          commit_key(lane, slot, number, schedule[number]);
+    end
+  endtask
+
+  // A core reset clears round key 0 alone, and keys 1 to 14 stay in the key store.
+  task automatic load_round_key_zero(logic [3:0] lanes, int slot, logic [255:0] key, bit aes256);
+    schedule_t schedule;
+    schedule = expand_key(key, aes256);
+    write_key_data(schedule[0]);
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane])
+        commit_key(lane, slot, 0, schedule[0]);
+  endtask
+
+  // RECORDS
+  function automatic void random_blocks(int count, ref block_t blocks [$]);
+    blocks.delete();
+    for (int j = 0; j < count; j++)
+      blocks.push_back({$urandom, $urandom, $urandom, $urandom});
+  endfunction
+
+  function automatic void random_bytes(int count, ref logic [7:0] bytes [$]);
+    bytes.delete();
+    for (int i = 0; i < count; i++)
+      bytes.push_back(8'($urandom));
+  endfunction
+
+  function automatic void add_xts(int flow, int blocks, longint unsigned unit);
+    block_t plain [$];
+    random_blocks(blocks, plain);
+    xts_record(8'(flow), unit, plain, lineup[flow]);
+  endfunction
+
+  function automatic void add_ccm(int flow, int aad_length, int blocks, int payload_length = -1);
+    block_t plain [$];
+    logic [7:0] aad [$];
+    random_blocks(blocks, plain);
+    random_bytes(aad_length, aad);
+    ccm_record(8'(flow), {$urandom, $urandom, $urandom}, aad, plain, lineup[flow], payload_length, 8'($urandom));
+  endfunction
+
+  // A CCM header with any length fields, followed by filler beats that end the record.
+  function automatic void add_ccm_raw(int flow, logic [15:0] aad_length, logic [15:0] payload_length, int beats_after);
+    lineup[flow].push_back(stream_beat(8'(flow), ccm_header({$urandom, $urandom, $urandom}, aad_length, payload_length),
+                                       beats_after == 0));
+    for (int j = 0; j < beats_after; j++)
+      lineup[flow].push_back(stream_beat(8'(flow), {$urandom, $urandom, $urandom, $urandom}, j == beats_after - 1));
+  endfunction
+
+  // Cuts the last record of a flow after the given beat.
+  function automatic void cut_record(int flow, int keep);
+    int total;
+    int start;
+    total = lineup[flow].size();
+    start = total - 1;
+    while (start > 0 && !lineup[flow][start - 1].last)
+      start--;
+    while (lineup[flow].size() > start + keep)
+      void'(lineup[flow].pop_back());
+    lineup[flow][lineup[flow].size() - 1].last = 1'b1;
+  endfunction
+
+  // Output beats of one flow, in AES byte order, from the log.
+  function automatic void flow_output(int flow, ref block_t blocks [$], ref logic [1:0] users [$]);
+    blocks.delete();
+    users.delete();
+    foreach (output_log[i])
+      if (output_log[i].id == flow) begin
+        blocks.push_back(swap_bytes(output_log[i].data));
+        users.push_back(output_log[i].user);
+      end
+  endfunction
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  // CORE AND RING RESETS
+  // Resets are applied a quarter period after a clock edge so that no edge sees them change.
+  real core_fall_ns = 0.0;
+  real core_rise_ns = 0.0;
+
+  task automatic pulse_core_reset(real length_ns);
+    @(posedge clk);
+    #(period_ns * 0.25ns);
+    rst_n = 1'b0;
+    core_fall_ns = now_ns();
+    #(length_ns * 1.0ns);
+    rst_n = 1'b1;
+    core_rise_ns = now_ns();
+  endtask
+
+  task automatic pulse_ring_reset(real length_ns);
+    @(posedge ring_clk);
+    #1.2ns;
+    ring_rst_n = 1'b0;
+    #(length_ns * 1.0ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    while (core_quiet || !rst_n)
+      @(posedge clk);
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_ring_ready();
+    while (!ring_send_allowed)
+      @(posedge ring_clk);
+  endtask
+
+  // THROUGHPUT SET-UP
+  int stream_flows [$];
+
+  task automatic setup_stream_flows();
+    load_key(4'hf, 0, test_key(1), AES256);
+    load_key(4'hf, 1, test_key(2), AES256);
+    stream_flows.delete();
+    for (int i = 0; i < 16; i++) begin
+      stream_flows.push_back(16*i + 3);
+      configure_flow(16*i + 3, XTS, AES256, i % 4, i / 4, 0, 1);
+    end
+  endtask
+
+  // Payload rate of the XTS output beats between the first and last eighth of the log, in Mb/s.
+  function automatic real log_rate_mbps(output real start_ns, output real end_ns);
+    int first;
+    int last;
+    first = output_time.size() / 8;
+    last = output_time.size() - 1 - output_time.size() / 8;
+    start_ns = output_time[first];
+    end_ns = output_time[last];
+    return 128.0 * (last - first) / (end_ns - start_ns) * 1000.0;
+  endfunction
+
+  // TEST: WORKLOAD AND QUARTER
+  task automatic test_throughput(bit quarter);
+    real rate;
+    real start_ns;
+    real end_ns;
+    setup_stream_flows();
+    for (int unit = 0; unit < (quarter ? 4 : 10); unit++)
+      foreach (stream_flows[i])
+        add_xts(stream_flows[i], 32, 64'(16*unit + i));
+    clear_log();
+    release_round_robin(stream_flows, quarter ? 6 : 0);
+    drain(quarter ? "quarter" : "workload");
+    rate = log_rate_mbps(start_ns, end_ns);
+    $display("FIGURE window_start_ns %0d", longint'(start_ns));
+    $display("FIGURE window_end_ns %0d", longint'(end_ns));
+    if (!quarter) begin
+      $display("FIGURE xts_mbps %0d", longint'(rate));
+      if (rate < 63000.0)
+        fail($sformatf("sustained XTS-AES-256 rate %0.0f Mb/s is below 63000", rate));
+    end else begin
+      $display("FIGURE quarter_xts_mbps %0d", longint'(rate));
+      if (rate > 0.3 * 73143.0 / period_ns || rate < 0.2 * 73143.0 / period_ns)
+        fail($sformatf("quarter load ran at %0.0f Mb/s, not near a quarter of the full rate", rate));
+    end
+  endtask
+
+  // TEST: IDLE
+  task automatic test_idle();
+    real start_ns;
+    setup_stream_flows();
+    start_ns = now_ns();
+    wait_cycles(4000);
+    $display("FIGURE window_start_ns %0d", longint'(start_ns));
+    $display("FIGURE window_end_ns %0d", longint'(now_ns()));
+    if (output_beats != 0)
+      fail("output during the idle window");
+    for (int i = 0; i < 4; i++)
+      add_xts(stream_flows[i], 4, 64'(i));
+    release_round_robin(stream_flows, 0);
+    drain("idle");
+  endtask
+
+  // TEST: VECTORS
+  task automatic check_published(string name, int flow, block_t want [$], bit with_tag, block_t tag, block_t mask = '0);
+    block_t blocks [$];
+    logic [1:0] users [$];
+    int mismatches;
+    flow_output(flow, blocks, users);
+    mismatches = 0;
+    if (blocks.size() != want.size() + (with_tag ? 1 : 0)) begin
+      fail($sformatf("%s: %0d output beats", name, blocks.size()));
+      return;
+    end
+    foreach (want[j])
+      if ((blocks[j] ^ mask) !== want[j] || users[j] !== 2'b00) begin
+        fail($sformatf("%s block %0d: %h, published %h", name, j, blocks[j] ^ mask, want[j]));
+        mismatches++;
+      end
+    if (with_tag && (blocks[want.size()] !== tag || users[want.size()] !== USER_TAG)) begin
+      fail($sformatf("%s tag: %h, expected %h", name, blocks[want.size()], tag));
+      mismatches++;
+    end
+    if (mismatches == 0)
+      $display("design output for %s matches", name);
+  endtask
+
+  task automatic test_vectors();
+    block_t plain [$];
+    block_t want [$];
+    logic [7:0] aad [$];
+    block_t tweak_c1;
+    block_t tweak_c3;
+    int flows [$];
+    int model_errors;
+
+    // MODEL AGAINST PUBLISHED FIGURES
+    model_errors = check_model();
+    if (model_errors != 0)
+      fail($sformatf("reference model disagrees with %0d published figures", model_errors));
+
+    // KEYS AND FLOWS
+    load_key(4'b0001, 0, XTS1_KEY1, AES128);
+    load_key(4'b0010, 0, XTS10_KEY1, AES256);
+    load_key(4'b0010, 1, XTS10_KEY2, AES256);
+    load_key(4'b0100, 0, FIPS_C1_KEY, AES128);
+    load_key(4'b0100, 1, FIPS_C3_KEY, AES256);
+    load_key(4'b1000, 0, CCM3_KEY, AES128);
+    load_key(4'b1000, 1, CCMB_KEY, AES256);
+    configure_flow(1, XTS, AES128, 0, 0, 0, 0);
+    configure_flow(2, XTS, AES256, 1, 0, 0, 1);
+    configure_flow(3, XTS, AES128, 2, 0, 0, 0);
+    configure_flow(4, XTS, AES256, 2, 1, 1, 1);
+    configure_flow(5, CCM, AES128, 3, 0, 0, 0);
+    configure_flow(6, CCM, AES256, 3, 1, 1, 0);
+    configure_flow(7, CCM, AES256, 2, 2, 1, 0);
+
+    // RECORDS
+    // The FIPS 197 blocks go through XTS with the tweak masked off, so the design's ciphertext xor T0 is the figure.
+    plain = '{128'h0, 128'h0};
+    xts_record(8'd1, XTS1_UNIT, plain, lineup[1]);
+    xts10_plain(plain);
+    xts_record(8'd2, XTS10_UNIT, plain, lineup[2]);
+    tweak_c1 = encrypt(expand_key(FIPS_C1_KEY, AES128), AES128, xts_tweak_block(64'd197));
+    plain = '{FIPS_PLAIN ^ tweak_c1};
+    xts_record(8'd3, 64'd197, plain, lineup[3]);
+    tweak_c3 = encrypt(expand_key(FIPS_C3_KEY, AES256), AES256, xts_tweak_block(64'd1197));
+    plain = '{FIPS_PLAIN ^ tweak_c3};
+    xts_record(8'd4, 64'd1197, plain, lineup[4]);
+    ccm_a_input(aad, plain);
+    ccm_record(8'd5, CCM3_NONCE, aad, plain, lineup[5]);
+    aad.delete();
+    plain.delete();
+    ccm_record(8'd6, CCMB_NONCE, aad, plain, lineup[6]);
+    ccm_c_input(aad, plain);
+    ccm_record(8'd7, CCMC_NONCE, aad, plain, lineup[7]);
+    flows = '{1, 2, 3, 4, 5, 6, 7};
+    clear_log();
+    release_round_robin(flows, 0);
+    drain("vectors");
+
+    // DESIGN AGAINST PUBLISHED FIGURES
+    want.delete();
+    foreach (XTS1_CIPHER[j])
+      want.push_back(XTS1_CIPHER[j]);
+    check_published("IEEE 1619 vector 1", 1, want, 1'b0, '0);
+    want.delete();
+    foreach (XTS10_CIPHER[j])
+      want.push_back(XTS10_CIPHER[j]);
+    check_published("IEEE 1619 vector 10", 2, want, 1'b0, '0);
+    want = '{FIPS_C1_CIPHER};
+    check_published("FIPS 197 C.1", 3, want, 1'b0, '0, tweak_c1);
+    want = '{FIPS_C3_CIPHER};
+    check_published("FIPS 197 C.3", 4, want, 1'b0, '0, tweak_c3);
+    want = '{CCMA_CIPHER[0], CCMA_CIPHER[1]};
+    if ({CCMA_CIPHER[0], CCMA_CIPHER[1][127:64]} !== CCM3_CIPHER)
+      fail("CCM record A does not start with the ciphertext of SP 800-38C example 3");
+    check_published("SP 800-38C example 3 and CCM record A", 5, want, 1'b1, CCMA_TAG);
+    want.delete();
+    check_published("CCM record B", 6, want, 1'b1, CCMB_TAG);
+    want = '{CCMC_CIPHER[0], CCMC_CIPHER[1], CCMC_CIPHER[2]};
+    check_published("CCM record C", 7, want, 1'b1, CCMC_TAG);
+  endtask
+
+  // TEST: CCM
+  task automatic test_ccm();
+    int aad_lengths [4] = '{0, 14, 16, 30};
+    int payloads [3] = '{0, 1, 8};
+    int flows [$];
+    int record;
+
+    load_key(4'b0101, 0, test_key(11), AES128);
+    load_key(4'b1010, 0, test_key(12), AES256);
+    for (int f = 0; f < 8; f++) begin
+      configure_flow(32 + f, CCM, f % 2 == 1, f % 4, f / 4, 0, 0);
+      flows.push_back(32 + f);
+    end
+
+    // LENGTH COMBINATIONS
+    record = 0;
+    foreach (aad_lengths[a])
+      foreach (payloads[p])
+        for (int size = 0; size < 2; size++) begin
+          add_ccm(32 + 2 * (record % 4) + size, aad_lengths[a], payloads[p]);
+          if (size == 1)
+            record++;
+        end
+
+    // ERROR RECORDS AND LIMITS
+    configure_flow(48, CCM, AES128, 0, 2, 0, 0);
+    flows.push_back(48);
+    add_ccm_raw(48, 16'hff00, 16'h0020, 3);
+    add_ccm(48, 20, 1);
+    add_ccm_raw(48, 16'hffff, 16'h0000, 0);
+    add_ccm_raw(48, 16'h0000, 16'h0018, 2);
+    add_ccm_raw(48, 16'h0004, 16'h0001, 0);
+    add_ccm(48, 30, 2);
+    cut_record(48, 2);
+    add_ccm(48, 14, 1);
+    cut_record(48, 1);
+    add_ccm(48, 0, 3, 32);
+    add_ccm(48, 16, 0, 16);
+    add_ccm(48, 45, 2);
+
+    // LONGEST AAD
+    // An AAD length of 0xfeff is the largest that the two-byte encoding takes, and it needs 4081 AAD beats.
+    configure_flow(56, CCM, AES128, 2, 3, 0, 0);
+    flows.push_back(56);
+    add_ccm(56, 16'hfeff, 1);
+    add_ccm_raw(56, 16'hff00, 16'h0010, 1);
+
+    clear_log();
+    release_round_robin(flows, 0);
+    drain("ccm", 200000);
+  endtask
+
+  // TEST: MIXED
+  task automatic test_mixed();
+    int flows [$];
+    int kinds [$];
+    int pick;
+    int kind;
+    int aad_length;
+
+    load_key(4'hf, 0, test_key(21), AES128);
+    load_key(4'hf, 1, test_key(22), AES256);
+    load_key(4'hf, 2, test_key(23), AES256);
+    for (int i = 0; i < 12; i++) begin
+      kind = (i + i / 4) % 4;
+      flows.push_back(100 + 7*i);
+      kinds.push_back(kind);
+      case (kind)
+        0: configure_flow(100 + 7*i, XTS, AES128, i % 4, 10 + i / 4, 0, 0);
+        1: configure_flow(100 + 7*i, XTS, AES256, i % 4, 10 + i / 4, 1, 2);
+        2: configure_flow(100 + 7*i, CCM, AES128, i % 4, 10 + i / 4, 0, 0);
+        default: configure_flow(100 + 7*i, CCM, AES256, i % 4, 10 + i / 4, 2, 0);
+      endcase
+    end
+    configure_flow(202, XTS, AES256, 1, 40, 1, 2);
+    table_write(202, flow_entry(1'b0, XTS, AES256, 1, 40, 1, 2));
+
+    // RANDOM RECORDS
+    for (int r = 0; r < 400; r++) begin
+      int chance;
+      chance = $urandom_range(99, 0);
+      if (chance < 6) begin
+        pick = (chance < 2) ? 200 : (chance < 4) ? 201 : 202;
+        add_xts(pick, $urandom_range(4, 0), 64'(r));
+        continue;
+      end
+      pick = $urandom_range(11, 0);
+      kind = kinds[pick];
+      if (kind < 2) begin
+        add_xts(flows[pick], (chance < 12) ? 0 : $urandom_range(8, 1), 64'($urandom));
+      end else if (chance < 17) begin
+        add_ccm_raw(flows[pick], 16'hff00 + 16'($urandom_range(255, 0)), 16'h0010, $urandom_range(3, 0));
+      end else if (chance < 22) begin
+        add_ccm_raw(flows[pick], 16'($urandom_range(40, 0)), 16'h0010 + 16'($urandom_range(15, 1)), $urandom_range(3, 0));
+      end else if (chance < 28) begin
+        aad_length = $urandom_range(50, 1);
+        add_ccm(flows[pick], aad_length, $urandom_range(3, 0));
+        cut_record(flows[pick], $urandom_range(ccm_aad_beats(aad_length) - 1, 0) + 1);
+      end else begin
+        aad_length = ($urandom_range(1, 0) == 0) ? 0 : $urandom_range(50, 1);
+        add_ccm(flows[pick], aad_length, $urandom_range(6, 0));
+      end
+    end
+
+    clear_log();
+    sink_ready_percent = 60;
+    sink_long_stalls = 1'b1;
+    release_random(2);
+    drain("mixed");
+    sink_long_stalls = 1'b0;
+    sink_ready_percent = 100;
+    $display("mixed: %0d payload, %0d tag and %0d error beats expected, at most %0d outstanding",
+             model.payload_beats, model.tag_beats, model.error_beats, expected_peak);
+  endtask
+
+  // TEST: KEYS
+  task automatic test_keys();
+    int flows [$];
+    block_t tags [$];
+    logic [1:0] users [$];
+    schedule_t fresh;
+    real commit_ns;
+    real tag_ns;
+
+    // FOUR SLOTS IN THE LOOP AT ONCE
+    for (int slot = 0; slot < 4; slot++)
+      load_key(4'b0001, slot, test_key(30 + slot), AES256);
+    load_key(4'b0001, 4, test_key(34), AES256);
+    for (int slot = 0; slot < 4; slot++) begin
+      configure_flow(60 + slot, XTS, AES256, 0, slot, slot, 4);
+      flows.push_back(60 + slot);
+    end
+    foreach (flows[i])
+      for (int unit = 0; unit < 4; unit++)
+        add_xts(flows[i], 8, 64'(100*i + unit));
+    release_round_robin(flows, 0);
+    drain("keys in the loop");
+
+    // KEY LOADS UNDER TRAFFIC
+    table_write(62, flow_entry(1'b0, XTS, AES256, 0, 2, 2, 4));
+    flows = '{60, 61, 63};
+    foreach (flows[i])
+      for (int unit = 0; unit < 16; unit++)
+        add_xts(flows[i], 16, 64'(1000*i + unit));
+    release_round_robin(flows, 0);
+    load_key(4'b0001, 5, test_key(35), AES256);
+    load_key(4'b0001, 2, test_key(36), AES256);
+    if (source_queue.size() == 0)
+      fail("traffic ended before the key loads");
+    drain("key loads under traffic");
+    table_write(62, flow_entry(1'b1, XTS, AES256, 0, 2, 2, 4));
+    configure_flow(64, XTS, AES256, 0, 5, 5, 4);
+    flows = '{60, 61, 62, 63, 64};
+    foreach (flows[i])
+      add_xts(flows[i], 6, 64'(i));
+    release_round_robin(flows, 0);
+    drain("every slot after the loads");
+
+    // KEY WRITE BEHIND OPS OF ITS SLOT
+    // Round key 0's words go out first, so that its commit meets the record's last ops in the lane.
+    load_key(4'b0010, 0, test_key(40), AES256);
+    configure_flow(70, CCM, AES256, 1, 0, 0, 0);
+    fresh = expand_key(test_key(41), AES256);
+    write_key_data(fresh[0]);
+    clear_log();
+    add_ccm(70, 16, 16);
+    release_flow(70);
+    wait_source_empty();
+    table_switch(70, flow_entry(1'b0, CCM, AES256, 1, 0, 0, 0));
+    commit_key(1, 0, 0, fresh[0]);
+    commit_ns = last_accept_ns;
+    for (int number = 1; number <= 14; number++) begin
+      write_key_data(fresh[number]);
+      commit_key(1, 0, number, fresh[number]);
+    end
+    drain("record behind a key write");
+    tag_ns = 0.0;
+    foreach (output_log[i])
+      if (output_log[i].id == 70 && output_log[i].user == USER_TAG && tag_ns == 0.0)
+        tag_ns = output_time[i];
+    $display("key commit taken at %0.1f ns, old-key tag out at %0.1f ns", commit_ns, tag_ns);
+    if (tag_ns <= commit_ns)
+      fail("the record finished before its slot's key write arrived, so the case was not reached");
+    table_write(70, flow_entry(1'b1, CCM, AES256, 1, 0, 0, 0));
+    add_ccm(70, 0, 2);
+    release_flow(70);
+    drain("record after the key write");
+  endtask
+
+  // TEST: KEYSIZE
+  task automatic test_keysize();
+    load_key(4'b0100, 0, test_key(50), AES256);
+    load_key(4'b0100, 1, test_key(51), AES128);
+
+    // CCM
+    configure_flow(80, CCM, AES256, 2, 7, 0, 0);
+    add_ccm(80, 16, 4);
+    release_flow(80);
+    wait_source_empty();
+    table_switch(80, flow_entry(1'b1, CCM, AES128, 2, 7, 1, 0));
+    add_ccm(80, 14, 3);
+    release_flow(80);
+    wait_source_empty();
+    table_switch(80, flow_entry(1'b1, CCM, AES256, 2, 7, 0, 0));
+    add_ccm(80, 0, 2);
+    release_flow(80);
+
+    // XTS
+    configure_flow(81, XTS, AES256, 2, 8, 0, 0);
+    add_xts(81, 8, 64'd5);
+    release_flow(81);
+    wait_source_empty();
+    table_switch(81, flow_entry(1'b1, XTS, AES128, 2, 8, 1, 1));
+    add_xts(81, 8, 64'd6);
+    release_flow(81);
+    drain("keysize");
+  endtask
+
+  // TEST: RATES
+  // Cycles per block over the steady part of one flow's ciphertext beats in the log.
+  function automatic real cycles_per_block(int flow, int skip);
+    real times [$];
+    foreach (output_log[i])
+      if ((flow < 0 || output_log[i].id == flow) && output_log[i].user == 2'b00)
+        times.push_back(output_time[i]);
+    if (times.size() < 2 * skip + 2)
+      return 1.0e9;
+    return (times[times.size() - 1 - skip] - times[skip]) / (times.size() - 1 - 2 * skip) / period_ns;
+  endfunction
+
+  task automatic measure_rate(string name, int flow, int limit_cycles);
+    real cycles;
+    cycles = cycles_per_block(flow, 6);
+    $display("FIGURE rate_%s_mbps %0d", name, longint'(128.0 / (cycles * period_ns) * 1000.0));
+    $display("%s: %0.2f cycles a block, specified %0d", name, cycles, limit_cycles);
+    if (cycles > limit_cycles * 1.01)
+      fail($sformatf("%s takes %0.2f cycles a block, specified %0d", name, cycles, limit_cycles));
+  endtask
+
+  task automatic test_rates();
+    int flows [$];
+    load_key(4'b0001, 0, test_key(60), AES256);
+    load_key(4'b0001, 1, test_key(61), AES256);
+    load_key(4'b0001, 2, test_key(62), AES128);
+    load_key(4'b0001, 3, test_key(63), AES128);
+    configure_flow(90, XTS, AES256, 0, 0, 0, 1);
+    configure_flow(91, XTS, AES128, 0, 1, 2, 3);
+    configure_flow(92, CCM, AES256, 0, 2, 0, 0);
+    configure_flow(93, CCM, AES128, 0, 3, 2, 0);
+    for (int i = 0; i < 3; i++)
+      configure_flow(94 + i, XTS, AES256, 0, 4 + i, 1, 0);
+
+    clear_log();
+    add_xts(90, 64, 64'd1);
+    release_flow(90);
+    drain("one XTS-AES-256 flow");
+    measure_rate("xts256_flow", 90, 7);
+
+    clear_log();
+    add_xts(91, 64, 64'd2);
+    release_flow(91);
+    drain("one XTS-AES-128 flow");
+    measure_rate("xts128_flow", 91, 5);
+
+    clear_log();
+    add_ccm(92, 16, 24);
+    release_flow(92);
+    drain("one CCM AES-256 flow");
+    measure_rate("ccm256_flow", 92, 32);
+
+    clear_log();
+    add_ccm(93, 16, 24);
+    release_flow(93);
+    drain("one CCM AES-128 flow");
+    measure_rate("ccm128_flow", 93, 24);
+
+    clear_log();
+    flows = '{90, 94, 95, 96};
+    foreach (flows[i])
+      add_xts(flows[i], 48, 64'(i));
+    release_round_robin(flows, 0);
+    drain("four XTS-AES-256 flows on one lane");
+    measure_rate("xts256_lane", -1, 7);
+  endtask
+
+  // TEST: RING
+  task automatic test_ring();
+    int flows [$];
+    int last_lane_flows [$];
+    logic [31:0] status;
+    bit accepted;
+    bit busy;
+    logic [16:0] old_entry;
+    logic [16:0] new_entry;
+    int refusals_before;
+    int copies [4] = '{0, 3, 4, 5};
+    schedule_t schedule;
+
+    // TRAFFIC ON EVERY LANE
+    load_key(4'b1111, 1, test_key(70), AES256);
+    load_key(4'b1111, 2, test_key(71), AES256);
+    for (int i = 0; i < 16; i++) begin
+      configure_flow(20 + i, XTS, AES256, i % 4, i / 4, 1, 2);
+      flows.push_back(20 + i);
+    end
+    foreach (flows[i])
+      for (int unit = 0; unit < 5; unit++)
+        add_xts(flows[i], 32, 64'(16*unit + i));
+    release_round_robin(flows, 0);
+
+    // 60-WORD KEY LOAD AT FULL RING RATE
+    // Filler packets for another node keep ring_in_valid high in every cycle between the writes. Each round key
+    // is committed to four slots in a row, and the four requests fill the FIFO faster than the core drains it.
+    ring_filler_on = 1'b1;
+    refusals_before = ring_refusals;
+    schedule = expand_key(test_key(72), AES256);
+    for (int number = 0; number <= 14; number++) begin
+      write_key_data(schedule[number]);
+      foreach (copies[c])
+        commit_key(3, copies[c], number, schedule[number]);
+      ring_write(ADDRESS_FLOW + 16'(40 + number % 8), 32'(flow_entry(1'b0, XTS, AES256, 3, 8 + number % 8, 0, 2)));
+      ring_write(ADDRESS_TABLE_READ, 32'(20 + number % 16));
+    end
+    if (source_queue.size() == 0)
+      fail("traffic ended before the key load");
+    $display("FIGURE ring_refusals %0d", ring_refusals - refusals_before);
+    if (ring_refusals == refusals_before)
+      fail("no write was refused during the key load, so the FIFO never filled");
+    wait_not_pending();
+    ring_filler_on = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      configure_flow(40 + i, XTS, AES256, 3, 8 + i, copies[i % 4], 2);
+      last_lane_flows.push_back(40 + i);
+      add_xts(40 + i, 8, 64'(i));
+    end
+    release_round_robin(last_lane_flows, 0);
+    drain("ring key load");
+
+    // TABLE_READ AND STATUS
+    foreach (flows[i])
+      check_entry(flows[i], model.entries[flows[i]]);
+    check_entry(41, model.entries[41]);
+    table_write(250, flow_entry(1'b1, CCM, AES256, 3, 63, 7, 7));
+    check_entry(250, model.entries[250]);
+    table_write(250, flow_entry(1'b0, XTS, AES128, 0, 0, 0, 0));
+    check_entry(250, model.entries[250]);
+    read_status(status);
+    if (status[3:0] !== 4'b0000)
+      fail($sformatf("STATUS %h after quiet configuration", status));
+
+    // TABLE WRITE IN MID-RECORD
+    old_entry = model.entries[21];
+    new_entry = flow_entry(1'b1, XTS, AES256, 1, 0, 2, 1);
+    add_xts(21, 6, 64'd77);
+    while (lineup[21].size() > 3)
+      queue_beat(lineup[21].pop_front(), 0);
+    wait_source_empty();
+    clear_status();
+    table_write_raw(21, new_entry, busy);
+    if (!busy)
+      fail("table write to a flow in mid-record did not set flow_busy");
+    check_entry(21, old_entry);
+    ring_write(ADDRESS_STATUS, 32'h0);
+    read_status(status);
+    if (status[STATUS_FLOW_BUSY] !== 1'b1)
+      fail("writing 0 to STATUS cleared flow_busy");
+    release_flow(21);
+    wait_source_empty();
+    clear_status();
+    read_status(status);
+    if (status[STATUS_FLOW_BUSY] !== 1'b0)
+      fail("writing 1 to STATUS.flow_busy did not clear it");
+    table_write(21, new_entry);
+    check_entry(21, new_entry);
+    add_xts(21, 3, 64'd78);
+    release_flow(21);
+    drain("table write in mid-record");
+
+    // DMA HOLDS FLOW 9 UNTIL IT IS CONFIGURED
+    configure_flow(5, CCM, AES256, 1, 20, 1, 0);
+    add_ccm(5, 20, 4);
+    while (lineup[5].size() > 2)
+      queue_beat(lineup[5].pop_front(), 0);
+    wait_source_empty();
+    configure_flow(9, XTS, AES256, 2, 21, 1, 2);
+    add_xts(9, 4, 64'd9);
+    release_flow(9);
+    release_flow(5);
+    drain("flow 9 configured while flow 5 is in mid-record");
+
+    // WRITES DURING CORE RESET
+    fork
+      pulse_core_reset(400.0);
+    join_none
+    #100ns;
+    read_status(status);
+    if (status[STATUS_CORE_RESET] !== 1'b1)
+      fail("STATUS.core_reset low during a core reset");
+    ring_write_once(ADDRESS_FLOW + 16'd9, 32'(flow_entry(1'b1, XTS, AES128, 2, 21, 0, 1)), accepted);
+    if (accepted)
+      fail("FLOW write accepted while the core is in reset");
+    ring_write_once(ADDRESS_TABLE_READ, 32'd9, accepted);
+    if (accepted)
+      fail("TABLE_READ accepted while the core is in reset");
+    ring_write_once(ADDRESS_KEY_COMMIT, 32'h0, accepted);
+    if (accepted)
+      fail("KEY_COMMIT accepted while the core is in reset");
+    ring_write_once(ADDRESS_KEY_DATA, 32'h1234_5678, accepted);
+    wait_core_ready();
+    table_write(9, flow_entry(1'b1, XTS, AES256, 2, 21, 1, 2));
+    read_status(status);
+    if (status[3:0] !== 4'b0000)
+      fail($sformatf("STATUS %h after the core reset", status));
+    load_round_key_zero(4'b0100, 1, test_key(70), AES256);
+    load_round_key_zero(4'b0100, 2, test_key(71), AES256);
+    add_xts(9, 2, 64'd10);
+    release_flow(9);
+    drain("after writes during core reset");
+  endtask
+
+  // TEST: RESETS
+  task automatic start_reset_traffic(int flows [$], int records);
+    foreach (flows[i])
+      for (int r = 0; r < records; r++)
+        if (i % 2 == 0)
+          add_xts(flows[i], $urandom_range(12, 2), 64'($urandom));
+        else
+          add_ccm(flows[i], $urandom_range(30, 0), $urandom_range(8, 0));
+    release_random(1);
+  endtask
+
+  task automatic configure_reset_flows(int flows [$]);
+    foreach (flows[i])
+      configure_flow(flows[i], (i % 2 == 1) ? CCM : XTS, AES128, i % 4, i, 0, 0);
+  endtask
+
+  task automatic reload_round_key_zero();
+    load_round_key_zero(4'hf, 0, test_key(80), AES128);
+  endtask
+
+  task automatic test_resets();
+    int flows [$];
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [16:0] entry_a;
+    logic [16:0] entry_b;
+    real fall_ns;
+    real rise_ns;
+    real sent_ns;
+    int tries;
+    int carried;
+    int carried_lost;
+    int lost;
+    int refused;
+
+    load_key(4'hf, 0, test_key(80), AES128);
+    flows = '{10, 11, 12, 13, 14, 15, 16, 17};
+    configure_reset_flows(flows);
+
+    // CORE RESET IN MID-TRAFFIC
+    // Beats still queued at the reset are presented across it, so the first is taken in the first cycle after it.
+    sink_ready_percent = 70;
+    start_reset_traffic(flows, 6);
+    wait_cycles(600);
+    pulse_core_reset(37.0);
+    drain("core reset in mid-traffic");
+    $display("first beat after the core reset taken at edge %0d after rst_n rose", first_after_reset_edge);
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %h after a quiet core reset", status));
+    check_entry(12, {model.entries[12][16:1], 1'b0});
+    reload_round_key_zero();
+    configure_reset_flows(flows);
+    start_reset_traffic(flows, 2);
+    drain("after the core reset");
+
+    // RING RESET IN MID-TRAFFIC
+    clear_status();
+    ring_write(ADDRESS_TABLE_READ, 32'd12);
+    start_reset_traffic(flows, 6);
+    ring_filler_on = 1'b1;
+    wait_cycles(500);
+    fork
+      pulse_ring_reset(26.0);
+      begin
+        #10ns;
+        read_status(status);            // queued in the reset, so it goes out in the first cycle after it
+      end
+    join
+    ring_filler_on = 1'b0;
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %h in the first read after a ring reset", status));
+    ring_read(ADDRESS_READ_DATA, value);
+    if (value !== 32'h0)
+      fail($sformatf("READ_DATA %h after a ring reset", value));
+    drain("ring reset in mid-traffic");
+    configure_flow(18, XTS, AES128, 2, 30, 0, 0);
+    add_xts(18, 3, 64'd18);
+    release_flow(18);
+    drain("after the ring reset");
+
+    // MINIMUM LENGTHS
+    pulse_core_reset(20.0);
+    wait_core_ready();
+    reload_round_key_zero();
+    configure_flow(10, XTS, AES128, 2, 0, 0, 0);
+    add_xts(10, 2, 64'd1);
+    release_flow(10);
+    drain("after a 20 ns core reset");
+    pulse_ring_reset(20.0);
+    wait_ring_ready();
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %h after a 20 ns ring reset", status));
+    fork
+      pulse_core_reset(20.0);
+      pulse_ring_reset(20.0);
+    join
+    wait_ring_ready();
+    wait_core_ready();
+    reload_round_key_zero();
+    configure_flow(11, CCM, AES128, 1, 1, 0, 0);
+    add_ccm(11, 14, 2);
+    release_flow(11);
+    drain("after both resets at 20 ns");
+
+    // CORE RESET IN EACH CYCLE OF A RING-TO-CORE TRANSFER
+    // Each pass writes entry B over entry A and resets the core a nanosecond later than the last pass.
+    // A write that was taken and not lost must have been carried out, and a lost one must leave entry A.
+    entry_a = flow_entry(1'b0, XTS, AES128, 1, 11, 3, 4);
+    entry_b = entry_readback(flow_entry(1'b1, CCM, AES256, 2, 22, 5, 6));
+    carried = 0;
+    carried_lost = 0;
+    lost = 0;
+    refused = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      ring_write(ADDRESS_FLOW + 16'd99, 32'(entry_a));
+      wait_not_pending();
+      clear_status();
+      wait_ring_ready();
+      @(posedge ring_clk);
+      fork
+        ring_write(ADDRESS_FLOW + 16'd99, 32'(entry_b));
+        begin
+          #(offset * period_ns * 1.0ns);
+          pulse_core_reset(20.0);
+        end
+      join
+      fall_ns = core_fall_ns;
+      rise_ns = core_rise_ns;
+      sent_ns = last_accepted_sent_ns;
+      tries = last_write_tries;
+      wait_core_ready();
+      wait_not_pending();
+      read_status(status);
+      table_read(99, value);
+      if (tries > 1)
+        refused++;
+      if (value[16:1] === entry_b[16:1] && status[STATUS_LOST] === 1'b0) begin
+        carried++;
+        if (value[0] === 1'b0 && sent_ns > fall_ns)
+          fail($sformatf("offset %0d: write sent at %0.1f ns, in the reset from %0.1f ns, was carried out before it",
+                         offset, sent_ns, fall_ns));
+        if (value[0] === 1'b1 && sent_ns + 5.003 < rise_ns)
+          fail($sformatf("offset %0d: write sent at %0.1f ns, before the reset ended at %0.1f ns, was carried out after it",
+                         offset, sent_ns, rise_ns));
+      end else if (value[16:1] === entry_a[16:1] && status[STATUS_LOST] === 1'b1 && value[0] === 1'b0) begin
+        lost++;
+      end else if (value[16:1] === entry_b[16:1]) begin
+        // Carried out, but its completion was still crossing back when the reset came.
+        carried_lost++;
+      end else if (value[16:1] === entry_a[16:1]) begin
+        fail($sformatf("offset %0d: write sent at %0.1f ns was dropped, with STATUS %h (reset %0.1f to %0.1f ns)",
+                       offset, sent_ns, status, fall_ns, rise_ns));
+      end else begin
+        fail($sformatf("offset %0d: READ_DATA %h is neither entry, after a write sent at %0.1f ns (reset %0.1f to %0.1f ns)",
+                       offset, value, sent_ns, fall_ns, rise_ns));
+      end
+    end
+    $display("FIGURE reset_sweep_carried %0d", carried);
+    $display("FIGURE reset_sweep_lost %0d", lost);
+    $display("FIGURE reset_sweep_carried_lost %0d", carried_lost);
+    $display("FIGURE reset_sweep_refused %0d", refused);
+    if (lost == 0)
+      fail("no pass of the sweep caught a request in flight");
+  endtask
+
+  // WATCHDOG
+  // Limits in microseconds of simulated time at a 1 ns clock. They are not scaled below 1 ns, because the ring
+  // part of a run keeps its own clock.
+  function automatic real watchdog_us(string name);
+    case (name)
+      "ccm": return 250.0;
+      "workload", "quarter", "mixed", "keys", "ring", "resets": return 80.0;
+      default: return 40.0;
+    endcase
+  endfunction
+
+  // MAIN
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "vectors";
+    fork
+      begin
+        #(watchdog_us(test_name) * (period_ns > 1.0 ? period_ns : 1.0) * 1.0us);
+        $display("BENCH FAIL watchdog: %s did not end in time", test_name);
+        $finish;
+      end
+    join_none
+    #20.3ns;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_ring_ready();
+    wait_core_ready();
+
+    case (test_name)
+      "workload": test_throughput(1'b0);
+      "quarter": test_throughput(1'b1);
+      "idle": test_idle();
+      "vectors": test_vectors();
+      "ccm": test_ccm();
+      "mixed": test_mixed();
+      "keys": test_keys();
+      "keysize": test_keysize();
+      "rates": test_rates();
+      "ring": test_ring();
+      "resets": test_resets();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+
+    // END OF RUN
+    wait_source_empty();
+    wait_cycles(100);
+    if (model.expected.size() != 0)
+      fail($sformatf("%0d expected output beats never came", model.expected.size()));
+    foreach (lineup[flow])
+      if (lineup[flow].size() != 0)
+        fail($sformatf("flow %0d has beats that were never sent", flow));
+    errors += input_failures + output_failures;
+    $display("%s: %0d beats in, %0d beats out, %0d ring packets, %0d refused writes, %0.1f ns", test_name,
+             input_beats, output_beats, ring_packets, ring_refusals, now_ns());
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
