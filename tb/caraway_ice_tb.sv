@@ -1283,6 +1283,8 @@ module caraway_ice_tb;
     check_entry(250, model.entries[250]);
     table_write(250, flow_entry(1'b0, XTS, AES128, 0, 0, 0, 0));
     check_entry(250, model.entries[250]);
+    table_write(251, flow_entry(1'b1, XTS, AES256, 3, 63, 7, 7));
+    check_entry(251, model.entries[251]);
     read_status(status);
     if (status[3:0] !== 4'b0000)
       fail($sformatf("STATUS %h after quiet configuration", status));
@@ -1508,6 +1510,9 @@ module caraway_ice_tb;
       end else if (value[16:1] === entry_b[16:1]) begin
         // Carried out, but its completion was still crossing back when the reset came.
         carried_lost++;
+        if (value[0] !== 1'b0)
+          fail($sformatf("offset %0d: write sent at %0.1f ns is marked lost, yet was carried out after the reset",
+                         offset, sent_ns));
       end else if (value[16:1] === entry_a[16:1]) begin
         fail($sformatf("offset %0d: write sent at %0.1f ns was dropped, with STATUS %h (reset %0.1f to %0.1f ns)",
                        offset, sent_ns, status, fall_ns, rise_ns));
