@@ -156,10 +156,10 @@ ci-lock:
 	signoff lock
 
 ci-bench-lane:
-	signoff run signoff/ice_lane.toml --only lock,design,bench -j $(THREADS) --out $(RUNS_DIR)/ci-ice_lane-bench
+	signoff run signoff/ice_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(RUNS_DIR)/ci-ice_lane-bench
 
 ci-bench-top:
-	signoff run signoff/caraway_ice.toml --only lock,design,bench -j $(THREADS) --out $(RUNS_DIR)/ci-caraway_ice-bench
+	signoff run signoff/caraway_ice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(RUNS_DIR)/ci-caraway_ice-bench
 
 ci-model: model
 

@@ -30,3 +30,8 @@ top_place,placement,-118.2,-637.6,-6.9,0,,
 top_clock,clock tree,4.9,0.0,6.7,,,
 top_route,detailed route,,,,0,1669,
 lane_final_signoff,sign-off,54.9,0.0,11.6,,0,5633
+top_upright_place,placement,26.4,0.0,-5.8,0,,2634
+top_upright_clock,clock tree,-33.3,-60.7,6.8,,,
+top_upright_route,detailed route,-31.2,-131.5,10.7,0,0,
+top_upright_final,repair round,16.4,0.0,10.6,,0,3120
+top_upright_layout_signoff,sign-off,21.3,0.0,10.0,,,3120

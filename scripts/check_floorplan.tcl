@@ -225,20 +225,20 @@ foreach macro $macros {
   if {$level eq "caraway_ice" && $master eq "ice_lane"} {
     lappend lanes [list $name $orient $mx0 $my0 $mx1 $my1]
   }
-  if {$level eq "ice_lane"} {
+  if {[string match fakeram* $master]} {
     if {$orient ni {R0 MY}} {
-      fail "$name: $master turned $orient; lane SRAMs stand upright (R0 or MY)"
+      fail "$name: $master turned $orient; SRAMs stand upright (R0 or MY)"
       continue
     }
     # The pin edge must face logic: a channel in front of it, clear of other
-    # macros and inside the lane.
+    # macros and inside the die.
     if {$orient eq "R0"} {
       set front [list [expr {$mx0 - $sram_pin_channel}] $my0 $mx0 $my1]
     } else {
       set front [list $mx1 $my0 [expr {$mx1 + $sram_pin_channel}] $my1]
     }
     if {[lindex $front 0] < [lindex $die_box 0] - 0.001 || [lindex $front 2] > [lindex $die_box 2] + 0.001} {
-      fail "$name: its pin edge has less than $sram_pin_channel um to the lane boundary"
+      fail "$name: its pin edge has less than $sram_pin_channel um to the die edge"
     }
     foreach other $macros {
       if {$other ne $macro && [boxes_overlap $front [box_of $other]]} {

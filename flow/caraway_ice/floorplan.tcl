@@ -6,14 +6,20 @@ read_verilog $netlist
 link_design $design
 
 # OUTLINE
-# Two lanes and a channel across, two lanes and the spine up.
+# Two lanes and a channel across. Up the die, two lanes and the spine, which
+# holds the upright 84 um data SRAMs: a halo below them rounded up to the SRAM
+# pin grid, the SRAM, and a halo above it, in whole rows.
 set lane_master_db [[ord::get_db] findMaster $lane_master]
 set lane_width [expr {[$lane_master_db getWidth] / 1000.0}]
 set lane_height [expr {[$lane_master_db getHeight] / 1000.0}]
+set data_height [expr {[[[ord::get_db] findMaster $data_master] getHeight] / 1000.0}]
+set sram_floor [snap_up $sram_halo $sram_pin_grid]
+set spine_height [snap_up [expr {$sram_floor + $data_height + $sram_halo}] 0.27]
 set die_width [snap_up [expr {$lane_channel_x + $lane_width}] 0.054]
 set die_height [expr {2 * $lane_height + $spine_height}]
 set spine_bottom $lane_height
 set spine_top [expr {$lane_height + $spine_height}]
+puts "floorplan: spine $spine_height um, die $die_width x $die_height um"
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 source $platform_dir/openRoad/make_tracks.tcl
@@ -43,23 +49,46 @@ foreach inst [find_macros $data_master *] {
   set sram_of(data$index) $inst
   incr index
 }
+set x 0
 foreach entry $spine_srams {
-  lassign $entry role side x
+  lassign $entry role orient west place
   set inst $sram_of($role)
   set master [$inst getMaster]
-  set height [expr {[$master getWidth] / 1000.0}]
-  if {$side eq "north"} {
-    set y [snap_down [expr {$spine_top - $height}] 0.27]
-    set orient R90
+  set width [expr {[$master getWidth] / 1000.0}]
+  set height [expr {[$master getHeight] / 1000.0}]
+  # Obstructions a few nm apart break the spacing rule on M1 to M4.
+  if {$west eq "back"} {
+    set x [snap_up [expr {$x + 2 * $sram_halo}] 0.054]
   } else {
-    set y [snap_up $spine_bottom 0.27]
-    set orient R270
+    set x [snap_up $west 0.054]
   }
-  place_fixed_macro $inst [snap_up $x 0.054] $y $orient
-  foreach layer $sram_access_layers {
-    align_pins_to_tracks $inst $layer
+  if {$place eq "south"} {
+    set y [expr {$spine_bottom + $sram_floor}]
+  } else {
+    set y [snap_down [expr {$spine_bottom + ($spine_height - $height) / 2}] $sram_pin_grid]
   }
+  place_fixed_macro $inst $x $y $orient
+  align_pins_to_tracks $inst M4
   puts "floorplan: $role [$inst getName] at $x $y $orient"
+  set x [expr {$x + $width}]
+}
+
+# PIN MOUTHS
+# A soft blockage in front of each pin edge keeps global placement from packing
+# cells where the SRAM wires fan out. It is soft because taps stand in it.
+foreach entry $spine_srams {
+  set inst $sram_of([lindex $entry 0])
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] / 1000.0}]
+  set x_max [expr {[$box xMax] / 1000.0}]
+  set y_min [expr {[$box yMin] / 1000.0}]
+  set y_max [expr {[$box yMax] / 1000.0}]
+  if {[$inst getOrient] eq "R0"} {
+    set mouth [list [expr {$x_min - $sram_halo - $sram_mouth_depth}] $y_min [expr {$x_min - $sram_halo}] $y_max]
+  } else {
+    set mouth [list [expr {$x_max + $sram_halo}] $y_min [expr {$x_max + $sram_halo + $sram_mouth_depth}] $y_max]
+  }
+  create_blockage -region $mouth -soft
 }
 
 # TAPS AND HALOS
@@ -90,13 +119,43 @@ set blocked [strap_stretches $m7_strap $die_width 1.0]
 set channel_middle [expr {($lane_width + $lane_channel_x) / 2}]
 place_port_row {clk rst_n ring_clk ring_rst_n} south [expr {$channel_middle - 3.0}] 1.0 $south_pin_layer $pin_depth $blocked
 
+# Lane n's chains are scan ports 4n to 4n + 3. Their functional budget leaves
+# about 140 ps from the port to the early lane clock, and no buffer can stand
+# over a lane, so each lane's ports sit right below its own scan pins and their
+# wires run straight north. Of two lanes in a column, the north one takes the
+# ports to the west.
+proc lane_scan_ports {index} {
+  set ports {}
+  foreach bus {scan_in scan_out} {
+    for {set chain 0} {$chain < 4} {incr chain} {
+      lappend ports "$bus\[[expr {4 * $index + $chain}]\]"
+    }
+  }
+  return $ports
+}
+
+foreach inst $lanes index {0 1 2 3} {
+  lassign [[$inst findITerm {scan_in[0]}] getAvgXY] found scan_x scan_y
+  set scan_x [expr {$scan_x / 1000.0}]
+  if {$index < 2} {
+    place_port_row [lane_scan_ports $index] south [expr {$scan_x - 1.0}] -$south_pin_pitch $south_pin_layer $pin_depth $blocked
+  } else {
+    place_port_row [lane_scan_ports $index] south [expr {$scan_x + 1.0}] $south_pin_pitch $south_pin_layer $pin_depth $blocked
+  }
+}
+
 set ring_ports {}
 foreach bus {ring_in_valid ring_in_data ring_out_valid ring_out_data} {
   lappend ring_ports {*}[port_bits $bus]
 }
 place_port_row $ring_ports south [expr {$lane_width - 2.0}] -$south_pin_pitch $south_pin_layer $pin_depth $blocked
 
-set test_ports [concat scan_en [port_bits scan_in] [port_bits scan_out]]
+set test_ports [list scan_en]
+foreach bus {scan_in scan_out} {
+  for {set chain 16} {$chain < 20} {incr chain} {
+    lappend test_ports "$bus\[$chain\]"
+  }
+}
 place_port_row $test_ports south [expr {$lane_channel_x + 2.0}] $south_pin_pitch $south_pin_layer $pin_depth $blocked
 
 # TEST ENABLES

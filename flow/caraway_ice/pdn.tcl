@@ -47,11 +47,10 @@ define_pdn_grid -name lane -macro -cells $lane_master -grid_over_boundary
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM GRID
-# The spine SRAMs are turned, so their M4 supply bars run parallel to the M5
-# straps; stacked vias take them up to the M6 straps that cross them.
-define_pdn_grid -name sram -macro -cells [list $data_master $tag_master] -orient {R90 R270 MXR90 MYR90} \
-  -halo [lrepeat 4 $sram_halo]
-add_pdn_connect -grid sram -layers {M4 M6}
+# The SRAM supply pins are M4 bars across the macro; the M5 straps that pass
+# over it take them by V4.
+define_pdn_grid -name sram -macro -cells [list $data_master $tag_master] -halo [lrepeat 4 $sram_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 check_power_grid -net VDD

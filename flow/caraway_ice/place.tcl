@@ -38,8 +38,45 @@ foreach {mode sdc} $modes {
   unset_case_analysis [get_ports $scan_enable_port]
 }
 buffer_ports -buffer_cell $port_buffer
+
+# SOUTH PORT BUFFERS
+# No cell can stand over a lane, and the legalizer put the buffer of a port
+# below a lane into the channel, so that its wire ran along the spine, down the
+# channel and back. Each such buffer goes to the foot of the spine right above
+# its port, and the wire between them is kept as one straight run north on M7.
+set block [ord::get_db_block]
+set lane_db [[ord::get_db] findMaster $lane_master]
+set spine_foot [$lane_db getHeight]
+set channel_west [$lane_db getWidth]
+set channel_east [expr {round($lane_channel_x * [$block getDbUnitsPerMicron])}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] != 0 || ($x > $channel_west && $x < $channel_east)} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  $buffer setLocation [expr {$x / $site_width * $site_width}] $spine_foot
+  $net setDoNotTouch 1
+  incr moved
+}
+detailed_placement
+puts "place: $moved south port buffers at the foot of the spine"
+
 repair_design
 read_modes $modes
+
+# Each lane's response valid returns as its ready through the arbiter, about
+# 120 um each way across the spine, so setup is repaired here already.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
 detailed_placement

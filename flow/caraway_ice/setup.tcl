@@ -54,23 +54,30 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # FLOORPLAN
 set lane_master ice_lane
 set lane_channel_x 159.84               ;# lane 1 and 3 origin; a 9.83 um channel, on the 0.432 um grid of sites and M5 tracks
-set spine_height 40.5                   ;# 150 rows
 set sram_halo 1.08
+set sram_pin_grid 2.16                  ;# SRAM pins sit on M4 tracks with the origin on a multiple of the row and M4 pitch
+set sram_pin_channel 10.0
+set sram_mouth_depth 3.24
 set tap_distance 25
 
 set data_master fakeram_256x128
 set tag_master fakeram7_256x32
-set sram_access_layers {M5 M4}         ;# the turned SRAMs' pins sit on tracks of both
 set flow_table_pattern *flow*           ;# the other two 256x32 are the reorder tags, in name order
 
-# Along the spine: SRAM role, side, west edge. Each bank's tag SRAM stands
-# across the spine from its data SRAM, since the egress reads both at once.
+# West to east along the spine: SRAM role, orientation, west edge ("back" puts
+# it back to back with the SRAM before, their two halos apart), and height
+# (against the south edge or centred).
+# The flow table faces the formatter and dispatcher, with the ingress behind it.
+# Each tag SRAM stands back to back with its data SRAM, and the two data SRAMs
+# face each other across the reorder channel, which holds both banks' ports.
+# The cluster fills the gap between the request and response pins of lanes 1
+# and 3, and the egress takes the east end.
 set spine_srams {
-  {flow_table south 20.0}
-  {data0 north 126.0}
-  {data1 north 212.0}
-  {tag0 south 168.0}
-  {tag1 south 212.0}
+  {flow_table MY 24.0 south}
+  {tag0 R0 199.8 middle}
+  {data0 MY back south}
+  {data1 R0 252.0 south}
+  {tag1 MY back middle}
 }
 
 # PINS
@@ -106,7 +113,7 @@ set clock_cluster_diameter 40
 set clock_slew_limit 60                 ;# ps, the kit's limit at the clock pins of registers, met at SS
 set clock_slew_target 50                ;# ps; aimed at 60 the tree left 62 at a register
 set clock_buffer_distance 40            ;# um; longer trunks across the spine reached 160 ps
-set setup_margin 0
+set setup_margin 20                     ;# ps; extraction after the route took up to 20 ps more than the routed estimate
 set hold_margin 0
 
 # ROUTING

@@ -47,7 +47,9 @@ proc drives_block {net} {
 # Gives each detached clock pin a buffer of its own, driven from the same net as
 # the nearest leaf of the register tree that grew from the pin's own net, so
 # the macro is clocked with the registers around it. A leaf buffer loaded with
-# a macro's clock pin as well slowed its registers' edges past the limit.
+# a macro's clock pin as well slowed its registers' edges past the limit. The
+# buffer stands halfway between that leaf and the macro, since a wire of 50 um
+# on either side alone took the edges at the leaf or at the macro to 100 ps.
 proc hang_on_nearest_leaf {detached buffer} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
@@ -84,7 +86,8 @@ proc hang_on_nearest_leaf {detached buffer} {
     [$twin findITerm A] connect [[$best findITerm A] getNet]
     [$twin findITerm Y] connect $twin_net
     [$inst findITerm $pin] connect $twin_net
-    $twin setLocation $x $y
+    lassign [$best getLocation] best_x best_y
+    $twin setLocation [expr {($best_x + $x) / 2}] [expr {($best_y + $y) / 2}]
     $twin setPlacementStatus PLACED
     puts [format "clock: %s/%s on %s, beside %s (%.1f um away)" [$inst getName] $pin [$twin getName] [$best getName] \
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
