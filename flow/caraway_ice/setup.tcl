@@ -113,7 +113,7 @@ set clock_cluster_diameter 40
 set clock_slew_limit 60                 ;# ps, the kit's limit at the clock pins of registers, met at SS
 set clock_slew_target 50                ;# ps; aimed at 60 the tree left 62 at a register
 set clock_buffer_distance 40            ;# um; longer trunks across the spine reached 160 ps
-set setup_margin 20                     ;# ps; extraction after the route took up to 20 ps more than the routed estimate
+set setup_margin 20                     ;# ps; slack moved by 15 to 45 ps between the global route estimate and extraction
 set hold_margin 0
 
 # ROUTING
