@@ -9,13 +9,13 @@ design's own hazards), recomputed its budgets, and reported only faults that
 they could show, each with its failing case. The plan was then fixed.
 
 The fixed plan was reviewed again in the same way. A case of that second review
-is entered only where it held for the plan. Six held, and each was fixed. The
-later change of the lane's response buffer had the same review.
+is entered only where it held for the plan. Six held, and each was fixed.
 
-The table keeps the result. The first fifteen rows come from the first review,
-the next six from the second, and the last from the review of the response
-buffer. Where a run still has to be made by the flow, the row names its record
-in runs/.
+The table keeps the result. The first fifteen rows come from the first review
+and the next six from the second. The last three are changes that the
+implementation forced (the lane's response buffer, the upright spine SRAMs and
+the meaning of ``STATUS.lost``). They have not yet had a review of their own,
+which later architecture changes need, and that review is open.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +196,20 @@ in runs/.
      - The lane reserves a buffer entry when it issues an op that gives a
        response, and the buffer is deeper.
      - ``+test=mixed`` (back-pressure on the output)
+   * - The top's SRAMs, turned 90 degrees to fit a 40 um spine, have 24 nm M4
+       pins on an edge parallel to M4. The router can reach each only by a via
+       whose M4 landing runs into the macro's blockage and supply bars: 1,669
+       violations were left at those pins and extraction refused the layout.
+     - serious
+     - Every spine SRAM stands upright (R0 or MY) with its pin edge facing
+       logic, and the spine grows to 87.48 um. The die grows from
+       310 x 235 um to 309.85 x 281.88 um.
+     - The runs/ record of the upright spine SRAMs, and the floorplan check,
+       which holds the top's SRAMs to the lane's orientation rules
+   * - A request whose completion is still crossing back to the ring when the
+       core resets cannot be told apart from one that was dropped, so a
+       ``lost`` bit that claims "not carried out" is sometimes wrong.
+     - minor
+     - ``lost`` now means "may not have been carried out"; every request is
+       safe to repeat, and software repeats its last requests.
+     - ``+test=resets`` (reset sweep over a ring-to-core transfer)

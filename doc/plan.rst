@@ -109,24 +109,28 @@ The 400 um2 left over pays for halos of about 1 um on the SRAM sides that face
 cells. The hold buffers are there because the SRAM models ask for about 50 ps of
 hold on every input at every corner, which takes several buffers an input.
 
-The top SRAMs are too tall for the spine when upright, so we turn them by 90
-degrees (R90 or R270, chosen so that the pins face the logic). Their pins are
-288 nm and 528 nm apart, which leaves room for a via on each.
+The top SRAMs stand upright too (R0 or MY). We first turned them by 90 degrees
+to fit a 40 um spine, reasoning that their pins, 288 nm and 528 nm apart, left
+room for a via on each. The trial route showed otherwise: a 24 nm M4 pin on an
+edge parallel to M4 can only be reached by a via whose M4 landing runs into the
+macro's own blockage and supply bars, and 1,669 router violations were left at
+those pins. The spine therefore grows to hold the 84 um data SRAMs upright.
 
 ===================  ============  ============  ========  ============
 SRAM                 um            count         um2 each  orientation
 ===================  ============  ============  ========  ============
 ``fakeram7_64x256``  33.25 x 46.8  12, 3 a lane  1,556     R0 or MY
-``fakeram_256x128``  16.72 x 84.0  2             1,404     R90 or R270
-``fakeram7_256x32``  8.36 x 42.0   3             351       R90 or R270
+``fakeram_256x128``  16.72 x 84.0  2             1,404     R0 or MY
+``fakeram7_256x32``  8.36 x 42.0   3             351       R0 or MY
 ===================  ============  ============  ========  ============
 
-The spine is about 40 x 310 um (12,400 um2). Its SRAMs take 3,862 um2, which
-leaves 8,538 um2. At the lane's mean of about 0.12 um2 an instance, the top's
-13,000 instances need about 1,570 um2, so the spine has room for the buffers of
-the buses that cross it. Two rows of two lanes with a 10 um channel give a width
-of 2 x 150 + 10 = 310 um, and two lanes and the spine give a height of
-2 x 77 + 40 = 194 um. We start the die at 310 x 194 um.
+The spine height follows from the data SRAM: a halo of 1.08 um below it,
+rounded up to 2.16 um so that the SRAM pins sit on M4 tracks, the 84 um SRAM
+and a 1.08 um halo above it give 87.24 um, or 87.48 um in whole rows. The
+spine is then 87.48 x 309.85 um (27,106 um2). Its SRAMs take 3,862 um2, which
+leaves 23,244 um2 for the top's logic, about 3,100 um2 of cells after layout.
+Two rows of two lanes with a 9.83 um channel give a width of 309.85 um, and
+two lanes of 97.2 um (see below) and the spine give a height of 281.88 um.
 
 Pins
 ~~~~
@@ -176,6 +180,16 @@ Note that the two figures do not give the same lane. At 0.12 um2 an instance,
 48,000 instances are about 5,800 um2 of cells and need about 15,000 um2 of lane
 at 56%. If synthesis lands near that figure, the lane outline and the die grow
 with it.
+
+The first synthesis gave 26,199 cells and 4,400 um2 of cells a lane (7,510
+flops), and 12,072 cells and 1,890 um2 at the top. At 77 um the floorplanned
+lane stood at 72%, so the lane keeps its width and grows to 150 x 97.2 um:
+about 5,020 um2 of cells at placement at 56%, 4,668 um2 of SRAM and about
+880 um2 of halos and pin mouths. After the tree, repair and routing the lane
+holds 5,633 um2 of cells and 32,613 placed instances, and the top 3,120 um2 and
+21,467. Four lanes and the top then place about 152,000 instances, against the
+requirement's estimate of 109,000; the difference is clock and hold buffers and
+the scan flops' larger cells, not added logic.
 
 Timing budgets
 --------------
@@ -339,11 +353,13 @@ In the top:
 * The west part of the spine holds ingress, flow table, formatter and
   dispatcher, with the flow table SRAM on the south edge, pins north.
 * The middle holds the ring node, the handshake and the clock root.
-* The reorder data SRAMs lie end to end on the north edge of the east part (R90,
-  pins south) and the tag SRAMs on the south edge (R270, pins north). The
-  arbiter and the egress sit between them.
-* Wires from lanes 1 and 3 reach the spine's logic over these SRAMs on M5 and
-  M7. The SRAMs block only M1 to M4.
+* The reorder cluster starts at x = 199.8 um: tag 0 (R0) and data 0 (MY), a
+  27 um reorder channel, then data 1 (R0) and tag 1 (MY). The data SRAMs face
+  each other across the channel, which holds both banks' write and read ports.
+  The cluster fills the gap between the request pins and the response pins of
+  lanes 1 and 3. The egress sits at the east end.
+* The flow table SRAM stands at x = 24 um on the south edge (MY), its pins
+  facing the formatter and dispatcher.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -352,8 +368,8 @@ Layers and power grid
 * The lane grid is M1 and M2 rails with M5 and M6 straps. Its supply pins are
   on M6.
 * The top adds M7 straps that land on the lane supply pins, and an M8 and M9
-  mesh fed from a 50 um bump array with VDD and VSS alternating. That is about
-  24 bump sites over the die, 12 a rail.
+  mesh fed from a 50 um bump array with VDD and VSS alternating. That is 36
+  bump sites (6 x 6) over the die, 18 a rail.
 * Each bump is modelled as the M9 points under a 16 um pad. Each rail's nearest
   bumps are 71 um apart (50 um times the square root of 2), and M9 is 0.4 ohm a
   square, so the mesh needs wide M8 and M9 straps. An early IR run on this
@@ -375,7 +391,8 @@ total                                     about 95 (96.5 from the
 ========================================  ===========================
 
 The SRAM figures are the requirement's, with every macro counted as enabled
-every cycle. Over 310 x 194 um (0.060 mm2) the total is about 1.6 W/mm2. Every
+every cycle. Over 310 x 194 um (0.060 mm2) the total was about 1.6 W/mm2; over the die as
+built, 309.85 x 281.88 um (0.087 mm2), it is about 1.1 W/mm2. Every
 figure that rests on this assumed SRAM power is an estimate, and the first
 routed run replaces the rest.
 

@@ -1,4 +1,4 @@
-include = "signoff/caraway_ice.limits.toml"
+include = ["signoff/caraway_ice.limits.toml", "signoff/caraway_ice.bumps.toml"]
 design = "designs/caraway_ice.json"
 
 [files]
@@ -44,12 +44,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken through a two-flop synchronizer in both clock domains"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the resets reach no flop"
 
 [[crossing]]
 scheme = "synchroniser"
