@@ -51,7 +51,9 @@ Stimulus and checking
   accepted. Table writes are applied to the model once ``STATUS.pending`` reads
   low after their acceptance, and no header of that flow is sent meanwhile.
   Round keys are applied when their ``KEY_COMMIT`` is accepted, while every flow
-  of the slot is disabled.
+  of the slot is disabled. A core reset sets round key 0 of every slot to zero
+  in the model, because the specification lists it among the state that the
+  core reset clears.
 * The ring master sends a write to the node only after the previous one has
   come back accepted, and resends a refused one. Reads and filler packets for
   another node (node 2) may go out in between. Every returned packet is matched
@@ -161,9 +163,13 @@ sections of the Caraway-ICE interface that each run covers.
        interleaved, with error records of every kind among them (disabled and
        never-written flows, bad AAD and payload lengths, short AAD, XTS header
        alone). The output is ready in 60% of cycles and stalls for up to 1,500
-       cycles, which fills the reorder buffer.
+       cycles, which fills the reorder buffer. Then 640 short XTS and CCM
+       records (one to three XTS blocks, or an AAD of up to 30 bytes and up to
+       two CCM blocks) on eight slots of every lane, randomly interleaved, so
+       that context words leaving the loop and those of entering blocks keep
+       the words of several slots in a lane's context write buffers at once.
      - review (error records, context halves, AAD position, response
-       buffer)
+       buffer), context write buffer
    * - ``keys``
      - Four XTS flows with four key slots of one lane in the loop at once. A new
        slot and a reloaded slot are written under full traffic on the other
@@ -189,8 +195,12 @@ sections of the Caraway-ICE interface that each run covers.
        taken in the first cycle after the reset. A ring reset in mid-traffic
        with words sent during it and a read queued for the first cycle after
        it. Both resets at 20 ns alone and together. A core reset started in
-       each nanosecond of a ring-to-core table write, in 48 passes.
-     - review (lane reset), specification (resets)
+       each nanosecond of a ring-to-core table write, in 48 passes. Then every
+       key slot of lane 2 is loaded with a whole AES-128 key and used, and used
+       again after a core reset and a load of round keys 1 to 10 alone. Round
+       key 0 must then be zero in every slot, so a reset that leaves it set
+       and a write of another round key that reaches it both show.
+     - review (lane reset), specification (resets, loading keys)
    * - ``rates``
      - One XTS-AES-256, XTS-AES-128, CCM AES-256 and CCM AES-128 flow, each
        alone, and four XTS-AES-256 flows on one lane. The cycles per block over
@@ -299,9 +309,9 @@ Results
      -
    * - ``mixed``
      - pass
-     - pass
-     - 19 us
-     - at most 521 output beats outstanding
+     - not rerun
+     - 26 us
+     - at most 522 output beats outstanding
    * - ``keys``
      - pass
      - pass
@@ -314,8 +324,8 @@ Results
      - ``ring_refusals`` 66
    * - ``resets``
      - pass
-     - pass
-     - 20 us
+     - not rerun
+     - 31 us
      - sweep: 23 carried, 20 lost, 5 carried and marked lost (18, 25 and 5 in
        the event simulator, whose random traffic differs)
    * - ``rates``
@@ -331,7 +341,8 @@ Results
 
 All eleven runs take about 5 s of Verilator run time together, and the Verilator
 build takes several minutes. The ``ccm`` run is the longest, because an AAD of
-0xfeff bytes is 4,081 chained MAC blocks.
+0xfeff bytes is 4,081 chained MAC blocks. The ``mixed`` and ``resets`` runs have
+not been repeated in the event simulator since their last phases were added.
 
 Notes on the results
 ~~~~~~~~~~~~~~~~~~~~
@@ -349,3 +360,12 @@ Not covered
 * A table write and a header of the same flow in one cycle cannot be aimed at
   from the ports, because the ring-to-core latency is not specified.
 * Scan is not exercised here. ``scan_en`` and ``scan_in`` are held low.
+* The lane clock gate saves power only, and no port shows it. An enable held
+  high keeps the lane clock running while it is idle, and a lane that reports
+  itself busy while idle does the same. A lane that drops ``busy`` while its
+  context write buffer still holds words stops its clock with the words
+  buffered. Lookups read them from the buffer, and they drain when the lane
+  wakes for its next op. A core reset drops them, but it also ends every
+  record that could read them, and the next record of a slot writes its
+  context anew at its header. Such faults show only in the power of the
+  ``idle`` run.

@@ -662,6 +662,17 @@ module caraway_ice_tb;
     end
   endtask
 
+  // Loads one expanded key into slots 0 to SLOTS-1 of a lane, from round key FIRST on.
+  task automatic load_key_slots(int lane, int slots, logic [255:0] key, bit aes256, int first = 0);
+    schedule_t schedule;
+    schedule = expand_key(key, aes256);
+    for (int number = first; number <= (aes256 ? 14 : 10); number++) begin
+      write_key_data(schedule[number]);
+      for (int slot = 0; slot < slots; slot++)
+        commit_key(lane, slot, number, schedule[number]);
+    end
+  endtask
+
   // A core reset clears round key 0 alone, and keys 1 to 14 stay in the key store.
   task automatic load_round_key_zero(logic [3:0] lanes, int slot, logic [255:0] key, bit aes256);
     schedule_t schedule;
@@ -1050,6 +1061,32 @@ module caraway_ice_tb;
     sink_ready_percent = 100;
     $display("mixed: %0d payload, %0d tag and %0d error beats expected, at most %0d outstanding",
              model.payload_beats, model.tag_beats, model.error_beats, expected_peak);
+
+    // SHORT RECORDS ON EIGHT SLOTS OF EVERY LANE
+    // Context words leaving the loop and those of entering blocks meet in the write buffers of each lane,
+    // so that a buffer often holds the words of several slots.
+    flows.delete();
+    kinds.delete();
+    for (int i = 0; i < 32; i++) begin
+      kind = i % 4;
+      flows.push_back(20 + i);
+      kinds.push_back(kind);
+      case (kind)
+        0: configure_flow(20 + i, XTS, AES128, i / 8, 20 + i % 8, 0, 0);
+        1: configure_flow(20 + i, XTS, AES256, i / 8, 20 + i % 8, 1, 2);
+        2: configure_flow(20 + i, CCM, AES128, i / 8, 20 + i % 8, 0, 0);
+        default: configure_flow(20 + i, CCM, AES256, i / 8, 20 + i % 8, 2, 0);
+      endcase
+    end
+    for (int r = 0; r < 640; r++) begin
+      pick = $urandom_range(31, 0);
+      if (kinds[pick] < 2)
+        add_xts(flows[pick], $urandom_range(3, 1), 64'($urandom));
+      else
+        add_ccm(flows[pick], ($urandom_range(1, 0) == 0) ? 0 : $urandom_range(30, 1), $urandom_range(2, 0));
+    end
+    release_random(1);
+    drain("short records on every lane");
   endtask
 
   // TEST: KEYS
@@ -1379,6 +1416,18 @@ module caraway_ice_tb;
     load_round_key_zero(4'hf, 0, test_key(80), AES128);
   endtask
 
+  task automatic configure_slot_flows(int flows [$]);
+    foreach (flows[i])
+      configure_flow(flows[i], XTS, AES128, 2, 40 + i, i, i);
+  endtask
+
+  task automatic use_slot_flows(int flows [$], string phase);
+    foreach (flows[i])
+      add_xts(flows[i], 2, 64'($urandom));
+    release_round_robin(flows, 0);
+    drain(phase);
+  endtask
+
   task automatic test_resets();
     int flows [$];
     logic [31:0] status;
@@ -1527,6 +1576,21 @@ module caraway_ice_tb;
     $display("FIGURE reset_sweep_refused %0d", refused);
     if (lost == 0)
       fail("no pass of the sweep caught a request in flight");
+
+    // ROUND KEY 0 AFTER A CORE RESET
+    // Every key slot of lane 2 is used with a whole key, and again after a core reset and a load of keys 1 to 10
+    // alone. Round key 0 must then be zero, and no write of another key may reach it.
+    flows.delete();
+    for (int slot = 0; slot < 8; slot++)
+      flows.push_back(110 + slot);
+    load_key_slots(2, 8, test_key(81), AES128);
+    configure_slot_flows(flows);
+    use_slot_flows(flows, "every key slot of lane 2");
+    pulse_core_reset(20.0);
+    wait_core_ready();
+    load_key_slots(2, 8, test_key(82), AES128, 1);
+    configure_slot_flows(flows);
+    use_slot_flows(flows, "keys 1 to 10 loaded after a core reset");
   endtask
 
   // WATCHDOG

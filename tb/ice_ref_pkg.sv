@@ -296,7 +296,7 @@ package ice_ref_pkg;
       reset_core();
     endfunction
 
-    // Core reset: enables, in-record bits, records in flight and round key 0 of every slot.
+    // Core reset: enables, in-record bits, records in flight, and round key 0 of every slot to zero.
     function void reset_core();
       for (int flow = 0; flow < 256; flow++) begin
         entries[flow][0] = 1'b0;
@@ -304,7 +304,7 @@ package ice_ref_pkg;
       end
       for (int lane = 0; lane < 4; lane++)
         for (int slot = 0; slot < 8; slot++)
-          keys[lane][slot][0] = 'x;
+          keys[lane][slot][0] = '0;
       expected.delete();
     endfunction
 
