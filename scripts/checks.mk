@@ -1,0 +1,172 @@
+# OWN SIGN-OFF CHECKS
+include tools/checks.mk
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_THREADS := 2
+SIGNOFF_SCRIPTS += own-checks
+
+# FINAL FILES
+# Each level's final netlist, layout and parasitics share a stem. A development run names an earlier
+# stage or another file, e.g. CHECK_LANE=build/ice_lane/6_eco or CHECK_TOP_NETLIST=...
+CHECK_LANE ?= $(BUILD)/ice_lane/final
+CHECK_TOP ?= $(BUILD)/caraway_ice/final
+CHECK_LANE_NETLIST ?= $(CHECK_LANE).v
+CHECK_LANE_DEF ?= $(CHECK_LANE).def
+CHECK_LANE_SPEF ?= $(CHECK_LANE).spef
+CHECK_TOP_NETLIST ?= $(CHECK_TOP).v
+CHECK_TOP_DEF ?= $(CHECK_TOP).def
+CHECK_TOP_SPEF ?= $(CHECK_TOP).spef
+CHECK_LANE_LEF ?= $(BUILD)/ice_lane/ice_lane.lef
+
+# KIT
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+check_libraries = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib))
+CHECK_TT_LIBS := $(call check_libraries,TT)
+CHECK_SRAM_MODELS := sim/fakeram7_64x256.v sim/fakeram_256x128.v sim/fakeram7_256x32.v
+CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,fakeram7_64x256 fakeram_256x128 fakeram7_256x32,$(CHECK_PLATFORM)/lef/$(master).lef)
+
+# TARGETS OF THE PLAN
+# The final lane is held within 2 points of its 56%, which leaves room for the cells that repair adds
+# after the outline is fixed.
+TARGET_UTILISATION := 56
+UTILISATION_TOLERANCE := 2
+TARGET_CHANNEL_UM := 10
+TARGET_SLVT_PCT := 35
+TARGET_GATED_PCT := 92
+TARGET_IDLE_PCT := 15
+TARGET_QUARTER_PCT := 40
+
+OWN_CHECKS := check-scan-lane check-scan-top check-xcheck-rtl check-xcheck-netlists check-flat-timing \
+  check-targets check-power
+.PHONY: own-checks $(OWN_CHECKS) check-flat-timing-lane check-power-lane
+
+# Every check runs, and the closing line counts them.
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "OWN CHECK FAILED: $$check"; \
+	  fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# KIT CELL MODELS
+# The kit's models name the RVT cells only, so copies are made for LVT and SLVT, without their shared UDPs.
+# The RVT files come first in a file list, since they declare the UDPs.
+KIT_CELL_DIR := $(CHECK_DIR)/cells
+KIT_MODEL_DIR := $(CHECK_PLATFORM)/verilog/stdcell
+KIT_MODELS := $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*.v) $(KIT_MODEL_DIR)/empty.v
+KIT_CELLS = $(foreach vt,R L SL,$(wildcard $(KIT_CELL_DIR)/$(vt)_*.v))
+
+$(KIT_CELL_DIR)/stamp: $(KIT_MODELS)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for file in $(KIT_MODELS); do \
+	  cp $$file $(@D)/R_$$(basename $$file); \
+	  for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file \
+	      | awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' > $(@D)/$${vt}_$$(basename $$file); \
+	  done; \
+	done
+	@touch $@
+
+# FOUR-STATE SIMULATION
+XCHECK_DIR := $(CHECK_DIR)/xcheck
+
+# xcheck_run: name, files, bench top, extra options
+define xcheck_run
+@mkdir -p $(XCHECK_DIR)
+@printf '%s\n' $(2) > $(XCHECK_DIR)/$(1).f
+@$(call CHECK_SIM,$(XCHECK_DIR)/$(1).f,$(3),$(4),$(XCHECK_DIR)/$(1).log) \
+  && grep -q '^XCHECK PASS' $(XCHECK_DIR)/$(1).log \
+  && echo "xcheck $(1): $$(grep 'edges checked' $(XCHECK_DIR)/$(1).log) PASS" \
+  || { grep -e '^X at' -e 'edges checked' $(XCHECK_DIR)/$(1).log | head -n 12; echo "xcheck $(1) FAIL"; exit 1; }
+endef
+
+XCHECK_LANE_RTL = $(RTL_ice_lane) sim/fakeram7_64x256.v sim/ICGx2_ASAP7_75t_L.v tb/ice_lane_xcheck_tb.sv
+XCHECK_TOP_RTL = $(RTL_caraway_ice) $(CHECK_SRAM_MODELS) sim/ICGx2_ASAP7_75t_L.v tb/ice_xcheck_tb.sv
+XCHECK_LANE_NETLIST = rtl/ice_pkg.sv $(CHECK_LANE_NETLIST) $(KIT_CELLS) sim/fakeram7_64x256.v tb/ice_lane_xcheck_tb.sv
+XCHECK_TOP_NETLIST = $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(KIT_CELLS) $(CHECK_SRAM_MODELS) tb/ice_xcheck_tb.sv
+
+check-xcheck-rtl:
+	$(call xcheck_run,lane_rtl,$(XCHECK_LANE_RTL),ice_lane_xcheck_tb,)
+	$(call xcheck_run,top_rtl,$(XCHECK_TOP_RTL),ice_xcheck_tb,)
+
+check-xcheck-netlists: $(KIT_CELL_DIR)/stamp
+	@test -r $(CHECK_LANE_NETLIST) || { echo "xcheck cannot read $(CHECK_LANE_NETLIST) FAIL"; exit 1; }
+	$(call xcheck_run,lane_netlist,$(XCHECK_LANE_NETLIST),ice_lane_xcheck_tb,$(CHECK_NETLIST_OPTIONS))
+	@test -r $(CHECK_TOP_NETLIST) || { echo "xcheck cannot read $(CHECK_TOP_NETLIST) FAIL"; exit 1; }
+	$(call xcheck_run,top_netlist,$(XCHECK_TOP_NETLIST),ice_xcheck_tb,$(CHECK_NETLIST_OPTIONS))
+
+# SCAN FLUSH
+# The chains are traced in the netlist first, which gives each chain's length and polarity to the bench.
+# scan_flush: level, chains, netlists, bench, bench top, macro models, options of the trace
+define scan_flush
+@mkdir -p $(CHECK_DIR)/scan/$(1)
+@python3 scripts/scan_flush.py --level $(1) --chains $(2) $(addprefix --netlist ,$(3)) $(7) \
+  --chains-out $(CHECK_DIR)/scan/$(1)/chains.txt $(CHECK_TT_LIBS)
+@printf '%s\n' $(3) $(KIT_CELLS) $(6) tb/ice_scan_flush.sv $(4) > $(CHECK_DIR)/scan/$(1)/files.f
+@$(call CHECK_SIM,$(CHECK_DIR)/scan/$(1)/files.f,$(5),$(CHECK_NETLIST_OPTIONS) \
+  +scan_chains=$$(cat $(CHECK_DIR)/scan/$(1)/chains.txt),$(CHECK_DIR)/scan/$(1)/run.log); \
+  status=$$?; grep -h -e '^chain' -e '^SCAN' $(CHECK_DIR)/scan/$(1)/run.log; \
+  if [ $$status -eq 0 ] && [ "$$(grep '^SCAN' $(CHECK_DIR)/scan/$(1)/run.log)" = "SCAN PASS" ]; then \
+    echo "scan_flush $(1) $(2) chains shifted PASS"; \
+  else \
+    echo "scan_flush $(1) FAIL"; exit 1; \
+  fi
+endef
+
+check-scan-lane: $(KIT_CELL_DIR)/stamp
+	$(call scan_flush,ice_lane,4,$(CHECK_LANE_NETLIST),tb/ice_lane_scan_tb.sv,ice_lane_scan_tb,sim/fakeram7_64x256.v,)
+
+SCAN_TOP_NETLISTS = $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+SCAN_TOP_TRACE := --block ice_lane=4 --clock 19=ring_clk
+
+check-scan-top: $(KIT_CELL_DIR)/stamp
+	$(call scan_flush,caraway_ice,20,$(SCAN_TOP_NETLISTS),tb/caraway_ice_scan_tb.sv,caraway_ice_scan_tb,$(CHECK_SRAM_MODELS),$(SCAN_TOP_TRACE))
+
+# FLAT TIMING
+# check-flat-timing-lane times the lane alone.
+flat_timing = FLAT_LEVEL=$(1) FLAT_REPORTS=$(CHECK_DIR)/flat/$(1) CHECK_THREADS=$(CHECK_THREADS) \
+  FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) \
+  FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
+  FLAT_FUNC_SDC=constraints/$(1).func.sdc FLAT_SHIFT_SDC=constraints/$(1).shift.sdc \
+  $(PNR_RUN) -log $(CHECK_DIR)/flat/$(1).log scripts/flat_timing.tcl > /dev/null 2>&1; \
+  status=$$?; grep -h -e '^flat_timing' -e '^insertion' $(CHECK_DIR)/flat/$(1).log; exit $$status
+
+check-flat-timing:
+	@mkdir -p $(CHECK_DIR)/flat
+	@$(call flat_timing,caraway_ice)
+
+check-flat-timing-lane:
+	@mkdir -p $(CHECK_DIR)/flat
+	@$(call flat_timing,ice_lane)
+
+# TARGETS
+check-targets:
+	@python3 scripts/check_targets.py --lane-def $(CHECK_LANE_DEF) --lane-netlist $(CHECK_LANE_NETLIST) \
+	  --top-def $(CHECK_TOP_DEF) --top-netlist $(CHECK_TOP_NETLIST) \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_LANE_LEF)) \
+	  --utilisation $(TARGET_UTILISATION) --utilisation-tolerance $(UTILISATION_TOLERANCE) \
+	  --channel-um $(TARGET_CHANNEL_UM) --slvt-pct $(TARGET_SLVT_PCT) --gated-pct $(TARGET_GATED_PCT) $(CHECK_TT_LIBS)
+
+# POWER
+# check-power-lane measures u_lane0's netlist in the top's RTL, until the top has a final netlist.
+power_runs = python3 scripts/power_runs.py --lane-netlist $(CHECK_LANE_NETLIST) --lane-spef $(CHECK_LANE_SPEF) \
+  $(if $(filter caraway_ice,$(1)),--top-netlist $(CHECK_TOP_NETLIST) --top-spef $(CHECK_TOP_SPEF)) \
+  --sdc constraints/$(1).func.sdc $(addprefix --model ,$(CHECK_SRAM_MODELS)) --harness tb/ice_power_main.cpp \
+  --build $(CHECK_DIR)/power/$(1) --runner "$(PNR_RUN)" --threads $(CHECK_THREADS) \
+  --idle-pct $(TARGET_IDLE_PCT) --quarter-pct $(TARGET_QUARTER_PCT) $(CHECK_TT_LIBS)
+
+check-power:
+	@$(call power_runs,caraway_ice)
+
+check-power-lane:
+	@$(call power_runs,ice_lane)

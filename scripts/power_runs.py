@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import NetlistError, read_netlists
+
+TESTS = ("workload", "quarter", "idle")
+PERIOD_NS = 1.0
+SRAM_COUNT = 17
+LANE_SRAMS = 3
+
+# SRAM power when enabled every cycle, in mW, as assumed for the estimates
+ASSUMED_SRAM_MW = {"fakeram7_64x256": 3.0, "fakeram_256x128": 3.0, "fakeram7_256x32": 1.5}
+
+failures = 0
+
+
+def verdict(text, passed):
+    global failures
+    print(f"power {text} {'PASS' if passed else 'FAIL'}")
+    if not passed:
+        failures += 1
+
+
+def give_up(text):
+    print(f"power {text} FAIL")
+    sys.exit(1)
+
+
+def checksum(paths, extra):
+    digest = hashlib.sha256(extra.encode())
+    for path in paths:
+        with open(path, "rb") as handle:
+            digest.update(path.encode())
+            digest.update(handle.read())
+    return digest.hexdigest()
+
+
+# BENCH BUILD
+# The bench runs on the top's RTL with the lane's netlist, or on both netlists once the top has one.
+def build_bench(args):
+    design = json.load(open("designs/caraway_ice.json"))
+    netlists = [path for path in (args.top_netlist, args.lane_netlist) if path]
+    try:
+        defined = set(read_netlists(netlists))
+    except NetlistError as error:
+        give_up(f"netlist not read: {error}")
+    rtl = []
+    for path in design["files"]:
+        modules = set(re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M))
+        if not modules & defined:
+            rtl.append(path)
+    bench = design["bench"]["files"]
+
+    os.makedirs(args.build, exist_ok=True)
+    models = os.path.join(args.build, "cells.v")
+    command = [sys.executable, os.path.join(os.path.dirname(__file__), "cell_models.py"), "--out", models,
+               "--clock-to-q-ps", "10"]
+    command += [item for path in netlists for item in ("--netlist", path)]
+    command += [item for path in args.model for item in ("--skip", os.path.splitext(os.path.basename(path))[0])]
+    if subprocess.run(command + args.libs).returncode != 0:
+        give_up("cell models could not be written")
+
+    sources = rtl + [models] + args.model + netlists + bench + [args.harness]
+    verilate = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace", "--trace-depth", "3",
+                "--trace-underscore",
+                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+                "-j", args.threads, "--build-jobs", args.threads, "--top-module", design["bench"]["top"],
+                "-Mdir", os.path.join(args.build, "obj"), "-o", "../bench"] + sources
+    stamp = os.path.join(args.build, "bench.sha")
+    binary = os.path.join(args.build, "bench")
+    digest = checksum(sources, " ".join(verilate))
+    if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest:
+        return binary
+    log = os.path.join(args.build, "build.log")
+    with open(log, "w") as handle:
+        if subprocess.run(verilate, stdout=handle, stderr=subprocess.STDOUT).returncode != 0:
+            give_up(f"bench did not build, see {log}")
+    with open(stamp, "w") as handle:
+        handle.write(digest)
+    return binary
+
+
+# BENCH RUNS
+def run_bench(binary, test, log, extra):
+    command = [binary, f"+test={test}", f"+period_ns={PERIOD_NS:g}"] + extra
+    run = subprocess.run(command, capture_output=True, text=True, stdin=subprocess.DEVNULL)
+    with open(log, "w") as handle:
+        handle.write(run.stdout + run.stderr)
+    lines = [line for line in run.stdout.splitlines() if line.strip() and not line.startswith("- ")]
+    figures = dict(re.findall(r"^FIGURE (\w+) (\S+)$", run.stdout, re.M))
+    passed = run.returncode == 0 and bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in run.stdout
+    return passed, figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lane-netlist", required=True)
+    parser.add_argument("--lane-spef", required=True)
+    parser.add_argument("--top-netlist", default="", help="empty until the top has a final netlist")
+    parser.add_argument("--top-spef", default="")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--model", action="append", default=[], help="SRAM models")
+    parser.add_argument("--harness", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--runner", required=True, help="command that runs a Tcl script of the timer")
+    parser.add_argument("--threads", default="2")
+    parser.add_argument("--idle-pct", type=float, required=True)
+    parser.add_argument("--quarter-pct", type=float, required=True)
+    parser.add_argument("--annotated-pct", type=float, default=95.0)
+    parser.add_argument("libs", nargs="+")
+    args = parser.parse_args()
+
+    inputs = [args.lane_netlist, args.lane_spef, args.sdc, args.harness] + args.model + args.libs
+    if args.top_netlist or args.top_spef:
+        inputs += [args.top_netlist, args.top_spef]
+    for path in inputs:
+        if not path or not os.path.isfile(path):
+            give_up(f"cannot read input '{path}'")
+
+    # The lane alone stands in for the chip until the top has a final netlist.
+    flat = bool(args.top_netlist)
+    level = "caraway_ice" if flat else "ice_lane"
+    scope, depth = ("TOP.caraway_ice_tb.dut", 2) if flat else ("TOP.caraway_ice_tb.dut.u_lane0", 1)
+    srams_expected = SRAM_COUNT if flat else LANE_SRAMS
+    if not flat:
+        print("power: the top has no final netlist yet, so u_lane0's netlist is measured in the top's RTL")
+    binary = build_bench(args)
+
+    power = {}
+    for test in TESTS:
+        # Window of the run, then the same run with its activity
+        passed, figures = run_bench(binary, test, os.path.join(args.build, f"{test}.log"), [])
+        if not passed or "window_start_ns" not in figures or "window_end_ns" not in figures:
+            verdict(f"{test}: bench run failed or printed no window, see {args.build}/{test}.log", False)
+            continue
+        start, end = float(figures["window_start_ns"]), float(figures["window_end_ns"])
+        dump = os.path.join(args.build, f"{test}.vcd")
+        passed, again = run_bench(binary, test, os.path.join(args.build, f"{test}_dump.log"),
+                                  [f"+power_vcd={dump}", f"+power_from_ns={start:g}", f"+power_to_ns={end:g}",
+                                   f"+power_scope={scope}", f"+power_depth={depth}"])
+        if not passed or again != figures:
+            verdict(f"{test}: the run with activity differs from the first, see {args.build}/{test}_dump.log",
+                    False)
+            continue
+        print(f"power {test}: window {start:g} to {end:g} ns")
+
+        # Standard-cell power at the typical corner
+        environment = dict(os.environ, POWER_LEVEL=level, POWER_LANE_NETLIST=args.lane_netlist,
+                           POWER_LANE_SPEF=args.lane_spef, POWER_TOP_NETLIST=args.top_netlist,
+                           POWER_TOP_SPEF=args.top_spef, POWER_SDC=args.sdc, POWER_VCD=dump,
+                           POWER_SCOPE=scope.replace(".", "/"), CHECK_THREADS=args.threads)
+        log = os.path.join(args.build, f"{test}_power.log")
+        with open(log, "w") as handle:
+            run = subprocess.run(shlex.split(args.runner) + [os.path.join(os.path.dirname(__file__), "power.tcl")],
+                                 env=environment, stdout=handle, stderr=subprocess.STDOUT)
+        text = open(log).read()
+        match = re.search(r"^power_figures (.*)$", text, re.M)
+        if run.returncode != 0 or not match or match.group(1).startswith("error"):
+            verdict(f"{test}: power not reported, see {log}", False)
+            continue
+        values = dict(item.split("=") for item in match.group(1).split())
+        cells = float(values["total"]) - float(values["macro"]) - float(values["pad"])
+        figures = power.setdefault(test, {})
+        figures["cells_mw"] = cells * 1e3
+        figures["annotated_pct"] = float(values.get("annotated_pct", "nan"))
+        figures["window_ns"] = end - start
+        # SRAM enables: duty is the share of the window that ce_in is high
+        figures["srams"] = {name: (master, float(duty) * (end - start)) for name, master, density, duty
+                            in re.findall(r"^power_sram (\S+) (\S+) (\S+) (\S+)", text, re.M)}
+        print(f"power {test}: standard cells {cells * 1e3:.3f} mW at TT, {figures['annotated_pct']:g}% of pins "
+              f"annotated")
+
+    # VERDICTS
+    for test, figures in power.items():
+        verdict(f"{test} activity annotated {figures['annotated_pct']:.1f}% >= {args.annotated_pct:g}%",
+                figures["annotated_pct"] >= args.annotated_pct)
+    if all(test in power for test in TESTS):
+        full = power["workload"]["cells_mw"]
+        for test, limit in (("idle", args.idle_pct), ("quarter", args.quarter_pct)):
+            share = 100.0 * power[test]["cells_mw"] / full
+            verdict(f"{level} {test}_cell_power {share:.1f}% of full load ({power[test]['cells_mw']:.3f} of "
+                    f"{full:.3f} mW) <= {limit:g}%", share <= limit)
+    else:
+        verdict("power ratios need all three runs", False)
+
+    if "idle" in power:
+        srams = power["idle"]["srams"]
+        enabled = {name: high_ns / PERIOD_NS for name, (master, high_ns) in srams.items() if high_ns > 0}
+        example = f", first {sorted(enabled)[0]}" if enabled else ""
+        verdict(f"idle sram_enables {sum(enabled.values()):.0f} cycles on {len(enabled)} of {len(srams)} SRAMs"
+                f"{example} == 0", not enabled and len(srams) == srams_expected)
+    else:
+        verdict("idle sram_enables not counted", False)
+
+    # Figures on the assumed SRAM power
+    for test, figures in power.items():
+        macros = sum(ASSUMED_SRAM_MW[master] * high_ns / figures["window_ns"]
+                     for master, high_ns in figures["srams"].values())
+        print(f"power {test}: estimate, {len(figures['srams'])} SRAMs {macros:.2f} mW at the assumed figures "
+              f"for their enabled cycles")
+
+    print(f"power {failures} checks FAIL" if failures else "power every check PASS")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
