@@ -14,8 +14,9 @@ hardened once and placed four times. It has 17 SRAMs.
 
 ## Status
 
-Neither level is signed off. The figures below come from the commits named in
-the table; the README itself is at the commit that adds this line.
+Neither level is signed off. Each figure below names the sign-off run (an
+output folder under `build/signoff-runs/`) or own check and the commit it came
+from; this status was written at commit 4b38fcf.
 
 - Lane: the final layout passes every timing, layout, deck, equivalence and
   structure check of the sign-off command (run lane-final2). Its mutant draw
@@ -87,4 +88,6 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest do the rest.
 | `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 
 `build/` should be a link to a folder under `/var/cache`; stages are redone
-when the checksums of their inputs change.
+when the checksums of their inputs change. `make ci` took about 40 minutes in
+a fresh clone on this machine, most of it in the two mutant runs, which is over
+the 20 minutes it aims at.
