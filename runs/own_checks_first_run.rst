@@ -3,13 +3,16 @@ Own sign-off checks, first run on both final layouts
 
 We ran our own sign-off scripts on the first final layouts of both levels: the
 lane of 21:14 and the top of 22:25 (``build/ice_lane/final.*`` and
-``build/caraway_ice/final.*``, netlist, DEF and SPEF of each). The power runs
-used the top of 22:20, whose timing reads the same. The command is the one that
-``make signoff`` runs after the sign-off command:
+``build/caraway_ice/final.*``, netlist, DEF and SPEF of each). The command is the
+one that ``make signoff`` runs after the sign-off command:
 
 .. code-block:: sh
 
    make own-checks
+   own-checks: 3 passed, 4 failed
+
+The whole run took 49 minutes, of which the power bench's build on both netlists
+took 39. The other checks take about 90 seconds together.
 
 Results
 -------
