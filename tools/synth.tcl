@@ -28,7 +28,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # The test enable of each inferred gate is tied low here; scan insertion joins it to scan_en.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
+# ICGx1 split each enable's register into sets of eight, which put 930 gates a lane on the free
+# part of the tree. ICGx2 with up to 32 bits leaves a quarter of those sinks there. Without
+# -max_bits the estimate adds a tree behind each gate and splits the sets again on timing.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -max_bits 32
 
 # Flat netlist whose cells carry their module path, for floorplan queries.
 set_keep_hierarchy -all -across
