@@ -213,7 +213,8 @@ module caraway_ice
     .busy(lane_busy),
     .req_valid(req_valid),
     .req_ready(req_ready),
-    .req(req)
+    .req(req),
+    .scan_en(scan_en)
   );
 
   // LANES

@@ -49,7 +49,9 @@ module ice_dispatch
   input  logic [3:0] busy,
   output logic [3:0] req_valid,
   input  logic [3:0] req_ready,
-  output lane_req_t req
+  output lane_req_t req,
+
+  input  logic scan_en
 );
 
   // QUEUE
@@ -249,7 +251,22 @@ module ice_dispatch
     else if (bus_transfer)
       req_valid <= '0;
 
-  always_ff @(posedge clk)
+  // The request register has a gate of its own. Its load waits on the lanes' ready, which
+  // synthesis cannot time across the lane boundary, so it would infer no gate there. The gate
+  // opens whenever a key write or a head op may take the bus, which covers every load.
+  logic request_wanted;
+  logic request_clk;
+
+  assign request_wanted = (key_valid & key_waited) | (head_ready & head_needs_bus);
+
+  ice_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_wanted),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk)
     if (bus_load) begin
       if (take_key) begin
         req.op <= OP_KEY;

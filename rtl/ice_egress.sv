@@ -91,10 +91,15 @@ module ice_egress (
   assign next_info = pop ? head_info : read_info;
 
   always_ff @(posedge clk)
-    if (pop | bypass) begin
+    if (pop | bypass)
       out_data <= next_info[10] ? 128'h0 : next_data;
+
+  // The sideband is reset so that tid, tlast and tuser are known before the first beat.
+  always_ff @(posedge clk)
+    if (reset)
+      out_info <= '0;
+    else if (pop | bypass)
       out_info <= next_info;
-    end
 
   // READ ISSUE
   // Beats held, arriving or requested fit the output register and the three-entry buffer even
