@@ -130,10 +130,18 @@ views: layout $(VIEW_TARGETS)
 lock:
 	signoff lock
 
+# The top is read flat with its four lanes, and its whole run has fitted in memory at six cores.
+SIGNOFF_JOBS_LANE := 8
+SIGNOFF_JOBS_TOP := 6
+SIGNOFF_FLAGS ?=
+
+# Every step runs, so that one failure does not hide the next.
 signoff: views
-	signoff run signoff/ice_lane.toml -j $(THREADS)
-	signoff run signoff/caraway_ice.toml -j $(THREADS)
-	$(if $(SIGNOFF_SCRIPTS),$(MAKE) $(SIGNOFF_SCRIPTS))
+	@failed=0; \
+	signoff run signoff/ice_lane.toml -j $(SIGNOFF_JOBS_LANE) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	signoff run signoff/caraway_ice.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	$(if $(SIGNOFF_SCRIPTS),$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS) || failed=$$((failed + 1));) \
+	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
 # CI
 # Every step runs, and the closing line counts them.
