@@ -49,12 +49,11 @@ set port_buffer BUFx4_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
-# The first synthesis gave 4,400 um2 of cells, 5,020 with scan flops, taps and
-# port buffers. At 56% that needs 8,960 um2 beside the 4,668 of SRAM, and the
-# halos and pin mouths take 880 more. The width stays at 150 um so that two
-# lanes and a channel fit the die, so the height grows from 77.2 to 97.2 um.
+# The width stays at 150 um so that two lanes and a channel fit the die. With
+# gates of up to 32 bits the routed lane has 5,340 um2 of cells, which is 56%
+# of the free area at 350 rows; 360 rows left it at 53.9%.
 set die_width 150.012                   ;# 2778 sites
-set die_height 97.2                     ;# 360 rows
+set die_height 94.5                     ;# 350 rows
 set utilisation_target 56
 set sram_master fakeram7_64x256
 set key_sram_pattern *key*              ;# the other two are the context SRAMs, in name order
