@@ -314,7 +314,7 @@ master sent them, and a refused round key cannot be overtaken by a later word.
      - meaning
    * - 0
      - ``lost``
-     - sticky: a core reset came while an accepted request was in the FIFO or the handshake, so it may not have been carried out
+     - sticky: a core reset came while an accepted request was in the FIFO or the handshake, or the ring was reset, so a request may not have been carried out
    * - 1
      - ``flow_busy``
      - sticky: a table write found its flow in mid-record and left the entry unchanged
@@ -327,13 +327,23 @@ master sent them, and a refused round key cannot be overtaken by a later word.
    * - 4
      - ``read_valid``
      - ``READ_DATA`` holds the result of the last ``TABLE_READ``; cleared by the next ``TABLE_READ``
+   * - 5
+     - ``reset_seen``
+     - sticky: the core has been reset, or the ring was reset
 
 Round keys are write-only.
 
+Writing 1 to a sticky bit of ``STATUS`` clears it. A ring reset sets ``lost`` and
+``reset_seen``, so both read 1 after power-up until software clears them.
+
 A request whose completion had not crossed back to the ring when the core reset
 came may or may not have been carried out, and ``lost`` is set in both cases.
-Every request is safe to repeat, so software that finds ``lost`` set after a
-core reset sends its last requests again.
+Because a core reset also clears every flow enable and round key 0 of every
+slot, software that finds ``reset_seen`` set recovers by a full reload in order:
+each key slot in use, every round key with its four ``KEY_DATA`` words and its
+``KEY_COMMIT``, and then every flow. A ``KEY_COMMIT`` is never repeated without
+its ``KEY_DATA`` words, since those may have been overwritten since. ``lost`` set
+after a ring reset alone calls for the same reload.
 
 Loading keys
 ~~~~~~~~~~~~

@@ -280,6 +280,7 @@ STATUS_FLOW_BUSY = 1 << 1
 STATUS_PENDING = 1 << 2
 STATUS_CORE_RESET = 1 << 3
 STATUS_READ_VALID = 1 << 4
+STATUS_RESET_SEEN = 1 << 5
 
 
 class SoftwareRuleError(Exception):
@@ -387,12 +388,13 @@ class IceEngine:
 
     def _clear_ring(self):
         self.key_data = [0] * 4
-        self.status = 0
+        self.status = STATUS_LOST | STATUS_RESET_SEEN
         self.read_data = 0
 
     def set_core_reset(self, active):
         if active:
             self._clear_core()
+            self.status |= STATUS_RESET_SEEN
         self.core_in_reset = active
 
     def set_ring_reset(self, active):
@@ -413,7 +415,7 @@ class IceEngine:
             self.key_data[address - RING_ADDR_KEY_DATA] = data & 0xffffffff
             return True
         if address == RING_ADDR_STATUS:
-            self.status &= ~(data & (STATUS_LOST | STATUS_FLOW_BUSY))
+            self.status &= ~(data & (STATUS_LOST | STATUS_FLOW_BUSY | STATUS_RESET_SEEN))
             return True
 
         is_request = (address < RING_ADDR_FLOW + FLOWS or address == RING_ADDR_KEY_COMMIT

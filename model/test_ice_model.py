@@ -561,7 +561,10 @@ def test_ring_packets():
     other = ice.ring_command(ice.RING_ADDR_STATUS, write=False, node=0x2)
     assert engine.ring_packet(other, 0x55) == (other, 0x55)
 
+    # the ring reset at power-up leaves lost and reset_seen set until software clears them
     read = ice.ring_command(ice.RING_ADDR_STATUS, write=False)
+    assert engine.ring_packet(read, 0x55) == (read | ice.RING_ACCEPT, ice.STATUS_LOST | ice.STATUS_RESET_SEEN)
+    assert engine.ring_write(ice.RING_ADDR_STATUS, ice.STATUS_LOST | ice.STATUS_RESET_SEEN)
     assert engine.ring_packet(read, 0x55) == (read | ice.RING_ACCEPT, 0)
 
     engine.set_ring_reset(True)
@@ -599,8 +602,10 @@ def test_core_reset():
     pairs = xts_record(XTS256_FLOW, bytes(16), bytes(32))
     engine.push(pairs[0][0])
 
+    assert engine.ring_write(ice.RING_ADDR_STATUS, ice.STATUS_LOST | ice.STATUS_RESET_SEEN)
     engine.set_core_reset(True)
     assert engine.ring_read(ice.RING_ADDR_STATUS) & ice.STATUS_CORE_RESET
+    assert engine.ring_read(ice.RING_ADDR_STATUS) & ice.STATUS_RESET_SEEN
     assert not engine.write_flow(XTS256_FLOW, FLOW_ENTRIES[XTS256_FLOW])
     with pytest.raises(RuntimeError):
         engine.push(pairs[1][0])

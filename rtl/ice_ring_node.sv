@@ -122,6 +122,7 @@ module ice_ring_node
 
   // PASS-THROUGH
   logic lost;
+  logic reset_seen;
   logic flow_busy;
   logic read_valid;
   logic [16:0] read_data;
@@ -130,7 +131,7 @@ module ice_ring_node
 
   assign replace = is_data & taken & ~taken_write;
   assign register_value = (taken_register == TAKEN_STATUS)
-                        ? {27'b0, read_valid, core_reset, (reserved != 3'd0) | handshake_busy, flow_busy, lost}
+                        ? {26'b0, reset_seen, read_valid, core_reset, (reserved != 3'd0) | handshake_busy, flow_busy, lost}
                         : {15'b0, read_data};
 
   always_ff @(posedge ring_clk)
@@ -235,14 +236,17 @@ module ice_ring_node
   assign status_write = action & (taken_register == TAKEN_STATUS);
   assign drop = core_reset & ((reserved != 3'd0) | handshake_busy | (action & taken_register != TAKEN_KEY_DATA & taken_register != TAKEN_STATUS));
 
+  // A ring reset clears the FIFO, so it leaves lost and reset_seen set.
   always_ff @(posedge ring_clk)
     if (ring_reset) begin
-      lost <= 1'b0;
+      lost <= 1'b1;
+      reset_seen <= 1'b1;
       flow_busy <= 1'b0;
       read_valid <= 1'b0;
       commit_busy <= 1'b0;
     end else begin
       lost <= (lost & ~(status_write & word[0])) | drop;
+      reset_seen <= (reset_seen & ~(status_write & word[5])) | core_reset;
       flow_busy <= (flow_busy & ~(status_write & word[1]))
                  | (result_valid & result_kind == KIND_FLOW & result_busy);
       if (result_valid & result_kind == KIND_READ)

@@ -17,6 +17,8 @@ module caraway_ice_tb;
   localparam int STATUS_PENDING = 2;
   localparam int STATUS_CORE_RESET = 3;
   localparam int STATUS_READ_VALID = 4;
+  localparam int STATUS_RESET_SEEN = 5;
+  localparam logic [31:0] STATUS_STICKY = 32'h0000_0023;
 
   localparam bit XTS = 1'b0;
   localparam bit CCM = 1'b1;
@@ -549,8 +551,8 @@ module caraway_ice_tb;
   // REGISTER ACCESS
   task automatic read_status(output logic [31:0] status);
     ring_read(ADDRESS_STATUS, status);
-    if (status[31:5] !== '0)
-      fail($sformatf("STATUS reads %h, with bits above 4 set", status));
+    if (status[31:6] !== '0)
+      fail($sformatf("STATUS reads %h, with bits above 5 set", status));
   endtask
 
   task automatic wait_not_pending();
@@ -564,8 +566,31 @@ module caraway_ice_tb;
   endtask
 
   task automatic clear_status();
-    ring_write(ADDRESS_STATUS, 32'h0000_0003);
+    ring_write(ADDRESS_STATUS, STATUS_STICKY);
   endtask
+
+  // Waits until the ring sees the core out of reset, checks STATUS and clears its sticky bits.
+  task automatic check_status_after_reset(string when, logic [31:0] expected);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[STATUS_CORE_RESET] !== 1'b0 && polls < 100);
+    if (status !== expected)
+      fail($sformatf("STATUS %h %s, expected %h", status, when, expected));
+    clear_status();
+    read_status(status);
+    if ((status & STATUS_STICKY) !== 32'h0)
+      fail($sformatf("STATUS %h %s, after its sticky bits were cleared", status, when));
+  endtask
+
+  // SOFTWARE VIEW
+  // Key and flow writes as software last made them, for the reload after a reset.
+  schedule_t written_keys [4][8];
+  int written_rounds [4][8];            // round keys committed to a slot, 0 if it was never loaded
+  logic [16:0] written_entries [int];
 
   task automatic table_read(int flow, output logic [31:0] value);
     logic [31:0] status;
@@ -608,10 +633,12 @@ module caraway_ice_tb;
   task automatic table_write(int flow, logic [16:0] entry);
     bit busy;
     table_write_raw(flow, entry, busy);
-    if (busy)
+    if (busy) begin
       fail($sformatf("table write to idle flow %0d set flow_busy", flow));
-    else
+    end else begin
       model.write_entry(flow, entry);
+      written_entries[flow] = entry;
+    end
   endtask
 
   // Rewrites the entry of a flow whose last beat has just gone in, retrying while the flow is still in mid-record.
@@ -621,6 +648,7 @@ module caraway_ice_tb;
       table_write_raw(flow, entry, busy);
       if (!busy) begin
         model.write_entry(flow, entry);
+        written_entries[flow] = entry;
         return;
       end
       clear_status();
@@ -648,6 +676,8 @@ module caraway_ice_tb;
   task automatic commit_key(int lane, int slot, int number, block_t round_key);
     ring_write(ADDRESS_KEY_COMMIT, {23'h0, 4'(number), 3'(slot), 2'(lane)});
     model.write_round_key(lane, slot, number, round_key);
+    written_keys[lane][slot][number] = round_key;
+    written_rounds[lane][slot] = number + 1;
   endtask
 
   // Loads one expanded key into a slot of every lane in the mask, writing the KEY_DATA words once for all.
@@ -673,14 +703,31 @@ module caraway_ice_tb;
     end
   endtask
 
-  // A core reset clears round key 0 alone, and keys 1 to 14 stay in the key store.
-  task automatic load_round_key_zero(logic [3:0] lanes, int slot, logic [255:0] key, bit aes256);
-    schedule_t schedule;
-    schedule = expand_key(key, aes256);
-    write_key_data(schedule[0]);
+  // FULL RELOAD
+  // Every enabled flow is disabled first, because a ring reset alone leaves the enables set and no flow may
+  // use a slot while it is written. Each commit is preceded by its own four KEY_DATA words.
+  task automatic full_reload();
+    bit busy;
+    int rounds;
+    foreach (written_entries[flow])
+      if (written_entries[flow][0]) begin
+        table_write_raw(flow, written_entries[flow] & ~17'h1, busy);
+        if (busy)
+          fail($sformatf("flow %0d in mid-record when it was disabled for the reload", flow));
+        model.write_entry(flow, written_entries[flow] & ~17'h1);
+      end
+
     for (int lane = 0; lane < 4; lane++)
-      if (lanes[lane])
-        commit_key(lane, slot, 0, schedule[0]);
+      for (int slot = 0; slot < 8; slot++) begin
+        rounds = written_rounds[lane][slot];
+        for (int number = 0; number < rounds; number++) begin
+          write_key_data(written_keys[lane][slot][number]);
+          commit_key(lane, slot, number, written_keys[lane][slot][number]);
+        end
+      end
+
+    foreach (written_entries[flow])
+      table_write(flow, written_entries[flow]);
   endtask
 
   // RECORDS
@@ -1323,7 +1370,7 @@ module caraway_ice_tb;
     table_write(251, flow_entry(1'b1, XTS, AES256, 3, 63, 7, 7));
     check_entry(251, model.entries[251]);
     read_status(status);
-    if (status[3:0] !== 4'b0000)
+    if (status !== 32'h0000_0010)
       fail($sformatf("STATUS %h after quiet configuration", status));
 
     // TABLE WRITE IN MID-RECORD
@@ -1374,6 +1421,8 @@ module caraway_ice_tb;
     read_status(status);
     if (status[STATUS_CORE_RESET] !== 1'b1)
       fail("STATUS.core_reset low during a core reset");
+    if (status[STATUS_RESET_SEEN] !== 1'b1)
+      fail("STATUS.reset_seen low during a core reset");
     ring_write_once(ADDRESS_FLOW + 16'd9, 32'(flow_entry(1'b1, XTS, AES128, 2, 21, 0, 1)), accepted);
     if (accepted)
       fail("FLOW write accepted while the core is in reset");
@@ -1385,12 +1434,11 @@ module caraway_ice_tb;
       fail("KEY_COMMIT accepted while the core is in reset");
     ring_write_once(ADDRESS_KEY_DATA, 32'h1234_5678, accepted);
     wait_core_ready();
-    table_write(9, flow_entry(1'b1, XTS, AES256, 2, 21, 1, 2));
-    read_status(status);
-    if (status[3:0] !== 4'b0000)
-      fail($sformatf("STATUS %h after the core reset", status));
-    load_round_key_zero(4'b0100, 1, test_key(70), AES256);
-    load_round_key_zero(4'b0100, 2, test_key(71), AES256);
+
+    // RELOAD AFTER THE CORE RESET
+    // The refused requests were never accepted, so lost stays clear. READ_DATA still holds flow 21.
+    check_status_after_reset("after a core reset with refused writes", 32'h0000_0030);
+    full_reload();
     add_xts(9, 2, 64'd10);
     release_flow(9);
     drain("after writes during core reset");
@@ -1410,10 +1458,6 @@ module caraway_ice_tb;
   task automatic configure_reset_flows(int flows [$]);
     foreach (flows[i])
       configure_flow(flows[i], (i % 2 == 1) ? CCM : XTS, AES128, i % 4, i, 0, 0);
-  endtask
-
-  task automatic reload_round_key_zero();
-    load_round_key_zero(4'hf, 0, test_key(80), AES128);
   endtask
 
   task automatic configure_slot_flows(int flows [$]);
@@ -1456,11 +1500,22 @@ module caraway_ice_tb;
     drain("core reset in mid-traffic");
     $display("first beat after the core reset taken at edge %0d after rst_n rose", first_after_reset_edge);
     read_status(status);
-    if (status !== 32'h0)
+    if (status !== 32'h0000_0020)
       fail($sformatf("STATUS %h after a quiet core reset", status));
+    ring_write(ADDRESS_STATUS, 32'h0);
+    read_status(status);
+    if (status !== 32'h0000_0020)
+      fail($sformatf("STATUS %h after writing 0 to it", status));
+    ring_write(ADDRESS_STATUS, 32'h0000_0001 << STATUS_LOST);
+    read_status(status);
+    if (status !== 32'h0000_0020)
+      fail($sformatf("STATUS %h after writing 1 to lost alone", status));
+    ring_write(ADDRESS_STATUS, 32'h0000_0001 << STATUS_RESET_SEEN);
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %h after writing 1 to reset_seen", status));
     check_entry(12, {model.entries[12][16:1], 1'b0});
-    reload_round_key_zero();
-    configure_reset_flows(flows);
+    full_reload();
     start_reset_traffic(flows, 2);
     drain("after the core reset");
 
@@ -1478,12 +1533,21 @@ module caraway_ice_tb;
       end
     join
     ring_filler_on = 1'b0;
-    if (status !== 32'h0)
+    if (status !== 32'h0000_0021)
       fail($sformatf("STATUS %h in the first read after a ring reset", status));
     ring_read(ADDRESS_READ_DATA, value);
     if (value !== 32'h0)
       fail($sformatf("READ_DATA %h after a ring reset", value));
+    ring_write(ADDRESS_STATUS, 32'h0000_0001 << STATUS_RESET_SEEN);
+    read_status(status);
+    if (status !== 32'h0000_0001)
+      fail($sformatf("STATUS %h after writing 1 to reset_seen alone", status));
+    ring_write(ADDRESS_STATUS, 32'h0000_0001 << STATUS_LOST);
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %h after writing 1 to lost", status));
     drain("ring reset in mid-traffic");
+    full_reload();
     configure_flow(18, XTS, AES128, 2, 30, 0, 0);
     add_xts(18, 3, 64'd18);
     release_flow(18);
@@ -1492,7 +1556,8 @@ module caraway_ice_tb;
     // MINIMUM LENGTHS
     pulse_core_reset(20.0);
     wait_core_ready();
-    reload_round_key_zero();
+    check_status_after_reset("after a 20 ns core reset", 32'h0000_0020);
+    full_reload();
     configure_flow(10, XTS, AES128, 2, 0, 0, 0);
     add_xts(10, 2, 64'd1);
     release_flow(10);
@@ -1500,15 +1565,17 @@ module caraway_ice_tb;
     pulse_ring_reset(20.0);
     wait_ring_ready();
     read_status(status);
-    if (status !== 32'h0)
+    if (status !== 32'h0000_0021)
       fail($sformatf("STATUS %h after a 20 ns ring reset", status));
+    clear_status();
     fork
       pulse_core_reset(20.0);
       pulse_ring_reset(20.0);
     join
     wait_ring_ready();
     wait_core_ready();
-    reload_round_key_zero();
+    check_status_after_reset("after both resets at 20 ns", 32'h0000_0021);
+    full_reload();
     configure_flow(11, CCM, AES128, 1, 1, 0, 0);
     add_ccm(11, 14, 2);
     release_flow(11);
@@ -1546,6 +1613,8 @@ module caraway_ice_tb;
       table_read(99, value);
       if (tries > 1)
         refused++;
+      if (status[STATUS_RESET_SEEN] !== 1'b1)
+        fail($sformatf("offset %0d: reset_seen clear after the core reset", offset));
       if (value[16:1] === entry_b[16:1] && status[STATUS_LOST] === 1'b0) begin
         carried++;
         if (value[0] === 1'b0 && sent_ns > fall_ns)
@@ -1579,15 +1648,18 @@ module caraway_ice_tb;
 
     // ROUND KEY 0 AFTER A CORE RESET
     // Every key slot of lane 2 is used with a whole key, and again after a core reset and a load of keys 1 to 10
-    // alone. Round key 0 must then be zero, and no write of another key may reach it.
+    // alone. Round key 0 must then be zero, and no write of another key may reach it. This partial load checks
+    // the key store and is not the recovery that software uses.
     flows.delete();
     for (int slot = 0; slot < 8; slot++)
       flows.push_back(110 + slot);
     load_key_slots(2, 8, test_key(81), AES128);
     configure_slot_flows(flows);
     use_slot_flows(flows, "every key slot of lane 2");
+    clear_status();
     pulse_core_reset(20.0);
     wait_core_ready();
+    check_status_after_reset("after a quiet 20 ns core reset", 32'h0000_0030);
     load_key_slots(2, 8, test_key(82), AES128, 1);
     configure_slot_flows(flows);
     use_slot_flows(flows, "keys 1 to 10 loaded after a core reset");
@@ -1621,6 +1693,7 @@ module caraway_ice_tb;
     ring_rst_n = 1'b1;
     wait_ring_ready();
     wait_core_ready();
+    check_status_after_reset("after power-up", 32'h0000_0021);
 
     case (test_name)
       "workload": test_throughput(1'b0);

@@ -187,14 +187,31 @@ module ice_top_tb;
     if (!accepted) fail($sformatf("ring read of %h not accepted", address));
   endtask
 
+  // Keys and flow entries as last written, for the full reload after a core reset.
+  typedef struct {
+    int lane;
+    int slot;
+    logic [255:0] key;
+    bit aes256;
+  } key_load_t;
+
+  key_load_t loaded_keys [int];
+  logic [31:0] written_flows [int];
+
   task automatic load_key(input int lane, input int slot, input logic [255:0] key, input bit aes256);
     logic [127:0] round_key [15];
+    loaded_keys[8 * lane + slot] = '{lane, slot, key, aes256};
     expand_key(key, aes256, round_key);
     for (int r = 0; r <= (aes256 ? 14 : 10); r++) begin
       for (int j = 0; j < 4; j++)
         ring_write(KEY_DATA + 16'(j), round_key[r][127 - 32 * j -: 32]);
       ring_write(KEY_COMMIT, 32'(lane) | (32'(slot) << 2) | (32'(r) << 5));
     end
+  endtask
+
+  task automatic write_flow(input int flow, input logic [31:0] value);
+    ring_write(16'(flow), value);
+    written_flows[flow] = value;
   endtask
 
   function automatic logic [31:0] entry(input bit ccm, input bit aes256, input int lane, input int slot,
@@ -517,9 +534,14 @@ module ice_top_tb;
       fail($sformatf("s_axis_tready rose %0d edges after rst_n, expected 4", edges));
     repeat (20) @(posedge ring_clk);
 
+    // Both resets leave lost and reset_seen set until software clears them.
     ring_read(STATUS, value);
-    if (value[4:0] != 5'b00000)
+    if (value != 32'h21)
       fail($sformatf("STATUS after reset %h", value));
+    ring_write(STATUS, 32'h21);
+    ring_read(STATUS, value);
+    if (value != 32'h0)
+      fail($sformatf("STATUS %h after clearing lost and reset_seen", value));
 
     // Error record on a flow that was never written
     send(128'h0, 8'd9, 0);
@@ -537,12 +559,12 @@ module ice_top_tb;
     load_key(3, 4, 256'h0, 0);
 
     // Flow table
-    ring_write(16'h0005, entry(0, 0, 1, 3, 0, 1));
-    ring_write(16'h0006, entry(0, 1, 2, 4, 0, 1));
-    ring_write(16'h0007, entry(1, 0, 0, 5, 2, 0));
-    ring_write(16'h0008, entry(1, 1, 3, 6, 3, 0));
-    ring_write(16'h000a, entry(1, 0, 0, 7, 2, 0));
-    ring_write(16'h000b, entry(0, 0, 3, 8, 4, 4));
+    write_flow(5, entry(0, 0, 1, 3, 0, 1));
+    write_flow(6, entry(0, 1, 2, 4, 0, 1));
+    write_flow(7, entry(1, 0, 0, 5, 2, 0));
+    write_flow(8, entry(1, 1, 3, 6, 3, 0));
+    write_flow(10, entry(1, 0, 0, 7, 2, 0));
+    write_flow(11, entry(0, 0, 3, 8, 4, 4));
     wait_idle();
 
     ring_write(TABLE_READ, 32'h5);
@@ -641,7 +663,7 @@ module ice_top_tb;
       fail($sformatf("STATUS not cleared: %h", value));
 
     // Disable a flow: its next record is an error record
-    ring_write(16'h0005, 32'h0);
+    write_flow(5, 32'h0);
     wait_idle();
     send(XTS128_TWEAK, 8'd5, 0);
     send(XTS128_P0, 8'd5, 0);
@@ -683,8 +705,8 @@ module ice_top_tb;
         flow_config[flow].aes256 = lane_aes256[lane];
         flow_config[flow].data_key = lane_data_key[lane];
         flow_config[flow].tweak_key = lane_tweak_key[lane];
-        ring_write(16'(flow), entry(flow_config[flow].ccm, lane_aes256[lane], lane, 20 + index / 4,
-                                    lane_data_slot[lane], lane_tweak_slot[lane]));
+        write_flow(flow, entry(flow_config[flow].ccm, lane_aes256[lane], lane, 20 + index / 4,
+                               lane_data_slot[lane], lane_tweak_slot[lane]));
       end
       wait_idle();
 
@@ -771,6 +793,8 @@ module ice_top_tb;
       ring_read(STATUS, value);
       if (!value[3])
         fail("STATUS.core_reset not set during core reset");
+      if (!value[5])
+        fail("STATUS.reset_seen not set during core reset");
       expected.delete();
       for (int flow = 32; flow < 48; flow++)
         pending[flow].delete();
@@ -800,9 +824,21 @@ module ice_top_tb;
       expect_beat(128'h0, 8'd5, 1, 2'b10);
       drain(1000);
 
-      load_key(1, 0, {ramp(8'h10), 128'h0}, 0);
-      load_key(1, 1, {ramp(8'h90), 128'h0}, 0);
-      ring_write(16'h0005, entry(0, 0, 1, 3, 0, 1));
+      // No request was in flight and READ_DATA still holds flow 6, so STATUS shows reset_seen and read_valid.
+      ring_read(STATUS, value);
+      if (value != 32'h30)
+        fail($sformatf("STATUS after the core reset %h", value));
+      ring_write(STATUS, 32'h21);
+      ring_read(STATUS, value);
+      if (value != 32'h10)
+        fail($sformatf("STATUS %h after clearing reset_seen", value));
+
+      // Full reload: every key slot in use, then every flow
+      foreach (loaded_keys[k])
+        load_key(loaded_keys[k].lane, loaded_keys[k].slot, loaded_keys[k].key, loaded_keys[k].aes256);
+      foreach (written_flows[flow])
+        write_flow(flow, written_flows[flow]);
+      write_flow(5, entry(0, 0, 1, 3, 0, 1));
       wait_idle();
       send(XTS128_TWEAK, 8'd5, 0);
       send(XTS128_P0, 8'd5, 0);
@@ -810,8 +846,6 @@ module ice_top_tb;
       send(XTS128_P1, 8'd5, 1);
       expect_beat(XTS128_C1, 8'd5, 1, 2'b00);
       drain(1000);
-      ring_read(STATUS, value);
-      $display("STATUS after the core reset: %h", value);
     end
 
     // Ring reset alone: the ring is silent, its registers clear, the core keeps its state
@@ -843,8 +877,12 @@ module ice_top_tb;
         fail("first ring write after ring reset refused");
       wait_idle();
       ring_read(STATUS, value);
-      if (value != 32'h0)
+      if (value != 32'h21)
         fail($sformatf("STATUS after ring reset %h", value));
+      ring_write(STATUS, 32'h21);
+      ring_read(STATUS, value);
+      if (value != 32'h0)
+        fail($sformatf("STATUS %h after clearing lost and reset_seen", value));
       send(XTS128_TWEAK, 8'd5, 0);
       send(XTS128_P0, 8'd5, 1);
       expect_beat(XTS128_C0, 8'd5, 1, 2'b00);
