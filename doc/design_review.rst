@@ -12,10 +12,13 @@ The fixed plan was reviewed again in the same way. A case of that second review
 is entered only where it held for the plan. Six held, and each was fixed.
 
 The table keeps the result. The first fifteen rows come from the first review
-and the next six from the second. The last three are changes that the
+and the next six from the second. The three after them are changes that the
 implementation forced (the lane's response buffer, the upright spine SRAMs and
-the meaning of ``STATUS.lost``). They have not yet had a review of their own,
-which later architecture changes need, and that review is open.
+the meaning of ``STATUS.lost``). These changes were then reviewed in the same
+way by two more reviewers who had no part in the design and were given only the
+requirements and the plan, one on function and one on the floorplan. Their
+findings fill the last thirteen rows. Where a finding or a figure in it did not
+hold, the row says why.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +216,107 @@ which later architecture changes need, and that review is open.
      - ``lost`` now means "may not have been carried out"; every request is
        safe to repeat, and software repeats its last requests.
      - ``+test=resets`` (reset sweep over a ring-to-core transfer)
+   * - The plan derived six response places from an op that also gives a tag,
+       and reserved two places for it at issue. A tag comes from the op's
+       second loop block, so evenly spaced blocks still need five places. Six
+       are needed because four blocks issued back to back can need eight.
+     - minor
+     - The plan reserves one place for each response block, counted from issue,
+       as Caraway-ICE lane does, and derives six from the back-to-back case.
+     - document
+   * - On a lane with both AES-128 and AES-256 flows the loop positions come
+       round every 20 and 28 cycles and bunch, so six places lose up to about
+       2% against eight (by the reviewer's model, 6.12 cycles a block against
+       6.00 for an even mix). The lane note claimed the full rate for any mix.
+     - minor
+     - The plan and Caraway-ICE lane claim the full rate for one key size and
+       give the mixed loss as the reviewer's estimate.
+     - document. The mixed rate is not measured.
+   * - Software loads key slot 2 and enables flow 7 on it. A core reset finds
+       the ``FLOW`` write in the FIFO and sets ``lost``. Sending the last
+       requests again enables flow 7, but the reset cleared round key 0 of
+       every slot, so the flow runs under a wrong key schedule with no report.
+     - serious
+     - After a reset software reloads in order: each key slot in use, every
+       round key with its four ``KEY_DATA`` words, then every flow
+       (Caraway-ICE interface, Register ring).
+     - ``+test=resets``
+   * - Repeating a request is not safe for ``KEY_COMMIT``. After the commit of
+       round key 5 is accepted, software writes key 6's ``KEY_DATA`` words. A
+       core reset then sets ``lost``, and a repeated commit 5 writes key 6 as
+       key 5.
+     - serious
+     - A ``KEY_COMMIT`` is never repeated without its ``KEY_DATA`` words.
+     - ``+test=resets``
+   * - ``lost`` is set only when a core reset meets an accepted request. A
+       20 ns core reset with the ring idle is over before a ring read, and
+       ``lost`` stays 0 while every flow is disabled and round key 0 is clear.
+     - serious
+     - ``STATUS`` bit 5, ``reset_seen``, is sticky and set by every core reset
+       and by a ring reset.
+     - ``+test=resets``
+   * - A ring reset alone empties the FIFO and clears ``STATUS``, so accepted
+       requests are dropped with ``lost`` at 0.
+     - serious
+     - A ring reset sets ``lost`` and ``reset_seen``, and software reloads as
+       after a core reset.
+     - ``+test=ring``
+   * - One ``lost`` bit cannot say which requests to repeat.
+     - minor
+     - Removed by the full reload, which repeats every request.
+     - ``+test=resets``
+   * - The plan had both sides of every lane port registered and gave the top
+       500 ps to the pin. The top writes a response into the data SRAM and its
+       done bit at the edge it is taken, and ``rsp_ready`` is the bank grant,
+       combinational on every lane's ``rsp_valid`` and ``rsp_rob``. The top's
+       part of a response path was about 850 ps in synthesis, so a lane within
+       its own budget could fail flat while both levels pass alone.
+     - serious
+     - The plan states the boundary as built and leaves the paths across it to
+       the flat timing check, since the levels' budgets do not cover them. The
+       proposed response registers and skid buffers were not added.
+     - The flat timing check, passed at +22.8 ps setup and +10.6 ps hold. Its
+       worst path is the ``rsp_valid`` to ``rsp_ready`` loop from lane 1 to
+       lane 3.
+   * - The same finding had the egress read decision count the beat leaving on
+       ``m_axis_tready``, which would then have to reach a lane's
+       ``rsp_ready`` 204 um away. This did not hold.
+     - none
+     - The read decision has ignored ``m_axis_tready`` since the egress buffer
+       grew to three entries. Caraway-ICE top (Egress) still described the old
+       decision and is corrected.
+     - The flat timing check
+   * - The busiest-cut figures were from the 40 um spine. The upright data SRAMs
+       block M1 to M4 over 84 of the spine's 87.48 um, so only M6 (1,366 tracks
+       before straps) carries east-west wires across them, and about 600 cross
+       at x = 260 um.
+     - minor
+     - The plan gives that cut as M6 with the reviewer's counts. The reviewer
+       left 0.24 um of M4, counting the halos as blocked, but halos only keep
+       cells out and 3.48 um of M4 remain. The routed top has about 400 wires
+       on M6 there.
+     - document, and the top route with no overflow or DRC (Top floorplan with
+       upright spine SRAMs)
+   * - The plan gave the channel between lanes as 9.83 um and as 10 um.
+     - minor
+     - The plan gives 9.83 um throughout. The reviewer's 9.84 um takes the
+       lane as 150 um, but its abstract is 150.012 um (2,778 sites), so lanes 1
+       and 3 at x = 159.84 um leave 9.83 um in a 309.852 um die.
+     - The own check of the channels (9.83 um in both rows)
+   * - The plan put the flow table SRAM's pins north. The 256x32 SRAM has its
+       signal pins on M4 at its x = 0 edge, so R0 puts them west and MY east,
+       and north would need R90.
+     - minor
+     - The plan keeps MY with the pins east.
+     - document
+   * - Stale geometry: clock branches of 80 + 20 um, lane 1 and 3 pins over the
+       reorder SRAMs where no cell can stand, and an old die in the power
+       density.
+     - minor
+     - Branches are 79.9 + 43.74 = 123.7 um and equal. With the pins as built
+       (0.288 um pitch), 19 response and 2 request pins of each east lane lie
+       over a data SRAM or its halo, not the reviewer's 49 and 54, and their
+       first top cells stand beside the macros. The 1.6 W/mm2 was over the first
+       310 x 194 um estimate, not 310 x 235 um. The plan gives 1.1 W/mm2 over
+       the die as built.
+     - document

@@ -307,12 +307,18 @@ reorder arbiter, because the loop cannot stop, so a block would be lost when
   is free,
 * while ``rsp_ready`` is low the lane stops issuing response blocks once six are
   reserved, and nothing is dropped however long the stall lasts,
-* while ``rsp_ready`` is high, six places keep the full XTS rate in steady state.
-  Blocks issued back to back into freed positions could need up to eight places,
-  so the reservations hold an issue back now and then, but each position is still
-  refilled as its block leaves. The testbench measures one AES-256 block every
-  7.000 cycles over 352 blocks, also with ``rsp_ready`` low one cycle in 50. With
-  five places that case came out at 7.011 cycles.
+* while ``rsp_ready`` is high, six places keep the full rate in steady state for
+  one key size. A place is held 33 cycles at AES-256 and 25 at AES-128, so evenly
+  spaced blocks need five. Four blocks issued back to back into freed positions
+  could need up to eight, so the reservations now and then hold an issue back by
+  one turn of the loop, after which the positions spread out again. The testbench
+  measures one AES-256 block every 7.000 cycles over 352 blocks, also with
+  ``rsp_ready`` low one cycle in 50. With five places that case came out at 7.011
+  cycles,
+* with AES-128 and AES-256 flows on one lane the positions come round every 20
+  and 28 cycles and bunch, and six places lose some rate against eight. A
+  simplified model in Caraway-ICE design review puts the loss at up to about 2% (6.12
+  cycles a block against 6.00 for an even mix). It has not been measured.
 
 A CCM final data op produces two responses, the ciphertext at ``req_rob`` and the
 tag at ``req_rob + 1`` (modulo 512).

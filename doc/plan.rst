@@ -129,25 +129,27 @@ rounded up to 2.16 um so that the SRAM pins sit on M4 tracks, the 84 um SRAM
 and a 1.08 um halo above it give 87.24 um, or 87.48 um in whole rows. The
 spine is then 87.48 x 309.85 um (27,106 um2). Its SRAMs take 3,862 um2, which
 leaves 23,244 um2 for the top's logic, about 3,100 um2 of cells after layout.
-Two rows of two lanes with a 9.83 um channel give a width of 309.85 um, and
-two lanes of 97.2 um (see below) and the spine give a height of 281.88 um.
+The lane is 150.01 um wide (2,778 sites), and lanes 1 and 3 stand at
+x = 159.84 um, so two lanes and the 9.83 um channel between them give a width
+of 309.85 um. Two lanes of 97.2 um (see below) and the spine give a height of
+281.88 um.
 
 Pins
 ~~~~
 
 Every lane pin sits on the edge that faces the spine. Lanes 2 and 3 are
 mirrored about the x axis, so one abstract serves all four. The lane pins are on
-M5 at 0.384 um, every eighth track.
+M5 at 0.288 um, every sixth track, and step over the M5 straps.
 
-================================================  =====  ==========================
+================================================  =====  ==============================
 lane pins                                         count  place on the 150 um edge
-================================================  =====  ==========================
-request group, 151 bits and its valid and ready   153    west end, 58.8 um
-response group, 138 bits and its valid and ready  140    east end, 53.8 um
-``clk``, ``rst_n``, ``clk_en``, ``busy``          4      middle, ``clk`` at centre
-``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``  9      middle
-total                                             306    117.5 um, 32 um to spare
-================================================  =====  ==========================
+================================================  =====  ==============================
+request group, 151 bits and its valid and ready   153    west end, x = 4.0 to 49.8 um
+response group, 138 bits and its valid and ready  140    east end, x = 104.4 to 146.0 um
+``clk``, ``rst_n``, ``clk_en``, ``busy``          4      middle, ``clk`` at x = 75.0 um
+``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``  9      middle, x = 71.5 to 73.8 um
+total                                             306    88.1 um of pitch, 62 um to spare
+================================================  =====  ==============================
 
 ====================================================  =====  ====================================
 top pins                                              count  edge and pitch
@@ -229,35 +231,47 @@ every port in ``shift``                      3.0 ns    6.97 ns
 The lane boundary
 ~~~~~~~~~~~~~~~~~
 
-Every lane input and output is registered inside the lane, and the top side of
-each lane port is registered too. A boundary path is therefore one flop to
-another flop with a wire across the spine between them. We split its cycle
-between the levels:
+Every lane input and output is registered inside the lane. The outputs come
+straight from flops, and an input reaches its flop through at most the
+handshake logic of its port. On the top side only the request path is
+registered: the dispatcher's request register drives the request bus and
+``req_valid`` of all four lanes. A response is written into the reorder data
+SRAM, and its done bit toggled, at the edge at which it is taken, and
+``rsp_ready`` is the bank arbiter's grant, decided in the same cycle from the
+lanes' ``rsp_valid`` and ``rsp_rob`` (Caraway-ICE top, Reorder buffer). A
+response path therefore runs from a lane's output register through the arbiter
+and the write multiplexer into the SRAM, and one lane's ``rsp_valid`` reaches
+the response count of every lane through the grants.
 
-======================================================  ======
-part of a boundary path                                 budget
-======================================================  ======
-top register, its wire and buffers, to the lane pin     500 ps
-lane pin to the lane register, setup included           470 ps
-uncertainty                                             30 ps
-======================================================  ======
+The lane's share of a boundary path is its clock-to-output and the wire to the
+pin, or on an input the wire and handshake logic from the pin to its flop. The
+top takes the rest of the cycle. The lane's constraints put 500 ps of input and
+output delay on every port, and the top is timed against the lane's own timing
+view, which carries the arrivals of the lane as laid out. These budgets do not
+by themselves guarantee the paths across the boundary. The top's part of a
+response write is well over 500 ps, so a lane output that used the whole of the
+lane's budget would fail flat while both levels still passed alone. In the flat
+run of the first final layouts (Own sign-off checks, first run on both final
+layouts) the worst response write spent 166 ps in the lane and 727 ps in the
+top.
 
-The lane's constraints set 500 ps of input and output delay on its ports, and
-the top is timed against the lane's own timing view. The longest top-side net
-is the request bus, which runs about 150 um from the dispatcher to the east
-lanes and fans out to all four lanes. The lane side is a short wire from the pin
-to the port register.
+The paths across the boundary are judged by our flat timing check. It reads both
+levels' final netlists, links the top, reads each level's parasitics (the
+lane's once for each of the four instances), applies the top's constraints, and
+reports setup at SS and hold at FF for every path that crosses a lane pin. It
+fails on any negative slack. That run passed at +22.8 ps of setup and
++10.6 ps of hold. Its worst setup path is itself a boundary loop, from lane 1's
+``rsp_valid`` through the arbiter and lane 3's ``rsp_ready`` into lane 3's
+response count. A change to the layout of either level must pass the flat check
+again.
 
 The top's clock tree drives each lane clock pin early by the lane's own
-insertion delay, which the lane's timing view carries. Lane and top registers at
-the two ends of a boundary path then see the clock together. Neither level's
-own sign-off checks this, since each times the other by its view. A script of
-ours confirms it with flat timing. It reads both levels' final netlists, links
-the top, reads each level's parasitics (the lane's once for each of the four
-instances), applies the top's constraints, and reports setup at SS and hold at
-FF for every path that crosses a lane pin. It fails on any negative slack. Hold
-inside a hardened block reads a few picoseconds worse flat than alone, so we
-repair the lane's hold with 10 ps of margin beyond its uncertainty.
+insertion delay, which the lane's timing view carries, so that lane and top
+registers at the two ends of a boundary path see the clock nearly together. In
+the same run the lanes' registers were within 22 ps of the top's at SS, with
+lanes 1 and 3 early. Hold inside a hardened block reads a few picoseconds
+worse flat than alone, so we repair the lane's hold with 10 ps of margin beyond
+its uncertainty.
 
 The ring crossing
 ~~~~~~~~~~~~~~~~~
@@ -276,10 +290,11 @@ Clocking
 asynchronous. In ``func`` each runs at its own rate. In ``shift``, ``scan_en``
 is held high and both clock ports carry the 100 MHz scan clock.
 
-The top clock root is at the centre of the spine, fed from the ``clk`` pin up
-the channel between lanes 2 and 3. Each lane clock pin sits at the middle of its
-port edge, so each is 100 um from the root (80 um along the spine and 20 um
-across it), and the four branches are equal.
+The top clock is fed from the ``clk`` pin up the channel between lanes 2 and 3
+into the middle of the spine. Each lane clock pin sits at the middle of its port
+edge (x = 75.0 um in the lane), so each is about 123.7 um from the centre of the
+die at (154.93, 140.94) um, 79.9 um along the spine and 43.74 um across it, and
+the four branches are equal.
 
 Clock gates
 ~~~~~~~~~~~
@@ -327,7 +342,7 @@ Floorplan
 ---------
 
 Lanes 0 and 1 sit above the spine and lanes 2 and 3 below it, mirrored about the
-x axis. The channel between the two lanes of a row is 10 um. Only the clock and
+x axis. The channel between the two lanes of a row is 9.83 um. Only the clock and
 reset feeds run in the channel between lanes 2 and 3, and no bus passes through
 a channel.
 
@@ -351,15 +366,24 @@ In a lane:
 In the top:
 
 * The west part of the spine holds ingress, flow table, formatter and
-  dispatcher, with the flow table SRAM on the south edge, pins north.
+  dispatcher.
 * The middle holds the ring node, the handshake and the clock root.
-* The reorder cluster starts at x = 199.8 um: tag 0 (R0) and data 0 (MY), a
-  27 um reorder channel, then data 1 (R0) and tag 1 (MY). The data SRAMs face
-  each other across the channel, which holds both banks' write and read ports.
-  The cluster fills the gap between the request pins and the response pins of
-  lanes 1 and 3. The egress sits at the east end.
-* The flow table SRAM stands at x = 24 um on the south edge (MY), its pins
-  facing the formatter and dispatcher.
+* The reorder cluster runs from x = 199.8 to 279.3 um: tag 0 (R0) back to
+  back with data 0 (MY), a 25 um reorder channel, then data 1 (R0) back to
+  back with tag 1 (MY). The data SRAMs face each other across the channel,
+  which holds both banks' write and read ports. The egress sits at the east
+  end.
+* The cluster stands between the request pins (up to x = 209.6 um) and the
+  response pins (from x = 264.3 um) of lanes 1 and 3 and overlaps both. The tag
+  SRAMs are 42 um tall and centred, so cells stand between them and the lanes.
+  Data 1 reaches within 1.32 um of lane 1 and 2.16 um of lane 3, and 19
+  response pins of each of those lanes lie over it or its halo, as do 2
+  request pins over the halo of data 0. No cell can stand under those pins.
+  Their wires cross the SRAMs above M4, and the first top cell of each stands
+  beside the macros, in the reorder channel or east of data 1.
+* The flow table SRAM stands at x = 24 um on the south edge (MY). Its signal
+  pins are on M4 at the macro's x = 0 edge, so MY puts them east, facing the
+  formatter and dispatcher.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -391,10 +415,9 @@ total                                     about 95 (96.5 from the
 ========================================  ===========================
 
 The SRAM figures are the requirement's, with every macro counted as enabled
-every cycle. Over 310 x 194 um (0.060 mm2) the total was about 1.6 W/mm2; over the die as
-built, 309.85 x 281.88 um (0.087 mm2), it is about 1.1 W/mm2. Every
-figure that rests on this assumed SRAM power is an estimate, and the first
-routed run replaces the rest.
+every cycle. Over the die, 309.85 x 281.88 um (0.0873 mm2), the total is about
+1.1 W/mm2. Every figure that rests on this assumed SRAM power is an estimate,
+and the first routed run replaces the rest.
 
 The requirement allows 3% of static drop per rail at 1.25 times full-load
 power. Static drop scales with the current, so that is 2.4% at full load, and
@@ -455,18 +478,23 @@ The chain loop
    only. The single-flow CCM run checks one payload block every 32 cycles.
 
 Gating enables near each lane's clock root
-   The enable crosses the boundary as a registered signal, within the 500 ps
-   top budget, and is registered again beside the root gate. The gate's own
-   enable path is therefore one short flop-to-gate path inside the lane.
+   The enable leaves a top flop, crosses the boundary and is registered again
+   beside the root gate. The gate's own enable path is therefore one short
+   flop-to-gate path inside the lane.
 
 128-bit buses across the spine and narrow channels
    The request bus fans out from one register to four lanes, and four response
    buses gather into the reorder buffer. All of them stay in the spine, since
-   every lane pin faces it. At the busiest cut, near the middle, about 500 wires
-   cross against about 1,100 M4 and M6 tracks before power straps (485 on M4
-   beside the data SRAMs and 625 on M6). If the flat run shows the request bus
-   over its 500 ps, the dispatcher's request register is duplicated for the west
-   and east lanes.
+   every lane pin faces it. The busiest cut runs through the upright data SRAMs
+   (x = 210.3 to 227.1 um and 252.0 to 268.7 um), which block M1 to M4 over 84
+   of the spine's 87.48 um. East-west wires there run on M6, which has 1,366
+   tracks before power straps (87.48 / 0.064 um). M4 is left only in the strips
+   of 2.16 and 1.32 um below and above the SRAMs. At x = 260 um we count about
+   600 wires, 45% of M6: the 280 response wires of lanes 1 and 3, 256 read-data
+   wires to the egress, tag 0's 32 read wires and tag 1's write inputs. The
+   routed top has about 400 wires on M6 at that cut. If the flat run shows the
+   request bus short of time, the dispatcher's request register is duplicated
+   for the west and east lanes.
 
 Changes after the second review
 -------------------------------
@@ -488,13 +516,29 @@ CCM position in the flow table
 The lane's response buffer
    The loop cannot stop. A block leaves it 28 cycles after entering (20 at
    AES-128) whatever the reorder arbiter does, so the first plan's two-entry
-   buffer overflows when the arbiter holds a lane back. The lane now reserves a
-   buffer entry when it issues an op that gives a response (two for an op that
-   also gives a tag), and issues no such op without one. An entry is held from
-   issue until its response leaves, about 33 cycles at AES-256, and the lane
-   issues an op every 7 cycles. Full rate therefore needs five entries, and six
-   when an op also gives a tag. Caraway-ICE lane gives the depth, which also
+   buffer overflows when the arbiter holds a lane back. The lane now reserves
+   one buffer place for each block that gives a response, counted from the
+   cycle in which the block issues until its response is taken, and issues no
+   such block without a free place. A CCM tag comes from the op's second loop
+   block, so it takes that block's place and adds none. A place is held for 33
+   cycles at AES-256 (the response is taken at cycle 32 at the earliest) and 25
+   at AES-128, and the lane issues a block every 7 or 5 cycles, so evenly
+   spaced blocks need five places. When four blocks issue back to back, as
+   into an empty loop, their positions come free together 28 cycles later
+   while all four still hold places, so the refills would need up to eight.
+   With six, two of those refills wait one turn of the loop (four cycles),
+   after which the positions spread out and the lane runs at its full rate
+   again. The buffer therefore holds six responses, which also
    absorbs stalls of the arbiter.
+
+   Six places keep the full rate for one key size on a lane. With AES-128 and
+   AES-256 flows on the same lane the positions come round every 20 and 28
+   cycles, so they bunch, and each bunch holds an issue back for four cycles.
+   The review of this change estimated the loss with a simplified model at up
+   to about 2%: one block every 6.12 cycles against 6.00 with eight places for
+   an even mix, and 6.56 against 6.49 with a quarter AES-128 (Caraway-ICE design
+   review). These figures have not been measured. The rates under Throughput
+   are for one key size on a lane.
 
 Status of the figures
 ---------------------

@@ -28,7 +28,7 @@ behind them.
      - two banks of a 256x128 data SRAM and a 256x32 tag SRAM, done bits, two ``ice_rob_arbiter``
      - 588
    * - ``ice_egress``
-     - output register and a two-entry buffer
+     - output register and a three-entry buffer
      - 422
    * - ``ice_ring_node``
      - ring pass-through, ``KEY_DATA``, commit key, request FIFO, ``STATUS``, ``READ_DATA``
@@ -40,7 +40,8 @@ behind them.
      - table requests and key writes on the core side
      - 1
 
-Flop counts are from the first synthesis (see Size and timing).
+Flop counts are from the first synthesis (see Size and timing). The egress buffer
+has since grown to three entries, and the egress holds 563 flops in the final netlist.
 
 Stream path
 -----------
@@ -267,16 +268,19 @@ goes to the other bank.
 Egress
 ------
 
-The output register drives the port. It loads from the two-entry buffer, or straight
+The output register drives the port. It loads from the three-entry buffer, or straight
 from the SRAM outputs when the buffer is empty, whenever it is empty or its beat is
 taken. An error entry leaves with zero data. ``m_axis_tready`` is the one input that
 reaches logic before a flop: it goes to the load enable of the output register and to
-the buffer count, which AXI4-Stream needs to move on at the edge of the transfer. Its
+the buffer pop, which AXI4-Stream needs to move on at the edge of the transfer. Its
 cone is a few gates deep against 600 ps of budget.
 
 A read is issued when the head entry is complete and every beat that is held, arriving
-or requested still fits in the output register and the buffer, counting the beat that
-leaves in this cycle. With ``m_axis_tready`` high the egress sends a beat every cycle.
+or requested would still fit in the output register and the buffer if
+``m_axis_tready`` stayed low from now on. The read decision therefore does not depend
+on ``m_axis_tready``, which keeps the port out of the paths into the reorder SRAMs
+and the bank arbiters. The third buffer entry covers the beat that this count does not
+see leave, so with ``m_axis_tready`` high the egress still sends a beat every cycle.
 
 Register ring node
 ------------------
@@ -340,8 +344,9 @@ drops the request in the handshake and empties the FIFO, setting ``lost`` if eit
 held an accepted request, and refuses writes. The core, in reset for at least the
 20 ns of ``rst_n`` and two edges more, meanwhile sees the request toggle return to
 zero. A request that the core finished within the few cycles before the reset, whose
-answer had not yet crossed, is counted as lost too. A ring reset alone clears the ring
-side. The core side forces its acknowledge to
+answer had not yet crossed, is counted as lost too. Every core reset that the ring side
+sees sets ``reset_seen``. A ring reset alone clears the ring side and sets ``lost`` and
+``reset_seen``, since the FIFO it empties may have held accepted requests. The core side forces its acknowledge to
 zero and ignores requests while it sees the ring reset, and a request it has started
 is finished without an answer.
 
