@@ -494,7 +494,7 @@ the spine. Every input and output is registered inside the lane.
      - ``C`` at ``req_rob``
    * - 12, 13, 14
      - CCM B0, AAD, data, final
-     - as 4, 5, 6, then the tag ``MAC xor S0``
+     - as 4, 5, 6, then the tag ``MAC xor S0``; the final MAC and counter are not stored, so the slot's next op is an A0
      - tag with ``rsp_tag`` at ``req_rob`` (12, 13) or ``req_rob + 1`` (14)
 
 Ops of one lane slot take effect in request order. An op of another slot may

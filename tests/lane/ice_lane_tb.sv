@@ -5,6 +5,7 @@ module ice_lane_tb;
   import ice_pkg::*;
 
   // CLOCK AND DEVICE
+  real period_ns = 1.0;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic clk_en = 1'b0;
@@ -19,7 +20,13 @@ module ice_lane_tb;
   logic [127:0] rsp_data;
   logic [3:0] scan_out;
 
-  always #0.5 clk = !clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever begin
+      #(period_ns * 0.5ns);
+      clk = !clk;
+    end
+  end
 
   ice_lane dut (
     .clk(clk),
@@ -44,109 +51,44 @@ module ice_lane_tb;
     .scan_out(scan_out)
   );
 
+  // RUN STATE
+  string test_name = "all";
   int errors = 0;
   int checks = 0;
   longint cycle = 0;
 
-  always @(posedge clk) cycle <= cycle + 1;
-
   task automatic fail(string message);
     errors++;
-    $display("FAIL %0t: %s", $time, message);
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+    if (errors >= 25) begin
+      $display("BENCH FAIL too many errors");
+      $fatal(1, "lane testbench failed");
+    end
   endtask
 
-  // AES MODEL
-  logic [7:0] sbox [256];
-
-  function automatic logic [7:0] gf_multiply(logic [7:0] a, logic [7:0] b);
-    logic [7:0] product;
-    product = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (b[i]) product ^= a;
-      a = {a[6:0], 1'b0} ^ (a[7] ? 8'h1b : 8'h00);
-    end
-    return product;
-  endfunction
-
-  initial begin
-    for (int x = 0; x < 256; x++) begin
-      logic [7:0] inverse;
-      logic [7:0] s;
-      inverse = '0;
-      for (int y = 1; y < 256; y++) begin
-        if (gf_multiply(8'(x), 8'(y)) == 8'h01) inverse = 8'(y);
-      end
-      s = inverse ^ {inverse[6:0], inverse[7]} ^ {inverse[5:0], inverse[7:6]}
-        ^ {inverse[4:0], inverse[7:5]} ^ {inverse[3:0], inverse[7:4]} ^ 8'h63;
-      sbox[x] = s;
-    end
-  end
-
-  function automatic logic [127:0] aes_encrypt(logic [127:0] block, logic [127:0] round_keys [15], int rounds);
-    logic [7:0] state [16];
-    logic [7:0] next [16];
-    logic [127:0] result;
-    for (int b = 0; b < 16; b++) state[b] = block[127 - 8 * b -: 8] ^ round_keys[0][127 - 8 * b -: 8];
-    for (int round = 1; round <= rounds; round++) begin
-      for (int b = 0; b < 16; b++) state[b] = sbox[state[b]];
-      for (int row = 0; row < 4; row++)
-        for (int column = 0; column < 4; column++)
-          next[row + 4 * column] = state[row + 4 * ((column + row) % 4)];
-      state = next;
-      if (round != rounds) begin
-        for (int column = 0; column < 4; column++)
-          for (int row = 0; row < 4; row++)
-            next[row + 4 * column] = gf_multiply(state[row + 4 * column], 8'h02)
-                                   ^ gf_multiply(state[(row + 1) % 4 + 4 * column], 8'h03)
-                                   ^ state[(row + 2) % 4 + 4 * column]
-                                   ^ state[(row + 3) % 4 + 4 * column];
-        state = next;
-      end
-      for (int b = 0; b < 16; b++) state[b] ^= round_keys[round][127 - 8 * b -: 8];
-    end
-    for (int b = 0; b < 16; b++) result[127 - 8 * b -: 8] = state[b];
-    return result;
-  endfunction
-
-  // FIPS 197, Section 5.2
-  task automatic expand_key(logic [255:0] key, logic aes256, output logic [127:0] round_keys [15]);
-    logic [31:0] words [60];
-    logic [7:0] rcon = 8'h01;
-    int nk = aes256 ? 8 : 4;
-    int total = aes256 ? 60 : 44;
-    for (int i = 0; i < nk; i++) words[i] = key[255 - 32 * i -: 32];
-    for (int i = nk; i < total; i++) begin
-      logic [31:0] t = words[i - 1];
-      if (i % nk == 0) begin
-        t = {sbox[t[23:16]], sbox[t[15:8]], sbox[t[7:0]], sbox[t[31:24]]} ^ {rcon, 24'h0};
-        rcon = gf_multiply(rcon, 8'h02);
-      end else if (nk == 8 && i % nk == 4) begin
-        t = {sbox[t[31:24]], sbox[t[23:16]], sbox[t[15:8]], sbox[t[7:0]]};
-      end
-      words[i] = words[i - nk] ^ t;
-    end
-    for (int r = 0; r < 15; r++) round_keys[r] = (4 * r + 3 < total) ? {words[4 * r], words[4 * r + 1], words[4 * r + 2], words[4 * r + 3]} : '0;
-  endtask
-
-  function automatic logic [127:0] multiply_alpha(logic [127:0] tweak);
-    logic [127:0] little;
-    logic [127:0] result;
-    for (int b = 0; b < 16; b++) little[8 * b +: 8] = tweak[127 - 8 * b -: 8];
-    little = {little[126:0], 1'b0} ^ (tweak[7] ? 128'h87 : 128'h0);
-    for (int b = 0; b < 16; b++) result[127 - 8 * b -: 8] = little[8 * b +: 8];
-    return result;
-  endfunction
-
-  // LANE MODEL, UPDATED IN REQUEST ORDER
-  logic [127:0] model_keys [8][15];
+  // REFERENCE MODEL, UPDATED IN REQUEST ORDER
+  ice_ref_pkg::schedule_t model_keys [8];
+  ice_ref_pkg::schedule_t loaded_keys [8];
   logic [127:0] model_mac [64];
   logic [127:0] model_counter [64];
-  logic [127:0] model_tweak [64];
+  logic [127:0] model_tweak [64];            // XTS tweak or CCM S0
   logic [128:0] expected [int];              // {tag, data} by reorder index
   int responses = 0;
 
+  // The reference cipher and key schedule sit in a class, so that the simulator keeps one
+  // copy of each instead of copying them into every caller.
+  class reference;
+    static function logic [127:0] encrypt(ice_ref_pkg::schedule_t schedule, logic aes256, logic [127:0] block);
+      return ice_ref_pkg::encrypt(schedule, aes256, block);
+    endfunction
+
+    static function ice_ref_pkg::schedule_t schedule(logic [255:0] key, logic aes256);
+      return ice_ref_pkg::expand_key(key, aes256);
+    endfunction
+  endclass
+
   function automatic logic [127:0] model_encrypt(lane_req_t request, logic [127:0] block);
-    return aes_encrypt(block, model_keys[request.key], request.aes256 ? 14 : 10);
+    return reference::encrypt(model_keys[request.key], request.aes256, block);
   endfunction
 
   function automatic logic [127:0] next_counter(logic [127:0] counter);
@@ -160,14 +102,12 @@ module ice_lane_tb;
 
   task automatic model_request(lane_req_t request);
     int slot = request.flow;
-    logic [127:0] result;
     case (request.op)
       OP_KEY: model_keys[request.key][request.flow[3:0]] = request.data;
       OP_XTS_TWEAK: model_tweak[slot] = model_encrypt(request, request.data);
       OP_XTS_DATA: begin
-        result = model_encrypt(request, request.data ^ model_tweak[slot]) ^ model_tweak[slot];
-        expect_response(request.rob, 1'b0, result);
-        model_tweak[slot] = multiply_alpha(model_tweak[slot]);
+        expect_response(request.rob, 1'b0, model_encrypt(request, request.data ^ model_tweak[slot]) ^ model_tweak[slot]);
+        model_tweak[slot] = ice_ref_pkg::gf_double(model_tweak[slot]);
       end
       OP_CCM_A0: begin
         model_tweak[slot] = model_encrypt(request, request.data);
@@ -189,6 +129,8 @@ module ice_lane_tb;
     endcase
   endtask
 
+  // Reset clears round key 0 of every slot and drops the responses in flight. The context
+  // SRAMs and round keys 1 to 14 keep their contents.
   task automatic model_reset();
     for (int k = 0; k < 8; k++) model_keys[k][0] = '0;
     expected.delete();
@@ -196,78 +138,101 @@ module ice_lane_tb;
 
   // REQUEST DRIVER
   // The wake is raised one cycle before the first request and held while the lane is busy.
-  lane_req_t send_queue [$];
+  // A request may ask for idle cycles before it is offered.
+  typedef struct {
+    lane_req_t request;
+    int gap;
+  } send_item_t;
+
+  send_item_t send_queue [$];
   bit driver_enable = 1'b1;
   int send_limit = 16;
+  int idle_waited = 0;
 
   always @(negedge clk) begin
     if (driver_enable) begin
-      if (send_queue.size() != 0 || busy) begin
-        clk_en <= 1'b1;
-      end else begin
-        clk_en <= 1'b0;
-      end
-      if (send_queue.size() != 0 && clk_en) begin
+      clk_en <= send_queue.size() != 0 || busy;
+      if (send_queue.size() != 0 && clk_en && idle_waited >= send_queue[0].gap) begin
         req_valid <= 1'b1;
-        req <= send_queue[0];
+        req <= send_queue[0].request;
       end else begin
         req_valid <= 1'b0;
+        if (send_queue.size() != 0 && clk_en) idle_waited++;
       end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (req_valid && req_ready) begin
-      model_request(req);
-      if (send_queue.size() != 0) void'(send_queue.pop_front());
     end
   end
 
   int next_rob = 0;
 
-  task automatic send(logic [3:0] op, int flow, int key, logic aes256, logic [127:0] data);
-    lane_req_t request;
-    request.op = op;
-    request.flow = 6'(flow);
-    request.key = 3'(key);
-    request.aes256 = aes256;
-    request.rob = 9'(next_rob);
-    request.data = data;
+  task automatic send(logic [3:0] op, int flow, int key, logic aes256, logic [127:0] data, int gap = 0);
+    send_item_t item;
+    item.request.op = op;
+    item.request.flow = 6'(flow);
+    item.request.key = 3'(key);
+    item.request.aes256 = aes256;
+    item.request.rob = 9'(next_rob);
+    item.request.data = data;
+    item.gap = gap;
     if (op == OP_XTS_DATA || op == OP_CCM_DATA || op == OP_CCM_B0_FINAL || op == OP_CCM_AAD_FINAL) next_rob = (next_rob + 1) % 512;
     if (op == OP_CCM_DATA_FINAL) next_rob = (next_rob + 2) % 512;
     while (send_queue.size() >= send_limit) @(posedge clk);
-    send_queue.push_back(request);
+    send_queue.push_back(item);
   endtask
 
   task automatic load_key(int slot, logic aes256, logic [255:0] key);
-    logic [127:0] round_keys [15];
-    expand_key(key, aes256, round_keys);
-    for (int r = 0; r <= (aes256 ? 14 : 10); r++) send(OP_KEY, r, slot, aes256, round_keys[r]);
+    loaded_keys[slot] = reference::schedule(key, aes256);
+    for (int r = 0; r <= (aes256 ? 14 : 10); r++) send(OP_KEY, r, slot, aes256, loaded_keys[slot][r]);
   endtask
 
-  // RESPONSE MONITOR
-  // The top ignores the lane while both are in reset, so neither does the monitor.
-  logic in_reset = 1'b1;
-
-  always @(posedge clk) in_reset <= !rst_n;
+  // EDGE MONITOR
+  // Requests, responses and the busy rules are handled in one block, so each rule sees the
+  // state of the cycle before without a race.
+  //  - busy is registered: in any cycle after one in which the lane held a request or an
+  //    owed response it must be high, and a request taken at an edge sets it at once.
+  //  - a window armed by a test requires busy high up to a given edge after the take.
+  int since_reset = 0;
+  bit held_before = 1'b0;
+  bit watch_lone = 1'b0;
+  int lone_high = 0;                         // edges after the take with busy high
+  longint taken_cycle = -1;
+  longint first_response_cycle = -1;
+  longint busy_high_until = -1;
 
   always @(posedge clk) begin
-    if (!in_reset && $isunknown({busy, req_ready, rsp_valid})) fail("lane control output unknown out of reset");
-  end
+    since_reset = rst_n ? since_reset + 1 : 0;
 
-  always @(posedge clk) begin
-    if (rsp_valid && rsp_ready && !in_reset) begin
+    if (since_reset > 3) begin
+      if ($isunknown({busy, req_ready, rsp_valid})) fail("lane control output unknown out of reset");
+      if (held_before && !busy) fail("busy low in the cycle after the lane held a request or a response");
+      if (cycle <= busy_high_until && !busy) fail($sformatf("busy low %0d edges after the take, %0d expected high", cycle - taken_cycle, busy_high_until - taken_cycle));
+    end
+    held_before = rst_n && (expected.size() != 0 || (req_valid && req_ready));
+
+    if (req_valid && req_ready) begin
+      model_request(req);
+      taken_cycle = cycle;
+      first_response_cycle = -1;
+      if (watch_lone) busy_high_until = cycle + lone_high;
+      if (send_queue.size() != 0) void'(send_queue.pop_front());
+      idle_waited = 0;
+    end
+
+    if (rsp_valid && first_response_cycle < 0) first_response_cycle = cycle;
+    if (rsp_valid && rsp_ready && since_reset > 1) begin
       checks++;
       responses++;
       if (!expected.exists(int'(rsp_rob))) begin
         fail($sformatf("unexpected response at %0d", rsp_rob));
       end else begin
         if (expected[int'(rsp_rob)] !== {rsp_tag, rsp_data}) begin
-          fail($sformatf("response %0d: got %0b %h, expected %h", rsp_rob, rsp_tag, rsp_data, expected[int'(rsp_rob)]));
+          fail($sformatf("response %0d: got tag %0b %h, expected tag %0b %h", rsp_rob, rsp_tag, rsp_data,
+                         expected[int'(rsp_rob)][128], expected[int'(rsp_rob)][127:0]));
         end
         expected.delete(int'(rsp_rob));
       end
     end
+
+    cycle <= cycle + 1;
   end
 
   // RESPONSE READY PATTERNS
@@ -279,12 +244,13 @@ module ice_lane_tb;
     else if (sparse_stall) rsp_ready <= cycle % 50 != 0;
   end
 
+  // Waits until every request is taken, every response has come and busy has fallen.
   task automatic drain(int limit = 4000);
     int start = int'(cycle);
     while (send_queue.size() != 0 || expected.size() != 0 || busy) begin
       @(posedge clk);
       if (int'(cycle) - start > limit) begin
-        fail($sformatf("lane did not drain: %0d requests, %0d responses outstanding", send_queue.size(), expected.size()));
+        fail($sformatf("lane did not drain: %0d requests, %0d responses outstanding, busy %0b", send_queue.size(), expected.size(), busy));
         expected.delete();
         send_queue.delete();
         break;
@@ -293,7 +259,8 @@ module ice_lane_tb;
     repeat (4) @(posedge clk);
   endtask
 
-  // STRUCTURAL MONITORS
+  // STRUCTURAL PROBES
+  // Only the RTL run has these: the gate, the SRAM enables and the loop are inside the lane.
   int most_keys_in_loop = 0;
   logic watch_chain = 1'b0;
   int chain_slot = 0;
@@ -301,11 +268,12 @@ module ice_lane_tb;
   int longest_chain = 0;
   int chain_steps = 0;
 
+`ifdef LANE_PROBES
   always @(posedge clk) begin
     if (rst_n) begin
       if (busy && !dut.gate_enable) fail("clock gate closed while busy");
-      if (!dut.busy && (dut.u_key_store.u_sram.u_macro.ce_in || dut.u_context.u_ctx0.u_sram.u_macro.ce_in
-                        || dut.u_context.u_ctx1.u_sram.u_macro.ce_in)) fail("SRAM enabled while idle");
+      if (!busy && (dut.u_key_store.u_sram.u_macro.ce_in || dut.u_context.u_ctx0.u_sram.u_macro.ce_in
+                    || dut.u_context.u_ctx1.u_sram.u_macro.ce_in)) fail("SRAM enabled while idle");
     end
   end
 
@@ -333,43 +301,55 @@ module ice_lane_tb;
       last_chain_entry = cycle;
     end
   end
+`endif
 
-  // RESULTS TABLE
-  string result_names [$];
-  string result_values [$];
-
+  // RESULTS
   task automatic record(string name, string value);
-    result_names.push_back(name);
-    result_values.push_back(value);
     $display("RESULT %s: %s", name, value);
   endtask
 
-  // TESTS
+  function automatic string verdict(int earlier_errors);
+    return errors == earlier_errors ? "pass" : "FAIL";
+  endfunction
+
+  // KEYS
   localparam logic [255:0] FIPS_KEY_128 = {128'h000102030405060708090a0b0c0d0e0f, 128'h0};
   localparam logic [255:0] FIPS_KEY_256 = 256'h000102030405060708090a0b0c0d0e0f101112131415161718191a1b1c1d1e1f;
   localparam logic [127:0] FIPS_PLAINTEXT = 128'h00112233445566778899aabbccddeeff;
   localparam logic [127:0] FIPS_CIPHER_128 = 128'h69c4e0d86a7b0430d8cdb78070b4c55a;
   localparam logic [127:0] FIPS_CIPHER_256 = 128'h8ea2b7ca516745bfeafc49904b496089;
 
-  logic [255:0] random_keys [8];
   logic key_aes256 [8];
 
   function automatic logic [127:0] random_block();
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
-  // AES through the CTR half of a CCM data op: A0 is the block less one, so A1 is the block.
-  task automatic test_fips();
-    int rob128;
-    int rob256;
-    logic [127:0] round_keys [15];
-    expand_key(FIPS_KEY_128, 1'b0, round_keys);
-    if (aes_encrypt(FIPS_PLAINTEXT, round_keys, 10) !== FIPS_CIPHER_128) fail("model disagrees with FIPS 197 C.1");
-    expand_key(FIPS_KEY_256, 1'b1, round_keys);
-    if (aes_encrypt(FIPS_PLAINTEXT, round_keys, 14) !== FIPS_CIPHER_256) fail("model disagrees with FIPS 197 C.3");
-
+  // Slot 0 holds the AES-128 and slot 1 the AES-256 key of FIPS 197, Appendix C. Even
+  // slots from 2 up hold random AES-256 keys and odd ones random AES-128 keys.
+  task automatic load_keys();
     load_key(0, 1'b0, FIPS_KEY_128);
     load_key(1, 1'b1, FIPS_KEY_256);
+    key_aes256[0] = 1'b0;
+    key_aes256[1] = 1'b1;
+    for (int k = 2; k < 8; k++) begin
+      key_aes256[k] = k % 2 == 0;
+      load_key(k, key_aes256[k], {random_block(), random_block()});
+    end
+    drain();
+  endtask
+
+  // FIPS 197 THROUGH THE LANE
+  // The CTR half of a CCM data op encrypts A0 plus one, so A0 is the plaintext less one.
+  task automatic test_fips();
+    int earlier_errors = errors;
+    int rob128;
+    int rob256;
+    if (reference::encrypt(reference::schedule(FIPS_KEY_128, 1'b0), 1'b0, FIPS_PLAINTEXT) !== FIPS_CIPHER_128)
+      fail("reference disagrees with FIPS 197 C.1");
+    if (reference::encrypt(reference::schedule(FIPS_KEY_256, 1'b1), 1'b1, FIPS_PLAINTEXT) !== FIPS_CIPHER_256)
+      fail("reference disagrees with FIPS 197 C.3");
+
     send(OP_CCM_A0, 0, 0, 1'b0, FIPS_PLAINTEXT - 1);
     rob128 = next_rob;
     send(OP_CCM_DATA, 0, 0, 1'b0, '0);
@@ -394,18 +374,7 @@ module ice_lane_tb;
       end
     join_none
     drain();
-    record("FIPS 197 C.1 and C.3 through the lane", errors == 0 ? "pass" : "FAIL");
-  endtask
-
-  task automatic load_random_keys();
-    for (int k = 2; k < 8; k++) begin
-      random_keys[k] = {random_block(), random_block()};
-      key_aes256[k] = k % 2 == 0;
-      load_key(k, key_aes256[k], random_keys[k]);
-    end
-    key_aes256[0] = 1'b0;
-    key_aes256[1] = 1'b1;
-    drain();
+    record("FIPS 197 C.1 and C.3 through the lane", verdict(earlier_errors));
   endtask
 
   task automatic test_four_keys();
@@ -417,8 +386,12 @@ module ice_lane_tb;
       for (int i = 0; i < 4; i++) send(OP_XTS_DATA, 10 + i, 2 + i, key_aes256[2 + i], random_block());
     end
     drain();
+`ifdef LANE_PROBES
     if (most_keys_in_loop < 4) fail($sformatf("at most %0d key slots in the loop at once", most_keys_in_loop));
-    record("four key slots in the loop at once", $sformatf("%0d key slots, %s", most_keys_in_loop, errors == earlier_errors ? "pass" : "FAIL"));
+    record("four key slots in the loop at once", $sformatf("%0d key slots, %s", most_keys_in_loop, verdict(earlier_errors)));
+`else
+    record("four key slots in the loop at once", $sformatf("not probed, %s", verdict(earlier_errors)));
+`endif
   endtask
 
   // XTS data blocks on a full loop. The steady rate is taken over the last 352 blocks, a whole
@@ -443,10 +416,14 @@ module ice_lane_tb;
     join_none
     for (int n = 0; n < blocks; n++) send(OP_XTS_DATA, flows[n % 4], keys[n % 4], aes256, random_block());
     drain();
+    if (times.size() < blocks) begin
+      fail($sformatf("%s: %0d of %0d responses", name, times.size(), blocks));
+      return;
+    end
     overall = real'(times[blocks - 1] - times[0]) / real'(blocks - 1);
     steady = real'(times[blocks - 1] - times[blocks - 353]) / 352.0;
     if (steady > limit + 0.001) fail($sformatf("%s at %0.3f cycles a block", name, steady));
-    record(name, $sformatf("%0.3f steady, %0.3f overall, %s", steady, overall, errors == earlier_errors ? "pass" : "FAIL"));
+    record(name, $sformatf("%0.3f steady, %0.3f overall, %s", steady, overall, verdict(earlier_errors)));
   endtask
 
   task automatic test_xts_rate();
@@ -460,45 +437,98 @@ module ice_lane_tb;
     rsp_ready = 1'b1;
   endtask
 
-  task automatic ccm_record(int slot, int key, logic aes256, int aad_blocks, int payload_blocks);
+  task automatic ccm_record(int slot, int key, logic aes256, int aad_blocks, int payload_blocks, int gap = 0);
     logic [127:0] nonce = random_block();
-    send(OP_CCM_A0, slot, key, aes256, {8'h02, nonce[119:24], 24'h0});
+    send(OP_CCM_A0, slot, key, aes256, {8'h02, nonce[119:24], 24'h0}, gap);
     if (aad_blocks == 0 && payload_blocks == 0) begin
-      send(OP_CCM_B0_FINAL, slot, key, aes256, random_block());
+      send(OP_CCM_B0_FINAL, slot, key, aes256, random_block(), gap);
       return;
     end
-    send(OP_CCM_B0, slot, key, aes256, random_block());
+    send(OP_CCM_B0, slot, key, aes256, random_block(), gap);
     for (int i = 0; i < aad_blocks; i++) begin
-      send((i == aad_blocks - 1 && payload_blocks == 0) ? OP_CCM_AAD_FINAL : OP_CCM_AAD, slot, key, aes256, random_block());
+      send((i == aad_blocks - 1 && payload_blocks == 0) ? OP_CCM_AAD_FINAL : OP_CCM_AAD, slot, key, aes256, random_block(), gap);
     end
     for (int i = 0; i < payload_blocks; i++) begin
-      send(i == payload_blocks - 1 ? OP_CCM_DATA_FINAL : OP_CCM_DATA, slot, key, aes256, random_block());
+      send(i == payload_blocks - 1 ? OP_CCM_DATA_FINAL : OP_CCM_DATA, slot, key, aes256, random_block(), gap);
     end
   endtask
 
-  task automatic test_ccm_chain();
+  task automatic ccm_chain(string name, int slot, int key, logic aes256, int aad_blocks, int payload_blocks, int limit);
     int earlier_errors = errors;
-    chain_slot = 30;
+    chain_slot = slot;
     longest_chain = 0;
     chain_steps = 0;
     last_chain_entry = -1;
     watch_chain = 1'b1;
-    ccm_record(30, 1, 1'b1, 1, 24);
+    ccm_record(slot, key, aes256, aad_blocks, payload_blocks);
     drain();
     watch_chain = 1'b0;
-    if (longest_chain > 32) fail($sformatf("CCM chain of %0d cycles", longest_chain));
-    record("CCM-AES-256 chain, cycles between MAC blocks", $sformatf("%0d at most over %0d steps, %s", longest_chain, chain_steps, errors == earlier_errors ? "pass" : "FAIL"));
+`ifdef LANE_PROBES
+    if (longest_chain > limit) fail($sformatf("%s: chain of %0d cycles", name, longest_chain));
+    record(name, $sformatf("%0d at most over %0d steps, %s", longest_chain, chain_steps, verdict(earlier_errors)));
+`else
+    record(name, $sformatf("not probed, %s", verdict(earlier_errors)));
+`endif
+  endtask
 
-    earlier_errors = errors;
-    chain_slot = 31;
-    longest_chain = 0;
-    chain_steps = 0;
-    last_chain_entry = -1;
-    watch_chain = 1'b1;
-    ccm_record(31, 3, 1'b0, 2, 12);
+  task automatic test_ccm_chain();
+    ccm_chain("CCM-AES-256 chain, cycles between MAC blocks", 30, 2, 1'b1, 1, 24, 32);
+    ccm_chain("CCM-AES-128 chain, cycles between MAC blocks", 31, 3, 1'b0, 2, 12, 24);
+  endtask
+
+  // Records of both key sizes back to back on one slot.
+  task automatic test_size_change();
+    int earlier_errors = errors;
+    ccm_record(50, 1, 1'b1, 1, 3);
+    ccm_record(50, 3, 1'b0, 2, 2);
+    ccm_record(50, 1, 1'b1, 0, 0);
+    send(OP_XTS_TWEAK, 50, 3, 1'b0, random_block());
+    send(OP_XTS_DATA, 50, 3, 1'b0, random_block());
+    send(OP_XTS_TWEAK, 50, 1, 1'b1, random_block());
+    send(OP_XTS_DATA, 50, 1, 1'b1, random_block());
+    ccm_record(50, 3, 1'b0, 0, 1);
     drain();
-    watch_chain = 1'b0;
-    record("CCM-AES-128 chain, cycles between MAC blocks", $sformatf("%0d at most over %0d steps, %s", longest_chain, chain_steps, errors == earlier_errors ? "pass" : "FAIL"));
+    record("key size change on one slot", verdict(earlier_errors));
+  endtask
+
+  task automatic test_key_under_traffic();
+    int earlier_errors = errors;
+    logic [255:0] new_key = {random_block(), random_block()};
+    for (int i = 0; i < 3; i++) send(OP_XTS_TWEAK, 20 + i, 1, 1'b1, random_block());
+    send(OP_XTS_TWEAK, 24, 3, 1'b0, random_block());
+    for (int n = 0; n < 60; n++) begin
+      send(OP_XTS_DATA, 20 + n % 3, n % 3 == 0 ? 1 : 2 * (n % 3), 1'b1, random_block());
+      if (n == 20) send(OP_XTS_DATA, 24, 3, 1'b0, random_block());
+      if (n == 24) begin
+        load_key(3, 1'b1, new_key);
+        key_aes256[3] = 1'b1;
+        send(OP_XTS_TWEAK, 25, 3, 1'b1, random_block());
+        send(OP_XTS_DATA, 25, 3, 1'b1, random_block());
+      end
+    end
+    drain();
+    record("key slot loaded under traffic on other slots", verdict(earlier_errors));
+  endtask
+
+  task automatic test_response_stall();
+    int earlier_errors = errors;
+    int start;
+    for (int i = 0; i < 4; i++) send(OP_XTS_TWEAK, 20 + i, i == 0 ? 1 : 2 * i, 1'b1, random_block());
+    drain();
+    start = responses;
+    rsp_ready = 1'b0;
+    send_limit = 64;
+    for (int n = 0; n < 48; n++) send(OP_XTS_DATA, 20 + n % 4, n % 4 == 0 ? 1 : 2 * (n % 4), 1'b1, random_block());
+    repeat (600) begin
+      @(posedge clk);
+      if (responses != start) fail("response taken while rsp_ready was low");
+    end
+    @(negedge clk);
+    rsp_ready = 1'b1;
+    drain();
+    send_limit = 16;
+    if (responses - start != 48) fail($sformatf("%0d of 48 responses after a long stall", responses - start));
+    record("rsp_ready low for 600 cycles", $sformatf("%0d of 48 responses, %s", responses - start, verdict(earlier_errors)));
   endtask
 
   typedef struct {
@@ -567,60 +597,198 @@ module ice_lane_tb;
     random_ready = 1'b0;
     @(negedge clk);
     rsp_ready = 1'b1;
-    record("mixed XTS and CCM records", $sformatf("%0d records, %0d responses, %s", records, responses - start, errors == earlier_errors ? "pass" : "FAIL"));
+    record("mixed XTS and CCM records", $sformatf("%0d records, %0d responses, %s", records, responses - start, verdict(earlier_errors)));
   endtask
 
-  // Records of both key sizes back to back on one slot.
-  task automatic test_size_change();
-    int earlier_errors = errors;
-    ccm_record(50, 1, 1'b1, 1, 3);
-    ccm_record(50, 3, 1'b0, 2, 2);
-    ccm_record(50, 1, 1'b1, 0, 0);
-    send(OP_XTS_TWEAK, 50, 3, 1'b0, random_block());
-    send(OP_XTS_DATA, 50, 3, 1'b0, random_block());
-    send(OP_XTS_TWEAK, 50, 1, 1'b1, random_block());
-    send(OP_XTS_DATA, 50, 1, 1'b1, random_block());
-    ccm_record(50, 3, 1'b0, 0, 1);
-    drain();
-    record("key size change on one slot", errors == earlier_errors ? "pass" : "FAIL");
+  // WRITE BUFFER COLLISIONS
+  // Two records go to slots whose context words meet in a write buffer: one slot, or two that
+  // differ in one address bit. Their requests alternate with a fixed number of idle cycles
+  // between them, so each gap sets the writes of one record at another distance from the
+  // reads of the other, through both SRAMs, the buffer and the exit forwarding. Two CCM
+  // records on one slot end with a single final op, because a final MAC block writes no
+  // context and nothing of the slot may follow it before the next A0.
+  typedef enum int {
+    RECORD_XTS,
+    RECORD_CCM
+  } record_kind_e;
+
+  task automatic plan_steps(record_kind_e kind, int slot, logic aes256, logic final_op, ref planned_op_t steps [$]);
+    int key = aes256 ? 2 : 3;
+    logic [127:0] nonce = random_block();
+    if (kind == RECORD_XTS) begin
+      steps.push_back('{slot, OP_XTS_TWEAK, key, aes256, random_block()});
+      for (int i = 0; i < 3; i++) steps.push_back('{slot, OP_XTS_DATA, key, aes256, random_block()});
+    end else begin
+      steps.push_back('{slot, OP_CCM_A0, key + 2, aes256, {8'h02, nonce[119:24], 24'h0}});
+      steps.push_back('{slot, OP_CCM_B0, key + 2, aes256, random_block()});
+      steps.push_back('{slot, OP_CCM_AAD, key + 2, aes256, random_block()});
+      steps.push_back('{slot, OP_CCM_DATA, key + 2, aes256, random_block()});
+      steps.push_back('{slot, final_op ? OP_CCM_DATA_FINAL : OP_CCM_DATA, key + 2, aes256, random_block()});
+    end
   endtask
 
-  task automatic test_key_under_traffic();
-    int earlier_errors = errors;
-    logic [255:0] new_key = {random_block(), random_block()};
-    for (int i = 0; i < 3; i++) send(OP_XTS_TWEAK, 20 + i, 1, 1'b1, random_block());
-    send(OP_XTS_TWEAK, 24, 3, 1'b0, random_block());
-    for (int n = 0; n < 60; n++) begin
-      send(OP_XTS_DATA, 20 + n % 3, n % 3 == 0 ? 1 : 2 * (n % 3), 1'b1, random_block());
-      if (n == 20) send(OP_XTS_DATA, 24, 3, 1'b0, random_block());
-      if (n == 24) begin
-        load_key(3, 1'b1, new_key);
-        key_aes256[3] = 1'b1;
-        send(OP_XTS_TWEAK, 25, 3, 1'b1, random_block());
-        send(OP_XTS_DATA, 25, 3, 1'b1, random_block());
+  task automatic collide(record_kind_e first_kind, record_kind_e second_kind, int first, int second, logic aes256, int gap);
+    planned_op_t first_steps [$];
+    planned_op_t second_steps [$];
+    plan_steps(first_kind, first, aes256, first != second || second_kind != RECORD_CCM, first_steps);
+    plan_steps(second_kind, second, aes256, 1'b1, second_steps);
+    while (first_steps.size() != 0 || second_steps.size() != 0) begin
+      planned_op_t item;
+      if (first_steps.size() != 0) begin
+        item = first_steps.pop_front();
+        send(item.op, item.slot, item.key, item.aes256, item.data, gap);
+      end
+      if (second_steps.size() != 0) begin
+        item = second_steps.pop_front();
+        send(item.op, item.slot, item.key, item.aes256, item.data, gap);
       end
     end
     drain();
-    record("key slot loaded under traffic on other slots", errors == earlier_errors ? "pass" : "FAIL");
   endtask
 
-  task automatic test_response_stall();
+  // Gaps up to 31 cycles reach from the reads of one op to the exit writes of the op before.
+  task automatic test_collisions();
     int earlier_errors = errors;
-    int start = responses;
-    int most = 0;
-    rsp_ready = 1'b0;
-    send_limit = 64;
-    for (int n = 0; n < 48; n++) send(OP_XTS_DATA, 20 + n % 4, n % 4 == 0 ? 1 : 2 * (n % 4), 1'b1, random_block());
-    repeat (600) begin
-      @(posedge clk);
-      if (responses != start) fail("response taken while rsp_ready was low");
+    int gaps [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 15, 21, 22, 23, 29, 30, 31};
+    int pairs = 0;
+    int bases [2] = '{21, 42};
+    for (int b = 0; b < 2; b++) begin
+      for (int bit_index = -1; bit_index < 6; bit_index++) begin
+        int first = bases[b];
+        int second = bit_index < 0 ? first : first ^ (1 << bit_index);
+        foreach (gaps[g]) begin
+          collide(RECORD_XTS, RECORD_XTS, first, second, b == 0, gaps[g]);
+          collide(RECORD_CCM, RECORD_CCM, first, second, b == 0, gaps[g]);
+          collide(RECORD_CCM, RECORD_XTS, first, second, b == 0, gaps[g]);
+          pairs += 3;
+        end
+      end
     end
+    record("records meeting in the context write buffers", $sformatf("%0d pairs, %s", pairs, verdict(earlier_errors)));
+  endtask
+
+  // MAC CHAIN BETWEEN NEIGHBOURS
+  // A MAC block that issues one cycle after the earliest takes the previous MAC of its slot
+  // from the buffer rather than from the exit. A0 ops of two neighbouring slots are sent at
+  // every offset over two chain steps, so that at some offset their counter writes wait in
+  // the buffer ahead of that MAC and push it into a high entry.
+  task automatic chain_neighbours(int slot, logic aes256, int offset);
+    int key = aes256 ? 4 : 5;
+    logic [127:0] nonce = random_block();
+    send(OP_CCM_A0, slot, key, aes256, {8'h02, nonce[119:24], 24'h0});
+    send(OP_CCM_B0, slot, key, aes256, random_block());
+    for (int i = 0; i < 3; i++) send(OP_CCM_DATA, slot, key, aes256, random_block());
+    for (int n = 1; n <= 2; n++) begin
+      nonce = random_block();
+      send(OP_CCM_A0, slot ^ n, key, aes256, {8'h02, nonce[119:24], 24'h0}, n == 1 ? offset : 0);
+    end
+    send(OP_CCM_DATA_FINAL, slot, key, aes256, random_block());
+    for (int n = 1; n <= 2; n++) begin
+      send(OP_CCM_B0, slot ^ n, key, aes256, random_block());
+      send(OP_CCM_DATA_FINAL, slot ^ n, key, aes256, random_block());
+    end
+    drain();
+  endtask
+
+  task automatic test_chain_neighbours();
+    int earlier_errors = errors;
+    for (int offset = 0; offset < 64; offset++) chain_neighbours(42, 1'b1, offset);
+    for (int offset = 0; offset < 48; offset++) chain_neighbours(22, 1'b0, offset);
+    record("MAC chain with A0 ops of neighbouring slots", $sformatf("112 offsets, %s", verdict(earlier_errors)));
+  endtask
+
+  // FULL TWEAK BUFFER
+  // Two XTS tweaks leave the loop back to back while XTS data ops of two other slots enter,
+  // so four tweak writes wait in the buffer behind the reads. CCM tag ops, which read the
+  // same SRAM without writing it, then enter at times that read around the drains. The data
+  // ops are sent at every offset over a loop turn.
+  task automatic fill_tweak_buffer(logic aes256, int offset);
+    int key = aes256 ? 2 : 3;
+    send(OP_XTS_TWEAK, 8, key, aes256, random_block());
+    send(OP_XTS_TWEAK, 9, key, aes256, random_block());
+    send(OP_XTS_DATA, 10, key, aes256, random_block(), offset);
+    send(OP_XTS_DATA, 11, key, aes256, random_block());
+    send(OP_CCM_B0_FINAL, 12, key, aes256, random_block(), 1);
+    send(OP_CCM_B0_FINAL, 13, key, aes256, random_block(), 2);
+    drain();
+  endtask
+
+  task automatic test_tweak_buffer();
+    int earlier_errors = errors;
+    for (int slot = 10; slot < 14; slot++) send(OP_XTS_TWEAK, slot, 2, 1'b1, random_block());
+    drain();
+    for (int offset = 16; offset < 40; offset++) fill_tweak_buffer(1'b1, offset);
+    for (int offset = 8; offset < 32; offset++) fill_tweak_buffer(1'b0, offset);
+    record("tweak writes waiting behind reads", $sformatf("48 offsets, %s", verdict(earlier_errors)));
+  endtask
+
+  // BUSY
+  // An XTS data op on an idle lane gives the response latency. An op without a response
+  // writes its context at the same exit stage, so the write sits in the buffer in the cycle
+  // in which that response would appear, and busy, being registered, is high one cycle
+  // later. No cycle is given by which busy must fall, so only drain() waits for it.
+  int response_latency [2];
+
+  task automatic measure_latency(logic aes256);
+    int key = aes256 ? 2 : 3;
+    send(OP_XTS_TWEAK, 60, key, aes256, random_block());
+    drain();
+    send(OP_XTS_DATA, 60, key, aes256, random_block());
+    drain();
+    response_latency[aes256] = int'(first_response_cycle - taken_cycle);
+  endtask
+
+  task automatic lone_op(logic [3:0] op, int slot, int key, logic aes256);
+    drain();
+    repeat (3) @(posedge clk);
+    lone_high = response_latency[aes256] + 1;
+    watch_lone = 1'b1;
+    send(op, slot, key, aes256, random_block());
+    while (send_queue.size() != 0) @(posedge clk);
+    @(negedge clk);
+    watch_lone = 1'b0;
+    drain();
+  endtask
+
+  task automatic test_busy();
+    int earlier_errors = errors;
+    for (int size = 0; size < 2; size++) begin
+      logic aes256 = size == 1;
+      int key = aes256 ? 2 : 3;
+      int slot = aes256 ? 61 : 62;
+      measure_latency(aes256);
+      lone_op(OP_XTS_TWEAK, slot, key, aes256);
+      lone_op(OP_CCM_A0, slot, key, aes256);
+      lone_op(OP_CCM_B0, slot, key, aes256);
+      lone_op(OP_CCM_AAD, slot, key, aes256);
+      lone_op(OP_XTS_TWEAK, slot ^ 2, key, aes256);
+    end
+
+    // A response held by a low rsp_ready must keep busy high until it is taken.
+    rsp_ready = 1'b0;
+    send(OP_XTS_DATA, 61, 2, 1'b1, random_block());
+    repeat (120) @(posedge clk);
     @(negedge clk);
     rsp_ready = 1'b1;
-    drain();
-    send_limit = 16;
-    if (responses - start != 48) fail($sformatf("%0d of 48 responses after a long stall", responses - start));
-    record("rsp_ready low for 600 cycles", $sformatf("%0d of 48 responses, %s", responses - start, errors == earlier_errors ? "pass" : "FAIL"));
+    drain(40);
+    record("busy around lone ops and a held response", $sformatf("latency %0d and %0d cycles, %s", response_latency[1], response_latency[0], verdict(earlier_errors)));
+  endtask
+
+  // RESETS
+  task automatic reset_lane(int cycles);
+    @(negedge clk);
+    driver_enable = 1'b0;
+    req_valid = 1'b0;
+    clk_en = 1'b0;
+    rst_n = 1'b0;
+    send_queue.delete();
+    repeat (3) @(posedge clk);
+    model_reset();
+    repeat (cycles) begin
+      @(posedge clk);
+      if (req_ready) fail("req_ready high in reset");
+      if (rsp_valid) fail("rsp_valid high in reset");
+    end
   endtask
 
   task automatic test_reset_in_traffic();
@@ -631,19 +799,7 @@ module ice_lane_tb;
     repeat (60) @(posedge clk);
 
     // Reset with the wake held low.
-    @(negedge clk);
-    driver_enable = 1'b0;
-    req_valid = 1'b0;
-    clk_en = 1'b0;
-    rst_n = 1'b0;
-    send_queue.delete();
-    repeat (3) @(posedge clk);
-    model_reset();
-    repeat (4) begin
-      @(posedge clk);
-      if (req_ready) fail("req_ready high in reset");
-      if (rsp_valid) fail("rsp_valid high in reset");
-    end
+    reset_lane(4);
 
     // Request in the first cycle after reset, with its wake a cycle earlier.
     @(negedge clk);
@@ -666,47 +822,121 @@ module ice_lane_tb;
     send(OP_XTS_TWEAK, 41, 1, 1'b1, random_block());
     for (int n = 0; n < 6; n++) send(OP_XTS_DATA, 41, 1, 1'b1, random_block());
     drain();
-    record("reset in traffic, request in the first cycle after", $sformatf("taken at cycle %0d after reset, %s", taken_at, errors == earlier_errors ? "pass" : "FAIL"));
+    record("reset in traffic, request in the first cycle after", $sformatf("taken at cycle %0d after reset, %s", taken_at, verdict(earlier_errors)));
+  endtask
+
+  // Contexts written before an idle period survive a reset: once busy has fallen no write
+  // may be left in a buffer. Only round key 0 is loaded again.
+  task automatic test_context_through_reset();
+    int earlier_errors = errors;
+    logic [127:0] nonce = random_block();
+    send(OP_XTS_TWEAK, 44, 2, 1'b1, random_block());
+    send(OP_CCM_A0, 46, 3, 1'b0, {8'h02, nonce[119:24], 24'h0});
+    send(OP_CCM_B0, 46, 3, 1'b0, random_block());
+    drain();
+    repeat (20) @(posedge clk);
+    reset_lane(6);
+    @(negedge clk);
+    rst_n = 1'b1;
+    driver_enable = 1'b1;
+    repeat (4) @(posedge clk);
+    send(OP_KEY, 0, 2, 1'b1, loaded_keys[2][0]);
+    send(OP_KEY, 0, 3, 1'b0, loaded_keys[3][0]);
+    send(OP_XTS_DATA, 44, 2, 1'b1, random_block());
+    send(OP_CCM_DATA_FINAL, 46, 3, 1'b0, random_block());
+    drain();
+    record("contexts kept through a reset after an idle period", verdict(earlier_errors));
   endtask
 
   // Idle with the wake low: the lane must hold its state and wake for the next request.
   task automatic test_idle_wake();
     int earlier_errors = errors;
     drain();
-    repeat (20) @(posedge clk);
-    if (dut.gate_enable) fail("clock gate open while idle");
+    repeat (20) begin
+      @(posedge clk);
+      if (busy) fail("lane busy while idle");
+`ifdef LANE_PROBES
+      if (dut.gate_enable) fail("clock gate open while idle");
+`endif
+    end
     send(OP_XTS_DATA, 41, 1, 1'b1, random_block());
     drain();
-    record("idle with the gate closed, then a request", errors == earlier_errors ? "pass" : "FAIL");
+    record("idle with the gate closed, then a request", verdict(earlier_errors));
   endtask
+
+  // MAIN
+  localparam string ALL_TESTS [10] = '{"fips", "keys", "rates", "ccm", "stall", "mixed", "buffer", "collide", "busy", "resets"};
+
+  task automatic run_test(string name);
+    case (name)
+      "fips": test_fips();
+      "keys": begin
+        test_four_keys();
+        test_key_under_traffic();
+      end
+      "rates": test_xts_rate();
+      "ccm": begin
+        test_ccm_chain();
+        test_size_change();
+      end
+      "stall": test_response_stall();
+      "mixed": test_mixed(200);
+      "buffer": begin
+        test_tweak_buffer();
+        test_chain_neighbours();
+      end
+      "collide": test_collisions();
+      "busy": test_busy();
+      "resets": begin
+        test_context_through_reset();
+        test_reset_in_traffic();
+        test_idle_wake();
+      end
+      default: fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
+  function automatic real watchdog_us(string name);
+    case (name)
+      "all": return 2000.0;
+      "collide": return 400.0;
+      "buffer": return 100.0;
+      "mixed", "rates", "ccm", "keys": return 100.0;
+      default: return 50.0;
+    endcase
+  endfunction
 
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "all";
+    fork
+      begin
+        #(watchdog_us(test_name) * (period_ns > 1.0 ? period_ns : 1.0) * 1.0us);
+        $display("BENCH FAIL watchdog: %s did not end in time", test_name);
+        $fatal(1, "lane testbench timed out");
+      end
+    join_none
+
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
+    load_keys();
 
-    test_fips();
-    load_random_keys();
-    test_four_keys();
-    test_xts_rate();
-    test_ccm_chain();
-    test_size_change();
-    test_key_under_traffic();
-    test_response_stall();
-    test_mixed(200);
-    test_reset_in_traffic();
-    test_idle_wake();
+    if (test_name == "all") begin
+      foreach (ALL_TESTS[i]) run_test(ALL_TESTS[i]);
+    end else begin
+      run_test(test_name);
+    end
 
-    $display("%0d passed, %0d failed", checks - errors, errors);
-    if (errors != 0) $fatal(1, "lane testbench failed");
+    drain();
+    $display("%s: %0d passed, %0d failed", test_name, checks - errors, errors);
+    if (errors != 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "lane testbench failed");
+    end
+    $display("BENCH PASS");
     $finish;
-  end
-
-  initial begin
-    #2000000;
-    $fatal(1, "lane testbench timed out");
   end
 
 endmodule

@@ -22,12 +22,14 @@ sources=(
   "$root/rtl/ice_lane_out.sv"
   "$root/rtl/ice_lane_queue.sv"
   "$root/rtl/ice_lane.sv"
+  "$root/tb/ice_ref_pkg.sv"
   "$root/tests/lane/ice_lane_tb.sv"
 )
 
+# The probes reach inside the lane, so only this RTL build has them.
 mkdir -p "$build"
 "$verilator" --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
-  --assert --x-assign unique --x-initial unique \
+  --assert --x-assign unique --x-initial unique -DLANE_PROBES \
   --top-module ice_lane_tb --Mdir "$build" -o ice_lane_tb "${sources[@]}" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; exit 1; }
 
