@@ -54,6 +54,19 @@ Run names are the sign-off output folders under `build/signoff-runs/`; the
 records in `runs/` quote their report lines. Figures that rest on the assumed
 SRAM power or the typical-only SRAM timing views are estimates.
 
+## RTL freeze
+
+The RTL is frozen at commit f8b54ff. Later RTL changes need a reason from a
+sign-off report, a review or a failing test, and each names it in its commit.
+The frozen design, synthesized and laid out from that commit with `make`:
+
+| level | synthesized cells | registers | placed cell area | routed cell area |
+| --- | --- | --- | --- | --- |
+| `ice_lane` | 25,279 | 7,510 | 5,036 um2 (lane 150.01 x 94.5 um, three SRAMs aside) | 5,426 um2 |
+| `caraway_ice` (own logic) | 12,059 | 3,601 | 2,578 um2 (four lanes and five SRAMs aside) | 3,211 um2 |
+
+Cell areas are the placer's design area less the macros' outlines.
+
 ## Documents
 
 | document | contents |
