@@ -62,8 +62,8 @@ The frozen design, synthesized and laid out from that commit with `make`:
 
 | level | synthesized cells | registers | placed cell area | routed cell area |
 | --- | --- | --- | --- | --- |
-| `ice_lane` | 25,279 | 7,510 | 5,036 um2 (lane 150.01 x 94.5 um, three SRAMs aside) | 5,426 um2 |
-| `caraway_ice` (own logic) | 12,059 | 3,601 | 2,578 um2 (four lanes and five SRAMs aside) | 3,211 um2 |
+| `ice_lane` | 25,279 | 7,510 | 5,036 um2 (lane 150.01 x 95.04 um, three SRAMs aside) | 5,452 um2 |
+| `caraway_ice` (own logic) | 12,059 | 3,601 | 2,577 um2 (four lanes and five SRAMs aside) | 3,078 um2 |
 
 Cell areas are the placer's design area less the macros' outlines.
 
