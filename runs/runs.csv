@@ -35,3 +35,9 @@ top_upright_clock,clock tree,-33.3,-60.7,6.8,,,
 top_upright_route,detailed route,-31.2,-131.5,10.7,0,0,
 top_upright_final,repair round,16.4,0.0,10.6,,0,3120
 top_upright_layout_signoff,sign-off,21.3,0.0,10.0,,,3120
+lane_gates_360_final,repair round,21.8,0.0,10.4,,0,5340
+top_gates_360_final,repair round,34.7,0.0,9.6,,0,
+lane_rows_350_final,repair round,69.4,0.0,11.4,,0,5377
+top_rows_350_final,repair round,30.0,0.0,11.3,,24,3211
+lane_rows_352_final,repair round,27.1,0.0,8.7,,0,5403
+top_rows_352_final,repair round,15.7,0.0,11.5,,0,3078
