@@ -131,8 +131,8 @@ spine is then 87.48 x 309.85 um (27,106 um2). Its SRAMs take 3,862 um2, which
 leaves 23,244 um2 for the top's logic, about 3,100 um2 of cells after layout.
 The lane is 150.01 um wide (2,778 sites), and lanes 1 and 3 stand at
 x = 159.84 um, so two lanes and the 9.83 um channel between them give a width
-of 309.85 um. Two lanes of 97.2 um (see below) and the spine give a height of
-281.88 um.
+of 309.85 um. Two lanes of 95.04 um (see below) and the spine give a height of
+277.56 um.
 
 Pins
 ~~~~
@@ -188,8 +188,19 @@ flops), and 12,072 cells and 1,890 um2 at the top. At 77 um the floorplanned
 lane stood at 72%, so the lane keeps its width and grows to 150 x 97.2 um:
 about 5,020 um2 of cells at placement at 56%, 4,668 um2 of SRAM and about
 880 um2 of halos and pin mouths. After the tree, repair and routing the lane
-holds 5,633 um2 of cells and 32,613 placed instances, and the top 3,120 um2 and
-21,467. Four lanes and the top then place about 152,000 instances, against the
+held 5,633 um2 of cells and 32,613 placed instances, and the top 3,120 um2 and
+21,467.
+
+Synthesis first used ICGx1 clock gates, which split each enable's register into
+sets of eight bits. Their 929 gates a lane kept the lane's tree above the gates
+large, and that tree toggles at any load (see Power). With ICGx2 gates of up to
+32 bits the lane has 25,279 cells and 247 gates, and the top 12,059 cells. The
+smaller lane then stood at 53.9% in its 360 rows, so it shrinks to 352 rows,
+150.01 x 95.04 um. The height stays a multiple of 8 rows (2.16 um), where rows
+and M4 tracks meet, so that the spine above lanes 2 and 3 keeps its M4 tracks.
+The routed lane holds about 5,400 um2 of cells (56.3%) and 32,604 instances,
+and the top about 3,080 um2 and 19,989. Four lanes and the top then place about
+150,000 instances, against the
 requirement's estimate of 109,000; the difference is clock and hold buffers and
 the scan flops' larger cells, not added logic.
 
@@ -415,7 +426,7 @@ total                                     about 95 (96.5 from the
 ========================================  ===========================
 
 The SRAM figures are the requirement's, with every macro counted as enabled
-every cycle. Over the die, 309.85 x 281.88 um (0.0873 mm2), the total is about
+every cycle. Over the die, 309.85 x 277.56 um (0.0860 mm2), the total is about
 1.1 W/mm2. Every figure that rests on this assumed SRAM power is an estimate,
 and the first routed run replaces the rest.
 
@@ -453,6 +464,13 @@ At quarter load each lane receives about one block every 28 cycles, and an
 AES-256 block spends 28 cycles in the loop. The root gate is therefore open
 nearly all the time, and the quarter-load target rests on the loop registers'
 own gates.
+
+The part of each lane's tree between the root gate and the register gates
+toggles whenever the root gate is open, so its size is a fixed cost at quarter
+load. We keep it small with few, large register gates (ICGx2, up to 32 bits),
+which leave about 390 sinks above the gates in a lane instead of about 1,070.
+Registers written bit by bit, each bit under its own enable, get no gate and
+add to it; the queue's order and dependency matrices are the largest such set.
 
 Known risks
 -----------
