@@ -382,41 +382,76 @@ context buffers (a ctx0 entry is 262 flops) and the position records.
 Verification
 ------------
 
-``tests/lane/run.sh`` builds the lane testbench (``tests/lane/ice_lane_tb.sv``) with
-Verilator and runs it, and ``+seed=N`` changes the random traffic. The testbench checks
-every response against a model that applies the ops in request order, with keys
-expanded as FIPS 197, Section 5.2 describes.
+The lane has its own testbench, which drives the lane's ports alone and checks
+``rsp_tag``, ``busy`` and the context write buffers, which the top hides. Its
+ten runs, its checks and its part in the lane's sign-off (coverage and the
+mutant draws, run ``helper-lane-mutants-2``) are described in Caraway-ICE
+verification, section Lane testbench. ``tests/lane/run.sh`` builds it with the
+probes and runs the ten in one simulation (199 us simulated, about 2 s). Every
+run passes in that build, and each passes alone in sign-off's build without the
+probes.
 
 .. list-table::
    :header-rows: 1
 
-   * - check
+   * - run
+     - check
      - result
-   * - FIPS 197, Appendix C.1 and C.3, through key loads and the counter block of a CCM data op
+   * - ``fips``
+     - FIPS 197, Appendix C.1 and C.3, through key loads and the counter block
+       of a CCM data op
      - pass
-   * - four blocks of four key slots in the loop at once
+   * - ``keys``
+     - key slots in the loop at once
+     - 4 (probe build)
+   * - ``keys``
+     - key slot reloaded under traffic on other slots
      - pass
-   * - XTS-AES-256, four flows and one flow, steady rate
+   * - ``rates``
+     - XTS-AES-256, four flows and one flow, steady rate
      - one block every 7.000 cycles
-   * - XTS-AES-128, one flow, steady rate
+   * - ``rates``
+     - XTS-AES-128, one flow, steady rate
      - one block every 5.000 cycles
-   * - XTS-AES-256, four flows, ``rsp_ready`` low one cycle in 50
+   * - ``rates``
+     - XTS-AES-256, four flows, ``rsp_ready`` low one cycle in 50
      - one block every 7.000 cycles
-   * - CCM chain, cycles between MAC blocks entering the lane
-     - 30 at AES-256, 22 at AES-128
-   * - records of both key sizes back to back on one slot
+   * - ``ccm``
+     - CCM chain, most cycles between MAC blocks entering the lane
+     - 30 at AES-256 over 25 steps, 22 at AES-128 over 14 (probe build)
+   * - ``ccm``
+     - records of both key sizes back to back on one slot
      - pass
-   * - key slot loaded under traffic on other slots
-     - pass
-   * - ``rsp_ready`` low for 600 cycles with 48 responses due
+   * - ``stall``
+     - ``rsp_ready`` low for 600 cycles with 48 responses due
      - 48 of 48, none taken during the stall
-   * - 200 mixed XTS and CCM records on six slots, interleaved op by op, ``rsp_ready`` low a third of the time
+   * - ``mixed``
+     - 200 XTS and CCM records on six slots, interleaved op by op
      - pass
-   * - reset in traffic with ``clk_en`` low, request in the first cycle after
+   * - ``buffer``
+     - four tweak writes waiting in the ctx1 buffer behind reads
+     - pass at 48 offsets
+   * - ``buffer``
+     - MAC chain with A0 writes of neighbouring slots
+     - pass at 112 offsets
+   * - ``collide``
+     - record pairs meeting in the context write buffers
+     - 840 of 840 pass
+   * - ``busy``
+     - response latency of a lone XTS data op, from the take
+     - 34 cycles at AES-256, 26 at AES-128
+   * - ``busy``
+     - ``busy`` around lone ops without a response and a held response
+     - pass
+   * - ``resets``
+     - contexts kept through a reset after the lane went idle
+     - pass
+   * - ``resets``
+     - reset in traffic with ``clk_en`` low, request in the first cycle after
      - taken two cycles after ``rst_n`` rises, result correct
-   * - idle with the gate closed, then a request
+   * - ``resets``
+     - idle with the gate closed, then a request
      - pass
 
-The testbench also flags a closed gate while ``busy`` is high, an SRAM enabled while
-the lane is not busy, and an unknown control output out of reset. It passes in a
-four-state simulator as well.
+No run of this testbench in a four-state simulator is recorded since the ten
+runs were added.

@@ -5,7 +5,8 @@ The top-level testbench drives Caraway-ICE through its ports alone and checks
 every output beat against a reference model written from the interface
 specification. It takes no parameter override, uses no DPI, writes no file and
 reaches nothing inside the design. Each run is chosen by one plusarg
-(``+test=NAME``), and ``+period_ns`` sets the core clock.
+(``+test=NAME``), and ``+period_ns`` sets the core clock. A second testbench
+drives one lane alone (section Lane testbench).
 
 Bench
 -----
@@ -76,6 +77,71 @@ error, and the model is flushed at its first edge. The ring uses the same window
 on ``ring_clk`` for ``ring_out_valid``. Before the first window of a domain no
 output of that domain is judged, because a gate-level run starts from a random
 state.
+
+STATUS after a reset
+~~~~~~~~~~~~~~~~~~~~
+
+Every read of ``STATUS`` must have bits 31:6 clear. Every run starts by waiting
+until the ring sees the core out of reset, and ``STATUS`` must then read exactly
+0x21 (``lost`` and ``reset_seen``). The bench clears the sticky bits and reads
+them back clear. The ``ring`` and ``resets`` runs compare the whole word after
+every later reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - ``STATUS``
+     - bits set
+   * - power-up
+     - 0x21
+     - ``lost``, ``reset_seen``
+   * - a quiet core reset, in mid-traffic or 20 ns alone
+     - 0x20
+     - ``reset_seen``
+   * - a ring reset, in mid-traffic or 20 ns alone
+     - 0x21
+     - ``lost``, ``reset_seen``
+   * - both resets at 20 ns together
+     - 0x21
+     - ``lost``, ``reset_seen``
+   * - a core reset during which ``FLOW``, ``TABLE_READ`` and ``KEY_COMMIT``
+       writes were refused
+     - 0x30
+     - ``reset_seen``, ``read_valid``
+   * - the 20 ns core reset before the round key 0 check
+     - 0x30
+     - ``reset_seen``, ``read_valid``
+
+A core reset leaves ``read_valid`` alone, so it still shows an earlier
+``TABLE_READ`` in the last two rows. The refused writes were never accepted, so
+``lost`` stays clear. The read after the ring reset in mid-traffic is queued
+while the reset is held and goes out in the first cycle after it. While the core
+is in reset, ``core_reset`` and ``reset_seen`` must both read 1, and each pass
+of the reset sweep must leave ``reset_seen`` set. Configuration with no reset
+must leave ``STATUS`` at 0x10.
+
+The sticky bits are also cleared one at a time. After the quiet core reset in
+mid-traffic, a write of 0 and a write of 1 to ``lost`` alone must both leave
+0x20, and a write of 1 to ``reset_seen`` must leave 0. After the ring reset in
+mid-traffic, a write of 1 to ``reset_seen`` alone must leave 0x01, and a write
+of 1 to ``lost`` then 0. A ``flow_busy`` set by a table write in mid-record
+must survive a write of 0 and clear with a write of 1.
+
+After each reset the bench recovers as the interface prescribes for software,
+by a full reload in order. It disables every enabled flow (a flow found in
+mid-record is an error), then writes every round key that was committed to any
+slot, each with its four ``KEY_DATA`` words followed by its ``KEY_COMMIT``, and
+then writes every flow entry as it was last written. New records start only
+after the reload. The load of round keys 1 to 10 alone at the end of ``resets`` checks
+the key store and is not a recovery.
+
+A ring node that does not set ``reset_seen`` on a core reset fails ``ring``
+(``STATUS.reset_seen low during a core reset``) and ``resets`` (``STATUS
+00000000 after a quiet core reset``). The top unit test (Caraway-ICE top level,
+section Unit test) makes the same kind of checks: 0x21 after power-up and after
+a ring reset, ``reset_seen`` during a core reset, 0x30 after it, and a reload of
+every key slot and flow before its next record.
 
 Port assertions
 ~~~~~~~~~~~~~~~
@@ -187,9 +253,10 @@ sections of the Caraway-ICE interface that each run covers.
        a table write in mid-record (``flow_busy``, entry
        unchanged, write 1 to clear, rewrite taking effect on the next record),
        flow 9 configured while flow 5 is in mid-record and its header held back,
-       and writes during a core reset.
-     - review (ring writes lost, resend order, table write deadlock),
-       specification (register ring, requests that meet)
+       and writes during a core reset with ``STATUS`` read during and after
+       it. A full reload follows before flow 9 is used again.
+     - review (ring writes lost, resend order, table write deadlock, ring reset
+       that drops requests), specification (register ring, requests that meet)
    * - ``resets``
      - A core reset in mid-traffic with the next beat waiting, so that it is
        taken in the first cycle after the reset. A ring reset in mid-traffic
@@ -199,8 +266,10 @@ sections of the Caraway-ICE interface that each run covers.
        key slot of lane 2 is loaded with a whole AES-128 key and used, and used
        again after a core reset and a load of round keys 1 to 10 alone. Round
        key 0 must then be zero in every slot, so a reset that leaves it set
-       and a write of another round key that reaches it both show.
-     - review (lane reset), specification (resets, loading keys)
+       and a write of another round key that reaches it both show. Each reset
+       is followed by the ``STATUS`` checks and a full reload.
+     - review (lane reset, quiet core reset, repeated ``KEY_COMMIT``),
+       specification (resets, register ring, loading keys)
    * - ``rates``
      - One XTS-AES-256, XTS-AES-128, CCM AES-256 and CCM AES-128 flow, each
        alone, and four XTS-AES-256 flows on one lane. The cycles per block over
@@ -274,12 +343,16 @@ A run passes when its last line, after the simulator's own report, is
 Results
 -------
 
+The Verilator column and the figures come from the bench check of sign-off run
+``helper-lane-mutants-2``, which ran the bench as it stands. The event simulator
+column was taken before the ``STATUS`` checks and the full reloads were added.
+
 .. list-table::
    :header-rows: 1
 
    * - run
      - Verilator
-     - event simulator
+     - event simulator, earlier bench
      - simulated time
      - figures
    * - ``workload``
@@ -300,7 +373,7 @@ Results
    * - ``vectors``
      - pass
      - pass
-     - 10 us
+     - 11 us
      -
    * - ``ccm``
      - pass
@@ -320,14 +393,15 @@ Results
    * - ``ring``
      - pass
      - pass
-     - 17 us
+     - 40 us
      - ``ring_refusals`` 66
    * - ``resets``
      - pass
      - not rerun
-     - 31 us
-     - sweep: 23 carried, 20 lost, 5 carried and marked lost (18, 25 and 5 in
-       the event simulator, whose random traffic differs)
+     - 54 us
+     - sweep: 24 carried, 20 lost, 4 carried and marked lost, none refused
+       (18, 25 and 5 in the event simulator on the earlier bench, whose random
+       traffic differs)
    * - ``rates``
      - pass
      - pass
@@ -339,10 +413,14 @@ Results
      - 4 us
      -
 
-All eleven runs take about 5 s of Verilator run time together, and the Verilator
-build takes several minutes. The ``ccm`` run is the longest, because an AAD of
-0xfeff bytes is 4,081 chained MAC blocks. The ``mixed`` and ``resets`` runs have
-not been repeated in the event simulator since their last phases were added.
+All eleven runs take about 5 s of Verilator run time together, and the
+Verilator build takes several minutes. The ``ccm`` run is the longest, because
+an AAD of 0xfeff bytes is 4,081 chained MAC blocks. The ``ring`` and ``resets``
+runs grew from 17 and 31 us, mostly in the full reloads, which rewrite every key
+slot and flow in use over the ring. Every run now checks ``STATUS`` after
+power-up, so no run of the current bench has been repeated in the event
+simulator. The ``mixed`` and ``resets`` runs had not been repeated there since
+their last phases were added, even before.
 
 Notes on the results
 ~~~~~~~~~~~~~~~~~~~~
@@ -360,12 +438,193 @@ Not covered
 * A table write and a header of the same flow in one cycle cannot be aimed at
   from the ports, because the ring-to-core latency is not specified.
 * Scan is not exercised here. ``scan_en`` and ``scan_in`` are held low.
-* The lane clock gate saves power only, and no port shows it. An enable held
-  high keeps the lane clock running while it is idle, and a lane that reports
-  itself busy while idle does the same. A lane that drops ``busy`` while its
-  context write buffer still holds words stops its clock with the words
-  buffered. Lookups read them from the buffer, and they drain when the lane
-  wakes for its next op. A core reset drops them, but it also ends every
-  record that could read them, and the next record of a slot writes its
-  context anew at its header. Such faults show only in the power of the
-  ``idle`` run.
+* The lane clock gate and the lane SRAM enables save power only, and no port of
+  the top shows them. Through the top, a gate held open or an SRAM enabled
+  while the lane is idle shows only in the power of the ``idle`` run. The lane
+  testbench catches a lane that stays busy while idle, and one that drops
+  ``busy`` with words still in a context write buffer, and its probe build
+  catches the gate and the SRAM enables (section Lane testbench).
+
+Lane testbench
+--------------
+
+The lane testbench drives one lane (``ice_lane``) through its ports alone. It
+sees ``rsp_tag``, ``busy`` and the timing of the context write buffers, none of
+which reaches the top's ports. The expected responses are computed
+with the cipher, key schedule and tweak doubling of the reference package
+(``tb/ice_ref_pkg.sv``), applied to the ops in request order. Each run is
+chosen by ``+test=NAME``, and without it the ten runs follow each other in one
+simulation. ``+seed=N`` changes the random traffic and ``+period_ns`` the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tests/lane/ice_lane_tb.sv``
+     - request driver, response and ``busy`` monitor, model, probes and the
+       runs
+   * - ``tests/lane/run.sh``
+     - builds the probe build in Verilator and runs it, passing its arguments
+       to the simulation
+
+Checks
+~~~~~~
+
+These apply in every run:
+
+* Every response is compared with the model by reorder index, ``rsp_tag`` and
+  data. A response that nothing expects is an error.
+* From the fourth cycle after reset, ``busy``, ``req_ready`` and ``rsp_valid``
+  must be known. While reset is held, ``req_ready`` and ``rsp_valid`` must be
+  low.
+* ``busy`` must be high in every cycle after one in which the lane took a
+  request or still owed a response. Because it is registered, a request taken
+  at an edge must set it at once.
+* Every phase ends by draining the lane. Every request must be taken, every
+  expected response must come and ``busy`` must fall within 4,000 cycles
+  (20,000 in ``mixed``).
+
+The lane interface does not say when ``busy`` must fall after the last piece of
+work. The bench therefore checks only that it is high while the lane holds work
+and low when the lane is idle after a drain.
+
+Runs
+~~~~
+
+Slot 0 holds the AES-128 key and slot 1 the AES-256 key of FIPS 197,
+Appendix C. The other key slots hold random keys, AES-256 in even slots and
+AES-128 in odd ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - run
+     - what it checks
+   * - ``fips``
+     - The model against FIPS 197, Appendix C.1 and C.3, then the same blocks
+       through the lane as the counter block of a CCM data op, with A0 set to
+       the plaintext less one.
+   * - ``keys``
+     - XTS blocks of four key slots in the loop at once, then a key slot
+       reloaded with a key of the other size under XTS traffic on other slots.
+   * - ``rates``
+     - 400 XTS data blocks a case, with the steady rate taken over the last 352
+       (a whole number of loop turns). XTS-AES-256 on four flows and on one
+       flow must reach one block every 7 cycles, XTS-AES-128 on one flow every
+       5, and XTS-AES-256 on four flows every 7 with ``rsp_ready`` low one
+       cycle in 50.
+   * - ``ccm``
+     - A CCM chain at each key size (one AAD and 24 payload blocks at AES-256,
+       two and 12 at AES-128). Then CCM and XTS records of both key sizes back
+       to back on one slot.
+   * - ``stall``
+     - ``rsp_ready`` low for 600 cycles with 48 responses due. None may be
+       taken during the stall and all 48 must come after it.
+   * - ``mixed``
+     - 200 random XTS and CCM records on six slots, interleaved op by op as the
+       dispatcher may send them, with ``rsp_ready`` low in about a third of the
+       cycles.
+   * - ``buffer``
+     - Two XTS tweaks leave the loop back to back while XTS data ops of two
+       other slots enter, so four tweak writes wait in the ctx1 buffer behind
+       the reads. Two CCM tag ops then read ctx1 around the drains. The data
+       ops are offset over a loop turn, 48 offsets in all over both key sizes.
+       Then a MAC chain with the A0 writes of the two neighbouring slots placed
+       at 112 offsets (64 at AES-256, 48 at AES-128) over two chain steps.
+   * - ``collide``
+     - 840 pairs of records (XTS and XTS, CCM and CCM, CCM and XTS) on one slot
+       or on two slots one address bit apart, for each of the six bits, at both
+       key sizes. Their requests alternate with one of 20 gaps between 0 and
+       31 idle cycles. Each gap sets the writes of one record at another
+       distance from the reads of the other, on ctx0 and ctx1, through the
+       buffer and the exit forwarding. The longest gaps reach from the reads of
+       an op to the exit writes of the op before.
+   * - ``busy``
+     - The response latency of a lone XTS data op at each key size. Then lone
+       ops without a response (XTS tweak, CCM A0, B0 and AAD, and a tweak of a
+       slot two apart) on an idle lane. Such an op's exit write lands in its
+       buffer in the cycle in which a response would appear, and ``busy`` must
+       stay high until one cycle after that. Last, a response held by
+       ``rsp_ready`` low for 120 cycles must keep ``busy`` high, and the lane
+       must drain within 40 cycles of its release.
+   * - ``resets``
+     - Contexts of an XTS and a CCM slot written, the lane idle for 20 cycles,
+       then a reset. Round key 0 is reloaded and data ops must find the
+       contexts kept. A reset in traffic with ``clk_en`` low and a request
+       offered in the first cycle after it. Last, 20 idle cycles with ``busy``
+       low and then a request.
+
+Probe build
+~~~~~~~~~~~
+
+``tests/lane/run.sh`` builds the bench with ``LANE_PROBES`` defined, which adds
+checks that reach inside the lane. They exist in that RTL build only. The probe
+build also fails:
+
+* the lane clock gate closed while ``busy`` is high, or open in the idle cycles
+  of ``resets``,
+* the chip enable of any of the three lane SRAMs high in a cycle in which
+  ``busy`` is low.
+
+It also reports the most key slots in the loop at once in ``keys``, and in
+``ccm`` the longest spacing of MAC blocks of the chain entering the lane, which
+must be at most 32 cycles at AES-256 and 24 at AES-128. Sign-off builds the
+bench without the probes, so these checks and figures come from
+``tests/lane/run.sh`` alone. The results of both builds are listed in the lane
+note (Lane microarchitecture, section Verification).
+
+Sign-off
+~~~~~~~~
+
+Sign-off of the lane runs the ten runs of this bench as an extra bench, next to
+the top-level testbench, which reaches the lane as the four lane instances of
+the top. Both benches count for coverage and for the mutant draws. In run
+``helper-lane-mutants-2`` they covered 365 of 365 lines and 144 of 145
+branches, the same as the top bench alone. The branch that no bench reaches is
+an exit write that joins a word already waiting in a context write buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - counted
+     - bar
+     - caught by both benches
+     - caught by the top bench alone
+     - survivor
+   * - all
+     - 30 (one of 31 proved equivalent)
+     - 26
+     - 29
+     - 22
+     - 11
+   * - control
+     - 20 (one of 21 set aside by rule)
+     - 14
+     - 19
+     - 16
+     - 90
+
+The lane bench adds the mutants of ``rsp_tag`` (5 and 104), of the context
+buffers' pending flags, which feed ``busy`` (10, 102 and 103), and of the
+buffer entries, their lookup and their drain (13, 20, 22, 24 and 25). The
+mutants check of that run was marked failed only because a pending row for the
+lane's mutants was still listed. The row has since been removed.
+
+The two survivors change no output:
+
+* Survivor 11 holds the chip enable of the round-key SRAM high
+  (``enable & ~scan_en`` stuck at 1). The SRAM then reads in idle cycles, which
+  costs power alone. Only the probe build's enable check sees it. With this
+  change made by hand in the probe build, ``fips`` fails on ``SRAM enabled
+  while idle``.
+* Survivor 90 inverts bit 1 of the loop position counter. That only renames
+  the four position records. A block's record is written at entry and read at
+  exit a whole number of four-cycle turns later, at the same counter value, so
+  the block still reads its own record.
+
+Note that sign-off does not count an extra bench at a release. There the lane's
+draw is judged on the top bench alone, which catches 22 of 30 (below the bar of
+26) and 16 of 20 control mutants (above the bar of 14).
