@@ -455,9 +455,11 @@ It covers:
 * a table write to a flow in mid-record, refused, with the record finishing on the old
   entry and ``flow_busy`` cleared by a write of 1;
 * about 3,000 interleaved beats of mixed XTS and CCM traffic on sixteen flows;
-* a core reset in mid-traffic, with closed ports, refused ring writes and a beat in
-  the first open cycle;
-* a ring reset alone, with the core state kept.
+* ``STATUS`` reading 0x21 after power-up and 0 once cleared;
+* a core reset in mid-traffic, with closed ports, refused ring writes, ``reset_seen``
+  high during the reset, ``STATUS`` 0x30 after it, a beat in the first open cycle and
+  a full reload of every key slot and flow;
+* a ring reset alone, with the core state kept and ``STATUS`` 0x21 after it.
 
 .. list-table:: Results with the lane of ``rtl/`` (seed 1)
    :header-rows: 1
