@@ -101,8 +101,8 @@ TOP_ENV := LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) LAYOUT_SHIFT_SDC=
 LANE_VIEWS := $(LANE_BUILD)/final.sha $(LANE_BUILD)/views.sha
 
 $(eval $(call layout_stage,$(TOP_BUILD),1_floorplan,flow/caraway_ice/floorplan.tcl,\
-  $(TOP_COMMON) flow/common/floorplan.tcl flow/common/scan.tcl $(TOP_NETLIST) $(LANE_BUILD)/final.sha,\
-  $(LANE_BUILD)/final.odb,$(TOP_ENV)))
+  $(TOP_COMMON) flow/common/floorplan.tcl flow/common/scan.tcl $(TOP_NETLIST) $(LANE_VIEWS),\
+  $(LANE_BUILD)/final.odb $(LANE_BUILD)/ice_lane_SS.lib,$(TOP_ENV)))
 $(eval $(call layout_stage,$(TOP_BUILD),2_pdn,flow/caraway_ice/pdn.tcl,\
   $(TOP_COMMON) flow/common/floorplan.tcl $(TOP_BUILD)/1_floorplan.sha,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV)))
 $(eval $(call layout_stage,$(TOP_BUILD),3_place,flow/caraway_ice/place.tcl,\
