@@ -97,7 +97,10 @@ set bump_pitch 50.0
 set pad_size 16.0
 set mesh_width 2.0
 set mesh_spacing 4.8                    ;# VDD and VSS straps of a pair both lie under every pad
-set mesh_pitch 25.0
+# Three pairs to each 50 um of bumps, one of them under the pads: at 25 um the
+# drop at the east tag SRAM was 2.25% with the lanes' own power drawn through
+# the grid, at 16.668 um it is 1.69%. 13.6 um is the layer's smallest pitch here.
+set mesh_pitch 16.668
 
 # PLACEMENT
 set place_density 0.60

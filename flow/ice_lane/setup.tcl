@@ -88,7 +88,10 @@ set response_end 146.0
 # A strap pair every 20 rows keeps each M2 rail run to 2.7 um, since the lane
 # has only 0.3 % of drop to spend.
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4 0.30}     ;# width spacing pitch offset
+# At 5.4 um a row beside an SRAM could end 2.5 um or more from its nearest strap,
+# and two tree buffers at such an end took the drop to 0.33%; at 2.7 um the worst
+# drop is 0.14%.
+set m5_strap {0.12 0.072 2.7 0.30}     ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.4 0.513}
 set sram_grid_halo 1.0
 
