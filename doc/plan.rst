@@ -400,15 +400,20 @@ Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
 * Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
-* The lane grid is M1 and M2 rails with M5 and M6 straps. Its supply pins are
-  on M6.
+* The lane grid is M1 and M2 rails with M5 straps every 2.7 um and M6 straps
+  every 5.4 um. Its supply pins are on M6. At 5.4 um a row beside an SRAM could
+  end 2.5 um from its nearest M5 strap, and tree buffers there broke the lane's
+  share of the drop.
 * The top adds M7 straps that land on the lane supply pins, and an M8 and M9
   mesh fed from a 50 um bump array with VDD and VSS alternating. That is 36
   bump sites (6 x 6) over the die, 18 a rail.
 * Each bump is modelled as the M9 points under a 16 um pad. Each rail's nearest
   bumps are 71 um apart (50 um times the square root of 2), and M9 is 0.4 ohm a
   square, so the mesh needs wide M8 and M9 straps. An early IR run on this
-  pattern sizes them.
+  pattern sized them at 2.0 um, the layers' widest, every 25 um. Sign-off, which
+  draws each lane's own power through the top grid, then read 2.25% at the east
+  tag SRAM, so the mesh has three pairs to each 50 um of bumps (16.668 um), one
+  of them under the pads.
 
 Power
 -----

@@ -41,3 +41,7 @@ lane_rows_350_final,repair round,69.4,0.0,11.4,,0,5377
 top_rows_350_final,repair round,30.0,0.0,11.3,,24,3211
 lane_rows_352_final,repair round,27.1,0.0,8.7,,0,5403
 top_rows_352_final,repair round,15.7,0.0,11.5,,0,3078
+lane_clean_acd88a2,sign-off,35.8,0.0,8.5,,0,5403
+top_clean_acd88a2,sign-off,14.4,0.0,11.2,,0,2934
+lane_grid_53f7f51_final,repair round,74.5,0.0,10.6,,0,5441
+top_grid_53f7f51_final,repair round,53.6,0.0,10.1,,0,
