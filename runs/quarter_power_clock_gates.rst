@@ -82,6 +82,12 @@ What still does not scale with the load, from the same per-instance reading:
 * the ingress port register, which loads in every cycle that the port is ready,
   also when ``s_axis_tvalid`` is low, and so takes the bench's idle data.
 
-Quarter load stays a listed miss. The next change is to load the queue matrices
-whole under one enable, which also takes 128 sinks a lane off the tree above
-the gates.
+Quarter load stays a listed miss. We tried the queue matrices in a separate
+build of e83eb44 (not landed). Written to load whole under one enable, they
+still got no gate: synthesis found each bit's own hold condition again (135 bits
+in small sets instead of 141). Behind an explicit gate that opens when an entry
+is written, they took the chip from 41.5% to 40.3% (18.43 of 45.69 mW), still
+over the target. The ingress port register and the exit-side read would take
+about 0.2 and 0.3 mW more at quarter load, by the same per-instance reading,
+which brings the estimate to about 39.5%. These are RTL changes after the
+freeze, with this record as their reason.
