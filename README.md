@@ -10,49 +10,60 @@ level (`caraway_ice`) with the dispatcher, the reorder buffer and the ring
 node, and one lane (`ice_lane`, two AES round units in a four-stage loop)
 hardened once and placed four times. It has 17 SRAMs.
 
-![Lane layout](runs/ice_lane_layout.png)
+![Top layout](runs/caraway_ice_layout.png)
 
 ## Status
 
-Neither level is signed off. Each figure below names the sign-off run (an
-output folder under `build/signoff-runs/`) or own check and the commit it came
-from; this status was written at commit 4b38fcf.
+Neither level is signed off. The last `make signoff` ran from a clean checkout
+of commit acd88a2 with `SIGNOFF_FLAGS=--record`; its figures are below and in
+`runs/signoff.csv`. Both whole runs failed on static IR drop, and the top also
+on `levels`, since the lane had no passing whole run. Commit 53f7f51 then made
+the lane's M5 straps and the top's M8/M9 mesh denser, and the IR check passes at
+both levels on that layout (runs ir-m5-2p7 and ir-top-mesh, `--only ir`), but no
+whole run has been made on it. This status was written after 53f7f51.
 
-- Lane: the final layout passes every timing, layout, deck, equivalence and
-  structure check of the sign-off command (run lane-final2). Its mutant draw
-  catches 22 of 30 against a bar of 26, so its whole run is open.
-- Top: a whole sign-off run (top-full) passed 27 checks, DRC and LVS among
-  them. Its crossings item, a shift-mode entry that matched nothing, was removed
-  and the group passes since (lead-top-ir). It stays open on `levels`, because
-  the lane has no passing whole run, and on `record`.
-- Own checks: the top's four-state run, the top's own share of gated flops and
-  the quarter-load power ratio miss their targets.
+- Lane (whole run at acd88a2): 26 checks pass, timing, clocks, DRC, LVS,
+  equivalence, gate-level simulation, coverage and mutants among them. IR drop
+  on VDD was 0.332% against 0.3%, at two clock-tree buffers at a row end beside
+  the key SRAM; 0.141% since 53f7f51.
+- Top (whole run at acd88a2): 27 checks pass. IR drop was 2.25% on VDD and
+  2.11% on VSS against 2.1%, with the four lanes' own power now drawn through
+  the top grid; 1.69% and 1.55% since 53f7f51. `levels` fails until the lane
+  passes a whole run.
+- Own checks at acd88a2 (6 of 7 pass): scan flush, four-state runs, flat
+  timing and the utilisation, channel, SLVT and gated-flop targets pass.
+  Quarter-load power is 41.0% of full load against 40%
+  (runs/quarter_power_clock_gates.rst gives the cause and the next changes).
+- A release would count only the top bench against the lane's mutants, and it
+  catches 22 of 30 of the lane's draw, against a bar of 26.
 
 Every open item stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run (commit) |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | lane +54.9 ps, top +21.3 ps, flat across both levels +22.8 ps | lane-final2 (5014ab3), top-layout (96a06e4), own-checks |
-| hold at FF, 10 ps | slack >= 0 | lane +11.6 ps, top +10.0 ps, flat +10.6 ps | same |
-| scan shift, 100 MHz | slack >= 0; every chain flushes | lane +6,554 ps setup, +12.0 ps hold; 4 lane and 20 top chains flush | lane-final2 (5014ab3), own-checks |
-| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s | bench `test=workload` (4f1663c) |
-| CBC-MAC chain at AES-256 | <= 32 cycles | 30 cycles a block | bench `test=rates` (4f1663c) |
-| lane utilisation | 56% | 56.8% on the final lane | own-checks (9e73827) |
-| channel between lanes | <= 10 um | 9.83 um | runs/top_upright_srams.rst |
-| routing layers | lane M1-M6, top M1-M7 | held by the routing check | lane-final2, top-layout |
-| static IR drop per rail | lane 0.3%, top 2.1% | lane 0.252% / 0.239%; top 1.90% / 1.77% fed at the bumps (estimate) | lane-final2, lead-top-ir (1094eb1) |
-| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | lane-final2, top-full (96a06e4) |
-| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 26,199, top 12,072 | make synth (ce1bf8f) |
-| line and branch coverage | >= 90% | pass at both levels | lead-top-mutants, lead-lane-mutants |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20; lane 22 of 30 (open) | mut-top (110d54b), lead-lane-mutants2 |
-| SLVT share | <= 35% of instances | 2.9% overall (lane 1.3%, top 12.1%) | own-checks (9e73827) |
-| flops behind clock gates | >= 92% | 99.1% overall (lane 100%, top's own 91.8%, open) | own-checks (9e73827) |
-| idle and quarter-load power | <= 15% and <= 40% of full load | idle 5.9%; quarter 46.8% (open); full load 55.0 mW of standard cells at TT | own-checks (9e73827) |
-| SRAMs enabled in idle cycles | none | none of 17 | own-checks (9e73827) |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | lane +35.8 ps, top +14.4 ps, flat across both levels +16.5 ps | make signoff (acd88a2) |
+| hold at FF, 10 ps | slack >= 0 | lane +8.5 ps, top +11.2 ps, flat +8.7 ps | make signoff (acd88a2) |
+| scan shift, 100 MHz | slack >= 0; every chain flushes | flat +5,868.6 ps setup, +8.7 ps hold; 4 lane and 20 top chains flush | make signoff (acd88a2) |
+| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 21.3 ps, 30.8 ps; top 23.3 ps, 30.7 ps | make signoff (acd88a2) |
+| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s | bench `test=workload` (acd88a2) |
+| CBC-MAC chain at AES-256 | <= 32 cycles | at most 30 cycles between MAC blocks entering a lane | lane bench `test=ccm`, probe build of `tests/lane/run.sh` |
+| lane utilisation | 56% | 56.3% (56.7% since 53f7f51) | make signoff (acd88a2) |
+| channel between lanes | <= 10 um | 9.83 um | make signoff (acd88a2) |
+| routing layers | lane M1-M6, top M1-M7 | held by the routing check | make signoff (acd88a2) |
+| static IR drop per rail | lane 0.3%, top 2.1% | lane 0.332% / 0.225% (0.141% / 0.141% since 53f7f51); top 2.25% / 2.11% (1.69% / 1.55% since 53f7f51), estimates | make signoff (acd88a2); ir-m5-2p7, ir-top-mesh (53f7f51) |
+| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | make signoff (acd88a2) |
+| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 25,276, top 12,050 | make signoff (acd88a2) |
+| line and branch coverage | >= 90% | lane 100% and 99.3%; top 99.6% and 99.0% | make signoff (acd88a2) |
+| mutants | 26 of 30 and 14 of 20 | lane 29 of 30 and 19 of 20 with its second bench; top 28 of 30 and 19 of 20 | make signoff (acd88a2) |
+| SLVT share | <= 35% of instances | 1.6% overall (lane 0.5%, top 8.9%) | make signoff (acd88a2) |
+| flops behind clock gates | >= 92% | 99.5% overall (lane 100%, top's own 95.5%) | make signoff (acd88a2) |
+| idle and quarter-load power | <= 15% and <= 40% of full load | idle 5.7%; quarter 41.0% (18.47 of 45.02 mW, open); standard cells at TT | make signoff (acd88a2) |
+| SRAMs enabled in idle cycles | none | none of 17 | make signoff (acd88a2) |
 
-Run names are the sign-off output folders under `build/signoff-runs/`; the
-records in `runs/` quote their report lines. Figures that rest on the assumed
-SRAM power or the typical-only SRAM timing views are estimates.
+Figures that rest on the assumed SRAM power or the typical-only SRAM timing
+views are estimates. The records in `runs/` quote the reports' lines; the runs
+named ir-m5-2p7 and ir-top-mesh were made in a separate build folder on the
+layout of 53f7f51.
 
 ## RTL freeze
 
@@ -97,10 +108,14 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest do the rest.
 | `make model` | the reference model's tests |
 | `make synth` | synthesis of both levels |
 | `make layout` | the lane to GDS and its hand-off views, then the top |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 
 `build/` should be a link to a folder under `/var/cache`; stages are redone
-when the checksums of their inputs change. `make ci` took about 40 minutes in
-a fresh clone on this machine, most of it in the two mutant runs, which is over
-the 20 minutes it aims at.
+when the checksums of their inputs change. `make signoff` took about two hours
+from a clean checkout of acd88a2: ten minutes to both GDS, about 20 minutes for
+the lane's sign-off run, 45 for the top's and 50 for the own checks, most of
+them in building the power bench on both netlists. `.ci/run` passed 9 of 9
+steps in a fresh clone of 8b48b56 with an empty HOME, in about 47 minutes
+beside other runs, most of them in the two mutant runs; that is over the 20
+minutes it aims at.
