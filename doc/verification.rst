@@ -344,7 +344,7 @@ Results
 -------
 
 The Verilator column and the figures come from the bench check of sign-off run
-``helper-lane-mutants-2``, which ran the bench as it stands. The event simulator
+``lane-mutants-bench2``, which ran the bench as it stands. The event simulator
 column was taken before the ``STATUS`` checks and the full reloads were added.
 
 .. list-table::
@@ -581,7 +581,7 @@ Sign-off
 Sign-off of the lane runs the ten runs of this bench as an extra bench, next to
 the top-level testbench, which reaches the lane as the four lane instances of
 the top. Both benches count for coverage and for the mutant draws. In run
-``helper-lane-mutants-2`` they covered 365 of 365 lines and 144 of 145
+``lane-mutants-bench2`` they covered 365 of 365 lines and 144 of 145
 branches, the same as the top bench alone. The branch that no bench reaches is
 an exit write that joins a word already waiting in a context write buffer.
 

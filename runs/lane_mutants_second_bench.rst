@@ -2,7 +2,7 @@ Lane mutants with a second bench
 ================================
 
 The lane's own sign-off runs its mutants against the top bench, which sees the
-lane only through the top. Run lead-lane-mutants2 caught 22 of 30 (bar 26) and
+lane only through the top. Run lane-mutants-top-bench caught 22 of 30 (bar 26) and
 16 of 20 (bar 14). The survivors sat in the context write buffers (13, 20, 22,
 24, 25), the busy terms (10, 102, 103), ``rsp_tag`` (5, 104), which the top does
 not use, the key SRAM's enable (11) and the loop position (90).
@@ -10,7 +10,7 @@ not use, the key SRAM's enable (11) and the loop position (90).
 The lane bench (tests/lane) now runs under sign-off as a second bench of the
 lane, with ten runs and its expected data from the bench's reference package.
 Each new check was seen to fail on the mutant or the broken copy it was written
-for. In run helper-lane-mutants-2:
+for. In run lane-mutants-bench2:
 
 .. list-table::
    :header-rows: 1
