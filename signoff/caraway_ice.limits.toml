@@ -81,3 +81,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_xts_mbps"
 min = 63000
+
+# Outline at RTL freeze: two lanes and a 10 um channel across, two lanes and the spine up
+[[goal]]
+figure = "die_area_um2"
+max = 86600
