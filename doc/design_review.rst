@@ -17,8 +17,9 @@ implementation forced (the lane's response buffer, the upright spine SRAMs and
 the meaning of ``STATUS.lost``). These changes were then reviewed in the same
 way by two more reviewers who had no part in the design and were given only the
 requirements and the plan, one on function and one on the floorplan. Their
-findings fill the last thirteen rows. Where a finding or a figure in it did not
-hold, the row says why.
+findings fill the next thirteen rows. The rows after them are findings of the
+review of the implementation after RTL freeze. Where a finding or a figure in it
+did not hold, the row says why.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +321,13 @@ hold, the row says why.
        310 x 194 um estimate, not 310 x 235 um. The plan gives 1.1 W/mm2 over
        the die as built.
      - document
+   * - ``rsp_tag`` leaves every lane and is declared at the top, but nothing
+       reads it: the egress takes the tag beat from the reorder entry's
+       information, written by the dispatcher. Its port, its output register
+       and its bit in the response buffer serve no function in four lanes.
+     - minor
+     - ``rsp_tag`` is removed from the lane, its response buffer and the issued
+       block's record. The lane has 305 pins.
+     - Both testbenches on the changed RTL (the tag beat is still checked at
+       the output stream by the top bench), and the lane's equivalence check
+       in the flow

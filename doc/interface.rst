@@ -450,9 +450,9 @@ the spine. Every input and output is registered inside the lane.
    * - ``rsp_valid``, ``rsp_ready``
      - out, in
      - response handshake
-   * - ``rsp_rob[8:0]``, ``rsp_tag``, ``rsp_data[127:0]``
+   * - ``rsp_rob[8:0]``, ``rsp_data[127:0]``
      - out
-     - reorder index, tag beat, block
+     - reorder index, block
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
      - scan
@@ -495,7 +495,7 @@ the spine. Every input and output is registered inside the lane.
    * - 12, 13, 14
      - CCM B0, AAD, data, final
      - as 4, 5, 6, then the tag ``MAC xor S0``; the final MAC and counter are not stored, so the slot's next op is an A0
-     - tag with ``rsp_tag`` at ``req_rob`` (12, 13) or ``req_rob + 1`` (14)
+     - tag at ``req_rob`` (12, 13) or ``req_rob + 1`` (14)
 
 Ops of one lane slot take effect in request order. An op of another slot may
 pass one that waits for its chaining value.

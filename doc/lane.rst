@@ -383,7 +383,7 @@ Verification
 ------------
 
 The lane has its own testbench, which drives the lane's ports alone and checks
-``rsp_tag``, ``busy`` and the context write buffers, which the top hides. Its
+``busy`` and the context write buffers, which the top hides. Its
 ten runs, its checks and its part in the lane's sign-off (coverage and the
 mutant draws, run ``lane-mutants-bench2``) are described in Caraway-ICE
 verification, section Lane testbench. ``tests/lane/run.sh`` builds it with the

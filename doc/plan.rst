@@ -145,10 +145,10 @@ M5 at 0.288 um, every sixth track, and step over the M5 straps.
 lane pins                                         count  place on the 150 um edge
 ================================================  =====  ==============================
 request group, 151 bits and its valid and ready   153    west end, x = 4.0 to 49.8 um
-response group, 138 bits and its valid and ready  140    east end, x = 104.4 to 146.0 um
+response group, 137 bits and its valid and ready  139    east end, x = 104.7 to 146.0 um
 ``clk``, ``rst_n``, ``clk_en``, ``busy``          4      middle, ``clk`` at x = 75.0 um
 ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``  9      middle, x = 71.5 to 73.8 um
-total                                             306    88.1 um of pitch, 62 um to spare
+total                                             305    87.8 um of pitch, 62 um to spare
 ================================================  =====  ==============================
 
 ====================================================  =====  ====================================

@@ -449,7 +449,7 @@ Lane testbench
 --------------
 
 The lane testbench drives one lane (``ice_lane``) through its ports alone. It
-sees ``rsp_tag``, ``busy`` and the timing of the context write buffers, none of
+sees ``busy`` and the timing of the context write buffers, neither of
 which reaches the top's ports. The expected responses are computed
 with the cipher, key schedule and tweak doubling of the reference package
 (``tb/ice_ref_pkg.sv``), applied to the ops in request order. Each run is
@@ -473,8 +473,7 @@ Checks
 
 These apply in every run:
 
-* Every response is compared with the model by reorder index, ``rsp_tag`` and
-  data. A response that nothing expects is an error.
+* Every response is compared with the model by reorder index and data. A response that nothing expects is an error.
 * From the fourth cycle after reset, ``busy``, ``req_ready`` and ``rsp_valid``
   must be known. While reset is held, ``req_ready`` and ``rsp_valid`` must be
   low.
@@ -607,7 +606,8 @@ an exit write that joins a word already waiting in a context write buffer.
      - 16
      - 90
 
-The lane bench adds the mutants of ``rsp_tag`` (5 and 104), of the context
+The lane bench added the mutants of ``rsp_tag`` (5 and 104, an output that has
+since been removed), of the context
 buffers' pending flags, which feed ``busy`` (10, 102 and 103), and of the
 buffer entries, their lookup and their drain (13, 20, 22, 24 and 25). The
 mutants check of that run was marked failed only because a pending row for the

@@ -221,7 +221,6 @@ module caraway_ice
   logic [3:0] rsp_valid;
   logic [3:0] rsp_ready;
   logic [3:0][8:0] rsp_rob;
-  logic [3:0] rsp_tag;
   logic [3:0][127:0] rsp_data;
 
   ice_lane u_lane0 (
@@ -240,7 +239,6 @@ module caraway_ice
     .rsp_valid(rsp_valid[0]),
     .rsp_ready(rsp_ready[0]),
     .rsp_rob(rsp_rob[0]),
-    .rsp_tag(rsp_tag[0]),
     .rsp_data(rsp_data[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
@@ -263,7 +261,6 @@ module caraway_ice
     .rsp_valid(rsp_valid[1]),
     .rsp_ready(rsp_ready[1]),
     .rsp_rob(rsp_rob[1]),
-    .rsp_tag(rsp_tag[1]),
     .rsp_data(rsp_data[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
@@ -286,7 +283,6 @@ module caraway_ice
     .rsp_valid(rsp_valid[2]),
     .rsp_ready(rsp_ready[2]),
     .rsp_rob(rsp_rob[2]),
-    .rsp_tag(rsp_tag[2]),
     .rsp_data(rsp_data[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
@@ -309,7 +305,6 @@ module caraway_ice
     .rsp_valid(rsp_valid[3]),
     .rsp_ready(rsp_ready[3]),
     .rsp_rob(rsp_rob[3]),
-    .rsp_tag(rsp_tag[3]),
     .rsp_data(rsp_data[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),

@@ -20,7 +20,6 @@ module ice_lane
   output logic rsp_valid,
   input  logic rsp_ready,
   output logic [8:0] rsp_rob,
-  output logic rsp_tag,
   output logic [127:0] rsp_data,
 
   input  logic scan_en,
@@ -239,12 +238,10 @@ module ice_lane
     .room(response_room),
     .push(exit_valid && exit_info.response),
     .push_rob(exit_info.rob),
-    .push_tag(exit_info.tag),
     .push_data(exit_state ^ exit_side),
     .rsp_valid(rsp_valid),
     .rsp_ready(rsp_ready),
     .rsp_rob(rsp_rob),
-    .rsp_tag(rsp_tag),
     .rsp_data(rsp_data),
     .pending(response_pending)
   );

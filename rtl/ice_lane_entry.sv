@@ -161,7 +161,6 @@ module ice_lane_entry
   end
 
   assign block_info.response = second_block.response;
-  assign block_info.tag = second_block.tag;
   assign block_info.rob = second_block.rob;
   assign block_info.slot = second_block.slot;
   assign block_info.exit_write0 = second_block.exit_write0;

@@ -11,13 +11,11 @@ module ice_lane_out
 
   input  logic push,
   input  logic [ROB_INDEX_BITS-1:0] push_rob,
-  input  logic push_tag,
   input  logic [127:0] push_data,
 
   output logic rsp_valid,
   input  logic rsp_ready,
   output logic [ROB_INDEX_BITS-1:0] rsp_rob,
-  output logic rsp_tag,
   output logic [127:0] rsp_data,
 
   output logic pending
@@ -26,7 +24,7 @@ module ice_lane_out
   localparam int FIFO_DEPTH = RESPONSE_DEPTH - 1;
   localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
   localparam int COUNT_BITS = $clog2(RESPONSE_DEPTH + 1);
-  localparam int WIDTH = ROB_INDEX_BITS + 1 + 128;
+  localparam int WIDTH = ROB_INDEX_BITS + 128;
 
   // RESERVATIONS
   // A place is held from issue until the response leaves, because the loop cannot stop
@@ -85,7 +83,7 @@ module ice_lane_out
 
   always_ff @(posedge clk) begin
     if (fifo_write) begin
-      fifo_data[write_pointer] <= {push_rob, push_tag, push_data};
+      fifo_data[write_pointer] <= {push_rob, push_data};
     end
   end
 
@@ -112,9 +110,9 @@ module ice_lane_out
   always_ff @(posedge clk) begin
     if (output_load) begin
       if (fifo_empty) begin
-        {rsp_rob, rsp_tag, rsp_data} <= {push_rob, push_tag, push_data};
+        {rsp_rob, rsp_data} <= {push_rob, push_data};
       end else begin
-        {rsp_rob, rsp_tag, rsp_data} <= fifo_head;
+        {rsp_rob, rsp_data} <= fifo_head;
       end
     end
   end

@@ -36,7 +36,6 @@ package ice_lane_pkg;
     logic aes256;
     logic [ROB_INDEX_BITS-1:0] rob;
     logic response;
-    logic tag;
     logic read0;
     logic read1;
     logic entry_write0;                     // CCM A0 sets the counter
@@ -62,7 +61,6 @@ package ice_lane_pkg;
   // POSITION RECORD, READ BACK AT THE LOOP EXIT
   typedef struct packed {
     logic response;
-    logic tag;
     logic [ROB_INDEX_BITS-1:0] rob;
     logic [5:0] slot;
     logic exit_write0;
@@ -121,7 +119,6 @@ package ice_lane_pkg;
         block.loop = 1'b1;
         block.read1 = 1'b1;
         block.response = 1'b1;
-        block.tag = 1'b1;
         block.side_select = SIDE_TWEAK;
       end
 
@@ -138,7 +135,6 @@ package ice_lane_pkg;
         block.read0 = 1'b1;
         block.read1 = 1'b1;
         block.response = 1'b1;
-        block.tag = 1'b1;
         block.input_select = INPUT_DATA_MAC;
         block.side_select = SIDE_TWEAK;
       end
@@ -158,8 +154,7 @@ package ice_lane_pkg;
         end else begin
           block.read1 = 1'b1;
           block.response = 1'b1;
-          block.tag = 1'b1;
-          block.rob = request.rob + 1'b1;
+            block.rob = request.rob + 1'b1;
           block.input_select = INPUT_DATA_MAC;
           block.side_select = SIDE_TWEAK;
         end

@@ -9,7 +9,6 @@ module ice_lane_scan_tb;
   logic req_ready;
   logic rsp_valid;
   logic [8:0] rsp_rob;
-  logic rsp_tag;
   logic [127:0] rsp_data;
 
   ice_scan_flush #(.CHAINS(4)) u_flush (
@@ -35,7 +34,6 @@ module ice_lane_scan_tb;
     .rsp_valid(rsp_valid),
     .rsp_ready(1'b0),
     .rsp_rob(rsp_rob),
-    .rsp_tag(rsp_tag),
     .rsp_data(rsp_data),
     .scan_en(scan_en),
     .scan_in(scan_in),

@@ -21,7 +21,6 @@ module ice_lane_xcheck_tb;
   logic rsp_valid;
   logic rsp_ready = 1'b1;
   logic [8:0] rsp_rob;
-  logic rsp_tag;
   logic [127:0] rsp_data;
   logic scan_en = 1'b0;
   logic [3:0] scan_in = '0;
@@ -43,7 +42,6 @@ module ice_lane_xcheck_tb;
     .rsp_valid(rsp_valid),
     .rsp_ready(rsp_ready),
     .rsp_rob(rsp_rob),
-    .rsp_tag(rsp_tag),
     .rsp_data(rsp_data),
     .scan_en(scan_en),
     .scan_in(scan_in),

@@ -72,7 +72,7 @@ foreach bus {req_valid req_ready req_op req_flow req_key req_aes256 req_rob req_
 place_port_row $request_ports south $request_start $pin_pitch $pin_layer $pin_depth $blocked
 
 set response_ports {}
-foreach bus {rsp_valid rsp_ready rsp_tag rsp_rob rsp_data} {
+foreach bus {rsp_valid rsp_ready rsp_rob rsp_data} {
   lappend response_ports {*}[port_bits $bus]
 }
 place_port_row $response_ports south $response_end -$pin_pitch $pin_layer $pin_depth $blocked

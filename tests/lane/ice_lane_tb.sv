@@ -16,7 +16,6 @@ module ice_lane_tb;
   logic rsp_valid;
   logic rsp_ready = 1'b1;
   logic [8:0] rsp_rob;
-  logic rsp_tag;
   logic [127:0] rsp_data;
   logic [3:0] scan_out;
 
@@ -44,7 +43,6 @@ module ice_lane_tb;
     .rsp_valid(rsp_valid),
     .rsp_ready(rsp_ready),
     .rsp_rob(rsp_rob),
-    .rsp_tag(rsp_tag),
     .rsp_data(rsp_data),
     .scan_en(1'b0),
     .scan_in(4'h0),
@@ -72,7 +70,7 @@ module ice_lane_tb;
   logic [127:0] model_mac [64];
   logic [127:0] model_counter [64];
   logic [127:0] model_tweak [64];            // XTS tweak or CCM S0
-  logic [128:0] expected [int];              // {tag, data} by reorder index
+  logic [127:0] expected [int];              // data by reorder index; the lane has no tag output
   int responses = 0;
 
   // The reference cipher and key schedule sit in a class, so that the simulator keeps one
@@ -97,7 +95,7 @@ module ice_lane_tb;
 
   task automatic expect_response(int rob, logic tag, logic [127:0] data);
     if (expected.exists(rob)) fail($sformatf("reorder index %0d used twice", rob));
-    expected[rob] = {tag, data};
+    expected[rob] = data;
   endtask
 
   task automatic model_request(lane_req_t request);
@@ -224,9 +222,8 @@ module ice_lane_tb;
       if (!expected.exists(int'(rsp_rob))) begin
         fail($sformatf("unexpected response at %0d", rsp_rob));
       end else begin
-        if (expected[int'(rsp_rob)] !== {rsp_tag, rsp_data}) begin
-          fail($sformatf("response %0d: got tag %0b %h, expected tag %0b %h", rsp_rob, rsp_tag, rsp_data,
-                         expected[int'(rsp_rob)][128], expected[int'(rsp_rob)][127:0]));
+        if (expected[int'(rsp_rob)] !== rsp_data) begin
+          fail($sformatf("response %0d: got %h, expected %h", rsp_rob, rsp_data, expected[int'(rsp_rob)]));
         end
         expected.delete(int'(rsp_rob));
       end
