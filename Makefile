@@ -144,19 +144,37 @@ signoff: views
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
 # CI
-# Every step runs, and the closing line counts them.
+# The steps run in three chains side by side, each with its own share of the cores, and each step
+# writes its own log. Every step runs, and the closing lines give each step's time and verdict.
 CI_STEPS := lock bench-lane bench-top model place-lane equiv-lane early-lane early-top floorplan
+CI_CHAINS := bench-top,lock:bench-lane:model,place-lane:equiv-lane:early-lane:early-top:floorplan
+CI_THREADS := 5
+CI_DIR := $(BUILD)/ci
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); \
+	for chain in $(subst $(comma), ,$(CI_CHAINS)); do \
+	  ( for step in $$(echo $$chain | tr : ' '); do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory ci-$$step THREADS=$(CI_THREADS) > $(CI_DIR)/$$step.log 2>&1; then \
+	        verdict=passed; else verdict=failed; fi; \
+	      echo "$$verdict $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.result; \
+	    done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step; then \
+	  tail -n 25 $(CI_DIR)/$$step.log 2>/dev/null; \
+	  if [ "$$(cut -d' ' -f1 $(CI_DIR)/$$step.result 2>/dev/null)" = passed ]; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); echo "CI STEP FAILED: $$step"; \
 	  fi; \
+	done; \
+	for step in $(CI_STEPS); do \
+	  printf 'ci step %-12s %s\n' $$step "$$(cat $(CI_DIR)/$$step.result 2>/dev/null || echo 'no result')"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
