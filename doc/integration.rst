@@ -1,0 +1,745 @@
+Caraway-ICE integration notes
+=============================
+
+Caraway-ICE is placed in the SSD controller as one hard block, ``caraway_ice``,
+built in the ASAP7 PDK. The block holds the dispatcher, the reorder buffer, the
+register ring node and five SRAMs along a central spine, and four instances of
+the hardened lane ``ice_lane`` with three SRAMs each. It meets the rest of the
+chip at two 128-bit AXI4-Stream ports on ``clk``, the register ring on
+``ring_clk``, the scan ports and a 6 x 6 array of supply bumps over its own
+area. What the ports and registers do is specified in Caraway-ICE interface,
+and the sizes and budgets are derived in Caraway-ICE plan. These notes give
+what placing the block in a chip needs.
+
+Neither level is signed off yet. The measured figures are kept together under
+Figures to refresh, and what is still open is listed under Open items. Every
+layout measured so far was built before commit dea8df8, which removed the
+lane's ``rsp_tag`` output, so those lanes have 306 signal pins against the 305
+of the current RTL.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area (um2)
+     - outline goal
+     - signal layers
+     - supply pins
+   * - ``caraway_ice``
+     - 309.852 x 277.56
+     - 86,002.5
+     - at most 86,600 um2
+     - M1 to M7
+     - M9
+   * - ``ice_lane``
+     - 150.012 x 95.04 (2,778 sites, 352 rows)
+     - 14,257.1
+     - at most 14,400 um2
+     - M1 to M6
+     - M6
+
+The top's abstract obstructs every layer from M1 to M9 over its whole outline,
+so no wire of the chip may cross the block, and supply reaches it only through
+its bumps. M8 and M9 carry supply alone.
+
+The lanes sit in the four corners, and the spine runs across the full width
+between them, from y = 95.04 to 182.52 um (87.48 um, 324 rows). Coordinates
+are from the lower left corner of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+     - orientation
+   * - ``u_lane0``
+     - 0, 182.52
+     - R0
+   * - ``u_lane1``
+     - 159.84, 182.52
+     - R0
+   * - ``u_lane2``
+     - 0, 0
+     - MX
+   * - ``u_lane3``
+     - 159.84, 0
+     - MX
+
+Lanes 2 and 3 are mirrored about the x axis, so that every lane's pin edge
+faces the spine. The two lanes of a row are 9.83 um apart (x = 150.012 to
+159.84 um). A lane obstructs M1 to M6, so the top has only M7 for signals over
+the lanes. That is why the ring, clock and test ports enter from the south on
+M7 and run north over lanes 2 and 3 into the spine.
+
+Pins
+----
+
+Every signal pin is on the west, east or south edge. The north edge has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - count
+     - edge
+     - layer
+     - place (um)
+     - pitch (um)
+   * - input stream
+     - ``s_axis_*``
+     - 139
+     - west
+     - M4
+     - y = 122.1 to 155.2
+     - 0.24
+   * - output stream
+     - ``m_axis_*``
+     - 141
+     - east
+     - M4
+     - y = 121.9 to 155.5
+     - 0.24
+   * - scan of lanes 0 and 2
+     - ``scan_in``, ``scan_out`` bits 3:0 and 11:8
+     - 16
+     - south
+     - M7
+     - x = 65.5 to 72.5 and 74.6 to 81.6
+     - 0.512
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - 66
+     - south
+     - M7
+     - x = 96.8 to 148.0
+     - 0.512
+   * - clocks and resets
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - 4
+     - south
+     - M7
+     - x = 155.6 to 158.7, in the channel between lanes 2 and 3
+     - 1.024
+   * - test of the top
+     - ``scan_en``, ``scan_in``, ``scan_out`` bits 19:16
+     - 9
+     - south
+     - M7
+     - x = 161.9 to 169.5
+     - 0.512
+   * - scan of lanes 1 and 3
+     - ``scan_in``, ``scan_out`` bits 7:4 and 15:12
+     - 16
+     - south
+     - M7
+     - x = 225.4 to 232.4 and 234.4 to 238.0
+     - 0.512
+
+The stream pins are centred on the spine. From the south they follow the order
+valid, ready, last, then ``m_axis_tuser`` on the east, ``tid`` and ``tdata``,
+lowest bit first. Every pin shape is 0.24 um deep, 24 nm wide on M4 and 32 nm
+on M7. The south pins keep 1 um clear of the M7 supply straps, which is why
+their rows have gaps. Each lane's scan ports stand right below that lane's own
+scan pins. The places are those of the routed layouts at acd88a2 and 53f7f51,
+which agree.
+
+Inside the block, every lane pin is on the lane's spine-facing edge, on M5 at
+0.288 um. The lane supply pins are M6 straps, on which the top's M7 straps
+land. Nothing in the chip connects to a lane directly.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - 30 ps
+     - 10 ps
+   * - ``ring_clk``
+     - 200 MHz
+     - 100 MHz
+     - 150 ps
+     - 10 ps
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% of early and
+late derate on cells and nets. Neither clock may run faster than its rate in
+the table. ``clk`` and ``ring_clk`` are asynchronous in ``func``. In ``shift``
+both clock ports carry the 100 MHz scan clock.
+
+Each clock port is the root of the block's own tree, and the block neither
+divides nor gates a clock at its ports. The top's tree drives each lane clock
+pin early by the lane's own insertion delay, so that lane and top registers
+see the edge together. The timing views carry the insertion from the clock
+port to the registers at each corner, so a tree above the block can balance
+against them. The measured insertion is under Figures to refresh.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget counts from the clock edge at the block's registers, not at its clock
+pin. The constraints reference every port delay to the register nearest the
+mean clock arrival. An input budget is the latest the data may reach the pin
+after that edge, and an output budget is the time the far side may take after
+the pin, its setup included. Hold is checked with nothing outside (a minimum
+delay of 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - outside, max
+     - load on outputs
+   * - input stream
+     - ``s_axis_*``, ``s_axis_tready`` included
+     - ``clk``
+     - 450 ps
+     - 5 fF
+   * - output stream
+     - ``m_axis_*``, ``m_axis_tready`` included
+     - ``clk``
+     - 400 ps
+     - 5 fF
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 2.0 ns
+     - 10 fF
+   * - scan ports of chains 0 to 18, in ``func``
+     - ``scan_in``, ``scan_out`` bits 18:0
+     - ``clk``
+     - 500 ps
+     - 10 fF
+   * - scan ports of chain 19, in ``func``
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``ring_clk``
+     - 2.0 ns
+     - 10 fF
+   * - every port, in ``shift``
+     - all but the clocks
+     - ``clk`` or ``ring_clk``
+     - 3.0 ns
+     - 10 fF
+
+Every input is taken as driven by a ``BUFx4_ASAP7_75t_L``, and the design
+limits are 250 ps of transition and a fanout of 32. Two groups of inputs reach
+logic before their first flop. ``m_axis_tready`` drives the load enable of the
+output register (Caraway-ICE top level, section Egress), and the ring inputs
+are decoded before the node's output register, because a word passes the node
+in one cycle (section Register ring node). Both are covered by the budgets
+above.
+``scan_en`` is a constant in each mode (0 in ``func``, 1 in ``shift``) and is
+not timed as data, so it must not change while the block runs in ``func``.
+
+The ring crossing
+~~~~~~~~~~~~~~~~~
+
+Requests cross from ``ring_clk`` to ``clk`` and their results back in
+``ice_cfg_cdc``, each by a toggle that passes a two-flop synchronizer while the
+data beside it is held. The constraints bound every path between the two clocks
+at 1.0 ns without clock latency and check no hold on them. The bound holds
+because a toggle needs two cycles of the receiving clock. The sign-off
+crossing check passes on these schemes. In a flat analysis of the chip, keep
+these bounds as they are, since a ``set_clock_groups`` between the two clocks
+would remove them.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and may fall and rise at any time.
+Inside, each passes a two-flop synchronizer into a synchronous reset of its own
+domain, and another into the other domain to clear that side of the ring
+handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time
+     - clears, in short
+   * - ``rst_n``
+     - ``clk``
+     - 20 ns (four ``ring_clk`` cycles), both clocks running
+     - the core, round key 0 of every slot and the ring FIFO, not the SRAM
+       contents
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 20 ns (four ``ring_clk`` cycles), both clocks running
+     - the ring node, not the core
+
+The full lists, the cycles at which the ports close and reopen, and what
+software must do after each reset are in Caraway-ICE interface, section Resets.
+At power-up both resets must be held for the minimum with both clocks running.
+The lanes take the core reset from the top, registered once more, and have no
+reset port of their own at the block's edge. Paths from the reset pins to the
+synchronizers are bounded at 1.0 ns inside the block, so the chip need only
+drive a clean level.
+
+Register ring
+-------------
+
+The block is one node of the controller's daisy-chained register ring and
+answers to node number ``4'h1``. It passes every word on after one
+``ring_clk`` cycle. The rules below are what the driver must keep. Each is
+specified in the section of Caraway-ICE interface named beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - section
+   * - Send a write to this node only after the previous write to it has come
+       back accepted, so that one write is outstanding at a time.
+     - Register ring
+   * - Send a write again when it comes back without the accept bit. It was
+       refused because the request FIFO was full, the core was in reset, or an
+       earlier ``KEY_COMMIT`` had not reached the core.
+     - Register ring, Requests that meet
+   * - Keep every flow that uses a key slot disabled from the first
+       ``KEY_COMMIT`` of that slot to the last, and commit round keys in
+       increasing number.
+     - Loading keys
+   * - When a table write sets ``STATUS.flow_busy``, the entry was left
+       unchanged because its flow was in mid-record. Write it again after the
+       record's last beat, and clear the bit by writing 1.
+     - Register ring, Requests that meet
+   * - Give no two enabled flows the same lane and lane slot.
+     - Flow table
+   * - When ``STATUS.reset_seen`` or ``lost`` is set, reload every key slot in
+       use and then every flow, and never repeat a ``KEY_COMMIT`` without its
+       four ``KEY_DATA`` words.
+     - Register ring
+   * - Expect ``STATUS`` to read 0x21 after power-up, and clear its sticky bits
+       by writing 1.
+     - Register ring
+
+The time from an accepted request to its effect in the core is not specified.
+Software that must know a table write has taken effect reads
+``STATUS.pending`` until it is low, as the testbench does.
+
+Scan
+----
+
+The block has 20 chains. Each lane chain passes straight through the top
+between its own pair of top ports, and the top's own flops form chains 16 to
+19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - contents
+     - flops
+   * - ``4n + c``, 0 to 15
+     - ``clk``
+     - chain ``c`` of lane ``n``
+     - 1,877 or 1,878 each
+   * - 16 to 18
+     - ``clk``
+     - the top's flops on ``clk``
+     - about 3,600 in chains 16 to 19 together
+   * - 19
+     - ``ring_clk``
+     - the top's flops on ``ring_clk``
+     -
+
+In ``shift``, ``scan_en`` is held high and both clock ports carry the 100 MHz
+scan clock. ``scan_en`` is the test enable of every clock gate, so every gate
+is open, and it forces the chip enable of every SRAM low, so the SRAMs keep
+their contents and are on no chain. No chain crosses a clock domain or ends on
+the first stage of a synchronizer. In ``func``, ``scan_en`` must be low.
+
+The kit's scan flops have only an inverted output, and the chains are stitched
+through it. A chain with an odd number of flops therefore returns its data
+inverted. Chain lengths follow each layout, so a pattern generator should take
+lengths and polarity from the handed-off netlist. The lane chains are the
+longest, so a full load takes 1,878 shift cycles (18.8 us at 100 MHz).
+
+Every chain was shifted end to end in the simulator on both routed netlists in
+the whole run at acd88a2. No test patterns are handed over, and there is no
+capture or at-speed test mode beyond the functional constraints.
+
+Note that round key 0 of every key slot (1,024 flops a lane), the ring node's
+``KEY_DATA`` and commit key, and the core's copy of a key in transit all sit in
+scan flops, so a shift reads key material out of the block. The chip must keep
+scan access closed in the field, and must reset the block and reload its keys
+after any shift.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no switched or
+retained domain. Supply is nominally 0.7 V, and the static drop limits below
+are fractions of it.
+
+Bumps
+~~~~~
+
+Supply enters from a 6 x 6 array of bumps at 50 um pitch, centred on the
+block, with ``VDD`` and ``VSS`` alternating in both directions, 18 for each
+rail. The chip's bumps must land on these sites with these nets, since the
+block's mesh and its drop figures are built around them.
+
+.. list-table:: Bump centres (um)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 29.926
+     - 79.926
+     - 129.926
+     - 179.926
+     - 229.926
+     - 279.926
+   * - 263.78
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 213.78
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 163.78
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 113.78
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 63.78
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 13.78
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Each bump is modelled as a 16 um pad. Sign-off feeds each rail at points every
+4 um along the M9 strap of that rail under each pad, five points a pad and 90 a
+rail (``signoff/caraway_ice.bumps.toml``, written by ``make top-bumps``). The
+drop of the bumps themselves, the package and the board is outside the block's
+figures.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - top
+     - lane
+   * - M1, M2
+     - 18 nm rails on every row
+     - 18 nm rails on every row
+   * - M5
+     - pairs of 0.12 um straps every 5.4 um
+     - pairs of 0.12 um straps every 2.7 um
+   * - M6
+     - 0.288 um straps every 5.4 um
+     - 0.288 um straps every 5.4 um, the lane supply pins
+   * - M7
+     - 0.544 um straps every 10.8 um, landing on the lane supply pins
+     -
+   * - M8 (across), M9 (up)
+     - 2.0 um straps in pairs 4.8 um apart, a pair every 16.668 um (three to
+       each bump pitch, one of them under every bump row and column). M9 forms
+       the block's supply pins.
+     -
+
+In the SRAMs the supply is M4 bars, which the M5 straps that cross them take
+by vias.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% of static drop per rail at 1.25 times full-load
+power. Static drop scales with the current, so that is 2.4% at full load, and
+the drops of the two levels add. We share it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - share at full load
+     - at 1.25 times full load
+     - at 0.7 V, full load
+   * - top
+     - the bump points
+     - the lane supply pins and the top's cells
+     - 2.1%
+     - 2.625%
+     - 14.7 mV
+   * - lane
+     - the lane supply pins
+     - the lane's cells
+     - 0.3%
+     - 0.375%
+     - 2.1 mV
+   * - together
+     -
+     -
+     - 2.4%
+     - 3.0%
+     - 16.8 mV
+
+Sign-off judges each level against its share at the power of the full-load
+workload (``test=workload``, XTS-AES-256 on 16 flows) at TT, with ideal
+supplies at the bump points (top) or at the lane's M6 pins (lane). The top's
+run draws each lane's own whole-run power through the top grid. The two worst
+points lie in different places, so adding them overstates the drop at any one
+cell. Only static drop has been analysed. Dynamic drop and current density have
+not been checked.
+
+SRAM models
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - size (um)
+     - count
+     - instances
+     - assumed power
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 12
+     - ``u_laneN/u_key_store.u_sram.u_macro``,
+       ``u_laneN/u_context.u_ctx0.u_sram.u_macro``,
+       ``u_laneN/u_context.u_ctx1.u_sram.u_macro``
+     - 3 mW
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2
+     - ``u_rob.g_bank[0].u_data.u_macro``, ``u_rob.g_bank[1].u_data.u_macro``
+     - 3 mW
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 3
+     - ``u_flow_table.u_table.u_macro``, ``u_rob.g_bank[0].u_tag.u_macro``,
+       ``u_rob.g_bank[1].u_tag.u_macro``
+     - 1.5 mW
+
+Every SRAM stands upright (R0 or MY) and sits behind a wrapper
+(``ice_sram_64x256``, ``ice_sram_256x128``, ``ice_sram_256x32``) that forces
+its chip enable low in shift. The views are the kit's abstract ones. Each has a
+single typical timing view, with 218 ps from clock to read data and 50 ps of
+setup and hold on every input, which serves at every corner with 10% of derate
+in place of 5%. The assumed power is the specification's, counted for every
+macro as if it were enabled in every cycle, which gives 46.5 mW in all.
+
+These figures therefore rest on the SRAM models and are estimates:
+
+* every setup and hold slack through an SRAM, and the hold buffers at the SRAM
+  inputs, which were sized for the model's 50 ps of hold;
+* full-load power and the power density;
+* the static drop of both levels, which is taken at that power;
+* the merged GDS, DRC and LVS, in which each SRAM is an empty cell of its
+  abstract;
+* gate-level simulation and the idle check that no SRAM is enabled, which run
+  on the behavioural models.
+
+The floorplan also rests on the abstracts. The SRAM sizes set the lane outline
+and the spine height, and their pin edges are why every SRAM stands upright.
+When the production memories arrive, their views replace these, and both levels
+must be signed off again.
+
+Hand-off views
+--------------
+
+``make views`` builds both levels to GDS and copies their views into
+``build/views/caraway_ice/`` and ``build/views/ice_lane/``. The top's netlist
+instantiates ``ice_lane`` four times, so a chip needs the views of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``final.gds``
+     - the layout, merged with the kit's cells, and at the top with the lane's
+       GDS. The SRAMs are empty cells.
+   * - ``LEVEL.lef``
+     - the abstract: outline, pins and an obstruction on every layer in use
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views at the three corners, each with that corner's supply and
+       temperature, and the clock insertion to the registers. They carry no
+       power data.
+   * - ``final.v``
+     - the routed netlist with scan stitched
+   * - ``final.spef``
+     - parasitics from the flow's extraction
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of both modes, as in ``constraints/``
+
+The timing views are written from the functional constraints without their
+``set_driving_cell`` lines, one corner a session. The kit has one set of
+extraction rules, so one SPEF serves every corner, and the flat timing across
+the levels also reads the same parasitics at SS and FF.
+
+Both SDC files source ``/opt/signoff/sdc.tcl``, which the sign-off command
+installs, for ``at_mean_arrival``. That procedure references the port delays to
+the register nearest the mean clock arrival. A tool without the file needs the
+reference pin or the insertion delay given another way.
+
+The lane's abstract is cut back to its outline, but the top's is written as the
+flow leaves it. Its obstructions therefore reach 23 nm beyond the south and
+north edges, as do the rails on those edges.
+
+Figures to refresh
+------------------
+
+These figures will change with the final layouts. We keep them in one table,
+each with the run and commit that measured it. Power is at TT on the full-load
+workload, and every power and drop figure rests on the assumed SRAM power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+     - run (commit)
+   * - setup slack, ``func`` at SS
+     - +35.8 ps
+     - +14.4 ps, flat across both levels +16.5 ps
+     - make signoff (acd88a2)
+   * - hold slack at FF
+     - +8.5 ps
+     - +11.2 ps, flat +8.7 ps
+     - make signoff (acd88a2)
+   * - ``shift``, flat setup and hold
+     -
+     - +5,868.6 ps, +8.7 ps
+     - make signoff (acd88a2)
+   * - skew at the port registers, SS (limit 50 ps)
+     - 21.3 ps
+     - 23.3 ps
+     - make signoff (acd88a2)
+   * - worst clock slew at a register (limit 60 ps)
+     - 30.8 ps
+     - 30.7 ps
+     - make signoff (acd88a2)
+   * - mean ``clk`` arrival at the top's port registers, SS, TT, FF
+     -
+     - 521.9, 385.7, 307.2 ps
+     - make signoff (acd88a2)
+   * - mean ``ring_clk`` arrival at the top's port registers, SS, TT, FF
+     -
+     - 376.2, 278.5, 221.8 ps
+     - make signoff (acd88a2)
+   * - full-load power, SRAMs included
+     - 19.09 mW
+     - 104.8 mW with the four lanes
+     - make signoff (acd88a2)
+   * - standard-cell power, full and quarter load
+     -
+     - 45.02 and 18.47 mW (41.0%) for the whole block
+     - make signoff (acd88a2), own checks
+   * - standard-cell power, idle
+     -
+     - 5.7% of full load
+     - make signoff (acd88a2), own checks
+   * - static drop, ``VDD`` and ``VSS``, full load
+     - 0.332% and 0.225%
+     - 2.25% and 2.11%
+     - make signoff (acd88a2)
+   * - static drop, ``VDD`` and ``VSS``, full load, denser grids
+     - 0.141% and 0.141%
+     - 1.69% and 1.55%
+     - ir-m5-2p7 and ir-top-mesh (53f7f51)
+   * - both levels added, times 1.25 (limit 3%)
+     -
+     - 3.23% and 2.92% at acd88a2, 2.29% and 2.11% at 53f7f51
+     - derived from the rows above
+   * - lane utilisation (target 56%)
+     - 56.3% (56.7% at 53f7f51)
+     -
+     - make signoff (acd88a2)
+
+The drop at acd88a2 was worst at two clock buffers at a row end beside the key
+SRAM in the lane, and at the east tag SRAM in the top. The runs at 53f7f51
+checked the drop alone. The record Whole sign-off runs from a clean checkout
+gives both.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - state
+   * - lane static drop
+     - 0.332% on ``VDD`` against 0.3% (make signoff, acd88a2)
+     - 0.141% on the denser M5 grid (ir-m5-2p7, 53f7f51), with no whole run
+       made on it
+   * - top static drop
+     - 2.25% and 2.11% against 2.1% (make signoff, acd88a2)
+     - 1.69% and 1.55% on the denser mesh (ir-top-mesh, 53f7f51), with no whole
+       run made on it
+   * - ``levels`` at the top
+     - fails while the lane has no passing whole run
+     - waits for the lane
+   * - recorded figures
+     - ``runs/signoff.csv`` holds the whole runs at acd88a2
+     - a whole run with ``--record`` on the denser grids is still to come
+   * - quarter-load power
+     - 41.0% of full load against 40% (18.47 of 45.02 mW, acd88a2)
+     - the record Quarter-load power and the size of the clock gates names the
+       changes, which are RTL changes after the freeze
+   * - mutants at a release
+     - the top bench alone catches 22 of the lane's 30 against a bar of 26
+     - the lane's own bench counts only outside a release
+   * - current RTL
+     - the lane has 305 pins since dea8df8
+     - no layout of it has been made
+   * - SRAM models
+     - abstract and typical-only views, assumed power
+     - every figure that rests on them is an estimate
+   * - rate with both key sizes on one lane
+     - a loss of up to about 2%, estimated in Caraway-ICE design review
+     - not measured
+   * - CI time
+     - about 47 minutes against an aim of 20
+     - most of it in the two mutant runs
