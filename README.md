@@ -86,6 +86,7 @@ Cell areas are the placer's design area less the macros' outlines.
 | doc/interface.rst | ports, registers, record formats, outcomes where requests meet, resets |
 | doc/lane.rst, doc/top.rst | microarchitecture of the lane and the top |
 | doc/verification.rst | the testbench's runs and what each covers |
+| doc/integration.rst | integration notes: outline, pins, clocks, resets, ring rules for software, scan, power, SRAM models and hand-off views |
 | doc/design_review.rst | the review table: failing cases, fixes and the runs that cover them |
 | runs/ | the table of runs (runs.csv) and a record of each run that decided something |
 | tools/README.rst | the tools of each step and their versions |
