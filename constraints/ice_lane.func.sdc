@@ -37,3 +37,7 @@ set_input_delay {*}$core -max 500 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 500 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# The top's bank arbiter decides every lane's rsp_ready in the same cycle from the lanes' rsp_valid,
+# so the top keeps 650 ps of that path and the lane gets 350 ps from the pin.
+set_input_delay {*}$core -max 650 [get_ports rsp_ready]

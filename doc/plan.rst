@@ -144,26 +144,27 @@ M5 at 0.288 um, every sixth track, and step over the M5 straps.
 ================================================  =====  ==============================
 lane pins                                         count  place on the 150 um edge
 ================================================  =====  ==============================
-request group, 151 bits and its valid and ready   153    west end, x = 4.0 to 49.8 um
-response group, 137 bits and its valid and ready  139    east end, x = 104.7 to 146.0 um
+request group, 151 bits and its valid and ready   153    west end, x = 4.0 to 55.2 um
+response group, 137 bits and its valid and ready  139    east end, x = 99.5 to 146.0 um
 ``clk``, ``rst_n``, ``clk_en``, ``busy``          4      middle, ``clk`` at x = 75.0 um
-``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``  9      middle, x = 71.5 to 73.8 um
-total                                             305    87.8 um of pitch, 62 um to spare
+``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``  9      middle, x = 71.3 to 73.8 um
+total                                             305    87.8 um of pitch, stepped over the M5
+                                                         straps
 ================================================  =====  ==============================
 
 ====================================================  =====  ====================================
 top pins                                              count  edge and pitch
 ====================================================  =====  ====================================
-input stream (138 inputs, ``s_axis_tready``)          139    west, within the spine, 26.7 um on
-                                                             M4 and M6 at 0.192 um (0.384 um a
-                                                             layer)
-output stream (140 outputs, ``m_axis_tready``)        141    east, within the spine, 27.1 um at
+input stream (138 inputs, ``s_axis_tready``)          139    west, within the spine, 33.4 um on
+                                                             M4 at 0.24 um
+output stream (140 outputs, ``m_axis_tready``)        141    east, within the spine, 33.8 um at
                                                              the same pitch
 register ring                                         66     south, beside the channel between
                                                              lanes 2 and 3
 ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``      4      south, in that channel
 ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``    41     south
-south total                                           111    71 um on M7 at 0.64 um
+south total                                           111    on M7 at 0.512 um, in groups from
+                                                             x = 65.5 to 238.0 um
 ====================================================  =====  ====================================
 
 The ring and test wires run north on M7 over lanes 2 and 3, since the lanes
@@ -257,8 +258,14 @@ the response count of every lane through the grants.
 The lane's share of a boundary path is its clock-to-output and the wire to the
 pin, or on an input the wire and handshake logic from the pin to its flop. The
 top takes the rest of the cycle. The lane's constraints put 500 ps of input and
-output delay on every port, and the top is timed against the lane's own timing
-view, which carries the arrivals of the lane as laid out. These budgets do not
+output delay on every port but ``rsp_ready``, and the top is timed against the
+lane's own timing view, which carries the arrivals of the lane as laid out.
+``rsp_ready`` gets 650 ps, because the top forms it from every lane's
+``rsp_valid`` in the same cycle. With 500 ps the lane's view asked for it
+157.5 ps before the lane's clock pin, and the top's loop from lane 1's
+``rsp_valid`` through the arbiter to lane 2's ``rsp_ready`` missed by 16.4 ps.
+With 650 ps the lane's count and gate enables behind the pin are built faster,
+the view asks for it 5 to 40 ps before the pin, and the top meets the loop. These budgets do not
 by themselves guarantee the paths across the boundary. The top's part of a
 response write is well over 500 ps, so a lane output that used the whole of the
 lane's budget would fail flat while both levels still passed alone. In the flat

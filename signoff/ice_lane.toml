@@ -15,6 +15,14 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# The top's arbiter turns every lane's rsp_valid into rsp_ready within the same cycle.
+[[timing.port]]
+name = ["rsp_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
