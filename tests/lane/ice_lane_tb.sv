@@ -195,6 +195,7 @@ module ice_lane_tb;
   longint taken_cycle = -1;
   longint first_response_cycle = -1;
   longint busy_high_until = -1;
+  longint busy_last_cycle = -1;
 
   always @(posedge clk) begin
     since_reset = rst_n ? since_reset + 1 : 0;
@@ -216,6 +217,7 @@ module ice_lane_tb;
     end
 
     if (rsp_valid && first_response_cycle < 0) first_response_cycle = cycle;
+    if (busy) busy_last_cycle = cycle;
     if (rsp_valid && rsp_ready && since_reset > 1) begin
       checks++;
       responses++;
@@ -334,6 +336,58 @@ module ice_lane_tb;
       load_key(k, key_aes256[k], {random_block(), random_block()});
     end
     drain();
+  endtask
+
+  // FULL LOAD
+  // The lane's share of the top's workload: four XTS-AES-256 flows on slots 0 to 3, each a
+  // run of ten 512-byte data units, interleaved op by op and offered in every cycle. Each
+  // unit starts with its tweak under key 4, and its 32 blocks use key 2. The window for the
+  // rate leaves out the first and last eighth of the responses.
+  task automatic test_workload();
+    int earlier_errors = errors;
+    int units = 10;
+    int blocks = units * 32 * 4;
+    int start_count;
+    longint times [$];
+    longint start_cycle;
+    int first;
+    int last;
+    real cycles_per_block;
+    real rate;
+    start_count = responses;
+    start_cycle = cycle;
+    fork
+      begin
+        while (responses - start_count < blocks) begin
+          @(posedge clk);
+          if (rsp_valid && rsp_ready) times.push_back(cycle);
+        end
+      end
+    join_none
+    for (int unit = 0; unit < units; unit++) begin
+      for (int slot = 0; slot < 4; slot++) send(OP_XTS_TWEAK, slot, 4, 1'b1, random_block());
+      for (int n = 0; n < 32; n++) begin
+        for (int slot = 0; slot < 4; slot++) send(OP_XTS_DATA, slot, 2, 1'b1, random_block());
+      end
+    end
+    drain();
+    if (times.size() < blocks) begin
+      fail($sformatf("workload: %0d of %0d responses", times.size(), blocks));
+      return;
+    end
+
+    first = blocks / 8;
+    last = blocks - 1 - blocks / 8;
+    cycles_per_block = real'(times[last] - times[first]) / real'(last - first);
+    rate = 128.0 / (cycles_per_block * period_ns) * 1000.0;
+    $display("FIGURE window_start_ns %0d", longint'(real'(times[first]) * period_ns));
+    $display("FIGURE window_end_ns %0d", longint'(real'(times[last]) * period_ns));
+    $display("FIGURE xts_mbps %0d", longint'(rate));
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+
+    // Every tweak takes a loop turn, so 33 ops carry 32 blocks.
+    if (cycles_per_block > 7.0 * 33.0 / 32.0 * 1.01) fail($sformatf("workload at %0.3f cycles a block", cycles_per_block));
+    record("XTS-AES-256 full load on four slots", $sformatf("%0d blocks, %0.3f cycles a block in the window, %0.0f Mb/s, %s", blocks, cycles_per_block, rate, verdict(earlier_errors)));
   endtask
 
   // FIPS 197 THROUGH THE LANE
@@ -772,12 +826,15 @@ module ice_lane_tb;
   endtask
 
   // RESETS
+  longint reset_cycle = -1;                  // first edge that samples rst_n low
+
   task automatic reset_lane(int cycles);
     @(negedge clk);
     driver_enable = 1'b0;
     req_valid = 1'b0;
     clk_en = 1'b0;
     rst_n = 1'b0;
+    reset_cycle = cycle;
     send_queue.delete();
     repeat (3) @(posedge clk);
     model_reset();
@@ -861,11 +918,71 @@ module ice_lane_tb;
     record("idle with the gate closed, then a request", verdict(earlier_errors));
   endtask
 
+  // KEY WRITE MET BY A RESET
+  // A write still held by the lane when reset takes effect is dropped, since no SRAM is
+  // enabled during reset. Reset takes effect one edge after the first edge that samples
+  // rst_n low, and a lone write is held up to the cycle before busy falls. Round key 8,
+  // which completes the SRAM word of keys 7 and 8, is met by a reset at every offset around
+  // its last held cycle, and the data ops after the reset show whether the word was written.
+  task automatic key_write_reset(logic [255:0] old_key, ice_ref_pkg::schedule_t new_keys, int offset, int hold, ref int kept, ref int dropped);
+    longint write_taken;
+    logic keep;
+    load_key(6, 1'b1, old_key);
+    send(OP_KEY, 7, 6, 1'b1, new_keys[7]);
+    drain();
+    send(OP_KEY, 8, 6, 1'b1, new_keys[8]);
+    while (send_queue.size() != 0) @(negedge clk);
+    write_taken = taken_cycle;
+    repeat (offset) @(negedge clk);
+    reset_lane(4);
+    keep = write_taken + hold <= reset_cycle;
+    if (keep) begin
+      kept++;
+    end else begin
+      dropped++;
+      model_keys[6][7] = loaded_keys[6][7];
+      model_keys[6][8] = loaded_keys[6][8];
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    driver_enable = 1'b1;
+    repeat (4) @(posedge clk);
+    send(OP_KEY, 0, 6, 1'b1, loaded_keys[6][0]);
+    send(OP_XTS_TWEAK, 36, 6, 1'b1, random_block());
+    send(OP_XTS_DATA, 36, 6, 1'b1, random_block());
+    send(OP_XTS_DATA, 36, 6, 1'b1, random_block());
+    drain();
+  endtask
+
+  task automatic test_key_write_reset();
+    int earlier_errors = errors;
+    logic [255:0] old_key = {random_block(), random_block()};
+    ice_ref_pkg::schedule_t new_keys = reference::schedule({random_block(), random_block()}, 1'b1);
+    int hold;
+    int kept = 0;
+    int dropped = 0;
+
+    // Cycles from the take of a lone write to the last cycle that holds it
+    load_key(6, 1'b1, old_key);
+    send(OP_KEY, 7, 6, 1'b1, new_keys[7]);
+    drain();
+    send(OP_KEY, 8, 6, 1'b1, new_keys[8]);
+    drain();
+    hold = int'(busy_last_cycle - 1 - taken_cycle);
+
+    for (int offset = 0; offset < hold + 4; offset++) key_write_reset(old_key, new_keys, offset, hold, kept, dropped);
+    if (kept == 0 || dropped == 0) fail($sformatf("key write reset sweep: %0d kept, %0d dropped, so it missed the boundary", kept, dropped));
+    load_key(6, 1'b1, old_key);
+    drain();
+    record("round key write met by a reset", $sformatf("held %0d cycles, %0d kept, %0d dropped, %s", hold, kept, dropped, verdict(earlier_errors)));
+  endtask
+
   // MAIN
-  localparam string ALL_TESTS [10] = '{"fips", "keys", "rates", "ccm", "stall", "mixed", "buffer", "collide", "busy", "resets"};
+  localparam string ALL_TESTS [11] = '{"workload", "fips", "keys", "rates", "ccm", "stall", "mixed", "buffer", "collide", "busy", "resets"};
 
   task automatic run_test(string name);
     case (name)
+      "workload": test_workload();
       "fips": test_fips();
       "keys": begin
         test_four_keys();
@@ -888,6 +1005,7 @@ module ice_lane_tb;
         test_context_through_reset();
         test_reset_in_traffic();
         test_idle_wake();
+        test_key_write_reset();
       end
       default: fail($sformatf("no test named %s", name));
     endcase
