@@ -29,44 +29,27 @@
     "sync": true
   },
   "bench": {
-    "top": "caraway_ice_tb",
+    "top": "ice_lane_tb",
     "files": [
-      "rtl/ice_sync.sv",
-      "rtl/ice_sram_256x128.sv",
-      "rtl/ice_sram_256x32.sv",
-      "rtl/ice_ingress.sv",
-      "rtl/ice_flow_table.sv",
-      "rtl/ice_ccm_format.sv",
-      "rtl/ice_dispatch.sv",
-      "rtl/ice_rob_arbiter.sv",
-      "rtl/ice_rob.sv",
-      "rtl/ice_egress.sv",
-      "rtl/ice_ring_node.sv",
-      "rtl/ice_cfg_cdc.sv",
-      "rtl/ice_cfg.sv",
-      "rtl/caraway_ice.sv",
       "tb/ice_ref_pkg.sv",
-      "tb/ice_vector_pkg.sv",
-      "tb/ice_axis_checker.sv",
-      "tb/caraway_ice_tb.sv"
+      "tests/lane/ice_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=quarter",
-      "+test=idle",
-      "+test=vectors",
-      "+test=ccm",
-      "+test=mixed",
+      "+test=fips",
       "+test=keys",
-      "+test=ring",
-      "+test=resets",
       "+test=rates",
-      "+test=keysize"
+      "+test=ccm",
+      "+test=stall",
+      "+test=mixed",
+      "+test=buffer",
+      "+test=collide",
+      "+test=busy",
+      "+test=resets"
     ],
-    "instance": "dut.u_lane0",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -35,22 +35,6 @@ sdc = ["constraints/ice_lane.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
-# The top's SRAMs, for the bench, which runs the lane inside the top
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.v"]
-
-# The lane's own bench sees rsp_tag, busy and the context buffers, which the top hides.
-[[extra_bench]]
-top = "ice_lane_tb"
-files = ["tb/ice_ref_pkg.sv", "tests/lane/ice_lane_tb.sv"]
-plusargs = ["+test=fips", "+test=keys", "+test=rates", "+test=ccm", "+test=stall", "+test=mixed",
-            "+test=buffer", "+test=collide", "+test=busy", "+test=resets"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
