@@ -5,8 +5,8 @@ The top-level testbench drives Caraway-ICE through its ports alone and checks
 every output beat against a reference model written from the interface
 specification. It takes no parameter override, uses no DPI, writes no file and
 reaches nothing inside the design. Each run is chosen by one plusarg
-(``+test=NAME``), and ``+period_ns`` sets the core clock. A second testbench
-drives one lane alone (section Lane testbench).
+(``+test=NAME``), and ``+period_ns`` sets the core clock. The lane has a testbench of its own, which
+is also the lane's sign-off bench (section Lane testbench).
 
 Bench
 -----
@@ -441,9 +441,10 @@ Not covered
 * The lane clock gate and the lane SRAM enables save power only, and no port of
   the top shows them. Through the top, a gate held open or an SRAM enabled
   while the lane is idle shows only in the power of the ``idle`` run. The lane
-  testbench catches a lane that stays busy while idle, and one that drops
-  ``busy`` with words still in a context write buffer, and its probe build
-  catches the gate and the SRAM enables (section Lane testbench).
+  testbench catches a lane that stays busy while idle, one that drops ``busy``
+  with words still in a context write buffer, and a round-key SRAM that is
+  enabled while reset takes effect. Its probe build catches the gate and the
+  SRAM enables in idle cycles (section Lane testbench).
 
 Lane testbench
 --------------
@@ -453,8 +454,8 @@ sees ``busy`` and the timing of the context write buffers, neither of
 which reaches the top's ports. The expected responses are computed
 with the cipher, key schedule and tweak doubling of the reference package
 (``tb/ice_ref_pkg.sv``), applied to the ops in request order. Each run is
-chosen by ``+test=NAME``, and without it the ten runs follow each other in one
-simulation. ``+seed=N`` changes the random traffic and ``+period_ns`` the clock.
+chosen by ``+test=NAME``, and without it the eleven runs follow each other in
+one simulation. ``+seed=N`` changes the random traffic and ``+period_ns`` the clock.
 
 .. list-table::
    :header-rows: 1
@@ -501,6 +502,13 @@ AES-128 in odd ones.
 
    * - run
      - what it checks
+   * - ``workload``
+     - The lane's share of the top's ``workload`` run. Four XTS-AES-256 slots
+       each get ten 512-byte data units, interleaved op by op and offered in
+       every cycle. Each unit is a tweak under key slot 4 and 32 data blocks
+       under key slot 2. The rate over the window between the first and last
+       eighth of the responses must reach one op (tweak or block) every 7
+       cycles, within 1%. The run gives the lane's activity for power.
    * - ``fips``
      - The model against FIPS 197, Appendix C.1 and C.3, then the same blocks
        through the lane as the counter block of a CCM data op, with A0 set to
@@ -552,8 +560,15 @@ AES-128 in odd ones.
      - Contexts of an XTS and a CCM slot written, the lane idle for 20 cycles,
        then a reset. Round key 0 is reloaded and data ops must find the
        contexts kept. A reset in traffic with ``clk_en`` low and a request
-       offered in the first cycle after it. Last, 20 idle cycles with ``busy``
-       low and then a request.
+       offered in the first cycle after it. Then 20 idle cycles with ``busy``
+       low and a request. Last, round key 8 of a slot, which completes the SRAM
+       word of keys 7 and 8, met by a reset at eight offsets after its take,
+       so that its write falls from the second cycle of the reset to six cycles
+       before it. The last cycle that holds a lone key write is measured as the
+       cycle before ``busy`` falls. A reset that takes effect after that cycle
+       must keep the word, and one that takes effect in it or earlier must drop
+       it (Lane microarchitecture, section Clock gate and reset). Data ops
+       after each reset show which keys the slot holds.
 
 Probe build
 ~~~~~~~~~~~
@@ -577,12 +592,19 @@ note (Lane microarchitecture, section Verification).
 Sign-off
 ~~~~~~~~
 
-Sign-off of the lane runs the ten runs of this bench as an extra bench, next to
-the top-level testbench, which reaches the lane as the four lane instances of
-the top. Both benches count for coverage and for the mutant draws. In run
-``lane-mutants-bench2`` they covered 365 of 365 lines and 144 of 145
-branches, the same as the top bench alone. The branch that no bench reaches is
-an exit write that joins a word already waiting in a context write buffer.
+The lane's sign-off takes this bench as the lane's own bench
+(``designs/ice_lane.json``), with its eleven runs and ``workload`` first. The
+lane's power settings take their activity from that run, and at the top each
+lane copy counts with its power. The top-level testbench is not listed for the
+lane. Sign-off takes an extra bench as another bench of the same top, and none
+of its keys names an instance inside another design. The lane is still tested
+in place by the top's sign-off, which runs the top bench on all four lanes.
+
+At a release only the design's own bench counts for coverage and the mutant
+draws, so this bench must meet both bars alone. In run ``bench-lane-mutants``
+it covered 365 of 365 lines and 144 of 145 branches. The branch that it does
+not reach is an exit write that joins a word already waiting in a context write
+buffer. The eleven runs took 1.2 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -590,41 +612,33 @@ an exit write that joins a word already waiting in a context write buffer.
    * - draw
      - counted
      - bar
-     - caught by both benches
-     - caught by the top bench alone
+     - caught by the lane bench
+     - caught by the top bench alone, earlier draw
      - survivor
    * - all
      - 30 (one of 31 proved equivalent)
      - 26
-     - 29
+     - 30
      - 22
-     - 11
+     -
    * - control
-     - 20 (one of 21 set aside by rule)
+     - 20 (two of 22 set aside by rule)
      - 14
      - 19
      - 16
      - 90
 
-The lane bench added the mutants of ``rsp_tag`` (5 and 104, an output that has
-since been removed), of the context
-buffers' pending flags, which feed ``busy`` (10, 102 and 103), and of the
-buffer entries, their lookup and their drain (13, 20, 22, 24 and 25). The
-mutants check of that run was marked failed only because a pending row for the
-lane's mutants was still listed. The row has since been removed.
+The top bench's counts come from run ``lane-mutants-top-bench``, whose draw
+still held two mutants of ``rsp_tag``. The lane bench catches the mutants of the
+context buffers' pending flags, which feed ``busy``, and of the buffer entries,
+their lookup and their drain, which the top bench missed. Mutant 11 holds the
+chip enable of the round-key SRAM high (``enable & ~scan_en`` stuck at 1). In
+idle cycles that costs power alone, but it also lets a key write that is in the
+entry stage when reset takes effect reach the SRAM. The last part of ``resets``
+catches it.
 
-The two survivors change no output:
-
-* Survivor 11 holds the chip enable of the round-key SRAM high
-  (``enable & ~scan_en`` stuck at 1). The SRAM then reads in idle cycles, which
-  costs power alone. Only the probe build's enable check sees it. With this
-  change made by hand in the probe build, ``fips`` fails on ``SRAM enabled
-  while idle``.
-* Survivor 90 inverts bit 1 of the loop position counter. That only renames
-  the four position records. A block's record is written at entry and read at
-  exit a whole number of four-cycle turns later, at the same counter value, so
-  the block still reads its own record.
-
-Note that sign-off does not count an extra bench at a release. There the lane's
-draw is judged on the top bench alone, which catches 22 of 30 (below the bar of
-26) and 16 of 20 control mutants (above the bar of 14).
+Survivor 90 inverts bit 1 of the loop position counter, and changes no output.
+That only renames the four position records. A block's record is written at
+entry and read at exit a whole number of four-cycle turns later, at the same
+counter value, so the block still reads its own record. Its proof did not
+finish in time.

@@ -1,0 +1,107 @@
+Lane mutants at a release
+=========================
+
+At a release, sign-off counts only the design's own bench for coverage and the
+mutant draws, and an extra bench does not count. The lane's own bench was the
+top bench, which reaches the lane as ``dut.u_lane0`` and caught 22 of 30 of the
+lane's draw (bar 26) in run ``lane-mutants-top-bench``. The lane bench brought
+the count to 29 of 30, but only as an extra bench.
+
+We made the lane bench the lane's own bench. The top bench can't stay listed
+for the lane: sign-off takes an extra bench as another bench of the same top,
+and none of its keys names an instance inside another design. The lane is still tested
+in place by the top's sign-off, which runs the top bench on all four lanes.
+
+Workload run
+------------
+
+The lane's power settings take their activity from the run named
+``test=workload``, and the top counts each lane copy with that run's power. The
+top's workload gives each lane four XTS-AES-256 flows, with the data units of
+all flows interleaved beat by beat, so the lane bench's new ``workload`` run
+offers the same ops in every cycle: four slots, ten 512-byte units a slot, a
+tweak under one key at the start of each unit and 32 data blocks under another.
+Every response is checked against the reference package.
+
+.. code-block:: text
+
+   FIGURE window_start_ns 1345
+   FIGURE window_end_ns 8275
+   FIGURE xts_mbps 17713
+   FIGURE cycles 9311
+   RESULT XTS-AES-256 full load on four slots: 1280 blocks, 7.226 cycles a block in the window, 17713 Mb/s, pass
+
+A tweak takes a loop turn like a block, so 33 ops carry 32 blocks and 7.226
+cycles a block is 7.0 cycles an op. The top's ``workload`` run reached 70,796
+Mb/s over four lanes, 17,699 Mb/s a lane. Key loading takes the first 1.3 us of
+the 9.3 us run, and no power window is set, as at the top.
+
+Survivors
+---------
+
+Run ``bench-lane-mutants`` drew the earlier mutants again, except the two of
+``rsp_tag``, which has been removed, and drew others in their place. With the
+lane bench alone, one mutant survived in each draw before the last test was
+added:
+
+* Mutant 11 holds the round-key SRAM's chip enable high. In idle cycles this
+  only reads, and no output uses the read. It shows at the ports in one case:
+  a key write in the entry stage when reset takes effect. The lane clears that
+  write, but the mutant's SRAM takes it.
+* Mutant 90 inverts bit 1 of the loop position counter, which then counts 2,
+  1, 0, 3. A block's position record is written at entry and read at exit a
+  whole number of four-cycle turns later, at the same count, so no output
+  changes. The proof did not finish within its time, and no test can reach it.
+
+The ``resets`` run now writes round key 8, which completes the SRAM word of keys
+7 and 8, and starts a reset at eight offsets after its take, so that the write
+falls anywhere from the second cycle of the reset to six cycles before it. The
+last cycle that holds a lone write is measured first, as the cycle before
+``busy`` falls. A reset whose first cycle comes after it must keep the
+word, and one that comes earlier must drop it. The data ops after each reset
+show which key the slot holds. With the chip enable tied high in a copy of the
+RTL, the run failed on two responses at the offset where the write and the
+first reset cycle meet:
+
+.. code-block:: text
+
+   BENCH FAIL 985.500 ns: response 58: got 26d3dc821e6679bcb80811a7aaeca6bb, expected 94295abcbd313e799f5bb1b04d7b7bbc
+   RESULT round key write met by a reset: held 4 cycles, 6 kept, 2 dropped, FAIL
+
+In ``bench-lane-mutants`` sign-off's mutant 11 failed ``test=resets``. Mutant 110
+(``valid_q[2]`` stuck at 1 as the enable of the loop's pass register) was set
+aside by rule and redrawn as 111, which ``test=busy`` caught.
+
+Counts
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - top bench alone, ``lane-mutants-top-bench``
+     - lane bench alone, ``bench-lane-mutants``
+     - bar
+   * - all modules
+     - 22 of 30
+     - 30 of 30 (one of 31 proved equivalent)
+     - 26
+   * - control logic
+     - 16 of 20
+     - 19 of 20 (two of 22 set aside)
+     - 14
+
+Coverage with the lane bench alone is 365 of 365 lines and 144 of 145 branches.
+The branch left is the exit write that joins a word already waiting in a
+context write buffer (``ice_context_bank.sv``, line 87), as before. The eleven
+runs took 1.2 s of simulation together.
+
+Not run
+-------
+
+* Sign-off refuses ``--only`` with ``--release``, so these counts come from a
+  run without it. With no extra bench listed, every count is the lane bench's
+  own, which is what a release judges.
+* The lane's ``power`` check needs the routed lane (``build/ice_lane/final.def``),
+  which this build did not have, so no power figure comes from the new
+  workload run yet.
