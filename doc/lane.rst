@@ -345,6 +345,11 @@ and the context SRAMs keep their contents, and no SRAM is enabled during reset.
 the second cycle after ``rst_n`` rises, whatever ``clk_en`` did meanwhile. A
 request offered in the first cycle after reset is therefore taken one cycle later.
 
+Reset takes effect in the second cycle after ``rst_n`` falls. A key write that
+the lane still holds in that cycle is dropped, so the SRAM word that it would
+complete keeps its old keys. A lone key write is held up to the cycle before
+``busy`` falls, and its SRAM write comes at the end of that cycle.
+
 The SRAMs are enabled only for an access: the round-key SRAM for a block's pass or
 a key word, a context SRAM for a read or a buffer drain. An idle lane enables none.
 
@@ -383,13 +388,13 @@ Verification
 ------------
 
 The lane has its own testbench, which drives the lane's ports alone and checks
-``busy`` and the context write buffers, which the top hides. Its
-ten runs, its checks and its part in the lane's sign-off (coverage and the
-mutant draws, run ``lane-mutants-bench2``) are described in Caraway-ICE
-verification, section Lane testbench. ``tests/lane/run.sh`` builds it with the
-probes and runs the ten in one simulation (199 us simulated, about 2 s). Every
-run passes in that build, and each passes alone in sign-off's build without the
-probes.
+``busy`` and the context write buffers, which the top hides. It is the lane's
+sign-off bench. Its eleven runs, its checks and its part in the lane's
+sign-off (coverage and the mutant draws, run ``bench-lane-mutants``) are
+described in Caraway-ICE verification, section Lane testbench.
+``tests/lane/run.sh`` builds it with the probes and runs the eleven in one
+simulation (209 us simulated, about 2 s). Every run passes in that
+build, and each passes alone in sign-off's build without the probes.
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +402,10 @@ probes.
    * - run
      - check
      - result
+   * - ``workload``
+     - four XTS-AES-256 slots at full load, 1,280 blocks, rate over the
+       middle three quarters
+     - 7.226 cycles a block (17,713 Mb/s), 7.0 cycles an op
    * - ``fips``
      - FIPS 197, Appendix C.1 and C.3, through key loads and the counter block
        of a CCM data op
@@ -452,6 +461,9 @@ probes.
    * - ``resets``
      - idle with the gate closed, then a request
      - pass
+   * - ``resets``
+     - round key 8 met by a reset at eight offsets after its take
+     - a lone write held 4 cycles, 6 offsets kept and 2 dropped as predicted
 
-No run of this testbench in a four-state simulator is recorded since the ten
-runs were added.
+No run of this testbench in a four-state simulator is recorded with its
+present runs.

@@ -36,6 +36,14 @@ cycles a block is 7.0 cycles an op. The top's ``workload`` run reached 70,796
 Mb/s over four lanes, 17,699 Mb/s a lane. Key loading takes the first 1.3 us of
 the 9.3 us run, and no power window is set, as at the top.
 
+The run fails above 7.07 cycles an op. In a copy of the RTL whose loop takes a
+new block only behind an empty first stage, it failed:
+
+.. code-block:: text
+
+   BENCH FAIL 13783.500 ns: workload at 10.635 cycles a block
+   RESULT XTS-AES-256 full load on four slots: 1280 blocks, 10.635 cycles a block in the window, 12036 Mb/s, FAIL
+
 Survivors
 ---------
 
@@ -95,6 +103,15 @@ Coverage with the lane bench alone is 365 of 365 lines and 144 of 145 branches.
 The branch left is the exit write that joins a word already waiting in a
 context write buffer (``ice_context_bank.sv``, line 87), as before. The eleven
 runs took 1.2 s of simulation together.
+
+The top and the probe build
+---------------------------
+
+The top's configuration is unchanged. Run ``bench-top-bench`` (design, bench,
+coverage and mutants) passed with its eleven runs, 890 of 894 lines, 401 of 405
+branches, 28 of 30 mutants and 19 of 20 in control logic. The lane bench's
+probe build (``tests/lane/run.sh``) passed all eleven runs in one simulation,
+209 us simulated in 2.4 s.
 
 Not run
 -------

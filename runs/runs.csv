@@ -46,3 +46,4 @@ top_clean_acd88a2,sign-off,14.4,0.0,11.2,,0,2934
 lane_grid_53f7f51_final,repair round,74.5,0.0,10.6,,0,5441
 top_grid_53f7f51_final,repair round,53.6,0.0,10.1,,0,
 bench-lane-mutants,mutants,,,,,,
+bench-top-bench,mutants,,,,,,
