@@ -344,7 +344,7 @@ Results
 -------
 
 The Verilator column and the figures come from the bench check of sign-off run
-``lane-mutants-bench2``, which ran the bench as it stands. The event simulator
+``bench-top-bench``, which ran the bench as it stands. The event simulator
 column was taken before the ``STATUS`` checks and the full reloads were added.
 
 .. list-table::
@@ -642,3 +642,6 @@ That only renames the four position records. A block's record is written at
 entry and read at exit a whole number of four-cycle turns later, at the same
 counter value, so the block still reads its own record. Its proof did not
 finish in time.
+
+A second draw (run ``bench-lane-mutants-seed2``, ``--seed 2``) caught 27 of 30 and
+19 of 20. Its survivors are listed in the run record Lane mutants at a release.

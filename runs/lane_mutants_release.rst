@@ -104,6 +104,29 @@ The branch left is the exit write that joins a word already waiting in a
 context write buffer (``ice_context_bank.sv``, line 87), as before. The eleven
 runs took 1.2 s of simulation together.
 
+A second draw
+-------------
+
+Run ``bench-lane-mutants-seed2`` drew another 30 and 20 (``--seed 2``), with the
+lane bench alone. It caught 27 of 30 (two proved equivalent, one set aside) and
+19 of 20 (three set aside), so both bars hold there too. The survivors are open:
+
+* 12 reads bit 1 of each ctx0 buffer address as 0 where an entry write (the
+  counter of an A0) looks for its word, so the A0 of slot 40 can join a waiting
+  MAC write of slot 42. The MAC write is lost only if that happens behind a
+  read. In a cycle without a read the entry drains as it is overwritten, and
+  nothing is lost. We tried an A0 of slot 40 sent at 144 offsets beside two MAC
+  writes leaving the loop back to back, and the A0's write never met the
+  waiting entry behind a read, so that sweep is not in the bench.
+* 15 keeps the next tweak of an XTS data op from joining its waiting word in
+  the ctx1 buffer, so the word gets a second entry. A stale value is read only
+  if a newer entry lands below an older one, which needs three writes of one
+  slot while the first still waits. Reads are at most four in 20 cycles, so we
+  expect no input to reach it.
+* 32 inverts one bit of the constant that clears a queue dependency when an
+  entry is filled. It has not been analysed.
+* 109 is the position counter again (bit 1 inverted at the adder's input).
+
 The top and the probe build
 ---------------------------
 

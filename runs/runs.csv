@@ -47,3 +47,4 @@ lane_grid_53f7f51_final,repair round,74.5,0.0,10.6,,0,5441
 top_grid_53f7f51_final,repair round,53.6,0.0,10.1,,0,
 bench-lane-mutants,mutants,,,,,,
 bench-top-bench,mutants,,,,,,
+bench-lane-mutants-seed2,mutants,,,,,,
