@@ -465,5 +465,5 @@ build, and each passes alone in sign-off's build without the probes.
      - round key 8 met by a reset at eight offsets after its take
      - a lone write held 4 cycles, 6 offsets kept and 2 dropped as predicted
 
-No run of this testbench in a four-state simulator is recorded with its
-present runs.
+Every run also passes alone in the four-state event simulator, without the
+probes (``tools/simulate.sh`` on the lane's RTL and the bench, seed 1).

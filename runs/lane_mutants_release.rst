@@ -134,7 +134,8 @@ The top's configuration is unchanged. Run ``bench-top-bench`` (design, bench,
 coverage and mutants) passed with its eleven runs, 890 of 894 lines, 401 of 405
 branches, 28 of 30 mutants and 19 of 20 in control logic. The lane bench's
 probe build (``tests/lane/run.sh``) passed all eleven runs in one simulation,
-209 us simulated in 2.4 s.
+209 us simulated in 2.4 s. Each of the eleven also passed alone in the
+four-state event simulator (``tools/simulate.sh``, seed 1).
 
 Not run
 -------
