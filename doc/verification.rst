@@ -596,9 +596,10 @@ The lane's sign-off takes this bench as the lane's own bench
 (``designs/ice_lane.json``), with its eleven runs and ``workload`` first. The
 lane's power settings take their activity from that run, and at the top each
 lane copy counts with its power. The top-level testbench is not listed for the
-lane. Sign-off takes an extra bench as another bench of the same top, and none
-of its keys names an instance inside another design. The lane is still tested
-in place by the top's sign-off, which runs the top bench on all four lanes.
+lane. As an extra bench it would count for nothing at a release, the lane bench
+meets both bars alone, and it would add about ten minutes of build and four
+seconds a mutant run to the lane's checks. The lane is still tested in place by
+the top's sign-off, which runs the top bench on all four lanes.
 
 At a release only the design's own bench counts for coverage and the mutant
 draws, so this bench must meet both bars alone. In run ``bench-lane-mutants``

@@ -7,10 +7,14 @@ top bench, which reaches the lane as ``dut.u_lane0`` and caught 22 of 30 of the
 lane's draw (bar 26) in run ``lane-mutants-top-bench``. The lane bench brought
 the count to 29 of 30, but only as an extra bench.
 
-We made the lane bench the lane's own bench. The top bench can't stay listed
-for the lane: sign-off takes an extra bench as another bench of the same top,
-and none of its keys names an instance inside another design. The lane is still tested
-in place by the top's sign-off, which runs the top bench on all four lanes.
+We made the lane bench the lane's own bench and dropped the top bench from the
+lane's configuration. Sign-off describes an extra bench as another bench of the
+same top, and none of its keys names an instance. It did take the top bench as
+an extra bench in a trial configuration outside the repository (run
+``bench-lane-top-extra``, coverage alone), but there it counts for nothing at a
+release, and it costs about ten minutes of build and four seconds a mutant run.
+The lane is still tested in place by the top's sign-off, which runs the top
+bench on all four lanes.
 
 Workload run
 ------------
