@@ -37,8 +37,8 @@ Every response is checked against the reference package.
 
 A tweak takes a loop turn like a block, so 33 ops carry 32 blocks and 7.226
 cycles a block is 7.0 cycles an op. The top's ``workload`` run reached 70,796
-Mb/s over four lanes, 17,699 Mb/s a lane. Key loading takes the first 1.3 us of
-the 9.3 us run, and no power window is set, as at the top.
+Mb/s over four lanes, 17,699 Mb/s a lane. The run lasts 9.4 us, of which reset and
+the key loads take under 0.2 us, and no power window is set, as at the top.
 
 The run fails above 7.07 cycles an op. In a copy of the RTL whose loop takes a
 new block only behind an empty first stage, it failed:

@@ -48,3 +48,4 @@ top_grid_53f7f51_final,repair round,53.6,0.0,10.1,,0,
 bench-lane-mutants,mutants,,,,,,
 bench-top-bench,mutants,,,,,,
 bench-lane-mutants-seed2,mutants,,,,,,
+bench-lane-top-extra,coverage,,,,,,
