@@ -49,3 +49,7 @@ lane_rsp_ready_500_dea8df8,final,55.2,0.0,10.3,,,
 top_rsp_ready_500_dea8df8,final,-16.4,,9.5,,,
 lane_rsp_ready_650_615b21f,final,36.5,0.0,10.5,,,
 top_rsp_ready_650_615b21f,final,36.6,0.0,10.4,,,
+bench-lane-mutants,mutants,,,,,,
+bench-top-bench,mutants,,,,,,
+bench-lane-mutants-seed2,mutants,,,,,,
+bench-lane-top-extra,coverage,,,,,,
