@@ -19,8 +19,9 @@ VIEW_TARGETS :=
 SIGNOFF_SCRIPTS :=
 -include flow/layout.mk
 
-# The project's own sign-off checks add their targets to SIGNOFF_SCRIPTS.
+# The project's own sign-off checks and the hand-off reports add their targets to SIGNOFF_SCRIPTS.
 -include scripts/checks.mk
+-include scripts/reports.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -112,19 +113,56 @@ equiv-top: $(SYNTH_DIR)/caraway_ice/ref.v $(SYNTH_DIR)/caraway_ice/synth.v
 	$(call equiv_check,caraway_ice,$(NETLIST),'clk'$(comma) 'ring_clk',off,rst_n: 0$(comma) ring_rst_n: 0)
 
 # LAYOUT AND HAND-OFF VIEWS
-# Each level is handed over as GDS, abstract, timing views at the three corners, netlist, parasitics and
-# constraints of both modes.
+# Each level is handed over as GDS, abstract, timing views at the three corners, netlist, parasitics at each
+# corner and constraints of both modes. The abstract is checked for its supply pins and pin edges first.
 layout: $(LAYOUT_TARGETS)
 
-HANDOFF_ice_lane := final.gds ice_lane.lef ice_lane_SS.lib ice_lane_TT.lib ice_lane_FF.lib final.v final.spef
-HANDOFF_caraway_ice := final.gds caraway_ice.lef caraway_ice_SS.lib caraway_ice_TT.lib caraway_ice_FF.lib \
-  final.v final.spef
+VIEW_CORNERS := SS TT FF
+ABSTRACT_ice_lane := --side '*=south' --supply VDD=POWER=M6 --supply VSS=GROUND=M6
+ABSTRACT_caraway_ice := --side 's_axis_*=west' --side 'm_axis_*=east' --side '*=south' \
+  --supply VDD=POWER=M9 --supply VSS=GROUND=M9
+
+define VIEWS_README
+Caraway-ICE hand-off views, written by make views at commit $(shell git rev-parse --short HEAD).
+
+Each level has its merged GDS, LEF abstract, timing models at SS, TT and FF,
+final netlist with scan inserted, parasitics at each corner, and the
+constraints of the functional and scan shift modes. The top's netlist holds
+ice_lane as four instances, and its GDS holds the lane's.
+
+The timing models leave out:
+- power, both internal and leakage (the power report gives each level's power);
+- the scan shift mode, since they are timed from the functional constraints
+  with scan_en at 0;
+- the driving cell of the clock and the inputs, which the parent supplies;
+- paths between the level's own registers, which its own sign-off covers;
+- on-chip variation tables, noise and crosstalk.
+Each model's arcs through an SRAM rest on the SRAMs' typical-only views,
+derated by 10%, and are estimates at every corner.
+
+The PDK has one extraction rule set, with a single process corner, so the
+SPEF of each corner holds the same parasitics, from each level's final
+extraction with that set. The SRAMs are empty cells in the GDS, since the
+PDK ships only their abstracts.
+
+The constraints source the sign-off command's SDC helper (/opt/signoff/sdc.tcl),
+whose at_mean_arrival counts the port delays from the mean clock arrival at the
+registers. A reader without it must put those delays in by hand.
+endef
+export VIEWS_README
 
 views: layout $(VIEW_TARGETS)
 	rm -rf $(VIEWS_DIR)
-	$(foreach level,ice_lane caraway_ice,mkdir -p $(VIEWS_DIR)/$(level) && \
-	  cp $(addprefix $(BUILD)/$(level)/,$(HANDOFF_$(level))) constraints/$(level).func.sdc \
-	  constraints/$(level).shift.sdc $(VIEWS_DIR)/$(level)/ &&) true
+	$(foreach level,ice_lane caraway_ice, \
+	  python3 scripts/check_abstract.py --lef $(BUILD)/$(level)/$(level).lef --macro $(level) $(ABSTRACT_$(level)) && \
+	  mkdir -p $(VIEWS_DIR)/$(level) && \
+	  cp $(BUILD)/$(level)/final.gds $(VIEWS_DIR)/$(level)/$(level).gds && \
+	  cp $(BUILD)/$(level)/final.v $(VIEWS_DIR)/$(level)/$(level).v && \
+	  cp $(BUILD)/$(level)/$(level).lef $(addprefix $(BUILD)/$(level)/$(level)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+	    constraints/$(level).func.sdc constraints/$(level).shift.sdc $(VIEWS_DIR)/$(level)/ && \
+	  $(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(level)/final.spef $(VIEWS_DIR)/$(level)/$(level)_$(corner).spef &&) \
+	  true &&) true
+	printf '%s\n' "$$VIEWS_README" > $(VIEWS_DIR)/README.txt
 
 # SIGN-OFF
 lock:
@@ -140,7 +178,7 @@ signoff: views
 	@failed=0; \
 	signoff run signoff/ice_lane.toml -j $(SIGNOFF_JOBS_LANE) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	signoff run signoff/caraway_ice.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	$(if $(SIGNOFF_SCRIPTS),$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS) || failed=$$((failed + 1));) \
+	$(foreach script,$(SIGNOFF_SCRIPTS),$(MAKE) --no-print-directory $(script) || failed=$$((failed + 1));) \
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
 # CI
