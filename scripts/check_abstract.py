@@ -61,7 +61,7 @@ def main():
         found_use, shapes = pins.get(net, (None, []))
         passed = found_use == use and any(shape[0] == layer for shape in shapes)
         count = sum(shape[0] == layer for shape in shapes)
-        print(f"check_abstract {args.macro} {net}: USE {found_use}, {count} shapes on {layer} "
+        print(f"check_abstract {args.macro} {net}: {f'USE {found_use}' if found_use else 'no pin'}, {count} shapes on {layer} "
               f"{'PASS' if passed else 'FAIL'}")
         failed += not passed
 
