@@ -162,7 +162,8 @@ check-targets:
 power_runs = python3 scripts/power_runs.py --lane-netlist $(CHECK_LANE_NETLIST) --lane-spef $(CHECK_LANE_SPEF) \
   $(if $(filter caraway_ice,$(1)),--top-netlist $(CHECK_TOP_NETLIST) --top-spef $(CHECK_TOP_SPEF)) \
   --sdc constraints/$(1).func.sdc $(addprefix --model ,$(CHECK_SRAM_MODELS)) --harness tb/ice_power_main.cpp \
-  --build $(CHECK_DIR)/power/$(1) --runner "$(PNR_RUN)" --threads $(CHECK_THREADS) \
+  --build $(CHECK_DIR)/power/$(1) --figures $(CHECK_DIR)/power/$(1)/figures.json --runner "$(PNR_RUN)" \
+  --threads $(CHECK_THREADS) \
   --idle-pct $(TARGET_IDLE_PCT) --quarter-pct $(TARGET_QUARTER_PCT) $(CHECK_TT_LIBS)
 
 check-power:

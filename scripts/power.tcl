@@ -93,9 +93,43 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
   }
   lappend figures [string tolower $group]=$total
 }
+# Switching power of the Total row, the last one read, is zero for a dump without toggles.
+lappend figures switching=$switching
 # Pins with an activity of their own, against those without
 if {![regexp -line {^vcd\s+(\d+)} $annotation -> annotated] || ![regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated]} {
   give_up "no activity annotation counts"
 }
 lappend figures annotated_pct=[format %.1f [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]]
 puts "power_figures [join $figures { }]"
+
+# POWER BY INSTANCE
+# Groups follow the timer's own: macros, then cells whose every output is on
+# the clock network, then cells with a register, then the rest.
+set leaves [get_cells -hierarchical * -filter "is_hierarchical == 0"]
+report_power -instances $leaves -digits 6 -format json > $::env(POWER_INSTANCES)
+
+set stream [open $::env(POWER_GROUPS) w]
+foreach cell $leaves {
+  if {[get_property $cell liberty_cell] eq ""} {
+    continue
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set clock [expr {[llength $outputs] > 0}]
+  foreach pin $outputs {
+    if {[llength [get_property $pin clocks]] == 0} {
+      set clock 0
+      break
+    }
+  }
+  if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+    set group macro
+  } elseif {$clock} {
+    set group clock
+  } elseif {[get_property $cell is_sequential]} {
+    set group sequential
+  } else {
+    set group combinational
+  }
+  puts $stream "$group [get_full_name $cell]"
+}
+close $stream
