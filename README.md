@@ -108,8 +108,9 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest do the rest.
 | `make model` | the reference model's tests |
 | `make synth` | synthesis of both levels |
 | `make layout` | the lane to GDS and its hand-off views, then the top |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off runs, the project's own checks and the hand-off reports; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make views` | the hand-off views of both levels: merged GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner, the SDC of each mode and a README of what the timing models leave out |
+| `make reports` | the hand-off power and static IR drop reports of the three workloads, under `build/reports/`; copies stand in `runs/power_report.rst` and `runs/ir_report.rst` |
 
 `build/` should be a link to a folder under `/var/cache`; stages are redone
 when the checksums of their inputs change. `make signoff` took about two hours
