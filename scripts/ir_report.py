@@ -97,7 +97,7 @@ def main():
     # PAGE
     percent = lambda drop_mv: f"{100.0 * drop_mv / SUPPLY_MV:.3f}%"
     page = ["Static IR drop report", "=====================", "",
-            f"Written by scripts/ir_report.py in the run {args.run} (``make reports``) from commit {commit()}.",
+            f"Written by scripts/ir_report.py in the run {args.run} (``make reports``) from commit {commit()}.", "",
             "The router's power-grid analysis solves each rail of the routed layouts at the typical supply "
             f"(0.7 V), with every cell at its power from the power report of the same run. The top is fed at "
             "the M9 points under each 16 um bump pad of the 50 um array, and each lane over its own M6 supply "

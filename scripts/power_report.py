@@ -70,7 +70,7 @@ def main():
 
     # PAGE
     page = ["Power report", "============", "",
-            f"Written by scripts/power_report.py in the run {args.run} (``make reports``) from commit {commit()}.",
+            f"Written by scripts/power_report.py in the run {args.run} (``make reports``) from commit {commit()}.", "",
             "Each figure comes from the final routed netlists of both levels with their extracted parasitics, "
             "and the activity of a run of the top bench over its measuring window. Standard cells are at the "
             "typical corner (TT, 0.7 V, 25 C), which is also the corner of the sign-off power check.",
