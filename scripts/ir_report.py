@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--lane-pct", type=float, required=True)
     parser.add_argument("--scale", default="1.25", help="power scale at which the combined limit holds")
     args = parser.parse_args()
+    if os.path.exists(args.out):
+        os.remove(args.out)
 
     for path in (args.figures, args.top_layout, args.lane_layout, args.sources):
         if not os.path.isfile(path):

@@ -40,6 +40,8 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if os.path.exists(args.out):
+        os.remove(args.out)
 
     # FIGURES OF THE OWN CHECKS
     try:
