@@ -145,7 +145,7 @@ SPEF of each corner holds the same parasitics, from each level's final
 extraction with that set. The SRAMs are empty cells in the GDS, since the
 PDK ships only their abstracts.
 
-The constraints source the sign-off command's SDC helper (/opt/signoff/sdc.tcl),
+The constraints source the sign-off command's SDC procedures (/opt/signoff/sdc.tcl),
 whose at_mean_arrival counts the port delays from the mean clock arrival at the
 registers. A reader without it must put those delays in by hand.
 endef

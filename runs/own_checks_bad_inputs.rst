@@ -104,6 +104,50 @@ the activity dump named a scope that the dump file does not hold::
    power idle: power not reported, see build/checks/power/ice_lane/idle_power.log FAIL
    power idle sram_enables not counted FAIL
 
+Hand-off reports
+----------------
+
+Both report scripts read the figures that the power check writes, so a power
+check that stops leaves them nothing to read. With a missing top parasitics
+file the power check gives up before its bench, and each report fails in
+turn::
+
+   make reports CHECK_TOP_SPEF=build/checks/bad/missing.spef
+   power cannot read input 'build/checks/bad/missing.spef' FAIL
+   power_report cannot read the checks' figures: [Errno 2] No such file or directory: 'build/checks/power/caraway_ice/figures.json' FAIL
+   ir_report cannot read input 'build/checks/power/caraway_ice/figures.json' FAIL
+   reports: 2 failed
+
+We gave the IR report the routed layouts of 53f7f51, from before the lane lost
+``rsp_tag``, with the power of the current netlists (``OLD`` is a build folder
+of that commit). Instance names differ
+after the new synthesis, and the script stops at the first session::
+
+   make ir-report CHECK_TOP_LAYOUT=$OLD/caraway_ice/final.odb CHECK_LANE_LAYOUT=$OLD/ice_lane/final.odb
+   ir_report caraway_ice: 42547 of 382320 instances in build/checks/power/caraway_ice/workload_instances.tsv are not in the layout, see build/reports/ir/workload_top.txt.log FAIL
+
+The power check also fails a run whose dump has no toggles (zero switching
+power). That path has not been run on such a dump.
+
+Abstracts
+---------
+
+``make views`` checks each abstract before it copies it. We removed the VSS pin
+from a copy of the lane's LEF, and in another copy moved ``busy`` from the south
+edge to the north edge. The script was run by hand here, and exited with 1::
+
+   python3 scripts/check_abstract.py --lef build/checks/bad/lane_no_vss.lef --macro ice_lane \
+     --side '*=south' --supply VDD=POWER=M6 --supply VSS=GROUND=M6
+   check_abstract ice_lane VSS: no pin, 0 shapes on M6 FAIL
+   check_abstract ice_lane 1 checks FAIL
+
+   check_abstract ice_lane 305 signal pins, 1 off their edge, first busy (wanted south) FAIL
+   check_abstract ice_lane 1 checks FAIL
+
+A missing LEF fails at once::
+
+   check_abstract cannot read build/checks/bad/missing.lef: No such file or directory FAIL
+
 Summary
 -------
 
@@ -146,6 +190,22 @@ Summary
    * - power
      - dump without the measured scope
      - FAIL
+   * - power and IR reports
+     - missing top parasitics
+     - FAIL, no figures to read
+   * - IR report
+     - layouts of an earlier netlist
+     - FAIL, 42,547 instances not in the layout
+   * - abstract
+     - lane LEF without VSS
+     - FAIL
+   * - abstract
+     - lane pin moved to the north edge
+     - FAIL
+   * - abstract
+     - missing LEF
+     - FAIL
 
-Not run on a bad input: the top scan flush and the flat power run. Their scripts
-take the same paths as the lane's for a missing file or a broken chain.
+Not run on a bad input: the top scan flush, the flat power run, and the power
+check on a dump without toggles. The first two take the same paths as the
+lane's for a missing file or a broken chain.
