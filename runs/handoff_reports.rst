@@ -47,10 +47,15 @@ The lane's worst point is the east end of rows 346 and 347, at (90.3, 93.7) in
 the lane, just east of the key SRAM and above the lane's last M6 strap (92.55 to
 92.84 um). Two clock buffers stand there, ``clkbuf_leaf_63__05273_`` (18.0 uW)
 and ``clkbuf_4_9__f__05273_``. It is the place where the lane failed IR at
-acd88a2. The sign-off run ir-m5-2p7 on 53f7f51 read 0.141% at this corner, with
-one buffer of 9.8 uW at the row end, and the current tree put two there. The
-split is the plan's, and the lane's own sign-off run judges it at its own
-power, so the report does not fail on it. No fix was tried here.
+acd88a2. A whole sign-off run of the lane on these layouts, made in this build
+folder, found its worst drop at the same two buffers: 1.01 mV (0.145%), with
+``clkbuf_leaf_63__05273_`` at 9.8 uW. Its activity is averaged over the whole
+17,611 ns of ``test=workload``, reset and drain included, where the power check
+takes the 6,941 ns of steady traffic, so the buffer's gate is open about twice
+as often here. The split is the plan's, and the lane's own sign-off run judges
+it at its own power, so the report does not fail on it. The lane's share at
+steady full load needs a strap above row 346, or the two buffers moved off the
+row end. No fix was tried here.
 
 The top's worst point is ``clkbuf_macro_1`` (18.8 uW) at a short row end at
 (228.7, 176.9), 9.10 mV on VDD.
