@@ -51,8 +51,8 @@ acd88a2. A whole sign-off run of the lane on these layouts, made in this build
 folder, found its worst drop at the same two buffers: 1.01 mV (0.145%), with
 ``clkbuf_leaf_63__05273_`` at 9.8 uW. Its activity is averaged over the whole
 17,611 ns of ``test=workload``, reset and drain included, where the power check
-takes the 6,941 ns of steady traffic, so the buffer's gate is open about twice
-as often here. The split is the plan's, and the lane's own sign-off run judges
+takes the 6,941 ns of steady traffic, so the buffer draws 18.0 uW here against
+9.8 uW there. The split is the plan's, and the lane's own sign-off run judges
 it at its own power, so the report does not fail on it. The lane's share at
 steady full load needs a strap above row 346, or the two buffers moved off the
 row end. No fix was tried here.
