@@ -52,8 +52,8 @@ proc part_power {part} {
     if {$block && $level eq "caraway_ice" && ![info exists power($key)]} {
       # A lane at the top draws what its cells and SRAMs draw.
       set watts 0.0
-      foreach key [array names power $plain/*] {
-        set watts [expr {$watts + $power($key)}]
+      foreach member [array names power $plain/*] {
+        set watts [expr {$watts + $power($member)}]
         incr found
       }
       lappend table $name $watts
