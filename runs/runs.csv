@@ -53,3 +53,4 @@ bench-lane-mutants,mutants,,,,,,
 bench-top-bench,mutants,,,,,,
 bench-lane-mutants-seed2,mutants,,,,,,
 bench-lane-top-extra,coverage,,,,,,
+top_mesh_13p6_ir,ir,,,,,,

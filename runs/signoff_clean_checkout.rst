@@ -56,7 +56,9 @@ requirement asks for. The worst point is the east tag SRAM, between two rows
 of bumps. The M8 and M9 straps were already at the layers' widest (2.0 um), so
 the mesh now has three pairs to each 50 um of bumps, one of them under the
 pads (13.6 um is the smallest pitch that the straps allow). The top then reads
-1.69% on VDD and 1.55% on VSS (run ir-top-mesh).
+1.69% on VDD and 1.55% on VSS (run ir-top-mesh). That run loaded the lanes with
+no power, so this figure does not hold; Top drop with the lanes' own power
+gives the corrected figures and the next mesh.
 
 .. list-table::
    :header-rows: 1

@@ -96,11 +96,12 @@ set m7_strap {0.544 0.544 10.8 2.0}
 set bump_pitch 50.0
 set pad_size 16.0
 set mesh_width 2.0
-set mesh_spacing 4.8                    ;# VDD and VSS straps of a pair both lie under every pad
-# Three pairs to each 50 um of bumps, one of them under the pads: at 25 um the
-# drop at the east tag SRAM was 2.25% with the lanes' own power drawn through
-# the grid, at 16.668 um it is 1.69%. 13.6 um is the layer's smallest pitch here.
-set mesh_pitch 16.668
+set mesh_spacing 4.8
+# At 13.6 um, the layer's smallest pitch for these straps, VDD and VSS alternate
+# every 6.8 um, so any 16 um pad covers a whole strap of each net. With the
+# lanes' full-load power drawn through the grid, the east tag SRAM dropped
+# 2.13% at 16.668 um (three pairs to each 50 um of bumps).
+set mesh_pitch 13.6
 
 # PLACEMENT
 set place_density 0.60
