@@ -333,6 +333,15 @@ reset whatever the top holds on ``clk_en``, and it never stops with work inside.
 Every other flop runs on the gated clock with a synchronous reset, and only control
 flops are reset.
 
+The queue's order and dependency matrices (128 flops) sit behind a gate of their
+own, which opens only in a cycle in which the request register moves a request into
+an entry. Each of their bits is written under its own enable, and synthesis gives no
+gate to a set of fewer than eight bits, so without it the matrices took the clock in
+every cycle. We added this gate after the RTL freeze, because the per-instance power
+reading in the run record Quarter-load power and the size of the clock gates showed
+the matrices clocked at any load.
+
+
 ``busy`` is registered and is high while the request register, the queue, the
 entry stages, the loop, the exit stage, a context buffer or the response buffer
 holds anything. A request taken in a cycle sets ``busy`` at once, so the gate stays

@@ -77,6 +77,7 @@ module ice_lane
   ice_lane_queue u_queue (
     .clk(gated_clk),
     .reset(reset),
+    .scan_en(scan_en),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .request(request),

@@ -5,6 +5,7 @@ module ice_lane_queue
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   input  logic req_valid,
   output logic req_ready,
@@ -62,6 +63,18 @@ module ice_lane_queue
   lane_req_t entry [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] older [QUEUE_DEPTH];     // older[i][j]: entry j came before entry i
   logic [QUEUE_DEPTH-1:0] depends [QUEUE_DEPTH];   // depends[i][j]: entry i waits for entry j to leave
+
+  // MATRIX CLOCK
+  // The order and dependency bits are written one by one, and sets that small get no gate in
+  // synthesis, so the matrices have an explicit gate that opens when a request moves in.
+  logic matrix_clk;
+
+  ice_clock_gate u_matrix_gate (
+    .clk(clk),
+    .enable(held_valid),
+    .test_enable(scan_en),
+    .gated_clk(matrix_clk)
+  );
 
   // READY ENTRIES
   block_t entry_block [QUEUE_DEPTH];
@@ -170,6 +183,11 @@ module ice_lane_queue
     if (held_valid) begin
       entry[free_index] <= held;
       entry_second[free_index] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge matrix_clk) begin
+    if (held_valid) begin
       older[free_index] <= remaining;
       for (int j = 0; j < QUEUE_DEPTH; j++) begin
         depends[free_index][j] <= remaining[j] && conflicts(held.op, held.flow, held.key, entry[j].op, entry[j].flow, entry[j].key);
