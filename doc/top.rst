@@ -90,10 +90,17 @@ does not see the pop of the same cycle, so an XTS stream issues a beat every cyc
 Ingress
 ~~~~~~~
 
-``s_axis_tready`` is a flop. The port register loads from the port whenever the ready
-flop is high, and a beat that the issue does not take moves into the skid register.
+``s_axis_tready`` is a flop. The port register loads a beat when the ready flop and
+``s_axis_tvalid`` are both high, and a beat that the issue does not take moves into the
+skid register.
 Ready falls as the skid register fills and rises the cycle it empties. The head of the
 ingress is the skid register when it is full and the port register otherwise.
+
+Until after the RTL freeze the port register loaded in every cycle with ready high,
+whatever ``s_axis_tvalid`` was, and so took the stream's idle data. The quarter-load
+power record (Quarter-load power and the size of the clock gates) put that at about
+0.2 mW at quarter load, so the load now waits for ``s_axis_tvalid``. The port valid
+flop still follows ``s_axis_tvalid`` in every cycle with ready high.
 
 Flow table
 ----------

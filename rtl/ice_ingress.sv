@@ -30,7 +30,7 @@ module ice_ingress (
       reversed_data[127 - 8 * k -: 8] = s_axis_tdata[8 * k +: 8];
 
   always_ff @(posedge clk)
-    if (ready_q) begin
+    if (ready_q & s_axis_tvalid) begin
       port_data <= reversed_data;
       port_id <= s_axis_tid;
       port_last <= s_axis_tlast;
