@@ -81,6 +81,12 @@ The last round (10 or 14) falls in unit 1 of the last pass.
 
 The four loop stages hold four blocks. A block keeps its ring position for all its
 passes, so a position is free for a new block when its block is in its last pass.
+Its side value and exit record are written into a record of that position at entry
+and read when it leaves. The read selects stay low in the other cycles, so the
+128-bit read does not follow the free-running position counter. That qualification
+came after the RTL freeze, from the per-instance power reading in the run record
+Quarter-load power and the size of the clock gates, which found the read toggling
+in every cycle.
 With every position busy the loop takes one AES-256 block every 7 cycles and one
 AES-128 block every 5.
 
@@ -340,7 +346,6 @@ gate to a set of fewer than eight bits, so without it the matrices took the cloc
 every cycle. We added this gate after the RTL freeze, because the per-instance power
 reading in the run record Quarter-load power and the size of the clock gates showed
 the matrices clocked at any load.
-
 
 ``busy`` is registered and is high while the request register, the queue, the
 entry stages, the loop, the exit stage, a context buffer or the response buffer

@@ -159,11 +159,27 @@ module ice_lane_loop
     end
   end
 
+  // The read selects are held low until a block leaves, so the 128-bit read does not
+  // follow the free-running position counter.
+  logic [LOOP_STAGES-1:0] read_select;
+  logic [127:0] leaving_side;
+  exit_info_t leaving_info;
+
+  always_comb begin
+    leaving_side = '0;
+    leaving_info = '0;
+    for (int k = 0; k < LOOP_STAGES; k++) begin
+      read_select[k] = leaving && position_index == POSITION_BITS'(k);
+      leaving_side = leaving_side | ({128{read_select[k]}} & position_side[k]);
+      leaving_info = leaving_info | ({$bits(exit_info_t){read_select[k]}} & position_info[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (leaving) begin
       exit_state <= unit_output[ROUND_UNITS-1];
-      exit_side <= position_side[position_index];
-      exit_info <= position_info[position_index];
+      exit_side <= leaving_side;
+      exit_info <= leaving_info;
     end
   end
 
