@@ -329,8 +329,8 @@ reorder arbiter, because the loop cannot stop, so a block would be lost when
 A CCM final data op produces two responses, the ciphertext at ``req_rob`` and the
 tag at ``req_rob + 1`` (modulo 512).
 
-Clock gate and reset
---------------------
+Clock gates and reset
+---------------------
 
 ``rst_n`` and ``clk_en`` are registered on the ungated clock. The lane's clock gate
 (``ice_clock_gate`` at the clock pin, test enable ``scan_en``) opens when the
@@ -339,13 +339,59 @@ reset whatever the top holds on ``clk_en``, and it never stops with work inside.
 Every other flop runs on the gated clock with a synchronous reset, and only control
 flops are reset.
 
-The queue's order and dependency matrices (128 flops) sit behind a gate of their
-own, which opens only in a cycle in which the request register moves a request into
-an entry. Each of their bits is written under its own enable, and synthesis gives no
-gate to a set of fewer than eight bits, so without it the matrices took the clock in
-every cycle. We added this gate after the RTL freeze, because the per-instance power
-reading in the run record Quarter-load power and the size of the clock gates showed
-the matrices clocked at any load.
+Below the root gate, each unit that works only a few cycles for every block has a
+unit gate of its own (``ice_clock_gate``, test enable ``scan_en``), and the gates
+that synthesis infers for register enables sit below it. The root gate's tree then
+reaches the unit gates, the loop's ring stages, the key word registers and the
+request register, and the trees below the unit gates toggle only while their unit
+works.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers behind it
+     - opens on
+   * - ``u_queue.u_queue_gate``
+     - queue entries, their valid and second-block flags, ``req_ready``
+     - reset, a request in the request register, a queued entry, ``req_ready`` low
+   * - ``u_queue.u_matrix_gate`` (below the queue gate)
+     - order and dependency matrices
+     - a request in the request register
+   * - ``u_entry.u_stage_gate``
+     - both entry stages
+     - reset, a queued entry, a block in either stage
+   * - ``u_context.u_ctx0.u_bank_gate``, ``u_context.u_ctx1.u_bank_gate``
+     - write buffer, reservation count and the context SRAM's clock
+     - reset, a read, a reservation, an entry or exit write, a buffered write
+   * - ``u_key_store.u_write_gate``
+     - round key 0 of every slot, the odd-key register
+     - reset, a key write at the second entry stage
+   * - ``u_loop.u_record_gate``
+     - position records, exit stage
+     - reset, a block entering the loop, a block leaving it, ``exit_valid``
+   * - ``u_out.u_buffer_gate``
+     - response buffer and the ``rsp_*`` output register
+     - reset, a reservation, a push, ``rsp_valid``, a queued response
+
+Every enable is formed from register outputs through a few gates, because a unit
+gate sits near the root and sees the clock early. Where a
+unit loads on a decision of the same cycle (an issue, a drain, a pop), the enable
+uses the register state that the decision needs, such as a queued entry for an
+issue. The matrices have their own gate because each of their bits is written
+under its own enable, and synthesis gives no gate to a set of fewer than eight
+bits.
+
+In simulation each unit asserts, in every cycle with its gate closed, that none of
+its registers would load. The testbench runs stop on such an assertion, and with
+``!req_ready`` left out of the queue gate's enable the lane testbench stops at the
+end of reset.
+
+These gates were added after the RTL freeze. The per-instance power readings in
+the run records Quarter-load power and the size of the clock gates and
+Quarter-load power and unit clock gates found each lane's tree above the register
+gates and the queue matrices clocked in every cycle at quarter load, while the
+units around the loop work a few cycles for every block.
 
 ``busy`` is registered and is high while the request register, the queue, the
 entry stages, the loop, the exit stage, a context buffer or the response buffer

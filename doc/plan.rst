@@ -317,9 +317,19 @@ Clock gates
   root gate, and the gate opens on either. A lane is therefore reset whatever
   the dispatcher holds, and the path from the enable register to the gate is
   short.
+* Below each lane's root gate, every unit that works only a few cycles for
+  each block has a unit gate: the queue (with a further gate for its order and
+  dependency matrices), the entry stages, each context bank with its SRAM, the
+  response buffer, the key writes, and the loop's position records with the
+  exit stage. A unit gate's enable is formed from registers only and covers
+  every load of its unit, which an assertion in the unit checks in simulation.
+  The tree is built below each unit gate, so the tree that the root gate drives
+  in every cycle reaches only the unit gates, the loop's ring stages, the key
+  word registers and the request register. Caraway-ICE lane, section Clock
+  gates and reset, lists the gates and their enables.
 * Inside both levels, synthesis infers the gates of pipeline stages and of
-  registers with enables. The loop registers load only with a valid block, so
-  that their gates close between blocks.
+  registers with enables, below the unit gates. The loop registers load only
+  with a valid block, so that their gates close between blocks.
 * Every gate's test enable is ``scan_en``.
 * The SRAM clock pins hang on the register tree, not on a tree of their own.
   SRAM chip enables are forced low while ``scan_en`` is high.
@@ -456,8 +466,8 @@ target                          limit               how we meet it
 ==============================  ==================  ==============================================
 idle cell power                 at most 15% of      lane root gates closed, top registers gated
                                 full load           by their enables
-quarter-load cell power         at most 40% of      gates inside the lane, since the root gate
-                                full load           stays open (see below)
+quarter-load cell power         at most 40% of      unit and register gates inside the lane,
+                                full load           since the root gate stays open (see below)
 flops behind a clock gate       at least 92%        only synchronizers and the lane enable and
                                                     reset registers are ungated
 SRAMs enabled in an idle cycle  none                chip enables driven only by an access
@@ -470,12 +480,15 @@ AES-256 block spends 28 cycles in the loop. The root gate is therefore open
 nearly all the time, and the quarter-load target rests on the loop registers'
 own gates.
 
-The part of each lane's tree between the root gate and the register gates
-toggles whenever the root gate is open, so its size is a fixed cost at quarter
-load. We keep it small with few, large register gates (ICGx2, up to 32 bits),
-which leave about 390 sinks above the gates in a lane instead of about 1,070.
-Registers written bit by bit, each bit under its own enable, get no gate and
-add to it; the queue's order and dependency matrices are the largest such set.
+The part of each lane's tree that the root gate drives toggles whenever the
+root gate is open, so its size is a fixed cost at quarter load. We keep it small
+in two ways. Register gates are few and large (ICGx2, up to 32 bits), and the
+units around the loop sit behind unit gates (see Clock gates). The root gate's
+tree then has 24 buffers and 62 sinks (52 gates, 9 flops and the round-key SRAM),
+where it had 79 buffers and 424 sinks with register gates alone. Registers
+written bit by bit, each bit under its own enable, get no gate from synthesis.
+The queue's order and dependency matrices, the largest such set, have an
+explicit gate.
 
 Known risks
 -----------

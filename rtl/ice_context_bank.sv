@@ -33,8 +33,23 @@ module ice_context_bank
   localparam int DEPTH = CONTEXT_BUFFER_DEPTH;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  // WRITE BUFFER
+  // BANK CLOCK
+  // The bank, its SRAM included, changes only for a read, a reservation, a write or a buffered
+  // write that still has to drain, and every one of these comes from a register.
   logic [DEPTH-1:0] entry_valid;
+  logic bank_enable;
+  logic bank_clk;
+
+  assign bank_enable = reset || read_enable || reserve || entry_write || exit_write || |entry_valid;
+
+  ice_clock_gate u_bank_gate (
+    .clk(clk),
+    .enable(bank_enable),
+    .test_enable(scan_en),
+    .gated_clk(bank_clk)
+  );
+
+  // WRITE BUFFER
   logic [5:0] entry_address_q [DEPTH];
   logic [WIDTH-1:0] entry_data_q [DEPTH];
 
@@ -101,7 +116,7 @@ module ice_context_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (reset) begin
       entry_valid <= '0;
     end else begin
@@ -115,7 +130,7 @@ module ice_context_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (entry_target[i]) begin
         entry_address_q[i] <= entry_address;
@@ -143,7 +158,7 @@ module ice_context_bank
 
   assign arrivals = 2'(exit_write) + 2'(entry_write);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (reset) begin
       reserved <= '0;
     end else begin
@@ -160,7 +175,7 @@ module ice_context_bank
   /* verilator lint_on UNUSEDSIGNAL */
 
   ice_sram_64x256 u_sram (
-    .clk(clk),
+    .clk(bank_clk),
     .scan_en(scan_en),
     .enable((read_enable || drain) && !reset),
     .write(drain),
@@ -183,5 +198,15 @@ module ice_context_bank
       lookup_data = exit_data;
     end
   end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!bank_enable) begin
+      assert (!reset && !(|exit_target) && !(|entry_target) && !drain && !reserve && arrivals == '0 && !read_enable)
+        else $error("context bank loads while the bank clock is closed");
+    end
+  end
+`endif
 
 endmodule

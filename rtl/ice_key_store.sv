@@ -25,10 +25,24 @@ module ice_key_store
   input  logic [127:0] write_data
 );
 
+  // WRITE CLOCK
+  // Round key 0 and the odd-key register change only on a key write or a reset.
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = reset || write_valid;
+
+  ice_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
   // ROUND KEY 0
   logic [127:0] round_key0 [KEY_SLOTS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     for (int slot = 0; slot < KEY_SLOTS; slot++) begin
       if (reset) begin
         round_key0[slot] <= '0;
@@ -45,7 +59,7 @@ module ice_key_store
   logic word_write;
   logic [2:0] word_pass;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (write_valid && write_number[0]) begin
       odd_key <= write_data;
     end
@@ -99,5 +113,15 @@ module ice_key_store
 
   assign unit0_key = key_word[255:128];
   assign unit1_key = unit1_delay[1];
+
+  // CHECKS
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!write_enable) begin
+      assert (!reset && !write_valid)
+        else $error("key register loads while the write clock is closed");
+    end
+  end
+`endif
 
 endmodule

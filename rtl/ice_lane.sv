@@ -65,6 +65,7 @@ module ice_lane
   logic context_room1;
   logic issue_valid;
   block_t issue_block;
+  logic queued;
   logic queue_pending;
 
   assign request.op = req_op;
@@ -88,6 +89,7 @@ module ice_lane
     .context_room1(context_room1),
     .issue_valid(issue_valid),
     .issue_block(issue_block),
+    .queued(queued),
     .pending(queue_pending)
   );
 
@@ -119,6 +121,8 @@ module ice_lane
   ice_lane_entry u_entry (
     .clk(gated_clk),
     .reset(reset),
+    .scan_en(scan_en),
+    .queued(queued),
     .issue_valid(issue_valid),
     .issue_block(issue_block),
     .first_status(first_status),
@@ -163,6 +167,7 @@ module ice_lane
   ice_lane_loop u_loop (
     .clk(gated_clk),
     .reset(reset),
+    .scan_en(scan_en),
     .new_status(second_status),
     .new_state(block_state),
     .new_side(block_side),
@@ -235,6 +240,7 @@ module ice_lane
   ice_lane_out u_out (
     .clk(gated_clk),
     .reset(reset),
+    .scan_en(scan_en),
     .reserve(reserve_response),
     .room(response_room),
     .push(exit_valid && exit_info.response),

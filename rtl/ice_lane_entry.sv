@@ -5,7 +5,9 @@ module ice_lane_entry
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
+  input  logic queued,                      // the queue holds an entry
   input  logic issue_valid,
   input  block_t issue_block,
   output stage_status_t first_status,
@@ -65,11 +67,27 @@ module ice_lane_entry
     return {counter[127:24], counter[23:0] + 24'd1};
   endfunction
 
-  // FIRST STAGE
+  // STAGE CLOCK
+  // The stages load only after an issue, which needs a queued entry, so the gate opens for a
+  // queued entry or a block in either stage.
   logic first_valid;
+  logic second_valid;
+  logic stage_enable;
+  logic stage_clk;
+
+  assign stage_enable = reset || queued || first_valid || second_valid;
+
+  ice_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_enable),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  // FIRST STAGE
   block_t first_block;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (reset) begin
       first_valid <= 1'b0;
     end else begin
@@ -77,7 +95,7 @@ module ice_lane_entry
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (issue_valid) begin
       first_block <= issue_block;
     end
@@ -100,12 +118,11 @@ module ice_lane_entry
   assign read_slot = first_block.slot;
 
   // SECOND STAGE
-  logic second_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   block_t second_block;                     // read flags are spent in the first stage
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (reset) begin
       second_valid <= 1'b0;
     end else begin
@@ -113,7 +130,7 @@ module ice_lane_entry
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (first_valid) begin
       second_block <= first_block;
     end
@@ -180,5 +197,15 @@ module ice_lane_entry
   assign key_write_data = second_block.data;
 
   assign pending = first_valid || second_valid;
+
+  // CHECKS
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!stage_enable) begin
+      assert (!reset && !issue_valid && !first_valid && !second_valid)
+        else $error("entry stage loads while the stage clock is closed");
+    end
+  end
+`endif
 
 endmodule

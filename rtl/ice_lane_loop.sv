@@ -5,6 +5,7 @@ module ice_lane_loop
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   // new block from the second entry stage
   input  stage_status_t new_status,
@@ -122,6 +123,22 @@ module ice_lane_loop
   assign unit0_second_valid = valid_q[1];
   assign unit1_first_valid = valid_q[2];
 
+  // RECORD CLOCK
+  // The position records and the exit stage load only when a block enters or leaves.
+  logic leaving;
+  logic record_enable;
+  logic record_clk;
+
+  assign leaving = valid_q[LOOP_STAGES-1] && status_q[LOOP_STAGES-1].last;
+  assign record_enable = reset || new_status.valid || leaving || exit_valid;
+
+  ice_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(record_enable),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
   // POSITION RECORDS
   // A block keeps its ring position for all passes, so its exit record and side value are
   // written once at entry and read back when it leaves, a whole number of turns later.
@@ -129,7 +146,6 @@ module ice_lane_loop
   logic [POSITION_BITS-1:0] position_index;
   logic [127:0] position_side [LOOP_STAGES];
   exit_info_t position_info [LOOP_STAGES];
-  logic leaving;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -141,7 +157,7 @@ module ice_lane_loop
 
   assign position_index = position + 1'b1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (new_status.valid) begin
       position_side[position_index] <= new_side;
       position_info[position_index] <= new_info;
@@ -149,9 +165,7 @@ module ice_lane_loop
   end
 
   // EXIT STAGE
-  assign leaving = valid_q[LOOP_STAGES-1] && status_q[LOOP_STAGES-1].last;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (reset) begin
       exit_valid <= 1'b0;
     end else begin
@@ -175,7 +189,7 @@ module ice_lane_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (leaving) begin
       exit_state <= unit_output[ROUND_UNITS-1];
       exit_side <= leaving_side;
@@ -191,6 +205,10 @@ module ice_lane_loop
     if (!reset) begin
       assert (!(new_status.valid && continuing))
         else $error("new block meets a block on its next pass");
+    end
+    if (!record_enable) begin
+      assert (!reset && !new_status.valid && !leaving && !exit_valid)
+        else $error("loop record loads while the record clock is closed");
     end
   end
 `endif

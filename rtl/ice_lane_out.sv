@@ -5,6 +5,7 @@ module ice_lane_out
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   input  logic reserve,
   output logic room,
@@ -26,6 +27,21 @@ module ice_lane_out
   localparam int COUNT_BITS = $clog2(RESPONSE_DEPTH + 1);
   localparam int WIDTH = ROB_INDEX_BITS + 128;
 
+  // BUFFER CLOCK
+  // The buffer changes only for a reservation, a push, a held response or a queued one.
+  logic fifo_empty;
+  logic buffer_enable;
+  logic buffer_clk;
+
+  assign buffer_enable = reset || reserve || push || rsp_valid || !fifo_empty;
+
+  ice_clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(buffer_enable),
+    .test_enable(scan_en),
+    .gated_clk(buffer_clk)
+  );
+
   // RESERVATIONS
   // A place is held from issue until the response leaves, because the loop cannot stop
   // for a full buffer. The reservation is taken in the first entry stage, and that stage
@@ -35,7 +51,7 @@ module ice_lane_out
 
   assign pop = rsp_valid && rsp_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (reset) begin
       committed <= '0;
     end else begin
@@ -51,7 +67,6 @@ module ice_lane_out
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0] fifo_count;
-  logic fifo_empty;
   logic output_load;
   logic fifo_write;
   logic fifo_read;
@@ -65,7 +80,7 @@ module ice_lane_out
     return 32'(pointer) == FIFO_DEPTH - 1 ? '0 : pointer + 1'b1;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -81,7 +96,7 @@ module ice_lane_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (fifo_write) begin
       fifo_data[write_pointer] <= {push_rob, push_data};
     end
@@ -99,7 +114,7 @@ module ice_lane_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (reset) begin
       rsp_valid <= 1'b0;
     end else if (!rsp_valid || pop) begin
@@ -107,7 +122,7 @@ module ice_lane_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (output_load) begin
       if (fifo_empty) begin
         {rsp_rob, rsp_data} <= {push_rob, push_data};
@@ -116,5 +131,15 @@ module ice_lane_out
       end
     end
   end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!buffer_enable) begin
+      assert (!reset && !reserve && !pop && !fifo_write && !fifo_read && !output_load)
+        else $error("response buffer loads while the buffer clock is closed");
+    end
+  end
+`endif
 
 endmodule

@@ -20,6 +20,7 @@ module ice_lane_queue
 
   output logic issue_valid,
   output block_t issue_block,
+  output logic queued,                      // an entry is queued, from registers only
   output logic pending
 );
 
@@ -64,13 +65,30 @@ module ice_lane_queue
   logic [QUEUE_DEPTH-1:0] older [QUEUE_DEPTH];     // older[i][j]: entry j came before entry i
   logic [QUEUE_DEPTH-1:0] depends [QUEUE_DEPTH];   // depends[i][j]: entry i waits for entry j to leave
 
+  // QUEUE CLOCK
+  // Everything but the request register runs on this gate. It opens for a request moving in,
+  // a queued entry, a reset and the cycle after it, in which req_ready rises. Only registers
+  // feed the enable, because the gate sits near the lane's clock root and sees the clock early.
+  logic queue_enable;
+  logic queue_clk;
+
+  assign queued = |entry_valid;
+  assign queue_enable = reset || held_valid || queued || !req_ready;
+
+  ice_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_enable),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
   // MATRIX CLOCK
   // The order and dependency bits are written one by one, and sets that small get no gate in
   // synthesis, so the matrices have an explicit gate that opens when a request moves in.
   logic matrix_clk;
 
   ice_clock_gate u_matrix_gate (
-    .clk(clk),
+    .clk(queue_clk),
     .enable(held_valid),
     .test_enable(scan_en),
     .gated_clk(matrix_clk)
@@ -162,7 +180,7 @@ module ice_lane_queue
 
   assign remaining = entry_valid & ~leaving;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (reset) begin
       entry_valid <= '0;
     end else begin
@@ -173,7 +191,7 @@ module ice_lane_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (grant[i]) begin
         entry_second[i] <= 1'b1;
@@ -204,6 +222,7 @@ module ice_lane_queue
   // REQUEST READY
   // The ready is registered, so it must leave room for a request taken in this cycle.
   logic [COUNT_BITS-1:0] count_next;
+  logic ready_next;
 
   always_comb begin
     count_next = COUNT_BITS'(held_valid);
@@ -212,14 +231,27 @@ module ice_lane_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign ready_next = 32'(count_next) + 32'(req_ready) <= QUEUE_DEPTH - 1;
+
+  always_ff @(posedge queue_clk) begin
     if (reset) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= 32'(count_next) + 32'(req_ready) <= QUEUE_DEPTH - 1;
+      req_ready <= ready_next;
     end
   end
 
-  assign pending = held_valid || |entry_valid;
+  assign pending = held_valid || queued;
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // No register behind the queue gate may load while the gate is closed.
+  always_ff @(posedge clk) begin
+    if (!queue_enable) begin
+      assert (!reset && !held_valid && !(|grant) && req_ready == ready_next)
+        else $error("queue register loads while the queue clock is closed");
+    end
+  end
+`endif
 
 endmodule
