@@ -82,11 +82,13 @@ The last round (10 or 14) falls in unit 1 of the last pass.
 The four loop stages hold four blocks. A block keeps its ring position for all its
 passes, so a position is free for a new block when its block is in its last pass.
 Its side value and exit record are written into a record of that position at entry
-and read when it leaves. The read selects stay low in the other cycles, so the
-128-bit read does not follow the free-running position counter. That qualification
-came after the RTL freeze, from the per-instance power reading in the run record
-Quarter-load power and the size of the clock gates, which found the read toggling
-in every cycle.
+and read when it leaves. The read index is a register that moves only in the
+cycle before a block leaves, so the 128-bit read does not follow the free-running
+position counter. That register came after the RTL freeze, from the per-instance
+power readings in the run records Quarter-load power and the size of the clock
+gates and Quarter-load power and unit clock gates, which found the read toggling
+in every cycle. Read selects qualified with the leaving flag alone did not help,
+because synthesis factored the flag out of the multiplexer again.
 With every position busy the loop takes one AES-256 block every 7 cycles and one
 AES-128 block every 5.
 

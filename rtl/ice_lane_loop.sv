@@ -173,27 +173,25 @@ module ice_lane_loop
     end
   end
 
-  // The read selects are held low until a block leaves, so the 128-bit read does not
-  // follow the free-running position counter.
-  logic [LOOP_STAGES-1:0] read_select;
-  logic [127:0] leaving_side;
-  exit_info_t leaving_info;
+  // The read index is a register that moves in the cycle before a block leaves. Read
+  // selects qualified with leaving alone were factored out again in synthesis, which left
+  // the 128-bit read following the free-running position counter.
+  logic leaving_next;
+  logic [POSITION_BITS-1:0] exit_index;
 
-  always_comb begin
-    leaving_side = '0;
-    leaving_info = '0;
-    for (int k = 0; k < LOOP_STAGES; k++) begin
-      read_select[k] = leaving && position_index == POSITION_BITS'(k);
-      leaving_side = leaving_side | ({128{read_select[k]}} & position_side[k]);
-      leaving_info = leaving_info | ({$bits(exit_info_t){read_select[k]}} & position_info[k]);
+  assign leaving_next = valid_q[LOOP_STAGES-2] && status_q[LOOP_STAGES-2].last;
+
+  always_ff @(posedge clk) begin
+    if (leaving_next) begin
+      exit_index <= position_index + 1'b1;
     end
   end
 
   always_ff @(posedge record_clk) begin
     if (leaving) begin
       exit_state <= unit_output[ROUND_UNITS-1];
-      exit_side <= leaving_side;
-      exit_info <= leaving_info;
+      exit_side <= position_side[exit_index];
+      exit_info <= position_info[exit_index];
     end
   end
 
@@ -205,6 +203,10 @@ module ice_lane_loop
     if (!reset) begin
       assert (!(new_status.valid && continuing))
         else $error("new block meets a block on its next pass");
+    end
+    if (leaving) begin
+      assert (exit_index == position_index)
+        else $error("exit read index differs from the leaving block's position");
     end
     if (!record_enable) begin
       assert (!reset && !new_status.valid && !leaving && !exit_valid)
