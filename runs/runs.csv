@@ -45,3 +45,10 @@ lane_clean_acd88a2,sign-off,35.8,0.0,8.5,,0,5403
 top_clean_acd88a2,sign-off,14.4,0.0,11.2,,0,2934
 lane_grid_53f7f51_final,repair round,74.5,0.0,10.6,,0,5441
 top_grid_53f7f51_final,repair round,53.6,0.0,10.1,,0,
+lane_power_dea8df8_final,repair round,55.2,0.0,10.3,,0,
+top_power_dea8df8_final,repair round,329.8,0.0,9.5,,0,
+lane_power_3fbc388_final,repair round,39.1,0.0,10.7,,0,5419
+top_power_3fbc388_final,repair round,342.0,0.0,10.8,,0,
+lane_power_3fbc388_timing,sign-off,49.2,0.0,10.1,,,
+lane_power_f8e3e7b_final,repair round,35.8,0.0,8.4,,0,5457
+top_power_f8e3e7b_final,repair round,244.7,0.0,9.5,,0,

@@ -78,6 +78,20 @@ The frozen design, synthesized and laid out from that commit with `make`:
 
 Cell areas are the placer's design area less the macros' outlines.
 
+These RTL changes came after the freeze, each with its reason:
+
+| change | reason |
+| --- | --- |
+| the lane's unused `rsp_tag` output removed | the design review of the frozen RTL found that the top never read it |
+| the lane queue's order and dependency matrices behind a clock gate of their own | the per-instance power reading in the run record Quarter-load power and the size of the clock gates found them clocked in every cycle at quarter load |
+| the ingress port register loads only on a transfer | the same reading found it taking the stream's idle data |
+| the loop's exit-side read index registered, so the read moves only when a block leaves | the same reading found the 128-bit read following the free-running position counter |
+| unit clock gates below each lane's root gate for the queue, entry stages, context banks, response buffer, key writes and position records | the reading in the run record Quarter-load power and unit clock gates found the root gate's tree (79 buffers a lane) toggling in every cycle at quarter load |
+
+Quarter-load power was 40.5% of full load before the last four changes, and
+33.6% with all but the registered read index in place (run record Quarter-load
+power and unit clock gates).
+
 ## Documents
 
 | document | contents |
