@@ -18,7 +18,10 @@ the meaning of ``STATUS.lost``). These changes were then reviewed in the same
 way by two more reviewers who had no part in the design and were given only the
 requirements and the plan, one on function and one on the floorplan. Their
 findings fill the next thirteen rows. The rows after them are findings of the
-review of the implementation after RTL freeze. Where a finding or a figure in it
+review of the implementation after RTL freeze: the unused ``rsp_tag``, then
+four from a reviewer who had no part in the design and was given the
+requirements and the plan, on the changes after the freeze (unit clock gates,
+the ``rsp_ready`` budget, the removed ``rsp_tag`` and the 13.6 um mesh). Where a finding or a figure in it
 did not hold, the row says why.
 
 .. list-table::
@@ -331,3 +334,33 @@ did not hold, the row says why.
      - Both testbenches on the changed RTL (the tag beat is still checked at
        the output stream by the top bench), and the lane's equivalence check
        in the flow
+   * - After reset the lane's root gate stays closed unless ``clk_en`` is high,
+       so ``req_ready`` cannot rise in the second cycle after ``rst_n`` rises
+       as the lane description said. A dispatcher that waits for
+       ``req_ready`` before raising ``clk_en`` would wait for ever.
+     - minor
+     - The lane description now says when ``req_ready`` rises. The top's
+       dispatcher holds ``clk_en`` high through a lane reset and the cycle
+       after it, so the top is not affected. No RTL change.
+     - document; the top bench's ``resets`` run
+   * - The plan kept the 16.668 um mesh and the 2.25% drop after the mesh
+       changed to 13.6 um.
+     - minor
+     - The plan gives the 13.6 um mesh, the rule that keeps a strap of each
+       net under every pad (straps at most 2.4 um wide), and the 1.78% drop.
+     - Top drop with the lanes' own power; the top's whole run
+   * - The unit gates change the lane's insertion delay and the ``rsp_ready``
+       budget rebuilds the response path, but the plan's flat timing figure is
+       from the first final layouts.
+     - minor
+     - The flat timing check runs again on the final layouts in ``make
+       signoff``.
+     - own check of flat timing in the whole run
+   * - Stale pin figures after ``rsp_tag`` left: 280 response wires, request
+       pins to 209.6 um, response pins from 264.3 um, 19 and 2 pins over the
+       data SRAMs.
+     - minor
+     - The plan gives 278 wires, 215.0 and 259.3 um, and 31 response pins over
+       data 1 or its halo and 18 request pins over data 0 or its halo, counted
+       from the lane abstract and the top's layout.
+     - document, and the top route with no violation

@@ -403,9 +403,12 @@ open when the top drops ``clk_en`` right after its last request.
 Reset clears the queue, the pipeline, both context buffers (their pending writes
 are lost), the response buffer and round key 0 of every slot. Round keys 1 to 14
 and the context SRAMs keep their contents, and no SRAM is enabled during reset.
-``req_ready`` is low from the second cycle after ``rst_n`` falls and rises again in
-the second cycle after ``rst_n`` rises, whatever ``clk_en`` did meanwhile. A
-request offered in the first cycle after reset is therefore taken one cycle later.
+``req_ready`` is low from the second cycle after ``rst_n`` falls. It rises again in
+the second cycle after ``rst_n`` rises if ``clk_en`` is high in the first, since
+the root gate then passes that edge; otherwise it rises in the cycle after
+``clk_en`` is first seen high. The top's dispatcher holds ``clk_en`` high through a
+lane reset and the cycle after it. A request offered in the first cycle after
+reset is therefore taken one cycle later.
 
 Reset takes effect in the second cycle after ``rst_n`` falls. A key write that
 the lane still holds in that cycle is dropped, so the SRAM word that it would

@@ -401,12 +401,12 @@ In the top:
   back with tag 1 (MY). The data SRAMs face each other across the channel,
   which holds both banks' write and read ports. The egress sits at the east
   end.
-* The cluster stands between the request pins (up to x = 209.6 um) and the
-  response pins (from x = 264.3 um) of lanes 1 and 3 and overlaps both. The tag
+* The cluster stands between the request pins (up to x = 215.0 um) and the
+  response pins (from x = 259.3 um) of lanes 1 and 3 and overlaps both. The tag
   SRAMs are 42 um tall and centred, so cells stand between them and the lanes.
-  Data 1 reaches within 1.32 um of lane 1 and 2.16 um of lane 3, and 19
-  response pins of each of those lanes lie over it or its halo, as do 2
-  request pins over the halo of data 0. No cell can stand under those pins.
+  Data 1 reaches within 1.32 um of lane 1 and 2.16 um of lane 3, and 31
+  response pins of each of those lanes lie over it or its halo (28 over the
+  macro), as do 18 request pins over data 0 or its halo (14 over the macro). No cell can stand under those pins.
   Their wires cross the SRAMs above M4, and the first top cell of each stands
   beside the macros, in the reorder channel or east of data 1.
 * The flow table SRAM stands at x = 24 um on the south edge (MY). Its signal
@@ -429,8 +429,13 @@ Layers and power grid
   square, so the mesh needs wide M8 and M9 straps. An early IR run on this
   pattern sized them at 2.0 um, the layers' widest, every 25 um. Sign-off, which
   draws each lane's own power through the top grid, then read 2.25% at the east
-  tag SRAM, so the mesh has three pairs to each 50 um of bumps (16.668 um), one
-  of them under the pads.
+  tag SRAM at 25 um and 2.13% at 16.668 um (three pairs to each 50 um of
+  bumps), against the top's 2.1%. The straps now alternate VDD and VSS every
+  6.8 um (13.6 um a net, the smallest pitch that 2.0 um straps allow), so any
+  16 um pad covers a whole strap of each net wherever the mesh meets the bump
+  array (16 - 2.0 = 14 um is at least 13.6 um, so the straps must stay at most
+  2.4 um wide). The drop is 1.78% (run record Top drop with the lanes' own
+  power).
 
 Power
 -----
@@ -533,7 +538,7 @@ Gating enables near each lane's clock root
    of the spine's 87.48 um. East-west wires there run on M6, which has 1,366
    tracks before power straps (87.48 / 0.064 um). M4 is left only in the strips
    of 2.16 and 1.32 um below and above the SRAMs. At x = 260 um we count about
-   600 wires, 45% of M6: the 280 response wires of lanes 1 and 3, 256 read-data
+   600 wires, 45% of M6: the 278 response wires of lanes 1 and 3, 256 read-data
    wires to the egress, tag 0's 32 read wires and tag 1's write inputs. The
    routed top has about 400 wires on M6 at that cut. If the flat run shows the
    request bus short of time, the dispatcher's request register is duplicated
