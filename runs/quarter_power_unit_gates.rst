@@ -99,9 +99,9 @@ Results
    * - lane setup and hold, flow's final reports
      - +55.2 ps, +10.3 ps
      - +39.1 ps, +10.7 ps
-   * - top setup and hold, flow's final reports
-     - +329.8 ps, +9.5 ps
-     - +342.0 ps, +10.8 ps
+   * - top hold, flow's final reports
+     - +9.5 ps
+     - +10.8 ps
 
 Both columns come from ``make lane-views lane-gds top-views`` and ``make
 check-power`` at the commit named, and the gated shares from ``make
@@ -121,7 +121,12 @@ at both levels (runs power-lane-bench and power-top-bench, 28 of 30 and 19 of 20
 mutants caught at each), and its timing groups pass on the lane's final layout
 (run power-lane-timing: setup +49.2 ps, hold +10.1 ps). At f8e3e7b the flow's
 final reports give the lane +35.8 ps setup and +8.4 ps hold, and the top
-+244.7 ps and +9.5 ps.
++9.5 ps hold. The top's setup figures first read here were the slack of the
+first path in the report, a clock-crossing path under a maximum delay, not the
+worst one; at dea8df8 the worst was -16.4 ps (run record The response loop
+across the lanes). With the lane's ``rsp_ready`` budget and this branch merged
+(319588c), the flow's final reports give the lane +31.0 ps of setup and +8.9 ps
+of hold, and the top +31.6 ps and +9.3 ps.
 
 Not done
 --------

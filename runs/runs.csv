@@ -55,9 +55,8 @@ bench-lane-mutants-seed2,mutants,,,,,,
 bench-lane-top-extra,coverage,,,,,,
 top_mesh_13p6_ir,ir,,,,,,
 lane_power_dea8df8_final,repair round,55.2,0.0,10.3,,0,
-top_power_dea8df8_final,repair round,329.8,0.0,9.5,,0,
 lane_power_3fbc388_final,repair round,39.1,0.0,10.7,,0,5419
-top_power_3fbc388_final,repair round,342.0,0.0,10.8,,0,
 lane_power_3fbc388_timing,sign-off,49.2,0.0,10.1,,,
 lane_power_f8e3e7b_final,repair round,35.8,0.0,8.4,,0,5457
-top_power_f8e3e7b_final,repair round,244.7,0.0,9.5,,0,
+lane_merged_319588c_final,final,31.0,0.0,8.9,,0,
+top_merged_319588c_final,final,31.6,0.0,9.3,,0,
