@@ -451,8 +451,9 @@ block's mesh and its drop figures are built around them.
      - VSS
 
 Each bump is modelled as a 16 um pad. Sign-off feeds each rail at points every
-4 um along the M9 strap of that rail under each pad, five points a pad and 90 a
-rail (``signoff/caraway_ice.bumps.toml``, written by ``make top-bumps``). The
+4 um along each M9 strap of that rail under each pad, five points a strap:
+120 points for ``VDD`` and 90 for ``VSS``, since some ``VDD`` pads sit over two of
+their straps (``signoff/caraway_ice.bumps.toml``, written by ``make top-bumps``). The
 drop of the bumps themselves, the package and the board is outside the block's
 figures.
 
@@ -478,8 +479,8 @@ Grid
      - 0.544 um straps every 10.8 um, landing on the lane supply pins
      -
    * - M8 (across), M9 (up)
-     - 2.0 um straps in pairs 4.8 um apart, a pair every 16.668 um (three to
-       each bump pitch, one of them under every bump row and column). M9 forms
+     - 2.0 um straps, ``VDD`` and ``VSS`` alternating every 6.8 um (13.6 um a
+       net), so that any 16 um pad covers a whole strap of each net. M9 forms
        the block's supply pins.
      -
 
@@ -587,15 +588,17 @@ Hand-off views
 --------------
 
 ``make views`` builds both levels to GDS and copies their views into
-``build/views/caraway_ice/`` and ``build/views/ice_lane/``. The top's netlist
+``build/views/caraway_ice/`` and ``build/views/ice_lane/``, with a
+``README.txt`` that says what the timing models leave out. The top's netlist
 instantiates ``ice_lane`` four times, so a chip needs the views of both levels.
+Each abstract is checked for its supply pins and pin sides first.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-   * - ``final.gds``
+   * - ``LEVEL.gds``
      - the layout, merged with the kit's cells, and at the top with the lane's
        GDS. The SRAMs are empty cells.
    * - ``LEVEL.lef``
@@ -604,17 +607,17 @@ instantiates ``ice_lane`` four times, so a chip needs the views of both levels.
      - timing views at the three corners, each with that corner's supply and
        temperature, and the clock insertion to the registers. They carry no
        power data.
-   * - ``final.v``
+   * - ``LEVEL.v``
      - the routed netlist with scan stitched
-   * - ``final.spef``
-     - parasitics from the flow's extraction
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics from the flow's extraction, one file a corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the constraints of both modes, as in ``constraints/``
 
 The timing views are written from the functional constraints without their
 ``set_driving_cell`` lines, one corner a session. The kit has one set of
-extraction rules, so one SPEF serves every corner, and the flat timing across
-the levels also reads the same parasitics at SS and FF.
+extraction rules, so the three SPEF files hold the same parasitics, and the flat
+timing across the levels also reads the same parasitics at SS and FF.
 
 Both SDC files source ``/opt/signoff/sdc.tcl``, which the sign-off command
 installs, for ``at_mean_arrival``. That procedure references the port delays to
