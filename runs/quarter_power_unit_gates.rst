@@ -52,7 +52,8 @@ Quarter-load power and the size of the clock gates as their reason.
   ``leaving`` (ec0ac45) did nothing (0.245 mW a lane before, 0.250 mW after),
   because synthesis factored ``leaving`` out of the multiplexer and left its
   select on the position counter. In f8e3e7b the read index is a two-bit
-  register that moves in the cycle before a block leaves.
+  register that moves in the cycle before a block leaves, and the cone fell to
+  0.003 mW a lane.
 * 3fbc388: a unit gate below the root gate for the queue, the entry stages,
   each context bank with its SRAM clock, the response buffer, the key writes,
   and the loop's position records with the exit stage. Each enable is formed
@@ -75,33 +76,43 @@ Results
    * - figure
      - dea8df8
      - 3fbc388
+     - f8e3e7b
    * - quarter load
      - 40.5% (18.551 mW)
      - 33.6% (14.711 mW)
+     - 31.8% (13.781 mW)
    * - idle
      - 5.6% (2.579 mW)
      - 4.1% (1.791 mW)
+     - 4.3% (1.883 mW)
    * - full load
      - 45.768 mW
      - 43.818 mW
+     - 43.383 mW
    * - clock network, quarter and full load
      - 5.853 and 9.139 mW
      - 3.297 and 7.391 mW
+     - 3.504 and 7.742 mW
    * - one lane's clock network at quarter load
      - 1.205 mW
      - 0.585 mW
+     - 0.626 mW
    * - SRAMs enabled in idle cycles
      - none of 17
      - none of 17
+     - none of 17
    * - flops behind gates, lane, top, overall
+     - not measured
      - 100%, 95.5%, 99.5%
      - 100%, 95.5%, 99.5%
    * - lane setup and hold, flow's final reports
      - +55.2 ps, +10.3 ps
      - +39.1 ps, +10.7 ps
+     - +35.8 ps, +8.4 ps
    * - top setup and hold, flow's final reports
      - +329.8 ps, +9.5 ps
      - +342.0 ps, +10.8 ps
+     - +244.7 ps, +9.5 ps
 
 Both columns come from ``make lane-views lane-gds top-views`` and ``make
 check-power`` at the commit named, and the gated shares from ``make
@@ -116,12 +127,14 @@ cycles and did not change (5.30 mW at quarter load).
 The lane bench (``tests/lane/run.sh``), the top bench (``make sim``, 11 of 11),
 the equivalence of the placed lane (``make ci-equiv-lane``), the four-state runs,
 the scan flush of both levels and the targets check pass at 3fbc388 and again at
-f8e3e7b. At 3fbc388 sign-off's design, bench, coverage and mutant groups pass
-at both levels (runs power-lane-bench and power-top-bench, 28 of 30 and 19 of 20
-mutants caught at each), and its timing groups pass on the lane's final layout
-(run power-lane-timing: setup +49.2 ps, hold +10.1 ps). At f8e3e7b the flow's
-final reports give the lane +35.8 ps setup and +8.4 ps hold, and the top
-+244.7 ps and +9.5 ps.
+f8e3e7b. Sign-off's design, bench, coverage and mutant groups pass on the lane
+at 3fbc388 (run power-lane-bench, 28 of 30 and 19 of 20 mutants caught) and at
+f8e3e7b (run power-lane-bench-f8e3e7b, 28 of 30 and 20 of 20), and on the top
+in run power-top-bench (28 of 30 and 19 of 20), which started at 3fbc388 while
+the loop change of f8e3e7b arrived during its mutant step. Sign-off's timing
+groups pass on the lane's final layout at both commits (runs power-lane-timing
+and power-lane-timing-f8e3e7b: setup +49.2 and +43.5 ps, hold +10.1 and
++8.6 ps).
 
 Not done
 --------
@@ -129,5 +142,6 @@ Not done
 The top has no unit gates. Its own tree above its gates took 0.570 mW at
 quarter load, about 1.3% of full load, and its data units (ingress, flow table,
 dispatcher, reorder buffer, egress) all work at a quarter of the beat rate, so a
-unit gate there would stay open much of the time. With the chip at 33.6% we
-left it.
+unit gate there would stay open much of the time. With the chip at 31.8% we
+left it. The gated share at dea8df8 was not measured on this branch; the last
+whole run put it at 99.5% (lane 100%, top 95.5%).

@@ -89,8 +89,8 @@ These RTL changes came after the freeze, each with its reason:
 | unit clock gates below each lane's root gate for the queue, entry stages, context banks, response buffer, key writes and position records | the reading in the run record Quarter-load power and unit clock gates found the root gate's tree (79 buffers a lane) toggling in every cycle at quarter load |
 
 Quarter-load power was 40.5% of full load before the last four changes, and
-33.6% with all but the registered read index in place (run record Quarter-load
-power and unit clock gates).
+is 31.8% after them, with idle at 4.3% (run record Quarter-load power and unit
+clock gates).
 
 ## Documents
 
