@@ -134,7 +134,10 @@ in run power-top-bench (28 of 30 and 19 of 20), which started at 3fbc388 while
 the loop change of f8e3e7b arrived during its mutant step. Sign-off's timing
 groups pass on the lane's final layout at both commits (runs power-lane-timing
 and power-lane-timing-f8e3e7b: setup +49.2 and +43.5 ps, hold +10.1 and
-+8.6 ps).
++8.6 ps). At f8e3e7b they pass on the top too (run power-top-timing, with the
+lane's timing views: setup +25.7 ps, hold +9.1 ps), and the flat timing check
+(``make check-flat-timing``) gives +23.2 ps setup and +8.4 ps hold across both
+levels. The earlier whole run had +14.4 ps at the top and +16.5 ps flat.
 
 Not done
 --------

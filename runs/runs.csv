@@ -53,3 +53,4 @@ lane_power_3fbc388_timing,sign-off,49.2,0.0,10.1,,,
 lane_power_f8e3e7b_final,repair round,35.8,0.0,8.4,,0,5457
 top_power_f8e3e7b_final,repair round,244.7,0.0,9.5,,0,
 lane_power_f8e3e7b_timing,sign-off,43.5,0.0,8.6,,,
+top_power_f8e3e7b_timing,sign-off,25.7,0.0,9.1,,,
