@@ -266,6 +266,8 @@ module ice_lane_tb;
   longint last_chain_entry = -1;
   int longest_chain = 0;
   int chain_steps = 0;
+  logic watch_third_entry = 1'b0;
+  int third_entry_writes = 0;
 
 `ifdef LANE_PROBES
   always @(posedge clk) begin
@@ -299,6 +301,10 @@ module ice_lane_tb;
       end
       last_chain_entry = cycle;
     end
+  end
+
+  always @(posedge clk) begin
+    if (watch_third_entry && (dut.u_context.u_ctx0.entry_target[2] || dut.u_context.u_ctx0.exit_target[2])) third_entry_writes++;
   end
 `endif
 
@@ -748,6 +754,43 @@ module ice_lane_tb;
     record("MAC chain with A0 ops of neighbouring slots", $sformatf("112 offsets, %s", verdict(earlier_errors)));
   endtask
 
+  // THIRD COUNTER BUFFER ENTRY
+  // A B0 leaves the loop in the cycle in which the second of two A0 ops of other slots writes
+  // its counter, so that A0 takes the third entry of the ctx0 buffer. Its slot's B0 then runs
+  // alone, so that its write reaches a drained buffer, and the tag of a final data op shows
+  // which MAC the SRAM kept. The A0 ops are sent at every offset over two loop turns.
+  task automatic fill_counter_buffer(logic aes256, int offset);
+    int key = aes256 ? 4 : 5;
+    logic [127:0] nonce;
+    send(OP_CCM_B0, 16, key, aes256, random_block());
+    for (int n = 1; n <= 2; n++) begin
+      nonce = random_block();
+      send(OP_CCM_A0, 16 + n, key, aes256, {8'h02, nonce[119:24], 24'h0}, n == 1 ? offset : 0);
+    end
+    drain();
+    send(OP_CCM_B0, 18, key, aes256, random_block());
+    drain();
+    send(OP_CCM_DATA_FINAL, 18, key, aes256, random_block());
+    drain();
+  endtask
+
+  task automatic test_counter_buffer();
+    int earlier_errors = errors;
+    logic [127:0] nonce = random_block();
+    send(OP_CCM_A0, 16, 4, 1'b1, {8'h02, nonce[119:24], 24'h0});
+    third_entry_writes = 0;
+    watch_third_entry = 1'b1;
+    for (int offset = 24; offset < 32; offset++) fill_counter_buffer(1'b1, offset);
+    for (int offset = 16; offset < 24; offset++) fill_counter_buffer(1'b0, offset);
+    watch_third_entry = 1'b0;
+`ifdef LANE_PROBES
+    if (third_entry_writes == 0) fail("no write reached the third entry of the ctx0 buffer");
+    record("B0 after a write in the third ctx0 buffer entry", $sformatf("16 offsets, %0d writes in that entry, %s", third_entry_writes, verdict(earlier_errors)));
+`else
+    record("B0 after a write in the third ctx0 buffer entry", $sformatf("16 offsets, not probed, %s", verdict(earlier_errors)));
+`endif
+  endtask
+
   // FULL TWEAK BUFFER
   // Two XTS tweaks leave the loop back to back while XTS data ops of two other slots enter,
   // so four tweak writes wait in the buffer behind the reads. CCM tag ops, which read the
@@ -998,6 +1041,7 @@ module ice_lane_tb;
       "buffer": begin
         test_tweak_buffer();
         test_chain_neighbours();
+        test_counter_buffer();
       end
       "collide": test_collisions();
       "busy": test_busy();
