@@ -442,7 +442,8 @@ Not covered
   the top shows them. Through the top, a gate held open or an SRAM enabled
   while the lane is idle shows only in the power of the ``idle`` run. The lane
   testbench catches a lane that stays busy while idle, one that drops ``busy``
-  with words still in a context write buffer, and a round-key SRAM that is
+  with words still in a context write buffer, a buffer entry that comes back
+  with its old word after the buffer has drained, and a round-key SRAM that is
   enabled while reset takes effect. Its probe build catches the gate and the
   SRAM enables in idle cycles (section Lane testbench).
 
@@ -540,6 +541,12 @@ AES-128 in odd ones.
        ops are offset over a loop turn, 48 offsets in all over both key sizes.
        Then a MAC chain with the A0 writes of the two neighbouring slots placed
        at 112 offsets (64 at AES-256, 48 at AES-128) over two chain steps.
+       Last, a B0 leaves the loop in the cycle in which the second of two A0
+       ops of other slots writes its counter, one cycle after the first, so
+       that A0 takes the third entry of the ctx0 buffer (16 offsets over two
+       loop turns, both key sizes). That slot's B0 then runs alone on a
+       drained buffer, and the tag of a final data op shows that the SRAM
+       kept the B0's MAC.
    * - ``collide``
      - 840 pairs of records (XTS and XTS, CCM and CCM, CCM and XTS) on one slot
        or on two slots one address bit apart, for each of the six bits, at both
@@ -582,9 +589,11 @@ build also fails:
 * the chip enable of any of the three lane SRAMs high in a cycle in which
   ``busy`` is low.
 
-It also reports the most key slots in the loop at once in ``keys``, and in
-``ccm`` the longest spacing of MAC blocks of the chain entering the lane, which
-must be at most 32 cycles at AES-256 and 24 at AES-128. Sign-off builds the
+It also reports the most key slots in the loop at once in ``keys``, the writes
+that reach the third entry of the ctx0 buffer in the last part of ``buffer``
+(at least one), and in ``ccm`` the longest spacing of MAC blocks of the chain
+entering the lane, which must be at most 32 cycles at AES-256 and 24 at
+AES-128. Sign-off builds the
 bench without the probes, so these checks and figures come from
 ``tests/lane/run.sh`` alone. The results of both builds are listed in the lane
 note (Lane microarchitecture, section Verification).
@@ -602,10 +611,12 @@ seconds a mutant run to the lane's checks. The lane is still tested in place by
 the top's sign-off, which runs the top bench on all four lanes.
 
 At a release only the design's own bench counts for coverage and the mutant
-draws, so this bench must meet both bars alone. In run ``bench-lane-mutants``
-it covered 365 of 365 lines and 144 of 145 branches. The branch that it does
-not reach is an exit write that joins a word already waiting in a context write
-buffer. The eleven runs took 1.2 s of simulation.
+draws, so this bench must meet both bars alone. In run ``bench2-lane-mutants``,
+on the RTL with the unit clock gates, it covered 375 of 375 lines and 154 of 156
+branches. The branches that it does not reach are an exit write that joins a
+word already waiting in a context write buffer, and an edge of the queue's
+matrix clock with no request moving in. The eleven runs took 1.6 s of
+simulation.
 
 .. list-table::
    :header-rows: 1
@@ -623,11 +634,11 @@ buffer. The eleven runs took 1.2 s of simulation.
      - 22
      -
    * - control
-     - 20 (two of 22 set aside by rule)
+     - 20 (one of 22 proved equivalent, one set aside by rule)
      - 14
-     - 19
+     - 20
      - 16
-     - 90
+     -
 
 The top bench's counts come from run ``lane-mutants-top-bench``, whose draw
 still held two mutants of ``rsp_tag``. The lane bench catches the mutants of the
@@ -638,7 +649,11 @@ idle cycles that costs power alone, but it also lets a key write that is in the
 entry stage when reset takes effect reach the SRAM. The last part of ``resets``
 catches it.
 
-Survivor 90 inverts bit 1 of the loop position counter, and changes no output.
+Mutant 24 holds entry 2 of the ctx0 write buffer valid wherever it would keep
+its value, so after a drain the entry comes back with its old word, which is
+then written over a newer one. The last part of ``buffer`` fills that entry on
+purpose and catches it. In the earlier draw of ``bench-lane-mutants``,
+survivor 90 inverted bit 1 of the loop position counter, and changed no output.
 That only renames the four position records. A block's record is written at
 entry and read at exit a whole number of four-cycle turns later, at the same
 counter value, so the block still reads its own record. Its proof did not

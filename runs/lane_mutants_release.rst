@@ -131,6 +131,90 @@ lane bench alone. It caught 27 of 30 (two proved equivalent, one set aside) and
   entry is filled. It has not been analysed.
 * 109 is the position counter again (bit 1 inverted at the adder's input).
 
+Survivor 24 after the unit clock gates
+--------------------------------------
+
+The lane's whole sign-off run from a clean checkout, after the unit clock gates
+were added, passed both bars with one survivor in the draw over all modules:
+
+.. code-block:: text
+
+   24 (all): rtl/ice_context_bank.sv:127: u_context.u_ctx0.entry_valid[2] stuck at 1 in 'entry_valid[i] <= 1'b0;', in the logic of u_context.u_ctx0.entry_valid
+
+The stuck bit is the hold input of the multiplexer that clears entry 2 of the
+ctx0 write buffer. Entry 2 therefore becomes valid again at every edge of the
+bank clock that neither writes nor drains it, with the address and data it
+took last. ``busy`` still falls, because the entry drains and the bank clock
+then closes. The fault shows when the word of that slot is written again on a
+drained buffer:
+
+* the write finds entry 2 empty and takes entry 0, and the same edge brings
+  entry 2 back with the old word,
+* the buffer drains entry 0 and then entry 2, so the SRAM keeps the old word,
+  and the lookup returns it as well, since the higher entry wins.
+
+Before this change the bench filled entry 2 only in ``mixed`` and in the MAC
+chain of ``buffer``, and in neither did the old word reach a response.
+
+The ``buffer`` run now ends with the third entry filled on purpose. A B0 of slot
+16 leaves the loop in the cycle in which the second of two A0 ops (slots 17
+and 18) writes its counter, one cycle after the first. Slot 18's A0 takes entry
+2, and once the lane has drained, slot 18's B0 runs alone and a final data op
+reads its MAC back through the tag. The A0 ops are sent at 16 offsets, eight a
+key size over two loop turns. The probe build counts the writes that reach the
+third entry and fails if there are none. It saw four, at two offsets of each
+key size. With the offsets moved eight cycles later in a copy of the bench, no
+A0 reached the third entry and the probe build failed:
+
+.. code-block:: text
+
+   BENCH FAIL 24939.500 ns: no write reached the third entry of the ctx0 buffer
+   RESULT B0 after a write in the third ctx0 buffer entry: 16 offsets, 0 writes in that entry, FAIL
+
+In a copy of the RTL whose entry 2 of ctx0 is set wherever it would have held
+its value, the new part of the run failed at every offset while the earlier
+parts passed:
+
+.. code-block:: text
+
+   RESULT MAC chain with A0 ops of neighbouring slots: 112 offsets, pass
+   BENCH FAIL 23049.500 ns: response 183: got bca98230c32f4233b58d1c3984fbb377, expected 68b3fee098c8ba407463277340208037
+
+In run ``bench2-lane-mutants`` (design, bench, coverage and mutants) sign-off's
+mutant 24 failed ``test=buffer`` with 18 errors on the tags, and its
+``.cmd`` file repeated that:
+
+.. code-block:: text
+
+   RESULT B0 after a write in the third ctx0 buffer entry: 16 offsets, not probed, FAIL
+   BENCH FAIL 18 errors
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - whole run from a clean checkout
+     - ``bench2-lane-mutants``
+     - bar
+   * - all modules
+     - 29 of 30, survivor 24
+     - 30 of 30 (one of 31 proved equivalent)
+     - 26
+   * - control logic
+     - 20 of 20
+     - 20 of 20 (one proved equivalent, one set aside)
+     - 14
+
+Mutants 13, 21 and 30 also fail ``test=buffer``, but in its earlier parts, so
+they were caught before. No mutant of the control draw fails in ``buffer``, so
+its count before the change is taken to be the same as after, and it was not
+run again. Coverage is 375 of 375 lines and 154 of 156
+branches. The branches left are the exit write that joins a waiting word in a
+context write buffer, as before, and the ``else`` of the queue's matrix
+update, an edge of the matrix clock with no request moving in. The eleven runs
+took 1.6 s of simulation together, and ``buffer`` 0.19 s of it. The probe build (``tests/lane/run.sh``) passed all
+eleven runs in one simulation, 212 us simulated in 2.7 s.
+
 The top and the probe build
 ---------------------------
 
