@@ -201,10 +201,23 @@ module ice_context_bank
 
   // CHECKS
 `ifndef SYNTHESIS
+  // The checks start after the first reset, since a random start state breaks them before it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!bank_enable) begin
-      assert (!reset && !(|exit_target) && !(|entry_target) && !drain && !reserve && arrivals == '0 && !read_enable)
-        else $error("context bank loads while the bank clock is closed");
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed) begin
+      if (!bank_enable) begin
+        assert (!reset && !(|exit_target) && !(|entry_target) && !drain && !reserve && arrivals == '0 && !read_enable)
+          else $error("context bank loads while the bank clock is closed");
+      end
     end
   end
 `endif

@@ -116,10 +116,23 @@ module ice_key_store
 
   // CHECKS
 `ifndef SYNTHESIS
+  // The checks start after the first reset, since a random start state breaks them before it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!write_enable) begin
-      assert (!reset && !write_valid)
-        else $error("key register loads while the write clock is closed");
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed) begin
+      if (!write_enable) begin
+        assert (!reset && !write_valid)
+          else $error("key register loads while the write clock is closed");
+      end
     end
   end
 `endif

@@ -200,10 +200,23 @@ module ice_lane_entry
 
   // CHECKS
 `ifndef SYNTHESIS
+  // The checks start after the first reset, since a random start state breaks them before it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!stage_enable) begin
-      assert (!reset && !issue_valid && !first_valid && !second_valid)
-        else $error("entry stage loads while the stage clock is closed");
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed) begin
+      if (!stage_enable) begin
+        assert (!reset && !issue_valid && !first_valid && !second_valid)
+          else $error("entry stage loads while the stage clock is closed");
+      end
     end
   end
 `endif

@@ -199,18 +199,31 @@ module ice_lane_loop
 
   // CHECKS
 `ifndef SYNTHESIS
+  // The checks start after the first reset, since a random start state breaks them before it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(new_status.valid && continuing))
-        else $error("new block meets a block on its next pass");
+    if (reset) begin
+      checks_armed <= 1'b1;
     end
-    if (leaving) begin
-      assert (exit_index == position_index)
-        else $error("exit read index differs from the leaving block's position");
-    end
-    if (!record_enable) begin
-      assert (!reset && !new_status.valid && !leaving && !exit_valid)
-        else $error("loop record loads while the record clock is closed");
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed) begin
+      if (!reset) begin
+        assert (!(new_status.valid && continuing))
+          else $error("new block meets a block on its next pass");
+      end
+      if (leaving) begin
+        assert (exit_index == position_index)
+          else $error("exit read index differs from the leaving block's position");
+      end
+      if (!record_enable) begin
+        assert (!reset && !new_status.valid && !leaving && !exit_valid)
+          else $error("loop record loads while the record clock is closed");
+      end
     end
   end
 `endif

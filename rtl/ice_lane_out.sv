@@ -134,10 +134,23 @@ module ice_lane_out
 
   // CHECKS
 `ifndef SYNTHESIS
+  // The checks start after the first reset, since a random start state breaks them before it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!buffer_enable) begin
-      assert (!reset && !reserve && !pop && !fifo_write && !fifo_read && !output_load)
-        else $error("response buffer loads while the buffer clock is closed");
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed) begin
+      if (!buffer_enable) begin
+        assert (!reset && !reserve && !pop && !fifo_write && !fifo_read && !output_load)
+          else $error("response buffer loads while the buffer clock is closed");
+      end
     end
   end
 `endif

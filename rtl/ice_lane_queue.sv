@@ -245,11 +245,24 @@ module ice_lane_queue
 
   // CHECKS
 `ifndef SYNTHESIS
+  // The checks start after the first reset, since a random start state breaks them before it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // No register behind the queue gate may load while the gate is closed.
   always_ff @(posedge clk) begin
-    if (!queue_enable) begin
-      assert (!reset && !held_valid && !(|grant) && req_ready == ready_next)
-        else $error("queue register loads while the queue clock is closed");
+    if (checks_armed) begin
+      if (!queue_enable) begin
+        assert (!reset && !held_valid && !(|grant) && req_ready == ready_next)
+          else $error("queue register loads while the queue clock is closed");
+      end
     end
   end
 `endif

@@ -63,3 +63,4 @@ top_merged_319588c_final,final,31.6,0.0,9.3,,0,
 lane_power_f8e3e7b_timing,sign-off,43.5,0.0,8.6,,,
 top_power_f8e3e7b_timing,sign-off,25.7,0.0,9.1,,,
 bench2-lane-mutants,mutants,,,,,,
+gatesim-armed,gatesim,,,,,,
