@@ -13,42 +13,32 @@ caraway_ice,bench_ring_refusals,66
 caraway_ice,bench_window_end_ns,16158
 caraway_ice,bench_window_start_ns,9217
 caraway_ice,bench_xts_mbps,70796
-caraway_ice,cell_area_um2,2934.01
+caraway_ice,cell_area_um2,3066.14
 caraway_ice,core_area_um2,86002.5
 caraway_ice,die_area_um2,86002.5
 caraway_ice,excepted_endpoints,358
 caraway_ice,exceptions,8
-caraway_ice,hold_slack_ns,0.011194
+caraway_ice,hold_slack_ns,0.00878
 caraway_ice,max_delays_ns,1
 caraway_ice,period_ns,1
-caraway_ice,power_mw,104.807
-caraway_ice,setup_slack_ns,0.014377
-caraway_ice,synth_cells,12050
+caraway_ice,power_mw,114.168
+caraway_ice,setup_slack_ns,0.028837
+caraway_ice,synth_cells,12053
 caraway_ice,timed_endpoints,17081
-caraway_ice,wire_length_um,265955
-ice_lane,bench_quarter_xts_mbps,17731
-ice_lane,bench_rate_ccm128_flow_mbps,5818
-ice_lane,bench_rate_ccm256_flow_mbps,4267
-ice_lane,bench_rate_xts128_flow_mbps,25600
-ice_lane,bench_rate_xts256_flow_mbps,18184
-ice_lane,bench_rate_xts256_lane_mbps,18257
-ice_lane,bench_reset_sweep_carried,24
-ice_lane,bench_reset_sweep_carried_lost,4
-ice_lane,bench_reset_sweep_lost,20
-ice_lane,bench_reset_sweep_refused,0
-ice_lane,bench_ring_refusals,66
-ice_lane,bench_window_end_ns,16158
-ice_lane,bench_window_start_ns,9217
-ice_lane,bench_xts_mbps,70796
-ice_lane,cell_area_um2,5403.14
+caraway_ice,wire_length_um,272087
+ice_lane,bench_cycles,9311
+ice_lane,bench_window_end_ns,8275
+ice_lane,bench_window_start_ns,1345
+ice_lane,bench_xts_mbps,17713
+ice_lane,cell_area_um2,5453.58
 ice_lane,core_area_um2,14257.1
 ice_lane,die_area_um2,14257.1
 ice_lane,excepted_endpoints,0
 ice_lane,exceptions,2
-ice_lane,hold_slack_ns,0.008479
+ice_lane,hold_slack_ns,0.00815
 ice_lane,period_ns,1
-ice_lane,power_mw,19.088
-ice_lane,setup_slack_ns,0.035783
-ice_lane,synth_cells,25276
-ice_lane,timed_endpoints,32151
-ice_lane,wire_length_um,253498
+ice_lane,power_mw,21.4976
+ice_lane,setup_slack_ns,0.034025
+ice_lane,synth_cells,25681
+ice_lane,timed_endpoints,32121
+ice_lane,wire_length_um,254323
