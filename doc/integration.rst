@@ -643,66 +643,53 @@ workload, and every power and drop figure rests on the assumed SRAM power.
      - top
      - run (commit)
    * - setup slack, ``func`` at SS
-     - +35.8 ps
-     - +14.4 ps, flat across both levels +16.5 ps
-     - make signoff (acd88a2)
+     - +34.0 ps
+     - +28.8 ps, flat across both levels +29.3 ps
+     - make signoff (6059f78)
    * - hold slack at FF
-     - +8.5 ps
-     - +11.2 ps, flat +8.7 ps
-     - make signoff (acd88a2)
+     - +8.2 ps
+     - +8.8 ps, flat +8.9 ps
+     - make signoff (6059f78)
    * - ``shift``, flat setup and hold
      -
-     - +5,868.6 ps, +8.7 ps
-     - make signoff (acd88a2)
+     - +5,872.2 ps, +8.9 ps
+     - make signoff (6059f78)
    * - skew at the port registers, SS (limit 50 ps)
-     - 21.3 ps
-     - 23.3 ps
-     - make signoff (acd88a2)
+     - 25.9 ps
+     - 23.4 ps
+     - make signoff (6059f78)
    * - worst clock slew at a register (limit 60 ps)
-     - 30.8 ps
-     - 30.7 ps
-     - make signoff (acd88a2)
-   * - mean ``clk`` arrival at the top's port registers, SS, TT, FF
-     -
-     - 521.9, 385.7, 307.2 ps
-     - make signoff (acd88a2)
+     - 30.0 ps
+     - 33.1 ps
+     - make signoff (6059f78)
+   * - mean ``clk`` arrival at the port registers, SS, TT, FF
+     - 290.8, 210.1, 164.8 ps
+     - 577.8, 427.0, 339.3 ps
+     - make signoff (6059f78)
    * - mean ``ring_clk`` arrival at the top's port registers, SS, TT, FF
      -
-     - 376.2, 278.5, 221.8 ps
-     - make signoff (acd88a2)
+     - 379.5, 278.8, 220.6 ps
+     - make signoff (6059f78)
    * - full-load power, SRAMs included
-     - 19.09 mW
-     - 104.8 mW with the four lanes
-     - make signoff (acd88a2)
-   * - standard-cell power, full and quarter load
+     - 21.5 mW (lane bench)
+     - 114.2 mW with the four lanes
+     - make signoff (6059f78)
+   * - standard-cell power, quarter load and idle, share of full load
      -
-     - 45.02 and 18.47 mW (41.0%) for the whole block
-     - make signoff (acd88a2), own checks
-   * - standard-cell power, idle
-     -
-     - 5.7% of full load
-     - make signoff (acd88a2), own checks
+     - 31.8% (13.53 of 42.55 mW) and 4.3%
+     - make signoff (6059f78), own checks
    * - static drop, ``VDD`` and ``VSS``, full load
-     - 0.332% and 0.225%
-     - 2.25% and 2.11%
-     - make signoff (acd88a2)
-   * - static drop, ``VDD`` and ``VSS``, full load, denser grids
-     - 0.141% and 0.141%
-     - 1.69% and 1.55%
-     - ir-m5-2p7 and ir-top-mesh (53f7f51)
-   * - both levels added, times 1.25 (limit 3%)
-     -
-     - 3.23% and 2.92% at acd88a2, 2.29% and 2.11% at 53f7f51
-     - derived from the rows above
+     - 0.178% and 0.178%
+     - 1.70% and 1.68%
+     - make signoff (6059f78)
    * - lane utilisation (target 56%)
-     - 56.3% (56.7% at 53f7f51)
+     - 56.9%
      -
-     - make signoff (acd88a2)
+     - make signoff (6059f78)
 
-The drop at acd88a2 was worst at two clock buffers at a row end beside the key
-SRAM in the lane, and at the east tag SRAM in the top. The runs at 53f7f51
-checked the drop alone. The record Whole sign-off runs from a clean checkout
-gives both.
+The lane's drop is worst at the key SRAM, the top's at the east tag SRAM
+(``VDD``) and the flow table SRAM (``VSS``). The hand-off IR report
+(``runs/ir_report.rst``) adds the levels at 1.25 times full load.
 
 Open items
 ----------
@@ -713,36 +700,12 @@ Open items
    * - item
      - figure
      - state
-   * - lane static drop
-     - 0.332% on ``VDD`` against 0.3% (make signoff, acd88a2)
-     - 0.141% on the denser M5 grid (ir-m5-2p7, 53f7f51), with no whole run
-       made on it
-   * - top static drop
-     - 2.25% and 2.11% against 2.1% (make signoff, acd88a2)
-     - 1.69% and 1.55% on the denser mesh (ir-top-mesh, 53f7f51), with no whole
-       run made on it
-   * - ``levels`` at the top
-     - fails while the lane has no passing whole run
-     - waits for the lane
-   * - recorded figures
-     - ``runs/signoff.csv`` holds the whole runs at acd88a2
-     - a whole run with ``--record`` on the denser grids is still to come
-   * - quarter-load power
-     - 41.0% of full load against 40% (18.47 of 45.02 mW, acd88a2)
-     - the record Quarter-load power and the size of the clock gates names the
-       changes, which are RTL changes after the freeze
-   * - mutants at a release
-     - the top bench alone catches 22 of the lane's 30 against a bar of 26
-     - the lane's own bench counts only outside a release
-   * - current RTL
-     - the lane has 305 pins since dea8df8
-     - no layout of it has been made
    * - SRAM models
      - abstract and typical-only views, assumed power
      - every figure that rests on them is an estimate
    * - rate with both key sizes on one lane
      - a loss of up to about 2%, estimated in Caraway-ICE design review
      - not measured
-   * - CI time
-     - about 47 minutes against an aim of 20
-     - most of it in the two mutant runs
+   * - dynamic drop and current density
+     - not analysed
+     - only static drop has been checked

@@ -1,7 +1,7 @@
 Static IR drop report
 =====================
 
-Written by scripts/ir_report.py in the run reports-00726cb (``make reports``) from commit 00726cb.
+Written by scripts/ir_report.py in the run reports-6059f78 (``make reports``) from commit 6059f78 with uncommitted changes.
 
 The router's power-grid analysis solves each rail of the routed layouts at the typical supply (0.7 V), with every cell at its power from the power report of the same run. The top is fed at the M9 points under each 16 um bump pad of the 50 um array, and each lane over its own M6 supply pins, where the top's M7 straps land. A lane at the top draws its cells' and SRAMs' power through those pins.
 
@@ -19,53 +19,53 @@ Every figure is an estimate, since it rests on the assumed SRAM power.
      - lane (mV)
      - combined (mV)
    * - full load
-     - 66.89
+     - 63.67
      - VDD
-     - 9.10 (1.300%)
-     - 2.44 (0.348%, u_lane0)
-     - 9.97 (1.424%, u_lane3)
+     - 7.77 (1.109%)
+     - 1.24 (0.177%, u_lane0)
+     - 7.77 (1.109%, a top cell)
    * - full load
-     - 66.89
+     - 63.67
      - VSS
-     - 7.92 (1.131%)
-     - 2.04 (0.291%, u_lane0)
-     - 8.80 (1.258%, u_lane1)
+     - 7.18 (1.026%)
+     - 1.22 (0.174%, u_lane0)
+     - 7.18 (1.026%, a top cell)
    * - full load, x1.25
-     - 83.61
+     - 79.59
      - VDD
-     - 11.38 (1.625%)
-     - 3.05 (0.435%, u_lane1)
-     - 12.46 (1.780%, u_lane3)
+     - 9.71 (1.387%)
+     - 1.55 (0.221%, u_lane0)
+     - 9.71 (1.387%, a top cell)
    * - full load, x1.25
-     - 83.61
+     - 79.59
      - VSS
-     - 9.90 (1.414%)
-     - 2.54 (0.363%, u_lane0)
-     - 11.00 (1.572%, u_lane1)
+     - 8.97 (1.282%)
+     - 1.52 (0.218%, u_lane0)
+     - 8.97 (1.282%, a top cell)
    * - quarter load
-     - 23.85
+     - 18.83
      - VDD
-     - 5.61 (0.801%)
-     - 2.43 (0.347%, u_lane0)
-     - 5.61 (0.801%, a top cell)
+     - 5.34 (0.764%)
+     - 1.21 (0.173%, u_lane0)
+     - 5.34 (0.764%, a top cell)
    * - quarter load
-     - 23.85
+     - 18.83
      - VSS
-     - 6.69 (0.955%)
-     - 2.03 (0.290%, u_lane0)
-     - 6.69 (0.955%, a top cell)
+     - 5.04 (0.719%)
+     - 1.19 (0.170%, u_lane0)
+     - 5.04 (0.719%, a top cell)
    * - idle
-     - 2.58
+     - 1.83
      - VDD
-     - 4.37 (0.625%)
-     - 0.30 (0.043%, u_lane1)
-     - 4.37 (0.625%, a top cell)
+     - 4.32 (0.617%)
+     - 0.56 (0.080%, u_lane2)
+     - 4.32 (0.617%, a top cell)
    * - idle
-     - 2.58
+     - 1.83
      - VSS
-     - 6.07 (0.867%)
-     - 0.37 (0.053%, u_lane1)
-     - 6.07 (0.867%, a top cell)
+     - 4.18 (0.597%)
+     - 0.53 (0.076%, u_lane2)
+     - 4.18 (0.597%, a top cell)
 
 Limits
 ------
@@ -81,25 +81,25 @@ The specification allows 3% per rail at 1.25 times full-load power, for both lev
      - result
    * - top at full load, VDD
      - at most 2.1%
-     - 1.300%
+     - 1.109%
      - met
    * - lane at full load, VDD
      - at most 0.3%
-     - 0.348%
-     - missed
+     - 0.177%
+     - met
    * - top at full load, VSS
      - at most 2.1%
-     - 1.131%
+     - 1.026%
      - met
    * - lane at full load, VSS
      - at most 0.3%
-     - 0.291%
+     - 0.174%
      - met
    * - combined at 1.25 times full load, VDD
      - at most 3%
-     - 1.780%
+     - 1.387%
      - met
    * - combined at 1.25 times full load, VSS
      - at most 3%
-     - 1.572%
+     - 1.282%
      - met

@@ -1,7 +1,7 @@
 Power report
 ============
 
-Written by scripts/power_report.py in the run reports-00726cb (``make reports``) from commit 00726cb.
+Written by scripts/power_report.py in the run reports-6059f78 (``make reports``) from commit 6059f78 with uncommitted changes.
 
 Each figure comes from the final routed netlists of both levels with their extracted parasitics, and the activity of a run of the top bench over its measuring window. Standard cells are at the typical corner (TT, 0.7 V, 25 C), which is also the corner of the sign-off power check.
 
@@ -10,7 +10,7 @@ SRAM power is an estimate. Each macro is taken at 3 mW (256x128 and 64x256) or 1
 Full load (``test=workload``)
 -----------------------------
 
-The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 13.92, 13.91, 13.89, 13.89 mW.
+The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 13.11, 13.09, 13.07, 13.08 mW.
 
 .. list-table::
    :header-rows: 1
@@ -22,28 +22,28 @@ The window is 6,941 ns long, and 100.0% of the pins take their activity from the
      - SRAMs (estimate)
      - total (estimate)
    * - one lane (u_lane0, the highest)
-     - 1.98
-     - 3.47
-     - 4.65
+     - 1.52
+     - 3.34
+     - 4.42
      - 3.82
-     - 13.92
+     - 13.11
    * - top's own logic
-     - 1.24
+     - 1.41
      - 1.33
-     - 2.89
+     - 2.75
      - 5.83
-     - 11.28
+     - 11.32
    * - whole chip
-     - 9.14
-     - 15.20
-     - 21.43
+     - 7.50
+     - 14.69
+     - 20.36
      - 21.12
-     - 66.89
+     - 63.67
 
 Quarter load (``test=quarter``)
 -------------------------------
 
-The window is 11,081 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 4.76, 4.76, 4.76, 4.76 mW.
+The window is 11,081 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 3.67, 3.67, 3.67, 3.67 mW.
 
 .. list-table::
    :header-rows: 1
@@ -55,23 +55,23 @@ The window is 11,081 ns long, and 100.0% of the pins take their activity from th
      - SRAMs (estimate)
      - total (estimate)
    * - one lane (u_lane0, the highest)
-     - 1.20
-     - 1.17
-     - 1.43
+     - 0.60
+     - 0.93
+     - 1.18
      - 0.96
-     - 4.76
+     - 3.67
    * - top's own logic
-     - 1.03
-     - 0.83
-     - 1.50
+     - 1.13
+     - 0.47
+     - 1.09
      - 1.46
-     - 4.83
+     - 4.15
    * - whole chip
-     - 5.85
-     - 5.49
-     - 7.21
+     - 3.53
+     - 4.20
+     - 5.79
      - 5.30
-     - 23.85
+     - 18.83
 
 Idle (``test=idle``)
 --------------------
@@ -87,24 +87,24 @@ The window is 4,000 ns long, and 100.0% of the pins take their activity from the
      - combinational
      - SRAMs (estimate)
      - total (estimate)
-   * - one lane (u_lane1, the highest)
+   * - one lane (u_lane2, the highest)
      - 0.04
      - 0.01
      - 0.01
      - 0.00
      - 0.05
    * - top's own logic
-     - 0.97
-     - 0.63
-     - 0.78
+     - 1.06
+     - 0.21
+     - 0.36
      - 0.00
-     - 2.38
+     - 1.63
    * - whole chip
-     - 1.12
-     - 0.66
-     - 0.80
+     - 1.21
+     - 0.23
+     - 0.38
      - 0.00
-     - 2.58
+     - 1.83
 
 Power targets
 -------------
@@ -120,15 +120,15 @@ Standard-cell power leaves the SRAMs out. These figures are those of the own che
      - result
    * - idle standard-cell power, share of full load
      - at most 15%
-     - 5.6% (2.58 of 45.77 mW)
+     - 4.3% (1.83 of 42.55 mW)
      - met
    * - quarter standard-cell power, share of full load
      - at most 40%
-     - 40.5% (18.55 of 45.77 mW)
-     - missed
+     - 31.8% (13.53 of 42.55 mW)
+     - met
    * - flops behind a clock gate
      - at least 92%
-     - 99.5% (33,418 of 33,589)
+     - 99.5% (33,426 of 33,597)
      - met
    * - SRAMs enabled in an idle cycle
      - none

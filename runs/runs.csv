@@ -64,3 +64,10 @@ lane_power_f8e3e7b_timing,sign-off,43.5,0.0,8.6,,,
 top_power_f8e3e7b_timing,sign-off,25.7,0.0,9.1,,,
 bench2-lane-mutants,mutants,,,,,,
 gatesim-armed,gatesim,,,,,,
+lane_clean_535060a,sign-off,34.0,0.0,8.2,,0,5454
+top_clean_535060a,sign-off,28.8,0.0,8.8,,0,3066
+lane_clean_6059f78,sign-off,34.0,0.0,8.2,,0,5454
+top_clean_6059f78,sign-off,28.8,0.0,8.8,,0,3066
+ci_6059f78,ci,,,,,,
+release-ice_lane,release,34.0,0.0,8.2,,0,5454
+release-caraway_ice,release,28.8,0.0,8.8,,0,3066

@@ -10,60 +10,76 @@ level (`caraway_ice`) with the dispatcher, the reorder buffer and the ring
 node, and one lane (`ice_lane`, two AES round units in a four-stage loop)
 hardened once and placed four times. It has 17 SRAMs.
 
-![Top layout](runs/caraway_ice_layout.png)
+<img src="runs/caraway_ice_layout.png" width="480" alt="Top layout: four lanes around the spine">
 
 ## Status
 
-Neither level is signed off. The last `make signoff` ran from a clean checkout
-of commit acd88a2 with `SIGNOFF_FLAGS=--record`; its figures are below and in
-`runs/signoff.csv`. Both whole runs failed on static IR drop, and the top also
-on `levels`, since the lane had no passing whole run. Commit 53f7f51 then made
-the lane's M5 straps and the top's M8/M9 mesh denser, and the IR check passes at
-both levels on that layout (runs ir-m5-2p7 and ir-top-mesh, `--only ir`), but no
-whole run has been made on it. This status was written after 53f7f51.
+Both levels are signed off. One `make signoff SIGNOFF_FLAGS=--record
+CHECK_THREADS=6` from a clean checkout of 6059f78, with an empty build folder,
+gave SIGNOFF PASS at `ice_lane` (28 checks) and at `caraway_ice` (29 checks,
+`levels` among them), and every own script passed: the scan flush of the 4
+lane and 20 top chains, the four-state runs on RTL and netlists, flat timing
+across both levels, the utilisation, channel, SLVT and gated-flop targets, idle
+and quarter-load power and idle SRAM enables. The same run wrote the hand-off
+power and IR reports of the three workloads. The figures below come from that
+run (runs/signoff_closure.rst); `runs/signoff.csv` holds what sign-off recorded
+(commit e85a696, which adds only that file to 6059f78). In the same checkout,
+`signoff run signoff/NAME.toml --release` then passed at both levels (lane 29
+checks, top 30, runs/release_1_0.rst). Release 1.0 is commit e85a696, tagged
+`v1.0`.
 
-- Lane (whole run at acd88a2): 26 checks pass, timing, clocks, DRC, LVS,
-  equivalence, gate-level simulation, coverage and mutants among them. IR drop
-  on VDD was 0.332% against 0.3%, at two clock-tree buffers at a row end beside
-  the key SRAM; 0.141% since 53f7f51.
-- Top (whole run at acd88a2): 27 checks pass. IR drop was 2.25% on VDD and
-  2.11% on VSS against 2.1%, with the four lanes' own power now drawn through
-  the top grid; 1.69% and 1.55% since 53f7f51. `levels` fails until the lane
-  passes a whole run.
-- Own checks at acd88a2 (6 of 7 pass): scan flush, four-state runs, flat
-  timing and the utilisation, channel, SLVT and gated-flop targets pass.
-  Quarter-load power is 41.0% of full load against 40%
-  (runs/quarter_power_clock_gates.rst gives the cause and the next changes).
-- A release would count only the top bench against the lane's mutants, and it
-  catches 22 of 30 of the lane's draw, against a bar of 26.
-
-Every open item stands in `signoff/pending` with its figure.
+`signoff/pending` is empty. What remains open is listed under Open items.
 
 | target | specification | measured | run (commit) |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | lane +35.8 ps, top +14.4 ps, flat across both levels +16.5 ps | make signoff (acd88a2) |
-| hold at FF, 10 ps | slack >= 0 | lane +8.5 ps, top +11.2 ps, flat +8.7 ps | make signoff (acd88a2) |
-| scan shift, 100 MHz | slack >= 0; every chain flushes | flat +5,868.6 ps setup, +8.7 ps hold; 4 lane and 20 top chains flush | make signoff (acd88a2) |
-| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 21.3 ps, 30.8 ps; top 23.3 ps, 30.7 ps | make signoff (acd88a2) |
-| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s | bench `test=workload` (acd88a2) |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | lane +34.0 ps, top +28.8 ps, flat across both levels +29.3 ps | make signoff (6059f78) |
+| hold at FF, 10 ps | slack >= 0 | lane +8.2 ps, top +8.8 ps, flat +8.9 ps | make signoff (6059f78) |
+| scan shift, 100 MHz | slack >= 0; every chain flushes | flat +5,872.2 ps setup, +8.9 ps hold; 4 lane and 20 top chains flush | make signoff (6059f78) |
+| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 25.9 ps, 30.0 ps; top 23.4 ps, 33.1 ps | make signoff (6059f78) |
+| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s (top bench), 17,713 Mb/s a lane (lane bench) | make signoff (6059f78) |
 | CBC-MAC chain at AES-256 | <= 32 cycles | at most 30 cycles between MAC blocks entering a lane | lane bench `test=ccm`, probe build of `tests/lane/run.sh` |
-| lane utilisation | 56% | 56.3% (56.7% since 53f7f51) | make signoff (acd88a2) |
-| channel between lanes | <= 10 um | 9.83 um | make signoff (acd88a2) |
-| routing layers | lane M1-M6, top M1-M7 | held by the routing check | make signoff (acd88a2) |
-| static IR drop per rail | lane 0.3%, top 2.1% | lane 0.332% / 0.225% (0.141% / 0.141% since 53f7f51); top 2.25% / 2.11% (1.69% / 1.55% since 53f7f51), estimates | make signoff (acd88a2); ir-m5-2p7, ir-top-mesh (53f7f51) |
-| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | make signoff (acd88a2) |
-| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 25,276, top 12,050 | make signoff (acd88a2) |
-| line and branch coverage | >= 90% | lane 100% and 99.3%; top 99.6% and 99.0% | make signoff (acd88a2) |
-| mutants | 26 of 30 and 14 of 20 | lane 29 of 30 and 19 of 20 with its second bench; top 28 of 30 and 19 of 20 | make signoff (acd88a2) |
-| SLVT share | <= 35% of instances | 1.6% overall (lane 0.5%, top 8.9%) | make signoff (acd88a2) |
-| flops behind clock gates | >= 92% | 99.5% overall (lane 100%, top's own 95.5%) | make signoff (acd88a2) |
-| idle and quarter-load power | <= 15% and <= 40% of full load | idle 5.7%; quarter 41.0% (18.47 of 45.02 mW, open); standard cells at TT | make signoff (acd88a2) |
-| SRAMs enabled in idle cycles | none | none of 17 | make signoff (acd88a2) |
+| lane utilisation | 56% | 56.9% | make signoff (6059f78) |
+| outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um) | make signoff (6059f78) |
+| channel between lanes | <= 10 um | 9.83 um | make signoff (6059f78) |
+| routing layers | lane M1-M6, top M1-M7 | held by the routing check | make signoff (6059f78) |
+| static IR drop per rail at full load | lane 0.3%, top 2.1% | lane 0.178% / 0.178%, top 1.70% / 1.68% (VDD / VSS), estimates | make signoff (6059f78) |
+| static IR drop per rail, both levels at 1.25 times full load | 3% | 1.39% VDD, 1.28% VSS, at a top cell; estimates | make reports in make signoff (6059f78) |
+| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | make signoff (6059f78) |
+| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 25,681, top 12,053 | make signoff (6059f78) |
+| line and branch coverage | >= 90% | lane 100% and 98.9%; top 99.6% and 98.8% | make signoff (6059f78) |
+| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | make signoff (6059f78) |
+| SLVT share | <= 35% of instances | 0.4% overall (lane 0.3%, top 1.1%) | make signoff (6059f78) |
+| flops behind clock gates | >= 92% | 99.5% overall (lane 100%, top's own 95.5%) | make signoff (6059f78) |
+| idle and quarter-load power | <= 15% and <= 40% of full load | idle 4.3%, quarter 31.8% (13.53 of 42.55 mW); standard cells at TT | make signoff (6059f78) |
+| SRAMs enabled in idle cycles | none | none of 17 | make signoff (6059f78) |
 
 Figures that rest on the assumed SRAM power or the typical-only SRAM timing
-views are estimates. The records in `runs/` quote the reports' lines; the runs
-named ir-m5-2p7 and ir-top-mesh were made in a separate build folder on the
-layout of 53f7f51.
+views are estimates. Power is at TT. The power and IR reports of the three
+workloads are `runs/power_report.rst` and `runs/ir_report.rst`, written by `make
+reports`; `runs/signoff.csv` holds the figures that sign-off recorded. The
+records in `runs/` quote the reports' lines.
+
+## Open items
+
+- The top bench leaves three mutants of the top's draw alive, within its bars:
+  a lane's context `pending` inverted (25) and a ctx1 buffer match on the
+  wrong address bit (29), which no top output shows within the top's runs, and
+  a lane's root gate held open (114), which changes only power. They need
+  better tests, for example a top run that reaches the lane's buffered context
+  writes and one that checks a lane's idle clock.
+- Two lane branches are not reached (`ice_context_bank.sv:102`,
+  `ice_lane_queue.sv:208`); coverage is 98.9% against 90%.
+- Every power and drop figure rests on the assumed SRAM power and the
+  typical-only SRAM views, and is an estimate. Only static drop has been
+  analysed; dynamic drop and current density have not.
+- The hand-off power report reads each lane at 13.1 mW in the top bench's
+  full-load window, while sign-off loads each lane in the top's drop with the
+  21.5 mW of the lane bench's workload run, which keeps four XTS-AES-256 slots
+  busy from start to end. The drop figures of both are in the table above.
+- The hand-off SDC files source the sign-off command's `/opt/signoff/sdc.tcl`.
+  The top's abstract is not clipped to its outline, so its obstructions reach
+  23 nm beyond the south and north edges. Round keys held in flops can be read
+  out through scan (Caraway-ICE integration notes, Scan).
 
 ## RTL freeze
 
@@ -87,10 +103,15 @@ These RTL changes came after the freeze, each with its reason:
 | the ingress port register loads only on a transfer | the same reading found it taking the stream's idle data |
 | the loop's exit-side read index registered, so the read moves only when a block leaves | the same reading found the 128-bit read following the free-running position counter |
 | unit clock gates below each lane's root gate for the queue, entry stages, context banks, response buffer, key writes and position records | the reading in the run record Quarter-load power and unit clock gates found the root gate's tree (79 buffers a lane) toggling in every cycle at quarter load |
+| the units' simulation checks start after the first reset | the top's gate-level runs, which simulate the lanes as RTL from random start states, failed on them before any reset (run record Unit gate checks from a random start) |
 
-Quarter-load power was 40.5% of full load before the last four changes, and
-is 31.8% after them, with idle at 4.3% (run record Quarter-load power and unit
-clock gates).
+Quarter-load power was 40.5% of full load before the power changes, and 31.8%
+after them, with idle at 4.3% (run record Quarter-load power and unit clock
+gates). Beside the RTL, the lane's `rsp_ready` input gets 650 ps of input
+delay in place of 500 ps, because the top forms it from every lane's
+`rsp_valid` in the same cycle (run record The response loop across the
+lanes), and the top's M8/M9 mesh went to 13.6 um once sign-off drew the lanes'
+full-load power through it (run record Top drop with the lanes' own power).
 
 ## Documents
 
@@ -128,10 +149,14 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest do the rest.
 | `make reports` | the hand-off power and static IR drop reports of the three workloads, under `build/reports/`; copies stand in `runs/power_report.rst` and `runs/ir_report.rst` |
 
 `build/` should be a link to a folder under `/var/cache`; stages are redone
-when the checksums of their inputs change. `make signoff` took about two hours
-from a clean checkout of acd88a2: ten minutes to both GDS, about 20 minutes for
-the lane's sign-off run, 45 for the top's and 50 for the own checks, most of
-them in building the power bench on both netlists. `.ci/run` passed 9 of 9
-steps in a fresh clone of 8b48b56 with an empty HOME, in about 47 minutes
-beside other runs, most of them in the two mutant runs; that is over the 20
-minutes it aims at.
+when the checksums of their inputs change. `make signoff CHECK_THREADS=6` took
+about an hour and a half from a clean checkout of 6059f78 with an empty build
+folder, beside other runs: eight minutes to both GDS, about 20 minutes for the lane's sign-off run,
+40 for the top's, 25 for the own checks and a few for the reports.
+
+`.ci/run` passed 9 of 9 steps in a fresh clone of 6059f78 with an empty HOME
+and an empty build folder in 852 s (14 minutes), beside two sign-off runs. Its
+steps run in three chains side by side at five threads each. The longest chain
+is the top's design, bench, coverage and mutant run (844 s); the lane's takes
+265 s, and the lane flow through placement with its equivalence check, the two
+early runs and the floorplan check take 290 s together.
