@@ -89,10 +89,14 @@ Top ports
      - out
      - ``ring_clk``
      - ring words to the next node
+   * - ``scan_mode``
+     - in
+     - static
+     - test session: low in functional use, high for a whole test session (Test access)
    * - ``scan_en``
      - in
      -
-     - scan shift enable; also the test enable of every clock gate
+     - scan shift enable once the block has opened for test; ignored while ``scan_mode`` is low
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out
      -
@@ -417,6 +421,56 @@ normally. Because the enables are cleared, the first record after a core reset
 is an error record until software writes its flow again, and every key slot
 must be loaded again.
 
+Test access
+-----------
+
+The block is full scan, with 20 chains (Caraway-ICE integration notes, Scan).
+It keeps everything that was loaded or processed before a test session away
+from ``scan_out`` by itself, so the chip only has to follow the sequence below.
+
+Entry:
+
+1. Hold ``rst_n`` and ``ring_rst_n`` as the chip likes, and raise
+   ``scan_mode``. It must stay high for the whole session.
+2. Run ``clk`` and ``ring_clk`` for at least 2,051 cycles each. During these
+   cycles the block flushes every chain from inside and overwrites the lane
+   SRAMs. ``scan_en`` and ``scan_in`` are ignored and ``scan_out`` is 0.
+3. From then on ``scan_en``, ``scan_in`` and ``scan_out`` work as in any
+   full-scan design, on both clocks.
+
+While ``scan_mode`` is high every SRAM is disabled and reads as 0, so capture
+cycles see SRAM read data as 0 and no pattern can read or write an SRAM.
+
+Exit:
+
+1. Assert ``rst_n`` and ``ring_rst_n``.
+2. Lower ``scan_mode`` and run both clocks for at least eight cycles with the
+   resets still asserted, then release the resets as at power-up.
+3. Load every key slot and write every flow again. The key SRAMs and context
+   SRAMs were overwritten on entry.
+
+.. list-table:: Hazards
+   :header-rows: 1
+
+   * - event
+     - result
+   * - a reset during entry
+     - the flush goes on; the reset has no effect on the entry count
+   * - ``scan_en`` high or a capture cycle during entry
+     - ignored until the 2,051 cycles have passed
+   * - a shift before both domains have finished entry
+     - ``scan_out`` of the unfinished domain stays 0 and its chains go on
+       flushing
+   * - ``scan_mode`` lowered and raised again
+     - a new entry with a new flush; the exit reset of the first session runs
+       if the clocks ran for eight cycles with ``scan_mode`` low
+   * - leaving without the chip's resets
+     - the block's own exit reset runs, unless a shift has loaded the scan
+       guard's flops, so the chip's resets are required
+   * - a key load on the ring during a session
+     - the key is held in flops and can be shifted out, and it never reaches
+       an SRAM; the chip must not load keys while ``scan_mode`` is high
+
 Lane ports
 ----------
 
@@ -453,9 +507,9 @@ the spine. Every input and output is registered inside the lane.
    * - ``rsp_rob[8:0]``, ``rsp_data[127:0]``
      - out
      - reorder index, block
-   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - in, in, out
-     - scan
+   * - ``scan_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, in, out
+     - test session and scan, as at the top; the lane has its own scan guard
 
 .. list-table:: Lane ops
    :header-rows: 1

@@ -147,8 +147,9 @@ lane pins                                         count  place on the 150 um edg
 request group, 151 bits and its valid and ready   153    west end, x = 4.0 to 55.2 um
 response group, 137 bits and its valid and ready  139    east end, x = 99.5 to 146.0 um
 ``clk``, ``rst_n``, ``clk_en``, ``busy``          4      middle, ``clk`` at x = 75.0 um
-``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``  9      middle, x = 71.3 to 73.8 um
-total                                             305    87.8 um of pitch, stepped over the M5
+``scan_en``, ``scan_mode``, ``scan_in[3:0]``,     10     middle, west of ``clk``
+``scan_out[3:0]``
+total                                             306    88.1 um of pitch, stepped over the M5
                                                          straps
 ================================================  =====  ==============================
 
@@ -162,8 +163,9 @@ output stream (140 outputs, ``m_axis_tready``)        141    east, within the sp
 register ring                                         66     south, beside the channel between
                                                              lanes 2 and 3
 ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``      4      south, in that channel
-``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``    41     south
-south total                                           111    on M7 at 0.512 um, in groups from
+``scan_en``, ``scan_mode``, ``scan_in[19:0]``,        42     south
+``scan_out[19:0]``
+south total                                           112    on M7 at 0.512 um, in groups from
                                                              x = 65.5 to 238.0 um
 ====================================================  =====  ====================================
 
@@ -337,9 +339,11 @@ Clock gates
 * Inside both levels, synthesis infers the gates of pipeline stages and of
   registers with enables, below the unit gates. The loop registers load only
   with a valid block, so that their gates close between blocks.
-* Every gate's test enable is ``scan_en``.
+* Every gate's test enable is the shift enable of its domain's scan guard,
+  which follows ``scan_en`` once the guard has opened (Test access and key
+  material).
 * The SRAM clock pins hang on the register tree, not on a tree of their own.
-  SRAM chip enables are forced low while ``scan_en`` is high.
+  SRAM chip enables are forced low while ``scan_mode`` is high.
 
 Scan
 ~~~~
@@ -355,6 +359,106 @@ lane ``n``  4       ``clk``       4n + c for chain c, so 0 to 15
 top         3       ``clk``       16 to 18
 top         1       ``ring_clk``  19
 ==========  ======  ============  =======================================
+
+Test access and key material
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A shift reads every flop, and most of the block's flops hold key material or
+state derived from it: round key 0 of every key slot, the round state of both
+round units, CBC-MAC chaining values, tweaks, the ring node's ``KEY_DATA`` and
+commit key, and the core's copy of a key in transit. After one round the round
+state gives the key away to anyone who chose the data. A capture cycle can also
+move an SRAM word into flops. The block must therefore keep everything that was
+loaded or processed before a test session away from ``scan_out`` by itself,
+while every flop stays on a chain.
+
+We add one input, ``scan_mode``, on both levels. It is low in functional use
+and is held high for the whole of a test session. Each clock domain has a scan
+guard (``ice_scan_guard``): one in each lane on ``clk``, and two in the top, on
+``clk`` and on ``ring_clk``. A guard holds a two-flop synchronizer of
+``scan_mode``, a 12-bit entry count and an exit count.
+
+* While the synchronized ``scan_mode`` is low the entry count is held at 0 and
+  the guard is closed. ``scan_en`` and ``scan_in`` are ignored, every scan
+  flop takes its functional input, and ``scan_out`` is held at 0.
+* When ``scan_mode`` rises the guard flushes. The shift enable of every scan
+  flop and the test enable of every clock gate in its domain are forced high,
+  and every chain input of the domain is forced to 0, for 2,048 cycles. The
+  longest chain has 1,875 flops, so every flop is overwritten with a value
+  that depends only on its place in its chain. ``scan_out`` stays at 0.
+* In the last 64 cycles of the flush, when every chain has been overwritten,
+  the lane's guard writes all 64 words of the key SRAM and both context SRAMs.
+  The address is the low six bits of the entry count, and the write data is
+  whatever the flushed flops drive, so no round key 1 to 14, tweak or
+  chaining value survives in the lane. The top's SRAMs (reorder buffer and
+  flow table) hold no key.
+* At 2,048 the guard opens: the shift enable follows ``scan_en``, chain inputs
+  follow ``scan_in``, and ``scan_out`` shows the chain ends. From here the
+  block is an ordinary full-scan design.
+* While the ``scan_mode`` pin is high, every SRAM's chip enable is forced low
+  (except for the scrub writes) and its read data is forced to 0 before any
+  logic. Both are formed from the pin itself, not from a flop, because every
+  flop, the guard's own included, can be loaded by a shift once the guard is
+  open.
+* When the synchronized ``scan_mode`` falls, the guard resets its domain for
+  eight cycles through the domain's existing reset (the lane's reset register,
+  the top's core and ring resets), and the entry count returns to 0.
+
+The guard's own flops are on chains too. Their shift enable is ``scan_mode``
+and ``scan_en`` while the guard is open, and low while it flushes, so the
+count cannot be shifted while it runs. During the flush a chain that passes
+through guard flops carries their count bits instead of zeros, which depend
+only on the cycle since entry. A shift that loads a guard flop after the guard
+has opened can only close it again, which starts a new flush.
+
+The exit reset rests on the guard's flops, which a shift can load, so a test
+program can leave the block without its exit reset. The chip must therefore
+assert ``rst_n`` and ``ring_rst_n`` after every test session, as at power-up.
+Nothing that was loaded before the session survives it in any case: the flops
+were flushed and the lane SRAMs scrubbed on entry. A key that arrives over the
+ring during a session is held in flops and can be shifted out, so the chip must
+not load keys while ``scan_mode`` is high.
+
+In ``func``, ``scan_mode`` is held at 0 by case analysis, which leaves the
+functional paths as before except for one AND gate on each SRAM read bit and a
+multiplexer on each SRAM address bit. In ``shift`` it is held at 1, and
+``scan_en`` at 1. The guard's count paths run on the ungated clock at the
+functional rate in both modes.
+
+We compared three schemes for a lane (7,499 flops, three 64x256 SRAMs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheme
+     - added cells in a lane, estimate
+     - timing
+     - test effort
+   * - flush through the chains on entry, SRAM read masking and scrub (chosen)
+     - about 900: the guard (about 20 flops and 60 gates), 768 AND gates on
+       the read data, 18 address multiplexers and a few gates on the chain
+       ends and the SRAM enables
+     - one gate on the SRAM read and address paths, none on any flop input
+     - 2,051 cycles of ``clk`` and of ``ring_clk`` once after ``scan_mode``
+       rises; SRAM read paths are tested only with zero data
+   * - clear the key-dependent flops on entry, with the same SRAM masking
+     - about 7,500 more: a clear gate on the input of every flop that holds or
+       follows key material or data, which in practice is every datapath and
+       control flop, since record lengths and flow numbers are data too
+     - one gate on almost every flop input, the round loop's included
+     - a few cycles; the classification must be redone for every new flop, and
+       a flop left out leaks
+   * - keep key flops off the chains
+     - none
+     - none
+     - about 4,000 flops a lane untested, which breaks full scan
+       (Caraway-ICE requirements, Deliverables)
+
+The flush uses the scan multiplexers that are already in every flop, so it adds
+cells only at the chain ends and the SRAMs, and it covers every flop without
+a list of which ones hold secrets. Its cost is the entry time, 20.5 us at the
+100 MHz scan clock once per session, and the SRAM read data that capture cycles
+see as 0.
 
 Resets
 ~~~~~~
