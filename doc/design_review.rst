@@ -22,7 +22,9 @@ review of the implementation after RTL freeze: the unused ``rsp_tag``, then
 four from a reviewer who had no part in the design and was given the
 requirements and the plan, on the changes after the freeze (unit clock gates,
 the ``rsp_ready`` budget, the removed ``rsp_tag`` and the 13.6 um mesh). Where a finding or a figure in it
-did not hold, the row says why.
+did not hold, the row says why. The last eleven rows are the review of the scan
+guard for release 1.1, before any RTL, by a reviewer who had no part in it and
+was given only the requirements, the plan and the interface.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +366,85 @@ did not hold, the row says why.
        data 1 or its halo and 18 request pins over data 0 or its halo, counted
        from the lane abstract and the top's layout.
      - document, and the top route with no violation
+   * - The guard's own flops sit on chains and shift once it is open. Within
+       about 20 shifts a 0 reaches its synchronizer or count, the guard closes,
+       forces a new flush and holds ``scan_out`` at 0, so no pattern can be
+       loaded or unloaded and the flush check fails on every chain.
+     - serious
+     - The synchronizer stages, the open flag and the top's flushed flags are
+       kept off the chains (30 flops), and the guard ignores its entry count
+       once open. The plan states the exception to full scan.
+     - the scan flush check on both netlists with the entry sequence
+   * - During the flush every output flop passes on the flops ahead of it, so
+       ``ring_out_data`` shows ``KEY_DATA`` and the lane's ``rsp_data`` shows
+       round key 0, while only ``scan_out`` is gated.
+     - serious
+     - The stitcher puts every flop that drives an output port at the head of
+       its chain, so an output shows only forced zeros and values that outputs
+       already showed. The interface tells the chip to ignore outputs during a
+       session.
+     - the netlist comparison records every output port during entry as well as
+       ``scan_out``
+   * - The SRAM masks came from the pin. A low pulse on ``scan_mode`` just
+       before a capture edge, which the synchronizer misses, lifts them, and
+       the read port still holds an old word.
+     - serious
+     - Masks and enable overrides come from the guard's synchronized state and
+       hold until the exit reset ends. The scrub ends with a read of a
+       scrubbed word.
+     - netlist case with a short low pulse on ``scan_mode`` before a capture
+       that reads the key SRAM
+   * - With ``ring_clk`` stopped, the ``clk`` domain opens while the ring node
+       still holds ``KEY_DATA``, and a capture through the ring crossing loads
+       the key into core flops.
+     - serious
+     - At the top each guard opens only after the other domain's guard has
+       finished its flush, through a synchronizer.
+     - netlist case with ``ring_clk`` stopped during entry
+   * - Only the address and chip enable were forced in the scrub; the write
+       enable comes from flushed registers, so the scrub could write nothing,
+       and no check reads the SRAMs afterwards.
+     - moderate
+     - The scrub forces chip enable and write enable, and covers the top's
+       SRAMs too.
+     - bench case on RTL that reads every word of every SRAM after entry
+   * - A sub-cycle pulse on ``scan_mode`` in functional use zeroes SRAM reads
+       for one edge (fault injection on the last round keys), or resets one
+       lane mid-traffic.
+     - moderate
+     - Nothing but the synchronizer reads the pin. A pulse that a guard sees is
+       a full entry with flush, scrub and reset, and the interface says so.
+     - bench case with a pulse in functional use
+   * - The guard's outputs would be timed at 1 GHz in ``func`` into 8,000 shift
+       enables, and entry could run at any clock rate while the flush and
+       scrub are timed only at 100 MHz.
+     - moderate
+     - Case analysis holds the guard's outputs at their closed values in
+       ``func`` and open values in ``shift``, with an assertion in every guard.
+       Entry runs at the scan clock.
+     - the guard's assertion in every bench run
+   * - The exit count had no defined state at power-up, which leaves the
+       domain reset unknown in the four-state runs.
+     - minor
+     - The exit count is cleared by the chip's synchronized reset.
+     - four-state runs
+   * - Eight exit cycles are 8 ns at 1 GHz, below the 20 ns reset minimum, and
+       the re-entry row ignored the synchronizer delay.
+     - minor
+     - 32 cycles, three after the synchronizer sees the low; the interface
+       asks for 40 cycles with the resets asserted.
+     - document, bench case of the exit reset
+   * - Interface statements that the first draft made untrue (no pattern
+       reads an SRAM, nothing survives) and missing obligations (glitch-free
+       ``scan_mode``, ignoring outputs, entry clock rate, the lane on its own).
+     - minor
+     - Interface, Test access, rewritten with the fixes above.
+     - document
+   * - Numbers: the chain bound is the start of the scrub, not 2,048; the
+       cell estimate left out the enable forcing and the top's 352 read gates;
+       the utilisation effect was not stated.
+     - minor
+     - The plan gives the scrub start as the bound, the corrected estimate and
+       the utilisation. The scan flush check fails on a chain longer than the
+       flush before the scrub.
+     - scan flush check

@@ -103,7 +103,8 @@ Top ports
      - scan chains; 0 to 15 are lane ``n`` chain ``c`` at ``4n+c``, 16 to 19 the top's own
 
 Every port is registered on the block side: an input goes to a flop before any
-logic, and an output comes from a flop.
+logic, and an output comes from a flop. ``scan_en``, ``scan_in`` and ``scan_out``
+are the exception, since they pass the scan guard's gates.
 
 Records
 -------
@@ -412,6 +413,9 @@ the clearing of the other domain's half of the ring handshake.
        the handshake
      - all core state; a request that the core has started is finished
 
+While ``scan_mode`` is high the resets have no effect on the entry flush, and
+the exit reset of a test session acts as both resets (Test access).
+
 While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low and the
 ring node refuses writes. While the ring is in reset ``ring_out_valid`` is low and
 arriving words are dropped. The core is in reset from the third ``clk`` edge
@@ -427,27 +431,32 @@ Test access
 The block is full scan, with 20 chains (Caraway-ICE integration notes, Scan).
 It keeps everything that was loaded or processed before a test session away
 from ``scan_out`` by itself, so the chip only has to follow the sequence below.
+``scan_mode`` must be glitch-free and static in functional use.
 
 Entry:
 
-1. Hold ``rst_n`` and ``ring_rst_n`` as the chip likes, and raise
-   ``scan_mode``. It must stay high for the whole session.
-2. Run ``clk`` and ``ring_clk`` for at least 2,051 cycles each. During these
-   cycles the block flushes every chain from inside and overwrites the lane
-   SRAMs. ``scan_en`` and ``scan_in`` are ignored and ``scan_out`` is 0.
+1. Switch ``clk`` and ``ring_clk`` to the scan clock (at most 100 MHz) and
+   raise ``scan_mode``. It must stay high for the whole session.
+2. Run both clocks for at least 2,051 cycles each. The block flushes every
+   chain from inside and overwrites every SRAM. ``scan_en`` and ``scan_in`` are
+   ignored, ``scan_out`` is 0, and the other outputs toggle and must be
+   ignored. A domain opens only once both domains have finished, so the
+   top's chains stay closed while either clock is stopped.
 3. From then on ``scan_en``, ``scan_in`` and ``scan_out`` work as in any
-   full-scan design, on both clocks.
-
-While ``scan_mode`` is high every SRAM is disabled and reads as 0, so capture
-cycles see SRAM read data as 0 and no pattern can read or write an SRAM.
+   full-scan design, on both clocks. Every SRAM is disabled and reads as 0,
+   so capture cycles see SRAM read data as 0.
 
 Exit:
 
 1. Assert ``rst_n`` and ``ring_rst_n``.
-2. Lower ``scan_mode`` and run both clocks for at least eight cycles with the
-   resets still asserted, then release the resets as at power-up.
-3. Load every key slot and write every flow again. The key SRAMs and context
-   SRAMs were overwritten on entry.
+2. Lower ``scan_mode`` and run both clocks for at least 40 cycles with the
+   resets still asserted. The block resets each domain for 32 cycles, three
+   cycles after ``scan_mode`` falls.
+3. Release the resets as at power-up, and load every key slot and write every
+   flow again, since every SRAM was overwritten on entry.
+
+A lane used on its own follows the same steps with its one clock. Its
+``scan_out`` opens 2,051 cycles after ``scan_mode`` rises.
 
 .. list-table:: Hazards
    :header-rows: 1
@@ -455,18 +464,23 @@ Exit:
    * - event
      - result
    * - a reset during entry
-     - the flush goes on; the reset has no effect on the entry count
+     - the flush and scrub go on; resets have no effect on the guard
    * - ``scan_en`` high or a capture cycle during entry
-     - ignored until the 2,051 cycles have passed
-   * - a shift before both domains have finished entry
-     - ``scan_out`` of the unfinished domain stays 0 and its chains go on
-       flushing
+     - ignored until the domain has opened
+   * - one clock stopped or slow during entry
+     - no domain of the top opens until both have finished; the lane opens on
+       its own count
    * - ``scan_mode`` lowered and raised again
-     - a new entry with a new flush; the exit reset of the first session runs
-       if the clocks ran for eight cycles with ``scan_mode`` low
+     - the exit reset runs if the synchronizer saw the low, then a new entry
+       with a new flush and scrub; a low that it missed has no effect
+   * - a pulse on ``scan_mode`` in functional use
+     - a pulse that a guard's synchronizer sees is an entry: that domain
+       flushes, scrubs its SRAMs and resets, so its keys are lost and the chip
+       must reset the block; a shorter pulse has no effect
    * - leaving without the chip's resets
-     - the block's own exit reset runs, unless a shift has loaded the scan
-       guard's flops, so the chip's resets are required
+     - the guard's own exit reset runs; nothing from before the session
+       remains, but the chip's resets are still required for the ring
+       handshake across the domains
    * - a key load on the ring during a session
      - the key is held in flops and can be shifted out, and it never reaches
        an SRAM; the chip must not load keys while ``scan_mode`` is high

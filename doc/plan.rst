@@ -369,61 +369,70 @@ round units, CBC-MAC chaining values, tweaks, the ring node's ``KEY_DATA`` and
 commit key, and the core's copy of a key in transit. After one round the round
 state gives the key away to anyone who chose the data. A capture cycle can also
 move an SRAM word into flops. The block must therefore keep everything that was
-loaded or processed before a test session away from ``scan_out`` by itself,
-while every flop stays on a chain.
+loaded or processed before a test session away from ``scan_out`` by itself.
 
 We add one input, ``scan_mode``, on both levels. It is low in functional use
 and is held high for the whole of a test session. Each clock domain has a scan
 guard (``ice_scan_guard``): one in each lane on ``clk``, and two in the top, on
-``clk`` and on ``ring_clk``. A guard holds a two-flop synchronizer of
-``scan_mode``, a 12-bit entry count and an exit count.
+``clk`` and on ``ring_clk``. Nothing but the guard's synchronizer reads the
+pin, so a pulse that the synchronizer misses has no effect at all.
 
-* While the synchronized ``scan_mode`` is low the entry count is held at 0 and
-  the guard is closed. ``scan_en`` and ``scan_in`` are ignored, every scan
-  flop takes its functional input, and ``scan_out`` is held at 0.
-* When ``scan_mode`` rises the guard flushes. The shift enable of every scan
-  flop and the test enable of every clock gate in its domain are forced high,
-  and every chain input of the domain is forced to 0, for 2,048 cycles. The
-  longest chain has 1,875 flops, so every flop is overwritten with a value
-  that depends only on its place in its chain. ``scan_out`` stays at 0.
-* In the last 64 cycles of the flush, when every chain has been overwritten,
-  the lane's guard writes all 64 words of the key SRAM and both context SRAMs.
-  The address is the low six bits of the entry count, and the write data is
-  whatever the flushed flops drive, so no round key 1 to 14, tweak or
-  chaining value survives in the lane. The top's SRAMs (reorder buffer and
-  flow table) hold no key.
-* At 2,048 the guard opens: the shift enable follows ``scan_en``, chain inputs
-  follow ``scan_in``, and ``scan_out`` shows the chain ends. From here the
-  block is an ordinary full-scan design.
-* While the ``scan_mode`` pin is high, every SRAM's chip enable is forced low
-  (except for the scrub writes) and its read data is forced to 0 before any
-  logic. Both are formed from the pin itself, not from a flop, because every
-  flop, the guard's own included, can be loaded by a shift once the guard is
-  open.
-* When the synchronized ``scan_mode`` falls, the guard resets its domain for
-  eight cycles through the domain's existing reset (the lane's reset register,
-  the top's core and ring resets), and the entry count returns to 0.
+* While the synchronized ``scan_mode`` is low the guard is closed.
+  ``scan_en`` and ``scan_in`` are ignored, every scan flop takes its
+  functional input, and ``scan_out`` is held at 0.
+* Once the synchronizer has seen ``scan_mode`` high the guard flushes. The
+  shift enable of every scan flop and the test enable of every clock gate in
+  its domain are forced high, and every chain input of the domain is forced
+  to 0, while a 12-bit entry count runs to 2,048. The longest chain has 1,875
+  flops, so every flop is overwritten with a value that depends only on its
+  place in its chain and on the count.
+* In the last cycles of the count, when every chain has been overwritten,
+  the guard scrubs its domain's SRAMs: it forces the chip enable and write
+  enable of each SRAM and steps the address through every word (64 cycles
+  for the lane's key and context SRAMs, 256 for the top's reorder and flow
+  table SRAMs), then reads one scrubbed word so that the read port no longer
+  holds an old one. The write data is whatever the flushed flops drive. No
+  round key, tweak, chaining value, block or tag survives in any SRAM.
+* The guard opens when its count has reached 2,048 and, at the top, when the
+  other domain's guard has reported the same through a synchronizer. The
+  shift enable then follows ``scan_en``, chain inputs follow ``scan_in``, and
+  ``scan_out`` shows the chain ends. From here the block is an ordinary
+  full-scan design.
+* From the synchronizer's first high until the exit reset has ended, every
+  SRAM's chip enable is forced low (apart from the scrub) and its read data
+  is forced to 0 before any logic.
+* When the synchronizer sees ``scan_mode`` low, the guard closes and resets
+  its domain for 32 cycles through the domain's existing reset (the lane's
+  reset register, the top's core and ring resets), which is at least 20 ns at
+  every clock rate the block takes.
 
-The guard's own flops are on chains too. Their shift enable is ``scan_mode``
-and ``scan_en`` while the guard is open, and low while it flushes, so the
-count cannot be shifted while it runs. During the flush a chain that passes
-through guard flops carries their count bits instead of zeros, which depend
-only on the cycle since entry. A shift that loads a guard flop after the guard
-has opened can only close it again, which starts a new flush.
+The flops that decide whether the chains may shift cannot also be loaded by
+that shift, or the first shift after opening would close the guard again.
+Each guard therefore keeps its state in a few flops that are not on a chain:
+the three synchronizer stages of ``scan_mode``, the open flag, and at the top
+the flushed flag and the two-stage synchronizer of the other domain's flushed
+flag. These 30 flops (4 a lane, 7 for each top guard) are the only flops of the
+block off the chains, and the entry and exit sequence tests them. The entry and
+exit counts are on chains, but the guard ignores the entry count once it is
+open, so a shift into it changes nothing.
 
-The exit reset rests on the guard's flops, which a shift can load, so a test
-program can leave the block without its exit reset. The chip must therefore
-assert ``rst_n`` and ``ring_rst_n`` after every test session, as at power-up.
-Nothing that was loaded before the session survives it in any case: the flops
-were flushed and the lane SRAMs scrubbed on entry. A key that arrives over the
-ring during a session is held in flops and can be shifted out, so the chip must
-not load keys while ``scan_mode`` is high.
+The output ports are driven by flops that are on chains, so during the flush
+each output would pass on the flops ahead of it. The stitcher therefore puts
+every flop that drives an output port at the head of its chain. During the
+flush an output port then shows only forced zeros and the values that other
+output ports already showed before the session. The chip must still ignore the
+block's outputs during a session, because ``ring_out_valid`` and
+``m_axis_tvalid`` toggle while the chains move.
 
-In ``func``, ``scan_mode`` is held at 0 by case analysis, which leaves the
-functional paths as before except for one AND gate on each SRAM read bit and a
-multiplexer on each SRAM address bit. In ``shift`` it is held at 1, and
-``scan_en`` at 1. The guard's count paths run on the ungated clock at the
-functional rate in both modes.
+In ``func``, ``scan_mode`` is held at 0 by case analysis, and so are the
+guard's outputs (shift enable, test enable, chain inputs, ``scan_out`` gates,
+SRAM masks and scrub controls), at their pins, because they come from the
+guard's flops, which stay at their closed values while ``scan_mode`` is low.
+A testbench assertion in every guard checks that. In ``shift`` the guard's
+outputs are held at their open values. The functional paths gain one AND gate
+on each SRAM read bit and a multiplexer on each SRAM address, chip enable and
+write enable. The flush and the scrub are timed as part of ``shift``, so entry
+must run at the 100 MHz scan clock, as the shift does.
 
 We compared three schemes for a lane (7,499 flops, three 64x256 SRAMs).
 
@@ -435,13 +444,17 @@ We compared three schemes for a lane (7,499 flops, three 64x256 SRAMs).
      - timing
      - test effort
    * - flush through the chains on entry, SRAM read masking and scrub (chosen)
-     - about 900: the guard (about 20 flops and 60 gates), 768 AND gates on
-       the read data, 18 address multiplexers and a few gates on the chain
-       ends and the SRAM enables
-     - one gate on the SRAM read and address paths, none on any flop input
+     - about 900: the guard (about 30 flops and 80 gates), 768 AND gates on
+       the read data, about 30 multiplexers on the SRAM address and enables,
+       and a few gates on the chain ends; at the top about 450, mostly the
+       352 AND gates on the read data of its five SRAMs
+     - one gate on each SRAM read bit, address and enable, none on any other
+       flop input
      - 2,051 cycles of ``clk`` and of ``ring_clk`` once after ``scan_mode``
-       rises; SRAM read paths are tested only with zero data
-   * - clear the key-dependent flops on entry, with the same SRAM masking
+       rises; capture cycles see SRAM read data as 0; 30 guard flops are off
+       the chains and are tested by the entry and exit sequence
+   * - clear the key-dependent flops on entry, with the same SRAM masking and
+       scrub
      - about 7,500 more: a clear gate on the input of every flop that holds or
        follows key material or data, which in practice is every datapath and
        control flop, since record lengths and flow numbers are data too
@@ -452,13 +465,14 @@ We compared three schemes for a lane (7,499 flops, three 64x256 SRAMs).
      - none
      - none
      - about 4,000 flops a lane untested, which breaks full scan
-       (Caraway-ICE requirements, Deliverables)
 
 The flush uses the scan multiplexers that are already in every flop, so it adds
-cells only at the chain ends and the SRAMs, and it covers every flop without
-a list of which ones hold secrets. Its cost is the entry time, 20.5 us at the
-100 MHz scan clock once per session, and the SRAM read data that capture cycles
-see as 0.
+cells only at the guard, the chain ends and the SRAMs, and it covers every flop
+without a list of which ones hold secrets. Its cost is the entry time, 20.5 us
+at the 100 MHz scan clock once per session, the SRAM read data that capture
+cycles see as 0, and the 30 flops off the chains. The cells add about 85 um2 to
+the lane, which takes its utilisation from 56.9% to about 57.8% in the same
+outline.
 
 Resets
 ~~~~~~
