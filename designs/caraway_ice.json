@@ -5,6 +5,7 @@
     "rtl/ice_lane_pkg.sv",
     "rtl/ice_sync.sv",
     "rtl/ice_clock_gate.sv",
+    "rtl/ice_scan_guard.sv",
     "rtl/ice_sram_64x256.sv",
     "rtl/ice_sram_256x128.sv",
     "rtl/ice_sram_256x32.sv",

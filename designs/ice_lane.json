@@ -4,6 +4,7 @@
     "rtl/ice_pkg.sv",
     "rtl/ice_lane_pkg.sv",
     "rtl/ice_clock_gate.sv",
+    "rtl/ice_scan_guard.sv",
     "rtl/ice_sram_64x256.sv",
     "rtl/ice_round.sv",
     "rtl/ice_key_store.sv",

@@ -25,6 +25,7 @@ module caraway_ice
   output logic ring_out_valid,
   output logic [31:0] ring_out_data,
 
+  input  logic scan_mode,
   input  logic scan_en,
   input  logic [19:0] scan_in,
   output logic [19:0] scan_out
@@ -65,13 +66,78 @@ module caraway_ice
     .sync_out(ring_run_core)
   );
 
-  assign core_reset = ~core_run;
-  assign ring_reset = ~ring_run;
-  assign core_reset_ring = ~core_run_ring;
-  assign ring_reset_core = ~ring_run_core;
+  // SCAN GUARDS
+  // One guard a clock domain. Each opens only once the other has flushed, and its exit
+  // reset acts as both resets in its domain. The lanes have guards of their own.
+  logic core_shift_enable;
+  logic core_exit_reset;
+  logic ring_exit_reset;
+  logic core_flushed;
+  logic ring_flushed;
+  sram_guard_t sram_guard;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic ring_shift_enable;
+  logic [2:0] core_chain_in;
+  logic ring_chain_in;
+  logic ring_sram_block;
+  logic ring_scrub_enable;
+  logic ring_scrub_write;
+  logic [7:0] ring_scrub_address;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  ice_scan_guard #(
+    .WORDS(FLOWS),
+    .CHAINS(3),
+    .INTERLOCK(1'b1)
+  ) u_core_guard (
+    .clk(clk),
+    .chip_reset(~core_run),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in[18:16]),
+    .scan_out(scan_out[18:16]),
+    .shift_enable(core_shift_enable),
+    .chain_in(core_chain_in),
+    .sram_block(sram_guard.block),
+    .scrub_enable(sram_guard.scrub_enable),
+    .scrub_write(sram_guard.scrub_write),
+    .scrub_address(sram_guard.scrub_address),
+    .exit_reset(core_exit_reset),
+    .flushed(core_flushed),
+    .other_flushed(ring_flushed)
+  );
+
+  // The ring domain has no SRAM. It counts as the core does, so that both finish together.
+  ice_scan_guard #(
+    .WORDS(FLOWS),
+    .CHAINS(1),
+    .SRAMS(1'b0),
+    .INTERLOCK(1'b1)
+  ) u_ring_guard (
+    .clk(ring_clk),
+    .chip_reset(~ring_run),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in[19]),
+    .scan_out(scan_out[19]),
+    .shift_enable(ring_shift_enable),
+    .chain_in(ring_chain_in),
+    .sram_block(ring_sram_block),
+    .scrub_enable(ring_scrub_enable),
+    .scrub_write(ring_scrub_write),
+    .scrub_address(ring_scrub_address),
+    .exit_reset(ring_exit_reset),
+    .flushed(ring_flushed),
+    .other_flushed(core_flushed)
+  );
+
+  assign core_reset = ~core_run | core_exit_reset;
+  assign ring_reset = ~ring_run | ring_exit_reset;
+  assign core_reset_ring = ~core_run_ring | ring_exit_reset;
+  assign ring_reset_core = ~ring_run_core | core_exit_reset;
 
   always_ff @(posedge clk)
-    lane_rst_n <= core_run;
+    lane_rst_n <= ~core_reset;
 
   // INGRESS
   logic head_valid;
@@ -124,7 +190,8 @@ module caraway_ice
   ice_flow_table u_flow_table (
     .clk(clk),
     .reset(core_reset),
-    .scan_en(scan_en),
+    .test_enable(core_shift_enable),
+    .sram_guard(sram_guard),
     .head_valid(head_valid),
     .head_id(head_id),
     .head_last(head_last),
@@ -214,7 +281,7 @@ module caraway_ice
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req(req),
-    .scan_en(scan_en)
+    .test_enable(core_shift_enable)
   );
 
   // LANES
@@ -240,6 +307,7 @@ module caraway_ice
     .rsp_ready(rsp_ready[0]),
     .rsp_rob(rsp_rob[0]),
     .rsp_data(rsp_data[0]),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
     .scan_out(scan_out[3:0])
@@ -262,6 +330,7 @@ module caraway_ice
     .rsp_ready(rsp_ready[1]),
     .rsp_rob(rsp_rob[1]),
     .rsp_data(rsp_data[1]),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4])
@@ -284,6 +353,7 @@ module caraway_ice
     .rsp_ready(rsp_ready[2]),
     .rsp_rob(rsp_rob[2]),
     .rsp_data(rsp_data[2]),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8])
@@ -306,13 +376,11 @@ module caraway_ice
     .rsp_ready(rsp_ready[3]),
     .rsp_rob(rsp_rob[3]),
     .rsp_data(rsp_data[3]),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12])
   );
-
-  // The top's own chains are stitched after placement.
-  assign scan_out[19:16] = 4'b0;
 
   // REORDER BUFFER
   logic head_done;
@@ -325,7 +393,8 @@ module caraway_ice
   ice_rob u_rob (
     .clk(clk),
     .reset(core_reset),
-    .scan_en(scan_en),
+    .test_enable(core_shift_enable),
+    .sram_guard(sram_guard),
     .alloc(alloc),
     .alloc_two(alloc_two),
     .alloc_info_first(alloc_info_first),

@@ -1,10 +1,12 @@
 // Per-slot context of a lane, with MAC and counter in ctx0 and the XTS tweak or CCM S0 in ctx1.
 module ice_context
+  import ice_pkg::*;
   import ice_lane_pkg::*;
 (
   input  logic clk,
   input  logic reset,
-  input  logic scan_en,
+  input  logic test_enable,
+  input  sram_guard_t sram_guard,
 
   // first entry stage
   input  logic read0,
@@ -43,7 +45,8 @@ module ice_context
   ) u_ctx0 (
     .clk(clk),
     .reset(reset),
-    .scan_en(scan_en),
+    .test_enable(test_enable),
+    .sram_guard(sram_guard),
     .read_enable(read0),
     .read_address(read_slot),
     .lookup_address(lookup_slot),
@@ -65,7 +68,8 @@ module ice_context
   ) u_ctx1 (
     .clk(clk),
     .reset(reset),
-    .scan_en(scan_en),
+    .test_enable(test_enable),
+    .sram_guard(sram_guard),
     .read_enable(read1),
     .read_address(read_slot),
     .lookup_address(lookup_slot),

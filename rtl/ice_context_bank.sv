@@ -1,12 +1,14 @@
 // One context SRAM with its write buffer, read bypass and exit forwarding.
 module ice_context_bank
+  import ice_pkg::*;
   import ice_lane_pkg::*;
 #(
   parameter int WIDTH = 256                 // stored bits, from the top of the word
 ) (
   input  logic clk,
   input  logic reset,
-  input  logic scan_en,
+  input  logic test_enable,
+  input  sram_guard_t sram_guard,
 
   // read in the first entry stage
   input  logic read_enable,
@@ -45,7 +47,7 @@ module ice_context_bank
   ice_clock_gate u_bank_gate (
     .clk(clk),
     .enable(bank_enable),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(bank_clk)
   );
 
@@ -176,7 +178,7 @@ module ice_context_bank
 
   ice_sram_64x256 u_sram (
     .clk(bank_clk),
-    .scan_en(scan_en),
+    .sram_guard(sram_guard),
     .enable((read_enable || drain) && !reset),
     .write(drain),
     .address(drain ? entry_address_q[drain_index] : read_address),

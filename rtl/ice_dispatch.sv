@@ -51,7 +51,7 @@ module ice_dispatch
   input  logic [3:0] req_ready,
   output lane_req_t req,
 
-  input  logic scan_en
+  input  logic test_enable
 );
 
   // QUEUE
@@ -262,7 +262,7 @@ module ice_dispatch
   ice_clock_gate u_request_gate (
     .clk(clk),
     .enable(request_wanted),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(request_clk)
   );
 

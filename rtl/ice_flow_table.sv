@@ -4,7 +4,8 @@ module ice_flow_table
 (
   input  logic clk,
   input  logic reset,
-  input  logic scan_en,
+  input  logic test_enable,
+  input  sram_guard_t sram_guard,
 
   // Ingress head
   input  logic head_valid,
@@ -83,14 +84,14 @@ module ice_flow_table
     ice_clock_gate u_record_gate (
       .clk(clk),
       .enable(record_open),
-      .test_enable(scan_en),
+      .test_enable(test_enable),
       .gated_clk(record_clk)
     );
 
     ice_clock_gate u_enable_gate (
       .clk(clk),
       .enable(enable_open),
-      .test_enable(scan_en),
+      .test_enable(test_enable),
       .gated_clk(enable_clk)
     );
 
@@ -153,7 +154,7 @@ module ice_flow_table
 
   ice_sram_256x32 u_table (
     .clk(clk),
-    .scan_en(scan_en),
+    .sram_guard(sram_guard),
     .enable(table_enable),
     .write(table_we),
     .address(table_address),

@@ -4,7 +4,8 @@ module ice_key_store
 (
   input  logic clk,
   input  logic reset,
-  input  logic scan_en,
+  input  logic test_enable,
+  input  sram_guard_t sram_guard,
 
   // loop reads, one word a pass
   input  logic read_enable,
@@ -35,7 +36,7 @@ module ice_key_store
   ice_clock_gate u_write_gate (
     .clk(clk),
     .enable(write_enable),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(write_clk)
   );
 
@@ -73,7 +74,7 @@ module ice_key_store
 
   ice_sram_64x256 u_sram (
     .clk(clk),
-    .scan_en(scan_en),
+    .sram_guard(sram_guard),
     .enable((read_enable || word_write) && !reset),
     .write(word_write),
     .address(word_write ? {write_key, word_pass} : read_address),

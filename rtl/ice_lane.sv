@@ -22,23 +22,56 @@ module ice_lane
   output logic [8:0] rsp_rob,
   output logic [127:0] rsp_data,
 
+  input  logic scan_mode,
   input  logic scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0] scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0] scan_out
 );
 
+  // SCAN GUARD
+  // Scan flops are swapped in after the floorplan, and the chains run from the guard's
+  // chain inputs to its scan_out gates.
+  logic shift_enable;
+  logic exit_reset;
+  sram_guard_t sram_guard;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] chain_in;
+  logic guard_flushed;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  ice_scan_guard #(
+    .WORDS(LANE_SLOTS),
+    .CHAINS(4)
+  ) u_guard (
+    .clk(clk),
+    .chip_reset(!rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .shift_enable(shift_enable),
+    .chain_in(chain_in),
+    .sram_block(sram_guard.block),
+    .scrub_enable(sram_guard.scrub_enable),
+    .scrub_write(sram_guard.scrub_write),
+    .scrub_address(sram_guard.scrub_address[5:0]),
+    .exit_reset(exit_reset),
+    .flushed(guard_flushed),
+    .other_flushed(1'b0)
+  );
+
+  assign sram_guard.scrub_address[7:6] = 2'b0;
+
   // RESET, WAKE AND CLOCK GATE
   // Reset and wake are taken on the ungated clock, so the gate opens for a reset whatever
-  // the top holds on clk_en.
+  // the top holds on clk_en. The guard's exit reset acts as the top's reset.
   logic reset;
   logic wake;
   logic gate_enable;
   logic gated_clk;
 
   always_ff @(posedge clk) begin
-    reset <= !rst_n;
+    reset <= !rst_n || exit_reset;
     wake <= clk_en;
   end
 
@@ -47,12 +80,9 @@ module ice_lane
   ice_clock_gate u_clock_gate (
     .clk(clk),
     .enable(gate_enable),
-    .test_enable(scan_en),
+    .test_enable(shift_enable),
     .gated_clk(gated_clk)
   );
-
-  // Scan chains are inserted after the floorplan.
-  assign scan_out = '0;
 
   // QUEUE AND ISSUE
   lane_req_t request;
@@ -78,7 +108,7 @@ module ice_lane
   ice_lane_queue u_queue (
     .clk(gated_clk),
     .reset(reset),
-    .scan_en(scan_en),
+    .test_enable(shift_enable),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .request(request),
@@ -121,7 +151,7 @@ module ice_lane
   ice_lane_entry u_entry (
     .clk(gated_clk),
     .reset(reset),
-    .scan_en(scan_en),
+    .test_enable(shift_enable),
     .queued(queued),
     .issue_valid(issue_valid),
     .issue_block(issue_block),
@@ -167,7 +197,7 @@ module ice_lane
   ice_lane_loop u_loop (
     .clk(gated_clk),
     .reset(reset),
-    .scan_en(scan_en),
+    .test_enable(shift_enable),
     .new_status(second_status),
     .new_state(block_state),
     .new_side(block_side),
@@ -190,7 +220,8 @@ module ice_lane
   ice_key_store u_key_store (
     .clk(gated_clk),
     .reset(reset),
-    .scan_en(scan_en),
+    .test_enable(shift_enable),
+    .sram_guard(sram_guard),
     .read_enable(key_read_enable),
     .read_address(key_read_address),
     .unit0_second_valid(unit0_second_valid),
@@ -211,7 +242,8 @@ module ice_lane
   ice_context u_context (
     .clk(gated_clk),
     .reset(reset),
-    .scan_en(scan_en),
+    .test_enable(shift_enable),
+    .sram_guard(sram_guard),
     .read0(read0),
     .read1(read1),
     .read_slot(read_slot),
@@ -240,7 +272,7 @@ module ice_lane
   ice_lane_out u_out (
     .clk(gated_clk),
     .reset(reset),
-    .scan_en(scan_en),
+    .test_enable(shift_enable),
     .reserve(reserve_response),
     .room(response_room),
     .push(exit_valid && exit_info.response),

@@ -5,7 +5,7 @@ module ice_lane_entry
 (
   input  logic clk,
   input  logic reset,
-  input  logic scan_en,
+  input  logic test_enable,
 
   input  logic queued,                      // the queue holds an entry
   input  logic issue_valid,
@@ -80,7 +80,7 @@ module ice_lane_entry
   ice_clock_gate u_stage_gate (
     .clk(clk),
     .enable(stage_enable),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(stage_clk)
   );
 

@@ -5,7 +5,7 @@ module ice_lane_loop
 (
   input  logic clk,
   input  logic reset,
-  input  logic scan_en,
+  input  logic test_enable,
 
   // new block from the second entry stage
   input  stage_status_t new_status,
@@ -135,7 +135,7 @@ module ice_lane_loop
   ice_clock_gate u_record_gate (
     .clk(clk),
     .enable(record_enable),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(record_clk)
   );
 

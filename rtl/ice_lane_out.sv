@@ -5,7 +5,7 @@ module ice_lane_out
 (
   input  logic clk,
   input  logic reset,
-  input  logic scan_en,
+  input  logic test_enable,
 
   input  logic reserve,
   output logic room,
@@ -38,7 +38,7 @@ module ice_lane_out
   ice_clock_gate u_buffer_gate (
     .clk(clk),
     .enable(buffer_enable),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(buffer_clk)
   );
 

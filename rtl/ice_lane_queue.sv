@@ -5,7 +5,7 @@ module ice_lane_queue
 (
   input  logic clk,
   input  logic reset,
-  input  logic scan_en,
+  input  logic test_enable,
 
   input  logic req_valid,
   output logic req_ready,
@@ -78,7 +78,7 @@ module ice_lane_queue
   ice_clock_gate u_queue_gate (
     .clk(clk),
     .enable(queue_enable),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(queue_clk)
   );
 
@@ -90,7 +90,7 @@ module ice_lane_queue
   ice_clock_gate u_matrix_gate (
     .clk(queue_clk),
     .enable(held_valid),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(matrix_clk)
   );
 

@@ -54,4 +54,12 @@ package ice_pkg;
     logic ccm;
   } flow_entry_t;                       // ring write data bits [16:1]; bit 0 is the enable
 
+  // SRAM CONTROLS OF A SCAN GUARD
+  typedef struct packed {
+    logic block;                        // read data 0 and chip enable low
+    logic scrub_enable;
+    logic scrub_write;
+    logic [7:0] scrub_address;          // a 64-word SRAM takes the low six bits
+  } sram_guard_t;
+
 endpackage

@@ -1,8 +1,11 @@
 // Reorder buffer: 512 entries in an even and an odd bank, read in order.
-module ice_rob (
+module ice_rob
+  import ice_pkg::*;
+(
   input  logic clk,
   input  logic reset,
-  input  logic scan_en,
+  input  logic test_enable,
+  input  sram_guard_t sram_guard,
 
   // Allocation in input order
   input  logic alloc,
@@ -156,7 +159,7 @@ module ice_rob (
 
     ice_sram_256x128 u_data (
       .clk(clk),
-      .scan_en(scan_en),
+      .sram_guard(sram_guard),
       .enable(read_now[b] | lane_write[b]),
       .write(~read_now[b]),
       .address(read_now[b] ? read_index[8:1] : lane_address[b]),
@@ -166,7 +169,7 @@ module ice_rob (
 
     ice_sram_256x32 u_tag (
       .clk(clk),
-      .scan_en(scan_en),
+      .sram_guard(sram_guard),
       .enable(read_now[b] | tag_write_now[b]),
       .write(~read_now[b]),
       .address(read_now[b] ? read_index[8:1] : tag_address[b]),
@@ -197,7 +200,7 @@ module ice_rob (
       ice_clock_gate u_done_gate (
         .clk(clk),
         .enable(reset | lane_hit | error_hit),
-        .test_enable(scan_en),
+        .test_enable(test_enable),
         .gated_clk(done_clk)
       );
 

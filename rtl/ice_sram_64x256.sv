@@ -1,7 +1,9 @@
-// Single-port 64x256 SRAM; the chip enable is forced low in scan shift.
-module ice_sram_64x256 (
+// Single-port 64x256 SRAM; the scan guard blocks it during a test session and scrubs it on entry.
+module ice_sram_64x256
+  import ice_pkg::*;
+(
   input  logic clk,
-  input  logic scan_en,
+  input  sram_guard_t sram_guard,
   input  logic enable,
   input  logic write,
   input  logic [5:0] address,
@@ -9,13 +11,18 @@ module ice_sram_64x256 (
   output logic [255:0] read_data
 );
 
+  logic [255:0] macro_read_data;
+
   fakeram7_64x256 u_macro (
     .clk(clk),
-    .ce_in(enable & ~scan_en),
-    .we_in(write),
-    .addr_in(address),
+    .ce_in(sram_guard.scrub_enable || (enable && !sram_guard.block)),
+    .we_in(sram_guard.scrub_enable ? sram_guard.scrub_write : write),
+    .addr_in(sram_guard.scrub_enable ? sram_guard.scrub_address[5:0] : address),
     .wd_in(write_data),
-    .rd_out(read_data)
+    .rd_out(macro_read_data)
   );
+
+  // Read data is masked before any logic, so a capture cycle sees 0.
+  assign read_data = macro_read_data & ~{256{sram_guard.block}};
 
 endmodule
