@@ -90,8 +90,8 @@ define xcheck_run
   || { grep -e '^X at' -e 'edges checked' $(XCHECK_DIR)/$(1).log | head -n 12; echo "xcheck $(1) FAIL"; exit 1; }
 endef
 
-XCHECK_LANE_RTL = $(RTL_ice_lane) sim/fakeram7_64x256.v sim/ICGx2_ASAP7_75t_L.v tb/ice_lane_xcheck_tb.sv
-XCHECK_TOP_RTL = $(RTL_caraway_ice) $(CHECK_SRAM_MODELS) sim/ICGx2_ASAP7_75t_L.v tb/ice_xcheck_tb.sv
+XCHECK_LANE_RTL = $(RTL_ice_lane) sim/fakeram7_64x256.v sim/ICGx2_ASAP7_75t_L.v $(wildcard sim/*_ASAP7_75t_R.v) tb/ice_lane_xcheck_tb.sv
+XCHECK_TOP_RTL = $(RTL_caraway_ice) $(CHECK_SRAM_MODELS) sim/ICGx2_ASAP7_75t_L.v $(wildcard sim/*_ASAP7_75t_R.v) tb/ice_xcheck_tb.sv
 XCHECK_LANE_NETLIST = rtl/ice_pkg.sv $(CHECK_LANE_NETLIST) $(KIT_CELLS) sim/fakeram7_64x256.v tb/ice_lane_xcheck_tb.sv
 XCHECK_TOP_NETLIST = $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(KIT_CELLS) $(CHECK_SRAM_MODELS) tb/ice_xcheck_tb.sv
 

@@ -45,6 +45,7 @@ module caraway_ice_tb;
   logic [31:0] ring_in_data = '0;
   logic ring_out_valid;
   logic [31:0] ring_out_data;
+  logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
@@ -69,6 +70,7 @@ module caraway_ice_tb;
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)

@@ -22,6 +22,7 @@ module ice_lane_xcheck_tb;
   logic rsp_ready = 1'b1;
   logic [8:0] rsp_rob;
   logic [127:0] rsp_data;
+  logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [3:0] scan_in = '0;
   logic [3:0] scan_out;
@@ -43,6 +44,7 @@ module ice_lane_xcheck_tb;
     .rsp_ready(rsp_ready),
     .rsp_rob(rsp_rob),
     .rsp_data(rsp_data),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)

@@ -25,6 +25,7 @@ module ice_xcheck_tb;
   logic [31:0] ring_in_data = '0;
   logic ring_out_valid;
   logic [31:0] ring_out_data;
+  logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
@@ -49,6 +50,7 @@ module ice_xcheck_tb;
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)

@@ -20,6 +20,7 @@ sim/fakeram7_64x256.v
 sim/fakeram_256x128.v
 sim/fakeram7_256x32.v
 sim/ICGx2_ASAP7_75t_L.v
+$(ls sim/*_ASAP7_75t_R.v)
 tb/ice_ref_pkg.sv
 tb/ice_vector_pkg.sv
 tb/ice_axis_checker.sv

@@ -44,6 +44,7 @@ module ice_lane_tb;
     .rsp_ready(rsp_ready),
     .rsp_rob(rsp_rob),
     .rsp_data(rsp_data),
+    .scan_mode(1'b0),
     .scan_en(1'b0),
     .scan_in(4'h0),
     .scan_out(scan_out)

@@ -11,8 +11,10 @@ sources=(
   "$root/rtl/ice_lane_pkg.sv"
   "$root/sim/fakeram7_64x256.v"
   "$root/sim/ICGx2_ASAP7_75t_L.v"
+  "$root"/sim/*_ASAP7_75t_R.v
   "$root/rtl/ice_sram_64x256.sv"
   "$root/rtl/ice_clock_gate.sv"
+  "$root/rtl/ice_scan_guard.sv"
   "$root/rtl/ice_round.sv"
   "$root/rtl/ice_key_store.sv"
   "$root/rtl/ice_context_bank.sv"

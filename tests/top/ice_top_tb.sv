@@ -28,6 +28,7 @@ module ice_top_tb;
   logic [31:0] ring_in_data = 0;
   logic ring_out_valid;
   logic [31:0] ring_out_data;
+  logic scan_mode = 0;
   logic scan_en = 0;
   logic [19:0] scan_in = 0;
   logic [19:0] scan_out;

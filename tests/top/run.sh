@@ -24,7 +24,7 @@ mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module ice_top_tb --Mdir "$build" -o ice_top_tb \
   $top_files $lane_files \
-  sim/fakeram7_256x32.v sim/fakeram_256x128.v sim/fakeram7_64x256.v sim/ICGx2_ASAP7_75t_L.v \
+  sim/fakeram7_256x32.v sim/fakeram_256x128.v sim/fakeram7_64x256.v sim/ICGx2_ASAP7_75t_L.v sim/*_ASAP7_75t_R.v \
   tests/top/ice_top_tb.sv > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
 
 "$build/ice_top_tb" +verilator+seed+${SEED:-1} $PLUSARGS | tee "$build/run.log"
