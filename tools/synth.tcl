@@ -27,7 +27,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The test enable of each inferred gate is tied low here; scan insertion joins it to scan_en.
+# The test enable of each inferred gate is tied low here; scan insertion joins it to its scan guard's shift
+# enable.
 # ICGx1 split each enable's register into sets of eight, which put 930 gates a lane on the free
 # part of the tree. ICGx2 with up to 32 bits leaves a quarter of those sinks there. Without
 # -max_bits the estimate adds a tree behind each gate and splits the sets again on timing.
