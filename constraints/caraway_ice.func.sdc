@@ -10,8 +10,20 @@ set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # MODE
-# Shift is off in functional mode: the scan muxes take their data inputs and the SRAM enables are free.
+# Shift is off in functional mode: the scan muxes take their data inputs.
 set_case_analysis 0 [get_ports scan_en]
+# No test session in functional use
+set_case_analysis 0 [get_ports scan_mode]
+
+# SCAN GUARDS
+# Each guard's outputs come from its own flops, which hold them closed while the synchronized scan_mode is
+# low, as an assertion in the guard checks. They are held closed here, so they are not timed at 1 GHz into
+# every scan flop and SRAM. Shift enables low.
+set_case_analysis 0 [get_pins {u_core_guard.u_shift_enable/Y u_core_guard.u_count_shift_enable/Y u_ring_guard.u_shift_enable/Y u_ring_guard.u_count_shift_enable/Y}]
+# Chain inputs and scan_out gates closed
+set_case_analysis 0 [get_pins {u_core_guard.g_chain*.u_chain_in/Y u_core_guard.g_chain*.u_scan_out/Y u_ring_guard.g_chain*.u_chain_in/Y u_ring_guard.g_chain*.u_scan_out/Y}]
+# SRAMs of the core neither blocked nor scrubbed
+set_case_analysis 0 [get_pins {u_core_guard.g_srams.u_sram_block/Y u_core_guard.g_srams.u_scrub_enable/Y u_core_guard.g_srams.u_scrub_write/Y}]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

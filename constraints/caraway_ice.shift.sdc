@@ -11,8 +11,23 @@ set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # MODE
-# Shift holds scan_en high: every flop takes its scan input, every clock gate is open and the SRAMs are disabled.
+# Shift holds scan_en high within a test session: every flop takes its scan input, the clock gates are open
+# and the SRAMs are disabled.
 set_case_analysis 1 [get_ports scan_en]
+# A test session
+set_case_analysis 1 [get_ports scan_mode]
+
+# SCAN GUARDS
+# Shift is timed with both guards open, as they stay from the end of the entry until scan_mode falls, and their
+# outputs are held at their open values. The flush and the scrub of the entry are not timed. Shift enables
+# high, as scan_en is.
+set_case_analysis 1 [get_pins {u_core_guard.u_shift_enable/Y u_core_guard.u_count_shift_enable/Y u_ring_guard.u_shift_enable/Y u_ring_guard.u_count_shift_enable/Y}]
+# Chain inputs and scan_out gates pass scan_in and the chain ends
+set_case_analysis 1 [get_pins {u_core_guard.g_chain*.u_chain_in/A u_core_guard.g_chain*.u_scan_out/A u_ring_guard.g_chain*.u_chain_in/A u_ring_guard.g_chain*.u_scan_out/A}]
+# SRAMs of the core blocked
+set_case_analysis 1 [get_pins u_core_guard.g_srams.u_sram_block/Y]
+# Scrub over
+set_case_analysis 0 [get_pins {u_core_guard.g_srams.u_scrub_enable/Y u_core_guard.g_srams.u_scrub_write/Y}]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

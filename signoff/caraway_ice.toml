@@ -51,12 +51,17 @@ from = ["u_cfg_cdc.request_toggle", "u_cfg_cdc.acknowledge_toggle"]
 reason = "toggles of the ring handshake, each taken through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_guard.g_interlock.noscan_flushed", "u_ring_guard.g_interlock.noscan_flushed"]
+reason = "each scan guard's flushed flag, taken into the other clock domain through a two-flop synchronizer before that guard may open"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.held_kind", "u_cfg_cdc.held_flow", "u_cfg_cdc.held_data", "u_ring_node.commit_key", "u_cfg_cdc.result_busy_held", "u_cfg_cdc.result_data_held"]
 reason = "request and result words, held from before their toggle until the other side has taken them"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDF*/SE" = 0, "ICG*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, their shift enables and the test enables of the inferred clock gates are joined to the shift enable of their domain's scan guard, and the chains are stitched after global placement between the guards' chain input and scan_out gates"

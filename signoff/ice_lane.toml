@@ -44,7 +44,7 @@ name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDF*/SE" = 0, "ICG*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, their shift enables and the test enables of the inferred clock gates are joined to the scan guard's shift enable, and the chains are stitched after global placement between the guard's chain input and scan_out gates"
