@@ -138,6 +138,7 @@ flat_timing = FLAT_LEVEL=$(1) FLAT_REPORTS=$(CHECK_DIR)/flat/$(1) CHECK_THREADS=
   FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) \
   FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
   FLAT_FUNC_SDC=constraints/$(1).func.sdc FLAT_SHIFT_SDC=constraints/$(1).shift.sdc \
+  FLAT_LANE_FUNC_SDC=constraints/ice_lane.func.sdc FLAT_LANE_SHIFT_SDC=constraints/ice_lane.shift.sdc \
   $(PNR_RUN) -log $(CHECK_DIR)/flat/$(1).log scripts/flat_timing.tcl > /dev/null 2>&1; \
   status=$$?; grep -h -e '^flat_timing' -e '^insertion' $(CHECK_DIR)/flat/$(1).log; exit $$status
 

@@ -121,6 +121,44 @@ foreach {mode sdc} $modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
+
+# LANE GUARDS
+# The top's constraints reach the lanes' scan ports, but not the outputs of each lane's scan guard, which
+# the lane's own constraints hold by case analysis on its pins. Those cases are applied to every lane.
+proc lane_guard_cases {sdc} {
+  set cases {}
+  set stream [open $sdc]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^set_case_analysis ([01]) \[get_pins \{?([^\]\}]*)\}?\]$} $line -> value patterns]} {
+      lappend cases $value $patterns
+    }
+  }
+  close $stream
+  return $cases
+}
+
+if {$level eq "caraway_ice"} {
+  foreach {mode sdc} $modes variable {FLAT_LANE_FUNC_SDC FLAT_LANE_SHIFT_SDC} {
+    need_file $::env($variable)
+    set cases [lane_guard_cases $::env($variable)]
+    if {[llength $cases] == 0} {
+      give_up "no case analysis on pins in $::env($variable)"
+    }
+    set_mode $mode
+    set held 0
+    foreach {value patterns} $cases {
+      foreach instance $lane_instances {
+        set pins [get_pins -quiet [lmap pattern $patterns {string cat $instance / $pattern}]]
+        if {[llength $pins] == 0} {
+          give_up "no pins of $instance match $patterns"
+        }
+        set_case_analysis $value $pins
+        incr held [llength $pins]
+      }
+    }
+    puts "flat_timing: $held lane guard pins held in $mode"
+  }
+}
 read_parasitics
 
 # PARASITIC COVERAGE

@@ -12,7 +12,7 @@ read_spef $build_dir/5_route.spef
 # REPAIR ROUND
 set before [cell_snapshot]
 global_route -start_incremental
-repair_constant_port_nets $modes $scan_enable_port
+repair_constant_nets $modes $scan_case_ports $scan_case_pins
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -150,7 +150,7 @@ foreach bus {ring_in_valid ring_in_data ring_out_valid ring_out_data} {
 }
 place_port_row $ring_ports south [expr {$lane_width - 2.0}] -$south_pin_pitch $south_pin_layer $pin_depth $blocked
 
-set test_ports [list scan_en]
+set test_ports [list scan_en scan_mode]
 foreach bus {scan_in scan_out} {
   for {set chain 16} {$chain < 20} {incr chain} {
     lappend test_ports "$bus\[$chain\]"
@@ -159,14 +159,14 @@ foreach bus {scan_in scan_out} {
 place_port_row $test_ports south [expr {$lane_channel_x + 2.0}] $south_pin_pitch $south_pin_layer $pin_depth $blocked
 
 # TEST ENABLES
-connect_clock_gate_tests $scan_enable_port
+connect_clock_gate_tests $scan_guards
 
 # TIE CELLS
 insert_tiecells $tie_low -prefix tie_low_
 insert_tiecells $tie_high -prefix tie_high_
 
 # SCAN FLOPS
-swap_scan_flops $scan_enable_port INVx2_ASAP7_75t_R
+swap_scan_flops $scan_guards $scan_plain_pattern $scan_plain_flops INVx2_ASAP7_75t_R
 
 report_design_area
 write_db $build_dir/1_floorplan.odb

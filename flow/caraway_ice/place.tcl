@@ -18,25 +18,14 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 # Three chains on clk and one on ring_clk; each stays within its clock domain.
-set chains_of_clock [dict create]
-foreach {index clock} $scan_chains {
-  dict lappend chains_of_clock $clock $index
-}
-dict for {clock indices} $chains_of_clock {
-  foreach index $indices part [chains_by_column [scan_flops_of_clock $clock] [llength $indices] 5.4] {
-    stitch_scan_chain "scan_in\[$index\]" "scan_out\[$index\]" $part $sync_first_stage_pattern
-  }
-}
+stitch_scan_chains $scan_chains $scan_guards $scan_chain_limit $sync_first_stage_pattern 5.4
 global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR
-# The scan enable is constant in both modes, and repair leaves the net of a
-# port under case analysis as it is. The case is lifted while ports are
-# buffered and limits repaired, so that the scan enable gets a buffer tree.
-foreach {mode sdc} $modes {
-  set_mode $mode
-  unset_case_analysis [get_ports $scan_enable_port]
-}
+# The shift enables are constant in both modes, and repair leaves a net under
+# case analysis as it is. The cases are lifted while ports are buffered and
+# limits repaired, so that the shift enables get buffer trees.
+lift_constant_cases $modes $scan_case_ports $scan_case_pins
 buffer_ports -buffer_cell $port_buffer
 
 # SOUTH PORT BUFFERS

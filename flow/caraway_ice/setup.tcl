@@ -105,9 +105,19 @@ set mesh_pitch 13.6
 
 # PLACEMENT
 set place_density 0.60
-set scan_enable_port scan_en
-set sync_first_stage_pattern *first_stage*
+# SCAN
+# Chains by index and clock, and the guard of each clock. Each guard keeps its
+# synchronizer stages, open flag, flushed flag and the synchronizer of the other
+# guard's flushed flag off the chains, and no chain may be longer than the
+# 1,791 cycles of flush ahead of the scrub.
 set scan_chains {16 clk 17 clk 18 clk 19 ring_clk}
+set scan_guards {clk u_core_guard ring_clk u_ring_guard}
+set scan_plain_pattern *noscan_*
+set scan_plain_flops 14
+set scan_chain_limit 1791
+set scan_case_ports {scan_en scan_mode}
+set sync_first_stage_pattern *first_stage*
+set scan_case_pins {u_core_guard.u_*/* u_core_guard.g_*/* u_ring_guard.u_*/* u_ring_guard.g_*/*}
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L

@@ -9,14 +9,75 @@ proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Replaces every flip-flop by the kit's scan flop of the same edge and drive.
-# The scan flops have only QN, so a flop with Q gets an inverter behind it.
-proc swap_scan_flops {scan_enable_port inverter} {
+# Clock port behind a clock pin, through buffers, inverters and clock gates.
+proc clock_port_of {iterm} {
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "scan: [[$iterm getInst] getName] has no clock"
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "scan: clock net [$net getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set iterm [$driver findITerm A]
+    } else {
+      error "scan: clock net [$net getName] is driven by $master [$driver getName]"
+    }
+  }
+}
+
+# Output net of one of a scan guard's kept cells, made if nothing reads it yet.
+proc guard_net {guard cell} {
+  set inst [[ord::get_db_block] findInst $guard.$cell]
+  if {$inst eq "NULL"} {
+    error "scan: no cell $guard.$cell"
+  }
+  set pin [$inst findITerm Y]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [new_net $guard.${cell}_y]
+    $pin connect $net
+  }
+  return $net
+}
+
+# Shift enable of a register or clock gate: its domain's guard by its clock
+# port, and the guard's own count flops take the count shift enable.
+proc shift_enable_of {inst guards} {
+  set clock [clock_port_of [$inst findITerm CLK]]
+  if {![dict exists $guards $clock]} {
+    error "scan: [$inst getName] is clocked from $clock, which has no scan guard"
+  }
+  set guard [dict get $guards $clock]
+  if {[string first $guard. [$inst getName]] == 0} {
+    return [guard_net $guard u_count_shift_enable]
+  }
+  return [guard_net $guard u_shift_enable]
+}
+
+# Replaces every flip-flop by the kit's scan flop of the same edge and drive,
+# but for the guards' own state, which has to stay off the chains. The scan
+# flops have only QN, so a flop with Q gets an inverter behind it.
+proc swap_scan_flops {guards plain_pattern plain_count inverter} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set enable_net [[$block findBTerm $scan_enable_port] getNet]
   set inverter_master [$db findMaster $inverter]
   set swapped 0
+  set plain 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match DFFASR* $master_name]} {
@@ -26,6 +87,11 @@ proc swap_scan_flops {scan_enable_port inverter} {
       continue
     }
     set name [$inst getName]
+    if {[string match $plain_pattern $name]} {
+      incr plain
+      continue
+    }
+    set enable_net [shift_enable_of $inst $guards]
     set clock_net [[$inst findITerm CLK] getNet]
     set data_net [[$inst findITerm D] getNet]
     set output_net [[$inst findITerm [expr {$inverted eq "N" ? "QN" : "Q"}]] getNet]
@@ -45,7 +111,10 @@ proc swap_scan_flops {scan_enable_port inverter} {
     }
     incr swapped
   }
-  puts "scan: $swapped flip-flops swapped for scan flops"
+  puts "scan: $swapped flip-flops swapped for scan flops, $plain guard flops left off the chains"
+  if {$plain != $plain_count} {
+    error "scan: $plain flops match $plain_pattern, expected $plain_count"
+  }
   return $swapped
 }
 
@@ -79,16 +148,19 @@ proc remove_dead_drivers {net} {
   }
 }
 
-# Synthesis ties the test enable of the clock gates it infers low. Every gate
-# must pass the clock in shift, so each one takes the scan enable.
-proc connect_clock_gate_tests {scan_enable_port} {
+# Synthesis ties the test enable of the clock gates it infers low, and may
+# buffer the shift enable of those in the RTL. Every gate must pass the clock
+# while its domain shifts, so each one takes its guard's shift enable.
+proc connect_clock_gate_tests {guards} {
   set block [ord::get_db_block]
-  set enable_net [[$block findBTerm $scan_enable_port] getNet]
   set joined 0
+  set gates 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
+    incr gates
+    set enable_net [shift_enable_of $inst $guards]
     set test_pin [$inst findITerm SE]
     set old_net [$test_pin getNet]
     if {$old_net eq $enable_net} {
@@ -101,7 +173,7 @@ proc connect_clock_gate_tests {scan_enable_port} {
     }
     incr joined
   }
-  puts "scan: $joined clock gate test enables joined to $scan_enable_port"
+  puts "scan: $joined of $gates clock gate test enables joined to their guard's shift enable"
   return $joined
 }
 
@@ -160,35 +232,115 @@ proc split_list {items parts} {
   return $lists
 }
 
-# Stitches one chain from a scan input port through the flops to a scan output
-# port. A chain never ends on a synchronizer's first stage, since the shift
-# would then capture an asynchronous input straight into the output.
-proc stitch_scan_chain {scan_in scan_out flops sync_pattern} {
+# Scan flops that drive an output port, straight or through buffers and
+# inverters. Every output but scan_out comes from a flop.
+proc output_flops {} {
+  set flops [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while 1 {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        error "scan: output [$bterm getName] has no driver"
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match SDF* $master]} {
+        dict set flops [$driver getName] 1
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        error "scan: output [$bterm getName] is driven by $master [$driver getName], not by a flop"
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $flops
+}
+
+# Stitches the chains of each clock domain by location, from the chain inputs
+# of the domain's guard to its scan_out gates, and fails on a chain longer than
+# the flush before the scrub or on a scan flop left off the chains.
+proc stitch_scan_chains {chains guards limit sync_pattern band_height} {
+  set chains_of_clock [dict create]
+  foreach {index clock} $chains {
+    dict lappend chains_of_clock $clock $index
+  }
+  set heads [output_flops]
+  set stitched [dict create]
+  dict for {clock indices} $chains_of_clock {
+    set guard [dict get $guards $clock]
+    set flops [scan_flops_of_clock $clock]
+    foreach inst $flops {
+      if {[dict exists $stitched [$inst getName]]} {
+        error "scan: [$inst getName] is clocked by $clock and by [dict get $stitched [$inst getName]]"
+      }
+      dict set stitched [$inst getName] $clock
+    }
+    set chain 0
+    foreach index $indices part [chains_by_column $flops [llength $indices] $band_height] {
+      if {[llength $part] > $limit} {
+        error "scan: chain $index has [llength $part] flops, more than the $limit of the flush before the scrub"
+      }
+      stitch_scan_chain $index $guard $chain $part $heads $sync_pattern
+      incr chain
+    }
+  }
+  set scan_flops 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  if {$scan_flops != [dict size $stitched]} {
+    error "scan: [dict size $stitched] of $scan_flops scan flops are on a chain"
+  }
+  return $scan_flops
+}
+
+# Stitches one chain of a guard, in the given order but with the flops that
+# drive output ports first. Those then show during the flush only forced zeros
+# and values of the outputs ahead of them. A chain never ends on a
+# synchronizer's first stage, since the shift would then capture an
+# asynchronous input straight into the output.
+proc stitch_scan_chain {index guard chain flops heads sync_pattern} {
   set block [ord::get_db_block]
+  set first {}
+  set rest {}
+  foreach inst $flops {
+    if {[dict exists $heads [$inst getName]]} {
+      lappend first $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set flops [concat $first $rest]
+
   set last [expr {[llength $flops] - 1}]
-  set index $last
-  while {$index >= 0} {
-    set name [[lindex $flops $index] getName]
-    if {![string match $sync_pattern $name]} {
+  set position $last
+  while {$position >= [llength $first]} {
+    if {![string match $sync_pattern [[lindex $flops $position] getName]]} {
       break
     }
-    incr index -1
+    incr position -1
   }
-  if {$index < 0} {
-    error "scan: $scan_in has only synchronizer first stages"
+  if {$position < [llength $first]} {
+    error "scan: chain $index has only output flops and synchronizer first stages"
   }
-  if {$index != $last} {
-    set moved [lindex $flops $index]
-    set flops [lreplace $flops $index $index [lindex $flops $last]]
+  if {$position != $last} {
+    set moved [lindex $flops $position]
+    set flops [lreplace $flops $position $position [lindex $flops $last]]
     set flops [lreplace $flops $last $last $moved]
   }
 
-  set input_port [$block findBTerm $scan_in]
-  set net [$input_port getNet]
-  if {$net eq "NULL"} {
-    set net [new_net $scan_in]
-    $input_port connect $net
-  }
+  set net [guard_net $guard "g_chain\[$chain\].u_chain_in"]
   foreach inst $flops {
     connect_pin $inst SI $net
     set net [[$inst findITerm QN] getNet]
@@ -198,12 +350,19 @@ proc stitch_scan_chain {scan_in scan_out flops sync_pattern} {
     }
   }
 
-  set output_port [$block findBTerm $scan_out]
-  set old_net [$output_port getNet]
+  set gate [$block findInst "$guard.g_chain\[$chain\].u_scan_out"]
+  if {$gate eq "NULL"} {
+    error "scan: no scan_out gate for chain $chain of $guard"
+  }
+  if {[[$gate findITerm Y] getNet] ne [[$block findBTerm "scan_out\[$index\]"] getNet]} {
+    error "scan: $guard chain $chain gate does not drive scan_out\[$index\]"
+  }
+  set end_pin [$gate findITerm B]
+  set old_net [$end_pin getNet]
+  $end_pin disconnect
   if {$old_net ne "NULL"} {
-    $output_port disconnect
     remove_dead_drivers $old_net
   }
-  $output_port connect $net
-  puts "scan: $scan_in to $scan_out through [llength $flops] flops"
+  $end_pin connect $net
+  puts "scan: scan_in\[$index\] to scan_out\[$index\] through [llength $flops] flops, [llength $first] of them at outputs"
 }

@@ -48,15 +48,22 @@ proc read_modes {modes} {
   }
 }
 
-# Repair leaves the net of a port under case analysis as it is, and a scan
-# enable is constant in both modes. The case is lifted while limits are
-# repaired on the routed wires, so that its buffer tree meets the slew limit,
-# and the constraints are read again after.
-proc repair_constant_port_nets {modes ports} {
+# Repair leaves a net under case analysis as it is, and the scan ports and the
+# scan guards' outputs are constant in both modes. Their cases are lifted while
+# ports are buffered and limits repaired, so that the shift enables get buffer
+# trees, and read_modes puts them back.
+proc lift_constant_cases {modes ports pins} {
   foreach {mode sdc} $modes {
     set_mode $mode
     unset_case_analysis [get_ports $ports]
+    unset_case_analysis [get_pins $pins]
   }
+}
+
+# Limits repaired on the routed wires with the cases lifted, so that the buffer
+# trees of the constant nets meet the slew limit.
+proc repair_constant_nets {modes ports pins} {
+  lift_constant_cases $modes $ports $pins
   repair_design -slew_margin 10
   read_modes $modes
 }

@@ -48,12 +48,9 @@ report_scenes $modes final
 report_clock_arrivals clk func_SS
 report_clock_slews $clock_slew_limit $report_dir/final_clock_slew.rpt
 
-# The scan enable net is constant in both modes, and the timer checks no limit
-# on it then, so its case is lifted for the limits.
-foreach {mode sdc} $modes {
-  set_mode $mode
-  unset_case_analysis [get_ports $scan_enable_port]
-}
+# The scan ports and the shift enables are constant in both modes, and the
+# timer checks no limit on them then, so their cases are lifted for the limits.
+lift_constant_cases $modes $scan_case_ports $scan_case_pins
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
 report_check_types -max_slew -max_capacitance -max_fanout
 report_clock_skew -digits 1 > $report_dir/final_clock.rpt

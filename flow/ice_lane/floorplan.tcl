@@ -79,17 +79,17 @@ place_port_row $response_ports south $response_end -$pin_pitch $pin_layer $pin_d
 
 set middle [expr {$die_width / 2}]
 place_port_row {clk clk_en rst_n busy} south $middle $pin_pitch $pin_layer $pin_depth $blocked
-place_port_row [concat scan_en [port_bits scan_in] [port_bits scan_out]] south [expr {$middle - 4 * $pin_pitch}] -$pin_pitch $pin_layer $pin_depth $blocked
+place_port_row [concat scan_en scan_mode [port_bits scan_in] [port_bits scan_out]] south [expr {$middle - 4 * $pin_pitch}] -$pin_pitch $pin_layer $pin_depth $blocked
 
 # TEST ENABLES
-connect_clock_gate_tests $scan_enable_port
+connect_clock_gate_tests $scan_guards
 
 # TIE CELLS
 insert_tiecells $tie_low -prefix tie_low_
 insert_tiecells $tie_high -prefix tie_high_
 
 # SCAN FLOPS
-swap_scan_flops $scan_enable_port INVx2_ASAP7_75t_R
+swap_scan_flops $scan_guards $scan_plain_pattern $scan_plain_flops INVx2_ASAP7_75t_R
 
 report_design_area
 write_db $build_dir/1_floorplan.odb

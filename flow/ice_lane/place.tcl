@@ -17,21 +17,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-set chain 0
-foreach part [chains_by_column [scan_flops_of_clock clk] $scan_chains 5.4] {
-  stitch_scan_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $part $sync_first_stage_pattern
-  incr chain
-}
+stitch_scan_chains $scan_chains $scan_guards $scan_chain_limit $sync_first_stage_pattern 5.4
 global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR
-# The scan enable is constant in both modes, and repair leaves the net of a
-# port under case analysis as it is. The case is lifted while ports are
-# buffered and limits repaired, so that its eight thousand loads get a buffer tree.
-foreach {mode sdc} $modes {
-  set_mode $mode
-  unset_case_analysis [get_ports $scan_enable_port]
-}
+# The shift enable is constant in both modes, and repair leaves a net under
+# case analysis as it is. The cases are lifted while ports are buffered and
+# limits repaired, so that its eight thousand loads get a buffer tree.
+lift_constant_cases $modes $scan_case_ports $scan_case_pins
 buffer_ports -buffer_cell $port_buffer
 repair_design
 read_modes $modes

@@ -97,9 +97,18 @@ set sram_grid_halo 1.0
 
 # PLACEMENT
 set place_density 0.64
-set scan_chains 4
-set scan_enable_port scan_en
+# SCAN
+# Chains by index and clock, and the guard of each clock. The guard's three
+# synchronizer stages and open flag stay plain flops, off the chains, and no
+# chain may be longer than the 1,983 cycles of flush ahead of the scrub.
+set scan_chains {0 clk 1 clk 2 clk 3 clk}
+set scan_guards {clk u_guard}
+set scan_plain_pattern *noscan_*
+set scan_plain_flops 4
+set scan_chain_limit 1983
+set scan_case_ports {scan_en scan_mode}
 set sync_first_stage_pattern *first_stage*
+set scan_case_pins {u_guard.u_*/* u_guard.g_*/*}
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
