@@ -32,7 +32,7 @@ proc clock_port_of {iterm} {
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       set iterm [$driver findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       set iterm [$driver findITerm A]
     } else {
       error "scan: clock net [$net getName] is driven by $master [$driver getName]"
@@ -256,7 +256,7 @@ proc output_flops {} {
         dict set flops [$driver getName] 1
         break
       }
-      if {![regexp {^(BUF|INV|HB)} $master]} {
+      if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
         error "scan: output [$bterm getName] is driven by $master [$driver getName], not by a flop"
       }
       set net [[$driver findITerm A] getNet]
