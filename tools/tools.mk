@@ -38,7 +38,10 @@ space := $(empty) $(empty)
 comma := ,
 EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SS_LIBS) $(SRAM_LIBS)))
 
-# The scan outputs of a stitched netlist become inner wires, to match the reference.
+# A stitched netlist is compared in functional mode, as sign-off compares it: its scan outputs become inner
+# wires, to match the reference, and the shift enables of its scan flops and of the clock gates that synthesis
+# inferred are tied low. Those are held because a guard's flush, or a guard that powers up in one, makes the
+# scan flops shift and opens the inferred gates, which the RTL's registers do not follow.
 define DROP_PORT_PY
 import re, sys
 path, top, port = sys.argv[1:4]
@@ -47,6 +50,12 @@ head = re.search(r"module\s+%s\s*\((.*?)\);" % re.escape(top), text, re.S)
 ports = [name.strip() for name in head.group(1).split(",") if name.strip() != port]
 text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
 text = re.sub(r"\boutput(\s*\[[^\]]*\])?\s+%s\s*;" % re.escape(port), r"wire\1 %s;" % port, text, count=1)
+def hold(match):
+    cell, name, pins = match.groups()
+    if cell.startswith("SDF") or "clockgate$$" in name:
+        pins = re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", pins)
+    return "%s %s (%s);" % (cell, name, pins)
+text = re.sub(r"\b((?:SDF|ICG)\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", hold, text, flags=re.S)
 sys.stdout.write(text)
 endef
 export DROP_PORT_PY
