@@ -14,7 +14,7 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 # Shift holds scan_en high within a test session: every flop takes its scan input, the clock gates are open
 # and the SRAMs are disabled.
 set_case_analysis 1 [get_ports scan_en]
-# A test session
+# scan_mode is high for the whole test session
 set_case_analysis 1 [get_ports scan_mode]
 
 # SCAN GUARDS
@@ -24,9 +24,9 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_pins {u_core_guard.u_shift_enable/Y u_core_guard.u_count_shift_enable/Y u_ring_guard.u_shift_enable/Y u_ring_guard.u_count_shift_enable/Y}]
 # Chain inputs and scan_out gates pass scan_in and the chain ends
 set_case_analysis 1 [get_pins {u_core_guard.g_chain*.u_chain_in/A u_core_guard.g_chain*.u_scan_out/A u_ring_guard.g_chain*.u_chain_in/A u_ring_guard.g_chain*.u_scan_out/A}]
-# SRAMs of the core blocked
+# SRAMs of the core stay blocked until the exit reset ends
 set_case_analysis 1 [get_pins u_core_guard.g_srams.u_sram_block/Y]
-# Scrub over
+# The scrub has ended once the guard is open
 set_case_analysis 0 [get_pins {u_core_guard.g_srams.u_scrub_enable/Y u_core_guard.g_srams.u_scrub_write/Y}]
 
 # DERATES

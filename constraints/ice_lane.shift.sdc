@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # Shift holds scan_en high within a test session: every flop takes its scan input, the clock gates are open
 # and the SRAMs are disabled.
 set_case_analysis 1 [get_ports scan_en]
-# A test session
+# scan_mode is high for the whole test session
 set_case_analysis 1 [get_ports scan_mode]
 
 # SCAN GUARD
@@ -20,9 +20,9 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_pins {u_guard.u_shift_enable/Y u_guard.u_count_shift_enable/Y}]
 # Chain inputs and scan_out gates pass scan_in and the chain ends
 set_case_analysis 1 [get_pins {u_guard.g_chain*.u_chain_in/A u_guard.g_chain*.u_scan_out/A}]
-# SRAMs blocked
+# SRAMs stay blocked until the exit reset ends
 set_case_analysis 1 [get_pins u_guard.g_srams.u_sram_block/Y]
-# Scrub over
+# The scrub has ended once the guard is open
 set_case_analysis 0 [get_pins {u_guard.g_srams.u_scrub_enable/Y u_guard.g_srams.u_scrub_write/Y}]
 
 # DERATES

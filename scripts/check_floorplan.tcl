@@ -66,7 +66,18 @@ proc driver_of {net} {
   return ""
 }
 
-# The next scan flop, or the scan output, behind a net and any buffers on it.
+# A scan guard's chain input or scan_out gate, where the chain enters it on B.
+# Names read from a DEF keep the backslashes before their brackets.
+proc chain_gate {iterm} {
+  set name [[$iterm getInst] getName]
+  if {[[$iterm getMTerm] getName] ne "B" || ![regexp {\.g_chain\\?\[\d+\\?\]\.(u_chain_in|u_scan_out)$} $name -> gate]} {
+    return ""
+  }
+  return $gate
+}
+
+# The next scan flop, or the scan output, behind a net and any buffers or
+# scan guard gates on it. The guard gates passed are added to gates_passed.
 proc next_link {net scan_out} {
   set nets [list $net]
   for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
@@ -84,7 +95,11 @@ proc next_link {net scan_out} {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        set gate [chain_gate $iterm]
+        if {$gate ne ""} {
+          lappend ::gates_passed $gate
+        }
+        if {[$iterm isInputSignal] && ([is_buffer $inst] || $gate ne "")} {
           set output [$inst findITerm Y]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} {
             lappend further [$output getNet]
@@ -374,7 +389,11 @@ foreach {index clock} $required($level,chains) {
   set flops {}
   set ended 0
   while 1 {
+    set ::gates_passed {}
     set next [next_link $net $scan_out]
+    if {[llength $flops] == 0} {
+      set head_gates $::gates_passed
+    }
     if {$next eq "end"} {
       set ended 1
       break
@@ -395,6 +414,13 @@ foreach {index clock} $required($level,chains) {
   if {[llength $flops] == 0} {
     fail "chain $index: holds no flop"
     continue
+  }
+  # The scan guard must gate both ends of every chain.
+  if {"u_chain_in" ni $head_gates} {
+    fail "chain $index: $scan_in reaches the first flop without a scan guard's chain input gate"
+  }
+  if {"u_scan_out" ni $::gates_passed} {
+    fail "chain $index: the last flop reaches $scan_out without a scan guard's scan_out gate"
   }
   set domains {}
   foreach flop $flops {
