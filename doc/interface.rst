@@ -437,10 +437,11 @@ Entry:
 
 1. Switch ``clk`` and ``ring_clk`` to the scan clock (at most 100 MHz) and
    raise ``scan_mode``. It must stay high for the whole session.
-2. Run both clocks for at least 2,051 cycles each. The block flushes every
-   chain from inside and overwrites every SRAM. ``scan_en`` and ``scan_in`` are
-   ignored, ``scan_out`` is 0, and the other outputs toggle and must be
-   ignored. A domain opens only once both domains have finished, so the
+2. Run both clocks for at least 2,051 cycles each, then three more cycles of
+   each. The block flushes every chain from inside and overwrites every SRAM.
+   ``scan_en`` and ``scan_in`` are ignored, ``scan_out`` is 0, and the other
+   outputs toggle and must be ignored. A domain opens only once it has seen
+   through a two-stage synchronizer that the other domain has finished, so the
    top's chains stay closed while either clock is stopped.
 3. From then on ``scan_en``, ``scan_in`` and ``scan_out`` work as in any
    full-scan design, on both clocks. Every SRAM is disabled and reads as 0,
@@ -474,9 +475,10 @@ A lane used on its own follows the same steps with its one clock. Its
      - the exit reset runs if the synchronizer saw the low, then a new entry
        with a new flush and scrub; a low that it missed has no effect
    * - a pulse on ``scan_mode`` in functional use
-     - a pulse that a guard's synchronizer sees is an entry: that domain
-       flushes, scrubs its SRAMs and resets, so its keys are lost and the chip
-       must reset the block; a shorter pulse has no effect
+     - a pulse that a guard's synchronizer sees starts an entry: that domain
+       flushes while the pulse lasts, scrubs its SRAMs if it lasts into the
+       scrub, and is then reset, so its keys are lost and the chip must reset
+       the block; a shorter pulse has no effect
    * - leaving without the chip's resets
      - the guard's own exit reset runs; nothing from before the session
        remains, but the chip's resets are still required for the ring

@@ -32,6 +32,8 @@ The lane is built from these units:
      - response buffer with reservations
    * - ``ice_lane_pkg``
      - block descriptor, stage summary and op decoding
+   * - ``ice_scan_guard``
+     - test access: ``scan_mode`` synchronizer, flush and scrub on entry, SRAM block, chain gates, exit reset
 
 Pipeline
 --------
@@ -335,14 +337,14 @@ Clock gates and reset
 ---------------------
 
 ``rst_n`` and ``clk_en`` are registered on the ungated clock. The lane's clock gate
-(``ice_clock_gate`` at the clock pin, test enable ``scan_en``) opens when the
+(``ice_clock_gate`` at the clock pin, test enable from the scan guard) opens when the
 registered wake, the registered reset or ``busy`` is high. The lane is therefore
 reset whatever the top holds on ``clk_en``, and it never stops with work inside.
 Every other flop runs on the gated clock with a synchronous reset, and only control
 flops are reset.
 
 Below the root gate, each unit that works only a few cycles for every block has a
-unit gate of its own (``ice_clock_gate``, test enable ``scan_en``), and the gates
+unit gate of its own (``ice_clock_gate``, test enable from the scan guard), and the gates
 that synthesis infers for register enables sit below it. The root gate's tree then
 reaches the unit gates, the loop's ring stages, the key word registers and the
 request register, and the trees below the unit gates toggle only while their unit
@@ -400,8 +402,9 @@ entry stages, the loop, the exit stage, a context buffer or the response buffer
 holds anything. A request taken in a cycle sets ``busy`` at once, so the gate stays
 open when the top drops ``clk_en`` right after its last request.
 
-Reset clears the queue, the pipeline, both context buffers (their pending writes
-are lost), the response buffer and round key 0 of every slot. Round keys 1 to 14
+Reset, from ``rst_n`` or from the scan guard's exit reset, clears the queue, the
+pipeline, both context buffers (their pending writes are lost), the response
+buffer and round key 0 of every slot. Round keys 1 to 14
 and the context SRAMs keep their contents, and no SRAM is enabled during reset.
 ``req_ready`` is low from the second cycle after ``rst_n`` falls. It rises again in
 the second cycle after ``rst_n`` rises if ``clk_en`` is high in the first, since
@@ -417,6 +420,66 @@ complete keeps its old keys. A lone key write is held up to the cycle before
 
 The SRAMs are enabled only for an access: the round-key SRAM for a block's pass or
 a key word, a context SRAM for a read or a buffer drain. An idle lane enables none.
+
+Test access
+-----------
+
+The lane's scan guard (``u_guard``) runs on the ungated clock and is the only
+reader of ``scan_mode``. It follows the sequence of Caraway-ICE plan, Test access
+and key material, on its own count: ``scan_out`` opens 2,051 cycles after
+``scan_mode`` rises. Its outputs are kit cells instantiated with ``keep``, so that
+the stitcher finds them by name and the constraints can hold them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - guard output
+     - goes to
+     - closed
+     - entry (count 0 to 2,047)
+     - open
+   * - ``u_shift_enable``
+     - ``SE`` of every scan flop, test enable of every clock gate
+     - 0
+     - 1
+     - ``scan_en``
+   * - ``u_count_shift_enable``
+     - ``SE`` of the 18 flops of the entry and exit counts
+     - 0
+     - 0
+     - ``scan_en``
+   * - ``g_chain[c].u_chain_in``
+     - ``SI`` of the first flop of chain ``c``
+     - 0
+     - 0
+     - ``scan_in[c]``
+   * - ``g_chain[c].u_scan_out``
+     - ``scan_out[c]``, from the last flop of chain ``c``
+     - 0
+     - 0
+     - the chain end
+   * - ``g_srams.u_sram_block``
+     - the three SRAM wrappers: read data to 0, chip enable low
+     - 0
+     - 1
+     - 1
+   * - ``g_srams.u_scrub_enable``, ``g_srams.u_scrub_write``
+     - the three SRAM wrappers: chip enable and write enable forced, address from the count
+     - 0
+     - 1 at counts 1,983 to 2,047, write to 2,046
+     - 0
+
+The SRAM block lasts until the exit reset ends. At count ``n`` the scrub writes
+word ``n - 1,983`` of every SRAM, and it reads word 0 in its last cycle. When
+the synchronizer sees ``scan_mode`` low, the guard closes and its exit count holds
+the ``reset`` register high for 32 cycles, as ``rst_n`` would. ``rst_n`` clears the
+exit count.
+
+The three synchronizer stages and the open flag (``noscan_*``) stay plain flops and
+are on no chain. The counts are scan flops with their own shift enable, so they
+count through the flush. Every other flop is on one of four chains of at most
+1,983 flops, the flush that comes before the scrub. The 140 flops that drive
+output ports stand at the heads of their chains.
 
 Area
 ----

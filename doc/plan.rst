@@ -205,7 +205,9 @@ The routed lane holds about 5,400 um2 of cells (56.3%) and 32,604 instances,
 and the top about 3,080 um2 and 19,989. Four lanes and the top then place about
 150,000 instances, against the
 requirement's estimate of 109,000; the difference is clock and hold buffers and
-the scan flops' larger cells, not added logic.
+the scan flops' larger cells, not added logic. With the scan guards of release
+1.1 synthesis gives the lane 26,083 cells and the top 13,036 (run record Scan
+guard).
 
 Timing budgets
 --------------
@@ -383,9 +385,9 @@ pin, so a pulse that the synchronizer misses has no effect at all.
 * Once the synchronizer has seen ``scan_mode`` high the guard flushes. The
   shift enable of every scan flop and the test enable of every clock gate in
   its domain are forced high, and every chain input of the domain is forced
-  to 0, while a 12-bit entry count runs to 2,048. The longest chain has 1,875
-  flops, so every flop is overwritten with a value that depends only on its
-  place in its chain and on the count.
+  to 0, while a 12-bit entry count runs to 2,048. The longest chain has 1,880
+  flops (a lane, run record Scan guard), so every flop is overwritten with a
+  value that depends only on its place in its chain and on the count.
 * In the last cycles of the count, when every chain has been overwritten,
   the guard scrubs its domain's SRAMs: it forces the chip enable and write
   enable of each SRAM and steps the address through every word (64 cycles
@@ -450,9 +452,10 @@ We compared three schemes for a lane (7,499 flops, three 64x256 SRAMs).
        352 AND gates on the read data of its five SRAMs
      - one gate on each SRAM read bit, address and enable, none on any other
        flop input
-     - 2,051 cycles of ``clk`` and of ``ring_clk`` once after ``scan_mode``
-       rises; capture cycles see SRAM read data as 0; 30 guard flops are off
-       the chains and are tested by the entry and exit sequence
+     - 2,051 cycles of ``clk`` in a lane, and 2,054 of each clock at the top,
+       once after ``scan_mode`` rises; capture cycles see SRAM read data as 0;
+       30 guard flops are off the chains and are tested by the entry and exit
+       sequence
    * - clear the key-dependent flops on entry, with the same SRAM masking and
        scrub
      - about 7,500 more: a clear gate on the input of every flop that holds or
@@ -470,9 +473,11 @@ The flush uses the scan multiplexers that are already in every flop, so it adds
 cells only at the guard, the chain ends and the SRAMs, and it covers every flop
 without a list of which ones hold secrets. Its cost is the entry time, 20.5 us
 at the 100 MHz scan clock once per session, the SRAM read data that capture
-cycles see as 0, and the 30 flops off the chains. The cells add about 85 um2 to
-the lane, which takes its utilisation from 56.9% to about 57.8% in the same
-outline.
+cycles see as 0, and the 30 flops off the chains. Synthesis added 399 cells to
+the lane, against the estimate of 900, and 974 to the top, against 450, of which
+the reorder buffer took 469 and the two guards 226. The routed lane holds
+5,447 um2 of cells, 56.8% in the same outline against 56.9% before, since repair
+added fewer buffers than the guard brought (run record Scan guard).
 
 Resets
 ~~~~~~

@@ -39,9 +39,13 @@ behind them.
    * - ``ice_cfg``
      - table requests and key writes on the core side
      - 1
+   * - ``ice_scan_guard`` (two)
+     - test access of each clock domain, ``u_core_guard`` on ``clk`` and ``u_ring_guard`` on ``ring_clk``
+     - 25 each
 
 Flop counts are from the first synthesis (see Size and timing). The egress buffer
 has since grown to three entries, and the egress holds 563 flops in the final netlist.
+The scan guards came with release 1.1.
 
 Stream path
 -----------
@@ -330,6 +334,13 @@ that side of the handshake. Every flop after the synchronizers has a synchronous
 or none, so every flop can be a scan flop. The lanes get the core reset registered once
 more.
 
+Each scan guard's exit reset joins both resets of its own domain: ``u_core_guard``'s
+the core reset and the core's view of the ring reset, ``u_ring_guard``'s the ring
+reset and the ring's view of the core reset. The lanes' ``rst_n`` follows the core
+reset, exit reset included, so that a lane is held in reset as long as the top is.
+Each guard's exit count is cleared by its own domain's synchronizer output, never by
+the exit reset.
+
 .. list-table:: Core reset, counted in ``clk`` edges after ``rst_n`` changes
    :header-rows: 1
 
@@ -397,12 +408,44 @@ Requests that meet
 Test and clock gating
 ---------------------
 
-``scan_in[4n+c]`` and ``scan_out[4n+c]`` go to chain ``c`` of lane ``n``. The top's own
-chains (16 to 19) are stitched after placement, so ``scan_out[19:16]`` is tied low in
-the RTL and ``scan_in[19:16]`` is unused. ``scan_en`` goes to the test enable of each
-``ice_clock_gate`` and to every SRAM wrapper, which forces the chip enable low in
-shift. Gates that synthesis infers get ``scan_en`` when scan is inserted. No SRAM is
-enabled in a cycle without an access.
+``scan_in[4n+c]`` and ``scan_out[4n+c]`` go to chain ``c`` of lane ``n``, and
+``scan_mode`` and ``scan_en`` go to every lane, whose own scan guard gates them. The
+top has a scan guard for each clock domain, which follows the sequence of
+Caraway-ICE plan, Test access and key material:
+
+.. list-table::
+   :header-rows: 1
+
+   * - guard
+     - clock
+     - chains
+     - SRAMs it blocks and scrubs
+   * - ``u_core_guard``
+     - ``clk``
+     - 16 to 18
+     - flow table, both reorder data and both reorder tag SRAMs (256 words each)
+   * - ``u_ring_guard``
+     - ``ring_clk``
+     - 19
+     - none
+
+Both guards count to 2,048, and the core guard scrubs in the last 257 cycles of
+its count, so they finish together when both clocks run at one rate. Each then sets its flushed flag,
+which the other guard takes through a two-flop synchronizer, and opens only once it
+has seen the other's flag. In an RTL run with both clocks at 100 MHz the core
+guard opened 2,053 or 2,054 ``clk`` cycles after ``scan_mode`` rose, against
+2,051 for a lane alone (run record Scan guard).
+
+The guards' outputs are as in a lane (Caraway-ICE lane, Test access). The shift
+enable of each goes to the ``SE`` of every scan flop and the test enable of every
+clock gate in its domain, the ``ice_clock_gate`` instances of the RTL and the gates
+that synthesis infers alike. The core guard's SRAM controls go to the five SRAM
+wrappers of the flow table and the reorder buffer. Each guard keeps seven plain
+flops off the chains: three synchronizer stages, the open and flushed flags and the
+two stages that synchronize the other guard's flushed flag. The chains of the top's
+own flops are at most 1,791 flops long, the flush ahead of the scrub, and the flops
+that drive ``s_axis_tready``, the output stream and the ring output stand at their
+heads. No SRAM is enabled in a cycle without an access, apart from the scrub.
 
 Size and timing
 ---------------

@@ -71,3 +71,8 @@ top_clean_6059f78,sign-off,28.8,0.0,8.8,,0,3066
 ci_6059f78,ci,,,,,,
 release-ice_lane,release,34.0,0.0,8.2,,0,5454
 release-caraway_ice,release,28.8,0.0,8.8,,0,3066
+guard_lane_place,placement,43.2,0.0,-6.5,,,5047
+guard_top_place,placement,119.1,0.0,-5.6,,,2477
+guard_lane_final,final,22.6,0.0,10.3,,0,5447
+guard_top_final,final,46.1,0.0,8.5,,0,3129
+guard-lane-timing,sign-off timing group,23.5,0.0,9.9,,,5447
