@@ -125,9 +125,11 @@ it.
 
 The timing below is the layout flow's timer on each final layout with its
 extracted parasitics, setup and hold at each mode and corner, for both releases
-alike. Sign-off's timing group on the lane gave +23.5 ps of setup and +9.9 ps
-of hold (release 1.0: +34.0 ps and +8.2 ps), and passed all but its exception
-reasons, which three short comments missed and which now have full ones.
+alike. Sign-off's timing group on the lane (``guard-lane-timing``) gave
++23.5 ps of setup and +9.9 ps of hold (release 1.0: +34.0 ps and +8.2 ps). Its
+first run failed ``exceptions`` on three cases of the shift constraints whose
+comments were under three words; with full comments all eight checks of the
+group passed. Its logic group (``guard-lane-logic``) passed too.
 
 .. list-table::
    :header-rows: 1
