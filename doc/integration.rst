@@ -349,15 +349,15 @@ between its own pair of top ports, and the top's own flops form chains 16 to
    * - ``4n + c``, 0 to 15
      - ``clk``
      - chain ``c`` of lane ``n``
-     - 1,877 or 1,878 each
+     - 1,874 or 1,875 each
    * - 16 to 18
      - ``clk``
      - the top's flops on ``clk``
-     - about 3,600 in chains 16 to 19 together
+     - 1,034 or 1,035 each
    * - 19
      - ``ring_clk``
      - the top's flops on ``ring_clk``
-     -
+     - 497
 
 In ``shift``, ``scan_en`` is held high and both clock ports carry the 100 MHz
 scan clock. ``scan_en`` is the test enable of every clock gate, so every gate
@@ -369,7 +369,7 @@ The kit's scan flops have only an inverted output, and the chains are stitched
 through it. A chain with an odd number of flops therefore returns its data
 inverted. Chain lengths follow each layout, so a pattern generator should take
 lengths and polarity from the handed-off netlist. The lane chains are the
-longest, so a full load takes 1,878 shift cycles (18.8 us at 100 MHz).
+longest, so a full load takes 1,875 shift cycles (18.75 us at 100 MHz).
 
 Every chain was shifted end to end in the simulator on both routed netlists in
 the whole run at acd88a2. No test patterns are handed over, and there is no

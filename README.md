@@ -25,8 +25,7 @@ power and IR reports of the three workloads. The figures below come from that
 run (runs/signoff_closure.rst); `runs/signoff.csv` holds what sign-off recorded
 (commit e85a696, which adds only that file to 6059f78). In the same checkout,
 `signoff run signoff/NAME.toml --release` then passed at both levels (lane 29
-checks, top 30, runs/release_1_0.rst). Release 1.0 is commit e85a696, tagged
-`v1.0`.
+checks, top 30, runs/release_1_0.rst). Release 1.0 is commit e85a696.
 
 `signoff/pending` is empty. What remains open is listed under Open items.
 
