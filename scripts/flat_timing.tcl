@@ -150,6 +150,10 @@ foreach {mode sdc} $modes {
   }
 }
 
+# Worst functional setup path of each group, cell by cell with the clock network, for the run records
+report_checks -path_delay max -scenes func_SS -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  > $report_dir/func_setup_full.rpt
+
 # Paths that cross a lane pin, apart from the lane's own slack.
 if {$level eq "caraway_ice"} {
   foreach {mode sdc} $modes {
