@@ -147,6 +147,7 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest do the rest.
 | `make signoff` | every level from a clean checkout to GDS, the sign-off runs, the project's own checks and the hand-off reports; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make views` | the hand-off views of both levels: merged GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner, the SDC of each mode and a README of what the timing models leave out |
 | `make reports` | the hand-off power and static IR drop reports of the three workloads, under `build/reports/`; copies stand in `runs/power_report.rst` and `runs/ir_report.rst` |
+| `make worst-paths` | `runs/worst_paths.rst`, the worst paths of a sign-off run from its timing reports, the flat timing check and a register-path session of each level; `WORST_BUILD`, `WORST_RUN` and `WORST_COMMIT` name another run |
 
 `build/` should be a link to a folder under `/var/cache`; stages are redone
 when the checksums of their inputs change. `make signoff CHECK_THREADS=6` took
