@@ -155,6 +155,8 @@ views: layout $(VIEW_TARGETS)
 	rm -rf $(VIEWS_DIR)
 	$(foreach level,ice_lane caraway_ice, \
 	  python3 scripts/check_abstract.py --lef $(BUILD)/$(level)/$(level).lef --macro $(level) $(ABSTRACT_$(level)) && \
+	  python3 scripts/check_gds_outline.py --gds $(BUILD)/$(level)/final.gds --lef $(BUILD)/$(level)/$(level).lef \
+	    --macro $(level) --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp && \
 	  mkdir -p $(VIEWS_DIR)/$(level) && \
 	  cp $(BUILD)/$(level)/final.gds $(VIEWS_DIR)/$(level)/$(level).gds && \
 	  cp $(BUILD)/$(level)/final.v $(VIEWS_DIR)/$(level)/$(level).v && \
