@@ -43,7 +43,7 @@ LANE_ENV := LAYOUT_NETLIST=$(LANE_NETLIST) LAYOUT_SDC=$(LANE_SDC) LAYOUT_SHIFT_S
 $(eval $(call layout_stage,$(LANE_BUILD),1_floorplan,flow/ice_lane/floorplan.tcl,\
   $(LANE_COMMON) flow/common/floorplan.tcl flow/common/scan.tcl $(LANE_NETLIST),,$(LANE_ENV)))
 $(eval $(call layout_stage,$(LANE_BUILD),2_pdn,flow/ice_lane/pdn.tcl,\
-  $(LANE_COMMON) $(LANE_BUILD)/1_floorplan.sha,$(LANE_BUILD)/1_floorplan.odb,$(LANE_ENV)))
+  $(LANE_COMMON) flow/common/floorplan.tcl $(LANE_BUILD)/1_floorplan.sha,$(LANE_BUILD)/1_floorplan.odb,$(LANE_ENV)))
 $(eval $(call layout_stage,$(LANE_BUILD),3_place,flow/ice_lane/place.tcl,\
   $(LANE_COMMON) flow/common/floorplan.tcl flow/common/scan.tcl $(LANE_MODES) $(LANE_BUILD)/2_pdn.sha,\
   $(LANE_BUILD)/2_pdn.odb,$(LANE_ENV)))

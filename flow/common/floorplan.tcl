@@ -6,6 +6,13 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
+# A strap offset from the die origin as the grid generator takes it, from the
+# core edge, within one pitch.
+proc core_offset {offset pitch margin} {
+  set value [expr {fmod($offset - $margin, $pitch)}]
+  return [expr {$value < 0 ? $value + $pitch : $value}]
+}
+
 # Instances of a master whose names match a pattern, in name order.
 proc find_macros {master pattern} {
   set found {}

@@ -7,7 +7,7 @@ link_design $design
 
 # OUTLINE
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_margin $die_width [expr {$die_height - $row_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # SRAMS
@@ -26,8 +26,8 @@ set sram_width [expr {[$sram_master_db getWidth] / 1000.0}]
 set sram_height [expr {[$sram_master_db getHeight] / 1000.0}]
 
 # SRAM pins sit on M4 tracks only when the macro's origin is on a multiple of
-# the row height and the M4 pitch (2.16 um), so the row stops just short of the top edge.
-set sram_y [snap_down [expr {$die_height - $sram_height}] 2.16]
+# the row height and the M4 pitch (2.16 um), so the row stops just short of the core's top edge.
+set sram_y [snap_down [expr {$die_height - $row_margin - $sram_height}] 2.16]
 set x 0
 foreach entry $sram_row {
   lassign $entry role orient channel

@@ -1,4 +1,5 @@
 source flow/ice_lane/setup.tcl
+source flow/common/floorplan.tcl
 
 read_db $build_dir/1_floorplan.odb
 
@@ -15,8 +16,11 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 lassign $m5_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+# Strap offsets count from the core edge, so the M6 offset loses the row
+# margin to keep the supply pins where the top expects them.
 lassign $m6_strap width spacing pitch offset
-add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch \
+  -offset [core_offset $offset $pitch $row_margin]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

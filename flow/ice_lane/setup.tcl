@@ -49,14 +49,18 @@ set port_buffer BUFx4_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
-# The width stays at 150 um so that two lanes and a channel fit the die. With
-# gates of up to 32 bits the routed lane has about 5,380 um2 of cells, 56% of
-# the free area at 352 rows; 360 rows left it at 53.9%. The height stays a
-# multiple of 8 rows (2.16 um, 45 M4 tracks) so that the spine above lanes 2 and 3
-# keeps its M4 tracks: at 350 rows the top's west pins sat off them and 24
-# spacing violations against VSS were left after routing.
+# The width stays at 150 um so that two lanes and a channel fit the die. The
+# height stays a multiple of 8 rows (2.16 um, 45 M4 tracks) so that the spine
+# above lanes 2 and 3 keeps its M4 tracks: at 94.5 um the top's west pins sat
+# off them and 24 spacing violations against VSS were left after routing.
+# The kit's cells draw their rails and gate cuts up to 23 nm beyond their row,
+# so the core keeps one row clear of the south and north edges. A whole row is
+# the period of the M2 track pattern, which the rows must stay on. The die
+# gives up those two rows rather than grow by them, because a 95.58 um lane
+# would take the spine off the 2.16 um grid.
 set die_width 150.012                   ;# 2778 sites
-set die_height 95.04                    ;# 352 rows
+set die_height 95.04                    ;# 352 rows, 350 of them in the core
+set row_margin 0.27
 set utilisation_target 56
 set sram_master fakeram7_64x256
 set key_sram_pattern *key*              ;# the other two are the context SRAMs, in name order
