@@ -21,7 +21,7 @@ set spine_bottom $lane_height
 set spine_top [expr {$lane_height + $spine_height}]
 puts "floorplan: spine $spine_height um, die $die_width x $die_height um"
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_margin $die_width [expr {$die_height - $row_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # LANES

@@ -17,8 +17,9 @@ set die_width [expr {[$die xMax] / 1000.0}]
 set die_height [expr {[$die yMax] / 1000.0}]
 lassign [lindex [bump_sites $die_width $die_height $bump_pitch $pad_size] 0] first_column first_row
 set pair_half [expr {$mesh_width + $mesh_spacing / 2}]
-set m9_offset [expr {$first_column - $pair_half - floor(($first_column - $pair_half) / $mesh_pitch) * $mesh_pitch}]
-set m8_offset [expr {$first_row - $pair_half - floor(($first_row - $pair_half) / $mesh_pitch) * $mesh_pitch}]
+# Offsets count from the core edge, a row margin above the die's.
+set m9_offset [core_offset [expr {$first_column - $pair_half}] $mesh_pitch 0]
+set m8_offset [core_offset [expr {$first_row - $pair_half}] $mesh_pitch $row_margin]
 
 # CORE GRID
 define_pdn_grid -name core -pins M9
@@ -27,7 +28,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 lassign $m5_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $m6_strap width spacing pitch offset
-add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch \
+  -offset [core_offset $offset $pitch $row_margin]
 lassign $m7_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset

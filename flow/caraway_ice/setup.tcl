@@ -53,6 +53,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
 set lane_master ice_lane
+# The cells' rails and gate cuts reach 23 nm past their row, so the core keeps
+# clear of the south and north edges. The lane needs one row for that, but the
+# top takes two, so that the spine's rows keep their orientation and the VSS
+# rails beside the stream pins stay where those pins were routed against them.
+set row_margin 0.54
 set lane_channel_x 159.84               ;# lane 1 and 3 origin; a 9.83 um channel, on the 0.432 um grid of sites and M5 tracks
 set sram_halo 1.08
 set sram_pin_grid 2.16                  ;# SRAM pins sit on M4 tracks with the origin on a multiple of the row and M4 pitch
