@@ -71,3 +71,7 @@ top_clean_6059f78,sign-off,28.8,0.0,8.8,,0,3066
 ci_6059f78,ci,,,,,,
 release-ice_lane,release,34.0,0.0,8.2,,0,5454
 release-caraway_ice,release,28.8,0.0,8.8,,0,3066
+lane_outline_fb5b4e0,final,36.2,0.0,10.0,,0,5458
+top_outline_fb5b4e0,final,29.1,0.0,9.8,,0,
+outline-lane-timing,sign-off,43.8,0.0,9.4,,,
+outline-lane-drc,sign-off,,,,,0,
