@@ -7,7 +7,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # Names the main Makefile asks of this fragment.
 FLOORPLAN_CHECK_TARGET := check-floorplan
 LAYOUT_TARGETS := lane-final top-final
-VIEW_TARGETS := lane-views lane-gds top-views top-gds
+VIEW_TARGETS := lane-views lane-gds lane-sdc top-views top-gds top-sdc
 
 # CONTENT STAMPS
 # A stage's stamp holds the checksums of its inputs, the stamp of the stage before it among them,
@@ -69,6 +69,38 @@ $(LANE_BUILD)/views.sha: flow/common/views.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE
 $(LANE_BUILD)/ice_lane_SS.lib: $(LANE_BUILD)/views.sha | $(LANE_BUILD)/final.odb
 	$(call write_views,ice_lane,$(LANE_ENV))
 
+# HAND-OFF PARASITICS AND CONSTRAINTS
+# OpenROAD extracts and times the final layout from its DEF, as sign-off does. With the router's own
+# extraction the lane's setup slack at SS read 3.8 ps below sign-off's. The parasitics serve every
+# corner, and the constraints take one session a mode and corner: level, environment.
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+
+define timer_stamp
+@mkdir -p $(@D)
+@{ echo 'timer $(OPENROAD_VERSION)'; sha256sum $(filter-out layout-force,$^); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define write_view_sdc
+VIEW_LEVEL=$(1) $(2) $(OPENROAD) -log build/$(1)/view_spef.log flow/common/view_spef.tcl > /dev/null \
+  || { tail -n 20 build/$(1)/view_spef.log; exit 1; }; \
+for corner in SS TT FF; do \
+  for mode in func shift; do \
+    log=build/$(1)/view_sdc_$${mode}_$$corner.log; \
+    VIEW_LEVEL=$(1) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(2) $(OPENROAD) -log $$log flow/common/view_sdc.tcl > /dev/null \
+      || { tail -n 20 $$log; exit 1; }; \
+    grep -h '^view_sdc:' $$log; \
+  done; \
+done
+endef
+
+$(LANE_BUILD)/view_sdc.sha: flow/common/view_spef.tcl flow/common/view_sdc.tcl $(LANE_COMMON) $(LANE_MODES) \
+  $(LANE_BUILD)/final.sha layout-force
+	$(timer_stamp)
+
+$(LANE_BUILD)/views/ice_lane.func.SS.sdc: $(LANE_BUILD)/view_sdc.sha | $(LANE_BUILD)/final.odb
+	@$(call write_view_sdc,ice_lane,$(LANE_ENV))
+
 # GDS
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -123,6 +155,13 @@ $(TOP_BUILD)/views.sha: flow/common/views.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BUI
 $(TOP_BUILD)/caraway_ice_SS.lib: $(TOP_BUILD)/views.sha | $(TOP_BUILD)/final.odb
 	$(call write_views,caraway_ice,$(TOP_ENV))
 
+$(TOP_BUILD)/view_sdc.sha: flow/common/view_spef.tcl flow/common/view_sdc.tcl $(TOP_COMMON) $(TOP_MODES) \
+  $(LANE_VIEWS) $(TOP_BUILD)/final.sha layout-force
+	$(timer_stamp)
+
+$(TOP_BUILD)/views/caraway_ice.func.SS.sdc: $(TOP_BUILD)/view_sdc.sha | $(TOP_BUILD)/final.odb $(LANE_BUILD)/ice_lane_SS.lib
+	@$(call write_view_sdc,caraway_ice,$(TOP_ENV))
+
 $(TOP_BUILD)/gds.sha: flow/common/merge_gds.py flow/layout.mk $(TOP_BUILD)/final.sha $(LANE_BUILD)/gds.sha layout-force
 	$(layout_stamp)
 
@@ -155,6 +194,7 @@ lane-eco: $(LANE_BUILD)/6_eco.odb
 lane-final: $(LANE_BUILD)/final.odb
 lane-views: $(LANE_BUILD)/ice_lane_SS.lib
 lane-gds: $(LANE_BUILD)/final.gds
+lane-sdc: $(LANE_BUILD)/views/ice_lane.func.SS.sdc
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-clock: $(TOP_BUILD)/4_clock.odb
@@ -163,9 +203,11 @@ top-eco: $(TOP_BUILD)/6_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-views: $(TOP_BUILD)/caraway_ice_SS.lib
 top-gds: $(TOP_BUILD)/final.gds
+top-sdc: $(TOP_BUILD)/views/caraway_ice.func.SS.sdc
 top-bumps: $(TOP_BUILD)/power_sources.toml
 top-early-ir: $(TOP_BUILD)/reports/early_ir.rpt
 check-floorplan: check-floorplan-ice_lane
 
-.PHONY: lane-floorplan lane-place lane-clock lane-route lane-eco lane-final lane-views lane-gds \
-  top-floorplan top-place top-clock top-route top-eco top-final top-views top-gds top-bumps top-early-ir check-floorplan
+.PHONY: lane-floorplan lane-place lane-clock lane-route lane-eco lane-final lane-views lane-gds lane-sdc \
+  top-floorplan top-place top-clock top-route top-eco top-final top-views top-gds top-sdc top-bumps top-early-ir \
+  check-floorplan
