@@ -22,6 +22,7 @@ SIGNOFF_SCRIPTS :=
 # The project's own sign-off checks and the hand-off reports add their targets to SIGNOFF_SCRIPTS.
 -include scripts/checks.mk
 -include scripts/reports.mk
+-include scripts/views.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
