@@ -128,8 +128,8 @@ Caraway-ICE hand-off views, written by make views at commit $(shell git rev-pars
 
 Each level has its merged GDS, LEF abstract, timing models at SS, TT and FF,
 final netlist with scan inserted, parasitics at each corner, and the
-constraints of the functional and scan shift modes. The top's netlist holds
-ice_lane as four instances, and its GDS holds the lane's.
+constraints of the functional and scan shift modes at each corner. The top's
+netlist holds ice_lane as four instances, and its GDS holds the lane's.
 
 The timing models leave out:
 - power, both internal and leakage (the power report gives each level's power);
@@ -142,13 +142,37 @@ Each model's arcs through an SRAM rest on the SRAMs' typical-only views,
 derated by 10%, and are estimates at every corner.
 
 The PDK has one extraction rule set, with a single process corner, so the
-SPEF of each corner holds the same parasitics, from each level's final
-extraction with that set. The SRAMs are empty cells in the GDS, since the
-PDK ships only their abstracts.
+SPEF of each corner holds the same parasitics. They are extracted from the
+final layout with that set, as the sign-off run extracts them. The SRAMs are
+empty cells in the GDS, since the PDK ships only their abstracts.
 
-The constraints source the sign-off command's SDC procedures (/opt/signoff/sdc.tcl),
-whose at_mean_arrival counts the port delays from the mean clock arrival at the
-registers. A reader without it must put those delays in by hand.
+The constraints (LEVEL.MODE.CORNER.sdc, in ps and fF) hold the clocks, case
+analysis, derates, drivers, loads, design rules and exceptions as the timer
+resolved them on the final layout, in plain SDC. Sign-off counts the port
+delays from the clock arrival at the register nearest the registers' mean
+arrival, the late arrival for -max and the early one for -min. That arrival
+differs by corner, so each file holds the sums for its own corner, and its
+header names the register. Where case analysis holds a clock gate's ENA or SE
+pin at 1 (every gate in shift mode), the file sets that pin to don't care.
+Otherwise OpenSTA drops the gate's rising arc and leaves the registers behind
+it untimed, while sign-off times them.
+
+A fresh OpenSTA session that read only these files, the PDK's cell libraries
+of the corner, the SRAM views and, at the top, the lane's timing views gave
+the worst slacks below for the release 1.0 layouts (make check-views-timing,
+run record Hand-off SDC without the sign-off command). They agree with the
+release 1.0 sign-off run to within 0.001 ps.
+
+  level        mode   corner   setup (ps)          hold (ps)
+                               views   sign-off    views   sign-off
+  ice_lane     func   SS       34.025     34.025   29.895     29.895
+  ice_lane     func   FF      160.018    160.018    8.150      8.150
+  ice_lane     shift  SS     6663.722   6663.722   29.895     29.895
+  ice_lane     shift  FF     6810.019   6810.018    8.150      8.150
+  caraway_ice  func   SS       28.837     28.837   36.978     36.978
+  caraway_ice  func   FF      282.464    282.464    8.780      8.780
+  caraway_ice  shift  SS     5887.334   5887.334   36.978     36.978
+  caraway_ice  shift  FF     6382.757   6382.757    8.780      8.780
 endef
 export VIEWS_README
 
@@ -160,8 +184,9 @@ views: layout $(VIEW_TARGETS)
 	  cp $(BUILD)/$(level)/final.gds $(VIEWS_DIR)/$(level)/$(level).gds && \
 	  cp $(BUILD)/$(level)/final.v $(VIEWS_DIR)/$(level)/$(level).v && \
 	  cp $(BUILD)/$(level)/$(level).lef $(addprefix $(BUILD)/$(level)/$(level)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
-	    constraints/$(level).func.sdc constraints/$(level).shift.sdc $(VIEWS_DIR)/$(level)/ && \
-	  $(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(level)/final.spef $(VIEWS_DIR)/$(level)/$(level)_$(corner).spef &&) \
+	    $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level).$(mode).$(corner).sdc)) \
+	    $(VIEWS_DIR)/$(level)/ && \
+	  $(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(level)/views/$(level).spef $(VIEWS_DIR)/$(level)/$(level)_$(corner).spef &&) \
 	  true &&) true
 	printf '%s\n' "$$VIEWS_README" > $(VIEWS_DIR)/README.txt
 
