@@ -110,6 +110,9 @@ foreach line $lines {
 
 # HEADER
 set commit [exec git rev-parse --short HEAD]
+if {[catch {exec git diff --quiet HEAD}]} {
+  append commit " with uncommitted changes"
+}
 set header [list \
   "# Constraints of $design in mode $mode at corner $corner, in ps and fF, as the timer" \
   "# resolved $sdc_source on the final layout at commit $commit."]
