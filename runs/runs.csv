@@ -71,3 +71,4 @@ top_clean_6059f78,sign-off,28.8,0.0,8.8,,0,3066
 ci_6059f78,ci,,,,,,
 release-ice_lane,release,34.0,0.0,8.2,,0,5454
 release-caraway_ice,release,28.8,0.0,8.8,,0,3066
+views_timing_e43d7a9,hand-off views,,,,,,
