@@ -10,7 +10,7 @@ import sys
 MODES = ("func", "shift")
 SIDES = (("setup", "max"), ("hold", "min"))
 
-SESSION = """\
+SESSION = r"""
 foreach library [list {{{libraries}}}] {{
   read_liberty $library
 }}
