@@ -75,3 +75,4 @@ lane_outline_fb5b4e0,final,36.2,0.0,10.0,,0,5458
 top_outline_fb5b4e0,final,29.1,0.0,9.8,,0,
 outline-lane-timing,sign-off,43.8,0.0,9.4,,,
 outline-lane-drc,sign-off,,,,,0,
+views_timing_e43d7a9,hand-off views,,,,,,
