@@ -36,7 +36,7 @@ Outline
      - M1 to M7
      - M9
    * - ``ice_lane``
-     - 150.012 x 95.04 (2,778 sites, 352 rows)
+     - 150.012 x 95.04 (2,778 sites; 350 rows of cells, from y = 0.27 to 94.77)
      - 14,257.1
      - at most 14,400 um2
      - M1 to M6
@@ -591,7 +591,9 @@ Hand-off views
 ``build/views/caraway_ice/`` and ``build/views/ice_lane/``, with a
 ``README.txt`` that says what the timing models leave out. The top's netlist
 instantiates ``ice_lane`` four times, so a chip needs the views of both levels.
-Each abstract is checked for its supply pins and pin sides first.
+Each abstract is checked first for its supply pins and pin sides, and every
+shape of the abstract and of the merged GDS is checked to lie inside the
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -610,23 +612,35 @@ Each abstract is checked for its supply pins and pin sides first.
    * - ``LEVEL.v``
      - the routed netlist with scan stitched
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - parasitics from the flow's extraction, one file a corner
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints of both modes, as in ``constraints/``
+     - parasitics extracted from the final layout as the sign-off run extracts
+       them, one file a corner
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - the constraints of ``func`` and ``shift`` at SS, TT and FF, in plain SDC
+       as the timer resolved them on the final layout
 
 The timing views are written from the functional constraints without their
 ``set_driving_cell`` lines, one corner a session. The kit has one set of
-extraction rules, so the three SPEF files hold the same parasitics, and the flat
-timing across the levels also reads the same parasitics at SS and FF.
+extraction rules, so the three SPEF files hold the same parasitics.
 
-Both SDC files source ``/opt/signoff/sdc.tcl``, which the sign-off command
-installs, for ``at_mean_arrival``. That procedure references the port delays to
-the register nearest the mean clock arrival. A tool without the file needs the
-reference pin or the insertion delay given another way.
+Each SDC file holds the clocks, case analysis, derates, drivers, loads, design
+rules and exceptions as signed off, and every port delay as a number against
+its clock. Sign-off counts port delays from the clock arrival at the register
+nearest the registers' mean arrival, the late arrival for ``-max`` and the
+early one for ``-min``, so each file holds the sums for its own corner and its
+header names that register, the constraint file, the mode, the corner and the
+commit. Where case analysis holds a clock gate's enable or test pin at 1 (every
+gate in ``shift``), the file sets that pin to don't care, since OpenSTA would
+otherwise drop the gate's rising arc and leave the registers behind it
+untimed. ``make check-views-timing`` times each level from these files alone
+in a fresh OpenSTA session and holds its worst setup and hold slack in each
+mode at SS and FF to within 1 ps of the sign-off run. The result is appended to
+the views' ``README.txt`` (run record Hand-off SDC without the sign-off
+command).
 
-The lane's abstract is cut back to its outline, but the top's is written as the
-flow leaves it. Its obstructions therefore reach 23 nm beyond the south and
-north edges, as do the rails on those edges.
+Every shape of both levels lies inside its outline. The lane's rows stop one
+row (0.27 um) short of its south and north edges and the top's rows two rows
+(0.54 um) short, so the rails, cut layers and strap ends of the edge rows stay
+inside (run record Shapes inside the outlines).
 
 Figures to refresh
 ------------------
