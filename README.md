@@ -75,10 +75,8 @@ records in `runs/` quote the reports' lines.
   full-load window, while sign-off loads each lane in the top's drop with the
   21.5 mW of the lane bench's workload run, which keeps four XTS-AES-256 slots
   busy from start to end. The drop figures of both are in the table above.
-- The hand-off SDC files source the sign-off command's `/opt/signoff/sdc.tcl`.
-  The top's abstract is not clipped to its outline, so its obstructions reach
-  23 nm beyond the south and north edges. Round keys held in flops can be read
-  out through scan (Caraway-ICE integration notes, Scan).
+- Round keys and key-dependent state held in flops can be read out through
+  scan (Caraway-ICE integration notes, Scan). Release 1.1 takes this up.
 
 ## RTL freeze
 
@@ -131,7 +129,7 @@ The project needs the installed sign-off command `signoff`, which judges every
 level; only its SIGNOFF PASS counts as signed off. Synthesis, place and route,
 simulation and the equivalence check run on the team's tools, which tools/
 names with their versions; the layout scripts in flow/ use OpenROAD's commands.
-Verilator, KLayout, OpenROAD and Python 3 with pytest do the rest.
+Verilator, KLayout, OpenROAD, OpenSTA and Python 3 with pytest do the rest.
 
 ## Use
 
@@ -144,7 +142,8 @@ Verilator, KLayout, OpenROAD and Python 3 with pytest do the rest.
 | `make synth` | synthesis of both levels |
 | `make layout` | the lane to GDS and its hand-off views, then the top |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off runs, the project's own checks and the hand-off reports; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make views` | the hand-off views of both levels: merged GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner, the SDC of each mode and a README of what the timing models leave out |
+| `make views` | the hand-off views of both levels: merged GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner, plain SDC of each mode at each corner and a README of what the timing models leave out; the abstract and the GDS are checked against the outline |
+| `make check-views-timing` | each level timed from its views alone in a fresh OpenSTA session, against the sign-off run (part of `make signoff`) |
 | `make reports` | the hand-off power and static IR drop reports of the three workloads, under `build/reports/`; copies stand in `runs/power_report.rst` and `runs/ir_report.rst` |
 | `make worst-paths` | `runs/worst_paths.rst`, the worst paths of a sign-off run from its timing reports, the flat timing check and a register-path session of each level; `WORST_BUILD`, `WORST_RUN` and `WORST_COMMIT` name another run |
 
