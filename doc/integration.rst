@@ -372,7 +372,7 @@ lengths and polarity from the handed-off netlist. The lane chains are the
 longest, so a full load takes 1,875 shift cycles (18.75 us at 100 MHz).
 
 Every chain was shifted end to end in the simulator on both routed netlists in
-the whole run at acd88a2. No test patterns are handed over, and there is no
+the release run of ef3eaf0. No test patterns are handed over, and there is no
 capture or at-speed test mode beyond the functional constraints.
 
 Note that round key 0 of every key slot (1,024 flops a lane), the ring node's
@@ -657,52 +657,53 @@ workload, and every power and drop figure rests on the assumed SRAM power.
      - top
      - run (commit)
    * - setup slack, ``func`` at SS
-     - +34.0 ps
-     - +28.8 ps, flat across both levels +29.3 ps
-     - make signoff (6059f78)
+     - +43.8 ps
+     - +20.3 ps, flat across both levels +28.7 ps
+     - make signoff (ef3eaf0)
    * - hold slack at FF
-     - +8.2 ps
-     - +8.8 ps, flat +8.9 ps
-     - make signoff (6059f78)
+     - +9.4 ps
+     - +10.3 ps, flat +8.7 ps
+     - make signoff (ef3eaf0)
    * - ``shift``, flat setup and hold
      -
-     - +5,872.2 ps, +8.9 ps
-     - make signoff (6059f78)
+     - +5,885.7 ps, +8.7 ps
+     - make signoff (ef3eaf0)
    * - skew at the port registers, SS (limit 50 ps)
-     - 25.9 ps
-     - 23.4 ps
-     - make signoff (6059f78)
+     - 20.4 ps
+     - 23.9 ps
+     - make signoff (ef3eaf0)
    * - worst clock slew at a register (limit 60 ps)
-     - 30.0 ps
-     - 33.1 ps
-     - make signoff (6059f78)
+     - 30.4 ps
+     - 34.6 ps
+     - make signoff (ef3eaf0)
    * - mean ``clk`` arrival at the port registers, SS, TT, FF
-     - 290.8, 210.1, 164.8 ps
-     - 577.8, 427.0, 339.3 ps
-     - make signoff (6059f78)
+     - 295.8, 215.6, 169.7 ps
+     - 566.7, 417.2, 330.5 ps
+     - make signoff (ef3eaf0)
    * - mean ``ring_clk`` arrival at the top's port registers, SS, TT, FF
      -
-     - 379.5, 278.8, 220.6 ps
-     - make signoff (6059f78)
+     - 379.5, 277.2, 218.1 ps
+     - make signoff (ef3eaf0)
    * - full-load power, SRAMs included
-     - 21.5 mW (lane bench)
-     - 114.2 mW with the four lanes
-     - make signoff (6059f78)
+     - 21.6 mW (lane bench)
+     - 114.3 mW with the four lanes
+     - make signoff (ef3eaf0)
    * - standard-cell power, quarter load and idle, share of full load
      -
-     - 31.8% (13.53 of 42.55 mW) and 4.3%
-     - make signoff (6059f78), own checks
+     - 31.6% (13.46 of 42.55 mW) and 3.9%
+     - make signoff (ef3eaf0), own checks
    * - static drop, ``VDD`` and ``VSS``, full load
-     - 0.178% and 0.178%
-     - 1.70% and 1.68%
-     - make signoff (6059f78)
+     - 0.178% and 0.207%
+     - 1.79% and 1.67%
+     - make signoff (ef3eaf0)
    * - lane utilisation (target 56%)
-     - 56.9%
+     - 57.4%
      -
-     - make signoff (6059f78)
+     - make signoff (ef3eaf0)
 
-The lane's drop is worst at the key SRAM, the top's at the east tag SRAM
-(``VDD``) and the flow table SRAM (``VSS``). The hand-off IR report
+The lane's drop is worst at the key SRAM (``VDD``) and at a cell of the
+south row (``VSS``), the top's at the east tag SRAM (``VDD``) and the flow
+table SRAM (``VSS``). The hand-off IR report
 (``runs/ir_report.rst``) adds the levels at 1.25 times full load.
 
 Open items

@@ -1,7 +1,7 @@
 Static IR drop report
 =====================
 
-Written by scripts/ir_report.py in the run reports-6059f78 (``make reports``) from commit 6059f78 with uncommitted changes.
+Written by scripts/ir_report.py in the run reports-ef3eaf0 (``make reports``) from commit ef3eaf0 with uncommitted changes.
 
 The router's power-grid analysis solves each rail of the routed layouts at the typical supply (0.7 V), with every cell at its power from the power report of the same run. The top is fed at the M9 points under each 16 um bump pad of the 50 um array, and each lane over its own M6 supply pins, where the top's M7 straps land. A lane at the top draws its cells' and SRAMs' power through those pins.
 
@@ -21,51 +21,51 @@ Every figure is an estimate, since it rests on the assumed SRAM power.
    * - full load
      - 63.67
      - VDD
-     - 7.77 (1.109%)
-     - 1.24 (0.177%, u_lane0)
-     - 7.77 (1.109%, a top cell)
+     - 7.09 (1.013%)
+     - 1.22 (0.174%, u_lane0)
+     - 7.16 (1.023%, u_lane3)
    * - full load
      - 63.67
      - VSS
-     - 7.18 (1.026%)
-     - 1.22 (0.174%, u_lane0)
-     - 7.18 (1.026%, a top cell)
+     - 6.91 (0.987%)
+     - 2.07 (0.295%, u_lane0)
+     - 6.98 (0.998%, u_lane1)
    * - full load, x1.25
-     - 79.59
+     - 79.58
      - VDD
-     - 9.71 (1.387%)
-     - 1.55 (0.221%, u_lane0)
-     - 9.71 (1.387%, a top cell)
+     - 8.86 (1.266%)
+     - 1.52 (0.217%, u_lane0)
+     - 8.95 (1.279%, u_lane3)
    * - full load, x1.25
-     - 79.59
+     - 79.58
      - VSS
-     - 8.97 (1.282%)
-     - 1.52 (0.218%, u_lane0)
-     - 8.97 (1.282%, a top cell)
+     - 8.64 (1.234%)
+     - 2.58 (0.369%, u_lane0)
+     - 8.73 (1.247%, u_lane1)
    * - quarter load
-     - 18.83
+     - 18.76
      - VDD
-     - 5.34 (0.764%)
-     - 1.21 (0.173%, u_lane0)
-     - 5.34 (0.764%, a top cell)
+     - 5.06 (0.723%)
+     - 1.11 (0.158%, u_lane0)
+     - 5.06 (0.723%, a top cell)
    * - quarter load
-     - 18.83
+     - 18.76
      - VSS
-     - 5.04 (0.719%)
-     - 1.19 (0.170%, u_lane0)
-     - 5.04 (0.719%, a top cell)
+     - 4.65 (0.664%)
+     - 0.97 (0.138%, u_lane0)
+     - 4.65 (0.664%, a top cell)
    * - idle
-     - 1.83
+     - 1.65
      - VDD
-     - 4.32 (0.617%)
-     - 0.56 (0.080%, u_lane2)
-     - 4.32 (0.617%, a top cell)
+     - 4.24 (0.606%)
+     - 0.68 (0.096%, u_lane0)
+     - 4.24 (0.606%, a top cell)
    * - idle
-     - 1.83
+     - 1.65
      - VSS
-     - 4.18 (0.597%)
-     - 0.53 (0.076%, u_lane2)
-     - 4.18 (0.597%, a top cell)
+     - 4.05 (0.579%)
+     - 0.43 (0.062%, u_lane0)
+     - 4.05 (0.579%, a top cell)
 
 Limits
 ------
@@ -81,25 +81,25 @@ The specification allows 3% per rail at 1.25 times full-load power, for both lev
      - result
    * - top at full load, VDD
      - at most 2.1%
-     - 1.109%
+     - 1.013%
      - met
    * - lane at full load, VDD
      - at most 0.3%
-     - 0.177%
+     - 0.174%
      - met
    * - top at full load, VSS
      - at most 2.1%
-     - 1.026%
+     - 0.987%
      - met
    * - lane at full load, VSS
      - at most 0.3%
-     - 0.174%
+     - 0.295%
      - met
    * - combined at 1.25 times full load, VDD
      - at most 3%
-     - 1.387%
+     - 1.279%
      - met
    * - combined at 1.25 times full load, VSS
      - at most 3%
-     - 1.282%
+     - 1.247%
      - met

@@ -1,7 +1,7 @@
 Power report
 ============
 
-Written by scripts/power_report.py in the run reports-6059f78 (``make reports``) from commit 6059f78 with uncommitted changes.
+Written by scripts/power_report.py in the run reports-ef3eaf0 (``make reports``) from commit ef3eaf0 with uncommitted changes.
 
 Each figure comes from the final routed netlists of both levels with their extracted parasitics, and the activity of a run of the top bench over its measuring window. Standard cells are at the typical corner (TT, 0.7 V, 25 C), which is also the corner of the sign-off power check.
 
@@ -10,7 +10,7 @@ SRAM power is an estimate. Each macro is taken at 3 mW (256x128 and 64x256) or 1
 Full load (``test=workload``)
 -----------------------------
 
-The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 13.11, 13.09, 13.07, 13.08 mW.
+The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 13.19, 13.18, 13.16, 13.17 mW.
 
 .. list-table::
    :header-rows: 1
@@ -22,28 +22,28 @@ The window is 6,941 ns long, and 100.0% of the pins take their activity from the
      - SRAMs (estimate)
      - total (estimate)
    * - one lane (u_lane0, the highest)
-     - 1.52
+     - 1.59
      - 3.34
-     - 4.42
+     - 4.44
      - 3.82
-     - 13.11
+     - 13.19
    * - top's own logic
-     - 1.41
+     - 1.22
      - 1.33
-     - 2.75
+     - 2.60
      - 5.83
-     - 11.32
+     - 10.97
    * - whole chip
-     - 7.50
-     - 14.69
-     - 20.36
+     - 7.59
+     - 14.67
+     - 20.29
      - 21.12
      - 63.67
 
 Quarter load (``test=quarter``)
 -------------------------------
 
-The window is 11,081 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 3.67, 3.67, 3.67, 3.67 mW.
+The window is 11,081 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 3.71, 3.71, 3.71, 3.71 mW.
 
 .. list-table::
    :header-rows: 1
@@ -55,23 +55,23 @@ The window is 11,081 ns long, and 100.0% of the pins take their activity from th
      - SRAMs (estimate)
      - total (estimate)
    * - one lane (u_lane0, the highest)
-     - 0.60
+     - 0.64
      - 0.93
      - 1.18
      - 0.96
-     - 3.67
+     - 3.71
    * - top's own logic
-     - 1.13
+     - 0.95
      - 0.47
-     - 1.09
+     - 1.04
      - 1.46
-     - 4.15
+     - 3.92
    * - whole chip
-     - 3.53
+     - 3.51
      - 4.20
-     - 5.79
+     - 5.75
      - 5.30
-     - 18.83
+     - 18.76
 
 Idle (``test=idle``)
 --------------------
@@ -94,17 +94,17 @@ The window is 4,000 ns long, and 100.0% of the pins take their activity from the
      - 0.00
      - 0.05
    * - top's own logic
-     - 1.06
+     - 0.87
      - 0.21
-     - 0.36
+     - 0.37
      - 0.00
-     - 1.63
+     - 1.45
    * - whole chip
-     - 1.21
+     - 1.02
      - 0.23
-     - 0.38
+     - 0.40
      - 0.00
-     - 1.83
+     - 1.65
 
 Power targets
 -------------
@@ -120,11 +120,11 @@ Standard-cell power leaves the SRAMs out. These figures are those of the own che
      - result
    * - idle standard-cell power, share of full load
      - at most 15%
-     - 4.3% (1.83 of 42.55 mW)
+     - 3.9% (1.65 of 42.55 mW)
      - met
    * - quarter standard-cell power, share of full load
      - at most 40%
-     - 31.8% (13.53 of 42.55 mW)
+     - 31.6% (13.46 of 42.55 mW)
      - met
    * - flops behind a clock gate
      - at least 92%

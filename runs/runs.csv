@@ -76,3 +76,5 @@ top_outline_fb5b4e0,final,29.1,0.0,9.8,,0,
 outline-lane-timing,sign-off,43.8,0.0,9.4,,,
 outline-lane-drc,sign-off,,,,,0,
 views_timing_e43d7a9,hand-off views,,,,,,
+lane_release_1_0_1,sign-off,43.8,0.0,9.4,,0,5458
+top_release_1_0_1,sign-off,20.3,0.0,10.3,,0,2924

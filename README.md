@@ -14,43 +14,50 @@ hardened once and placed four times. It has 17 SRAMs.
 
 ## Status
 
-Both levels are signed off. One `make signoff SIGNOFF_FLAGS=--record
-CHECK_THREADS=6` from a clean checkout of 6059f78, with an empty build folder,
-gave SIGNOFF PASS at `ice_lane` (28 checks) and at `caraway_ice` (29 checks,
-`levels` among them), and every own script passed: the scan flush of the 4
-lane and 20 top chains, the four-state runs on RTL and netlists, flat timing
-across both levels, the utilisation, channel, SLVT and gated-flop targets, idle
-and quarter-load power and idle SRAM enables. The same run wrote the hand-off
-power and IR reports of the three workloads. The figures below come from that
-run (runs/signoff_closure.rst); `runs/signoff.csv` holds what sign-off recorded
-(commit e85a696, which adds only that file to 6059f78). In the same checkout,
-`signoff run signoff/NAME.toml --release` then passed at both levels (lane 29
-checks, top 30, runs/release_1_0.rst). Release 1.0 is commit e85a696.
+Both levels are signed off, and release 1.0.1 is the current release. One
+`make signoff SIGNOFF_FLAGS=--record CHECK_THREADS=6` from a clean checkout of
+ef3eaf0, with an empty build folder, gave SIGNOFF PASS at `ice_lane` (28
+checks) and at `caraway_ice` (29 checks, `levels` among them), and every own
+script passed: the scan flush of the 4 lane and 20 top chains, the four-state
+runs on RTL and netlists, flat timing across both levels, the utilisation,
+channel, SLVT and gated-flop targets, idle and quarter-load power and idle SRAM
+enables. The same run wrote the hand-off views, whose abstracts and GDS lie
+inside their outlines and whose plain SDC times each level alone to within
+1 ps of sign-off, and the hand-off power and IR reports of the three workloads.
+The figures below come from that run (runs/release_1_0_1.rst);
+`runs/signoff.csv` holds what sign-off recorded (commit 64c26f8, which adds
+only that file to ef3eaf0), and runs/worst_paths.rst lists the run's worst
+paths.
+
+| release | commit | date | what changed | signed off |
+| --- | --- | --- | --- | --- |
+| 1.0 | e85a696 | 2026-12-26 | first release (runs/release_1_0.rst) | yes: make signoff from a clean checkout of 6059f78, and `--release` at both levels |
+| 1.0.1 | 64c26f8 | 2026-12-26 | hand-off views that stand alone (plain SDC of each mode and corner, sign-off extraction), every shape inside the outline (rows clear of the south and north edges), worst paths on record; RTL and benches unchanged (runs/release_1_0_1.rst) | yes: make signoff from a clean checkout of ef3eaf0; `--release` not run |
 
 `signoff/pending` is empty. What remains open is listed under Open items.
 
 | target | specification | measured | run (commit) |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | lane +34.0 ps, top +28.8 ps, flat across both levels +29.3 ps | make signoff (6059f78) |
-| hold at FF, 10 ps | slack >= 0 | lane +8.2 ps, top +8.8 ps, flat +8.9 ps | make signoff (6059f78) |
-| scan shift, 100 MHz | slack >= 0; every chain flushes | flat +5,872.2 ps setup, +8.9 ps hold; 4 lane and 20 top chains flush | make signoff (6059f78) |
-| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 25.9 ps, 30.0 ps; top 23.4 ps, 33.1 ps | make signoff (6059f78) |
-| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s (top bench), 17,713 Mb/s a lane (lane bench) | make signoff (6059f78) |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | lane +43.8 ps, top +20.3 ps, flat across both levels +28.7 ps | make signoff (ef3eaf0) |
+| hold at FF, 10 ps | slack >= 0 | lane +9.4 ps, top +10.3 ps, flat +8.7 ps | make signoff (ef3eaf0) |
+| scan shift, 100 MHz | slack >= 0; every chain flushes | flat +5,885.7 ps setup, +8.7 ps hold; 4 lane and 20 top chains flush | make signoff (ef3eaf0) |
+| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 20.4 ps, 30.4 ps; top 23.9 ps, 34.6 ps | make signoff (ef3eaf0) |
+| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s (top bench), 17,713 Mb/s a lane (lane bench) | make signoff (ef3eaf0) |
 | CBC-MAC chain at AES-256 | <= 32 cycles | at most 30 cycles between MAC blocks entering a lane | lane bench `test=ccm`, probe build of `tests/lane/run.sh` |
-| lane utilisation | 56% | 56.9% | make signoff (6059f78) |
-| outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um) | make signoff (6059f78) |
-| channel between lanes | <= 10 um | 9.83 um | make signoff (6059f78) |
-| routing layers | lane M1-M6, top M1-M7 | held by the routing check | make signoff (6059f78) |
-| static IR drop per rail at full load | lane 0.3%, top 2.1% | lane 0.178% / 0.178%, top 1.70% / 1.68% (VDD / VSS), estimates | make signoff (6059f78) |
-| static IR drop per rail, both levels at 1.25 times full load | 3% | 1.39% VDD, 1.28% VSS, at a top cell; estimates | make reports in make signoff (6059f78) |
-| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | make signoff (6059f78) |
-| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 25,681, top 12,053 | make signoff (6059f78) |
-| line and branch coverage | >= 90% | lane 100% and 98.9%; top 99.6% and 98.8% | make signoff (6059f78) |
-| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | make signoff (6059f78) |
-| SLVT share | <= 35% of instances | 0.4% overall (lane 0.3%, top 1.1%) | make signoff (6059f78) |
-| flops behind clock gates | >= 92% | 99.5% overall (lane 100%, top's own 95.5%) | make signoff (6059f78) |
-| idle and quarter-load power | <= 15% and <= 40% of full load | idle 4.3%, quarter 31.8% (13.53 of 42.55 mW); standard cells at TT | make signoff (6059f78) |
-| SRAMs enabled in idle cycles | none | none of 17 | make signoff (6059f78) |
+| lane utilisation | 56% | 57.4% (350 rows of cells in the unchanged outline) | make signoff (ef3eaf0) |
+| outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um); every shape inside | make signoff (ef3eaf0) |
+| channel between lanes | <= 10 um | 9.83 um | make signoff (ef3eaf0) |
+| routing layers | lane M1-M6, top M1-M7 | held by the routing check | make signoff (ef3eaf0) |
+| static IR drop per rail at full load | lane 0.3%, top 2.1% | lane 0.178% / 0.207%, top 1.79% / 1.67% (VDD / VSS), estimates | make signoff (ef3eaf0) |
+| static IR drop per rail, both levels at 1.25 times full load | 3% | 1.28% VDD, 1.25% VSS, at a top cell; estimates | make reports in make signoff (ef3eaf0) |
+| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | make signoff (ef3eaf0) |
+| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 25,681, top 12,053 | make signoff (ef3eaf0) |
+| line and branch coverage | >= 90% | lane 100% and 98.9%; top 99.6% and 98.9% | make signoff (ef3eaf0) |
+| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | make signoff (ef3eaf0) |
+| SLVT share | <= 35% of instances | 0.8% overall (lane 0.7%, top 1.7%) | make signoff (ef3eaf0) |
+| flops behind clock gates | >= 92% | 99.5% overall (lane 100%, top's own 95.5%) | make signoff (ef3eaf0) |
+| idle and quarter-load power | <= 15% and <= 40% of full load | idle 3.9%, quarter 31.6% (13.46 of 42.55 mW); standard cells at TT | make signoff (ef3eaf0) |
+| SRAMs enabled in idle cycles | none | none of 17 | make signoff (ef3eaf0) |
 
 Figures that rest on the assumed SRAM power or the typical-only SRAM timing
 views are estimates. Power is at TT. The power and IR reports of the three
@@ -71,9 +78,9 @@ records in `runs/` quote the reports' lines.
 - Every power and drop figure rests on the assumed SRAM power and the
   typical-only SRAM views, and is an estimate. Only static drop has been
   analysed; dynamic drop and current density have not.
-- The hand-off power report reads each lane at 13.1 mW in the top bench's
+- The hand-off power report reads each lane at 13.2 mW in the top bench's
   full-load window, while sign-off loads each lane in the top's drop with the
-  21.5 mW of the lane bench's workload run, which keeps four XTS-AES-256 slots
+  21.6 mW of the lane bench's workload run, which keeps four XTS-AES-256 slots
   busy from start to end. The drop figures of both are in the table above.
 - Round keys and key-dependent state held in flops can be read out through
   scan (Caraway-ICE integration notes, Scan). Release 1.1 takes this up.
@@ -149,9 +156,11 @@ Verilator, KLayout, OpenROAD, OpenSTA and Python 3 with pytest do the rest.
 
 `build/` should be a link to a folder under `/var/cache`; stages are redone
 when the checksums of their inputs change. `make signoff CHECK_THREADS=6` took
-about an hour and a half from a clean checkout of 6059f78 with an empty build
-folder, beside other runs: eight minutes to both GDS, about 20 minutes for the lane's sign-off run,
-40 for the top's, 25 for the own checks and a few for the reports.
+116 minutes from a clean checkout of ef3eaf0 with an empty build folder, beside
+other work: about 15 minutes for synthesis, both layouts and the views (whose
+SDC writer runs a session for each level, mode and corner), 17 for the lane's
+sign-off run, 45 for the top's, and 45 for the own checks, the views' timing
+check and the reports, of which the power check took most.
 
 `.ci/run` passed 9 of 9 steps in a fresh clone of 6059f78 with an empty HOME
 and an empty build folder in 852 s (14 minutes), beside two sign-off runs. Its
