@@ -70,6 +70,9 @@ The row margins moved both layouts. Figures from sign-off's report of each run.
    * - lane rows of cells, utilisation
      - 352, 56.9%
      - 350, 57.4%
+   * - cell area, lane and top
+     - 5,454 and 3,066 um2
+     - 5,458 and 2,924 um2
    * - lane setup at SS, hold at FF (func)
      - +34.0 ps, +8.2 ps
      - +43.8 ps, +9.4 ps
