@@ -36,7 +36,7 @@ Outline
      - M1 to M7
      - M9
    * - ``ice_lane``
-     - 150.012 x 95.04 (2,778 sites, 352 rows)
+     - 150.012 x 95.04 (2,778 sites; 350 rows of cells, from y = 0.27 to 94.77)
      - 14,257.1
      - at most 14,400 um2
      - M1 to M6
@@ -349,15 +349,15 @@ between its own pair of top ports, and the top's own flops form chains 16 to
    * - ``4n + c``, 0 to 15
      - ``clk``
      - chain ``c`` of lane ``n``
-     - 1,877 or 1,878 each
+     - 1,874 or 1,875 each
    * - 16 to 18
      - ``clk``
      - the top's flops on ``clk``
-     - about 3,600 in chains 16 to 19 together
+     - 1,034 or 1,035 each
    * - 19
      - ``ring_clk``
      - the top's flops on ``ring_clk``
-     -
+     - 497
 
 In ``shift``, ``scan_en`` is held high and both clock ports carry the 100 MHz
 scan clock. ``scan_en`` is the test enable of every clock gate, so every gate
@@ -369,10 +369,10 @@ The kit's scan flops have only an inverted output, and the chains are stitched
 through it. A chain with an odd number of flops therefore returns its data
 inverted. Chain lengths follow each layout, so a pattern generator should take
 lengths and polarity from the handed-off netlist. The lane chains are the
-longest, so a full load takes 1,878 shift cycles (18.8 us at 100 MHz).
+longest, so a full load takes 1,875 shift cycles (18.75 us at 100 MHz).
 
 Every chain was shifted end to end in the simulator on both routed netlists in
-the whole run at acd88a2. No test patterns are handed over, and there is no
+the release run of ef3eaf0. No test patterns are handed over, and there is no
 capture or at-speed test mode beyond the functional constraints.
 
 Note that round key 0 of every key slot (1,024 flops a lane), the ring node's
@@ -591,7 +591,9 @@ Hand-off views
 ``build/views/caraway_ice/`` and ``build/views/ice_lane/``, with a
 ``README.txt`` that says what the timing models leave out. The top's netlist
 instantiates ``ice_lane`` four times, so a chip needs the views of both levels.
-Each abstract is checked for its supply pins and pin sides first.
+Each abstract is checked first for its supply pins and pin sides, and every
+shape of the abstract and of the merged GDS is checked to lie inside the
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -610,23 +612,35 @@ Each abstract is checked for its supply pins and pin sides first.
    * - ``LEVEL.v``
      - the routed netlist with scan stitched
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - parasitics from the flow's extraction, one file a corner
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints of both modes, as in ``constraints/``
+     - parasitics extracted from the final layout as the sign-off run extracts
+       them, one file a corner
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - the constraints of ``func`` and ``shift`` at SS, TT and FF, in plain SDC
+       as the timer resolved them on the final layout
 
 The timing views are written from the functional constraints without their
 ``set_driving_cell`` lines, one corner a session. The kit has one set of
-extraction rules, so the three SPEF files hold the same parasitics, and the flat
-timing across the levels also reads the same parasitics at SS and FF.
+extraction rules, so the three SPEF files hold the same parasitics.
 
-Both SDC files source ``/opt/signoff/sdc.tcl``, which the sign-off command
-installs, for ``at_mean_arrival``. That procedure references the port delays to
-the register nearest the mean clock arrival. A tool without the file needs the
-reference pin or the insertion delay given another way.
+Each SDC file holds the clocks, case analysis, derates, drivers, loads, design
+rules and exceptions as signed off, and every port delay as a number against
+its clock. Sign-off counts port delays from the clock arrival at the register
+nearest the registers' mean arrival, the late arrival for ``-max`` and the
+early one for ``-min``, so each file holds the sums for its own corner and its
+header names that register, the constraint file, the mode, the corner and the
+commit. Where case analysis holds a clock gate's enable or test pin at 1 (every
+gate in ``shift``), the file sets that pin to don't care, since OpenSTA would
+otherwise drop the gate's rising arc and leave the registers behind it
+untimed. ``make check-views-timing`` times each level from these files alone
+in a fresh OpenSTA session and holds its worst setup and hold slack in each
+mode at SS and FF to within 1 ps of the sign-off run. The result is appended to
+the views' ``README.txt`` (run record Hand-off SDC without the sign-off
+command).
 
-The lane's abstract is cut back to its outline, but the top's is written as the
-flow leaves it. Its obstructions therefore reach 23 nm beyond the south and
-north edges, as do the rails on those edges.
+Every shape of both levels lies inside its outline. The lane's rows stop one
+row (0.27 um) short of its south and north edges and the top's rows two rows
+(0.54 um) short, so the rails, cut layers and strap ends of the edge rows stay
+inside (run record Shapes inside the outlines).
 
 Figures to refresh
 ------------------
@@ -643,52 +657,53 @@ workload, and every power and drop figure rests on the assumed SRAM power.
      - top
      - run (commit)
    * - setup slack, ``func`` at SS
-     - +34.0 ps
-     - +28.8 ps, flat across both levels +29.3 ps
-     - make signoff (6059f78)
+     - +43.8 ps
+     - +20.3 ps, flat across both levels +28.7 ps
+     - make signoff (ef3eaf0)
    * - hold slack at FF
-     - +8.2 ps
-     - +8.8 ps, flat +8.9 ps
-     - make signoff (6059f78)
+     - +9.4 ps
+     - +10.3 ps, flat +8.7 ps
+     - make signoff (ef3eaf0)
    * - ``shift``, flat setup and hold
      -
-     - +5,872.2 ps, +8.9 ps
-     - make signoff (6059f78)
+     - +5,885.7 ps, +8.7 ps
+     - make signoff (ef3eaf0)
    * - skew at the port registers, SS (limit 50 ps)
-     - 25.9 ps
-     - 23.4 ps
-     - make signoff (6059f78)
+     - 20.4 ps
+     - 23.9 ps
+     - make signoff (ef3eaf0)
    * - worst clock slew at a register (limit 60 ps)
-     - 30.0 ps
-     - 33.1 ps
-     - make signoff (6059f78)
+     - 30.4 ps
+     - 34.6 ps
+     - make signoff (ef3eaf0)
    * - mean ``clk`` arrival at the port registers, SS, TT, FF
-     - 290.8, 210.1, 164.8 ps
-     - 577.8, 427.0, 339.3 ps
-     - make signoff (6059f78)
+     - 295.8, 215.6, 169.7 ps
+     - 566.7, 417.2, 330.5 ps
+     - make signoff (ef3eaf0)
    * - mean ``ring_clk`` arrival at the top's port registers, SS, TT, FF
      -
-     - 379.5, 278.8, 220.6 ps
-     - make signoff (6059f78)
+     - 379.5, 277.2, 218.1 ps
+     - make signoff (ef3eaf0)
    * - full-load power, SRAMs included
-     - 21.5 mW (lane bench)
-     - 114.2 mW with the four lanes
-     - make signoff (6059f78)
+     - 21.6 mW (lane bench)
+     - 114.3 mW with the four lanes
+     - make signoff (ef3eaf0)
    * - standard-cell power, quarter load and idle, share of full load
      -
-     - 31.8% (13.53 of 42.55 mW) and 4.3%
-     - make signoff (6059f78), own checks
+     - 31.6% (13.46 of 42.55 mW) and 3.9%
+     - make signoff (ef3eaf0), own checks
    * - static drop, ``VDD`` and ``VSS``, full load
-     - 0.178% and 0.178%
-     - 1.70% and 1.68%
-     - make signoff (6059f78)
+     - 0.178% and 0.207%
+     - 1.79% and 1.67%
+     - make signoff (ef3eaf0)
    * - lane utilisation (target 56%)
-     - 56.9%
+     - 57.4%
      -
-     - make signoff (6059f78)
+     - make signoff (ef3eaf0)
 
-The lane's drop is worst at the key SRAM, the top's at the east tag SRAM
-(``VDD``) and the flow table SRAM (``VSS``). The hand-off IR report
+The lane's drop is worst at the key SRAM (``VDD``) and at a cell of the
+south row (``VSS``), the top's at the east tag SRAM (``VDD``) and the flow
+table SRAM (``VSS``). The hand-off IR report
 (``runs/ir_report.rst``) adds the levels at 1.25 times full load.
 
 Open items
