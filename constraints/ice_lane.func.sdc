@@ -17,7 +17,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # every scan flop and SRAM. Shift enables low.
 set_case_analysis 0 [get_pins {u_guard.u_shift_enable/Y u_guard.u_count_shift_enable/Y}]
 # Chain inputs and scan_out gates closed
-set_case_analysis 0 [get_pins {u_guard.g_chain*.u_chain_in/Y u_guard.g_chain*.u_scan_out/Y}]
+set_case_analysis 0 [get_pins {u_guard.g_chain*.u_chain_in/Y}]
+set_case_analysis 0 [get_pins {u_guard.g_chain*.u_scan_out/Y}]
 # SRAMs neither blocked nor scrubbed
 set_case_analysis 0 [get_pins {u_guard.g_srams.u_sram_block/Y u_guard.g_srams.u_scrub_enable/Y u_guard.g_srams.u_scrub_write/Y}]
 

@@ -14,6 +14,9 @@ close $stream
 file mkdir $build_dir/views
 set view_sdc $build_dir/views/$design.view.sdc
 set stream [open $view_sdc w]
+# The scan_out gates keep their arc in the view, closed or not, so that the parent
+# times each chain through the block in shift and bounds the port in func.
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis\s.*u_scan_out/}]
 puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
 close $stream
 
