@@ -112,9 +112,10 @@ Not run or not judged
 ---------------------
 
 * ``signoff run --release`` was not run on this commit.
+* ``.ci/run`` passed 9 of 9 steps on 1f60f2f, which adds this record to the
+  release commit, in a fresh clone with an empty HOME (README, Use).
 * ``check-views-timing`` compares only the worst setup and hold slack of each
   mode and corner, not single paths, pulse width, slew, capacitance or skew.
 * The lane's timing views and the flat timing check read the router's own
   extraction, while the views' SPEF is the sign-off extraction (run record
   Hand-off SDC without the sign-off command).
-* CI (``.ci/run``) was not run on this commit.

@@ -162,9 +162,10 @@ SDC writer runs a session for each level, mode and corner), 17 for the lane's
 sign-off run, 45 for the top's, and 45 for the own checks, the views' timing
 check and the reports, of which the power check took most.
 
-`.ci/run` passed 9 of 9 steps in a fresh clone of 6059f78 with an empty HOME
-and an empty build folder in 852 s (14 minutes), beside two sign-off runs. Its
-steps run in three chains side by side at five threads each. The longest chain
-is the top's design, bench, coverage and mutant run (844 s); the lane's takes
-265 s, and the lane flow through placement with its equivalence check, the two
-early runs and the floorplan check take 290 s together.
+`.ci/run` passed 9 of 9 steps in a fresh clone of 1f60f2f (release 1.0.1 with
+its record) with an empty HOME and an empty build folder in 988 s (16 minutes),
+beside layout runs. Its steps run in three chains side by side at five threads
+each. The longest chain is the top's design, bench, coverage and mutant run
+(980 s); the lock, the lane's bench and the model's tests take 301 s, and the
+lane flow through placement with its equivalence check, the two early runs and
+the floorplan check take 273 s together.
