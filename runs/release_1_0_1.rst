@@ -42,6 +42,8 @@ the ``runs/signoff.csv`` that this run wrote.
   both levels (0 of 1,113 lane and 0 of 1,862 top LEF shapes outside, 0 of 37
   and 0 of 51 GDS layers with a shape outside), and ``check-views-timing`` 8 of
   8 within 1 ps of sign-off.
+* ``.ci/run`` passed 9 of 9 steps on 1f60f2f, which adds this record to the
+  release commit, in a fresh clone with an empty HOME (README, Use).
 
 ::
 
@@ -112,8 +114,6 @@ Not run or not judged
 ---------------------
 
 * ``signoff run --release`` was not run on this commit.
-* ``.ci/run`` passed 9 of 9 steps on 1f60f2f, which adds this record to the
-  release commit, in a fresh clone with an empty HOME (README, Use).
 * ``check-views-timing`` compares only the worst setup and hold slack of each
   mode and corner, not single paths, pulse width, slew, capacitance or skew.
 * The lane's timing views and the flat timing check read the router's own
