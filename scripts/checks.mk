@@ -123,11 +123,16 @@ define scan_flush
   fi
 endef
 
+# The guard's flops stay off the chains by their names alone, 4 in a lane and 14 in the top's own
+# logic. A chain may hold no more flops of its level than the flush covers before the scrub starts,
+# which is 2,048 less the words of the level's SRAMs less 1.
+SCAN_LANE_TRACE := --longest 1983 --guard-flops 4
+SCAN_TOP_TRACE := --block ice_lane=4:1983:4 --clock 19=ring_clk --longest 1791 --guard-flops 14
+
 check-scan-lane: $(KIT_CELL_DIR)/stamp
-	$(call scan_flush,ice_lane,4,$(CHECK_LANE_NETLIST),tb/ice_lane_scan_tb.sv,ice_lane_scan_tb,sim/fakeram7_64x256.v,)
+	$(call scan_flush,ice_lane,4,$(CHECK_LANE_NETLIST),tb/ice_lane_scan_tb.sv,ice_lane_scan_tb,sim/fakeram7_64x256.v,$(SCAN_LANE_TRACE))
 
 SCAN_TOP_NETLISTS = $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
-SCAN_TOP_TRACE := --block ice_lane=4 --clock 19=ring_clk
 
 check-scan-top: $(KIT_CELL_DIR)/stamp
 	$(call scan_flush,caraway_ice,20,$(SCAN_TOP_NETLISTS),tb/caraway_ice_scan_tb.sv,caraway_ice_scan_tb,$(CHECK_SRAM_MODELS),$(SCAN_TOP_TRACE))

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -8,6 +10,8 @@ from cell_models import RoleError, cell_roles
 from netlist import NetlistError, instance_bits, read_netlists
 
 MAX_LINK_DEPTH = 24
+SHIFT_ENABLE = re.compile(r"\.u_(count_)?shift_enable$")
+GUARD_GATE = re.compile(r"\.g_chain\[\d+\]\.(u_chain_in|u_scan_out)$")
 
 
 class ChainError(Exception):
@@ -21,8 +25,9 @@ def verdict(level, message, passed):
 
 # CONNECTIVITY
 class Level:
-    def __init__(self, module, modules, roles):
+    def __init__(self, module, modules, roles, guarded=False):
         self.module = module
+        self.guarded = guarded
         self.modules = modules
         self.roles = roles
         self.loads = {}
@@ -61,10 +66,12 @@ class Level:
                 else:
                     self.loads.setdefault(nets[0], []).append(("cell", instance, pin))
 
-    # The next scan input behind a net, through buffers and inverters.
+    # The next scan input behind a net, through buffers, inverters and a scan guard's chain input or
+    # scan_out gate, which the chain enters on B. The guard gates passed are noted.
     def next_link(self, net, scan_out):
         frontier = [(net, False)]
         found = []
+        self.gates_passed = []
         for depth in range(MAX_LINK_DEPTH):
             further = []
             for net, inverted in frontier:
@@ -83,6 +90,11 @@ class Level:
                             output = item.pins.get(role["outputs"][0], [])
                             if len(output) == 1:
                                 further.append((output[0], inverted != role["inverted"]))
+                        elif pin == "B" and GUARD_GATE.search(item.name):
+                            self.gates_passed.append(GUARD_GATE.search(item.name).group(1))
+                            output = item.pins.get(role["outputs"][0], [])
+                            if len(output) == 1:
+                                further.append((output[0], inverted))
             if found or not further:
                 break
             frontier = further
@@ -91,7 +103,7 @@ class Level:
             raise ChainError(f"net {net} reaches {where}")
         return found[0]
 
-    # Input port behind a net, through buffers and inverters.
+    # Input port or scan guard shift enable behind a net, through buffers and inverters.
     def source_port(self, net):
         for depth in range(MAX_LINK_DEPTH):
             driver = self.drivers.get(net)
@@ -102,6 +114,8 @@ class Level:
             if driver[0] == "assign":
                 net = driver[1]
                 continue
+            if SHIFT_ENABLE.search(driver[1].name):
+                return "scan_en"
             role = self.roles[driver[1].cell]
             if role["kind"] != "buffer":
                 return None
@@ -109,7 +123,8 @@ class Level:
         return None
 
     # Clock port behind a clock pin, through buffers, inverters and clock gates. A gate whose test
-    # enable is not scan_en is noted, since it can hold the chain's clock in shift.
+    # enable is neither scan_en nor a guard's shift enable is noted, since it can hold the chain's
+    # clock in shift.
     def clock_port(self, net):
         for depth in range(64):
             driver = self.drivers.get(net)
@@ -134,6 +149,7 @@ class Level:
                 return None
         return None
 
+    # Flops of a chain from scan_in on, each with the inversion between scan_in and its scan input.
     def trace(self, chain, block_chains):
         scan_in = f"scan_in[{chain}]"
         scan_out = f"scan_out[{chain}]"
@@ -147,14 +163,19 @@ class Level:
         while True:
             (link, link_inverted) = self.next_link(net, scan_out)
             inverted ^= link_inverted
+            # Ends of the chain that are the level's own flops must pass the guard's gates.
+            if self.guarded and not flops and link[0] == "flop" and "u_chain_in" not in self.gates_passed:
+                raise ChainError(f"chain {chain}: {scan_in} reaches the first flop without a guard's chain input gate")
             if link[0] == "end":
+                if self.guarded and flops and "/" not in flops[-1][0] and "u_scan_out" not in self.gates_passed:
+                    raise ChainError(f"chain {chain}: the last flop reaches {scan_out} without a guard's scan_out gate")
                 return flops, inverted, clocks
             if link[0] == "flop":
                 flop = link[1]
                 if flop.name in seen:
                     raise ChainError(f"chain {chain}: loops back to {flop.name}")
                 seen.add(flop.name)
-                flops.append(flop.name)
+                flops.append((flop.name, inverted))
                 role = self.roles[flop.cell]
                 inverted ^= role["inverted"]
                 clocks.add(self.clock_port(flop.pins[role["clock"]][0]))
@@ -168,8 +189,8 @@ class Level:
                     raise ChainError(f"chain {chain}: passes {instance.name} twice")
                 seen.add(instance.name)
                 inner = int(pin[len("scan_in["):-1])
-                length, inner_inverted = block_chains[instance.cell][inner]
-                flops.extend(f"{instance.name}/{index}" for index in range(length))
+                inner_flops, inner_inverted = block_chains[instance.cell][inner]
+                flops.extend((f"{instance.name}/{name}", inverted ^ parity) for name, parity in inner_flops)
                 inverted ^= inner_inverted
                 bits = self.blocks[instance.name][2]
                 net = bits[f"scan_out[{inner}]"]
@@ -185,11 +206,14 @@ def describe(link):
 
 
 # CHAINS OF A LEVEL
-def level_chains(level_name, modules, roles, expected_chains, chain_clocks, block_chains, report):
+# Flops that match the guard pattern stay off the chains by design; every other flop must be on
+# one, and no chain may hold more of the level's own flops than the flush covers before the scrub.
+def level_chains(level_name, modules, roles, expected_chains, chain_clocks, block_chains, report, guard_pattern,
+                 guard_flops, longest):
     module = modules.get(level_name)
     if module is None:
         raise ChainError(f"no module {level_name} in the netlists")
-    level = Level(module, modules, roles)
+    level = Level(module, modules, roles, guarded=bool(guard_flops))
     width = len(module.bits("scan_in"))
     if width != expected_chains or len(module.bits("scan_out")) != expected_chains:
         raise ChainError(f"{level_name} has {width} scan inputs, {expected_chains} chains expected")
@@ -203,22 +227,33 @@ def level_chains(level_name, modules, roles, expected_chains, chain_clocks, bloc
         if clocks != {want}:
             raise ChainError(f"chain {chain}: flops on {', '.join(sorted(str(c) for c in clocks))}, "
                              f"expected only {want}")
-        on_chains.update(flop for flop in flops if "/" not in flop)
-        chains.append((len(flops), inverted))
+        own = [name for name, _ in flops if "/" not in name]
+        on_chains.update(own)
+        chains.append((flops, inverted))
         report.append(f"{level_name} chain {chain}: {len(flops)} flops on {want}, "
                       f"{'inverted' if inverted else 'true'}")
+        if longest is not None and len(own) > longest:
+            raise ChainError(f"chain {chain} holds {len(own)} flops of {level_name}, more than the {longest} "
+                             f"that the flush covers before the scrub")
     if level.closed_gates:
         report.append(f"{level_name}: {len(level.closed_gates)} clock gates of chain flops have a test enable "
                       f"that is not scan_en, first {sorted(level.closed_gates)[0]}")
-    off_chains = [flop.name for flop in level.flops if flop.name not in on_chains]
+    guard = re.compile(guard_pattern)
+    guards = [flop.name for flop in level.flops if flop.name not in on_chains and guard.search(flop.name)]
+    off_chains = [flop.name for flop in level.flops if flop.name not in on_chains and not guard.search(flop.name)]
     if off_chains:
         raise ChainError(f"{len(off_chains)} scan flops of {level_name} on no chain, "
                          f"first {off_chains[0]}")
     plain_flops = [instance.name for instance in module.instances
                    if roles.get(instance.cell, {}).get("kind") == "sequential"]
+    guards += [name for name in plain_flops if guard.search(name)]
+    plain_flops = [name for name in plain_flops if not guard.search(name)]
     if plain_flops:
         raise ChainError(f"{len(plain_flops)} flops or latches of {level_name} have no scan input, "
                          f"first {plain_flops[0]}")
+    report.append(f"{level_name}: {len(guards)} guard flops off the chains")
+    if guard_flops is not None and len(guards) != guard_flops:
+        raise ChainError(f"{len(guards)} flops of {level_name} match the guard pattern, {guard_flops} expected")
     return chains, len(level.flops)
 
 
@@ -227,9 +262,14 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--netlist", action="append", required=True, help="the level's first, then its blocks'")
-    parser.add_argument("--block", action="append", default=[], help="NAME=CHAINS for a hardened block")
+    parser.add_argument("--block", action="append", default=[],
+                        help="NAME=CHAINS:LONGEST:GUARD_FLOPS for a hardened block")
     parser.add_argument("--clock", action="append", default=[], help="CHAIN=CLOCK where it is not clk")
+    parser.add_argument("--guard-pattern", default=r"(^|\.)noscan_\w*", help="flops kept off the chains by design")
+    parser.add_argument("--guard-flops", type=int, help="how many flops of the level match the guard pattern")
+    parser.add_argument("--longest", type=int, help="most flops of the level in one chain")
     parser.add_argument("--chains-out", required=True)
+    parser.add_argument("--order-out", help="JSON of each chain's flops and their inversions from scan_in")
     parser.add_argument("libs", nargs="+")
     args = parser.parse_args()
 
@@ -243,10 +283,13 @@ def main():
         roles = cell_roles(args.libs)
         block_chains = {}
         for entry in args.block:
-            name, count = entry.split("=")
-            block_chains[name] = level_chains(name, modules, roles, int(count), {}, {}, report)[0]
+            name, figures = entry.split("=")
+            count, longest, guard_flops = (int(figure) for figure in figures.split(":"))
+            block_chains[name] = level_chains(name, modules, roles, count, {}, {}, report, args.guard_pattern,
+                                              guard_flops, longest)[0]
         chain_clocks = {int(entry.split("=")[0]): entry.split("=")[1] for entry in args.clock}
-        chains, flops = level_chains(args.level, modules, roles, args.chains, chain_clocks, block_chains, report)
+        chains, flops = level_chains(args.level, modules, roles, args.chains, chain_clocks, block_chains, report,
+                                     args.guard_pattern, args.guard_flops, args.longest)
     except (ChainError, NetlistError, RoleError, OSError) as error:
         print("\n".join(report))
         verdict(args.level, f"broken: {error}", False)
@@ -254,8 +297,11 @@ def main():
 
     # The simulation reads the chains' lengths and polarities from this file.
     with open(args.chains_out, "w") as handle:
-        handle.write(",".join(f"{length}:{int(inverted)}" for length, inverted in chains) + "\n")
-    total = sum(length for length, _ in chains)
+        handle.write(",".join(f"{len(flops)}:{int(inverted)}" for flops, inverted in chains) + "\n")
+    if args.order_out:
+        with open(args.order_out, "w") as handle:
+            json.dump([{"flops": flops, "inverted": inverted} for flops, inverted in chains], handle)
+    total = sum(len(flops) for flops, _ in chains)
     print(f"scan_flush {args.level} structure: {len(chains)} chains, {total} flops ({flops} own)")
 
 

@@ -1,7 +1,8 @@
-// Scan flush of the top netlist with its lanes, both clocks on the scan clock.
+// Scan flush of the top netlist with its lanes after the entry sequence, both clocks on the scan clock.
 module caraway_ice_scan_tb;
 
   logic scan_clk;
+  logic scan_mode;
   logic scan_en;
   logic [19:0] scan_in;
   logic [19:0] scan_out;
@@ -14,8 +15,10 @@ module caraway_ice_scan_tb;
   logic ring_out_valid;
   logic [31:0] ring_out_data;
 
-  ice_scan_flush #(.CHAINS(20)) u_flush (
+  // The top opens three cycles after the lanes, once each guard has seen the other's flushed flag.
+  ice_scan_flush #(.CHAINS(20), .ENTRY_CYCLES(2054)) u_flush (
     .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -41,6 +44,7 @@ module caraway_ice_scan_tb;
     .ring_in_data(32'd0),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)

@@ -1,7 +1,8 @@
-// Scan flush of the lane netlist, functional inputs held low.
+// Scan flush of the lane netlist after the entry sequence, functional inputs held low.
 module ice_lane_scan_tb;
 
   logic scan_clk;
+  logic scan_mode;
   logic scan_en;
   logic [3:0] scan_in;
   logic [3:0] scan_out;
@@ -13,6 +14,7 @@ module ice_lane_scan_tb;
 
   ice_scan_flush #(.CHAINS(4)) u_flush (
     .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -35,6 +37,7 @@ module ice_lane_scan_tb;
     .rsp_ready(1'b0),
     .rsp_rob(rsp_rob),
     .rsp_data(rsp_data),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)

@@ -1,8 +1,10 @@
-// Scan flush driver: shifts random bits through every chain and checks each comes out after the chain's length.
+// Scan flush driver: enters test, shifts random bits through every chain and checks each comes out after the chain's length.
 module ice_scan_flush #(
-  parameter int CHAINS = 4
+  parameter int CHAINS = 4,
+  parameter int ENTRY_CYCLES = 2051        // the interface's entry, after which every chain must shift
 ) (
   output logic scan_clk,
+  output logic scan_mode,
   output logic scan_en,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out
@@ -60,10 +62,11 @@ module ice_scan_flush #(
     end
   endfunction
 
-  // SHIFT
+  // ENTRY AND SHIFT
   initial begin
     scan_clk = 1'b0;
-    scan_en = 1'b1;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
     scan_in = '0;
     read_chains();
     longest = 0;
@@ -76,6 +79,23 @@ module ice_scan_flush #(
         longest = length[c];
     end
 
+    // scan_mode is low for a few cycles first, as in functional use, since only a low clears the
+    // guard's entry count.
+    repeat (8) begin
+      #(HALF_PERIOD_NS * 1ns);
+      scan_clk = 1'b1;
+      #(HALF_PERIOD_NS * 1ns);
+      scan_clk = 1'b0;
+    end
+    scan_mode = 1'b1;
+    repeat (ENTRY_CYCLES) begin
+      #(HALF_PERIOD_NS * 1ns);
+      scan_clk = 1'b1;
+      #(HALF_PERIOD_NS * 1ns);
+      scan_clk = 1'b0;
+    end
+
+    scan_en = 1'b1;
     for (int cycle = 0; cycle < longest + EXTRA_CYCLES; cycle++) begin
       for (int c = 0; c < CHAINS; c++) begin
         scan_in[c] = 1'($urandom);
