@@ -6,3 +6,6 @@ CHECK_SIM = $(SIM) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -
 
 # Netlists run on the kit's cell models without their timing blocks.
 CHECK_NETLIST_OPTIONS := -nospecify
+
+# Registers of a netlist start at 0 instead of unknown.
+CHECK_ZERO_START := -initreg 0
