@@ -40,8 +40,8 @@ TARGET_GATED_PCT := 92
 TARGET_IDLE_PCT := 15
 TARGET_QUARTER_PCT := 40
 
-OWN_CHECKS := check-scan-lane check-scan-top check-xcheck-rtl check-xcheck-netlists check-flat-timing \
-  check-targets check-power
+OWN_CHECKS := check-scan-lane check-scan-top check-scan-keys-lane check-scan-keys-top check-xcheck-rtl \
+  check-xcheck-netlists check-flat-timing check-targets check-power
 .PHONY: own-checks $(OWN_CHECKS) check-flat-timing-lane check-power-lane
 
 # Every check runs, and the closing line counts them.
@@ -128,6 +128,7 @@ endef
 # which is 2,048 less the words of the level's SRAMs less 1.
 SCAN_LANE_TRACE := --longest 1983 --guard-flops 4
 SCAN_TOP_TRACE := --block ice_lane=4:1983:4 --clock 19=ring_clk --longest 1791 --guard-flops 14
+KEYS_TOP_TRACE := --block ice_lane=4 --clock 19=ring_clk
 
 check-scan-lane: $(KIT_CELL_DIR)/stamp
 	$(call scan_flush,ice_lane,4,$(CHECK_LANE_NETLIST),tb/ice_lane_scan_tb.sv,ice_lane_scan_tb,sim/fakeram7_64x256.v,$(SCAN_LANE_TRACE))
@@ -136,6 +137,60 @@ SCAN_TOP_NETLISTS = $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
 check-scan-top: $(KIT_CELL_DIR)/stamp
 	$(call scan_flush,caraway_ice,20,$(SCAN_TOP_NETLISTS),tb/caraway_ice_scan_tb.sv,caraway_ice_scan_tb,$(CHECK_SRAM_MODELS),$(SCAN_TOP_TRACE))
+
+# SCAN KEYS
+# Two runs load other keys and data, run traffic and then a test session. Every output port and
+# scan_out are recorded from the rise of scan_mode on, and the two records must be equal and known.
+# Every step runs, and a failed one marks the check failed. Registers start at 0, since the four-state
+# start is the four-state check's concern.
+# scan_keys: level, chains, netlists, bench, bench top, macro models, options of the trace, key SRAM
+# instance, plusargs of a second session or nothing
+KEYS_FIELDS_ice_lane := busy:1,req_ready:1,rsp_valid:1,rsp_rob:9,rsp_data:128,scan_out:4
+KEYS_FIELDS_caraway_ice := s_axis_tready:1,m_axis_tvalid:1,m_axis_tdata:128,m_axis_tid:8,m_axis_tlast:1
+KEYS_FIELDS_caraway_ice := $(KEYS_FIELDS_caraway_ice),m_axis_tuser:2,ring_out_valid:1,ring_out_data:32,scan_out:20
+
+# scan_keys_run: level, bench top, plusargs, name
+define scan_keys_run
+@$(call CHECK_SIM,$(CHECK_DIR)/keys/$(1)/files.f,$(2),$(CHECK_NETLIST_OPTIONS) $(CHECK_ZERO_START) $(3),$(CHECK_DIR)/keys/$(1)/$(4).log); \
+  status=$$?; grep -h -e '^SCAN KEYS' -e 'cycles recorded' $(CHECK_DIR)/keys/$(1)/$(4).log; \
+  [ $$status -eq 0 ] && grep -q '^SCAN KEYS DONE' $(CHECK_DIR)/keys/$(1)/$(4).log \
+  || { echo "scan_keys $(1) run $(4) FAIL"; touch $(CHECK_DIR)/keys/$(1)/failed; }
+endef
+
+# scan_keys_compare: level, first record, second record
+define scan_keys_compare
+@python3 scripts/scan_keys.py compare --level $(1) --fields $(KEYS_FIELDS_$(1)) $(CHECK_DIR)/keys/$(1)/$(2).txt \
+  $(CHECK_DIR)/keys/$(1)/$(3).txt || touch $(CHECK_DIR)/keys/$(1)/failed
+endef
+
+define scan_keys
+@rm -rf $(CHECK_DIR)/keys/$(1)
+@mkdir -p $(CHECK_DIR)/keys/$(1)
+@python3 scripts/scan_keys.py netlist --level $(1) --chains $(2) $(addprefix --netlist ,$(3)) $(7) \
+  --read-sram '$(8)' --include-out $(CHECK_DIR)/keys/$(1)/netlist.svh $(CHECK_TT_LIBS)
+@printf '%s\n' +incdir+$(CHECK_DIR)/keys/$(1) +incdir+tb rtl/ice_pkg.sv tb/ice_ref_pkg.sv $(3) $(KIT_CELLS) $(6) $(4) \
+  > $(CHECK_DIR)/keys/$(1)/files.f
+$(call scan_keys_run,$(1),$(5),+keys=1 +stream=$(CHECK_DIR)/keys/$(1)/keys1.txt \
+  +snapshot_out=$(CHECK_DIR)/keys/$(1)/snapshot.txt,keys1)
+$(call scan_keys_run,$(1),$(5),+keys=2 +stream=$(CHECK_DIR)/keys/$(1)/keys2.txt \
+  +snapshot_in=$(CHECK_DIR)/keys/$(1)/snapshot.txt,keys2)
+$(call scan_keys_compare,$(1),keys1,keys2)
+$(if $(9),$(call scan_keys_run,$(1),$(5),+keys=1 $(9) +stream=$(CHECK_DIR)/keys/$(1)/second1.txt \
+  +snapshot_in=$(CHECK_DIR)/keys/$(1)/snapshot.txt,second1))
+$(if $(9),$(call scan_keys_run,$(1),$(5),+keys=2 $(9) +stream=$(CHECK_DIR)/keys/$(1)/second2.txt \
+  +snapshot_in=$(CHECK_DIR)/keys/$(1)/snapshot.txt,second2))
+$(if $(9),$(call scan_keys_compare,$(1),second1,second2))
+@if [ -e $(CHECK_DIR)/keys/$(1)/failed ]; then echo "scan_keys $(1) FAIL"; exit 1; fi; \
+  echo "scan_keys $(1) every record equal and known PASS"
+endef
+
+check-scan-keys-lane: $(KIT_CELL_DIR)/stamp
+	$(call scan_keys,ice_lane,4,$(CHECK_LANE_NETLIST),tb/ice_lane_scan_keys_tb.sv,ice_lane_scan_keys_tb,\
+	  sim/fakeram7_64x256.v,,u_key_store.u_sram.u_macro,)
+
+check-scan-keys-top: $(KIT_CELL_DIR)/stamp
+	$(call scan_keys,caraway_ice,20,$(SCAN_TOP_NETLISTS),tb/caraway_ice_scan_keys_tb.sv,caraway_ice_scan_keys_tb,\
+	  $(CHECK_SRAM_MODELS),$(KEYS_TOP_TRACE),u_key_store.u_sram.u_macro,+ring_stop)
 
 # FLAT TIMING
 # check-flat-timing-lane times the lane alone.
