@@ -49,7 +49,8 @@
       "+test=buffer",
       "+test=collide",
       "+test=busy",
-      "+test=resets"
+      "+test=resets",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

@@ -17,7 +17,11 @@ module ice_lane_tb;
   logic rsp_ready = 1'b1;
   logic [8:0] rsp_rob;
   logic [127:0] rsp_data;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = '0;
   logic [3:0] scan_out;
+  bit session = 1'b0;                        // from the rise of scan_mode to the end of the exit reset
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
@@ -44,9 +48,9 @@ module ice_lane_tb;
     .rsp_ready(rsp_ready),
     .rsp_rob(rsp_rob),
     .rsp_data(rsp_data),
-    .scan_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(4'h0),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -72,7 +76,13 @@ module ice_lane_tb;
   logic [127:0] model_counter [64];
   logic [127:0] model_tweak [64];            // XTS tweak or CCM S0
   logic [127:0] expected [int];              // data by reorder index; the lane has no tag output
+  logic [127:0] unexpected [int];            // data that a response must not carry
   int responses = 0;
+
+  // In a test session every SRAM reads as 0, and after one the SRAMs hold none of their
+  // old words, so responses computed from those words must not come back.
+  bit sram_blocked = 1'b0;
+  bit expect_changed = 1'b0;
 
   // The reference cipher and key schedule sit in a class, so that the simulator keeps one
   // copy of each instead of copying them into every caller.
@@ -94,13 +104,26 @@ module ice_lane_tb;
     return {counter[127:24], counter[23:0] + 24'd1};
   endfunction
 
+  function automatic logic [127:0] blocked_encrypt(lane_req_t request, logic [127:0] block);
+    ice_ref_pkg::schedule_t schedule = '0;
+    schedule[0] = model_keys[request.key][0];
+    return reference::encrypt(schedule, request.aes256, block);
+  endfunction
+
   task automatic expect_response(int rob, logic tag, logic [127:0] data);
-    if (expected.exists(rob)) fail($sformatf("reorder index %0d used twice", rob));
-    expected[rob] = data;
+    if (expected.exists(rob) || unexpected.exists(rob)) fail($sformatf("reorder index %0d used twice", rob));
+    if (expect_changed) unexpected[rob] = data;
+    else expected[rob] = data;
   endtask
 
   task automatic model_request(lane_req_t request);
     int slot = request.flow;
+    if (sram_blocked) begin
+      // Round key 0 is in flops, and the context reads as a zero tweak.
+      if (request.op == OP_KEY && request.flow[3:0] == 4'd0) model_keys[request.key][0] = request.data;
+      if (request.op == OP_XTS_DATA) expect_response(request.rob, 1'b0, blocked_encrypt(request, request.data));
+      return;
+    end
     case (request.op)
       OP_KEY: model_keys[request.key][request.flow[3:0]] = request.data;
       OP_XTS_TWEAK: model_tweak[slot] = model_encrypt(request, request.data);
@@ -133,6 +156,7 @@ module ice_lane_tb;
   task automatic model_reset();
     for (int k = 0; k < 8; k++) model_keys[k][0] = '0;
     expected.delete();
+    unexpected.delete();
   endtask
 
   // REQUEST DRIVER
@@ -201,12 +225,12 @@ module ice_lane_tb;
   always @(posedge clk) begin
     since_reset = rst_n ? since_reset + 1 : 0;
 
-    if (since_reset > 3) begin
+    if (since_reset > 3 && !session) begin
       if ($isunknown({busy, req_ready, rsp_valid})) fail("lane control output unknown out of reset");
       if (held_before && !busy) fail("busy low in the cycle after the lane held a request or a response");
       if (cycle <= busy_high_until && !busy) fail($sformatf("busy low %0d edges after the take, %0d expected high", cycle - taken_cycle, busy_high_until - taken_cycle));
     end
-    held_before = rst_n && (expected.size() != 0 || (req_valid && req_ready));
+    held_before = rst_n && !session && (expected.size() != 0 || unexpected.size() != 0 || (req_valid && req_ready));
 
     if (req_valid && req_ready) begin
       model_request(req);
@@ -222,7 +246,10 @@ module ice_lane_tb;
     if (rsp_valid && rsp_ready && since_reset > 1) begin
       checks++;
       responses++;
-      if (!expected.exists(int'(rsp_rob))) begin
+      if (unexpected.exists(int'(rsp_rob))) begin
+        if (unexpected[int'(rsp_rob)] === rsp_data) fail($sformatf("response %0d is %h, as from the words before the test session", rsp_rob, rsp_data));
+        unexpected.delete(int'(rsp_rob));
+      end else if (!expected.exists(int'(rsp_rob))) begin
         fail($sformatf("unexpected response at %0d", rsp_rob));
       end else begin
         if (expected[int'(rsp_rob)] !== rsp_data) begin
@@ -247,11 +274,12 @@ module ice_lane_tb;
   // Waits until every request is taken, every response has come and busy has fallen.
   task automatic drain(int limit = 4000);
     int start = int'(cycle);
-    while (send_queue.size() != 0 || expected.size() != 0 || busy) begin
+    while (send_queue.size() != 0 || expected.size() != 0 || unexpected.size() != 0 || busy) begin
       @(posedge clk);
       if (int'(cycle) - start > limit) begin
-        fail($sformatf("lane did not drain: %0d requests, %0d responses outstanding, busy %0b", send_queue.size(), expected.size(), busy));
+        fail($sformatf("lane did not drain: %0d requests, %0d responses outstanding, busy %0b", send_queue.size(), expected.size() + unexpected.size(), busy));
         expected.delete();
+        unexpected.delete();
         send_queue.delete();
         break;
       end
@@ -274,7 +302,7 @@ module ice_lane_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       if (busy && !dut.gate_enable) fail("clock gate closed while busy");
-      if (!busy && (dut.u_key_store.u_sram.u_macro.ce_in || dut.u_context.u_ctx0.u_sram.u_macro.ce_in
+      if (!busy && !dut.sram_guard.scrub_enable && (dut.u_key_store.u_sram.u_macro.ce_in || dut.u_context.u_ctx0.u_sram.u_macro.ce_in
                     || dut.u_context.u_ctx1.u_sram.u_macro.ce_in)) fail("SRAM enabled while idle");
     end
   end
@@ -1021,8 +1049,335 @@ module ice_lane_tb;
     record("round key write met by a reset", $sformatf("held %0d cycles, %0d kept, %0d dropped, %s", hold, kept, dropped, verdict(earlier_errors)));
   endtask
 
+  // TEST ACCESS
+  // Sessions run on the 100 MHz scan clock, as the interface asks. Outputs are not judged
+  // from the rise of scan_mode to the end of the exit reset, and scan_en and scan_in toggle
+  // at random until the guard opens. The probes read the guard, the SRAM pins and the
+  // macro models' arrays.
+  localparam int ENTRY_CYCLES = 2051;
+  localparam int EXIT_CYCLES = 32;
+  localparam int SYNC_EDGES = 3;
+  real functional_period_ns = 1.0;
+  int scrub_writes [3][64];
+  int blocked_reads = 0;
+
+  task automatic scan_clock(bit scan);
+    @(negedge clk);
+    period_ns = scan ? 10.0 : functional_period_ns;
+    repeat (2) @(posedge clk);
+  endtask
+
+`ifdef LANE_PROBES
+  logic [255:0] loaded_words [3][64];
+  bit loaded [3][64];                        // written in functional use
+
+  function automatic logic [255:0] sram_word(int sram, int word);
+    case (sram)
+      0: return dut.u_key_store.u_sram.u_macro.mem[word];
+      1: return dut.u_context.u_ctx0.u_sram.u_macro.mem[word];
+      default: return dut.u_context.u_ctx1.u_sram.u_macro.mem[word];
+    endcase
+  endfunction
+
+  function automatic void snapshot_srams();
+    for (int sram = 0; sram < 3; sram++)
+      for (int word = 0; word < 64; word++) loaded_words[sram][word] = sram_word(sram, word);
+  endfunction
+
+  // SRAM pins: while the guard blocks them, each macro is enabled by the scrub alone and
+  // each wrapper reads 0. Scrub writes are counted by word.
+  logic [2:0] macro_enable;
+  logic [2:0] macro_write;
+  logic [5:0] macro_address [3];
+  logic [2:0] wrapper_enable;
+  logic [2:0] wrapper_zero;
+
+  assign macro_enable = {dut.u_context.u_ctx1.u_sram.u_macro.ce_in, dut.u_context.u_ctx0.u_sram.u_macro.ce_in,
+                         dut.u_key_store.u_sram.u_macro.ce_in};
+  assign macro_write = {dut.u_context.u_ctx1.u_sram.u_macro.we_in, dut.u_context.u_ctx0.u_sram.u_macro.we_in,
+                        dut.u_key_store.u_sram.u_macro.we_in};
+  assign macro_address = '{dut.u_key_store.u_sram.u_macro.addr_in, dut.u_context.u_ctx0.u_sram.u_macro.addr_in,
+                           dut.u_context.u_ctx1.u_sram.u_macro.addr_in};
+  assign wrapper_enable = {dut.u_context.u_ctx1.u_sram.enable, dut.u_context.u_ctx0.u_sram.enable,
+                           dut.u_key_store.u_sram.enable};
+  assign wrapper_zero = {dut.u_context.u_ctx1.u_sram.read_data == '0, dut.u_context.u_ctx0.u_sram.read_data == '0,
+                         dut.u_key_store.u_sram.read_data == '0};
+
+  always @(posedge clk) begin
+    if (dut.sram_guard.block) begin
+      if (wrapper_zero != 3'b111) fail($sformatf("SRAM read data %b not 0 while the guard blocks the SRAMs", ~wrapper_zero));
+      if (macro_enable != {3{dut.sram_guard.scrub_enable}}) fail($sformatf("SRAM chip enables %b outside the scrub", macro_enable));
+      if (wrapper_enable[0] && !dut.sram_guard.scrub_enable) blocked_reads++;
+      for (int sram = 0; sram < 3; sram++)
+        if (macro_enable[sram] && macro_write[sram]) scrub_writes[sram][macro_address[sram]]++;
+    end else begin
+      for (int sram = 0; sram < 3; sram++)
+        if (macro_enable[sram] && macro_write[sram]) loaded[sram][macro_address[sram]] = 1'b1;
+    end
+  end
+
+  task automatic check_scrub(string when, bit against_loaded);
+    int missed = 0;
+    int kept = 0;
+    int compared = 0;
+    for (int sram = 0; sram < 3; sram++)
+      for (int word = 0; word < 64; word++) begin
+        if (scrub_writes[sram][word] != 1) begin
+          missed++;
+          if (missed <= 3) fail($sformatf("%s: word %0d of SRAM %0d written %0d times by the scrub", when, word, sram, scrub_writes[sram][word]));
+        end
+        if (against_loaded && loaded[sram][word]) compared++;
+        if (against_loaded && loaded[sram][word] && sram_word(sram, word) === loaded_words[sram][word]) begin
+          kept++;
+          if (kept <= 3) fail($sformatf("%s: word %0d of SRAM %0d kept %h", when, word, sram, loaded_words[sram][word]));
+        end
+        scrub_writes[sram][word] = 0;
+      end
+    record($sformatf("scrub, %s", when), $sformatf("%0d words not written once, %0d of %0d loaded words kept", missed, kept, compared));
+  endtask
+`endif
+
+  function automatic void clear_scrub_count();
+    foreach (scrub_writes[sram, word]) scrub_writes[sram][word] = 0;
+  endfunction
+
+  // Raises scan_mode and runs EDGES edges. Until the guard opens, scan_en and scan_in are
+  // random and scan_out must be 0. The guard opens at the 2,051st edge.
+  task automatic enter_test(int edges, int reset_at = -1);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    session = 1'b1;
+    for (int edge_count = 1; edge_count <= edges; edge_count++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (edge_count == reset_at) rst_n = 1'b0;
+      if (edge_count == reset_at + 20) rst_n = 1'b1;
+      if (edge_count < ENTRY_CYCLES) begin
+        if (scan_out !== 4'h0) fail($sformatf("scan_out %b at entry edge %0d", scan_out, edge_count));
+        scan_en = 1'($urandom);
+        scan_in = 4'($urandom);
+      end else begin
+        scan_en = 1'b0;
+        scan_in = '0;
+      end
+`ifdef LANE_PROBES
+      if (dut.u_guard.noscan_open !== (edge_count >= ENTRY_CYCLES)) fail($sformatf("guard open %b after entry edge %0d", dut.u_guard.noscan_open, edge_count));
+      if (edge_count >= SYNC_EDGES && edge_count < ENTRY_CYCLES && (dut.shift_enable !== 1'b1 || dut.chain_in !== 4'h0))
+        fail($sformatf("shift enable %b and chain inputs %b at entry edge %0d", dut.shift_enable, dut.chain_in, edge_count));
+      if (edge_count >= SYNC_EDGES && !dut.sram_guard.block) fail($sformatf("SRAMs not blocked at entry edge %0d", edge_count));
+      if (edge_count == ENTRY_CYCLES && dut.u_key_store.u_sram.u_macro.rd_out !== sram_word(0, 0))
+        fail("the read port does not hold scrubbed word 0 when the guard opens");
+`endif
+    end
+  endtask
+
+  // Leaves the session: scan_mode low for LOW_EDGES edges, with the reset asserted if
+  // CHIP_RESET. Over 40 edges the exit reset alone must hold req_ready low for its 32 cycles.
+  task automatic leave_test(bit chip_reset, int low_edges);
+    int ready_low = 0;
+    @(negedge clk);
+    // The wake is held high, as the top holds it through a reset, so that req_ready is high before
+    // the exit and can rise after it.
+    driver_enable = 1'b0;
+    req_valid = 1'b0;
+    clk_en = 1'b1;
+    repeat (4) @(negedge clk);
+    if (chip_reset) rst_n = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int edge_count = 1; edge_count <= low_edges; edge_count++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (!req_ready) ready_low++;
+`ifdef LANE_PROBES
+      // The chip's reset holds the exit count at 0, and the lane is in reset either way.
+      if (!chip_reset && dut.exit_reset !== (edge_count >= SYNC_EDGES && edge_count < SYNC_EDGES + EXIT_CYCLES))
+        fail($sformatf("exit reset %b at exit edge %0d", dut.exit_reset, edge_count));
+      if (edge_count > SYNC_EDGES && edge_count <= SYNC_EDGES + EXIT_CYCLES && dut.reset !== 1'b1)
+        fail($sformatf("lane out of reset at exit edge %0d", edge_count));
+`endif
+    end
+    if (!chip_reset && low_edges >= 40 && (ready_low != EXIT_CYCLES || !req_ready))
+      fail($sformatf("req_ready low for %0d cycles of the exit reset, %0d expected", ready_low, EXIT_CYCLES));
+    model_reset();
+    rst_n = 1'b1;
+    driver_enable = 1'b1;
+    session = 1'b0;
+  endtask
+
+  task automatic reload_keys();
+    for (int k = 0; k < 8; k++)
+      for (int r = 0; r <= (key_aes256[k] ? 14 : 10); r++) send(OP_KEY, r, k, key_aes256[k], loaded_keys[k][r]);
+  endtask
+
+  // Every context word is written: CCM A0 and B0 on every slot, then XTS tweaks on 0 to 7.
+  task automatic write_contexts();
+    logic [127:0] nonce;
+    for (int n = 0; n < 136; n++) begin
+      int slot = n % 64;
+      int key = 2 + slot % 6;
+      nonce = random_block();
+      if (n >= 128) send(OP_XTS_TWEAK, n - 128, key, key_aes256[key], random_block());
+      else if (n < 64) send(OP_CCM_A0, slot, key, key_aes256[key], {8'h02, nonce[119:24], 24'h0});
+      else send(OP_CCM_B0, slot, key, key_aes256[key], random_block());
+    end
+    drain();
+  endtask
+
+  // Each key slot and slots 0 to 15 of the contexts as they were loaded before the session:
+  // round key 0 alone is loaded again first, then every key. No response may match the old
+  // words, or with KEPT every response must.
+  task automatic check_words_gone(bit contexts, bit kept);
+    expect_changed = !kept;
+    for (int n = 0; n < 24; n++) begin
+      int k = n % 8;
+      int key = 2 + n % 6;
+      if (n < 8) send(OP_KEY, 0, k, key_aes256[k], loaded_keys[k][0]);
+      else if (n < 16) send(OP_XTS_TWEAK, 40 + k, k, key_aes256[k], random_block());
+      else send(OP_XTS_DATA, 40 + k, k, key_aes256[k], random_block());
+    end
+    drain();
+    reload_keys();
+    for (int slot = 0; slot < 16 && contexts; slot++)
+      send(slot < 8 ? OP_XTS_DATA : OP_CCM_DATA_FINAL, slot, 2 + slot % 6, key_aes256[2 + slot % 6], random_block());
+    drain();
+    expect_changed = 1'b0;
+  endtask
+
+  // XTS on slots 20 to 23 and a CCM record on slot 24.
+  task automatic lane_traffic();
+    logic [3:0] ccm_ops [4] = '{OP_CCM_A0, OP_CCM_B0, OP_CCM_DATA, OP_CCM_DATA_FINAL};
+    logic [127:0] nonce;
+    for (int n = 0; n < 24; n++) begin
+      nonce = random_block();
+      if (n < 20) send(n < 4 ? OP_XTS_TWEAK : OP_XTS_DATA, 20 + n % 4, n % 4, key_aes256[n % 4], random_block());
+      else send(ccm_ops[n - 20], 24, 4, key_aes256[4], n == 20 ? {8'h02, nonce[119:24], 24'h0} : random_block());
+    end
+    drain();
+  endtask
+
+  // SESSIONS
+  // A session as the interface gives it, with ops in test; the exit reset alone, then an entry
+  // after it and one while it runs; a chip reset during entry; pulses on scan_mode in functional
+  // use. Each kind is one pass through the same steps.
+  typedef enum int {
+    SESSION_INTERFACE,
+    SESSION_EXIT_ALONE,
+    SESSION_RESET_IN_ENTRY,
+    SESSION_CUT,
+    SESSION_PULSES
+  } session_e;
+
+  localparam string SESSION_NAMES [5] = '{"session as the interface gives it", "exit reset alone and new entries", "reset during entry", "session left before the scrub", "pulses on scan_mode in functional use"};
+
+  task automatic scan_session(session_e kind);
+    int earlier_errors = errors;
+    int entries = kind == SESSION_EXIT_ALONE ? 3 : kind == SESSION_PULSES ? 0 : 1;
+    int ready_low;
+    int exit_high;
+    if (kind == SESSION_INTERFACE) write_contexts();
+    lane_traffic();
+`ifdef LANE_PROBES
+    snapshot_srams();
+    clear_scrub_count();
+`endif
+    if (entries != 0) scan_clock(1'b1);
+
+    for (int entry = 0; entry < entries; entry++) begin
+      // A session left after 1,900 cycles ends before the scrub, which must not start before
+      // every chain has been flushed, so every SRAM word is kept.
+      enter_test(kind == SESSION_CUT ? 1900 : ENTRY_CYCLES + 20, kind == SESSION_RESET_IN_ENTRY ? 1000 : -1);
+`ifdef LANE_PROBES
+      if (kind != SESSION_CUT) check_scrub($sformatf("%s, entry %0d", SESSION_NAMES[kind], entry + 1), entry == 0);
+`endif
+
+      // The chip resets the lane in the session, which takes it from the flushed state to a
+      // defined one, with round key 0 of every slot cleared.
+      reset_lane(4);
+      @(negedge clk);
+      rst_n = 1'b1;
+      driver_enable = 1'b1;
+      repeat (4) @(posedge clk);
+
+      // CAPTURE IN TEST
+      // With scan_en low the lane runs a key load and XTS data ops, which read the round-key
+      // SRAM and ctx1. Both read as 0, and the load stays in the flops.
+      if (kind == SESSION_INTERFACE) begin
+        logic [3:0] ops [5] = '{OP_KEY, OP_KEY, OP_KEY, OP_XTS_DATA, OP_XTS_DATA};
+        int flows [5] = '{0, 1, 2, 12, 13};
+        sram_blocked = 1'b1;
+        for (int n = 0; n < 5; n++) send(ops[n], flows[n], 5, key_aes256[5], random_block());
+        drain();
+        sram_blocked = 1'b0;
+`ifdef LANE_PROBES
+        if (blocked_reads == 0) fail("no round-key SRAM read was asked for in the session, so the capture case was not reached");
+        record("reads asked of the blocked round-key SRAM", $sformatf("%0d", blocked_reads));
+`endif
+      end
+      leave_test(kind != SESSION_EXIT_ALONE || entry == entries - 1, kind == SESSION_EXIT_ALONE && entry == 1 ? 8 : 40);
+    end
+
+    // PULSES
+    // A pulse between two edges is missed and changes nothing. One across an edge starts an entry
+    // that ends with the pulse: the lane flushes for that cycle and is then reset, so req_ready is
+    // low for the exit reset. The chip then resets the lane and loads its keys again.
+    if (kind == SESSION_PULSES) begin
+      for (int n = 0; n < 8; n++) send(OP_XTS_DATA, 20 + n % 4, n % 4, key_aes256[n % 4], random_block());
+      repeat (4) @(posedge clk);
+      #(functional_period_ns * 0.3ns);
+      scan_mode = 1'b1;
+      #(functional_period_ns * 0.3ns);
+      scan_mode = 1'b0;
+`ifdef LANE_PROBES
+      @(negedge clk);
+      if (dut.u_guard.noscan_mode_first_stage !== 1'b0) fail("the synchronizer took a pulse between two edges");
+`endif
+      drain();
+      driver_enable = 1'b0;
+      clk_en = 1'b1;
+      @(posedge clk);
+      #(functional_period_ns * 0.75ns);
+      scan_mode = 1'b1;
+      session = 1'b1;
+      #(functional_period_ns * 0.5ns);
+      scan_mode = 1'b0;
+      ready_low = 0;
+      exit_high = 0;
+      repeat (60) begin
+        @(negedge clk);
+        if (!req_ready) ready_low++;
+`ifdef LANE_PROBES
+        if (dut.exit_reset) exit_high++;
+`endif
+      end
+      if (ready_low != EXIT_CYCLES) fail($sformatf("req_ready low for %0d cycles after a pulse across an edge, %0d expected", ready_low, EXIT_CYCLES));
+`ifdef LANE_PROBES
+      if (exit_high != EXIT_CYCLES) fail($sformatf("exit reset high for %0d cycles after a pulse across an edge", exit_high));
+`endif
+      reset_lane(4);
+      @(negedge clk);
+      rst_n = 1'b1;
+      driver_enable = 1'b1;
+      session = 1'b0;
+    end
+
+    // AFTER THE SESSION
+    scan_clock(1'b0);
+    if (kind == SESSION_PULSES) reload_keys();
+    else check_words_gone(kind == SESSION_INTERFACE, kind == SESSION_CUT);
+    lane_traffic();
+    record(SESSION_NAMES[kind], verdict(earlier_errors));
+  endtask
+
+  task automatic test_scan();
+    session_e kinds [5] = '{SESSION_INTERFACE, SESSION_EXIT_ALONE, SESSION_RESET_IN_ENTRY, SESSION_CUT, SESSION_PULSES};
+    functional_period_ns = period_ns;
+    foreach (kinds[i]) scan_session(kinds[i]);
+  endtask
+
   // MAIN
-  localparam string ALL_TESTS [11] = '{"workload", "fips", "keys", "rates", "ccm", "stall", "mixed", "buffer", "collide", "busy", "resets"};
+  localparam string ALL_TESTS [12] = '{"workload", "fips", "keys", "rates", "ccm", "stall", "mixed", "buffer", "collide", "busy", "resets", "scan"};
 
   task automatic run_test(string name);
     case (name)
@@ -1046,6 +1401,7 @@ module ice_lane_tb;
       end
       "collide": test_collisions();
       "busy": test_busy();
+      "scan": test_scan();
       "resets": begin
         test_context_through_reset();
         test_reset_in_traffic();
@@ -1058,7 +1414,8 @@ module ice_lane_tb;
 
   function automatic real watchdog_us(string name);
     case (name)
-      "all": return 2000.0;
+      "all": return 2400.0;
+      "scan": return 400.0;
       "collide": return 400.0;
       "buffer": return 100.0;
       "mixed", "rates", "ccm", "keys": return 100.0;
@@ -1068,6 +1425,7 @@ module ice_lane_tb;
 
   initial begin
     int seed;
+    string names [$];
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "all";
     fork
@@ -1083,11 +1441,13 @@ module ice_lane_tb;
     repeat (3) @(posedge clk);
     load_keys();
 
+    // One call of run_test, since the simulator copies a task into every place that calls it.
     if (test_name == "all") begin
-      foreach (ALL_TESTS[i]) run_test(ALL_TESTS[i]);
+      foreach (ALL_TESTS[i]) names.push_back(ALL_TESTS[i]);
     end else begin
-      run_test(test_name);
+      names.push_back(test_name);
     end
+    foreach (names[i]) run_test(names[i]);
 
     drain();
     $display("%s: %0d passed, %0d failed", test_name, checks - errors, errors);
