@@ -14,7 +14,9 @@ hardened once and placed four times. It has 17 SRAMs.
 
 ## Status
 
-Both levels are signed off, and release 1.0.1 is the current release. One
+Both levels are signed off at release 1.0.1 (commit 64c26f8), which is the
+current signed-off release. The RTL at the head of this repository is release
+1.1 in progress, which is not signed off (Release 1.1 below). One
 `make signoff SIGNOFF_FLAGS=--record CHECK_THREADS=6` from a clean checkout of
 ef3eaf0, with an empty build folder, gave SIGNOFF PASS at `ice_lane` (28
 checks) and at `caraway_ice` (29 checks, `levels` among them), and every own
@@ -33,8 +35,10 @@ paths.
 | --- | --- | --- | --- | --- |
 | 1.0 | e85a696 | 2026-12-26 | first release (runs/release_1_0.rst) | yes: make signoff from a clean checkout of 6059f78, and `--release` at both levels |
 | 1.0.1 | 64c26f8 | 2026-12-26 | hand-off views that stand alone (plain SDC of each mode and corner, sign-off extraction), every shape inside the outline (rows clear of the south and north edges), worst paths on record; RTL and benches unchanged (runs/release_1_0_1.rst) | yes: make signoff from a clean checkout of ef3eaf0; `--release` not run |
+| 1.1 | not released | | a scan guard in each clock domain and the input `scan_mode`, so that nothing loaded or processed before a test session leaves through scan (Release 1.1 below) | no: no whole sign-off run yet |
 
 `signoff/pending` is empty. What remains open is listed under Open items.
+The figures in the table below are those of release 1.0.1.
 
 | target | specification | measured | run (commit) |
 | --- | --- | --- | --- |
@@ -64,6 +68,51 @@ views are estimates. Power is at TT. The power and IR reports of the three
 workloads are `runs/power_report.rst` and `runs/ir_report.rst`, written by `make
 reports`; `runs/signoff.csv` holds the figures that sign-off recorded. The
 records in `runs/` quote the reports' lines.
+
+## Release 1.1
+
+Release 1.1 keeps key material and key-dependent state away from the scan
+ports (Caraway-ICE plan, Test access and key material; Caraway-ICE interface,
+Test access). Each clock domain has a scan guard. When the new input
+`scan_mode` rises, the guard flushes every chain from inside for 2,048
+cycles, scrubs the domain's SRAMs, and only then lets `scan_en`, `scan_in`
+and `scan_out` through. While `scan_mode` is high every SRAM is disabled and
+reads as 0, and when it falls the guard resets its domain. The scheme and the
+eleven findings of its review before the RTL are in the plan and in the design
+review.
+
+What is in, at the head of this repository:
+
+- the RTL (`ice_scan_guard`, the SRAM wrappers, `scan_mode` on both levels),
+  the stitcher (guard state off the chains, output flops at the chain heads,
+  chains within the flush), the constraints of both modes and the hand-off
+  views (runs/scan_guard.rst);
+- the lane bench's test-session runs (entry, masking, scrub, exit reset,
+  re-entry, reset during entry, pulses on `scan_mode`), the scan flush check
+  with the entry sequence, and the netlist key check, which compares every
+  output and `scan_out` of two runs with other keys and data and fails on the
+  release 1.0 netlists (runs/scan_guard_checks.rst);
+- layouts of both levels: sign-off's timing group passes at the lane (+36.9 ps
+  setup, +9.9 ps hold) and at the top (+16.1 ps, +9.1 ps), and its logic and
+  layout groups at the lane, with the lane at 57.6% utilisation; the top's
+  design, bench, coverage and mutant groups pass (27 of 30 and 17 of 20).
+
+What is open before 1.1 can be released:
+
+- whole sign-off runs of both levels with `--record` and `--release`,
+  `make signoff` from a clean checkout, and the power and drop reports;
+- the top bench's test-session runs, and tests for the mutants that the top
+  bench leaves alive (a guard's interlock synchronizer inverted, a lane's
+  context `pending` inverted and a ctx1 buffer match on the wrong address bit);
+- in RTL the scrub writes the context write buffer's last word, because the
+  RTL has no chains to flush it, so the lane bench's check that every old
+  context word is gone fails for that word (6 of 256 probe checks); in the
+  netlists the flushed flops drive the write data;
+- the 30 guard flops that decide whether the chains may shift are off the
+  chains by design, against the requirement that every flop is on a chain,
+  and are tested only by the entry and exit sequence;
+- the flush and scrub paths are not timed, since case analysis holds the
+  guard's outputs in both modes, so entry must run at the 100 MHz scan clock.
 
 ## Open items
 
