@@ -359,11 +359,17 @@ between its own pair of top ports, and the top's own flops form chains 16 to
      - the top's flops on ``ring_clk``
      - 497
 
-In ``shift``, ``scan_en`` is held high and both clock ports carry the 100 MHz
-scan clock. ``scan_en`` is the test enable of every clock gate, so every gate
-is open, and it forces the chip enable of every SRAM low, so the SRAMs keep
-their contents and are on no chain. No chain crosses a clock domain or ends on
-the first stage of a synchronizer. In ``func``, ``scan_en`` must be low.
+In the head of this repository (release 1.1 in progress), every chain runs
+from its domain's scan guard and back to it. A test session starts with
+``scan_mode`` high and at least 2,054 cycles of both clocks, in which the block
+flushes every chain from inside and overwrites every SRAM, and ends with
+``scan_mode`` low and the resets asserted (Caraway-ICE interface, Test
+access). Then ``scan_en`` is held high in ``shift``, both clock ports carry the
+100 MHz scan clock, every clock gate is open and every SRAM is disabled. No
+chain crosses a clock domain or ends on the first stage of a synchronizer, and
+30 flops of the guards are on no chain. In ``func``, ``scan_mode`` must be low
+and ``scan_en`` is ignored. Release 1.0.1 has no guard: there ``scan_en`` alone
+shifts the chains, and it must be low in ``func``.
 
 The kit's scan flops have only an inverted output, and the chains are stitched
 through it. A chain with an odd number of flops therefore returns its data
@@ -375,11 +381,14 @@ Every chain was shifted end to end in the simulator on both routed netlists in
 the release run of ef3eaf0. No test patterns are handed over, and there is no
 capture or at-speed test mode beyond the functional constraints.
 
-Note that round key 0 of every key slot (1,024 flops a lane), the ring node's
-``KEY_DATA`` and commit key, and the core's copy of a key in transit all sit in
-scan flops, so a shift reads key material out of the block. The chip must keep
-scan access closed in the field, and must reset the block and reload its keys
-after any shift.
+At release 1.0.1, round key 0 of every key slot (1,024 flops a lane), the ring
+node's ``KEY_DATA`` and commit key, and the core's copy of a key in transit sit
+in scan flops, so a shift reads key material out of the block, and the chip must
+keep scan access closed in the field and reset the block after any shift. The
+scan guards of release 1.1 remove that duty. The chip's part is then the entry
+and exit sequence, ignoring the outputs during a session, a glitch-free
+``scan_mode``, and no key loads during a session (Caraway-ICE interface, Test
+access, with its hazards).
 
 Power
 -----
