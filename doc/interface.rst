@@ -89,17 +89,22 @@ Top ports
      - out
      - ``ring_clk``
      - ring words to the next node
+   * - ``scan_mode``
+     - in
+     - static
+     - test session: low in functional use, high for a whole test session (Test access)
    * - ``scan_en``
      - in
      -
-     - scan shift enable; also the test enable of every clock gate
+     - scan shift enable once the block has opened for test; ignored while ``scan_mode`` is low
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out
      -
      - scan chains; 0 to 15 are lane ``n`` chain ``c`` at ``4n+c``, 16 to 19 the top's own
 
 Every port is registered on the block side: an input goes to a flop before any
-logic, and an output comes from a flop.
+logic, and an output comes from a flop. ``scan_en``, ``scan_in`` and ``scan_out``
+are the exception, since they pass the scan guard's gates.
 
 Records
 -------
@@ -408,6 +413,9 @@ the clearing of the other domain's half of the ring handshake.
        the handshake
      - all core state; a request that the core has started is finished
 
+While ``scan_mode`` is high the resets have no effect on the entry flush, and
+the exit reset of a test session acts as both resets (Test access).
+
 While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low and the
 ring node refuses writes. While the ring is in reset ``ring_out_valid`` is low and
 arriving words are dropped. The core is in reset from the third ``clk`` edge
@@ -416,6 +424,68 @@ rise on the following edge, and a beat taken in that first cycle is handled
 normally. Because the enables are cleared, the first record after a core reset
 is an error record until software writes its flow again, and every key slot
 must be loaded again.
+
+Test access
+-----------
+
+The block is full scan, with 20 chains (Caraway-ICE integration notes, Scan).
+It keeps everything that was loaded or processed before a test session away
+from ``scan_out`` by itself, so the chip only has to follow the sequence below.
+``scan_mode`` must be glitch-free and static in functional use.
+
+Entry:
+
+1. Switch ``clk`` and ``ring_clk`` to the scan clock (at most 100 MHz) and
+   raise ``scan_mode``. It must stay high for the whole session.
+2. Run both clocks for at least 2,051 cycles each, then three more cycles of
+   each. The block flushes every chain from inside and overwrites every SRAM.
+   ``scan_en`` and ``scan_in`` are ignored, ``scan_out`` is 0, and the other
+   outputs toggle and must be ignored. A domain opens only once it has seen
+   through a two-stage synchronizer that the other domain has finished, so the
+   top's chains stay closed while either clock is stopped.
+3. From then on ``scan_en``, ``scan_in`` and ``scan_out`` work as in any
+   full-scan design, on both clocks. Every SRAM is disabled and reads as 0,
+   so capture cycles see SRAM read data as 0.
+
+Exit:
+
+1. Assert ``rst_n`` and ``ring_rst_n``.
+2. Lower ``scan_mode`` and run both clocks for at least 40 cycles with the
+   resets still asserted. The block resets each domain for 32 cycles, three
+   cycles after ``scan_mode`` falls.
+3. Release the resets as at power-up, and load every key slot and write every
+   flow again, since every SRAM was overwritten on entry.
+
+A lane used on its own follows the same steps with its one clock. Its
+``scan_out`` opens 2,051 cycles after ``scan_mode`` rises.
+
+.. list-table:: Hazards
+   :header-rows: 1
+
+   * - event
+     - result
+   * - a reset during entry
+     - the flush and scrub go on; resets have no effect on the guard
+   * - ``scan_en`` high or a capture cycle during entry
+     - ignored until the domain has opened
+   * - one clock stopped or slow during entry
+     - no domain of the top opens until both have finished; the lane opens on
+       its own count
+   * - ``scan_mode`` lowered and raised again
+     - the exit reset runs if the synchronizer saw the low, then a new entry
+       with a new flush and scrub; a low that it missed has no effect
+   * - a pulse on ``scan_mode`` in functional use
+     - a pulse that a guard's synchronizer sees starts an entry: that domain
+       flushes while the pulse lasts, scrubs its SRAMs if it lasts into the
+       scrub, and is then reset, so its keys are lost and the chip must reset
+       the block; a shorter pulse has no effect
+   * - leaving without the chip's resets
+     - the guard's own exit reset runs; nothing from before the session
+       remains, but the chip's resets are still required for the ring
+       handshake across the domains
+   * - a key load on the ring during a session
+     - the key is held in flops and can be shifted out, and it never reaches
+       an SRAM; the chip must not load keys while ``scan_mode`` is high
 
 Lane ports
 ----------
@@ -453,9 +523,9 @@ the spine. Every input and output is registered inside the lane.
    * - ``rsp_rob[8:0]``, ``rsp_data[127:0]``
      - out
      - reorder index, block
-   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - in, in, out
-     - scan
+   * - ``scan_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, in, out
+     - test session and scan, as at the top; the lane has its own scan guard
 
 .. list-table:: Lane ops
    :header-rows: 1

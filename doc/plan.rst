@@ -147,8 +147,9 @@ lane pins                                         count  place on the 150 um edg
 request group, 151 bits and its valid and ready   153    west end, x = 4.0 to 55.2 um
 response group, 137 bits and its valid and ready  139    east end, x = 99.5 to 146.0 um
 ``clk``, ``rst_n``, ``clk_en``, ``busy``          4      middle, ``clk`` at x = 75.0 um
-``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``  9      middle, x = 71.3 to 73.8 um
-total                                             305    87.8 um of pitch, stepped over the M5
+``scan_en``, ``scan_mode``, ``scan_in[3:0]``,     10     middle, west of ``clk``
+``scan_out[3:0]``
+total                                             306    88.1 um of pitch, stepped over the M5
                                                          straps
 ================================================  =====  ==============================
 
@@ -162,8 +163,9 @@ output stream (140 outputs, ``m_axis_tready``)        141    east, within the sp
 register ring                                         66     south, beside the channel between
                                                              lanes 2 and 3
 ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``      4      south, in that channel
-``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``    41     south
-south total                                           111    on M7 at 0.512 um, in groups from
+``scan_en``, ``scan_mode``, ``scan_in[19:0]``,        42     south
+``scan_out[19:0]``
+south total                                           112    on M7 at 0.512 um, in groups from
                                                              x = 65.5 to 238.0 um
 ====================================================  =====  ====================================
 
@@ -203,7 +205,9 @@ The routed lane holds about 5,400 um2 of cells (56.3%) and 32,604 instances,
 and the top about 3,080 um2 and 19,989. Four lanes and the top then place about
 150,000 instances, against the
 requirement's estimate of 109,000; the difference is clock and hold buffers and
-the scan flops' larger cells, not added logic.
+the scan flops' larger cells, not added logic. With the scan guards of release
+1.1 synthesis gives the lane 26,083 cells and the top 13,036 (run record Scan
+guard).
 
 Timing budgets
 --------------
@@ -337,9 +341,11 @@ Clock gates
 * Inside both levels, synthesis infers the gates of pipeline stages and of
   registers with enables, below the unit gates. The loop registers load only
   with a valid block, so that their gates close between blocks.
-* Every gate's test enable is ``scan_en``.
+* Every gate's test enable is the shift enable of its domain's scan guard,
+  which follows ``scan_en`` once the guard has opened (Test access and key
+  material).
 * The SRAM clock pins hang on the register tree, not on a tree of their own.
-  SRAM chip enables are forced low while ``scan_en`` is high.
+  SRAM chip enables are forced low while ``scan_mode`` is high.
 
 Scan
 ~~~~
@@ -355,6 +361,123 @@ lane ``n``  4       ``clk``       4n + c for chain c, so 0 to 15
 top         3       ``clk``       16 to 18
 top         1       ``ring_clk``  19
 ==========  ======  ============  =======================================
+
+Test access and key material
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A shift reads every flop, and most of the block's flops hold key material or
+state derived from it: round key 0 of every key slot, the round state of both
+round units, CBC-MAC chaining values, tweaks, the ring node's ``KEY_DATA`` and
+commit key, and the core's copy of a key in transit. After one round the round
+state gives the key away to anyone who chose the data. A capture cycle can also
+move an SRAM word into flops. The block must therefore keep everything that was
+loaded or processed before a test session away from ``scan_out`` by itself.
+
+We add one input, ``scan_mode``, on both levels. It is low in functional use
+and is held high for the whole of a test session. Each clock domain has a scan
+guard (``ice_scan_guard``): one in each lane on ``clk``, and two in the top, on
+``clk`` and on ``ring_clk``. Nothing but the guard's synchronizer reads the
+pin, so a pulse that the synchronizer misses has no effect at all.
+
+* While the synchronized ``scan_mode`` is low the guard is closed.
+  ``scan_en`` and ``scan_in`` are ignored, every scan flop takes its
+  functional input, and ``scan_out`` is held at 0.
+* Once the synchronizer has seen ``scan_mode`` high the guard flushes. The
+  shift enable of every scan flop and the test enable of every clock gate in
+  its domain are forced high, and every chain input of the domain is forced
+  to 0, while a 12-bit entry count runs to 2,048. The longest chain has 1,880
+  flops (a lane, run record Scan guard), so every flop is overwritten with a
+  value that depends only on its place in its chain and on the count.
+* In the last cycles of the count, when every chain has been overwritten,
+  the guard scrubs its domain's SRAMs: it forces the chip enable and write
+  enable of each SRAM and steps the address through every word (64 cycles
+  for the lane's key and context SRAMs, 256 for the top's reorder and flow
+  table SRAMs), then reads one scrubbed word so that the read port no longer
+  holds an old one. The write data is whatever the flushed flops drive. No
+  round key, tweak, chaining value, block or tag survives in any SRAM.
+* The guard opens when its count has reached 2,048 and, at the top, when the
+  other domain's guard has reported the same through a synchronizer. The
+  shift enable then follows ``scan_en``, chain inputs follow ``scan_in``, and
+  ``scan_out`` shows the chain ends. From here the block is an ordinary
+  full-scan design.
+* From the synchronizer's first high until the exit reset has ended, every
+  SRAM's chip enable is forced low (apart from the scrub) and its read data
+  is forced to 0 before any logic.
+* When the synchronizer sees ``scan_mode`` low, the guard closes and resets
+  its domain for 32 cycles through the domain's existing reset (the lane's
+  reset register, the top's core and ring resets), which is at least 20 ns at
+  every clock rate the block takes.
+
+The flops that decide whether the chains may shift cannot also be loaded by
+that shift, or the first shift after opening would close the guard again.
+Each guard therefore keeps its state in a few flops that are not on a chain:
+the three synchronizer stages of ``scan_mode``, the open flag, and at the top
+the flushed flag and the two-stage synchronizer of the other domain's flushed
+flag. These 30 flops (4 a lane, 7 for each top guard) are the only flops of the
+block off the chains, and the entry and exit sequence tests them. The entry and
+exit counts are on chains, but the guard ignores the entry count once it is
+open, so a shift into it changes nothing.
+
+The output ports are driven by flops that are on chains, so during the flush
+each output would pass on the flops ahead of it. The stitcher therefore puts
+every flop that drives an output port at the head of its chain. During the
+flush an output port then shows only forced zeros and the values that other
+output ports already showed before the session. The chip must still ignore the
+block's outputs during a session, because ``ring_out_valid`` and
+``m_axis_tvalid`` toggle while the chains move.
+
+In ``func``, ``scan_mode`` is held at 0 by case analysis, and so are the
+guard's outputs (shift enable, test enable, chain inputs, ``scan_out`` gates,
+SRAM masks and scrub controls), at their pins, because they come from the
+guard's flops, which stay at their closed values while ``scan_mode`` is low.
+A testbench assertion in every guard checks that. In ``shift`` the guard's
+outputs are held at their open values. The functional paths gain one AND gate
+on each SRAM read bit and a multiplexer on each SRAM address, chip enable and
+write enable. The flush and the scrub are timed as part of ``shift``, so entry
+must run at the 100 MHz scan clock, as the shift does.
+
+We compared three schemes for a lane (7,499 flops, three 64x256 SRAMs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheme
+     - added cells in a lane, estimate
+     - timing
+     - test effort
+   * - flush through the chains on entry, SRAM read masking and scrub (chosen)
+     - about 900: the guard (about 30 flops and 80 gates), 768 AND gates on
+       the read data, about 30 multiplexers on the SRAM address and enables,
+       and a few gates on the chain ends; at the top about 450, mostly the
+       352 AND gates on the read data of its five SRAMs
+     - one gate on each SRAM read bit, address and enable, none on any other
+       flop input
+     - 2,051 cycles of ``clk`` in a lane, and 2,054 of each clock at the top,
+       once after ``scan_mode`` rises; capture cycles see SRAM read data as 0;
+       30 guard flops are off the chains and are tested by the entry and exit
+       sequence
+   * - clear the key-dependent flops on entry, with the same SRAM masking and
+       scrub
+     - about 7,500 more: a clear gate on the input of every flop that holds or
+       follows key material or data, which in practice is every datapath and
+       control flop, since record lengths and flow numbers are data too
+     - one gate on almost every flop input, the round loop's included
+     - a few cycles; the classification must be redone for every new flop, and
+       a flop left out leaks
+   * - keep key flops off the chains
+     - none
+     - none
+     - about 4,000 flops a lane untested, which breaks full scan
+
+The flush uses the scan multiplexers that are already in every flop, so it adds
+cells only at the guard, the chain ends and the SRAMs, and it covers every flop
+without a list of which ones hold secrets. Its cost is the entry time, 20.5 us
+at the 100 MHz scan clock once per session, the SRAM read data that capture
+cycles see as 0, and the 30 flops off the chains. Synthesis added 399 cells to
+the lane, against the estimate of 900, and 974 to the top, against 450, of which
+the reorder buffer took 469 and the two guards 226. The routed lane holds
+5,447 um2 of cells, 56.8% in the same outline against 56.9% before, since repair
+added fewer buffers than the guard brought (run record Scan guard).
 
 Resets
 ~~~~~~
