@@ -219,3 +219,7 @@ each. The longest chain is the top's design, bench, coverage and mutant run
 (980 s); the lock, the lane's bench and the model's tests take 301 s, and the
 lane flow through placement with its equivalence check, the two early runs and
 the floorplan check take 273 s together.
+
+At the head with release 1.1 in progress (b88e0ca), `.ci/run` passed 9 of 9
+steps in a fresh clone with an empty HOME in 757 s, the top's bench chain
+taking 750 s.
