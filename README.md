@@ -113,6 +113,20 @@ What is open before 1.1 can be released:
   and are tested only by the entry and exit sequence;
 - the flush and scrub paths are not timed, since case analysis holds the
   guard's outputs in both modes, so entry must run at the 100 MHz scan clock.
+- the guard netlists fail the four-state check that release 1.0.1 passes: the
+  lane's outputs are unknown at its fourth and fifth edges, and the top's
+  `m_axis_tvalid` stays unknown after reset, so that run times out;
+- a `scan_mode` pulse that only the `clk` domain's synchronizer sees resets the
+  core for 32 cycles without setting `STATUS.reset_seen`, so software cannot
+  tell that its flow enables and round key 0 are gone (found by a top bench
+  test-session run that is not yet in this repository);
+- the entry count clears only while `scan_mode` is low, so a test session
+  entered straight from power-up can open early, late or never;
+- the interface now says that a pulse which the synchronizer sees flushes only
+  while it lasts, without a scrub, while the design review's row on such
+  pulses still says a full entry; one of the two must be corrected;
+- the top bench's test-session runs, the top's probe build and the mutant
+  tests written for the top are not yet in this repository.
 
 ## Open items
 
