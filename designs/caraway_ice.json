@@ -77,7 +77,8 @@
       "+test=ring",
       "+test=resets",
       "+test=rates",
-      "+test=keysize"
+      "+test=keysize",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

@@ -78,6 +78,9 @@ module caraway_ice_tb;
 
   // RUN STATE
   string test_name = "";
+  bit session = 1'b0;                   // stream outputs are not judged from the rise of scan_mode to the end of the exit reset
+  bit ring_ignored = 1'b0;              // nor the ring's, while the guards flush or reset
+  bit expect_changed = 1'b0;            // output data must differ from the model's
   real period_ns = 1.0;
   int errors = 0;
   ice_model model;
@@ -106,13 +109,18 @@ module caraway_ice_tb;
     end
   end
 
+  // A test session runs both clocks at the 100 MHz scan clock, and may hold ring_clk low.
+  real ring_high_ns = 2.501;
+  real ring_low_ns = 2.502;
+  bit ring_stopped = 1'b0;
+
   initial begin
     #1.37ns;
     forever begin
-      ring_clk = 1'b1;
-      #2.501ns;
+      ring_clk = !ring_stopped;
+      #(ring_high_ns * 1ns);
       ring_clk = 1'b0;
-      #2.502ns;
+      #(ring_low_ns * 1ns);
     end
   end
 
@@ -170,7 +178,7 @@ module caraway_ice_tb;
 
   ice_axis_checker #(.NAME("s_axis"), .WIDTH(137), .DESIGN_DRIVES_VALID(1'b0)) u_input_checker (
     .clk(clk),
-    .judge(core_judge),
+    .judge(core_judge && !session),
     .quiet(core_quiet),
     .valid(s_axis_tvalid),
     .ready(s_axis_tready),
@@ -180,7 +188,7 @@ module caraway_ice_tb;
 
   ice_axis_checker #(.NAME("m_axis"), .WIDTH(139), .DESIGN_DRIVES_VALID(1'b1)) u_output_checker (
     .clk(clk),
-    .judge(core_judge),
+    .judge(core_judge && !session),
     .quiet(core_quiet),
     .valid(m_axis_tvalid),
     .ready(m_axis_tready),
@@ -225,7 +233,14 @@ module caraway_ice_tb;
       return;
     end
     want = model.expected.pop_front();
-    if (got !== want)
+    if (expect_changed) begin
+      if ({got.id, got.last, got.user} !== {want.id, want.last, want.user})
+        fail($sformatf("output beat %0d: tid %0d tuser %b tlast %b, expected tid %0d tuser %b tlast %b", output_beats,
+                       got.id, got.user, got.last, want.id, want.user, want.last));
+      else if (want.user != USER_ERROR && got.data === want.data)
+        fail($sformatf("output beat %0d of flow %0d is %h, as with the keys from before the test session",
+                       output_beats, got.id, got.data));
+    end else if (got !== want)
       fail($sformatf("output beat %0d: tid %0d tuser %b tlast %b data %h, expected tid %0d tuser %b tlast %b data %h",
                      output_beats, got.id, got.user, got.last, got.data, want.id, want.user, want.last, want.data));
   endfunction
@@ -235,11 +250,11 @@ module caraway_ice_tb;
     source_item_t item;
 
     // OUTPUT
-    if (core_judge && !core_quiet && m_axis_tvalid === 1'b1 && m_axis_tready)
+    if (core_judge && !core_quiet && !session && m_axis_tvalid === 1'b1 && m_axis_tready)
       check_output();
 
     // INPUT
-    if (core_judge && !core_quiet && s_axis_tvalid && s_axis_tready === 1'b1) begin
+    if (core_judge && !core_quiet && !session && s_axis_tvalid && s_axis_tready === 1'b1) begin
       model.take(s_axis_tid, s_axis_tdata, s_axis_tlast);
       input_beats++;
       if (model.expected.size() > expected_peak)
@@ -313,6 +328,43 @@ module caraway_ice_tb;
       pick = flows[$urandom_range(flows.size() - 1, 0)];
       queue_beat(lineup[pick].pop_front(), $urandom_range(gap_limit, 0));
     end
+  endfunction
+
+  // The first beat of each flow, then the rest of the flows in turn, GAP idle cycles before the first
+  // of them and OFFSET before each beat of a later flow.
+  function automatic void release_burst(int flows [$], int gap, int offset);
+    bit any;
+    foreach (flows[i])
+      queue_beat(lineup[flows[i]].pop_front(), 0);
+    for (int j = 0; j == 0 || any; j++) begin
+      any = 1'b0;
+      foreach (flows[i])
+        if (lineup[flows[i]].size() != 0) begin
+          queue_beat(lineup[flows[i]].pop_front(), i != 0 ? offset : j == 0 ? gap : 0);
+          any = 1'b1;
+        end
+    end
+  endfunction
+
+  // The header and a first data beat of the last two flows, then after a quiet spell the headers of
+  // the others, and OFFSET cycles later the rest of the last two alternately, then the rest of the
+  // others.
+  function automatic void release_split(int flows [$], int offset);
+    int last = flows.size() - 1;
+    int others [$];
+    for (int j = 0; j < 2; j++) begin
+      queue_beat(lineup[flows[last - 1]].pop_front(), 0);
+      queue_beat(lineup[flows[last]].pop_front(), 0);
+    end
+    for (int i = 0; i < last - 1; i++) begin
+      queue_beat(lineup[flows[i]].pop_front(), i == 0 ? 150 : 0);
+      others.push_back(flows[i]);
+    end
+    for (int j = 0; lineup[flows[last]].size() != 0; j++) begin
+      queue_beat(lineup[flows[last - 1]].pop_front(), j == 0 ? offset : 0);
+      queue_beat(lineup[flows[last]].pop_front(), 0);
+    end
+    release_burst(others, 0, 0);
   endfunction
 
   function automatic void release_flow(int flow);
@@ -429,7 +481,9 @@ module caraway_ice_tb;
     ring_edges++;
 
     // RECEIVE
-    if (ring_quiet) begin
+    if (ring_ignored) begin
+      ring_receive_phase = 1'b0;
+    end else if (ring_quiet) begin
       if (ring_judge && ring_out_valid !== 1'b0)
         fail("ring_out_valid high while the ring is in reset");
       if (ring_flush)
@@ -881,11 +935,16 @@ module caraway_ice_tb;
   endtask
 
   // TEST: IDLE
+  bit idle_window = 1'b0;
+
   task automatic test_idle();
     real start_ns;
     setup_stream_flows();
     start_ns = now_ns();
-    wait_cycles(4000);
+    wait_cycles(200);
+    idle_window = 1'b1;
+    wait_cycles(3800);
+    idle_window = 1'b0;
     $display("FIGURE window_start_ns %0d", longint'(start_ns));
     $display("FIGURE window_end_ns %0d", longint'(now_ns()));
     if (output_beats != 0)
@@ -895,6 +954,22 @@ module caraway_ice_tb;
     release_round_robin(stream_flows, 0);
     drain("idle");
   endtask
+
+`ifdef TOP_PROBES
+  // The root gate of an idle lane must be closed, which no port shows.
+  logic [3:0] lane_gate_enable;
+
+  assign lane_gate_enable = {dut.u_lane3.gate_enable, dut.u_lane2.gate_enable, dut.u_lane1.gate_enable,
+                             dut.u_lane0.gate_enable};
+
+  logic [3:0] lane_gate_seen = 4'b0;
+
+  always @(posedge clk)
+    if (idle_window && (lane_gate_enable & ~lane_gate_seen) != 4'b0) begin
+      fail($sformatf("lane clock gates %b open in the idle window", lane_gate_enable));
+      lane_gate_seen |= lane_gate_enable;
+    end
+`endif
 
   // TEST: VECTORS
   task automatic check_published(string name, int flow, block_t want [$], bit with_tag, block_t tag, block_t mask = '0);
@@ -1050,6 +1125,12 @@ module caraway_ice_tb;
   endtask
 
   // TEST: MIXED
+  int burst_cases [$] = '{0, 1, 2, 3, 4, 5, 6, 7};   // lane and key size
+  int burst_flows [$] = '{60, 61, 62, 63, 64, 65, 66, 67};
+  int burst_offsets [$] = '{0, 0, 1, 1, 2, 2, 0, 1};
+  int split_offsets [$] = '{8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31,
+                            32, 33, 34, 35, 36, 37, 38, 39, 40};
+
   task automatic test_mixed();
     int flows [$];
     int kinds [$];
@@ -1136,6 +1217,52 @@ module caraway_ice_tb;
     end
     release_random(1);
     drain("short records on every lane");
+
+    // BURSTS ON AN EMPTY LOOP
+    // Once both headers are done, the data beats of two flows of one lane go in alternately, so that
+    // their ops enter the empty loop in consecutive cycles and the context writes of one flow wait
+    // in a write buffer beside those of the other. The two slots are one address bit apart. Then the
+    // data beats of four XTS flows follow their headers at once, so that the data ops enter as the
+    // tweaks leave and the four tweak writes fill the ctx1 buffer.
+    // The simulator copies a task into every place that calls it and unrolls loops of a fixed count,
+    // so these loops run over queues.
+    foreach (burst_cases[c]) begin
+      int lane = burst_cases[c] / 2;
+      int size = burst_cases[c] % 2;
+      foreach (burst_flows[f])
+        configure_flow(burst_flows[f], f == 2 || f == 3, size == 1, lane, 44 + f, f == 2 || f == 3 ? 2 * size : size,
+                       f == 2 || f == 3 ? 0 : 2 * size);
+      foreach (burst_offsets[b]) begin
+        int group [$];
+        if (b >= 6)
+          group = '{60, 61, 64, 65};
+        else if (b % 2 == 0)
+          group = '{60, 61};
+        else
+          group = '{62, 63};
+        foreach (group[f])
+          if (group[f] == 62 || group[f] == 63)
+            add_ccm(group[f], 0, 4);
+          else
+            add_xts(group[f], 4, 64'($urandom));
+        release_burst(group, b >= 6 ? 0 : 150, burst_offsets[b]);
+      end
+      drain($sformatf("bursts on lane %0d", lane));
+
+      // Two or four tweaks leave the loop while data ops of two other flows, in mid-record, enter, so
+      // that the tweak writes wait in the ctx1 buffer behind their reads (offsets of 8 to 40 cycles).
+      foreach (split_offsets[o]) begin
+        int flows [$];
+        if (o % 2 == 0)
+          flows = '{60, 61, 64, 65};
+        else
+          flows = '{60, 61, 64, 65, 66, 67};
+        foreach (flows[f])
+          add_xts(flows[f], f < flows.size() - 2 ? 2 : 4, 64'($urandom));
+        release_split(flows, split_offsets[o]);
+      end
+      drain($sformatf("tweaks meeting data ops on lane %0d", lane));
+    end
   endtask
 
   // TEST: KEYS
@@ -1667,13 +1794,452 @@ module caraway_ice_tb;
     use_slot_flows(flows, "keys 1 to 10 loaded after a core reset");
   endtask
 
+  // TEST: SCAN
+  // Sessions run on the 100 MHz scan clock. Outputs are not judged from the rise of scan_mode to the
+  // end of the exit reset, and scan_en and scan_in toggle at random until the guards open. The
+  // probes read the guards, the pins of every SRAM and the macro models' arrays.
+  localparam int ENTRY_CYCLES = 2051;
+  localparam int EXIT_CYCLES = 32;
+  localparam int SCAN_SRAMS = 17;
+  int scan_flows [$] = '{140, 141, 142, 143, 150, 151, 152, 153};
+  int scrub_writes [SCAN_SRAMS][256];
+  int blocked_reads = 0;
+
+  function automatic void clear_scrub_count();
+    foreach (scrub_writes[sram, word])
+      scrub_writes[sram][word] = 0;
+  endfunction
+
+`ifdef TOP_PROBES
+  // SRAMS OF THE SCAN RUN
+  // 0 is the flow table, 1 to 4 the reorder data and tag banks, then three a lane.
+  localparam int SRAM_WORDS [SCAN_SRAMS] = '{256, 256, 256, 256, 256, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64};
+  logic [SCAN_SRAMS-1:0] macro_enable;
+  logic [SCAN_SRAMS-1:0] macro_write;
+  logic [7:0] macro_address [SCAN_SRAMS];
+  logic [SCAN_SRAMS-1:0] wrapper_enable;
+  logic [SCAN_SRAMS-1:0] wrapper_zero;
+  logic [SCAN_SRAMS-1:0] block;
+  logic [SCAN_SRAMS-1:0] scrub;
+  logic [255:0] loaded_words [SCAN_SRAMS][256];
+  bit loaded [SCAN_SRAMS][256];             // written in functional use
+
+  `define SCAN_SRAM(number, path, guard) \
+    assign macro_enable[number] = path.u_macro.ce_in; \
+    assign macro_write[number] = path.u_macro.we_in; \
+    assign macro_address[number] = 8'(path.u_macro.addr_in); \
+    assign wrapper_enable[number] = path.enable; \
+    assign wrapper_zero[number] = path.read_data == '0; \
+    assign block[number] = guard.block; \
+    assign scrub[number] = guard.scrub_enable;
+
+  `SCAN_SRAM(0, dut.u_flow_table.u_table, dut.sram_guard)
+  `SCAN_SRAM(1, dut.u_rob.g_bank[0].u_data, dut.sram_guard)
+  `SCAN_SRAM(2, dut.u_rob.g_bank[1].u_data, dut.sram_guard)
+  `SCAN_SRAM(3, dut.u_rob.g_bank[0].u_tag, dut.sram_guard)
+  `SCAN_SRAM(4, dut.u_rob.g_bank[1].u_tag, dut.sram_guard)
+  `SCAN_SRAM(5, dut.u_lane0.u_key_store.u_sram, dut.u_lane0.sram_guard)
+  `SCAN_SRAM(6, dut.u_lane0.u_context.u_ctx0.u_sram, dut.u_lane0.sram_guard)
+  `SCAN_SRAM(7, dut.u_lane0.u_context.u_ctx1.u_sram, dut.u_lane0.sram_guard)
+  `SCAN_SRAM(8, dut.u_lane1.u_key_store.u_sram, dut.u_lane1.sram_guard)
+  `SCAN_SRAM(9, dut.u_lane1.u_context.u_ctx0.u_sram, dut.u_lane1.sram_guard)
+  `SCAN_SRAM(10, dut.u_lane1.u_context.u_ctx1.u_sram, dut.u_lane1.sram_guard)
+  `SCAN_SRAM(11, dut.u_lane2.u_key_store.u_sram, dut.u_lane2.sram_guard)
+  `SCAN_SRAM(12, dut.u_lane2.u_context.u_ctx0.u_sram, dut.u_lane2.sram_guard)
+  `SCAN_SRAM(13, dut.u_lane2.u_context.u_ctx1.u_sram, dut.u_lane2.sram_guard)
+  `SCAN_SRAM(14, dut.u_lane3.u_key_store.u_sram, dut.u_lane3.sram_guard)
+  `SCAN_SRAM(15, dut.u_lane3.u_context.u_ctx0.u_sram, dut.u_lane3.sram_guard)
+  `SCAN_SRAM(16, dut.u_lane3.u_context.u_ctx1.u_sram, dut.u_lane3.sram_guard)
+  `undef SCAN_SRAM
+
+  function automatic logic [255:0] sram_word(int sram, int word);
+    case (sram)
+      0: return 256'(dut.u_flow_table.u_table.u_macro.mem[word]);
+      1: return 256'(dut.u_rob.g_bank[0].u_data.u_macro.mem[word]);
+      2: return 256'(dut.u_rob.g_bank[1].u_data.u_macro.mem[word]);
+      3: return 256'(dut.u_rob.g_bank[0].u_tag.u_macro.mem[word]);
+      4: return 256'(dut.u_rob.g_bank[1].u_tag.u_macro.mem[word]);
+      5: return dut.u_lane0.u_key_store.u_sram.u_macro.mem[word[5:0]];
+      6: return dut.u_lane0.u_context.u_ctx0.u_sram.u_macro.mem[word[5:0]];
+      7: return dut.u_lane0.u_context.u_ctx1.u_sram.u_macro.mem[word[5:0]];
+      8: return dut.u_lane1.u_key_store.u_sram.u_macro.mem[word[5:0]];
+      9: return dut.u_lane1.u_context.u_ctx0.u_sram.u_macro.mem[word[5:0]];
+      10: return dut.u_lane1.u_context.u_ctx1.u_sram.u_macro.mem[word[5:0]];
+      11: return dut.u_lane2.u_key_store.u_sram.u_macro.mem[word[5:0]];
+      12: return dut.u_lane2.u_context.u_ctx0.u_sram.u_macro.mem[word[5:0]];
+      13: return dut.u_lane2.u_context.u_ctx1.u_sram.u_macro.mem[word[5:0]];
+      14: return dut.u_lane3.u_key_store.u_sram.u_macro.mem[word[5:0]];
+      15: return dut.u_lane3.u_context.u_ctx0.u_sram.u_macro.mem[word[5:0]];
+      default: return dut.u_lane3.u_context.u_ctx1.u_sram.u_macro.mem[word[5:0]];
+    endcase
+  endfunction
+
+  // The loops over the SRAMs run over a queue, which the simulator does not unroll.
+  int scan_srams [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16};
+
+  function automatic void snapshot_srams();
+    foreach (scan_srams[sram])
+      for (int word = 0; word < SRAM_WORDS[scan_srams[sram]]; word++)
+        loaded_words[sram][word] = sram_word(sram, word);
+  endfunction
+
+  // While its guard blocks it, a macro is enabled by the scrub alone and its wrapper reads 0.
+  bit sram_failed = 1'b0;
+
+  always @(posedge clk)
+    for (int sram = 0; sram < SCAN_SRAMS; sram++)
+      if (block[sram]) begin
+        if ((!wrapper_zero[sram] || macro_enable[sram] !== scrub[sram]) && !sram_failed) begin
+          fail($sformatf("SRAM %0d reads %s and has chip enable %b while its guard blocks it", sram,
+                         wrapper_zero[sram] ? "0" : "data", macro_enable[sram]));
+          sram_failed = 1'b1;
+        end
+        if (wrapper_enable[sram] && !scrub[sram] && sram == 5)
+          blocked_reads++;
+        if (macro_enable[sram] && macro_write[sram])
+          scrub_writes[sram][macro_address[sram]]++;
+      end else if (macro_enable[sram] && macro_write[sram]) begin
+        loaded[sram][macro_address[sram]] = 1'b1;
+      end
+
+  task automatic check_scrub(string when, bit against_loaded);
+    int missed = 0;
+    int kept = 0;
+    int compared = 0;
+    foreach (scan_srams[sram])
+      for (int word = 0; word < SRAM_WORDS[scan_srams[sram]]; word++) begin
+        if (scrub_writes[sram][word] != 1) begin
+          missed++;
+          if (missed <= 3)
+            fail($sformatf("%s: word %0d of SRAM %0d written %0d times by the scrub", when, word, sram,
+                           scrub_writes[sram][word]));
+        end
+        if (against_loaded && loaded[sram][word]) compared++;
+        if (against_loaded && loaded[sram][word] && sram_word(sram, word) === loaded_words[sram][word]) begin
+          kept++;
+          if (kept <= 3)
+            fail($sformatf("%s: word %0d of SRAM %0d kept %h", when, word, sram, loaded_words[sram][word]));
+        end
+      end
+    $display("scrub, %s: %0d words not written once, %0d of %0d loaded words kept", when, missed, kept, compared);
+    clear_scrub_count();
+  endtask
+
+  // Guards of the clock domain: the top's core guard and the four lanes'.
+  function automatic logic [4:0] core_domain_open();
+    return {dut.u_lane3.u_guard.noscan_open, dut.u_lane2.u_guard.noscan_open, dut.u_lane1.u_guard.noscan_open,
+            dut.u_lane0.u_guard.noscan_open, dut.u_core_guard.noscan_open};
+  endfunction
+`endif
+
+  task automatic scan_clocks(bit scan);
+    @(negedge clk);
+    period_ns = scan ? 10.0 : 1.0;
+    ring_high_ns = scan ? 5.0 : 2.501;
+    ring_low_ns = scan ? 5.0 : 2.502;
+    repeat (4)
+      @(posedge ring_clk);
+    @(negedge clk);
+  endtask
+
+  // Raises scan_mode and runs CYCLES clk edges. Until the lanes open, scan_en and scan_in are random
+  // and scan_out must be 0.
+  task automatic enter_test(int cycles, int reset_at = -1);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    session = 1'b1;
+    ring_ignored = 1'b1;
+    for (int edge_count = 1; edge_count <= cycles; edge_count++) begin
+      @(negedge clk);
+      if (edge_count == reset_at) begin
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+      end
+      if (edge_count == reset_at + 10) begin
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+      end
+      if (edge_count < ENTRY_CYCLES) begin
+        if (scan_out !== 20'h0)
+          fail($sformatf("scan_out %h at entry edge %0d", scan_out, edge_count));
+        scan_en = 1'($urandom);
+        scan_in = 20'($urandom);
+      end else begin
+        scan_en = 1'b0;
+        scan_in = '0;
+      end
+`ifdef TOP_PROBES
+      // The lanes open after 2,051 edges, the top's guards three edges of each clock later.
+      if (edge_count < ENTRY_CYCLES && core_domain_open() !== 5'b0)
+        fail($sformatf("guards open %b at entry edge %0d", core_domain_open(), edge_count));
+      if (edge_count == ENTRY_CYCLES && core_domain_open() !== 5'b11110)
+        fail($sformatf("guards open %b at entry edge %0d, lanes alone expected", core_domain_open(), edge_count));
+      if (edge_count >= ENTRY_CYCLES + 4 && !ring_stopped && dut.core_shift_enable !== scan_en)
+        fail($sformatf("core shift enable %b with scan_en %b once open", dut.core_shift_enable, scan_en));
+      if (edge_count == ENTRY_CYCLES + 4 && !ring_stopped
+          && (core_domain_open() !== 5'b11111 || dut.u_ring_guard.noscan_open !== 1'b1))
+        fail($sformatf("guards open %b and ring guard %b after %0d edges of both clocks", core_domain_open(),
+                       dut.u_ring_guard.noscan_open, ENTRY_CYCLES + 4));
+`endif
+    end
+  endtask
+
+  // Leaves the session: scan_mode low for LOW_EDGES edges of each clock, with both resets asserted if
+  // CHIP_RESETS. Over 40 edges the exit reset alone must hold s_axis_tready low for exactly its 32
+  // cycles.
+  task automatic leave_test(bit chip_resets, int low_edges);
+    int ready_low = 0;
+    @(negedge clk);
+    if (chip_resets) begin
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+    end
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ring_ignored = 1'b1;
+    for (int edge_count = 1; edge_count <= low_edges; edge_count++) begin
+      @(negedge clk);
+      if (s_axis_tready !== 1'b1)
+        ready_low++;
+`ifdef TOP_PROBES
+      // The chip's resets hold the exit counts at 0, and the core is in reset either way.
+      if (!chip_resets && dut.core_exit_reset !== (edge_count >= 3 && edge_count < 3 + EXIT_CYCLES))
+        fail($sformatf("core exit reset %b at exit edge %0d", dut.core_exit_reset, edge_count));
+      if (edge_count >= 3 && edge_count < 3 + EXIT_CYCLES && dut.core_reset !== 1'b1)
+        fail($sformatf("core out of reset at exit edge %0d", edge_count));
+`endif
+    end
+    // s_axis_tready may rise only on the edge after a core reset, so it is low for one cycle more.
+    if (!chip_resets && low_edges >= 40 && ready_low != EXIT_CYCLES + 1)
+      fail($sformatf("s_axis_tready low for %0d cycles of the exit reset, %0d expected", ready_low, EXIT_CYCLES + 1));
+    if (!chip_resets)
+      model.reset_core();
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (10)
+      @(negedge clk);
+    session = 1'b0;
+    ring_ignored = 1'b0;
+  endtask
+
+  // Slot 0 holds an AES-256 key for XTS and slot 1 an AES-128 key for CCM, on every lane. The loops
+  // run over queues, which the simulator does not unroll.
+  logic [255:0] scan_keys [$];
+  int scan_lanes [$] = '{0, 1, 2, 3};
+
+  task automatic scan_load(bit first_only);
+    schedule_t schedule;
+    foreach (scan_keys[slot]) begin
+      schedule = expand_key(scan_keys[slot], slot == 0);
+      for (int number = 0; number <= (first_only ? 0 : slot == 0 ? 14 : 10); number++) begin
+        write_key_data(schedule[number]);
+        foreach (scan_lanes[lane])
+          commit_key(lane, slot, number, schedule[number]);
+      end
+    end
+  endtask
+
+  task automatic scan_flows_on();
+    foreach (scan_flows[i])
+      configure_flow(scan_flows[i], i >= 4, i < 4, i % 4, 5 + i, i >= 4, 0);
+  endtask
+
+  task automatic scan_traffic(string phase);
+    foreach (scan_flows[i])
+      if (i < 4)
+        add_xts(scan_flows[i], 3, 64'($urandom));
+      else
+        add_ccm(scan_flows[i], 14, 2);
+    release_round_robin(scan_flows, 0);
+    drain(phase);
+  endtask
+
+  // After a session: STATUS as after both resets, no flow entry as written, and records with round
+  // key 0 alone loaded again must not come out as with the old keys. Then a full reload. After a
+  // session left before the scrub, every entry and key must be as written instead.
+  // In RTL the scrub writes whatever the registers hold, since only the netlist's chains flush them
+  // first, so a session starts after a TABLE_READ, whose held request word is no entry.
+  task automatic check_after_session(string when, bit checks, bit kept);
+    logic [31:0] value;
+    wait_ring_ready();
+    wait_core_ready();
+    if (checks) begin
+      check_status_after_reset(when, 32'h0000_0021);
+      foreach (scan_flows[i]) begin
+        table_read(scan_flows[i], value);
+        if ((value[16:1] === entry_readback(written_entries[scan_flows[i]])[16:1]) != kept)
+          fail($sformatf("flow %0d entry %h %s written before the test session", scan_flows[i], value,
+                         kept ? "not as" : "as"));
+      end
+    end
+    for (int pass = checks ? 0 : 1; pass < 2; pass++) begin
+      scan_load(pass == 0);
+      scan_flows_on();
+      expect_changed = pass == 0 && !kept;
+      scan_traffic($sformatf("%s, %s", when, pass == 0 ? "round key 0 alone" : "keys loaded again"));
+    end
+    expect_changed = 1'b0;
+    table_read(0, value);
+  endtask
+
+  // SESSIONS
+  // A session as the interface gives it, with a record in test; the exit reset alone, then an entry
+  // after it and one while it runs; both resets during entry; ring_clk stopped during entry; pulses
+  // on scan_mode in functional use. Each kind is one pass through the same steps.
+  typedef enum int {
+    SESSION_NONE,
+    SESSION_INTERFACE,
+    SESSION_EXIT_ALONE,
+    SESSION_RESET_IN_ENTRY,
+    SESSION_RING_STOPPED,
+    SESSION_CUT,
+    SESSION_PULSES
+  } session_e;
+
+  localparam string SESSION_NAMES [7] = '{"before the sessions", "after a session as the interface gives it",
+                                          "after the exit reset alone and new entries", "after a reset during entry",
+                                          "after ring_clk stopped in entry", "after a session left before the scrub",
+                                          "after pulses on scan_mode"};
+
+  task automatic scan_session(session_e kind);
+    logic [31:0] status;
+    int ready_low;
+    int entries = kind == SESSION_EXIT_ALONE ? 3 : kind == SESSION_PULSES || kind == SESSION_NONE ? 0 : 1;
+`ifdef TOP_PROBES
+    snapshot_srams();
+    clear_scrub_count();
+`endif
+    if (entries != 0)
+      scan_clocks(1'b1);
+    ring_stopped = kind == SESSION_RING_STOPPED;
+
+    for (int entry = 0; entry < entries; entry++) begin
+      // A session left after 1,700 cycles ends before the top's scrub, which must not start before
+      // every chain has been flushed, so every SRAM word is kept.
+      enter_test(kind == SESSION_CUT ? 1700 : ENTRY_CYCLES + (ring_stopped ? 500 : 20), kind == SESSION_RESET_IN_ENTRY ? 1000 : -1);
+
+      // RING CLOCK STOPPED
+      // The lanes open on their own count, but no guard of the top may open before ring_clk has run.
+      if (ring_stopped) begin
+`ifdef TOP_PROBES
+        if (core_domain_open() !== 5'b11110 || dut.core_shift_enable !== 1'b1)
+          fail($sformatf("guards open %b and core shift enable %b with ring_clk stopped", core_domain_open(),
+                         dut.core_shift_enable));
+`endif
+        ring_stopped = 1'b0;
+        repeat (ENTRY_CYCLES + 8)
+          @(negedge clk);
+`ifdef TOP_PROBES
+        if (core_domain_open() !== 5'b11111 || dut.u_ring_guard.noscan_open !== 1'b1)
+          fail($sformatf("guards open %b and ring guard %b once ring_clk has run", core_domain_open(),
+                         dut.u_ring_guard.noscan_open));
+`endif
+      end
+`ifdef TOP_PROBES
+      if (kind != SESSION_CUT)
+        check_scrub($sformatf("%s, entry %0d", SESSION_NAMES[kind], entry + 1), entry == 0);
+`endif
+
+      // The chip resets the block in the session, which takes it from the flushed state to a defined
+      // one.
+      fork
+        pulse_core_reset(100.0);
+        pulse_ring_reset(100.0);
+      join
+      wait_cycles(20);
+      ring_ignored = 1'b0;
+
+      // CAPTURE IN TEST
+      // With scan_en low a flow is written and a record goes in, whose table read and lane work ask
+      // the blocked SRAMs for data. Its output is not judged.
+      if (kind == SESSION_INTERFACE) begin
+        blocked_reads = 0;
+        scan_flows_on();
+        add_xts(scan_flows[0], 3, 64'($urandom));
+        release_flow(scan_flows[0]);
+        wait_source_empty();
+        wait_cycles(300);
+`ifdef TOP_PROBES
+        if (blocked_reads == 0)
+          fail("no read was asked of lane 0's round-key SRAM in the session, so the capture case was not reached");
+        $display("reads asked of the blocked round-key SRAM of lane 0: %0d", blocked_reads);
+`endif
+      end
+      leave_test(kind != SESSION_EXIT_ALONE || entry == entries - 1, kind == SESSION_EXIT_ALONE && entry == 1 ? 8 : 40);
+    end
+    if (entries != 0)
+      scan_clocks(1'b0);
+
+    // PULSES
+    // A pulse between two edges of both clocks is missed and changes nothing. One across a clk edge
+    // starts an entry of that domain that ends with the pulse: the core flushes for that cycle and is
+    // then reset, so s_axis_tready is low for the exit reset and STATUS shows the core reset. The chip
+    // then resets the block and loads it again.
+    if (kind == SESSION_PULSES) begin
+      clear_status();
+      foreach (scan_lanes[i])
+        add_xts(scan_flows[i], 8, 64'($urandom));
+      release_round_robin(scan_flows, 0);
+      wait_cycles(40);
+      @(posedge ring_clk);
+      @(posedge clk);
+      #0.2ns;
+      scan_mode = 1'b1;
+      #0.2ns;
+      scan_mode = 1'b0;
+      drain("pulse between two edges");
+      read_status(status);
+      if ((status & STATUS_STICKY) !== 32'h0)
+        fail($sformatf("STATUS %h after a pulse between two edges", status));
+      @(posedge ring_clk);
+      @(posedge clk);
+      #0.75ns;
+      scan_mode = 1'b1;
+      session = 1'b1;
+      ring_ignored = 1'b1;
+      #0.5ns;
+      scan_mode = 1'b0;
+      ready_low = 0;
+      repeat (60) begin
+        @(negedge clk);
+        if (s_axis_tready !== 1'b1)
+          ready_low++;
+      end
+      if (ready_low != EXIT_CYCLES + 1)
+        fail($sformatf("s_axis_tready low for %0d cycles after a pulse across a clk edge, %0d expected", ready_low,
+                       EXIT_CYCLES + 1));
+      session = 1'b0;
+      ring_ignored = 1'b0;
+      read_status(status);
+      if (status[STATUS_RESET_SEEN] !== 1'b1)
+        fail($sformatf("STATUS %h after a pulse across a clk edge, without reset_seen", status));
+      fork
+        pulse_core_reset(20.0);
+        pulse_ring_reset(20.0);
+      join
+    end
+    check_after_session(SESSION_NAMES[kind], kind != SESSION_NONE && kind != SESSION_PULSES, kind == SESSION_CUT);
+  endtask
+
+  task automatic test_scan();
+    session_e kinds [7] = '{SESSION_NONE, SESSION_INTERFACE, SESSION_EXIT_ALONE, SESSION_RESET_IN_ENTRY,
+                            SESSION_RING_STOPPED, SESSION_CUT, SESSION_PULSES};
+    scan_keys = '{test_key(90), test_key(91)};
+    clear_scrub_count();
+    foreach (kinds[i])
+      scan_session(kinds[i]);
+  endtask
+
   // WATCHDOG
   // Limits in microseconds of simulated time at a 1 ns clock. They are not scaled below 1 ns, because the ring
   // part of a run keeps its own clock.
   function automatic real watchdog_us(string name);
     case (name)
       "ccm": return 250.0;
-      "workload", "quarter", "mixed", "keys", "ring", "resets": return 80.0;
+      "scan": return 600.0;
+      "mixed": return 200.0;
+      "workload", "quarter", "keys", "ring", "resets": return 80.0;
       default: return 40.0;
     endcase
   endfunction
@@ -1709,6 +2275,7 @@ module caraway_ice_tb;
       "rates": test_rates();
       "ring": test_ring();
       "resets": test_resets();
+      "scan": test_scan();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 

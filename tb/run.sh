@@ -4,11 +4,12 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD:-$root/build/tb}
 seed=${SEED:-1}
+probes=${PROBES:-}
 mode=${1:-verilator}
 shift || true
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload quarter idle vectors ccm mixed keys ring resets rates keysize)
+  tests=(workload quarter idle vectors ccm mixed keys ring resets rates keysize scan)
 fi
 
 # FILE LIST
@@ -52,7 +53,8 @@ failures=0
 
 # VERILATOR
 if [ "$mode" = verilator ] || [ "$mode" = both ]; then
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  # PROBES=1 adds the checks that reach inside the design, which only this build has.
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style ${probes:+-DTOP_PROBES} \
     -j 2 --build-jobs 2 --top-module caraway_ice_tb -Mdir "$build/verilator" \
     -f "$build/files.f" > "$build/logs/verilator_build.log" 2>&1 || {
       echo "Verilator build failed, see $build/logs/verilator_build.log"
