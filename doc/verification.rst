@@ -4,7 +4,8 @@ Caraway-ICE verification
 The top-level testbench drives Caraway-ICE through its ports alone and checks
 every output beat against a reference model written from the interface
 specification. It takes no parameter override, uses no DPI, writes no file and
-reaches nothing inside the design. Each run is chosen by one plusarg
+reaches nothing inside the design, except in its probe build (section Probe
+build of the top). Each run is chosen by one plusarg
 (``+test=NAME``), and ``+period_ns`` sets the core clock. The lane has a testbench of its own, which
 is also the lane's sign-off bench (section Lane testbench).
 
@@ -112,6 +113,9 @@ every later reset:
    * - the 20 ns core reset before the round key 0 check
      - 0x30
      - ``reset_seen``, ``read_valid``
+   * - a test session left with both resets asserted (``scan``)
+     - 0x21
+     - ``lost``, ``reset_seen``
 
 A core reset leaves ``read_valid`` alone, so it still shows an earlier
 ``TABLE_READ`` in the last two rows. The refused writes were never accepted, so
@@ -208,8 +212,9 @@ sections of the Caraway-ICE interface that each run covers.
      - quarter-load power
    * - ``idle``
      - Keys and flows loaded, then 4,000 cycles with no traffic and no output,
-       then one record on each lane.
-     - idle power
+       then one record on each lane. The probe build requires every lane's root
+       clock gate closed from the 200th idle cycle on.
+     - idle power, lane clock gate
    * - ``vectors``
      - The model against the published figures, then the design's output of the
        same records against the figures. FIPS 197 blocks pass through XTS with
@@ -234,6 +239,16 @@ sections of the Caraway-ICE interface that each run covers.
        two CCM blocks) on eight slots of every lane, randomly interleaved, so
        that context words leaving the loop and those of entering blocks keep
        the words of several slots in a lane's context write buffers at once.
+       Last, on every lane at both key sizes, two XTS flows and then two CCM
+       flows on slots one address bit apart: once their headers are done their
+       data beats go in alternately, at 0, 1 and 2 idle cycles apart, so that
+       their ops enter an empty loop in consecutive cycles and the context
+       writes of one flow wait in a write buffer beside those of the other.
+       Then four XTS flows whose data beats follow their headers at once, so
+       that the data ops enter as the tweaks leave. Last, two or four XTS
+       tweaks leave the loop while data ops of two other flows, in
+       mid-record, enter 8 to 40 cycles after the headers, so that the tweak
+       writes wait in the ctx1 buffer behind the reads.
      - review (error records, context halves, AAD position, response
        buffer), context write buffer
    * - ``keys``
@@ -283,6 +298,27 @@ sections of the Caraway-ICE interface that each run covers.
        from AES-256 to AES-128 in the same way. Every tag and ciphertext is
        checked.
      - review (key size change on a lane slot)
+   * - ``scan``
+     - Test sessions on the 100 MHz scan clock, each followed by the same
+       checks: ``STATUS`` 0x21, no flow entry as written, records with round
+       key 0 alone loaded again whose data must not come out as with the old
+       keys, then a full reload and records checked against the model. The
+       sessions are an entry as the interface gives it, with ``scan_en`` and
+       ``scan_in`` at random and ``scan_out`` 0 until the lanes open, a chip
+       reset and a record in test; the exit reset alone, which must hold
+       ``s_axis_tready`` low for 33 cycles (it rises on the edge after a core
+       reset), then an entry after it and one while it runs; both resets during
+       entry; ``ring_clk`` stopped for the first 2,551 cycles of entry; and a
+       session left after 1,700 cycles, before the scrub starts, after which
+       every flow entry and key must be as written. Last, a pulse on
+       ``scan_mode`` between edges of both clocks must change nothing in
+       traffic and set no sticky bit of ``STATUS``, and one across a ``clk``
+       edge must hold
+       ``s_axis_tready`` low for the 33 cycles of the exit reset and set
+       ``reset_seen``. Every session starts after a ``TABLE_READ``, because in
+       RTL the scrub writes whatever the registers hold (only the netlist's
+       chains flush them first), and the held request word is then no entry.
+     - specification (test access and its hazards), review (scan guard)
 
 The reset sweep classifies each pass by the entry read back and
 ``STATUS.lost``. A write that was dropped must set ``lost`` and leave the old
@@ -344,7 +380,8 @@ Results
 -------
 
 The Verilator column and the figures come from the bench check of sign-off run
-``bench-top-bench``, which ran the bench as it stands. The event simulator
+``bench-top-bench``, but for ``mixed`` and ``scan``, which come from run
+``guardtb-top-bench3`` on the RTL with the scan guard. The event simulator
 column was taken before the ``STATUS`` checks and the full reloads were added.
 
 .. list-table::
@@ -383,7 +420,7 @@ column was taken before the ``STATUS`` checks and the full reloads were added.
    * - ``mixed``
      - pass
      - not rerun
-     - 26 us
+     - 97 us
      - at most 522 output beats outstanding
    * - ``keys``
      - pass
@@ -412,8 +449,13 @@ column was taken before the ``STATUS`` checks and the full reloads were added.
      - pass
      - 4 us
      -
+   * - ``scan``
+     - FAIL: ``STATUS 00000010 after a pulse across a clk edge, without reset_seen``
+     - not run
+     - 236 us
+     -
 
-All eleven runs take about 5 s of Verilator run time together, and the
+The eleven runs before ``scan`` took about 5 s of Verilator run time together, and the
 Verilator build takes several minutes. The ``ccm`` run is the longest, because
 an AAD of 0xfeff bytes is 4,081 chained MAC blocks. The ``ring`` and ``resets``
 runs grew from 17 and 31 us, mostly in the full reloads, which rewrite every key
@@ -437,15 +479,86 @@ Not covered
 
 * A table write and a header of the same flow in one cycle cannot be aimed at
   from the ports, because the ring-to-core latency is not specified.
-* Scan is not exercised here. ``scan_en`` and ``scan_in`` are held low.
+* The chains exist only in the netlists, so in RTL ``scan_out`` stays 0 and a
+  session does not change the flops. The ``scan`` run judges the guards through
+  the resets, the SRAM contents and the SRAM reads that they cause, and the
+  probe build judges the guards' outputs. What a session lets out is judged on
+  the netlists (section Test access in the netlists).
 * The lane clock gate and the lane SRAM enables save power only, and no port of
   the top shows them. Through the top, a gate held open or an SRAM enabled
-  while the lane is idle shows only in the power of the ``idle`` run. The lane
+  while the lane is idle shows only in the power of the ``idle`` run and in the
+  probe build. The lane
   testbench catches a lane that stays busy while idle, one that drops ``busy``
   with words still in a context write buffer, a buffer entry that comes back
   with its old word after the buffer has drained, and a round-key SRAM that is
   enabled while reset takes effect. Its probe build catches the gate and the
   SRAM enables in idle cycles (section Lane testbench).
+
+Probe build of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+``PROBES=1 tb/run.sh`` builds the bench with ``TOP_PROBES`` defined, which adds
+checks that reach inside the design. Sign-off builds the bench without them, so
+these checks come from that build alone.
+
+* ``idle``: every lane's root clock gate must be closed in the idle window. A
+  lane whose gate stays open, or whose ``busy`` stays high while it is idle,
+  changes only power.
+* ``scan``, entry: no guard of the ``clk`` domain may be open before the
+  2,051st edge, the four lanes' must be open after it and the top's not, and
+  every guard, the ring guard too, must be open after 2,055 edges of both
+  clocks, with the core's shift enable following ``scan_en``. With ``ring_clk`` stopped the lanes open and the core guard stays
+  closed with its shift enable high, and both top guards open once
+  ``ring_clk`` has run.
+* ``scan``, SRAMs: while its guard blocks it, each of the 17 SRAM wrappers
+  must read 0 and each macro's chip enable must be the scrub's. Every entry must
+  write every word of every SRAM exactly once, and the first entry of a session
+  must leave no word as it was before the session (the macro models' arrays).
+  The record in test must ask lane 0's round-key SRAM for data.
+* ``scan``, exit: without the chip's resets the core's exit reset must be high
+  from the third to the 34th edge after ``scan_mode`` falls, and the core must
+  be in reset over those edges in any case.
+
+Test access in the netlists
+---------------------------
+
+The chains exist only in the routed netlists, so two of our own sign-off checks
+judge test access there, in the simulator with the kit's cell models. Each is
+part of ``make own-checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - what it checks
+   * - ``check-scan-lane``, ``check-scan-top``
+     - Traces every chain from its ``scan_in`` port through the guard's chain
+       input gate to its ``scan_out`` gate. The guards' flops (``noscan_*``)
+       must be the only flops off the chains, 4 a lane and 14 in the top's own
+       logic, and no chain may hold more of its level's flops than the flush
+       covers before the scrub starts, 1,983 in a lane and 1,791 at the top.
+       Then ``scan_mode`` is low for 8 cycles and high for the interface's
+       entry, 2,051 cycles for the lane and 2,054 for the top with both clocks
+       on the scan clock, and random bits shifted through every chain must come
+       out after the chain's length, with its polarity.
+   * - ``check-scan-keys-lane``, ``check-scan-keys-top``
+     - Two runs of the netlist load other keys and data and run XTS and CCM
+       traffic, whose last output words are the same in both. Then
+       ``scan_mode`` rises on the scan clock, with ``scan_en`` and ``scan_in``
+       from one fixed sequence until the guards open. Every output port and
+       ``scan_out`` are recorded in every cycle from the rise of ``scan_mode``,
+       through a complete shift-out of every chain and two captures, each set
+       up by shifting in the flop states of the traffic cycle that first read
+       the round-key SRAM (of lane 0 at the top) and followed by a complete
+       shift-out. Both captures hold ``scan_en`` low for two edges, so that the
+       first reads the SRAM and the second takes what was read. In the second,
+       ``scan_mode`` is low for 2 ns across the first edge while the guards'
+       first synchronizer stages are held high, as if they had missed it. At
+       the top two more runs hold ``ring_clk`` low for the first 2,554 cycles
+       of entry and 500 more. The two records of each pair must be equal bit
+       for bit and hold no unknown bit. The registers start at 0, since the
+       four-state start is the four-state check's concern.
 
 Lane testbench
 --------------
@@ -576,6 +689,22 @@ AES-128 in odd ones.
        must keep the word, and one that takes effect in it or earlier must drop
        it (Lane microarchitecture, section Clock gate and reset). Data ops
        after each reset show which keys the slot holds.
+   * - ``scan``
+     - Test sessions on the 100 MHz scan clock, with ``scan_en`` and
+       ``scan_in`` at random and ``scan_out`` 0 until the guard opens, and a
+       chip reset in each session, which takes the lane from its flushed state
+       to a defined one. In the first, after every context word has been
+       written, a key load and XTS data ops run in test: their responses must
+       come out as from round key 0 alone with every SRAM word and the tweak
+       read as 0. After it, data ops with round key 0 alone loaded again, and
+       then data and tag ops on contexts written before the session, must not
+       give the responses of the old words. The others are the exit reset
+       alone, which must hold ``req_ready`` low for its 32 cycles, then an
+       entry after it and one while it runs, a chip reset during entry, and a
+       session left after 1,900 cycles, before the scrub starts, after which
+       every key must be as loaded. Last, at 1 ns, a pulse on ``scan_mode`` between two edges must change
+       nothing in traffic, and one across an edge must hold ``req_ready`` low
+       for the 32 cycles of the exit reset.
 
 Probe build
 ~~~~~~~~~~~
@@ -587,7 +716,19 @@ build also fails:
 * the lane clock gate closed while ``busy`` is high, or open in the idle cycles
   of ``resets``,
 * the chip enable of any of the three lane SRAMs high in a cycle in which
-  ``busy`` is low.
+  ``busy`` is low, outside the scrub,
+* in ``scan``: the guard open before the 2,051st edge after ``scan_mode``
+  rises or closed after it, its shift enable low or a chain input high in the
+  flush or not following ``scan_en`` once open, the SRAMs not blocked from the
+  third edge, an SRAM wrapper that reads
+  data or a macro enabled outside the scrub while they are blocked, a word not
+  written exactly once by an entry's scrub, a word left as it was before the
+  session by its first entry, a read port that does not hold scrubbed word 0
+  when the guard opens, no read asked of the blocked round-key SRAM by the ops
+  in test, a synchronizer that takes a pulse between two edges, an exit reset
+  that is not high from the third to the 34th edge after ``scan_mode`` falls
+  (without the chip's reset) or after a pulse across an edge, and a lane out
+  of reset over those edges.
 
 It also reports the most key slots in the loop at once in ``keys``, the writes
 that reach the third entry of the ctx0 buffer in the last part of ``buffer``
@@ -602,7 +743,7 @@ Sign-off
 ~~~~~~~~
 
 The lane's sign-off takes this bench as the lane's own bench
-(``designs/ice_lane.json``), with its eleven runs and ``workload`` first. The
+(``designs/ice_lane.json``), with its twelve runs and ``workload`` first. The
 lane's power settings take their activity from that run, and at the top each
 lane copy counts with its power. The top-level testbench is not listed for the
 lane. As an extra bench it would count for nothing at a release, the lane bench
@@ -661,3 +802,18 @@ finish in time.
 
 A second draw (run ``bench-lane-mutants-seed2``, ``--seed 2``) caught 27 of 30 and
 19 of 20. Its survivors are listed in the run record Lane mutants at a release.
+
+With the scan guard and the ``scan`` run, the draw of run
+``guardtb-lane-mutants2`` caught 29 of 30 (one of 31 proved equivalent) and 16
+of 20, against bars of 26 and 14. Mutant 8 starts the entry count at 1,024, so
+the guard scrubs and opens about 1,024 cycles early, before the chains are
+flushed. The session left before the scrub catches it, since that session
+must keep every key. Its survivors are:
+
+* 3, bit 1 of the ctx0 SRAM's address inverted outside the scrub, which moves
+  every functional word alike;
+* 91 and 106, a guard that never opens or that keeps flushing once open. In RTL
+  they change only the shift enable and the chain ends, which the RTL does not
+  use, and the probe build catches both;
+* 95 and 103, the response buffer's clock enable and the ctx0 SRAM's enable
+  held, which change only power.

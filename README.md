@@ -61,12 +61,19 @@ records in `runs/` quote the reports' lines.
 
 ## Open items
 
-- The top bench leaves three mutants of the top's draw alive, within its bars:
-  a lane's context `pending` inverted (25) and a ctx1 buffer match on the
-  wrong address bit (29), which no top output shows within the top's runs, and
-  a lane's root gate held open (114), which changes only power. They need
-  better tests, for example a top run that reaches the lane's buffered context
-  writes and one that checks a lane's idle clock.
+- Of the three mutants of the top's draw that the top bench left alive at
+  release 1.0, a ctx1 buffer match on the wrong address bit (29) now fails the
+  `mixed` run when applied to entry 0, 1 or 2 of the buffer, but not to entry
+  3. A lane's context `pending` inverted (25) and a lane's root gate held open
+  (114) change only power, and no top port shows them: only the top bench's
+  probe build catches them, in its `idle` run (run record Scan guard checks).
+- The top bench's `scan` run fails: a pulse on `scan_mode` that only the `clk`
+  domain's guards see resets the core without setting `STATUS.reset_seen`,
+  since the ring node takes the core's reset from `rst_n` and the ring guard
+  alone. The probe builds of both benches also find the last context and tag
+  words kept through the scrub in RTL, where nothing flushes the registers
+  first. The guard's netlists fail the four-state check (run record Scan guard
+  checks).
 - Two lane branches are not reached (`ice_context_bank.sv:102`,
   `ice_lane_queue.sv:208`); coverage is 98.9% against 90%.
 - Every power and drop figure rests on the assumed SRAM power and the
