@@ -76,3 +76,10 @@ guard_top_place,placement,119.1,0.0,-5.6,,,2477
 guard_lane_final,final,22.6,0.0,10.3,,0,5447
 guard_top_final,final,46.1,0.0,8.5,,0,3129
 guard-lane-timing,sign-off timing group,23.5,0.0,9.9,,,5447
+lane_outline_fb5b4e0,final,36.2,0.0,10.0,,0,5458
+top_outline_fb5b4e0,final,29.1,0.0,9.8,,0,
+outline-lane-timing,sign-off,43.8,0.0,9.4,,,
+outline-lane-drc,sign-off,,,,,0,
+views_timing_e43d7a9,hand-off views,,,,,,
+lane_release_1_0_1,sign-off,43.8,0.0,9.4,,0,5458
+top_release_1_0_1,sign-off,20.3,0.0,10.3,,0,2924
