@@ -1150,6 +1150,10 @@ module ice_lane_tb;
     for (int edge_count = 1; edge_count <= edges; edge_count++) begin
       @(posedge clk);
       @(negedge clk);
+`ifdef LANE_PROBES
+      // Judged before scan_en changes at this edge.
+      if (edge_count >= ENTRY_CYCLES && dut.shift_enable !== scan_en) fail($sformatf("shift enable %b with scan_en %b once open", dut.shift_enable, scan_en));
+`endif
       if (edge_count == reset_at) rst_n = 1'b0;
       if (edge_count == reset_at + 20) rst_n = 1'b1;
       if (edge_count < ENTRY_CYCLES) begin
@@ -1165,7 +1169,6 @@ module ice_lane_tb;
       if (edge_count >= SYNC_EDGES && edge_count < ENTRY_CYCLES && (dut.shift_enable !== 1'b1 || dut.chain_in !== 4'h0))
         fail($sformatf("shift enable %b and chain inputs %b at entry edge %0d", dut.shift_enable, dut.chain_in, edge_count));
       if (edge_count >= SYNC_EDGES && !dut.sram_guard.block) fail($sformatf("SRAMs not blocked at entry edge %0d", edge_count));
-      if (edge_count >= ENTRY_CYCLES && dut.shift_enable !== scan_en) fail($sformatf("shift enable %b with scan_en %b once open", dut.shift_enable, scan_en));
       if (edge_count == ENTRY_CYCLES && dut.u_key_store.u_sram.u_macro.rd_out !== sram_word(0, 0))
         fail("the read port does not hold scrubbed word 0 when the guard opens");
 `endif
