@@ -1150,6 +1150,10 @@ module ice_lane_tb;
     for (int edge_count = 1; edge_count <= edges; edge_count++) begin
       @(posedge clk);
       @(negedge clk);
+`ifdef LANE_PROBES
+      // Judged before scan_en changes at this edge.
+      if (edge_count >= ENTRY_CYCLES && dut.shift_enable !== scan_en) fail($sformatf("shift enable %b with scan_en %b once open", dut.shift_enable, scan_en));
+`endif
       if (edge_count == reset_at) rst_n = 1'b0;
       if (edge_count == reset_at + 20) rst_n = 1'b1;
       if (edge_count < ENTRY_CYCLES) begin
