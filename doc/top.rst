@@ -341,6 +341,18 @@ reset, exit reset included, so that a lane is held in reset as long as the top i
 Each guard's exit count is cleared by its own domain's synchronizer output, never by
 the exit reset.
 
+A pulse on ``scan_mode`` may be seen by one guard alone. Each exit reset is therefore
+also registered in its own domain (``core_exit_held``, ``ring_exit_held``) and taken
+through an ``ice_sync`` into the other domain (``u_core_exit_ring_sync``,
+``u_ring_exit_core_sync``), where it joins that domain's view of the reset. After a
+core exit reset the ring node sets ``STATUS.reset_seen`` (and ``lost`` where a request
+was in flight), and after a ring exit reset the core clears its half of the
+handshake, as after ``rst_n`` or ``ring_rst_n`` alone.
+
+From power-up the guards' synchronizers take three edges of each clock to settle, and
+until then the shift enables are unknown, so the reset synchronizers may shift too.
+The interface therefore asks for 40 ns of both resets at power-up.
+
 .. list-table:: Core reset, counted in ``clk`` edges after ``rst_n`` changes
    :header-rows: 1
 

@@ -131,10 +131,37 @@ module caraway_ice
     .other_flushed(core_flushed)
   );
 
+  // A pulse on scan_mode may be seen by one domain's guard alone. Each exit reset is therefore
+  // taken into the other domain as that domain's view of the reset, so that the ring node sets
+  // STATUS.reset_seen after a core exit reset, and the core clears its half of the ring handshake
+  // after a ring exit reset. Each is held in a register of its own domain before its synchronizer.
+  logic core_exit_held;
+  logic ring_exit_held;
+  logic core_exit_ring;
+  logic ring_exit_core;
+
+  always_ff @(posedge clk)
+    core_exit_held <= core_exit_reset;
+
+  always_ff @(posedge ring_clk)
+    ring_exit_held <= ring_exit_reset;
+
+  ice_sync u_core_exit_ring_sync (
+    .clk(ring_clk),
+    .async_in(core_exit_held),
+    .sync_out(core_exit_ring)
+  );
+
+  ice_sync u_ring_exit_core_sync (
+    .clk(clk),
+    .async_in(ring_exit_held),
+    .sync_out(ring_exit_core)
+  );
+
   assign core_reset = ~core_run | core_exit_reset;
   assign ring_reset = ~ring_run | ring_exit_reset;
-  assign core_reset_ring = ~core_run_ring | ring_exit_reset;
-  assign ring_reset_core = ~ring_run_core | core_exit_reset;
+  assign core_reset_ring = ~core_run_ring | ring_exit_reset | core_exit_ring;
+  assign ring_reset_core = ~ring_run_core | core_exit_reset | ring_exit_core;
 
   always_ff @(posedge clk)
     lane_rst_n <= ~core_reset;

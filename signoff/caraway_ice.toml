@@ -56,6 +56,11 @@ from = ["u_core_guard.g_interlock.noscan_flushed", "u_ring_guard.g_interlock.nos
 reason = "each scan guard's flushed flag, taken into the other clock domain through a two-flop synchronizer before that guard may open"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_exit_held", "ring_exit_held"]
+reason = "each scan guard's exit reset, held in a register of its own domain and taken into the other clock domain through a two-flop synchronizer as that domain's view of the reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.held_kind", "u_cfg_cdc.held_flow", "u_cfg_cdc.held_data", "u_ring_node.commit_key", "u_cfg_cdc.result_busy_held", "u_cfg_cdc.result_data_held"]
 reason = "request and result words, held from before their toggle until the other side has taken them"
