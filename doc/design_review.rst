@@ -24,7 +24,9 @@ requirements and the plan, on the changes after the freeze (unit clock gates,
 the ``rsp_ready`` budget, the removed ``rsp_tag`` and the 13.6 um mesh). Where a finding or a figure in it
 did not hold, the row says why. The last eleven rows are the review of the scan
 guard for release 1.1, before any RTL, by a reviewer who had no part in it and
-was given only the requirements, the plan and the interface.
+was given only the requirements, the plan and the interface. The two after
+them were found by the project's own checks once the guard's RTL was in: the
+four-state runs on its netlists, and reading the entry count's reset.
 
 .. list-table::
    :header-rows: 1
@@ -412,9 +414,16 @@ was given only the requirements, the plan and the interface.
        for one edge (fault injection on the last round keys), or resets one
        lane mid-traffic.
      - moderate
-     - Nothing but the synchronizer reads the pin. A pulse that a guard sees is
-       a full entry with flush, scrub and reset, and the interface says so.
-     - bench case with a pulse in functional use
+     - Nothing but the synchronizer reads the pin, and masks, flush and exit
+       reset all follow its third stage. A pulse that a guard sees flushes
+       that domain while it lasts (output flops show only forced zeros),
+       scrubs the SRAMs if it lasts into the scrub, and is followed by the
+       exit reset, so the keys are gone. The first answer said a full entry;
+       the RTL ends the flush when the pulse ends, and the interface gives
+       that. At the top each domain takes the other's exit reset as its view
+       of that reset, so ``STATUS.reset_seen`` is set after a pulse that only
+       the ``clk`` domain sees (found by the top bench's ``scan`` run).
+     - bench case with a pulse in functional use; the top bench's ``scan`` run with pulses that one domain sees
    * - The guard's outputs would be timed at 1 GHz in ``func`` into 8,000 shift
        enables, and entry could run at any clock rate while the flush and
        scrub are timed only at 100 MHz.
@@ -448,3 +457,23 @@ was given only the requirements, the plan and the interface.
        the utilisation. The scan flush check fails on a chain longer than the
        flush before the scrub.
      - scan flush check
+   * - From power-up the guards' synchronizers of ``scan_mode`` are unknown
+       for three edges of each clock, and the chains may shift in them, the
+       reset synchronizers among them. With the 20 ns reset of release 1.0.1
+       (four ``ring_clk`` cycles) the ring domain is reset only after the
+       core's reset has ended, the core's half of the ring handshake takes
+       unknown values, and ``m_axis_tvalid`` stays unknown.
+     - moderate
+     - The interface asks for 40 ns of both resets at power-up, with
+       ``scan_mode`` low, and gives the outputs as defined from the seventh
+       edge; a later reset keeps its 20 ns. The benches hold the resets so
+       long at power-up.
+     - four-state runs on RTL and on both netlists
+   * - The entry count clears only while the synchronized ``scan_mode`` is
+       low, so a session entered straight from power-up starts from an
+       unknown count and may open before its flush has ended.
+     - minor
+     - Nothing has been loaded at power-up, so only power-up state can leave.
+       The interface asks the chip to hold ``scan_mode`` low through the
+       power-up reset, and lists the case among the hazards.
+     - document

@@ -284,7 +284,9 @@ handshake.
 
 The full lists, the cycles at which the ports close and reopen, and what
 software must do after each reset are in Caraway-ICE interface, section Resets.
-At power-up both resets must be held for the minimum with both clocks running.
+At power-up both resets must be held for the power-up minimum of 40 ns with
+both clocks running and ``scan_mode`` low, since the scan guards' synchronizers
+settle in the first three edges of each clock, during which the chains may shift.
 The lanes take the core reset from the top, registered once more, and have no
 reset port of their own at the block's edge. Paths from the reset pins to the
 synchronizers are bounded at 1.0 ns inside the block, so the chip need only

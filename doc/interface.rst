@@ -397,6 +397,12 @@ reset. Each must be held low for at least 20 ns, four ``ring_clk`` cycles, with
 both clocks running. That covers the two-flop synchronizers of both domains and
 the clearing of the other domain's half of the ring handshake.
 
+At power-up both resets must be held low for at least 40 ns, eight ``ring_clk``
+cycles, from when both clocks run, with ``scan_mode`` low. The scan guards'
+synchronizers of ``scan_mode`` take the first three edges of each clock to
+settle, and until then the chains may shift, the reset synchronizers among
+them. The outputs are in their reset state from the seventh edge of each clock.
+
 .. list-table::
    :header-rows: 1
 
@@ -478,7 +484,16 @@ A lane used on its own follows the same steps with its one clock. Its
      - a pulse that a guard's synchronizer sees starts an entry: that domain
        flushes while the pulse lasts, scrubs its SRAMs if it lasts into the
        scrub, and is then reset, so its keys are lost and the chip must reset
-       the block; a shorter pulse has no effect
+       the block; a shorter pulse has no effect. At the top the other domain
+       takes each domain's exit reset as its own view of that reset, so a
+       pulse that only the ``clk`` domain sees still sets
+       ``STATUS.reset_seen``, and one that only the ``ring_clk`` domain sees
+       also clears the core's half of the ring handshake
+   * - ``scan_mode`` high from power-up
+     - the entry count starts from an unknown value, so the guard may open
+       before its flush has ended; only power-up state can then be shifted
+       out, since nothing was loaded, but the chip must hold ``scan_mode``
+       low through the power-up reset, as under Resets
    * - leaving without the chip's resets
      - the guard's own exit reset runs; nothing from before the session
        remains, but the chip's resets are still required for the ring

@@ -2256,7 +2256,8 @@ module caraway_ice_tb;
         $finish;
       end
     join_none
-    #20.3ns;
+    // From power-up both resets are held for the 40 ns that the interface asks for then.
+    #40.3ns;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     wait_ring_ready();

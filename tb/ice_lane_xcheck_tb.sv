@@ -2,8 +2,10 @@
 module ice_lane_xcheck_tb;
   import ice_pkg::*;
 
+  // From power-up the scan guard's synchronizer takes three edges to settle; the reset is then
+  // registered at the pin and acts on the gated clock.
   localparam real RESET_NS = 20.0;         // minimum length of the reset
-  localparam int SETTLE_EDGES = 3;         // registered at the pin, then acts on the gated clock
+  localparam int SETTLE_EDGES = 5;         // the outputs are defined from the sixth edge
 
   // DESIGN PORTS
   logic clk = 1'b0;

@@ -1,8 +1,10 @@
 // Four-state check of the top: no control output is unknown once both resets have acted.
 module ice_xcheck_tb;
 
-  localparam real RESET_NS = 20.0;         // minimum length of both resets
-  localparam int SETTLE_EDGES = 3;         // a reset acts on the third edge after it falls
+  // From power-up the scan guards' synchronizers take three edges of each clock to settle, and
+  // the reset synchronizers then act as after any other fall of the resets.
+  localparam real RESET_NS = 40.0;         // minimum length of both resets from power-up
+  localparam int SETTLE_EDGES = 6;         // the outputs are defined from the seventh edge
   localparam int BEATS = 6;
 
   // DESIGN PORTS
