@@ -117,6 +117,11 @@ set place_density 0.60
 # 1,791 cycles of flush ahead of the scrub.
 set scan_chains {16 clk 17 clk 18 clk 19 ring_clk}
 set scan_guards {clk u_core_guard ring_clk u_ring_guard}
+# The reset synchronizers that form each guard's chip reset, and the lanes' reset
+# register, shift only once the guard is open, like the guards' counts, so that a
+# short pulse on scan_mode cannot flush them into a reset that cuts the exit reset
+# short.
+set ::scan_count_enable_patterns {u_core_reset_sync.* u_ring_reset_sync.* lane_rst_n*}
 set scan_plain_pattern *noscan_*
 set scan_plain_flops 14
 set scan_chain_limit 1791

@@ -56,15 +56,27 @@ proc guard_net {guard cell} {
 }
 
 # Shift enable of a register or clock gate: its domain's guard by its clock
-# port, and the guard's own count flops take the count shift enable.
+# port. The guard's own count flops take the count shift enable, which stays
+# low during the flush, and so do the registers named by the level's
+# scan_count_enable_patterns: those that form a guard's chip reset. Flushed,
+# they would assert that reset for two cycles after a short pulse on scan_mode
+# and cut the exit reset short.
 proc shift_enable_of {inst guards} {
   set clock [clock_port_of [$inst findITerm CLK]]
   if {![dict exists $guards $clock]} {
     error "scan: [$inst getName] is clocked from $clock, which has no scan guard"
   }
   set guard [dict get $guards $clock]
-  if {[string first $guard. [$inst getName]] == 0} {
+  set name [$inst getName]
+  if {[string first $guard. $name] == 0} {
     return [guard_net $guard u_count_shift_enable]
+  }
+  if {[info exists ::scan_count_enable_patterns]} {
+    foreach pattern $::scan_count_enable_patterns {
+      if {[string match $pattern $name]} {
+        return [guard_net $guard u_count_shift_enable]
+      }
+    }
   }
   return [guard_net $guard u_shift_enable]
 }
