@@ -369,7 +369,9 @@ flushes every chain from inside and overwrites every SRAM, and ends with
 access). Then ``scan_en`` is held high in ``shift``, both clock ports carry the
 100 MHz scan clock, every clock gate is open and every SRAM is disabled. No
 chain crosses a clock domain or ends on the first stage of a synchronizer, and
-30 flops of the guards are on no chain. In ``func``, ``scan_mode`` must be low
+30 flops of the guards are on no chain. The guards' counts, the top's two reset
+synchronizers of the guards' chip resets and the lanes' reset register are on
+the chains but are not flushed on entry. In ``func``, ``scan_mode`` must be low
 and ``scan_en`` is ignored. Release 1.0.1 has no guard: there ``scan_en`` alone
 shifts the chains, and it must be low in ``func``.
 

@@ -416,7 +416,12 @@ the flushed flag and the two-stage synchronizer of the other domain's flushed
 flag. These 30 flops (4 a lane, 7 for each top guard) are the only flops of the
 block off the chains, and the entry and exit sequence tests them. The entry and
 exit counts are on chains, but the guard ignores the entry count once it is
-open, so a shift into it changes nothing.
+open, so a shift into it changes nothing. The counts, and at the top the two
+reset synchronizers that form the guards' chip resets and the lanes' reset
+register, take a count shift enable that stays low during the flush: flushed,
+the reset synchronizers would assert a false chip reset after a short pulse on
+``scan_mode`` and clear the exit count (found in the routed top netlist). They
+hold only the reset pins' values.
 
 The output ports are driven by flops that are on chains, so during the flush
 each output would pass on the flops ahead of it. The stitcher therefore puts

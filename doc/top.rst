@@ -349,6 +349,13 @@ core exit reset the ring node sets ``STATUS.reset_seen`` (and ``lost`` where a r
 was in flight), and after a ring exit reset the core clears its half of the
 handshake, as after ``rst_n`` or ``ring_rst_n`` alone.
 
+The flops of ``u_core_reset_sync`` and ``u_ring_reset_sync``, which form the guards'
+chip resets, and the lanes' reset register ``lane_rst_n`` take their guard's count
+shift enable, as the guards' counts do. They stay on the chains and shift once the
+guard is open, but the flush leaves them alone. Flushed by a pulse on ``scan_mode``
+across one edge, they asserted a false chip reset for two cycles, which cleared the
+exit count and cut the exit reset to 4 cycles in the routed netlist.
+
 From power-up the guards' synchronizers take three edges of each clock to settle, and
 until then the shift enables are unknown, so the reset synchronizers may shift too.
 The interface therefore asks for 40 ns of both resets at power-up.
