@@ -77,7 +77,10 @@ through the fourth edge after it rises. A transfer seen in that window is an
 error, and the model is flushed at its first edge. The ring uses the same window
 on ``ring_clk`` for ``ring_out_valid``. Before the first window of a domain no
 output of that domain is judged, because a gate-level run starts from a random
-state.
+state. At power-up the window opens at the seventh edge of each clock instead,
+since the scan guards' synchronizers take three edges to settle and the chains
+may shift until then (Caraway-ICE interface, Resets); both resets are held for
+40 ns then.
 
 STATUS after a reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -381,8 +384,9 @@ Results
 
 The Verilator column and the figures come from the bench check of sign-off run
 ``bench-top-bench``, but for ``mixed`` and ``scan``, which come from run
-``guardtb-top-bench3`` on the RTL with the scan guard. The event simulator
-column was taken before the ``STATUS`` checks and the full reloads were added.
+``guardtb-top-bench3`` on the RTL with the scan guard, and ``scan`` again from
+run ``s5-top-bench`` after the fix. The event simulator column was taken before
+the ``STATUS`` checks and the full reloads were added.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +454,11 @@ column was taken before the ``STATUS`` checks and the full reloads were added.
      - 4 us
      -
    * - ``scan``
-     - FAIL: ``STATUS 00000010 after a pulse across a clk edge, without reset_seen``
-     - not run
+     - pass (after each exit reset was taken into the other clock domain; it
+       failed before with ``STATUS 00000010 after a pulse across a clk edge,
+       without reset_seen``)
+     - not run on RTL; in the simulator on the routed netlists of both levels,
+       from zero and all-ones registers, pass
      - 236 us
      -
 

@@ -111,6 +111,55 @@ macro models' arrays.
 Both sign-off bench groups built the benches with the probes off, as sign-off
 always does.
 
+Gate-level runs and the power-up reset
+--------------------------------------
+
+Later runs on the guard's routed netlists found four more faults, all fixed at
+commit 7c549ff and after. Runs ``s5-*`` are sign-off runs with their own
+``--out``; the simulator runs are of the benches on both routed netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - found by
+     - fault
+     - fix
+   * - four-state check on both netlists (20 ns of reset at power-up)
+     - ``X at clk edge 4 ... X at clk edge 5`` (lane) and ``m_axis_tvalid``
+       unknown from edge 31 until the time-out (top): the guards'
+       synchronizers are unknown for three edges, the chains may shift, and
+       the ring domain is reset only after the core's reset has ended
+     - 40 ns of both resets at power-up with ``scan_mode`` low, outputs
+       defined from the seventh edge (Caraway-ICE interface, Resets); both
+       four-state runs pass on RTL and netlists
+   * - sign-off's gate-level runs of the lane, ``scan`` (run ``s5-lane-bench``)
+     - ``BENCH FAIL 1474.500 ns: unexpected response at 482`` from every start
+       state: the bench judged ``rsp_valid`` during entry, which the flushed
+       flops drive
+     - the bench ignores outputs from the rise of ``scan_mode`` to the chip's
+       reset in the session, and allows up to two cycles of ``req_ready`` low
+       for the flush cycle of a pulse; run ``s5-lane-bench2``: gate-level
+       runs 24 of 24
+   * - top bench ``scan`` on the routed netlists in the simulator
+     - ``s_axis_tready low for 4 cycles after a pulse across a clk edge, 33
+       expected``: the one flush cycle loaded zeros into ``u_core_reset_sync``,
+       whose false chip reset cleared the exit count after two cycles
+     - the guards' reset synchronizers and ``lane_rst_n`` take the count shift
+       enable (not flushed, still on the chains); the run gives 34 cycles, and
+       the bench allows the flush cycle
+   * - sign-off's gate-level runs of the top (run ``s5-top-gate``)
+     - ``BENCH FAIL 3500 m_axis: valid high while the port is in reset`` from
+       the random start of seed 3 in all 12 runs: the bench judged the ports
+       from the fourth edge of the power-up reset
+     - the bench judges them from the seventh edge at power-up, as the
+       interface now gives; run ``s5-top-gate2``: gate-level runs 24 of 24
+
+The top's ``scan`` run passes on RTL (run ``s5-top-bench``) and on both routed
+netlists from zero and all-ones registers. The four-state, scan flush and
+netlist key checks pass on the new netlists; sign-off's logic and timing groups
+pass at the top (run ``s5-top-lt2``: +41.7 ps setup, +7.7 ps hold) and flat
+timing passes.
+
 Mutants
 -------
 
@@ -172,43 +221,36 @@ whose failures are below.
 RTL faults and open points
 --------------------------
 
-* A pulse on ``scan_mode`` that only the ``clk`` domain's guards see resets the
-  core for 32 cycles, but ``STATUS.reset_seen`` stays clear. The ring node takes
-  the core's reset from ``rst_n`` and the ring guard's exit reset alone, so
-  software cannot tell that flow enables and round key 0 are gone. The top's
-  ``scan`` run fails on it::
-
-     BENCH FAIL 228819.937 ns: STATUS 00000010 after a pulse across a clk edge, without reset_seen
-
+* Fixed: a pulse on ``scan_mode`` that only the ``clk`` domain's guards saw
+  reset the core for 32 cycles without setting ``STATUS.reset_seen``. Each
+  guard's exit reset is now taken into the other domain, and the ``scan`` run
+  passes.
 * In RTL nothing flushes the registers before the scrub, which writes whatever
   the write data registers hold, so the word last written through a context
   write buffer or into a reorder tag bank keeps its value. The netlist key check
   shows no such word leaving in the netlists, where the chains flush those
   registers first. The top's ``scan`` run starts each session after a
   ``TABLE_READ``, so that the flow table's held word is no entry.
-* The guard's netlists fail the four-state check, which release 1.0 passed. The
-  lane's outputs are unknown at edges 4 and 5, and at the top ``m_axis_tvalid``
-  stays unknown after the reset until the run times out, with the reorder
-  buffer's done flags and the flow table's enable flags unknown after the
-  reset. The guards' state and so every shift and test enable are unknown for
-  the first three edges.
-* The interface now has a pulse that a guard sees start an entry that ends with
-  the pulse, with no scrub unless it lasts into the scrub. The design review's
-  finding on such pulses gives a full entry as the fix. The benches check the
-  interface as it stands.
+* Fixed: the guard's netlists failed the four-state check at 20 ns of reset
+  from power-up (table above).
+* Fixed in the design review and the interface: the review's finding on pulses
+  gave a full entry as the fix, while the RTL and the interface end the flush
+  with the pulse.
 * With the chip's resets asserted on exit, as the interface asks, the chip's
   reset holds the exit count at 0, so the guard's own 32-cycle reset does not
   run; the domain is in the chip's reset throughout.
 * The entry count is cleared only while the synchronized ``scan_mode`` is low.
   A netlist that starts unknown with ``scan_mode`` already high never opens, and
   one that starts from random values may open after fewer or more cycles than
-  2,051. The flush check therefore holds ``scan_mode`` low for 8 cycles first.
+  2,051. Nothing has been loaded then; the interface asks the chip to hold
+  ``scan_mode`` low through the power-up reset, and the flush check holds it
+  low for 8 cycles first.
 
 Not checked
 -----------
 
-* No sign-off mutant group at the top, and no gate-level run of the new
-  ``scan`` runs, which sign-off's gate group would make.
+* No sign-off mutant group at the top on the final benches until the whole
+  runs of release 1.1.
 * The netlist checks ran in zero-delay simulation only, and the key check from
   registers at 0.
 * Lane mutants 3, 95 and 103 have no better test, and 91 and 106 are caught by

@@ -144,7 +144,14 @@ module caraway_ice_tb;
   logic ring_flush;
   logic ring_send_allowed;
 
+  // From power-up the guards' synchronizers take three edges to settle, so the ports are in
+  // reset from the seventh edge of each clock then, and from the fourth after any later fall.
+  bit core_powering = 1'b1;
+  bit ring_powering = 1'b1;
+
   always @(posedge clk) begin
+    if (rst_n)
+      core_powering <= 1'b0;
     core_low_edges <= rst_n ? 0 : core_low_edges + 1;
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
     if (rst_n && core_low_edges != 0)
@@ -154,6 +161,8 @@ module caraway_ice_tb;
   end
 
   always @(posedge ring_clk) begin
+    if (ring_rst_n)
+      ring_powering <= 1'b0;
     ring_low_edges <= ring_rst_n ? 0 : ring_low_edges + 1;
     ring_high_edges <= ring_rst_n ? ring_high_edges + 1 : 0;
     if (ring_rst_n && ring_low_edges != 0)
@@ -162,11 +171,11 @@ module caraway_ice_tb;
       ring_seen_quiet <= 1'b1;
   end
 
-  assign core_quiet = !rst_n ? (core_low_edges + 1 >= 4)
+  assign core_quiet = !rst_n ? (core_low_edges + 1 >= (core_powering ? 7 : 4))
                              : (core_high_edges + 1 <= 4 && (core_low_edges != 0 ? core_low_edges : core_last_low) >= 4);
   assign core_judge = core_seen_quiet || core_quiet;
   assign core_flush = !rst_n && core_low_edges + 1 == 4;
-  assign ring_quiet = !ring_rst_n ? (ring_low_edges + 1 >= 4)
+  assign ring_quiet = !ring_rst_n ? (ring_low_edges + 1 >= (ring_powering ? 7 : 4))
                                   : (ring_high_edges + 1 <= 4 && (ring_low_edges != 0 ? ring_low_edges : ring_last_low) >= 4);
   assign ring_judge = ring_seen_quiet || ring_quiet;
   assign ring_flush = !ring_rst_n && ring_low_edges + 1 == 4;

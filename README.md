@@ -83,50 +83,55 @@ review.
 
 What is in, at the head of this repository:
 
-- the RTL (`ice_scan_guard`, the SRAM wrappers, `scan_mode` on both levels),
+- the RTL (`ice_scan_guard`, the SRAM wrappers, `scan_mode` on both levels,
+  and at the top each guard's exit reset taken into the other clock domain),
   the stitcher (guard state off the chains, output flops at the chain heads,
   chains within the flush), the constraints of both modes and the hand-off
   views (runs/scan_guard.rst);
-- the lane bench's test-session runs (entry, masking, scrub, exit reset,
-  re-entry, reset during entry, pulses on `scan_mode`), the scan flush check
-  with the entry sequence, and the netlist key check, which compares every
-  output and `scan_out` of two runs with other keys and data and fails on the
-  release 1.0 netlists (runs/scan_guard_checks.rst);
-- layouts of both levels: sign-off's timing group passes at the lane (+36.9 ps
-  setup, +9.9 ps hold) and at the top (+16.1 ps, +9.1 ps), and its logic and
-  layout groups at the lane, with the lane at 57.6% utilisation; the top's
-  design, bench, coverage and mutant groups pass (27 of 30 and 17 of 20).
+- the test-session runs of both benches (entry, masking, scrub, exit reset,
+  re-entry, resets during entry, a stopped `ring_clk`, pulses on `scan_mode`
+  that one domain or both see), mixed bursts that fill the lanes' context
+  write buffers, probe builds of both benches, the scan flush check with the
+  entry sequence, and the netlist key check, which compares every output and
+  `scan_out` of two runs with other keys and data and fails on the release
+  1.0 netlists (runs/scan_guard_checks.rst);
+- the fixes from the gate-level runs of the test sessions: in the top netlist
+  a `scan_mode` pulse across one `clk` edge flushed the reset synchronizers,
+  whose false chip reset cut the core's exit reset to 4 cycles, so they and
+  the lanes' reset register now shift only once the guard is open; and the
+  benches no longer judge outputs during entry, which the flushed flops drive
+  and the interface tells the chip to ignore (run record Scan guard checks);
+- a power-up reset of 40 ns: from power-up the guards' synchronizers take
+  three edges of each clock to settle, and the four-state runs on the guard
+  netlists failed with the 20 ns of release 1.0.1 (Caraway-ICE interface,
+  Resets); they pass with 40 ns on RTL and on both netlists.
 
 What is open before 1.1 can be released:
 
 - whole sign-off runs of both levels with `--record` and `--release`,
   `make signoff` from a clean checkout, and the power and drop reports;
-- the top bench's test-session runs, and tests for the mutants that the top
-  bench leaves alive (a guard's interlock synchronizer inverted, a lane's
-  context `pending` inverted and a ctx1 buffer match on the wrong address bit);
 - in RTL the scrub writes the context write buffer's last word, because the
   RTL has no chains to flush it, so the lane bench's check that every old
-  context word is gone fails for that word (6 of 256 probe checks); in the
-  netlists the flushed flops drive the write data;
+  context word is gone fails for that word (6 of 256 probe checks, a listed
+  miss); in the netlists the flushed flops drive the write data;
 - the 30 guard flops that decide whether the chains may shift are off the
   chains by design, against the requirement that every flop is on a chain,
   and are tested only by the entry and exit sequence;
 - the flush and scrub paths are not timed, since case analysis holds the
-  guard's outputs in both modes, so entry must run at the 100 MHz scan clock.
-- the guard netlists fail the four-state check that release 1.0.1 passes: the
-  lane's outputs are unknown at its fourth and fifth edges, and the top's
-  `m_axis_tvalid` stays unknown after reset, so that run times out;
-- a `scan_mode` pulse that only the `clk` domain's synchronizer sees resets the
-  core for 32 cycles without setting `STATUS.reset_seen`, so software cannot
-  tell that its flow enables and round key 0 are gone (found by a top bench
-  test-session run that is not yet in this repository);
-- the entry count clears only while `scan_mode` is low, so a test session
-  entered straight from power-up can open early, late or never;
-- the interface now says that a pulse which the synchronizer sees flushes only
-  while it lasts, without a scrub, while the design review's row on such
-  pulses still says a full entry; one of the two must be corrected;
-- the top bench's test-session runs, the top's probe build and the mutant
-  tests written for the top are not yet in this repository.
+  guard's outputs in both modes, so entry must run at the 100 MHz scan clock;
+- a session entered straight from power-up starts its entry count from an
+  unknown value and may open before its flush ends; nothing has been loaded
+  then, and the interface asks the chip to hold `scan_mode` low through the
+  power-up reset;
+- the requirements ask that a change requested as an ECO leave the frozen
+  design's RTL and scripts as they are, with the change as a patch in `eco/`
+  applied to a copy, a script on the frozen database, and a sign-off
+  configuration of its own with a `[frozen]` table. Release 1.1 was instead
+  re-synthesised, scan-inserted and laid out from the changed RTL, as its
+  change request asks, since the guard reaches every chain end, every clock
+  gate's test enable and every SRAM port. Release 1.0.1 stays buildable from
+  its commit, but `make` at the head builds 1.1, and no `[frozen]`
+  comparison with the 1.0.1 database was run.
 
 ## Open items
 
@@ -136,13 +141,12 @@ What is open before 1.1 can be released:
   3. A lane's context `pending` inverted (25) and a lane's root gate held open
   (114) change only power, and no top port shows them: only the top bench's
   probe build catches them, in its `idle` run (run record Scan guard checks).
-- The top bench's `scan` run fails: a pulse on `scan_mode` that only the `clk`
-  domain's guards see resets the core without setting `STATUS.reset_seen`,
-  since the ring node takes the core's reset from `rst_n` and the ring guard
-  alone. The probe builds of both benches also find the last context and tag
-  words kept through the scrub in RTL, where nothing flushes the registers
-  first. The guard's netlists fail the four-state check (run record Scan guard
-  checks).
+- The top bench's `scan` run failed at first: a pulse on `scan_mode` that only
+  the `clk` domain's guards saw reset the core without setting
+  `STATUS.reset_seen`. Each guard's exit reset is now taken into the other
+  domain, and the run passes. The probe builds of both benches find the last
+  context and tag words kept through the scrub in RTL, where nothing flushes
+  the registers first (run record Scan guard checks).
 - Two lane branches are not reached (`ice_context_bank.sv:102`,
   `ice_lane_queue.sv:208`); coverage is 98.9% against 90%.
 - Every power and drop figure rests on the assumed SRAM power and the
