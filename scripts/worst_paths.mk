@@ -1,6 +1,8 @@
 # WORST PATHS
 # The page reads a sign-off run's timing reports and the flat timing check of the same layouts, and times
 # the register paths of each level in a session of its own. WORST_BUILD names another run's build folder.
+# The sessions read the hand-off SDC of func at SS, whose port delays are the numbers that sign-off resolves;
+# the constraints' own reference pins gave the top's scan_out ports 27 ps less than sign-off at release 1.1.
 WORST_BUILD ?= $(BUILD)
 WORST_SIGNOFF_DIR ?= $(WORST_BUILD)/signoff
 WORST_FLAT_DIR ?= $(WORST_BUILD)/checks/flat
@@ -14,7 +16,7 @@ WORST_PAGE ?= runs/worst_paths.rst
 
 worst_session = WORST_LEVEL=$(1) WORST_OUT=$(WORST_DIR)/$(1) WORST_THREADS=$(THREADS) \
   WORST_NETLIST=$(WORST_BUILD)/$(1)/final.v WORST_SPEF=$(WORST_SIGNOFF_DIR)/$(1)/parasitics/SS.spef \
-  WORST_SDC=constraints/$(1).func.sdc WORST_LANE_LEF=$(WORST_BUILD)/ice_lane/ice_lane.lef \
+  WORST_SDC=$(WORST_BUILD)/$(1)/views/$(1).func.SS.sdc WORST_LANE_LEF=$(WORST_BUILD)/ice_lane/ice_lane.lef \
   WORST_LANE_LIB=$(WORST_BUILD)/ice_lane/ice_lane_SS.lib \
   $(PNR_RUN) -log $(WORST_DIR)/$(1).log scripts/worst_paths.tcl > /dev/null 2>&1; \
   status=$$?; grep -h '^worst_paths' $(WORST_DIR)/$(1).log; exit $$status
