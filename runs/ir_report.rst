@@ -1,7 +1,7 @@
 Static IR drop report
 =====================
 
-Written by scripts/ir_report.py in the run reports-ef3eaf0 (``make reports``) from commit ef3eaf0 with uncommitted changes.
+Written by scripts/ir_report.py in the run reports-32a4605 (``make reports``) from commit 32a4605.
 
 The router's power-grid analysis solves each rail of the routed layouts at the typical supply (0.7 V), with every cell at its power from the power report of the same run. The top is fed at the M9 points under each 16 um bump pad of the 50 um array, and each lane over its own M6 supply pins, where the top's M7 straps land. A lane at the top draws its cells' and SRAMs' power through those pins.
 
@@ -19,53 +19,53 @@ Every figure is an estimate, since it rests on the assumed SRAM power.
      - lane (mV)
      - combined (mV)
    * - full load
-     - 63.67
+     - 64.19
      - VDD
-     - 7.09 (1.013%)
-     - 1.22 (0.174%, u_lane0)
-     - 7.16 (1.023%, u_lane3)
+     - 7.28 (1.040%)
+     - 2.12 (0.302%, u_lane0)
+     - 8.08 (1.154%, u_lane3)
    * - full load
-     - 63.67
+     - 64.19
      - VSS
-     - 6.91 (0.987%)
-     - 2.07 (0.295%, u_lane0)
-     - 6.98 (0.998%, u_lane1)
+     - 7.55 (1.079%)
+     - 2.02 (0.288%, u_lane0)
+     - 7.55 (1.079%, a top cell)
    * - full load, x1.25
-     - 79.58
+     - 80.24
      - VDD
-     - 8.86 (1.266%)
-     - 1.52 (0.217%, u_lane0)
-     - 8.95 (1.279%, u_lane3)
+     - 9.10 (1.300%)
+     - 2.65 (0.378%, u_lane0)
+     - 10.10 (1.442%, u_lane3)
    * - full load, x1.25
-     - 79.58
+     - 80.24
      - VSS
-     - 8.64 (1.234%)
-     - 2.58 (0.369%, u_lane0)
-     - 8.73 (1.247%, u_lane1)
+     - 9.44 (1.348%)
+     - 2.52 (0.360%, u_lane0)
+     - 9.44 (1.348%, a top cell)
    * - quarter load
-     - 18.76
+     - 19.31
      - VDD
-     - 5.06 (0.723%)
-     - 1.11 (0.158%, u_lane0)
-     - 5.06 (0.723%, a top cell)
+     - 5.15 (0.736%)
+     - 2.12 (0.302%, u_lane0)
+     - 5.15 (0.736%, a top cell)
    * - quarter load
-     - 18.76
+     - 19.31
      - VSS
-     - 4.65 (0.664%)
-     - 0.97 (0.138%, u_lane0)
-     - 4.65 (0.664%, a top cell)
+     - 5.23 (0.747%)
+     - 2.02 (0.288%, u_lane0)
+     - 5.23 (0.747%, a top cell)
    * - idle
-     - 1.65
+     - 2.07
      - VDD
-     - 4.24 (0.606%)
-     - 0.68 (0.096%, u_lane0)
-     - 4.24 (0.606%, a top cell)
+     - 4.41 (0.630%)
+     - 0.52 (0.074%, u_lane1)
+     - 4.41 (0.630%, a top cell)
    * - idle
-     - 1.65
+     - 2.07
      - VSS
-     - 4.05 (0.579%)
-     - 0.43 (0.062%, u_lane0)
-     - 4.05 (0.579%, a top cell)
+     - 4.34 (0.621%)
+     - 0.42 (0.060%, u_lane1)
+     - 4.34 (0.621%, a top cell)
 
 Limits
 ------
@@ -81,25 +81,25 @@ The specification allows 3% per rail at 1.25 times full-load power, for both lev
      - result
    * - top at full load, VDD
      - at most 2.1%
-     - 1.013%
+     - 1.040%
      - met
    * - lane at full load, VDD
      - at most 0.3%
-     - 0.174%
-     - met
+     - 0.302%
+     - missed
    * - top at full load, VSS
      - at most 2.1%
-     - 0.987%
+     - 1.079%
      - met
    * - lane at full load, VSS
      - at most 0.3%
-     - 0.295%
+     - 0.288%
      - met
    * - combined at 1.25 times full load, VDD
      - at most 3%
-     - 1.279%
+     - 1.442%
      - met
    * - combined at 1.25 times full load, VSS
      - at most 3%
-     - 1.247%
+     - 1.348%
      - met

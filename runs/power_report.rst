@@ -1,7 +1,7 @@
 Power report
 ============
 
-Written by scripts/power_report.py in the run reports-ef3eaf0 (``make reports``) from commit ef3eaf0 with uncommitted changes.
+Written by scripts/power_report.py in the run reports-32a4605 (``make reports``) from commit 32a4605.
 
 Each figure comes from the final routed netlists of both levels with their extracted parasitics, and the activity of a run of the top bench over its measuring window. Standard cells are at the typical corner (TT, 0.7 V, 25 C), which is also the corner of the sign-off power check.
 
@@ -10,7 +10,7 @@ SRAM power is an estimate. Each macro is taken at 3 mW (256x128 and 64x256) or 1
 Full load (``test=workload``)
 -----------------------------
 
-The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 13.19, 13.18, 13.16, 13.17 mW.
+The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 13.22, 13.21, 13.20, 13.20 mW.
 
 .. list-table::
    :header-rows: 1
@@ -22,28 +22,28 @@ The window is 6,941 ns long, and 100.0% of the pins take their activity from the
      - SRAMs (estimate)
      - total (estimate)
    * - one lane (u_lane0, the highest)
-     - 1.59
-     - 3.34
-     - 4.44
+     - 1.53
+     - 3.37
+     - 4.50
      - 3.82
-     - 13.19
+     - 13.22
    * - top's own logic
-     - 1.22
-     - 1.33
-     - 2.60
+     - 1.31
+     - 1.37
+     - 2.85
      - 5.83
-     - 10.97
+     - 11.36
    * - whole chip
-     - 7.59
-     - 14.67
-     - 20.29
+     - 7.43
+     - 14.82
+     - 20.82
      - 21.12
-     - 63.67
+     - 64.19
 
 Quarter load (``test=quarter``)
 -------------------------------
 
-The window is 11,081 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 3.71, 3.71, 3.71, 3.71 mW.
+The window is 11,081 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 3.76, 3.76, 3.76, 3.76 mW.
 
 .. list-table::
    :header-rows: 1
@@ -55,28 +55,28 @@ The window is 11,081 ns long, and 100.0% of the pins take their activity from th
      - SRAMs (estimate)
      - total (estimate)
    * - one lane (u_lane0, the highest)
-     - 0.64
-     - 0.93
-     - 1.18
+     - 0.60
      - 0.96
-     - 3.71
+     - 1.24
+     - 0.96
+     - 3.76
    * - top's own logic
-     - 0.95
-     - 0.47
      - 1.04
+     - 0.51
+     - 1.24
      - 1.46
-     - 3.92
+     - 4.26
    * - whole chip
-     - 3.51
-     - 4.20
-     - 5.75
+     - 3.44
+     - 4.35
+     - 6.22
      - 5.30
-     - 18.76
+     - 19.31
 
 Idle (``test=idle``)
 --------------------
 
-The window is 4,000 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 0.05, 0.05, 0.05, 0.05 mW.
+The window is 4,000 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 0.09, 0.09, 0.09, 0.09 mW.
 
 .. list-table::
    :header-rows: 1
@@ -87,24 +87,24 @@ The window is 4,000 ns long, and 100.0% of the pins take their activity from the
      - combinational
      - SRAMs (estimate)
      - total (estimate)
-   * - one lane (u_lane2, the highest)
-     - 0.04
-     - 0.01
-     - 0.01
-     - 0.00
+   * - one lane (u_lane1, the highest)
      - 0.05
+     - 0.03
+     - 0.01
+     - 0.00
+     - 0.09
    * - top's own logic
-     - 0.87
-     - 0.21
-     - 0.37
+     - 0.96
+     - 0.25
+     - 0.50
      - 0.00
-     - 1.45
+     - 1.72
    * - whole chip
-     - 1.02
-     - 0.23
-     - 0.40
+     - 1.16
+     - 0.38
+     - 0.53
      - 0.00
-     - 1.65
+     - 2.07
 
 Power targets
 -------------
@@ -120,15 +120,15 @@ Standard-cell power leaves the SRAMs out. These figures are those of the own che
      - result
    * - idle standard-cell power, share of full load
      - at most 15%
-     - 3.9% (1.65 of 42.55 mW)
+     - 4.8% (2.07 of 43.08 mW)
      - met
    * - quarter standard-cell power, share of full load
      - at most 40%
-     - 31.6% (13.46 of 42.55 mW)
+     - 32.5% (14.00 of 43.08 mW)
      - met
    * - flops behind a clock gate
      - at least 92%
-     - 99.5% (33,426 of 33,597)
+     - 99.1% (33,444 of 33,741)
      - met
    * - SRAMs enabled in an idle cycle
      - none

@@ -83,3 +83,5 @@ outline-lane-drc,sign-off,,,,,0,
 views_timing_e43d7a9,hand-off views,,,,,,
 lane_release_1_0_1,sign-off,43.8,0.0,9.4,,0,5458
 top_release_1_0_1,sign-off,20.3,0.0,10.3,,0,2924
+lane_release_1_1,sign-off,36.9,0.0,9.9,,0,5473
+top_release_1_1,sign-off,41.7,0.0,7.7,,0,3099
