@@ -317,8 +317,11 @@ sections of the Caraway-ICE interface that each run covers.
        ``scan_mode`` between edges of both clocks must change nothing in
        traffic and set no sticky bit of ``STATUS``, and one across a ``clk``
        edge must hold
-       ``s_axis_tready`` low for the 33 cycles of the exit reset and set
-       ``reset_seen``. Every session starts after a ``TABLE_READ``, because in
+       ``s_axis_tready`` low for the 33 cycles of the exit reset (up to two
+       more on the netlists, where the flush cycle shows as a forced zero) and
+       set ``reset_seen``. Outputs are not judged from the rise of
+       ``scan_mode`` to the end of the exit reset, since on the netlists the
+       flushed flops drive them. Every session starts after a ``TABLE_READ``, because in
        RTL the scrub writes whatever the registers hold (only the netlist's
        chains flush them first), and the held request word is then no entry.
      - specification (test access and its hazards), review (scan guard)
@@ -711,7 +714,10 @@ AES-128 in odd ones.
        session left after 1,900 cycles, before the scrub starts, after which
        every key must be as loaded. Last, at 1 ns, a pulse on ``scan_mode`` between two edges must change
        nothing in traffic, and one across an edge must hold ``req_ready`` low
-       for the 32 cycles of the exit reset.
+       for the 32 cycles of the exit reset, or up to two more on the
+       netlist, where the flush cycle shows as a forced zero. Responses are
+       not judged from the rise of ``scan_mode`` to the chip's reset in the
+       session, since on the netlist the flushed flops drive them.
 
 Probe build
 ~~~~~~~~~~~

@@ -14,54 +14,55 @@ hardened once and placed four times. It has 17 SRAMs.
 
 ## Status
 
-Both levels are signed off at release 1.0.1 (commit 64c26f8), which is the
-current signed-off release. The RTL at the head of this repository is release
-1.1 in progress, which is not signed off (Release 1.1 below). One
-`make signoff SIGNOFF_FLAGS=--record CHECK_THREADS=6` from a clean checkout of
-ef3eaf0, with an empty build folder, gave SIGNOFF PASS at `ice_lane` (28
-checks) and at `caraway_ice` (29 checks, `levels` among them), and every own
-script passed: the scan flush of the 4 lane and 20 top chains, the four-state
-runs on RTL and netlists, flat timing across both levels, the utilisation,
-channel, SLVT and gated-flop targets, idle and quarter-load power and idle SRAM
-enables. The same run wrote the hand-off views, whose abstracts and GDS lie
-inside their outlines and whose plain SDC times each level alone to within
-1 ps of sign-off, and the hand-off power and IR reports of the three workloads.
-The figures below come from that run (runs/release_1_0_1.rst);
-`runs/signoff.csv` holds what sign-off recorded (commit 64c26f8, which adds
-only that file to ef3eaf0), and runs/worst_paths.rst lists the run's worst
-paths.
+Both levels are signed off at release 1.1 (commit 32a4605), which is the
+current release. It adds a scan guard in each clock domain and the input
+`scan_mode`, so that nothing loaded or processed before a test session leaves
+through scan (Release 1.1 below). One `make signoff SIGNOFF_FLAGS=--record
+CHECK_THREADS=6` from a clean checkout of 1aac3e4, with an empty build folder,
+gave SIGNOFF PASS at `ice_lane` (28 checks) and at `caraway_ice` (29 checks,
+`levels` among them), and every own script passed: the scan flush of the 4
+lane and 20 top chains after the entry sequence, the netlist key check, the
+four-state runs on RTL and netlists, flat timing across both levels, the
+utilisation, channel, SLVT and gated-flop targets, idle and quarter-load power
+and idle SRAM enables. The same run wrote the hand-off views and the hand-off
+power and IR reports of the three workloads. In the same checkout, with the
+recorded `runs/signoff.csv`, `signoff run --release` gave SIGNOFF PASS at both
+levels (`ice_lane` 29 checks, `caraway_ice` 30, mutants 29 of 30 and 17 of 20 at the lane and 28 of 30 and 18 of 20 at the top with each level's own bench). The figures below come from that run
+(runs/release_1_1.rst); commit 32a4605 adds only `runs/signoff.csv` to
+1aac3e4, and runs/worst_paths.rst lists the run's worst paths.
 
 | release | commit | date | what changed | signed off |
 | --- | --- | --- | --- | --- |
 | 1.0 | e85a696 | 2026-12-26 | first release (runs/release_1_0.rst) | yes: make signoff from a clean checkout of 6059f78, and `--release` at both levels |
 | 1.0.1 | 64c26f8 | 2026-12-26 | hand-off views that stand alone (plain SDC of each mode and corner, sign-off extraction), every shape inside the outline (rows clear of the south and north edges), worst paths on record; RTL and benches unchanged (runs/release_1_0_1.rst) | yes: make signoff from a clean checkout of ef3eaf0; `--release` not run |
-| 1.1 | not released | | a scan guard in each clock domain and the input `scan_mode`, so that nothing loaded or processed before a test session leaves through scan (Release 1.1 below) | no: no whole sign-off run yet |
+| 1.1 | 32a4605 | 2026-12-27 | a scan guard in each clock domain and the input `scan_mode`: flush of every chain and scrub of every SRAM on entry, SRAM read masking, exit reset; power-up reset of 40 ns (runs/release_1_1.rst) | yes: make signoff from a clean checkout of 1aac3e4, and `--release` at both levels |
 
 `signoff/pending` is empty. What remains open is listed under Open items.
-The figures in the table below are those of release 1.0.1.
+The figures in the table below are those of release 1.1 (run release_1_1).
 
 | target | specification | measured | run (commit) |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | lane +43.8 ps, top +20.3 ps, flat across both levels +28.7 ps | make signoff (ef3eaf0) |
-| hold at FF, 10 ps | slack >= 0 | lane +9.4 ps, top +10.3 ps, flat +8.7 ps | make signoff (ef3eaf0) |
-| scan shift, 100 MHz | slack >= 0; every chain flushes | flat +5,885.7 ps setup, +8.7 ps hold; 4 lane and 20 top chains flush | make signoff (ef3eaf0) |
-| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 20.4 ps, 30.4 ps; top 23.9 ps, 34.6 ps | make signoff (ef3eaf0) |
-| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s (top bench), 17,713 Mb/s a lane (lane bench) | make signoff (ef3eaf0) |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | lane +36.9 ps, top +41.7 ps, flat across both levels +32.5 ps | make signoff (1aac3e4) |
+| hold at FF, 10 ps | slack >= 0 | lane +9.9 ps, top +7.7 ps, flat +8.6 ps | make signoff (1aac3e4) |
+| scan shift, 100 MHz | slack >= 0; every chain flushes | flat +5,926.6 ps setup, +8.6 ps hold; 4 lane and 20 top chains flush after the entry sequence | make signoff (1aac3e4) |
+| no key material through scan | no `scan_out` bit depends on keys or data from before the session | two sessions with other keys and data give equal and known outputs and `scan_out` at both levels (netlist key check) | make signoff (1aac3e4) |
+| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 10.8 ps, 26.5 ps; top 19.6 ps, 34.2 ps | make signoff (1aac3e4) |
+| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s (top bench), 17,713 Mb/s a lane (lane bench) | make signoff (1aac3e4) |
 | CBC-MAC chain at AES-256 | <= 32 cycles | at most 30 cycles between MAC blocks entering a lane | lane bench `test=ccm`, probe build of `tests/lane/run.sh` |
-| lane utilisation | 56% | 57.4% (350 rows of cells in the unchanged outline) | make signoff (ef3eaf0) |
-| outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um); every shape inside | make signoff (ef3eaf0) |
-| channel between lanes | <= 10 um | 9.83 um | make signoff (ef3eaf0) |
-| routing layers | lane M1-M6, top M1-M7 | held by the routing check | make signoff (ef3eaf0) |
-| static IR drop per rail at full load | lane 0.3%, top 2.1% | lane 0.178% / 0.207%, top 1.79% / 1.67% (VDD / VSS), estimates | make signoff (ef3eaf0) |
-| static IR drop per rail, both levels at 1.25 times full load | 3% | 1.28% VDD, 1.25% VSS, at a top cell; estimates | make reports in make signoff (ef3eaf0) |
-| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | make signoff (ef3eaf0) |
-| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 25,681, top 12,053 | make signoff (ef3eaf0) |
-| line and branch coverage | >= 90% | lane 100% and 98.9%; top 99.6% and 98.9% | make signoff (ef3eaf0) |
-| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | make signoff (ef3eaf0) |
-| SLVT share | <= 35% of instances | 0.8% overall (lane 0.7%, top 1.7%) | make signoff (ef3eaf0) |
-| flops behind clock gates | >= 92% | 99.5% overall (lane 100%, top's own 95.5%) | make signoff (ef3eaf0) |
-| idle and quarter-load power | <= 15% and <= 40% of full load | idle 3.9%, quarter 31.6% (13.46 of 42.55 mW); standard cells at TT | make signoff (ef3eaf0) |
-| SRAMs enabled in idle cycles | none | none of 17 | make signoff (ef3eaf0) |
+| lane utilisation | 56% | 57.6% (350 rows of cells in the unchanged outline) | make signoff (1aac3e4) |
+| outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um); every shape inside | make signoff (1aac3e4) |
+| channel between lanes | <= 10 um | 9.83 um | make signoff (1aac3e4) |
+| routing layers | lane M1-M6, top M1-M7 | held by the routing check | make signoff (1aac3e4) |
+| static IR drop per rail at full load | lane 0.3%, top 2.1% | lane 0.275% / 0.258%, top 1.80% / 1.68% (VDD / VSS), estimates | make signoff (1aac3e4) |
+| static IR drop per rail, both levels at 1.25 times full load | 3% | 1.44% VDD (at lane 3), 1.35% VSS (at a top cell); estimates | make reports in make signoff (1aac3e4) |
+| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | make signoff (1aac3e4) |
+| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 26,080, top 12,315 | make signoff (1aac3e4) |
+| line and branch coverage | >= 90% | lane 100% and 99.5%; top 99.6% and 99.1% | make signoff (1aac3e4) |
+| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 29 of 30 and 16 of 20; top 28 of 30 and 18 of 20 | make signoff (1aac3e4) |
+| SLVT share | <= 35% of instances | 1.1% overall (lane 0.4%, top 5.7%) | make signoff (1aac3e4) |
+| flops behind clock gates | >= 92% | 99.1% overall (lane 99.7%, top's own 94.5%) | make signoff (1aac3e4) |
+| idle and quarter-load power | <= 15% and <= 40% of full load | idle 4.8%, quarter 32.5% (14.00 of 43.08 mW); standard cells at TT | make signoff (1aac3e4) |
+| SRAMs enabled in idle cycles | none | none of 17 | make signoff (1aac3e4) |
 
 Figures that rest on the assumed SRAM power or the typical-only SRAM timing
 views are estimates. Power is at TT. The power and IR reports of the three
@@ -81,7 +82,7 @@ reads as 0, and when it falls the guard resets its domain. The scheme and the
 eleven findings of its review before the RTL are in the plan and in the design
 review.
 
-What is in, at the head of this repository:
+What release 1.1 holds:
 
 - the RTL (`ice_scan_guard`, the SRAM wrappers, `scan_mode` on both levels,
   and at the top each guard's exit reset taken into the other clock domain),
@@ -106,10 +107,12 @@ What is in, at the head of this repository:
   netlists failed with the 20 ns of release 1.0.1 (Caraway-ICE interface,
   Resets); they pass with 40 ns on RTL and on both netlists.
 
-What is open before 1.1 can be released:
+Its before-and-after table against release 1.0.1 (cells, registers, area,
+slack by mode and corner, power at the three workloads, drop) is in
+runs/release_1_1.rst.
 
-- whole sign-off runs of both levels with `--record` and `--release`,
-  `make signoff` from a clean checkout, and the power and drop reports;
+Known weaknesses and open points of release 1.1:
+
 - in RTL the scrub writes the context write buffer's last word, because the
   RTL has no chains to flush it, so the lane bench's check that every old
   context word is gone fails for that word (6 of 256 probe checks, a listed
@@ -135,29 +138,41 @@ What is open before 1.1 can be released:
 
 ## Open items
 
-- Of the three mutants of the top's draw that the top bench left alive at
-  release 1.0, a ctx1 buffer match on the wrong address bit (29) now fails the
-  `mixed` run when applied to entry 0, 1 or 2 of the buffer, but not to entry
-  3. A lane's context `pending` inverted (25) and a lane's root gate held open
-  (114) change only power, and no top port shows them: only the top bench's
-  probe build catches them, in its `idle` run (run record Scan guard checks).
-- The top bench's `scan` run failed at first: a pulse on `scan_mode` that only
-  the `clk` domain's guards saw reset the core without setting
-  `STATUS.reset_seen`. Each guard's exit reset is now taken into the other
-  domain, and the run passes. The probe builds of both benches find the last
-  context and tag words kept through the scrub in RTL, where nothing flushes
-  the registers first (run record Scan guard checks).
-- Two lane branches are not reached (`ice_context_bank.sv:102`,
-  `ice_lane_queue.sv:208`); coverage is 98.9% against 90%.
+- Mutants that the draws of release 1.1 leave alive, within the bars (run
+  release_1_1). Top: a lane's context `pending` inverted (26), which changes
+  only power, and three in the core guard's interlock (10, 99 and 100: the
+  other domain's flushed flag inverted or held, or the guard's own flushed
+  flag inverted), which in RTL only move the cycle at which the guard opens,
+  and no port shows that, since `scan_out` is 0 and shifting needs the
+  netlist's chains. The top's probe build checks the guards' open edges, but
+  sign-off's draw runs without probes. Lane: bit 1 of ctx0's SRAM address
+  inverted (3), which moves reads and writes alike, the guard never opening
+  or flushing on once open (91, 106), and
+  the output buffer's clock enable and ctx0's SRAM enable held (95, 103),
+  which change only power; 91 and 106 are caught by the lane's probe build. Of the three that the top bench
+  left alive at release 1.0, the ctx1 buffer match on the wrong address bit
+  now fails the `mixed` run when applied to entries 0 to 2 but not to entry
+  3, and the context `pending` and root-gate mutants are caught only by the
+  top's probe build (run record Scan guard checks).
+- The probe builds of both benches find the last context and tag words kept
+  through the scrub in RTL, where nothing flushes the registers first; the
+  netlist key check passes (run record Scan guard checks).
+- Branches not reached: one at the lane (`ice_context_bank.sv:104`), four at
+  the top (`ice_cfg_cdc.sv:110` and `:120`, `ice_context_bank.sv:104`,
+  `ice_ingress.sv:65`); coverage is 99.5% and 99.1% against 90%.
 - Every power and drop figure rests on the assumed SRAM power and the
   typical-only SRAM views, and is an estimate. Only static drop has been
-  analysed; dynamic drop and current density have not.
-- The hand-off power report reads each lane at 13.2 mW in the top bench's
+  analysed; dynamic drop and current density have not. The lane's drop rose
+  from 0.207% to 0.275% in its sign-off run (limit 0.3%), at a clock buffer
+  in the lane's top row, and in the hand-off IR report the lane's own drop at
+  full load is 0.302% on VDD (0.174% at release 1.0.1), above the 0.3% share
+  that the plan gives the lane; the combined figure, which the specification
+  bounds, is 1.44% against 3% at 1.25 times full load. The cause was not
+  looked into.
+- The hand-off power report reads each lane at about 13 mW in the top bench's
   full-load window, while sign-off loads each lane in the top's drop with the
   21.6 mW of the lane bench's workload run, which keeps four XTS-AES-256 slots
   busy from start to end. The drop figures of both are in the table above.
-- Round keys and key-dependent state held in flops can be read out through
-  scan (Caraway-ICE integration notes, Scan). Release 1.1 takes this up.
 
 ## RTL freeze
 
@@ -183,6 +198,7 @@ These RTL changes came after the freeze, each with its reason:
 | unit clock gates below each lane's root gate for the queue, entry stages, context banks, response buffer, key writes and position records | the reading in the run record Quarter-load power and unit clock gates found the root gate's tree (79 buffers a lane) toggling in every cycle at quarter load |
 | the units' simulation checks start after the first reset | the top's gate-level runs, which simulate the lanes as RTL from random start states, failed on them before any reset (run record Unit gate checks from a random start) |
 | a scan guard in each clock domain with the new input `scan_mode`: flush of every chain and scrub of every SRAM on entry, SRAM read masking, exit reset (release 1.1) | Caraway-ICE integration notes of release 1.0, section Scan: key material sits in scan flops and can be shifted out (run record Scan guard) |
+| at the top, each guard's exit reset registered and taken through a synchronizer into the other clock domain (release 1.1) | the top bench's `scan` run: a pulse on `scan_mode` seen by the `clk` domain alone reset the core without `STATUS.reset_seen` (run record Scan guard checks) |
 
 Quarter-load power was 40.5% of full load before the power changes, and 31.8%
 after them, with idle at 4.3% (run record Quarter-load power and unit clock
@@ -231,11 +247,13 @@ Verilator, KLayout, OpenROAD, OpenSTA and Python 3 with pytest do the rest.
 
 `build/` should be a link to a folder under `/var/cache`; stages are redone
 when the checksums of their inputs change. `make signoff CHECK_THREADS=6` took
-116 minutes from a clean checkout of ef3eaf0 with an empty build folder, beside
-other work: about 15 minutes for synthesis, both layouts and the views (whose
-SDC writer runs a session for each level, mode and corner), 17 for the lane's
-sign-off run, 45 for the top's, and 45 for the own checks, the views' timing
-check and the reports, of which the power check took most.
+141 minutes from a clean checkout of 1aac3e4 with an empty build folder, beside
+other work: about 20 minutes for synthesis, both layouts and the views (whose
+SDC writer runs a session for each level, mode and corner), 16 for the lane's
+sign-off run, 48 for the top's, and 57 for the own checks, the views' timing
+check and the reports, of which the power check, which compiles the whole
+chip's netlist for the simulator, took most. `signoff run --release` took
+about 14 minutes at the lane and 55 at the top.
 
 `.ci/run` passed 9 of 9 steps in a fresh clone of 1f60f2f (release 1.0.1 with
 its record) with an empty HOME and an empty build folder in 988 s (16 minutes),
