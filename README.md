@@ -255,14 +255,10 @@ check and the reports, of which the power check, which compiles the whole
 chip's netlist for the simulator, took most. `signoff run --release` took
 about 14 minutes at the lane and 55 at the top.
 
-`.ci/run` passed 9 of 9 steps in a fresh clone of 1f60f2f (release 1.0.1 with
-its record) with an empty HOME and an empty build folder in 988 s (16 minutes),
-beside layout runs. Its steps run in three chains side by side at five threads
-each. The longest chain is the top's design, bench, coverage and mutant run
-(980 s); the lock, the lane's bench and the model's tests take 301 s, and the
-lane flow through placement with its equivalence check, the two early runs and
-the floorplan check take 273 s together.
-
-At the head with release 1.1 in progress (b88e0ca), `.ci/run` passed 9 of 9
-steps in a fresh clone with an empty HOME in 757 s, the top's bench chain
-taking 750 s.
+`.ci/run` passed 9 of 9 steps in a fresh clone of 253a04a (release 1.1 with
+its record and README) with an empty HOME and an empty build folder in 946 s
+(16 minutes). Its steps run in three chains side by side at five threads each.
+The longest chain is the top's design, bench, coverage and mutant run (937 s);
+the lane's bench took 298 s and the lane flow through placement with its
+equivalence check 62 s, beside the lock, the model's tests, the two early
+runs and the floorplan check.
