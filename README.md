@@ -167,8 +167,12 @@ Known weaknesses and open points of release 1.1:
   in the lane's top row, and in the hand-off IR report the lane's own drop at
   full load is 0.302% on VDD (0.174% at release 1.0.1), above the 0.3% share
   that the plan gives the lane; the combined figure, which the specification
-  bounds, is 1.44% against 3% at 1.25 times full load. The cause was not
-  looked into.
+  bounds, is 1.44% against 3% at 1.25 times full load. Both rails' worst
+  point in the lane's sign-off run is one clock-tree leaf buffer (BUFx12, LVT)
+  placed in the lane's top row at (90.3, 93.4) um, where release 1.0.1's were
+  an SRAM and a cell in the bottom row, at the same lane power (21.6 mW).
+  Keeping the tree's large buffers out of the edge rows would be the next
+  change; it was not tried.
 - The hand-off power report reads each lane at about 13 mW in the top bench's
   full-load window, while sign-off loads each lane in the top's drop with the
   21.6 mW of the lane bench's workload run, which keeps four XTS-AES-256 slots
