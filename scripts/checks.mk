@@ -193,12 +193,13 @@ check-scan-keys-top: $(KIT_CELL_DIR)/stamp
 	  $(CHECK_SRAM_MODELS),$(KEYS_TOP_TRACE),u_key_store.u_sram.u_macro,+ring_stop)
 
 # FLAT TIMING
-# check-flat-timing-lane times the lane alone.
+# check-flat-timing-lane times the lane alone. FLAT_ENTRY=1 adds the entry mode.
 flat_timing = FLAT_LEVEL=$(1) FLAT_REPORTS=$(CHECK_DIR)/flat/$(1) CHECK_THREADS=$(CHECK_THREADS) \
   FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) \
   FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
   FLAT_FUNC_SDC=constraints/$(1).func.sdc FLAT_SHIFT_SDC=constraints/$(1).shift.sdc \
   FLAT_LANE_FUNC_SDC=constraints/ice_lane.func.sdc FLAT_LANE_SHIFT_SDC=constraints/ice_lane.shift.sdc \
+  $(if $(FLAT_ENTRY),FLAT_ENTRY_SDC=constraints/$(1).entry.sdc FLAT_LANE_ENTRY_SDC=constraints/ice_lane.entry.sdc) \
   $(PNR_RUN) -log $(CHECK_DIR)/flat/$(1).log scripts/flat_timing.tcl > /dev/null 2>&1; \
   status=$$?; grep -h -e '^flat_timing' -e '^insertion' $(CHECK_DIR)/flat/$(1).log; exit $$status
 

@@ -30,7 +30,16 @@ proc need_file {path} {
 set lane_netlist $::env(FLAT_LANE_NETLIST)
 set lane_spef $::env(FLAT_LANE_SPEF)
 set modes [list func $::env(FLAT_FUNC_SDC) shift $::env(FLAT_SHIFT_SDC)]
-foreach path [list $lane_netlist $lane_spef $::env(FLAT_FUNC_SDC) $::env(FLAT_SHIFT_SDC)] {
+set lane_sdc_variables {FLAT_LANE_FUNC_SDC FLAT_LANE_SHIFT_SDC}
+# The entry mode is timed where its constraints are given.
+if {[info exists ::env(FLAT_ENTRY_SDC)]} {
+  lappend modes entry $::env(FLAT_ENTRY_SDC)
+  lappend lane_sdc_variables FLAT_LANE_ENTRY_SDC
+}
+foreach {mode path} $modes {
+  need_file $path
+}
+foreach path [list $lane_netlist $lane_spef] {
   need_file $path
 }
 if {$level eq "caraway_ice"} {
@@ -137,8 +146,21 @@ proc lane_guard_cases {sdc} {
   return $cases
 }
 
+# Multicycle paths through a lane's own pins, as {-setup 2 patterns ...}.
+proc lane_guard_multicycles {sdc} {
+  set multicycles {}
+  set stream [open $sdc]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^set_multicycle_path (-setup|-hold) ([0-9]+) -through \[get_pins \{?([^\]\}]*)\}?\]$} $line -> side cycles patterns]} {
+      lappend multicycles $side $cycles $patterns
+    }
+  }
+  close $stream
+  return $multicycles
+}
+
 if {$level eq "caraway_ice"} {
-  foreach {mode sdc} $modes variable {FLAT_LANE_FUNC_SDC FLAT_LANE_SHIFT_SDC} {
+  foreach {mode sdc} $modes variable $lane_sdc_variables {
     need_file $::env($variable)
     set cases [lane_guard_cases $::env($variable)]
     if {[llength $cases] == 0} {
@@ -157,6 +179,16 @@ if {$level eq "caraway_ice"} {
       }
     }
     puts "flat_timing: $held lane guard pins held in $mode"
+    foreach {side cycles patterns} [lane_guard_multicycles $::env($variable)] {
+      foreach instance $lane_instances {
+        set pins [get_pins -quiet [lmap pattern $patterns {string cat $instance / $pattern}]]
+        if {[llength $pins] == 0} {
+          give_up "no pins of $instance match $patterns"
+        }
+        set_multicycle_path $side $cycles -through $pins
+      }
+      puts "flat_timing: lane multicycle $side $cycles through $patterns in $mode"
+    }
   }
 }
 read_parasitics
