@@ -24,11 +24,12 @@ SIGNOFF_SCRIPTS :=
 -include scripts/reports.mk
 -include scripts/worst_paths.mk
 -include scripts/views.mk
+-include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: all sim model synth synth-lane synth-top equiv-lane equiv-top layout views signoff lock ci FORCE
+.PHONY: all sim model synth synth-lane synth-top equiv-lane equiv-top layout views signoff signoff-1.1 lock ci FORCE
 
 all: synth sim
 
@@ -120,6 +121,7 @@ equiv-top: $(SYNTH_DIR)/caraway_ice/ref.v $(SYNTH_DIR)/caraway_ice/synth.v
 layout: $(LAYOUT_TARGETS)
 
 VIEW_CORNERS := SS TT FF
+VIEW_MODES ?= func shift
 ABSTRACT_ice_lane := --side '*=south' --supply VDD=POWER=M6 --supply VSS=GROUND=M6
 ABSTRACT_caraway_ice := --side 's_axis_*=west' --side 'm_axis_*=east' --side '*=south' \
   --supply VDD=POWER=M9 --supply VSS=GROUND=M9
@@ -176,7 +178,7 @@ views: layout $(VIEW_TARGETS)
 	  cp $(BUILD)/$(level)/final.gds $(VIEWS_DIR)/$(level)/$(level).gds && \
 	  cp $(BUILD)/$(level)/final.v $(VIEWS_DIR)/$(level)/$(level).v && \
 	  cp $(BUILD)/$(level)/$(level).lef $(addprefix $(BUILD)/$(level)/$(level)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
-	    $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level).$(mode).$(corner).sdc)) \
+	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level).$(mode).$(corner).sdc)) \
 	    $(VIEWS_DIR)/$(level)/ && \
 	  $(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(level)/views/$(level).spef $(VIEWS_DIR)/$(level)/$(level)_$(corner).spef &&) \
 	  true &&) true
@@ -191,8 +193,11 @@ SIGNOFF_JOBS_LANE := 8
 SIGNOFF_JOBS_TOP := 6
 SIGNOFF_FLAGS ?=
 
-# Every step runs, so that one failure does not hide the next.
-signoff: views
+# Release 1.2 is signed off on the ECO's configurations (eco/eco.mk). signoff-1.1 runs release 1.1's, and
+# every step runs, so that one failure does not hide the next.
+signoff: eco-signoff
+
+signoff-1.1: views
 	@failed=0; \
 	signoff run signoff/ice_lane.toml -j $(SIGNOFF_JOBS_LANE) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	signoff run signoff/caraway_ice.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
@@ -208,8 +213,10 @@ CI_THREADS := 5
 CI_DIR := $(BUILD)/ci
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
+# The patched sources are made once, ahead of the chains that share them.
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); \
+	$(MAKE) --no-print-directory eco-src > $(CI_DIR)/eco-src.log 2>&1 || { cat $(CI_DIR)/eco-src.log; exit 1; }; \
 	for chain in $(subst $(comma), ,$(CI_CHAINS)); do \
 	  ( for step in $$(echo $$chain | tr : ' '); do \
 	      start=$$(date +%s); \
@@ -237,11 +244,14 @@ ci:
 ci-lock:
 	signoff lock
 
-ci-bench-lane:
-	signoff run signoff/ice_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(RUNS_DIR)/ci-ice_lane-bench
+# The benches run on the release's sources, which are 1.1's with the ECO's patches (eco/eco.mk).
+ci-bench-lane: $(ECO_SRC)/.patched
+	signoff run signoff/ice_lane_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(RUNS_DIR)/ci-ice_lane-bench
 
-ci-bench-top:
-	signoff run signoff/caraway_ice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(RUNS_DIR)/ci-caraway_ice-bench
+ci-bench-top: $(ECO_SRC)/.patched
+	signoff run signoff/caraway_ice_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(RUNS_DIR)/ci-caraway_ice-bench
 
 ci-model: model
 
@@ -254,8 +264,8 @@ ci-equiv-lane: $(LANE_PLACE_TARGET)
 ci-early-lane: $(LANE_PLACE_TARGET)
 	signoff run signoff/ice_lane.toml --early $(LANE_PLACED_DEF) -j $(THREADS) --out $(RUNS_DIR)/ci-ice_lane-early
 
-ci-early-top: synth-top
-	signoff run signoff/caraway_ice.toml --early $(SYNTH_DIR)/caraway_ice/synth.v -j $(THREADS) \
+ci-early-top: $(ECO_DIR)/synth/caraway_ice/synth.v
+	signoff run signoff/caraway_ice_eco.toml --early $(ECO_DIR)/synth/caraway_ice/synth.v -j $(THREADS) \
 	  --out $(RUNS_DIR)/ci-caraway_ice-early
 
 ci-floorplan: $(FLOORPLAN_CHECK_TARGET)
