@@ -87,6 +87,16 @@ gds = "$layout/ice_lane/final.gds"
 lib = { slow = "$layout/ice_lane/ice_lane_SS.lib", typical = "$layout/ice_lane/ice_lane_TT.lib", fast = "$layout/ice_lane/ice_lane_FF.lib" }
 report = "build/signoff/ice_lane-eco/report.json"
 
+# In entry the shift enables are free, so the stages of these synchronisers also shift through the scan
+# multiplexers of their chains. The flush moves only forced zeros through them, a metastable first stage is
+# shifted on and overwritten, and no guard opens until both domains have flushed. The same crossings are
+# verified in func.
+[[crossing]]
+scheme = "other"
+modes = ["entry"]
+from = ["rst_n", "ring_rst_n", "u_cfg_cdc.request_toggle", "u_cfg_cdc.acknowledge_toggle", "core_exit_held", "ring_exit_held"]
+reason = "entry flushes the chains that hold these synchronisers; their functional scheme is verified in func"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
