@@ -17,11 +17,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # SCAN GUARDS
 # A guard's open flag stays low from the rise of scan_mode until its flush and scrub have ended, and entry ends
 # when it rises. It is held low at the gates that it drives, which closes scan_in and scan_out and leaves
-# scan_en without a path. What the open flags enable is timed in shift.
-foreach guard {u_core_guard u_ring_guard} {
-  set_case_analysis 0 [get_pins "$guard.u_shift_enable/A1 $guard.u_count_shift_enable/A"]
-  set_case_analysis 0 [get_pins "$guard.g_chain*.u_chain_in/A $guard.g_chain*.u_scan_out/A"]
-}
+# scan_en without a path. What the open flags enable is timed in shift. Each case stands on one line, as the
+# hand-off scripts read them line by line.
+set_case_analysis 0 [get_pins {u_core_guard.u_shift_enable/A1 u_core_guard.u_count_shift_enable/A}]
+set_case_analysis 0 [get_pins {u_core_guard.g_chain*.u_chain_in/A u_core_guard.g_chain*.u_scan_out/A}]
+set_case_analysis 0 [get_pins {u_ring_guard.u_shift_enable/A1 u_ring_guard.u_count_shift_enable/A}]
+set_case_analysis 0 [get_pins {u_ring_guard.g_chain*.u_chain_in/A u_ring_guard.g_chain*.u_scan_out/A}]
 
 # SHIFT ENABLES
 # The shift enables and the clock gates' test enables get two cycles of their clock. They rise with the
@@ -31,10 +32,10 @@ foreach guard {u_core_guard u_ring_guard} {
 # 1,790, so every flop is flushed. Before a guard opens they fall only when scan_mode falls, and a flop that
 # sees the fall an edge late shifts once more in the exit reset, which clears its domain as at power-up.
 # Hold stays at the launch edge.
-foreach guard {u_core_guard u_ring_guard} {
-  set_multicycle_path -setup 2 -through [get_pins $guard.u_shift_enable/Y]
-  set_multicycle_path -hold 1 -through [get_pins $guard.u_shift_enable/Y]
-}
+set_multicycle_path -setup 2 -through [get_pins u_core_guard.u_shift_enable/Y]
+set_multicycle_path -hold 1 -through [get_pins u_core_guard.u_shift_enable/Y]
+set_multicycle_path -setup 2 -through [get_pins u_ring_guard.u_shift_enable/Y]
+set_multicycle_path -hold 1 -through [get_pins u_ring_guard.u_shift_enable/Y]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
