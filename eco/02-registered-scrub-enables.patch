@@ -1,9 +1,12 @@
 Registered scrub enables: the scan guard decides the scrub enable and scrub write a cycle ahead
-and registers them, so that they reach every SRAM within a cycle at the functional clock.
+and registers them, so that they reach every SRAM within a cycle at the functional clock. The
+decision takes the next cycle's flush from the synchronizer's second stage and the ready flag, so
+the SRAMs see 1.1's scrub controls in every cycle, also when scan_mode falls in mid-scrub, and
+1.1's check of the guard's closed outputs holds unchanged.
 
 --- a/rtl/ice_scan_guard.sv
 +++ b/rtl/ice_scan_guard.sv
-@@ -155,11 +155,21 @@
+@@ -155,11 +155,25 @@
  
    // SRAM BLOCK AND SCRUB
    if (SRAMS) begin : g_srams
@@ -18,9 +21,13 @@ and registers them, so that they reach every SRAM within a cycle at the function
 +    logic noscan_scrub_writing;
 +
 +    // The scrub's enables come from flops, so that they reach every SRAM of the domain within a cycle
-+    // of the functional clock. Each is decided a cycle ahead from the count, which steps once a cycle
-+    // over the flush, and they stay off the chains, since a shift through them would write.
-+    assign scrub_next = flush && entry_count >= SCRUB_START - 12'd1 && entry_count < ENTRY_END - 12'd1;
++    // of the functional clock, and they stay off the chains, since a shift through them would write.
++    // Each is decided a cycle ahead from what the next cycle's flush and count will be: the third stage
++    // takes the second, the open flag rises with ready, and the count steps once a cycle while the
++    // third stage is high. So the enables are 1.1's in every cycle, also when scan_mode falls in the
++    // scrub, and they settle to 0 at the third edge after power-up with scan_mode low, as 1.1's do.
++    assign scrub_next = flush && noscan_mode_second_stage && !ready
++                        && entry_count >= SCRUB_START - 12'd1 && entry_count < ENTRY_END - 12'd1;
 +    assign scrub_writing_next = scrub_next && entry_count != ENTRY_END - 12'd2;
 +
 +    always_ff @(posedge clk) begin
@@ -30,7 +37,7 @@ and registers them, so that they reach every SRAM within a cycle at the function
  
      (* keep *) OR2x2_ASAP7_75t_R u_sram_block (
        .A(mode),
-@@ -168,12 +178,12 @@
+@@ -168,12 +182,12 @@
      );
  
      (* keep *) BUFx2_ASAP7_75t_R u_scrub_enable (
@@ -44,31 +51,4 @@ and registers them, so that they reach every SRAM within a cycle at the function
 +      .A(noscan_scrub_writing),
        .Y(scrub_write)
      );
- 
-@@ -199,13 +209,23 @@
-     end
-   end
- 
--  // The constraints of the functional mode hold these outputs at their closed values.
-+  // The constraints of the functional mode hold these outputs at their closed values. The scrub
-+  // enables come from flops, so they are closed from the cycle after one in which mode was low.
-+  logic closed_before;
-+
-+  always_ff @(posedge clk) begin
-+    closed_before <= !mode;
-+  end
-+
-   always_ff @(posedge clk) begin
-     if (checks_armed && !mode && !exit_active) begin
--      assert (!shift_enable && !count_shift_enable && chain_in == '0 && scan_out == '0
--              && !sram_block && !scrub_enable && !scrub_write)
-+      assert (!shift_enable && !count_shift_enable && chain_in == '0 && scan_out == '0 && !sram_block)
-         else $error("scan guard output open while scan_mode is low");
-     end
-+    if (checks_armed && !mode && closed_before) begin
-+      assert (!scrub_enable && !scrub_write)
-+        else $error("scan guard scrub enabled while scan_mode is low");
-+    end
-   end
- `endif
  

@@ -55,6 +55,11 @@ ECO_LANE := $(ECO_DIR)/ice_lane
 ECO_TOP := $(ECO_DIR)/caraway_ice
 ECO_IN_WORK = cd $(ECO_WORK) && GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR)
 
+# The layout steps repeat exactly only at one thread count, and the [frozen] tables list the cells
+# that a run at this count moves, so it is pinned.
+ECO_THREADS := 4
+ECO_LAYOUT_RUN := $(PNR) -no_init -threads $(ECO_THREADS) -exit
+
 $(ECO_WORK)/.linked: | $(ECO_SRC)/.patched
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK)/build $(ECO_LANE) $(ECO_TOP) $(ECO_DIR)/synth
@@ -90,20 +95,20 @@ $(ECO_LANE)/6_eco.sha: $(ECO_LANE_INPUTS) layout-force
 
 $(ECO_LANE)/6_eco.odb: $(ECO_LANE)/6_eco.sha | $(LANE_BUILD)/final.odb $(ECO_WORK)/.linked
 	$(ECO_IN_WORK) ECO_RELEASE=build/release/ice_lane ECO_CONES=build/ice_lane/cones.tcl \
-	  $(LAYOUT_RUN) -log build/ice_lane/6_eco.log flow/ice_lane/eco_1_2.tcl
+	  $(ECO_LAYOUT_RUN) -log build/ice_lane/6_eco.log flow/ice_lane/eco_1_2.tcl
 
 $(ECO_LANE)/final.sha: flow/ice_lane/final.tcl $(LANE_COMMON) $(LANE_MODES) $(ECO_LANE)/6_eco.sha layout-force
 	$(layout_stamp)
 
 $(ECO_LANE)/final.odb: $(ECO_LANE)/final.sha | $(ECO_LANE)/6_eco.odb
-	$(ECO_IN_WORK) $(LAYOUT_RUN) -log build/ice_lane/final.log flow/ice_lane/final.tcl
+	$(ECO_IN_WORK) $(ECO_LAYOUT_RUN) -log build/ice_lane/final.log flow/ice_lane/final.tcl
 
 eco-lane: $(ECO_LANE)/final.odb
 
 # eco_views: level; one session a corner, as for 1.1
 define eco_views
 for corner in SS TT FF; do \
-  ( $(ECO_IN_WORK) VIEW_LEVEL=$(1) VIEW_CORNER=$$corner $(LAYOUT_RUN) -log build/$(1)/views_$$corner.log \
+  ( $(ECO_IN_WORK) VIEW_LEVEL=$(1) VIEW_CORNER=$$corner $(ECO_LAYOUT_RUN) -log build/$(1)/views_$$corner.log \
     flow/common/views.tcl ) || exit 1; \
 done
 endef
@@ -158,13 +163,13 @@ $(ECO_TOP)/6_eco.sha: $(ECO_TOP_INPUTS) layout-force
 
 $(ECO_TOP)/6_eco.odb: $(ECO_TOP)/6_eco.sha | $(TOP_BUILD)/final.odb $(ECO_LANE)/ice_lane_SS.lib $(ECO_WORK)/.linked
 	$(ECO_IN_WORK) ECO_RELEASE=build/release/caraway_ice ECO_CONES=build/caraway_ice/cones.tcl \
-	  $(LAYOUT_RUN) -log build/caraway_ice/6_eco.log flow/caraway_ice/eco_1_2.tcl
+	  $(ECO_LAYOUT_RUN) -log build/caraway_ice/6_eco.log flow/caraway_ice/eco_1_2.tcl
 
 $(ECO_TOP)/final.sha: flow/caraway_ice/final.tcl $(TOP_COMMON) $(TOP_MODES) $(ECO_TOP)/6_eco.sha layout-force
 	$(layout_stamp)
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/final.sha | $(ECO_TOP)/6_eco.odb
-	$(ECO_IN_WORK) $(LAYOUT_RUN) -log build/caraway_ice/final.log flow/caraway_ice/final.tcl
+	$(ECO_IN_WORK) $(ECO_LAYOUT_RUN) -log build/caraway_ice/final.log flow/caraway_ice/final.tcl
 
 $(ECO_TOP)/views.sha: flow/common/views.tcl $(TOP_COMMON) $(TOP_SDC) $(ECO_TOP)/final.sha layout-force
 	$(layout_stamp)
