@@ -1,12 +1,13 @@
 Probe scrub zeros: the probe builds of the lane bench and the top bench check, after every entry's
 scrub, that every word of every SRAM reads 0. The existing checks count the scrub's writes and compare
 with the words loaded before the session, but not what the scrub wrote, which in 1.1 is the write registers.
-The lane bench also forgets, at each scrub, which words traffic had written, since the scrub overwrote
-them; a word scrubbed to 0 and not written again read as kept at the next session.
+The lane bench also forgets at each scrub which words traffic had written, since the scrub overwrote them,
+and compares only words that held a value other than 0, since a word that held 0 cannot show whether the
+zero scrub wrote it; the check that every word reads 0 covers those.
 
 --- a/tests/lane/ice_lane_tb.sv
 +++ b/tests/lane/ice_lane_tb.sv
-@@ -1119,12 +1119,18 @@
+@@ -1119,24 +1119,35 @@
      end
    end
  
@@ -25,7 +26,13 @@ them; a word scrubbed to 0 and not written again read as kept at the next sessio
          if (scrub_writes[sram][word] != 1) begin
            missed++;
            if (missed <= 3) fail($sformatf("%s: word %0d of SRAM %0d written %0d times by the scrub", when, word, sram, scrub_writes[sram][word]));
-@@ -1134,9 +1140,12 @@
+         end
+-        if (against_loaded && loaded[sram][word]) compared++;
+-        if (against_loaded && loaded[sram][word] && sram_word(sram, word) === loaded_words[sram][word]) begin
++        // A word that held 0 before the session cannot show whether the zero scrub wrote it.
++        if (against_loaded && loaded[sram][word] && loaded_words[sram][word] !== '0) compared++;
++        if (against_loaded && loaded[sram][word] && loaded_words[sram][word] !== '0
++            && sram_word(sram, word) === loaded_words[sram][word]) begin
            kept++;
            if (kept <= 3) fail($sformatf("%s: word %0d of SRAM %0d kept %h", when, word, sram, loaded_words[sram][word]));
          end
