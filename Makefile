@@ -131,12 +131,13 @@ Caraway-ICE hand-off views, written by make views at commit $(shell git rev-pars
 
 Each level has its merged GDS, LEF abstract, timing models at SS, TT and FF,
 final netlist with scan inserted, parasitics at each corner, and the
-constraints of the functional and scan shift modes at each corner. The top's
-netlist holds ice_lane as four instances, and its GDS holds the lane's.
+constraints of each mode at each corner: functional, scan shift and, from
+release 1.2, test entry at the functional clocks. The top's netlist holds
+ice_lane as four instances, and its GDS holds the lane's.
 
 The timing models leave out:
 - power, both internal and leakage (the power report gives each level's power);
-- the scan shift mode, since they are timed from the functional constraints
+- the scan shift and entry modes, since they are timed from the functional constraints
   with scan_en at 0;
 - the driving cell of the clock and the inputs, which the parent supplies;
 - paths between the level's own registers, which its own sign-off covers;

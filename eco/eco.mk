@@ -114,12 +114,12 @@ done
 endef
 
 # eco_view_sdc: level; the entry mode's constraints are written by the same script with the entry SDC in
-# the place of shift's, and renamed
+# the place of shift's, and renamed, ahead of shift's own
 define eco_view_sdc
 ( $(ECO_IN_WORK) VIEW_LEVEL=$(1) $(OPENROAD) -log build/$(1)/view_spef.log flow/common/view_spef.tcl > /dev/null ) \
   || { tail -n 20 $(ECO_DIR)/$(1)/view_spef.log; exit 1; }
 for corner in SS TT FF; do \
-  for mode in func shift entry; do \
+  for mode in func entry shift; do \
     sdc_mode=$$mode; entry=; \
     if [ $$mode = entry ]; then sdc_mode=shift; entry=LAYOUT_SHIFT_SDC=constraints/$(1).entry.sdc; fi; \
     log=build/$(1)/view_sdc_$${mode}_$$corner.log; \

@@ -1,6 +1,6 @@
 # Written by scripts/eco_frozen.py from build/ice_lane/final.def and build/eco/ice_lane/final.def (make eco-frozen).
-# 705 cells added, 10 removed, 228 resized (113 of them
-# moved too) and 2 moved; fill placed again.
+# 706 cells added, 10 removed, 227 resized (110 of them
+# moved too) and 4 moved; fill placed again.
 [frozen]
 start = "build/ice_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -99,10 +99,9 @@ except = [
   "rebuffer2058",
   "rebuffer2059",
   "rebuffer2065",
-  "rebuffer2081",
   "rebuffer2082",
-  "rebuffer2086",
   "rebuffer2087",
+  "rebuffer2099",
   "rebuffer2101",
   "rebuffer2103",
   "rebuffer2107",
