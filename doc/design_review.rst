@@ -27,6 +27,11 @@ guard for release 1.1, before any RTL, by a reviewer who had no part in it and
 was given only the requirements, the plan and the interface. The two after
 them were found by the project's own checks once the guard's RTL was in: the
 four-state runs on its netlists, and reading the entry count's reset.
+The last seven rows are the review of release 1.2 (entry timed at the
+functional clocks, and the scrub that writes zeros) by a reviewer who had no
+part in it and was given only the requirements, the plan and the interface.
+That review came after the RTL patches had been drafted and first applied to
+the layouts, not before them.
 
 .. list-table::
    :header-rows: 1
@@ -476,4 +481,66 @@ four-state runs on its netlists, and reading the entry count's reset.
      - Nothing has been loaded at power-up, so only power-up state can leave.
        The interface asks the chip to hold ``scan_mode`` low through the
        power-up reset, and lists the case among the hazards.
+     - document
+   * - The open flag's edges are timed in no mode at 1.0 GHz: ``entry`` holds
+       the flag at 0 and ``shift`` at 1. A session that ends at 1.0 GHz with
+       ``scan_en`` high drops the shift enables and the count shift enable on
+       untimed paths, so the exit count and the reset synchronizers can take a
+       shifted value at the first exit edge.
+     - moderate
+     - The interface's exit asks for both clocks at the scan clock and
+       ``scan_en`` low for three cycles of each before the resets and
+       ``scan_mode`` fall, where ``shift`` times those paths.
+     - document; ``shift`` timing in sign-off
+   * - At 1.0 GHz and 200 MHz the core domain opens only after the ring's
+       2,051 cycles (10.3 us), but the entry text read as 2,054 cycles of
+       each clock, after which a tester could shift while the top's own
+       chains are still closed.
+     - moderate
+     - The interface asks each clock to run until it has given 2,051 cycles
+       and states that ``ring_clk`` sets the time at the functional rates.
+     - document; the top bench's ``scan`` run checks that no guard opens
+       early
+   * - The new AND gate on the reorder data SRAM's write data sits on the
+       top's tightest boundary path, which had about 22 ps in flat timing.
+     - moderate
+     - Repair of the ECO may size the new gates and their trees. The flat
+       timing check times the ECO's layouts in ``func``, ``shift`` and
+       ``entry``.
+     - flat timing check with ``entry``
+   * - The zero write protects the SRAMs only. A stuck-at-0 on the test
+       enable of a round-key clock gate keeps that gate's 32 flops out of the
+       flush with their key bits, and a capture after opening moves them on.
+     - moderate
+     - The interface states that the guarantee holds for a part whose
+       shift-enable and test-enable network passes its structural test.
+     - document
+   * - The scrub enables come from flops, so if ``scan_mode`` falls at the
+       edge where the scrub starts, the enable stays high for one cycle after
+       the guard has closed. A cycle-by-cycle comparison of the drafted guard
+       with 1.1's over 4.5 million random cycles found 1,728 differing cycles,
+       184 of them with the SRAMs not blocked (``scan_mode`` falling while the
+       chip's reset holds the exit count at 0), and the four-state lane run
+       failed on the guard's assertion at the fourth edge after power-up.
+     - moderate
+     - Each enable is decided from what the next cycle's flush will be (the
+       second synchronizer stage and the ready flag) and the count, so the
+       SRAMs see 1.1's scrub controls in every cycle: 0 differing cycles over
+       4.5 million cycles for each of four seeds, at the lane and the top.
+       1.1's assertion of the closed outputs holds unchanged.
+     - the guard's assertion in every bench run; four-state runs on RTL and
+       netlists
+   * - The plan said the open flag is held at four gates, but a lane's flag
+       drives ten and the top core guard's eight, and the count of flops off
+       the chains was still 30 where it is now 40.
+     - minor
+     - The entry constraints hold the flag at the gates of every chain by
+       pattern. The plan gives the gates and 40 flops.
+     - ``entry`` timing in sign-off; document
+   * - The interface allowed ``scan_en`` high during entry, so a domain that
+       opens with it high shifts at the clock it runs at, which is timed only
+       at the scan clock. Nothing from before the session is left to shift.
+     - minor
+     - The interface asks for ``scan_en`` low until the clocks have been
+       switched, and the hazards table gives the case.
      - document

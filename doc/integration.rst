@@ -160,15 +160,18 @@ Clocks
 
    * - clock
      - ``func``
+     - ``entry``
      - ``shift``
      - setup uncertainty
      - hold uncertainty
    * - ``clk``
      - 1.0 GHz
+     - 1.0 GHz
      - 100 MHz
      - 30 ps
      - 10 ps
    * - ``ring_clk``
+     - 200 MHz
      - 200 MHz
      - 100 MHz
      - 150 ps
@@ -176,8 +179,12 @@ Clocks
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% of early and
 late derate on cells and nets. Neither clock may run faster than its rate in
-the table. ``clk`` and ``ring_clk`` are asynchronous in ``func``. In ``shift``
-both clock ports carry the 100 MHz scan clock.
+the table. ``clk`` and ``ring_clk`` are asynchronous in ``func`` and ``entry``.
+``entry`` is the start of a test session, from the rise of ``scan_mode`` until
+each scan guard opens, and from release 1.2 it is timed at the functional
+rates, so the clocks may run at any rate up to them while ``scan_mode`` rises
+and the block flushes and scrubs itself. In ``shift`` both clock ports carry
+the 100 MHz scan clock, which the chip must select before the first shift.
 
 Each clock port is the root of the block's own tree, and the block neither
 divides nor gates a clock at its ports. The top's tree drives each lane clock
@@ -361,15 +368,17 @@ between its own pair of top ports, and the top's own flops form chains 16 to
      - the top's flops on ``ring_clk``
      - 497
 
-In the head of this repository (release 1.1 in progress), every chain runs
-from its domain's scan guard and back to it. A test session starts with
-``scan_mode`` high and at least 2,054 cycles of both clocks, in which the block
-flushes every chain from inside and overwrites every SRAM, and ends with
+From release 1.1 every chain runs from its domain's scan guard and back to it.
+A test session starts with ``scan_mode`` high and at least 2,051 cycles of each
+clock and three more, in which the block flushes every chain from inside and
+overwrites every SRAM (with zeros from release 1.2), and ends with
 ``scan_mode`` low and the resets asserted (Caraway-ICE interface, Test
-access). Then ``scan_en`` is held high in ``shift``, both clock ports carry the
-100 MHz scan clock, every clock gate is open and every SRAM is disabled. No
+access). From release 1.2 the entry may run at any clock rate up to the
+functional ones, and the chip switches to the 100 MHz scan clock before the
+first shift and stays on it until ``scan_mode`` has fallen. Then ``scan_en`` is
+held high in ``shift``, every clock gate is open and every SRAM is disabled. No
 chain crosses a clock domain or ends on the first stage of a synchronizer, and
-30 flops of the guards are on no chain. The guards' counts, the top's two reset
+40 flops of the guards are on no chain (30 at release 1.1). The guards' counts, the top's two reset
 synchronizers of the guards' chip resets and the lanes' reset register are on
 the chains but are not flushed on entry. In ``func``, ``scan_mode`` must be low
 and ``scan_en`` is ignored. Release 1.0.1 has no guard: there ``scan_en`` alone

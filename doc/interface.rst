@@ -441,26 +441,40 @@ from ``scan_out`` by itself, so the chip only has to follow the sequence below.
 
 Entry:
 
-1. Switch ``clk`` and ``ring_clk`` to the scan clock (at most 100 MHz) and
-   raise ``scan_mode``. It must stay high for the whole session.
-2. Run both clocks for at least 2,051 cycles each, then three more cycles of
-   each. The block flushes every chain from inside and overwrites every SRAM.
-   ``scan_en`` and ``scan_in`` are ignored, ``scan_out`` is 0, and the other
-   outputs toggle and must be ignored. A domain opens only once it has seen
-   through a two-stage synchronizer that the other domain has finished, so the
-   top's chains stay closed while either clock is stopped.
-3. From then on ``scan_en``, ``scan_in`` and ``scan_out`` work as in any
-   full-scan design, on both clocks. Every SRAM is disabled and reads as 0,
-   so capture cycles see SRAM read data as 0.
+1. Hold ``scan_en`` low and raise ``scan_mode`` with ``clk`` and ``ring_clk``
+   at any frequency up to their functional ones (1.0 GHz and 200 MHz).
+   ``scan_mode`` must stay high for the whole session. Entry is timed at those
+   frequencies, so the flush and the scrub hold at any rate up to them.
+2. Run each clock until it has given at least 2,051 cycles, then three more
+   cycles of each. At 1.0 GHz and 200 MHz that is set by ``ring_clk`` (about
+   10.3 us), since the core domain opens only after the ring domain. The block
+   flushes every chain from inside and overwrites every SRAM with zeros.
+   ``scan_in`` is ignored, ``scan_out`` is 0, and the other outputs toggle and
+   must be ignored. A domain opens only once it has seen through a two-stage
+   synchronizer that the other domain has finished, so the top's chains stay
+   closed while either clock is stopped.
+3. Switch both clocks to the scan clock (at most 100 MHz) before ``scan_en``
+   rises for the first shift. From then on ``scan_en``, ``scan_in`` and
+   ``scan_out`` work as in any full-scan design, on both clocks, and only the
+   scan clock is timed for them. Every SRAM is disabled and reads as 0, so
+   capture cycles see SRAM read data as 0.
 
 Exit:
 
-1. Assert ``rst_n`` and ``ring_rst_n``.
+1. With both clocks at the scan clock and ``scan_en`` low for at least three
+   cycles of each, assert ``rst_n`` and ``ring_rst_n``. The guards' open flags
+   fall when ``scan_mode`` falls, and their paths are timed only at the scan
+   clock.
 2. Lower ``scan_mode`` and run both clocks for at least 40 cycles with the
    resets still asserted. The block resets each domain for 32 cycles, three
    cycles after ``scan_mode`` falls.
 3. Release the resets as at power-up, and load every key slot and write every
    flow again, since every SRAM was overwritten on entry.
+
+The flush reaches every flop only through the shift enables and the clock
+gates' test enables. A part whose shift-enable or test-enable network is broken
+can keep key bits in the flops that it fails to reach, so the guarantee holds
+for a part whose scan network passes its structural test.
 
 A lane used on its own follows the same steps with its one clock. Its
 ``scan_out`` opens 2,051 cycles after ``scan_mode`` rises.
@@ -470,10 +484,19 @@ A lane used on its own follows the same steps with its one clock. Its
 
    * - event
      - result
+   * - entry at the functional clocks, or at any rate up to them
+     - the flush, the scrub and the guards' sequencing are timed in the mode
+       ``entry`` at 1.0 GHz and 200 MHz, so every chain is flushed and every
+       SRAM word is written with zeros
+   * - the clocks switched between entry and the first shift
+     - nothing from before the session is left in the flops or SRAMs once the
+       domain has opened, so a glitch of the switch cannot let it out
    * - a reset during entry
      - the flush and scrub go on; resets have no effect on the guard
    * - ``scan_en`` high or a capture cycle during entry
-     - ignored until the domain has opened
+     - ignored until the domain has opened, but a domain that opens with
+       ``scan_en`` high shifts at the clock it runs at, which is timed only at
+       the scan clock; nothing from before the session is left to shift
    * - one clock stopped or slow during entry
      - no domain of the top opens until both have finished; the lane opens on
        its own count

@@ -393,7 +393,7 @@ pin, so a pulse that the synchronizer misses has no effect at all.
   enable of each SRAM and steps the address through every word (64 cycles
   for the lane's key and context SRAMs, 256 for the top's reorder and flow
   table SRAMs), then reads one scrubbed word so that the read port no longer
-  holds an old one. The write data is whatever the flushed flops drive. No
+  holds an old one. The write data is forced to 0 (section Release 1.2). No
   round key, tweak, chaining value, block or tag survives in any SRAM.
 * The guard opens when its count has reached 2,048 and, at the top, when the
   other domain's guard has reported the same through a synchronizer. The
@@ -413,7 +413,8 @@ that shift, or the first shift after opening would close the guard again.
 Each guard therefore keeps its state in a few flops that are not on a chain:
 the three synchronizer stages of ``scan_mode``, the open flag, and at the top
 the flushed flag and the two-stage synchronizer of the other domain's flushed
-flag. These 30 flops (4 a lane, 7 for each top guard) are the only flops of the
+flag. These 30 flops (4 a lane, 7 for each top guard), and from release 1.2 the
+two scrub enable flops of each guard that scrubs (40 in all), are the only flops of the
 block off the chains, and the entry and exit sequence tests them. The entry and
 exit counts are on chains, but the guard ignores the entry count once it is
 open, so a shift into it changes nothing. The counts, and at the top the two
@@ -715,6 +716,109 @@ The lane's response buffer
    an even mix, and 6.56 against 6.49 with a quarter AES-128 (Caraway-ICE design
    review). These figures have not been measured. The rates under Throughput
    are for one key size on a lane.
+
+Release 1.2: entry at the functional clocks
+-------------------------------------------
+
+Release 1.1 asked the chip to switch both clocks to the scan clock before it
+raises ``scan_mode``, because ``func`` and ``shift`` hold the guards' outputs by
+case analysis, so the flush, the scrub and the guards' own sequencing were
+timed in no mode. A test port that raises ``scan_mode`` while ``clk`` runs at
+1.0 GHz would run the flush on untimed paths, and a flop that misses a shift
+keeps its key bit. Release 1.2 times entry as a mode of its own and removes the
+clock rule. It is an ECO on the routed databases of 1.1.
+
+Mode ``entry``
+   ``scan_mode`` is held at 1 and ``clk`` and ``ring_clk`` run at 1.0 ns and
+   5.0 ns, with the uncertainty, derates, drivers, loads and port delays of
+   ``func``. The guards' outputs are free, so every flop's functional and scan
+   input, the shift enables and clock-gate test enables, the counts, the
+   SRAMs' scrub multiplexers, block gates and read masks, the flushed-flag
+   handshake between the top's domains and the exit reset are timed at the
+   functional clocks. Each guard's open flag is held at 0 at the gates that
+   it drives (the shift-enable AO21, the count-shift-enable AND3 and the
+   chain-input and ``scan_out`` ANDs of every chain). The flag is 0 from the rise of
+   ``scan_mode`` until the flush and scrub have ended, which is exactly the
+   span of entry, so the case takes no path of entry away. It closes
+   ``scan_in`` and ``scan_out`` and leaves ``scan_en`` without a path. What
+   the open flag enables is timed in ``shift``. When a guard opens at 1.0 GHz
+   its shift enable falls from the flush to ``scan_en``, and a flop that sees
+   that an edge late shifts once more among flushed flops, which lets out
+   nothing.
+
+Shift enables, two cycles
+   Each shift enable drives every scan flop and clock-gate test enable of its
+   domain and rises with the guard's third synchronizer stage. It gets a multicycle path of two, with hold at the launch edge. A
+   flop that sees the rise an edge late takes its functional input once more,
+   and the flush still shifts it at least 1,982 times in a lane (1,790 in the
+   top's core domain) before the scrub starts, against 1,880 flops in the
+   longest chain (1,042 at the top). The scan trace of the flush check holds
+   every chain to those bounds. Before the guard opens the enable falls only
+   when ``scan_mode`` falls, and a flop that sees that an edge late shifts once
+   more in the exit reset, which clears the domain as at power-up.
+
+Failing paths of 1.1 in ``entry``
+   Timed on the routed 1.1 databases, the lane missed by 695 ps at the shift
+   enables (a 16-level buffer chain that was built for slew alone, 1,833 ps
+   from the clock edge), by 150 ps at an SRAM chip enable from the block
+   signal, by 52 ps at flops behind the read masks and by 12 ps at an SRAM
+   address from the scrub enable. The top missed by 235 ps at the reorder
+   SRAMs' addresses and 161 ps at their write enables, both from the scrub
+   enable, whose decode of the entry count took 350 ps before its buffer tree
+   crossed the spine, and by 136 ps and 164 ps at shift enables and clock-gate
+   test enables.
+
+Fixes
+   * The shift enables take the multicycle path above and no cells.
+   * The scrub enable and scrub write of each guard come from two new flops,
+     decided a cycle ahead from the count and from the next cycle's flush
+     (the second synchronizer stage and the ready flag), so the SRAMs see the
+     same controls as before in every cycle. The flops are named ``noscan_*`` and stay off the
+     chains, since a shift through them would write into the SRAMs. That adds
+     2 flops a guard, 10 in the chip, to the 30 that were off the chains.
+   * The buffer trees of the block signal, the scrub enables and the shift
+     enables are repaired for ``entry``, and repair may touch nothing else.
+
+Scrub that writes zeros
+   In 1.1 the scrub wrote whatever the write registers held, and wrote zeros
+   on the netlists only because the flush had run first. On a part whose chain
+   is broken, which is the part under test, it would write key-dependent
+   state back into the SRAMs. Each SRAM wrapper now drives the macro's write
+   data with 0 while the scrub enable is high: one AND gate on each write data
+   bit that is not tied (640 a lane, 352 at the top) and one inverter of the
+   scrub enable a macro. Functional writes see one more gate on the write
+   data.
+
+The lane's drop
+   At release 1.1 the lane's worst drop in sign-off was 0.275% on VDD, against
+   0.207% at release 1.0.1 with the same power, at one BUFx12 leaf buffer of
+   the clock tree in the top row (18 uW). That buffer sits at the west end of a
+   row segment just east of the key SRAM, where the nearest M5 straps lie
+   inside the SRAM's halo and have no vias down to the rails. Its current
+   runs 2.4 um along the 18 nm M1 and M2 rails from one side (about 67 ohm),
+   which gives 1.7 of its 1.9 mV. The same geometry stands at every rail end
+   beside an SRAM, and costs little only where no large cell sits there. The
+   gap between the last M6 pair and the north edge adds about 2 ohm and is
+   not the cause. On VSS, twenty M5 straps were held back from the south edge
+   by the pins beside them, so the south VSS rail ran 51 um with no feed.
+
+   The ECO adds an M5 strap pair over the rows of each rail segment that ends
+   more than half a strap pitch from its nearest strap (five straps on the
+   lane, with their rail via stacks and vias to the M6 pins), and an M3 stub
+   with vias from each held-back strap to the south rail. No cell moves, and
+   the lane's supply pins stay as they are, so the top needs no change. The
+   release asks for 0.25% at most, which the lane's ECO configuration holds
+   as a goal.
+
+The ECO
+   1.1's sources, constraints and layout scripts stay as they are and build
+   1.1's databases. The RTL changes are patches in ``eco/``, applied to a copy
+   that is synthesised for the equivalence check and that the benches run on.
+   A script on each level's routed 1.1 database copies the new registers'
+   cones from that synthesis, adds the write-data gates, repairs the trees
+   named above and routes the changed nets again. Each level has a sign-off
+   configuration of its own with the same locked limits, the ``entry`` mode
+   and a ``[frozen]`` table against the 1.1 database.
 
 Status of the figures
 ---------------------
