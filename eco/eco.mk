@@ -80,10 +80,11 @@ python3 flow/common/eco_cones.py --patched $(ECO_DIR)/synth/$(1)/synth.v --layou
   $(addprefix --target ,$(2)) --out $@
 endef
 
-$(ECO_LANE)/cones.tcl: flow/common/eco_cones.py scripts/netlist.py $(ECO_DIR)/synth/ice_lane/synth.v $(BUILD)/ice_lane/final.v | $(ECO_WORK)/.linked
+# The netlist of each 1.1 layout is written with its final database.
+$(ECO_LANE)/cones.tcl: flow/common/eco_cones.py scripts/netlist.py $(ECO_DIR)/synth/ice_lane/synth.v $(LANE_BUILD)/final.odb | $(ECO_WORK)/.linked
 	$(call eco_cones,ice_lane,u_guard.g_srams.u_scrub_enable/A u_guard.g_srams.u_scrub_write/A)
 
-$(ECO_TOP)/cones.tcl: flow/common/eco_cones.py scripts/netlist.py $(ECO_DIR)/synth/caraway_ice/synth.v $(BUILD)/caraway_ice/final.v | $(ECO_WORK)/.linked
+$(ECO_TOP)/cones.tcl: flow/common/eco_cones.py scripts/netlist.py $(ECO_DIR)/synth/caraway_ice/synth.v $(TOP_BUILD)/final.odb | $(ECO_WORK)/.linked
 	$(call eco_cones,caraway_ice,u_core_guard.g_srams.u_scrub_enable/A u_core_guard.g_srams.u_scrub_write/A)
 
 # LANE
