@@ -11,7 +11,7 @@ ECO_TREES := rtl tb tests sim designs
 ECO_SOURCES := $(shell find $(ECO_TREES) -type f 2>/dev/null | LC_ALL=C sort)
 
 .PHONY: eco-src eco-synth eco-lane eco-top eco-views eco-layout eco-signoff eco-hand-off eco-reports eco-views-timing \
-  eco-checks eco-frozen
+  eco-checks eco-frozen eco-worst-paths
 
 # PATCHED SOURCES
 $(ECO_DIR)/src.sha: $(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk FORCE
@@ -252,3 +252,10 @@ eco-signoff: eco-hand-off
 	signoff run signoff/caraway_ice_eco.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(foreach script,$(ECO_SIGNOFF_SCRIPTS),$(MAKE) --no-print-directory $(script) || failed=$$((failed + 1));) \
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
+
+# WORST PATHS
+# The page of the ECO's runs, with the entry mode, written in the work folder from the ECO's sign-off
+# runs and its flat timing check.
+eco-worst-paths: $(ECO_WORK)/.linked
+	$(ECO_MAKE) worst-paths WORST_MODES="func shift entry" WORST_PAGE=$(CURDIR)/runs/worst_paths.rst \
+	  $(ECO_HAND_OFF)

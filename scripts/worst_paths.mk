@@ -11,6 +11,7 @@ WORST_FLAT_RUN ?= $(WORST_RUN)
 WORST_COMMIT ?= HEAD
 WORST_DIR := $(BUILD)/worst_paths
 WORST_PAGE ?= runs/worst_paths.rst
+WORST_MODES ?= func shift
 
 .PHONY: worst-paths
 
@@ -28,4 +29,4 @@ worst-paths:
 	@$(call worst_session,caraway_ice)
 	@python3 scripts/worst_paths.py --signoff $(WORST_SIGNOFF_DIR) --build $(WORST_BUILD) --flat $(WORST_FLAT_DIR) \
 	  --session $(WORST_DIR) --run $(WORST_RUN) --flat-run $(WORST_FLAT_RUN) --commit $(WORST_COMMIT) \
-	  --out $(WORST_PAGE)
+	  --modes $(WORST_MODES) --out $(WORST_PAGE)

@@ -314,6 +314,7 @@ def title(text, mark):
 
 
 def main():
+    global MODES
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="the run's sign-off folder, holding one folder a level")
     parser.add_argument("--build", required=True, help="the run's build folder")
@@ -322,8 +323,10 @@ def main():
     parser.add_argument("--run", required=True, help="name of the sign-off run")
     parser.add_argument("--flat-run", required=True, help="name of the run of the flat timing check")
     parser.add_argument("--commit", required=True, help="commit of the sign-off run")
+    parser.add_argument("--modes", nargs="+", default=list(MODES), help="modes of the run, in order")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    MODES = tuple(args.modes)
     if os.path.exists(args.out):
         os.remove(args.out)
 
