@@ -54,8 +54,8 @@ set_max_fanout 32 [current_design]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# In entry every output takes the 10 fF that the specification's port limits give outside func.
 set_load 10 [all_outputs]
-set_load 5 [get_ports {s_axis_tready m_axis_*} -filter "direction == output"]
 
 # INPUT STREAM
 set core [at_mean_arrival clk]
@@ -93,6 +93,9 @@ set_input_delay {*}$ring -max 2000 $ring_scan_in
 set_input_delay {*}$ring -min 0 $ring_scan_in
 set_output_delay {*}$ring -max 2000 $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
+# scan_en has no path in entry, since the open flags gate it, and takes the scan ports' budget.
+set_input_delay {*}$core -max 500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # RESETS
 set resets [get_ports {rst_n ring_rst_n}]
