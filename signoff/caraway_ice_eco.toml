@@ -31,6 +31,12 @@ modes = ["func", "entry"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# scan_en has no path in entry, where the open flags gate it, and takes the scan ports' budget.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["entry"]
+input_ns = [0.0, 0.5]
+
 # The stream and ring ports keep their functional budgets in entry.
 [[timing.port]]
 name = ["s_axis_*"]
