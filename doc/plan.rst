@@ -785,7 +785,7 @@ Scrub that writes zeros
    is broken, which is the part under test, it would write key-dependent
    state back into the SRAMs. Each SRAM wrapper now drives the macro's write
    data with 0 while the scrub enable is high: one AND gate on each write data
-   bit that is not tied (640 a lane, 352 at the top) and one inverter of the
+   bit that is not tied (640 a lane, 310 at the top) and one inverter of the
    scrub enable a macro. Functional writes see one more gate on the write
    data.
 

@@ -85,3 +85,7 @@ lane_release_1_0_1,sign-off,43.8,0.0,9.4,,0,5458
 top_release_1_0_1,sign-off,20.3,0.0,10.3,,0,2924
 lane_release_1_1,sign-off,36.9,0.0,9.9,,0,5473
 top_release_1_1,sign-off,41.7,0.0,7.7,,0,3099
+lane_release_1_2,sign-off,36.1,0.0,9.9,,0,5540
+top_release_1_2,sign-off,30.0,0.0,7.7,,0,3134
+lane_eco_entry_on_1_1,sign-off timing,-113.5,-1266.0,9.9,,,5473
+top_eco_entry_on_1_1,sign-off timing,-218.3,-2988.0,7.7,,,3099

@@ -26,6 +26,34 @@ caraway_ice,setup_slack_ns,0.041664
 caraway_ice,synth_cells,12315
 caraway_ice,timed_endpoints,16817
 caraway_ice,wire_length_um,273121
+caraway_ice-eco,bench_quarter_xts_mbps,17731
+caraway_ice-eco,bench_rate_ccm128_flow_mbps,5818
+caraway_ice-eco,bench_rate_ccm256_flow_mbps,4267
+caraway_ice-eco,bench_rate_xts128_flow_mbps,25600
+caraway_ice-eco,bench_rate_xts256_flow_mbps,18184
+caraway_ice-eco,bench_rate_xts256_lane_mbps,18257
+caraway_ice-eco,bench_reset_sweep_carried,23
+caraway_ice-eco,bench_reset_sweep_carried_lost,5
+caraway_ice-eco,bench_reset_sweep_lost,20
+caraway_ice-eco,bench_reset_sweep_refused,0
+caraway_ice-eco,bench_ring_refusals,66
+caraway_ice-eco,bench_window_end_ns,16178
+caraway_ice-eco,bench_window_start_ns,9237
+caraway_ice-eco,bench_xts_mbps,70796
+caraway_ice-eco,cell_area_um2,3134.09
+caraway_ice-eco,core_area_um2,85667.9
+caraway_ice-eco,die_area_um2,86002.5
+caraway_ice-eco,excepted_endpoints,8240
+caraway_ice-eco,exceptions,33
+caraway_ice-eco,hold_slack_ns,0.007703
+caraway_ice-eco,max_delays_ns,1
+caraway_ice-eco,multicycles,3
+caraway_ice-eco,period_ns,1
+caraway_ice-eco,power_mw,114.677
+caraway_ice-eco,setup_slack_ns,0.030001
+caraway_ice-eco,synth_cells,12429
+caraway_ice-eco,timed_endpoints,29193
+caraway_ice-eco,wire_length_um,274238
 ice_lane,bench_cycles,9311
 ice_lane,bench_window_end_ns,8275
 ice_lane,bench_window_start_ns,1345
@@ -42,3 +70,20 @@ ice_lane,setup_slack_ns,0.036946
 ice_lane,synth_cells,26080
 ice_lane,timed_endpoints,31935
 ice_lane,wire_length_um,253468
+ice_lane-eco,bench_cycles,9311
+ice_lane-eco,bench_window_end_ns,8275
+ice_lane-eco,bench_window_start_ns,1345
+ice_lane-eco,bench_xts_mbps,17713
+ice_lane-eco,cell_area_um2,5540.01
+ice_lane-eco,core_area_um2,14176.1
+ice_lane-eco,die_area_um2,14257.1
+ice_lane-eco,excepted_endpoints,15510
+ice_lane-eco,exceptions,17
+ice_lane-eco,hold_slack_ns,0.009879
+ice_lane-eco,multicycles,3
+ice_lane-eco,period_ns,1
+ice_lane-eco,power_mw,21.5987
+ice_lane-eco,setup_slack_ns,0.03613
+ice_lane-eco,synth_cells,26616
+ice_lane-eco,timed_endpoints,55789
+ice_lane-eco,wire_length_um,255699

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Before-and-after table of two releases, from their sign-off reports and power reports.
 
-Usage: release_compare.py --before NAME BUILD --after NAME BUILD [--after-runs SUFFIX]
+Usage: release_compare.py --before NAME BUILD --after NAME BUILD [--after-runs=SUFFIX]
                           [--before-entry LANE_RUN TOP_RUN] [--after-reports DIR]
 
 Each BUILD is a build folder of a whole `make signoff`: it must hold
