@@ -1,7 +1,7 @@
 Static IR drop report
 =====================
 
-Written by scripts/ir_report.py in the run reports-32a4605 (``make reports``) from commit 32a4605.
+Written by scripts/ir_report.py in the run reports-f346467 (``make reports``) from commit f346467 with uncommitted changes.
 
 The router's power-grid analysis solves each rail of the routed layouts at the typical supply (0.7 V), with every cell at its power from the power report of the same run. The top is fed at the M9 points under each 16 um bump pad of the 50 um array, and each lane over its own M6 supply pins, where the top's M7 straps land. A lane at the top draws its cells' and SRAMs' power through those pins.
 
@@ -19,49 +19,49 @@ Every figure is an estimate, since it rests on the assumed SRAM power.
      - lane (mV)
      - combined (mV)
    * - full load
-     - 64.19
+     - 64.36
      - VDD
-     - 7.28 (1.040%)
-     - 2.12 (0.302%, u_lane0)
-     - 8.08 (1.154%, u_lane3)
+     - 7.26 (1.037%)
+     - 1.43 (0.204%, u_lane0)
+     - 7.40 (1.057%, u_lane3)
    * - full load
-     - 64.19
+     - 64.36
      - VSS
      - 7.55 (1.079%)
-     - 2.02 (0.288%, u_lane0)
+     - 1.34 (0.191%, u_lane3)
      - 7.55 (1.079%, a top cell)
    * - full load, x1.25
-     - 80.24
+     - 80.45
      - VDD
-     - 9.10 (1.300%)
-     - 2.65 (0.378%, u_lane0)
-     - 10.10 (1.442%, u_lane3)
+     - 9.08 (1.297%)
+     - 1.79 (0.255%, u_lane0)
+     - 9.25 (1.322%, u_lane3)
    * - full load, x1.25
-     - 80.24
+     - 80.45
      - VSS
-     - 9.44 (1.348%)
-     - 2.52 (0.360%, u_lane0)
-     - 9.44 (1.348%, a top cell)
+     - 9.44 (1.349%)
+     - 1.67 (0.239%, u_lane3)
+     - 9.44 (1.349%, a top cell)
    * - quarter load
-     - 19.31
+     - 19.36
      - VDD
      - 5.15 (0.736%)
-     - 2.12 (0.302%, u_lane0)
+     - 0.99 (0.141%, u_lane1)
      - 5.15 (0.736%, a top cell)
    * - quarter load
-     - 19.31
+     - 19.36
      - VSS
-     - 5.23 (0.747%)
-     - 2.02 (0.288%, u_lane0)
-     - 5.23 (0.747%, a top cell)
+     - 5.23 (0.748%)
+     - 1.02 (0.146%, u_lane0)
+     - 5.23 (0.748%, a top cell)
    * - idle
-     - 2.07
+     - 2.09
      - VDD
      - 4.41 (0.630%)
      - 0.52 (0.074%, u_lane1)
      - 4.41 (0.630%, a top cell)
    * - idle
-     - 2.07
+     - 2.09
      - VSS
      - 4.34 (0.621%)
      - 0.42 (0.060%, u_lane1)
@@ -81,25 +81,25 @@ The specification allows 3% per rail at 1.25 times full-load power, for both lev
      - result
    * - top at full load, VDD
      - at most 2.1%
-     - 1.040%
+     - 1.037%
      - met
    * - lane at full load, VDD
      - at most 0.3%
-     - 0.302%
-     - missed
+     - 0.204%
+     - met
    * - top at full load, VSS
      - at most 2.1%
      - 1.079%
      - met
    * - lane at full load, VSS
      - at most 0.3%
-     - 0.288%
+     - 0.191%
      - met
    * - combined at 1.25 times full load, VDD
      - at most 3%
-     - 1.442%
+     - 1.322%
      - met
    * - combined at 1.25 times full load, VSS
      - at most 3%
-     - 1.348%
+     - 1.349%
      - met

@@ -1,7 +1,7 @@
 Power report
 ============
 
-Written by scripts/power_report.py in the run reports-32a4605 (``make reports``) from commit 32a4605.
+Written by scripts/power_report.py in the run reports-f346467 (``make reports``) from commit f346467 with uncommitted changes.
 
 Each figure comes from the final routed netlists of both levels with their extracted parasitics, and the activity of a run of the top bench over its measuring window. Standard cells are at the typical corner (TT, 0.7 V, 25 C), which is also the corner of the sign-off power check.
 
@@ -10,7 +10,7 @@ SRAM power is an estimate. Each macro is taken at 3 mW (256x128 and 64x256) or 1
 Full load (``test=workload``)
 -----------------------------
 
-The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 13.22, 13.21, 13.20, 13.20 mW.
+The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 13.24, 13.23, 13.23, 13.23 mW.
 
 .. list-table::
    :header-rows: 1
@@ -24,26 +24,26 @@ The window is 6,941 ns long, and 100.0% of the pins take their activity from the
    * - one lane (u_lane0, the highest)
      - 1.53
      - 3.37
-     - 4.50
+     - 4.52
      - 3.82
-     - 13.22
+     - 13.24
    * - top's own logic
      - 1.31
      - 1.37
-     - 2.85
+     - 2.92
      - 5.83
-     - 11.36
+     - 11.43
    * - whole chip
-     - 7.43
-     - 14.82
-     - 20.82
+     - 7.44
+     - 14.84
+     - 20.97
      - 21.12
-     - 64.19
+     - 64.36
 
 Quarter load (``test=quarter``)
 -------------------------------
 
-The window is 11,081 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 3.76, 3.76, 3.76, 3.76 mW.
+The window is 11,081 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 3.77, 3.77, 3.77, 3.77 mW.
 
 .. list-table::
    :header-rows: 1
@@ -57,21 +57,21 @@ The window is 11,081 ns long, and 100.0% of the pins take their activity from th
    * - one lane (u_lane0, the highest)
      - 0.60
      - 0.96
-     - 1.24
+     - 1.25
      - 0.96
-     - 3.76
+     - 3.77
    * - top's own logic
      - 1.04
      - 0.51
-     - 1.24
+     - 1.26
      - 1.46
-     - 4.26
+     - 4.28
    * - whole chip
-     - 3.44
-     - 4.35
-     - 6.22
+     - 3.45
+     - 4.36
+     - 6.25
      - 5.30
-     - 19.31
+     - 19.36
 
 Idle (``test=idle``)
 --------------------
@@ -96,15 +96,15 @@ The window is 4,000 ns long, and 100.0% of the pins take their activity from the
    * - top's own logic
      - 0.96
      - 0.25
-     - 0.50
+     - 0.51
      - 0.00
      - 1.72
    * - whole chip
-     - 1.16
-     - 0.38
+     - 1.17
+     - 0.39
      - 0.53
      - 0.00
-     - 2.07
+     - 2.09
 
 Power targets
 -------------
@@ -120,15 +120,15 @@ Standard-cell power leaves the SRAMs out. These figures are those of the own che
      - result
    * - idle standard-cell power, share of full load
      - at most 15%
-     - 4.8% (2.07 of 43.08 mW)
+     - 4.8% (2.09 of 43.24 mW)
      - met
    * - quarter standard-cell power, share of full load
      - at most 40%
-     - 32.5% (14.00 of 43.08 mW)
+     - 32.5% (14.06 of 43.24 mW)
      - met
    * - flops behind a clock gate
      - at least 92%
-     - 99.1% (33,444 of 33,741)
+     - 99.1% (33,444 of 33,751)
      - met
    * - SRAMs enabled in an idle cycle
      - none
