@@ -69,6 +69,7 @@ $(ECO_WORK)/.linked: | $(ECO_SRC)/.patched
 	ln -s $(abspath $(ECO_TOP)) $(ECO_WORK)/build/caraway_ice
 	ln -s $(abspath $(ECO_DIR))/synth $(ECO_WORK)/build/synth
 	ln -s $(abspath $(BUILD)) $(ECO_WORK)/build/release
+	ln -s $(abspath $(ECO_DIR)) $(ECO_WORK)/build/eco
 	mkdir -p $(ECO_WORK)/build/signoff
 	for level in ice_lane caraway_ice; do ln -s $(abspath $(BUILD))/signoff/$$level-eco $(ECO_WORK)/build/signoff/$$level; done
 	@touch $@
@@ -255,7 +256,8 @@ eco-signoff: eco-hand-off
 
 # WORST PATHS
 # The page of the ECO's runs, with the entry mode, written in the work folder from the ECO's sign-off
-# runs and its flat timing check.
+# runs and its flat timing check. The runs' recorded inputs are named from the project's build folder.
 eco-worst-paths: $(ECO_WORK)/.linked
 	$(ECO_MAKE) worst-paths WORST_MODES="func shift entry" WORST_PAGE=$(CURDIR)/runs/worst_paths.rst \
+	  WORST_INPUTS_BUILD=build/release \
 	  $(ECO_HAND_OFF)

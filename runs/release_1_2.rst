@@ -424,3 +424,8 @@ Not run or not met
   ``eco/03`` (10,251 checks). Neither is part of ``make signoff``.
 * The shift enables' two cycles rest on the written proof and the scan
   trace's bound; no bench assertion checks them at gate level.
+* The worst-path page with ``entry`` (``make eco-worst-paths`` in the clean
+  checkout) timed both levels (lane +35.65 ps, top +29.83 ps, func at SS) and
+  then stopped on its own input check: the top's session names the lane's
+  timing view at ``build/ice_lane``, which the ECO's run does not list. The
+  page ``runs/worst_paths.rst`` is still that of release 1.1.

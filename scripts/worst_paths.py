@@ -324,6 +324,8 @@ def main():
     parser.add_argument("--flat-run", required=True, help="name of the run of the flat timing check")
     parser.add_argument("--commit", required=True, help="commit of the sign-off run")
     parser.add_argument("--modes", nargs="+", default=list(MODES), help="modes of the run, in order")
+    parser.add_argument("--inputs-build", help="build folder against which the run's recorded inputs are read, "
+                        "where it is not --build")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     MODES = tuple(args.modes)
@@ -343,7 +345,7 @@ def main():
             if level == "caraway_ice":
                 session_files.append(("build/ice_lane/ice_lane_SS.lib",
                                       os.path.join(args.build, "ice_lane", "ice_lane_SS.lib")))
-            check_inputs(report, level, commit, args.build, session_files)
+            check_inputs(report, level, commit, args.inputs_build or args.build, session_files)
             signoff_paths = tables["func", "SS", "setup"][0]
             signoff_worst = min(item.slack_ps for item in signoff_paths)
             session_worst, registers = session_level(args.session, level, signoff_worst)

@@ -152,6 +152,10 @@ Known weaknesses and open points of release 1.2:
   what the ECO moved rather than bound it beforehand;
 - the review of the change came after its patches had been drafted and first
   laid out, not before as the change request asked;
+- the worst-path record was not rebuilt for 1.2: `make eco-worst-paths`
+  stops on its own check that the sessions read the run's inputs, since the
+  top's session names the lane's timing view of 1.1, and `runs/worst_paths.rst`
+  is still that of run release_1_1;
 - the lane probe build's check of words kept through the scrub now compares
   only words that held a value other than 0 (a word that held 0 cannot show
   the zero scrub), beside the new check that every word reads 0.
@@ -320,7 +324,8 @@ Verilator, KLayout, OpenROAD, OpenSTA and Python 3 with pytest do the rest.
 | `make signoff` | release 1.2: every level from a clean checkout to GDS, 1.1's layouts and the ECO on them, the ECO configurations' sign-off runs, the project's own checks on the ECO's netlists, the hand-off views and reports; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make signoff-1.1` | release 1.1's sign-off runs, own checks and reports on 1.1's layouts |
 | `make eco-layout`, `make eco-views` | the ECO's patched sources and their synthesis, the ECO on each level's routed 1.1 database, and its final files, GDS, timing views and constraints, under `build/eco/` |
-| `make eco-checks`, `make eco-reports`, `make eco-worst-paths` | the project's own checks, the hand-off reports and the worst-path page on the ECO's layouts, run in `build/eco/work/` |
+| `make eco-checks`, `make eco-reports` | the project's own checks and the hand-off reports on the ECO's layouts, run in `build/eco/work/` |
+| `make eco-worst-paths` | the worst-path page of the ECO's runs with `entry`; it fails its own input check on the top (the top's session names the lane's 1.1 timing view), so `runs/worst_paths.rst` is still release 1.1's |
 | `make eco-frozen` | the `[frozen]` tables of the ECO configurations, from the 1.1 and ECO layouts |
 | `make views` | the hand-off views of both levels: merged GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner, plain SDC of each mode at each corner and a README of what the timing models leave out; the abstract and the GDS are checked against the outline |
 | `make check-views-timing` | each level timed from its views alone in a fresh OpenSTA session, against the sign-off run (part of `make signoff`) |
