@@ -265,9 +265,17 @@ ci-equiv-lane: $(LANE_PLACE_TARGET)
 ci-early-lane: $(LANE_PLACE_TARGET)
 	signoff run signoff/ice_lane.toml --early $(LANE_PLACED_DEF) -j $(THREADS) --out $(RUNS_DIR)/ci-ice_lane-early
 
+# The top's early run takes the lane as a block without views. CI lays out no lane, and views that an
+# earlier whole run left in a reused build folder may come from another commit, so the run points the
+# layout folder at one that CI keeps empty, and its verdict is the same in a fresh and in a reused build.
+# With the lane's views the run also judges whether each exception matches a path, and the ring guard's
+# two shift-enable lines in the entry constraints then match none, since the top's chains are stitched
+# only at placement; the whole run judges them on the stitched netlist.
+CI_NO_LAYOUT := $(CI_DIR)/no-layout
 ci-early-top: $(ECO_DIR)/synth/caraway_ice/synth.v
+	@rm -rf $(CI_NO_LAYOUT); mkdir -p $(CI_NO_LAYOUT)
 	signoff run signoff/caraway_ice_eco.toml --early $(ECO_DIR)/synth/caraway_ice/synth.v -j $(THREADS) \
-	  --out $(RUNS_DIR)/ci-caraway_ice-early
+	  -D layout=$(CI_NO_LAYOUT) --out $(RUNS_DIR)/ci-caraway_ice-early
 
 ci-floorplan: $(FLOORPLAN_CHECK_TARGET)
 

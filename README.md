@@ -352,3 +352,12 @@ design, bench, coverage and mutant run (921 s); the lane's bench took 321 s and
 the lane flow through placement with its equivalence check 141 s, beside the
 lock, the model's tests, the two early runs (the top's on the patched
 synthesis) and the floorplan check.
+
+The top's early run reads the lane as a block without views, in a fresh and in
+a reused build folder alike. Before this was so, CI failed on a build folder
+that still held the lane's views from a whole run: with views, the early run
+also judges whether each exception matches a path, and the ring guard's two
+shift-enable lines in the entry constraints match none on the synthesis
+netlist, where the top's chains are not yet stitched (they are stitched at
+placement). The whole runs of the top judge those lines on the routed
+netlist, where they match.
