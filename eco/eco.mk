@@ -216,7 +216,7 @@ eco-check-%: $(ECO_WORK)/.linked
 
 # FROZEN TABLES
 # The [frozen] table of each ECO configuration is written from the 1.1 and ECO layouts and committed.
-ECO_FROZEN_REASON_ice_lane := the ECO adds the scrub enable registers and their cones, an AND gate on each SRAM write data bit and repair of the trees of the guard's outputs
+ECO_FROZEN_REASON_ice_lane := the ECO adds the scrub enable registers and their cones, a gate on each SRAM write data bit (in the place of the bit's last buffer or inverter where that drives only the pin) and repair of the trees of the guard's outputs
 ECO_FROZEN_REASON_caraway_ice := the ECO adds the core guard's scrub enable registers and their cones, an AND gate on each SRAM write data bit and repair of the trees of the guards' outputs
 ECO_FROZEN_REGISTERS_ice_lane := 'u_guard.g_srams.noscan_scrub_*'
 ECO_FROZEN_REGISTERS_caraway_ice := 'u_core_guard.g_srams.noscan_scrub_*'

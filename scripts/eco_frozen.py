@@ -71,7 +71,7 @@ def main():
         "except = [",
         "  # registers that the patch adds, new sinks of the clock tree",
         *[f'  "{pattern}",' for pattern in args.registers],
-        "  # removed: the scrub's old enable logic and buffers that repair took out",
+        "  # removed: the scrub's old enable logic, buffers that repair took out, and write data buffers and inverters in whose place a gate stands",
         *quoted(removed),
         "  # moved by legalisation around the new cells, most of them resized by repair on the guard outputs' trees",
         *quoted(relocated),

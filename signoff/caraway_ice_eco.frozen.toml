@@ -1,5 +1,5 @@
 # Written by scripts/eco_frozen.py from build/caraway_ice/final.def and build/eco/caraway_ice/final.def (make eco-frozen).
-# 395 cells added, 12 removed, 175 resized (25 of them
+# 395 cells added, 12 removed, 176 resized (25 of them
 # moved too) and 3 moved; fill placed again.
 [frozen]
 start = "build/caraway_ice/final.def"
@@ -8,7 +8,7 @@ reason = "the ECO adds the core guard's scrub enable registers and their cones, 
 except = [
   # registers that the patch adds, new sinks of the clock tree
   "u_core_guard.g_srams.noscan_scrub_*",
-  # removed: the scrub's old enable logic and buffers that repair took out
+  # removed: the scrub's old enable logic, buffers that repair took out, and write data buffers and inverters in whose place a gate stands
   "load_slew13227",
   "load_slew13324",
   "load_slew5012",

@@ -177,6 +177,129 @@ proc gate_write_data {scrub_net and_master inverter_master offset} {
   return $added
 }
 
+# SCRUB WRITE DATA AT THE DRIVERS
+# As gate_write_data, with less area: where a write data net feeds only its SRAM pin and is driven by
+# a buffer, an AND gate with the inverted scrub enable takes the buffer's place; where it is driven by
+# an inverter, a NOR gate with the scrub enable takes the inverter's place. Where the net feeds other
+# cells too, the pin gets its own gate: a NOR gate on the inverter's input if an inverter drives the
+# net, else an AND gate on the net. The gates start as AND2x2 and NOR2x1, the smallest whose drive
+# held the slew limit in a trial, for repair to size, and the replaced cells are removed. Returns the
+# new cells.
+proc gate_write_data_at_drivers {scrub_net offset} {
+  set block [ord::get_db_block]
+  set added {}
+  set tied 0
+  set replaced 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match fakeram* [[$inst getMaster] getName]]} {
+      lappend macros $inst
+    }
+  }
+  foreach macro $macros {
+    set macro_name [$macro getName]
+    set macro_x [lindex [cell_center $macro] 0]
+    set inverter [create_cell "eco_scrub_keep_$macro_name" INVx3_ASAP7_75t_R]
+    set keep [odb::dbNet_create $block "eco_scrub_keep_${macro_name}_net"]
+    [$inverter findITerm A] connect $scrub_net
+    [$inverter findITerm Y] connect $keep
+    lappend added $inverter
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$macro getITerms] {
+      if {![string match wd_in* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [constant_net $net]} {
+        incr tied
+        continue
+      }
+      set bit [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
+      set name "eco_scrub_zero_${macro_name}_$bit"
+      lassign [write_data_driver $net] driver input sinks
+      set kind ""
+      if {$driver ne "NULL"} {
+        regexp {^(BUF|INV)x} [[$driver getMaster] getName] -> kind
+      }
+      if {$input eq "NULL"} {
+        set kind ""
+      }
+      if {$kind ne "" && $sinks == 1} {
+        # The gate takes the driver's place and net.
+        lassign [cell_center $driver] px py
+        if {$kind eq "BUF"} {
+          set gate [create_cell $name AND2x2_ASAP7_75t_R]
+          set other $keep
+        } else {
+          set gate [create_cell $name NOR2x1_ASAP7_75t_R]
+          set other $scrub_net
+        }
+        odb::dbInst_destroy $driver
+        [$gate findITerm A] connect $input
+        [$gate findITerm B] connect $other
+        [$gate findITerm Y] connect $net
+        incr replaced
+      } else {
+        # The pin gets a gate of its own beside it.
+        set box [$iterm getBBox]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set px [expr {[$box xMin] < $macro_x ? [$box xMin] - $offset : [$box xMax] + $offset}]
+        set gated [odb::dbNet_create $block "${name}_net"]
+        $iterm disconnect
+        if {$kind eq "INV"} {
+          set gate [create_cell $name NOR2x1_ASAP7_75t_R]
+          [$gate findITerm A] connect $input
+          [$gate findITerm B] connect $scrub_net
+        } else {
+          set gate [create_cell $name AND2x2_ASAP7_75t_R]
+          [$gate findITerm A] connect $net
+          [$gate findITerm B] connect $keep
+        }
+        [$gate findITerm Y] connect $gated
+        $iterm connect $gated
+      }
+      place_near $gate $px $py
+      lappend added $gate
+      set sum_x [expr {$sum_x + $px}]
+      set sum_y [expr {$sum_y + $py}]
+      incr count
+    }
+    place_near $inverter [expr {$sum_x / max(1, $count)}] [expr {$sum_y / max(1, $count)}]
+  }
+  puts "eco: [llength $added] cells on the SRAM write data, $replaced of them in place of the net's\
+    buffer or inverter, $tied pins tied to a constant left as they are"
+  return $added
+}
+
+# The driving cell of a net, its input net (for a cell of one input) and the count of the net's
+# sinks, ports among them.
+proc write_data_driver {net} {
+  set driver NULL
+  set input NULL
+  set sinks [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$driver ne "NULL"} {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] == 1} {
+      set input [lindex $inputs 0]
+    }
+  }
+  return [list $driver $input $sinks]
+}
+
 proc constant_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {

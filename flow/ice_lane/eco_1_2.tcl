@@ -22,10 +22,12 @@ source $::env(ECO_CONES)
 set added [apply_cones $eco_cells $eco_connections {u_guard.noscan_open$_DFF_P_} u_guard.g_srams.u_scrub_enable]
 
 # SCRUB WRITES ZEROS
-# The gates stand in the channel on the pin side of each SRAM.
+# A gate takes the place of the buffer or inverter that drives a write data bit, where that cell drives
+# only the SRAM pin, and so costs little more area than the cell that it removes; the lane's outline
+# holds its utilisation target. Other bits get a gate in the channel on the pin side of the SRAM.
 set scrub_net [pin_net u_guard.g_srams.u_scrub_enable Y]
 set gate_offset [expr {int(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-lappend added {*}[gate_write_data $scrub_net AND2x2_ASAP7_75t_R INVx3_ASAP7_75t_R $gate_offset]
+lappend added {*}[gate_write_data_at_drivers $scrub_net $gate_offset]
 
 # REPAIR
 # Repair reaches only the new cells and the trees of the guard's outputs, which 1.1 never timed at
