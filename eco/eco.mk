@@ -245,7 +245,7 @@ eco-reports: $(ECO_WORK)/.linked $(TOP_BUILD)/power_sources.toml
 eco-views-timing: $(ECO_WORK)/.linked
 	$(ECO_MAKE) check-views-timing $(ECO_HAND_OFF) $(ECO_CHECK_OPTIONS)
 
-ECO_SIGNOFF_SCRIPTS := eco-checks eco-reports eco-views-timing
+ECO_SIGNOFF_SCRIPTS := eco-checks eco-worst-paths eco-reports eco-views-timing
 
 eco-signoff: eco-hand-off
 	@failed=0; \
@@ -259,5 +259,5 @@ eco-signoff: eco-hand-off
 # runs and its flat timing check. The runs' recorded inputs are named from the project's build folder.
 eco-worst-paths: $(ECO_WORK)/.linked
 	$(ECO_MAKE) worst-paths WORST_MODES="func shift entry" WORST_PAGE=$(CURDIR)/runs/worst_paths.rst \
-	  WORST_INPUTS_BUILD=build/release \
+	  WORST_INPUTS_BUILD=build/release WORST_LANE_VIEW_INPUT=build/eco/ice_lane/ice_lane_SS.lib \
 	  $(ECO_HAND_OFF)

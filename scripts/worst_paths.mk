@@ -13,6 +13,7 @@ WORST_DIR := $(BUILD)/worst_paths
 WORST_PAGE ?= runs/worst_paths.rst
 WORST_MODES ?= func shift
 WORST_INPUTS_BUILD ?= $(WORST_BUILD)
+WORST_LANE_VIEW_INPUT ?= build/ice_lane/ice_lane_SS.lib
 
 .PHONY: worst-paths
 
@@ -30,4 +31,5 @@ worst-paths:
 	@$(call worst_session,caraway_ice)
 	@python3 scripts/worst_paths.py --signoff $(WORST_SIGNOFF_DIR) --build $(WORST_BUILD) --flat $(WORST_FLAT_DIR) \
 	  --session $(WORST_DIR) --run $(WORST_RUN) --flat-run $(WORST_FLAT_RUN) --commit $(WORST_COMMIT) \
-	  --modes $(WORST_MODES) --inputs-build $(WORST_INPUTS_BUILD) --out $(WORST_PAGE)
+	  --modes $(WORST_MODES) --inputs-build $(WORST_INPUTS_BUILD) \
+	  --lane-view-input $(WORST_LANE_VIEW_INPUT) --out $(WORST_PAGE)

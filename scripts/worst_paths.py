@@ -324,6 +324,8 @@ def main():
     parser.add_argument("--flat-run", required=True, help="name of the run of the flat timing check")
     parser.add_argument("--commit", required=True, help="commit of the sign-off run")
     parser.add_argument("--modes", nargs="+", default=list(MODES), help="modes of the run, in order")
+    parser.add_argument("--lane-view-input", default="build/ice_lane/ice_lane_SS.lib",
+                        help="the name under which the top's sign-off run lists the lane's slow view")
     parser.add_argument("--inputs-build", help="build folder against which the run's recorded inputs are read, "
                         "where it is not --build")
     parser.add_argument("--out", required=True)
@@ -343,7 +345,7 @@ def main():
             report, tables = signoff_level(args.signoff, level)
             session_files = [(f"constraints/{level}.func.sdc", f"constraints/{level}.func.sdc")]
             if level == "caraway_ice":
-                session_files.append(("build/ice_lane/ice_lane_SS.lib",
+                session_files.append((args.lane_view_input,
                                       os.path.join(args.build, "ice_lane", "ice_lane_SS.lib")))
             check_inputs(report, level, commit, args.inputs_build or args.build, session_files)
             signoff_paths = tables["func", "SS", "setup"][0]
