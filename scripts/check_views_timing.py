@@ -7,7 +7,6 @@ import re
 import subprocess
 import sys
 
-MODES = ("func", "shift")
 SIDES = (("setup", "max"), ("hold", "min"))
 
 SESSION = r"""
@@ -161,6 +160,7 @@ def main():
     parser.add_argument("--libs", nargs="+", action="append", required=True, metavar="CORNER FILE",
                         help="a corner and its cell libraries; once for each corner timed")
     parser.add_argument("--macro-lib", action="append", default=[], help="a macro's Liberty, read at every corner")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes timed, each with its own views' SDC")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=1)
@@ -177,7 +177,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     cases = [(level, tuple(args.levels[:index]), mode, corner)
-             for index, level in enumerate(args.levels) for mode in MODES for corner in libs]
+             for index, level in enumerate(args.levels) for mode in args.modes for corner in libs]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         outcomes = list(pool.map(lambda case: check(args, *case), cases))
 
