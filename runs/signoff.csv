@@ -45,15 +45,15 @@ caraway_ice-eco,core_area_um2,85667.9
 caraway_ice-eco,die_area_um2,86002.5
 caraway_ice-eco,excepted_endpoints,8240
 caraway_ice-eco,exceptions,33
-caraway_ice-eco,hold_slack_ns,0.007703
+caraway_ice-eco,hold_slack_ns,0.007705
 caraway_ice-eco,max_delays_ns,1
 caraway_ice-eco,multicycles,3
 caraway_ice-eco,period_ns,1
-caraway_ice-eco,power_mw,114.677
-caraway_ice-eco,setup_slack_ns,0.030001
+caraway_ice-eco,power_mw,114.687
+caraway_ice-eco,setup_slack_ns,0.032693
 caraway_ice-eco,synth_cells,12429
 caraway_ice-eco,timed_endpoints,29193
-caraway_ice-eco,wire_length_um,274238
+caraway_ice-eco,wire_length_um,274152
 ice_lane,bench_cycles,9311
 ice_lane,bench_window_end_ns,8275
 ice_lane,bench_window_start_ns,1345
@@ -74,7 +74,7 @@ ice_lane-eco,bench_cycles,9311
 ice_lane-eco,bench_window_end_ns,8275
 ice_lane-eco,bench_window_start_ns,1345
 ice_lane-eco,bench_xts_mbps,17713
-ice_lane-eco,cell_area_um2,5540.01
+ice_lane-eco,cell_area_um2,5513.78
 ice_lane-eco,core_area_um2,14176.1
 ice_lane-eco,die_area_um2,14257.1
 ice_lane-eco,excepted_endpoints,15510
@@ -82,8 +82,8 @@ ice_lane-eco,exceptions,17
 ice_lane-eco,hold_slack_ns,0.009879
 ice_lane-eco,multicycles,3
 ice_lane-eco,period_ns,1
-ice_lane-eco,power_mw,21.5987
-ice_lane-eco,setup_slack_ns,0.03613
+ice_lane-eco,power_mw,21.6011
+ice_lane-eco,setup_slack_ns,0.037798
 ice_lane-eco,synth_cells,26616
 ice_lane-eco,timed_endpoints,55789
-ice_lane-eco,wire_length_um,255699
+ice_lane-eco,wire_length_um,257437
