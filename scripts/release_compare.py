@@ -3,13 +3,18 @@
 
 Usage: release_compare.py --before NAME BUILD --after NAME BUILD [--after-runs=SUFFIX]
                           [--before-entry LANE_RUN TOP_RUN] [--after-reports DIR]
+                          [--before-table FILE] [--before-reports DIR]
 
 Each BUILD is a build folder of a whole `make signoff`: it must hold
-signoff/ice_lane/report.json, signoff/caraway_ice/report.json and
-reports/power_report.rst. A release whose sign-off runs carry a suffix (an
+signoff/ice_lane/report.json, signoff/caraway_ice/report.json,
+reports/power_report.rst and reports/ir_report.rst. A release whose sign-off runs carry a suffix (an
 ECO's ice_lane-eco) names it with --after-runs, and its reports folder with
 --after-reports. Where the earlier release had no entry mode, --before-entry
-gives the runs that timed its layouts in that mode. The table is printed as
+gives the runs that timed its layouts in that mode. Where the earlier
+release's build folder is gone, --before-table names a committed table that
+this script wrote from it, whose first column then gives the sign-off runs'
+figures, and --before-reports a folder with that release's committed power
+and IR reports. The table is printed as
 reStructuredText. A figure that a report lacks stops the script with an error,
 so no cell is left blank.
 """
@@ -70,8 +75,40 @@ def chip_power(reports):
     return totals
 
 
+def hand_off_drops(reports):
+    """The lane's own drop at full load and the combined drop at 1.25 times full load, per rail, in %,
+    from the hand-off IR report's table of limits."""
+    path = Path(reports) / "ir_report.rst"
+    try:
+        text = path.read_text()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    drops = {}
+    for label in ("lane at full load", "combined at 1.25 times full load"):
+        for rail in ("VDD", "VSS"):
+            match = re.search(rf"\* - {label}, {rail}\n\s+- [^\n]*\n\s+- ([0-9.]+)%", text)
+            if not match:
+                fail(f"{path}: no row {label}, {rail}")
+            drops[label, rail] = float(match.group(1))
+    return drops
+
+
 def row(label, before, after):
     return f"   * - {label}\n     - {before}\n     - {after}\n"
+
+
+def read_table(path):
+    """Label and first value column of each row of a table that this script wrote."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for start in [match.start() for match in re.finditer(r"^   \* - figure\n", text, re.M)]:
+        end = text.find("\n\n", start)
+        rows = dict(re.findall(r"^   \* - (.+)\n     - (.+)\n     - .+$", text[start:end if end > 0 else None], re.M))
+        if f"``{LEVELS[0]}`` synthesized cells" in rows:
+            return rows
+    fail(f"{path} holds no table of this script")
 
 
 def main():
@@ -81,36 +118,55 @@ def main():
     parser.add_argument("--after-runs", default="", metavar="SUFFIX")
     parser.add_argument("--after-reports", metavar="DIR")
     parser.add_argument("--before-entry", nargs=2, metavar=("LANE_RUN", "TOP_RUN"))
+    parser.add_argument("--before-table", metavar="FILE")
+    parser.add_argument("--before-reports", metavar="DIR")
     args = parser.parse_args()
 
     sides = [args.before, args.after]
-    data = [{level: figures(build, level, suffix) for level in LEVELS}
-            for (_, build), suffix in zip(sides, ("", args.after_runs))]
-    if args.before_entry:
+    table = read_table(args.before_table) if args.before_table else None
+    data = [None if index == 0 and table else {level: figures(build, level, suffix) for level in LEVELS}
+            for index, ((_, build), suffix) in enumerate(zip(sides, ("", args.after_runs)))]
+    if args.before_entry and data[0] is not None:
         for level, folder in zip(LEVELS, args.before_entry):
             data[0][level].update({key: value for key, value in run_figures(folder).items() if "_entry_" in key})
-    reports = [Path(args.before[1]) / "reports", Path(args.after_reports or Path(args.after[1]) / "reports")]
+    reports = [Path(args.before_reports or Path(args.before[1]) / "reports"),
+               Path(args.after_reports or Path(args.after[1]) / "reports")]
     power = [chip_power(folder) for folder in reports]
+    drops = [hand_off_drops(folder) for folder in reports]
 
     out = [".. list-table::\n   :header-rows: 1\n\n"]
     out.append(row("figure", f"{sides[0][0]}", f"{sides[1][0]}"))
 
-    def both(fmt, key, level):
-        return [fmt(figure(d[level], key, f"{name} {level}")) for d, (name, _) in zip(data, sides)]
+    # A figure of the sign-off runs comes, for the earlier release, from its table where one is given.
+    def runs_row(label, text):
+        if table is not None:
+            if label not in table:
+                fail(f"{args.before_table} has no row {label}")
+            before = table[label]
+        else:
+            before = text(data[0], sides[0][0])
+        out.append(row(label, before, text(data[1], sides[1][0])))
 
     for level in LEVELS:
-        out.append(row(f"``{level}`` synthesized cells", *both(lambda v: f"{int(v):,}", "synth_cells", level)))
-        out.append(row(f"``{level}`` registers", *both(lambda v: f"{int(v):,}", "registers", level)))
-        out.append(row(f"``{level}`` placed cells", *both(lambda v: f"{int(v):,}", "placed_cells", level)))
-        out.append(row(f"``{level}`` cell area", *both(lambda v: f"{v:,.0f} um2", "cell_area_um2", level)))
+        def one(fmt, key):
+            return lambda d, name: fmt(figure(d[level], key, f"{name} {level}"))
+        runs_row(f"``{level}`` synthesized cells", one(lambda v: f"{int(v):,}", "synth_cells"))
+        runs_row(f"``{level}`` registers", one(lambda v: f"{int(v):,}", "registers"))
+        runs_row(f"``{level}`` placed cells", one(lambda v: f"{int(v):,}", "placed_cells"))
+        runs_row(f"``{level}`` cell area", one(lambda v: f"{v:,.0f} um2", "cell_area_um2"))
         for mode in ("func", "shift", "entry"):
             for corner in ("SS", "TT", "FF"):
-                out.append(row(f"``{level}`` {mode} {corner} setup / hold slack",
-                               *[f"{1000 * figure(d[level], f'setup_slack_{mode}_{corner}_ns', name):+.1f} / "
-                                 f"{1000 * figure(d[level], f'hold_slack_{mode}_{corner}_ns', name):+.1f} ps"
-                                 for d, (name, _) in zip(data, sides)]))
-        out.append(row(f"``{level}`` power, sign-off workload", *both(lambda v: f"{v:.1f} mW", "power_mw", level)))
-        out.append(row(f"``{level}`` static drop, worse rail", *both(lambda v: f"{v:.3f}%", "ir_drop_pct", level)))
+                runs_row(f"``{level}`` {mode} {corner} setup / hold slack",
+                         lambda d, name, mode=mode, corner=corner:
+                         f"{1000 * figure(d[level], f'setup_slack_{mode}_{corner}_ns', name):+.1f} / "
+                         f"{1000 * figure(d[level], f'hold_slack_{mode}_{corner}_ns', name):+.1f} ps")
+        runs_row(f"``{level}`` power, sign-off workload", one(lambda v: f"{v:.1f} mW", "power_mw"))
+        runs_row(f"``{level}`` static drop, worse rail", one(lambda v: f"{v:.3f}%", "ir_drop_pct"))
+    for label, name in (("lane at full load", "lane's own static drop at full load"),
+                        ("combined at 1.25 times full load", "combined static drop at 1.25 times full load")):
+        for rail in ("VDD", "VSS"):
+            out.append(row(f"{name}, {rail} (hand-off report, estimate)",
+                           *[f"{d[label, rail]:.3f}%" for d in drops]))
     for name, _ in WORKLOADS:
         out.append(row(f"whole chip, {name} (estimate)", *[f"{p[name]:.2f} mW" for p in power]))
     sys.stdout.write("".join(out))
