@@ -1,7 +1,7 @@
 Static IR drop report
 =====================
 
-Written by scripts/ir_report.py in the run reports-f346467 (``make reports``) from commit f346467 with uncommitted changes.
+Written by scripts/ir_report.py in the run reports-f40e9ef (``make reports``) from commit f40e9ef with uncommitted changes.
 
 The router's power-grid analysis solves each rail of the routed layouts at the typical supply (0.7 V), with every cell at its power from the power report of the same run. The top is fed at the M9 points under each 16 um bump pad of the 50 um array, and each lane over its own M6 supply pins, where the top's M7 straps land. A lane at the top draws its cells' and SRAMs' power through those pins.
 
@@ -19,25 +19,25 @@ Every figure is an estimate, since it rests on the assumed SRAM power.
      - lane (mV)
      - combined (mV)
    * - full load
-     - 64.36
+     - 64.37
      - VDD
-     - 7.26 (1.037%)
-     - 1.43 (0.204%, u_lane0)
-     - 7.40 (1.057%, u_lane3)
+     - 7.29 (1.041%)
+     - 1.42 (0.202%, u_lane0)
+     - 7.39 (1.056%, u_lane3)
    * - full load
-     - 64.36
+     - 64.37
      - VSS
      - 7.55 (1.079%)
      - 1.34 (0.191%, u_lane3)
      - 7.55 (1.079%, a top cell)
    * - full load, x1.25
-     - 80.45
+     - 80.46
      - VDD
-     - 9.08 (1.297%)
-     - 1.79 (0.255%, u_lane0)
-     - 9.25 (1.322%, u_lane3)
+     - 9.11 (1.302%)
+     - 1.77 (0.253%, u_lane0)
+     - 9.24 (1.319%, u_lane3)
    * - full load, x1.25
-     - 80.45
+     - 80.46
      - VSS
      - 9.44 (1.349%)
      - 1.67 (0.239%, u_lane3)
@@ -46,13 +46,13 @@ Every figure is an estimate, since it rests on the assumed SRAM power.
      - 19.36
      - VDD
      - 5.15 (0.736%)
-     - 0.99 (0.141%, u_lane1)
+     - 0.99 (0.142%, u_lane1)
      - 5.15 (0.736%, a top cell)
    * - quarter load
      - 19.36
      - VSS
      - 5.23 (0.748%)
-     - 1.02 (0.146%, u_lane0)
+     - 1.00 (0.142%, u_lane0)
      - 5.23 (0.748%, a top cell)
    * - idle
      - 2.09
@@ -81,11 +81,11 @@ The specification allows 3% per rail at 1.25 times full-load power, for both lev
      - result
    * - top at full load, VDD
      - at most 2.1%
-     - 1.037%
+     - 1.041%
      - met
    * - lane at full load, VDD
      - at most 0.3%
-     - 0.204%
+     - 0.202%
      - met
    * - top at full load, VSS
      - at most 2.1%
@@ -97,7 +97,7 @@ The specification allows 3% per rail at 1.25 times full-load power, for both lev
      - met
    * - combined at 1.25 times full load, VDD
      - at most 3%
-     - 1.322%
+     - 1.319%
      - met
    * - combined at 1.25 times full load, VSS
      - at most 3%

@@ -1,7 +1,7 @@
 Power report
 ============
 
-Written by scripts/power_report.py in the run reports-f346467 (``make reports``) from commit f346467 with uncommitted changes.
+Written by scripts/power_report.py in the run reports-f40e9ef (``make reports``) from commit f40e9ef with uncommitted changes.
 
 Each figure comes from the final routed netlists of both levels with their extracted parasitics, and the activity of a run of the top bench over its measuring window. Standard cells are at the typical corner (TT, 0.7 V, 25 C), which is also the corner of the sign-off power check.
 
@@ -10,7 +10,7 @@ SRAM power is an estimate. Each macro is taken at 3 mW (256x128 and 64x256) or 1
 Full load (``test=workload``)
 -----------------------------
 
-The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 13.24, 13.23, 13.23, 13.23 mW.
+The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 13.25, 13.23, 13.23, 13.23 mW.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The window is 6,941 ns long, and 100.0% of the pins take their activity from the
      - 3.37
      - 4.52
      - 3.82
-     - 13.24
+     - 13.25
    * - top's own logic
      - 1.31
      - 1.37
@@ -36,9 +36,9 @@ The window is 6,941 ns long, and 100.0% of the pins take their activity from the
    * - whole chip
      - 7.44
      - 14.84
-     - 20.97
+     - 20.98
      - 21.12
-     - 64.36
+     - 64.37
 
 Quarter load (``test=quarter``)
 -------------------------------
@@ -69,7 +69,7 @@ The window is 11,081 ns long, and 100.0% of the pins take their activity from th
    * - whole chip
      - 3.45
      - 4.36
-     - 6.25
+     - 6.26
      - 5.30
      - 19.36
 
@@ -120,11 +120,11 @@ Standard-cell power leaves the SRAMs out. These figures are those of the own che
      - result
    * - idle standard-cell power, share of full load
      - at most 15%
-     - 4.8% (2.09 of 43.24 mW)
+     - 4.8% (2.09 of 43.25 mW)
      - met
    * - quarter standard-cell power, share of full load
      - at most 40%
-     - 32.5% (14.06 of 43.24 mW)
+     - 32.5% (14.06 of 43.25 mW)
      - met
    * - flops behind a clock gate
      - at least 92%

@@ -89,3 +89,6 @@ lane_release_1_2,sign-off,36.1,0.0,9.9,,0,5540
 top_release_1_2,sign-off,30.0,0.0,7.7,,0,3134
 lane_eco_entry_on_1_1,sign-off timing,-113.5,-1266.0,9.9,,,5473
 top_eco_entry_on_1_1,sign-off timing,-218.3,-2988.0,7.7,,,3099
+lane_eco_gates_at_drivers,sign-off,37.8,0.0,9.9,,0,5514
+lane_release_1_2b,sign-off,37.8,0.0,9.9,,0,5514
+top_release_1_2b,sign-off,32.7,0.0,7.7,,0,3134
