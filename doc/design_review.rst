@@ -31,7 +31,13 @@ The last seven rows are the review of release 1.2 (entry timed at the
 functional clocks, and the scrub that writes zeros) by a reviewer who had no
 part in it and was given only the requirements, the plan and the interface.
 That review came after the RTL patches had been drafted and first applied to
-the layouts, not before them.
+the layouts, not before them. The last six rows are the review of the lane's
+write-data gates of release 1.2's second round, which take the place of the
+bits' last buffers and inverters, by a reviewer who had no part in them and
+was given the layout scripts, both lane netlists, the plan and the
+requirements. It came after the release run. The reviewer found every gated
+bit 0 in the scrub and equal to 1.1's outside it, the replaced cells all plain
+buffers and inverters, and hold at the SRAM pins at least 20.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -544,3 +550,45 @@ the layouts, not before them.
      - The interface asks for ``scan_en`` low until the clocks have been
        switched, and the hazards table gives the case.
      - document
+   * - The gates' scrub inputs come only from the scrub enable flop, which is
+       off the chains and 0 in shift and capture. A stuck-at fault on an AND
+       gate's inverted-enable input, a NOR gate's enable input or a buffer of
+       that tree lets some bits write live data during the scrub, and no
+       scan pattern sees it. This holds for the top's gates too.
+     - moderate
+     - Open. The README lists the faults as not testable by scan; a
+       production test that reads back every SRAM word as 0 after a session
+       would cover them, and none is given yet.
+     - not covered
+   * - Tied write data pins are skipped for any tie cell or an undriven net,
+       so a pin tied high or left floating would write 1 or X in the scrub.
+       Every tied pin today is tied low.
+     - minor
+     - Open; the release was built with the script as it is. Skipping only
+       tie-low nets and stopping on anything else is the fix.
+     - ECO log (128 pins tied low); equivalence check against the patched RTL
+   * - A driver is replaced on its cell name alone, with no check of its
+       don't-touch or fixed status, net type or function.
+     - minor
+     - Open; the reviewer found all 522 replaced cells plain buffers and
+       inverters on signal nets. The same checks as a stop in the script are
+       the fix.
+     - equivalence check against the patched RTL
+   * - The run record said that the 118 bits with a gate beside the pin all
+       feed the key store's registers; one is a ctx0 bit driven by an OAI21,
+       and the replaced buffers are mostly repair's, not hold buffers.
+     - minor
+     - The run record now says so.
+     - document
+   * - The ECO's final report and the views' SDC logs of ``entry`` label the
+       mode ``shift`` and time only ``func`` and ``shift``.
+     - minor
+     - Open. Sign-off and the views' timing check time ``entry``.
+     - ``entry`` in sign-off and in ``check-views-timing``
+   * - The lane meets its utilisation tolerance by 1.1 um2 of cells, and gates
+       in the old buffers' places stand up to 83 um from their pins, so the
+       scrub enable's tree spans the lane.
+     - minor
+     - Open. A later ECO in the context banks must keep that tree within
+       repair's reach.
+     - the target check in ``make signoff``

@@ -11,11 +11,10 @@ area. What the ports and registers do is specified in Caraway-ICE interface,
 and the sizes and budgets are derived in Caraway-ICE plan. These notes give
 what placing the block in a chip needs.
 
-Neither level is signed off yet. The measured figures are kept together under
-Figures to refresh, and what is still open is listed under Open items. Every
-layout measured so far was built before commit dea8df8, which removed the
-lane's ``rsp_tag`` output, so those lanes have 306 signal pins against the 305
-of the current RTL.
+Both levels are signed off at release 1.2 (commit f40e9ef, an ECO on release
+1.1). The measured figures are kept together under Figures to refresh, and
+what is still open is listed under Open items. The lane's LEF, timing views
+and RTL agree on its 306 signal pins (the top's sign-off checks them).
 
 Outline
 -------
@@ -667,8 +666,8 @@ inside (run record Shapes inside the outlines).
 Figures to refresh
 ------------------
 
-These figures will change with the final layouts. We keep them in one table,
-each with the run and commit that measured it. Power is at TT on the full-load
+These are the figures of release 1.2 (run release_1_2b), in one table, each
+with the run and commit that measured it. Power is at TT on the full-load
 workload, and every power and drop figure rests on the assumed SRAM power.
 
 .. list-table::
@@ -678,53 +677,52 @@ workload, and every power and drop figure rests on the assumed SRAM power.
      - lane
      - top
      - run (commit)
-   * - setup slack, ``func`` at SS
-     - +43.8 ps
-     - +20.3 ps, flat across both levels +28.7 ps
-     - make signoff (ef3eaf0)
+   * - setup slack, ``func`` and ``entry`` at SS
+     - +37.8 ps
+     - +32.7 ps, flat across both levels +29.2 ps
+     - make signoff (f40e9ef)
    * - hold slack at FF
-     - +9.4 ps
-     - +10.3 ps, flat +8.7 ps
-     - make signoff (ef3eaf0)
+     - +9.9 ps
+     - +7.7 ps, flat +8.7 ps
+     - make signoff (f40e9ef)
    * - ``shift``, flat setup and hold
      -
-     - +5,885.7 ps, +8.7 ps
-     - make signoff (ef3eaf0)
+     - +5,926.6 ps, +8.7 ps
+     - make signoff (f40e9ef)
    * - skew at the port registers, SS (limit 50 ps)
+     - 10.7 ps
      - 20.4 ps
-     - 23.9 ps
-     - make signoff (ef3eaf0)
+     - make signoff (f40e9ef)
    * - worst clock slew at a register (limit 60 ps)
-     - 30.4 ps
-     - 34.6 ps
-     - make signoff (ef3eaf0)
+     - 26.6 ps
+     - 34.2 ps
+     - make signoff (f40e9ef)
    * - mean ``clk`` arrival at the port registers, SS, TT, FF
-     - 295.8, 215.6, 169.7 ps
-     - 566.7, 417.2, 330.5 ps
-     - make signoff (ef3eaf0)
+     - 270.8, 197.2, 155.1 ps
+     - 581.4, 428.1, 338.8 ps
+     - make signoff (f40e9ef)
    * - mean ``ring_clk`` arrival at the top's port registers, SS, TT, FF
      -
-     - 379.5, 277.2, 218.1 ps
-     - make signoff (ef3eaf0)
+     - 368.2, 269.5, 212.5 ps
+     - make signoff (f40e9ef)
    * - full-load power, SRAMs included
      - 21.6 mW (lane bench)
-     - 114.3 mW with the four lanes
-     - make signoff (ef3eaf0)
+     - 114.7 mW with the four lanes
+     - make signoff (f40e9ef)
    * - standard-cell power, quarter load and idle, share of full load
      -
-     - 31.6% (13.46 of 42.55 mW) and 3.9%
-     - make signoff (ef3eaf0), own checks
+     - 32.5% (14.06 of 43.25 mW) and 4.8%
+     - make signoff (f40e9ef), own checks
    * - static drop, ``VDD`` and ``VSS``, full load
-     - 0.178% and 0.207%
-     - 1.79% and 1.67%
-     - make signoff (ef3eaf0)
+     - 0.177% and 0.177%
+     - 1.80% and 1.68%
+     - make signoff (f40e9ef)
    * - lane utilisation (target 56%)
-     - 57.4%
+     - 58.0%
      -
-     - make signoff (ef3eaf0)
+     - make signoff (f40e9ef)
 
-The lane's drop is worst at the key SRAM (``VDD``) and at a cell of the
-south row (``VSS``), the top's at the east tag SRAM (``VDD``) and the flow
+The lane's drop is worst at the key SRAM's supply pins on both rails, the top's at the east tag SRAM (``VDD``) and the flow
 table SRAM (``VSS``). The hand-off IR report
 (``runs/ir_report.rst``) adds the levels at 1.25 times full load.
 

@@ -784,10 +784,17 @@ Scrub that writes zeros
    on the netlists only because the flush had run first. On a part whose chain
    is broken, which is the part under test, it would write key-dependent
    state back into the SRAMs. Each SRAM wrapper now drives the macro's write
-   data with 0 while the scrub enable is high: one AND gate on each write data
+   data with 0 while the scrub enable is high: one gate on each write data
    bit that is not tied (640 a lane, 310 at the top) and one inverter of the
-   scrub enable a macro. Functional writes see one more gate on the write
-   data.
+   scrub enable a macro. At the top the gate is an AND gate beside the pin.
+   The lane's outline is frozen at its utilisation target, so there the gate
+   takes the place of the bit's last buffer (an AND gate) or inverter (a NOR
+   gate on the inverter's input with the scrub enable) wherever that cell
+   drives only the pin, 522 of the 640 bits; the others get an AND gate, or a
+   NOR gate on an inverter's input, beside the pin. A gate in a buffer's
+   place costs about 0.015 um2 more than the buffer, one beside the pin
+   0.087 um2. Functional writes see one more gate on the write data, or a
+   gate in the place of a buffer.
 
 The lane's drop
    At release 1.1 the lane's worst drop in sign-off was 0.275% on VDD, against

@@ -26,9 +26,10 @@ signoff-1.1`` runs 1.1's sign-off). The change is:
 * a script on each level's routed 1.1 database (``flow/ice_lane/eco_1_2.tcl``
   and ``flow/caraway_ice/eco_1_2.tcl``) that copies the cones of the two new
   registers of each scrubbing guard from that synthesis, removes the old
-  enable logic, puts an AND gate on every SRAM write data bit that is not
-  tied (640 in a lane and 310 at the top, with one inverter of the scrub
-  enable a macro), repairs the new cells and the buffer trees of the guards'
+  enable logic, puts a gate on every SRAM write data bit that is not tied
+  (640 in a lane and 310 at the top, with one inverter of the scrub enable a
+  macro; in the lane's second round in the place of the bit's last buffer or
+  inverter where that cell drives only the pin), repairs the new cells and the buffer trees of the guards'
   outputs and nothing else, adds the lane's edge straps
   (``flow/ice_lane/eco_grid.tcl``), and routes the changed nets again;
 * 1.1's own scripts for the final files, the views and the GDS, run in a work
@@ -115,10 +116,18 @@ The scrub
 ---------
 
 Each SRAM wrapper drives 0 on the macro's write data while the scrub enable
-is high (``eco/01``). The ECO puts an AND gate on each write data pin whose net
-is not tied, with one inverter of the scrub enable a macro: 640 gates and 3
+is high (``eco/01``). The ECO puts a gate on each write data pin whose net is
+not tied, with one inverter of the scrub enable a macro: 640 gates and 3
 inverters in a lane (128 of ctx1's bits are tied low), 310 and 5 at the top (42
-tied). The probe builds show the change:
+tied). At the top each is an AND gate beside the pin. In the first round the
+lane's were too, and they took the lane's utilisation from 57.6% to 58.3%,
+over the plan's 56% within 2 points. In the second round (below) a lane gate
+takes the place of the bit's last buffer (an AND gate) or inverter (a NOR gate
+on the inverter's input with the scrub enable) wherever that cell drives only
+the pin: 522 of the 640 bits. The other 118 get an AND gate beside the pin,
+or a NOR gate on the input of the inverter that drives the net: 117 key
+store bits whose nets also feed the odd key register (and a few ctx0 cells),
+and one ctx0 bit driven by an OAI21. The probe builds show the change:
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +203,9 @@ start cell and the clock tree are kept, and ``except`` lists the new
 registers, every removed cell and every cell that moved. Sign-off counts only
 placement changes of start cells there, so cells that were resized in place
 are not listed (an earlier table that listed them and the new cells failed
-with ``118 frozen.except names that match no change``). The figures of run
-release_1_2:
+with ``118 frozen.except names that match no change``). The figures of the
+sign-off runs of both rounds (the lane's second round removes the 522
+buffers and inverters in whose place a gate stands):
 
 .. list-table::
    :header-rows: 1
@@ -206,18 +216,30 @@ release_1_2:
      - resized
      - moved
      - nets rerouted
-   * - ``ice_lane``
+   * - ``ice_lane``, run release_1_2
      - 706
      - 10
      - 227
      - 114
      - 2,319
-   * - ``caraway_ice``
+   * - ``caraway_ice``, run release_1_2
      - 395
      - 12
      - 175
      - 28
      - 1,359
+   * - ``ice_lane``, run release_1_2b
+     - 761
+     - 531
+     - 231
+     - 117
+     - 2,374
+   * - ``caraway_ice``, run release_1_2b
+     - 395
+     - 12
+     - 176
+     - 28
+     - 1,257
 
 The review
 ----------
@@ -227,7 +249,17 @@ no part in them, with the requirements. That review came after the patches
 had been drafted and first laid out. Its seven findings (four moderate, three
 minor) are in the design review with their fixes; the reviewer's estimate of
 22 ps for the top's reorder write data path came true, as the top's setup
-slack fell from +41.7 to +30.0 ps.
+slack fell from +41.7 to +30.0 ps (+32.7 ps in the second round).
+
+The lane's write-data gates of the second round went to another reviewer
+with no part in them, after the release run, with the layout scripts, both
+lane netlists, the plan and the requirements. The reviewer traced every
+``wd_in`` pin through both netlists: all 640 gated bits read 0 with the scrub
+enable high and equal 1.1's function with it low, the 298 other sinks of the
+old nets see 1.1's values, the 522 replaced cells are all plain buffers and
+inverters, and hold at the SRAM pins is at least 20.8 ps at FF. Of the six
+findings (one moderate, five minor, in the design review), the moderate one
+stays open: the scrub side of the gates cannot be tested by scan.
 
 Problems met on the way
 -----------------------
@@ -246,8 +278,8 @@ Problems met on the way
   loop variable in the top's entry constraints; the SPEF of the first ECO
   gave nets the names of their cells, which its reader took for pins.
 
-The runs
---------
+The runs of the first round
+---------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record CHECK_THREADS=6`` ran once from a clean
 checkout of 373a1e6 with an empty build folder (run release_1_2). Before the
@@ -297,22 +329,132 @@ bit as in the working build (equal DEF checksums).
 * ``.ci/run`` passed 9 of 9 steps in a fresh clone of f346467 with an empty
   HOME and an empty build folder in 931 s.
 
+The second round
+----------------
+
+The first round did not close, and its landing failed in CI. Four changes
+followed, each with its own commit:
+
+* CI's early run of the top failed on a build folder that still held the
+  lane's views from a whole run (the project's CI reuses the build folder):
+  with the lane's Liberty the early run judges whether every exception
+  matches a path, and the two lines of the ring guard's shift-enable
+  multicycle path in ``constraints/caraway_ice.entry.sdc`` match none on the
+  synthesis netlist, since the top's chains are stitched at placement::
+
+    FAIL  exceptions   2 of 3 items passed, 70 s
+          fail paths: 2 of 33 exceptions match no path in any mode: set_multicycle_path
+          at constraints/caraway_ice.entry.sdc:37, set_multicycle_path at
+          constraints/caraway_ice.entry.sdc:38
+
+  In a fresh build folder, with no views, the same step had passed with a
+  note. CI's early run of the top now points the lane's views at a folder
+  that CI keeps empty, so that its verdict does not depend on what an earlier
+  run left (d311835); the whole runs judge the two lines on the routed
+  netlist, where they match. ``.ci/run`` then passed 9 of 9 in a fresh clone
+  of d311835 (the top's bench 747 s, the longest step).
+* The lane's write-data gates (bc12c44). A census of the 640 write data nets
+  of the 1.1 lane found 522 driven by a buffer (323) or an inverter (199)
+  that drives nothing else: buffers that repair had added (277 of them for
+  setup, 123 for hold) and the key store's inverters. Of the other 118, 117
+  also feed the odd key register and one is driven by an OAI21. ``gate_write_data_at_drivers`` in
+  ``flow/common/eco_patch.tcl`` puts an AND gate with the inverted scrub
+  enable in a buffer's place and a NOR gate with the scrub enable in an
+  inverter's place, and a gate beside the pin on the other bits. The
+  first trial started the NOR gates at NOR2xp33 and the AND gates that
+  replace large buffers at AND2x4: repair sized 274 NOR gates up for slew and
+  the lane came to 5,512 um2. The committed version starts at AND2x2 and
+  NOR2x1 and came to 5,514 um2 (the gates 58.6 um2, the cells that they
+  replace 34.7 um2, repair and the cones 10.9 um2). The utilisation fell
+  from 58.3% to 58.0%, within the plan's tolerance by 1.1 um2 of cells.
+  Gating the context banks' write multiplexers at their select nets was
+  weighed: a throwaway trace of the multiplexers' cones in the 1.1 netlist
+  (not kept) found at ctx0 and ctx1 8 and 9 select nets that feed only SRAM
+  pins, and 5 and 3 more that feed other logic too, so some 25 gates might
+  stand for the 384 gates of those bits; whether forcing them zeroes every
+  bit was not checked. The saving over the committed version would be about
+  10 um2 of the ctx banks' 11 um2, and it was not tried.
+* The worst-path page of the ECO (d0d68a6): the page's input check named the
+  lane's view as the 1.1 layout folder lists it; it now takes the name under
+  which the top's ECO run lists it, and ``make signoff`` writes the page.
+  On the first round's clean build it passed (lane +35.65 ps, top +29.83 ps).
+* ``check-views-timing`` compares every mode whose views' SDC the hand-off
+  writes (f40e9ef), ``entry`` among them: 12 of 12 within 1 ps on the first
+  round's clean build.
+
+A whole lane run on the working build (s7-lane-eco) passed before the clean
+run started: SIGNOFF PASS at ``ice_lane-eco`` (30 checks), setup +37.8 ps,
+hold +9.9 ps, drop 0.177%.
+
+The runs of the second round
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record CHECK_THREADS=6`` ran once from a clean
+checkout of f40e9ef with an empty build folder (run release_1_2b, 155
+minutes, ``signoff: 0 steps failed``). It rebuilt 1.1's layouts and both ECO layouts bit for bit as in
+the working build (equal DEF checksums).
+
+* SIGNOFF PASS at ``ice_lane-eco`` (29 checks) and at ``caraway_ice-eco`` (30
+  checks, ``levels`` among them). Not applicable: antenna, rebuilt, faults,
+  and record (written, not compared, under ``--record``), and at the lane
+  also levels. ``frozen`` passed at both levels, and ``goals`` with the
+  lane's drop at 0.177% against 0.25%.
+* Own checks 9 of 9 on the ECO's netlists: the scan flush of all 24 chains,
+  the netlist key check at both levels, the four-state runs on the patched
+  RTL and both netlists, flat timing with ``entry`` (func and entry SS setup
+  +29.2 ps, FF hold +8.7 ps; shift +5,926.6 and +8.7 ps), the targets::
+
+    check_targets lane_utilisation 58.0% (5514 um2 of cells over 9508 um2) within 56% +-2 PASS
+
+  (channels 9.83 um, SLVT 1.2%, gated flops 99.1%), and power
+  (idle 4.8% and quarter 32.5% of full load, 43.25 mW of standard cells at
+  full load, no SRAM enabled in idle cycles).
+* The hand-off reports: the lane's own drop at full load 0.202% (VDD) and
+  0.191% (VSS) against the plan's 0.3% share, and the combined drop at 1.25
+  times full load 1.319% and 1.349% against 3% (``runs/ir_report.rst``,
+  ``runs/power_report.rst``).
+* The worst-path page with ``entry`` (``runs/worst_paths.rst``), written by
+  ``make signoff`` from the run's reports and flat timing check; its own
+  sessions gave lane +37.32 ps and top +32.50 ps in func at SS, within the
+  page's tolerance of sign-off's +37.8 and +32.7 ps.
+* ``check-views-timing``: 12 of 12 within 1 ps of sign-off, ``entry``
+  among them::
+
+    ice_lane     entry  SS           37.798    37.798  -0.000      31.520    31.520  +0.000
+    caraway_ice  entry  SS           32.693    32.693  +0.000      37.122    37.122  +0.000
+    check_views_timing: 12 of 12 within 1 ps of sign-off (slacks in ps) PASS
+* ``signoff run --release`` of 4406ee9 (f40e9ef with the run's
+  ``runs/signoff.csv``) in the working checkout, each in its own ``--out``:
+  SIGNOFF PASS at ``ice_lane-eco`` (30 checks, record among them; mutants 29
+  of 30 and 17 of 20, survivors 3, 91 and 103; 21 minutes) and at
+  ``caraway_ice-eco`` (31 checks, record and ``levels`` among them; mutants 28
+  of 30 and 18 of 20, survivors 10, 26, 99 and 100 as at 1.1; 39 minutes). The top's
+  ``levels`` check read the lane's release run, copied to the lane's default
+  run folder of the working build.
+
 What moved
 ----------
 
 Release 1.1 against release 1.2, each from its own clean ``make signoff`` (runs
-release_1_1 and release_1_2). 1.1 had no ``entry`` mode; its entry figures come
-from the runs eco-on-1.1-lane-timing and eco-on-1.1-top-timing, which timed
-1.1's layouts under the ECO configurations. The table is written by
-``scripts/release_compare.py``; whole-chip power is at TT with the assumed SRAM
-power, and so an estimate.
+release_1_1 and release_1_2b). 1.1 had no ``entry`` mode; its entry figures
+come from the runs eco-on-1.1-lane-timing and eco-on-1.1-top-timing, which
+timed 1.1's layouts under the ECO configurations. The table is written by
+``scripts/release_compare.py``. 1.1's build folder is gone, so its column of
+sign-off figures is read from the table that the script wrote from that
+build for the first round (``runs/release_1_2.rst`` at e8625ce), and its
+hand-off figures from 1.1's committed power and IR reports (30cdd41). Runs
+of ``--only size,placement,slack,power,ir`` on 1.1's layouts, rebuilt bit for
+bit in the working build (s7-11-lane, s7-11-top), gave the same cells,
+registers, area and slacks, and the lane's power and drop; the top's run gave
+28.2 mW and 1.53%, since without ``levels`` it counts no lane power. Whole-chip
+power is at TT with the assumed SRAM power, and so an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.1 (run release_1_1)
-     - 1.2 (run release_1_2)
+     - 1.2 (run release_1_2b)
    * - ``ice_lane`` synthesized cells
      - 26,080
      - 26,616
@@ -321,37 +463,37 @@ power, and so an estimate.
      - 7,523
    * - ``ice_lane`` placed cells
      - 33,161
-     - 33,857
+     - 33,391
    * - ``ice_lane`` cell area
      - 5,473 um2
-     - 5,540 um2
+     - 5,514 um2
    * - ``ice_lane`` func SS setup / hold slack
      - +36.9 / +31.6 ps
-     - +36.1 / +31.5 ps
+     - +37.8 / +31.5 ps
    * - ``ice_lane`` func TT setup / hold slack
      - +117.2 / +17.9 ps
-     - +116.5 / +17.9 ps
+     - +115.8 / +17.9 ps
    * - ``ice_lane`` func FF setup / hold slack
      - +159.1 / +9.9 ps
-     - +158.7 / +9.9 ps
+     - +158.1 / +9.9 ps
    * - ``ice_lane`` shift SS setup / hold slack
      - +6621.6 / +31.6 ps
-     - +6622.6 / +31.5 ps
+     - +6620.9 / +31.5 ps
    * - ``ice_lane`` shift TT setup / hold slack
      - +6740.3 / +17.9 ps
-     - +6741.1 / +17.9 ps
+     - +6741.9 / +17.9 ps
    * - ``ice_lane`` shift FF setup / hold slack
      - +6807.0 / +9.9 ps
-     - +6807.5 / +9.9 ps
+     - +6808.1 / +9.9 ps
    * - ``ice_lane`` entry SS setup / hold slack
      - -113.5 / +31.6 ps
-     - +36.1 / +31.5 ps
+     - +37.8 / +31.5 ps
    * - ``ice_lane`` entry TT setup / hold slack
      - +117.2 / +17.9 ps
-     - +116.5 / +17.9 ps
+     - +115.8 / +17.9 ps
    * - ``ice_lane`` entry FF setup / hold slack
      - +159.1 / +9.9 ps
-     - +158.7 / +9.9 ps
+     - +158.1 / +9.9 ps
    * - ``ice_lane`` power, sign-off workload
      - 21.6 mW
      - 21.6 mW
@@ -372,40 +514,52 @@ power, and so an estimate.
      - 3,134 um2
    * - ``caraway_ice`` func SS setup / hold slack
      - +41.7 / +37.1 ps
-     - +30.0 / +37.1 ps
+     - +32.7 / +37.1 ps
    * - ``caraway_ice`` func TT setup / hold slack
      - +204.4 / +21.0 ps
      - +199.4 / +21.1 ps
    * - ``caraway_ice`` func FF setup / hold slack
      - +274.2 / +7.7 ps
-     - +268.0 / +7.7 ps
+     - +268.3 / +7.7 ps
    * - ``caraway_ice`` shift SS setup / hold slack
      - +5939.3 / +37.1 ps
-     - +5939.5 / +37.1 ps
+     - +5939.4 / +37.1 ps
    * - ``caraway_ice`` shift TT setup / hold slack
      - +6236.3 / +21.0 ps
-     - +6236.3 / +21.1 ps
+     - +6236.2 / +21.1 ps
    * - ``caraway_ice`` shift FF setup / hold slack
      - +6397.9 / +7.7 ps
-     - +6397.7 / +7.7 ps
+     - +6397.8 / +7.7 ps
    * - ``caraway_ice`` entry SS setup / hold slack
      - -218.3 / +37.1 ps
-     - +30.0 / +37.1 ps
+     - +32.7 / +37.1 ps
    * - ``caraway_ice`` entry TT setup / hold slack
      - +144.2 / +21.0 ps
      - +199.4 / +21.1 ps
    * - ``caraway_ice`` entry FF setup / hold slack
      - +274.2 / +7.7 ps
-     - +268.0 / +7.7 ps
+     - +268.3 / +7.7 ps
    * - ``caraway_ice`` power, sign-off workload
      - 114.5 mW
      - 114.7 mW
    * - ``caraway_ice`` static drop, worse rail
      - 1.796%
      - 1.797%
+   * - lane's own static drop at full load, VDD (hand-off report, estimate)
+     - 0.302%
+     - 0.202%
+   * - lane's own static drop at full load, VSS (hand-off report, estimate)
+     - 0.288%
+     - 0.191%
+   * - combined static drop at 1.25 times full load, VDD (hand-off report, estimate)
+     - 1.442%
+     - 1.319%
+   * - combined static drop at 1.25 times full load, VSS (hand-off report, estimate)
+     - 1.348%
+     - 1.349%
    * - whole chip, full load (estimate)
      - 64.19 mW
-     - 64.36 mW
+     - 64.37 mW
    * - whole chip, quarter load (estimate)
      - 19.31 mW
      - 19.36 mW
@@ -416,16 +570,15 @@ power, and so an estimate.
 Not run or not met
 ------------------
 
-* The lane's utilisation target (above).
-* ``check-views-timing`` compares ``func`` and ``shift`` only; the ``entry``
-  constraints of the views were written but not timed against sign-off.
 * The top's probe build was run with the final patches by the top bench's
   ``PROBES=1`` build (12 of 12 runs); the lane's after the last change to
-  ``eco/03`` (10,251 checks). Neither is part of ``make signoff``.
+  ``eco/03`` (10,251 checks). Neither is part of ``make signoff``, and
+  neither was run again in the second round, which changed no RTL or bench.
 * The shift enables' two cycles rest on the written proof and the scan
   trace's bound; no bench assertion checks them at gate level.
-* The worst-path page with ``entry`` (``make eco-worst-paths`` in the clean
-  checkout) timed both levels (lane +35.65 ps, top +29.83 ps, func at SS) and
-  then stopped on its own input check: the top's session names the lane's
-  timing view at ``build/ice_lane``, which the ECO's run does not list. The
-  page ``runs/worst_paths.rst`` is still that of release 1.1.
+* The lane's utilisation passes the plan's tolerance by 1.1 um2 of cells
+  (58.0% against 58%); the requirements' 56% is missed by 2 points, as at
+  1.1. Gating the context write multiplexers' selects was not tried.
+* The reports of the clean run say "with uncommitted changes": the run's own
+  ``runs/signoff.csv`` (``--record``) and ``runs/worst_paths.rst`` were
+  written into the checkout before the reports.

@@ -14,67 +14,71 @@ hardened once and placed four times. It has 17 SRAMs.
 
 ## Status
 
-Release 1.1 (commit 32a4605) stays the signed-off release. Release 1.2, an
-ECO on it (Release 1.2 below), does not close, because one of the project's
-own checks fails: the lane's utilisation is 58.3% against the plan's 56%
-within 2 points, after the ECO put its write-data gates into the frozen
-outline. That miss stands in `signoff/pending`. Everything else of 1.2 passed:
+Release 1.2, an ECO on release 1.1 (Release 1.2 below), is signed off at
+commit f40e9ef. The commits after it add the records of its runs
+(`runs/signoff.csv` first, in 4406ee9), the documents, and options of the
+before-and-after script (704bb90), which no build step runs. Release 1.1
+(commit 32a4605) stays buildable from its commit, and `make signoff-1.1` runs
+its sign-off.
 
 - one `make signoff SIGNOFF_FLAGS=--record CHECK_THREADS=6` from a clean
-  checkout of 373a1e6 with an empty build folder (run release_1_2), into which
-  f346467 was pulled before the top's sign-off run started (it changes only
-  the top's configuration, by the budget of `scan_en` in `entry`, and the
-  documents), gave SIGNOFF PASS at `ice_lane-eco` (29 checks) and at
-  `caraway_ice-eco` (30 checks, `levels` among them). Own checks passed 8
-  of 9 (all but the targets), the hand-off views and reports were written,
-  and `check-views-timing` passed. It rebuilt
-  1.1's layouts and the ECO's bit for bit as in the working build;
-- `signoff run --release` of f346467, each in its own `--out`, gave SIGNOFF
-  PASS at `ice_lane-eco` (30 checks, record among them; mutants 29 of 30 and
-  16 of 20) and at `caraway_ice-eco` (31 checks, `levels` and record among
-  them; mutants 28 of 30 and 18 of 20);
-- `.ci/run` passed 9 of 9 in a fresh clone of f346467 (below).
+  checkout of f40e9ef with an empty build folder (run release_1_2b) gave
+  SIGNOFF PASS at `ice_lane-eco` (29 checks) and at `caraway_ice-eco` (30
+  checks, `levels` among them), every own check (9 of 9), the hand-off views,
+  the power and IR reports, the worst-path page with `entry`, and
+  `check-views-timing` (12 of 12, `entry` among them). It rebuilt 1.1's
+  layouts and the ECO's bit for bit as in the working build;
+- `signoff run --release` of 4406ee9 (f40e9ef with the run's
+  `runs/signoff.csv`), each in its own `--out`: SIGNOFF PASS at `ice_lane-eco`
+  (30 checks, record among them; mutants 29 of 30 and 17 of 20) and at
+  `caraway_ice-eco` (31 checks, `levels` and record among them; mutants 28 of
+  30 and 18 of 20);
+- `.ci/run` passed 9 of 9 in a fresh clone of 704bb90 (below).
 
-The figures below are those of run release_1_2 (runs/release_1_2.rst, which
-also holds the before-and-after table against 1.1).
+The first round of 1.2 (run release_1_2, commit f346467) did not close: the
+ECO's write-data gates took the lane's utilisation to 58.3%, over the plan's
+56% within 2 points. In the second round each lane gate takes the place of
+the bit's last buffer or inverter wherever that cell drives only the SRAM
+pin, and the lane is at 58.0%. The figures below are those of run
+release_1_2b (runs/release_1_2.rst, which also holds the before-and-after
+table against 1.1).
 
 | release | commit | date | what changed | signed off |
 | --- | --- | --- | --- | --- |
 | 1.0 | e85a696 | 2026-12-26 | first release (runs/release_1_0.rst) | yes: make signoff from a clean checkout of 6059f78, and `--release` at both levels |
 | 1.0.1 | 64c26f8 | 2026-12-26 | hand-off views that stand alone (plain SDC of each mode and corner, sign-off extraction), every shape inside the outline (rows clear of the south and north edges), worst paths on record; RTL and benches unchanged (runs/release_1_0_1.rst) | yes: make signoff from a clean checkout of ef3eaf0; `--release` not run |
 | 1.1 | 32a4605 | 2026-12-27 | a scan guard in each clock domain and the input `scan_mode`: flush of every chain and scrub of every SRAM on entry, SRAM read masking, exit reset; power-up reset of 40 ns (runs/release_1_1.rst) | yes: make signoff from a clean checkout of 1aac3e4, and `--release` at both levels |
-| 1.2 | f346467 (records in b8f7267) | 2026-12-27 | ECO on 1.1: test entry timed at the functional clocks (mode `entry`), a scrub that writes zeros, edge straps for the lane's drop (runs/release_1_2.rst) | no: SIGNOFF PASS at both levels from a clean checkout and with `--release`, but the own target check fails on the lane's utilisation (58.3%) |
+| 1.2 | f40e9ef (records in 4406ee9 and after) | 2026-12-27 | ECO on 1.1: test entry timed at the functional clocks (mode `entry`), a scrub that writes zeros, edge straps for the lane's drop (runs/release_1_2.rst); its first round (f346467) missed the lane's utilisation | yes: make signoff from a clean checkout of f40e9ef, and `--release` at both levels |
 
-`signoff/pending` holds the utilisation miss. What else remains open is listed
-under Release 1.2 and Open items. The figures in the table below are those of
-release 1.2 (run release_1_2); those that moved from 1.1 give 1.1's in
-brackets.
+`signoff/pending` is empty. What remains open is listed under Release 1.2
+and Open items. The figures in the table below are those of release 1.2 (run
+release_1_2b); those that moved from 1.1 give 1.1's in brackets.
 
 | target | specification | measured | run (commit) |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | lane +36.1 ps (+36.9), top +30.0 ps (+41.7), flat across both levels +26.7 ps (+32.5) | release_1_2 (373a1e6) |
-| hold at FF, 10 ps | slack >= 0 | lane +9.9 ps, top +7.7 ps, flat +8.7 ps | release_1_2 (373a1e6) |
-| test entry at 1.0 GHz and 200 MHz (mode `entry`) | slack >= 0 | setup lane +36.1 ps, top +30.0 ps, flat +26.7 ps; hold +9.9 and +7.7 ps (1.1's layouts: -113.5 and -218.3 ps) | release_1_2 (373a1e6) |
-| scan shift, 100 MHz | slack >= 0; every chain flushes | lane +6,622.6 ps, top +5,939.5 ps setup; 4 lane and 20 top chains flush after the entry sequence | release_1_2 (373a1e6) |
-| no key material through scan | no `scan_out` bit depends on keys or data from before the session | two sessions with other keys and data give equal and known outputs and `scan_out` at both levels (netlist key check) | release_1_2 (373a1e6) |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | lane +37.8 ps (+36.9), top +32.7 ps (+41.7), flat across both levels +29.2 ps (+32.5) | release_1_2b (f40e9ef) |
+| hold at FF, 10 ps | slack >= 0 | lane +9.9 ps, top +7.7 ps, flat +8.7 ps | release_1_2b (f40e9ef) |
+| test entry at 1.0 GHz and 200 MHz (mode `entry`) | slack >= 0 | setup lane +37.8 ps, top +32.7 ps, flat +29.2 ps; hold +9.9, +7.7 and +8.7 ps (1.1's layouts: -113.5 and -218.3 ps) | release_1_2b (f40e9ef) |
+| scan shift, 100 MHz | slack >= 0; every chain flushes | lane +6,620.9 ps, top +5,939.4 ps setup; 4 lane and 20 top chains flush after the entry sequence | release_1_2b (f40e9ef) |
+| no key material through scan | no `scan_out` bit depends on keys or data from before the session | two sessions with other keys and data give equal and known outputs and `scan_out` at both levels (netlist key check) | release_1_2b (f40e9ef) |
 | scrub | every SRAM word reads 0 after each entry | probe builds: lane 10,251 checks passed, top 12 of 12 runs (1.1's RTL fails them) | probe builds of 263a1cd |
-| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 10.7 ps, 26.4 ps; top 20.7 ps, 34.2 ps | release_1_2 (373a1e6) |
-| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s (top bench), 17,713 Mb/s a lane (lane bench) | release_1_2 (373a1e6) |
+| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 10.7 ps, 26.6 ps; top 20.4 ps, 34.2 ps | release_1_2b (f40e9ef) |
+| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s (top bench), 17,713 Mb/s a lane (lane bench) | release_1_2b (f40e9ef) |
 | CBC-MAC chain at AES-256 | <= 32 cycles | at most 30 cycles between MAC blocks entering a lane | lane bench `test=ccm`, probe build of `tests/lane/run.sh` |
-| lane utilisation | 56% (the plan holds it within 2 points) | 58.3% (57.6%), a listed miss | release_1_2 (373a1e6) |
-| outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um), unchanged and held by `[frozen]`; every shape inside | release_1_2 (373a1e6) |
-| channel between lanes | <= 10 um | 9.83 um | release_1_2 (373a1e6) |
-| routing layers | lane M1-M6, top M1-M7 | held by the routing check | release_1_2 (373a1e6) |
-| static IR drop per rail at full load | lane 0.3% (0.25% asked of 1.2), top 2.1% | lane 0.177% (0.275%), top 1.80% | release_1_2 (373a1e6) |
-| static IR drop per rail, both levels at 1.25 times full load | 3% | 1.32% VDD (at lane 3), 1.35% VSS (at a top cell); lane's own at full load 0.204% (0.302%); estimates | make reports in release_1_2 (373a1e6) |
-| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | release_1_2 (373a1e6) |
-| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 26,616, top 12,429 (patched sources) | release_1_2 (373a1e6) |
-| line and branch coverage | >= 90% | lane 100% and 99.5%; top 99.6% and 99.1% | release_1_2 (373a1e6) |
-| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 29 of 30 and 16 of 20; top 28 of 30 and 18 of 20 | release_1_2 (373a1e6) |
-| SLVT share | <= 35% of instances | 1.2% overall (lane 0.4%, top 5.9%) | release_1_2 (373a1e6) |
-| flops behind clock gates | >= 92% | 99.1% overall (lane 99.7%, top's own 94.5%) | release_1_2 (373a1e6) |
-| idle and quarter-load power | <= 15% and <= 40% of full load | idle 4.8%, quarter 32.5% (14.06 of 43.24 mW); standard cells at TT | release_1_2 (373a1e6) |
-| SRAMs enabled in idle cycles | none | none of 17 | release_1_2 (373a1e6) |
+| lane utilisation | 56% (the plan holds it within 2 points) | 58.0% (57.6%; 58.3% in 1.2's first round), 5,514 um2 of cells over 9,508 um2 | release_1_2b (f40e9ef) |
+| outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um), unchanged and held by `[frozen]`; every shape inside | release_1_2b (f40e9ef) |
+| channel between lanes | <= 10 um | 9.83 um | release_1_2b (f40e9ef) |
+| routing layers | lane M1-M6, top M1-M7 | held by the routing check | release_1_2b (f40e9ef) |
+| static IR drop per rail at full load | lane 0.3% (0.25% asked of 1.2), top 2.1% | lane 0.177% (0.275%), top 1.80% | release_1_2b (f40e9ef) |
+| static IR drop per rail, both levels at 1.25 times full load | 3% | 1.32% VDD (at lane 3), 1.35% VSS (at a top cell); lane's own at full load 0.202% (0.302%); estimates | make reports in release_1_2b (f40e9ef) |
+| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | release_1_2b (f40e9ef) |
+| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 26,616, top 12,429 (patched sources) | release_1_2b (f40e9ef) |
+| line and branch coverage | >= 90% | lane 100% and 99.5%; top 99.6% and 99.1% | release_1_2b (f40e9ef) |
+| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | `--release` of 4406ee9 |
+| SLVT share | <= 35% of instances | 1.2% overall (lane 0.4%, top 6.0%) | release_1_2b (f40e9ef) |
+| flops behind clock gates | >= 92% | 99.1% overall (lane 99.7%, top's own 94.5%) | release_1_2b (f40e9ef) |
+| idle and quarter-load power | <= 15% and <= 40% of full load | idle 4.8%, quarter 32.5% (14.06 of 43.25 mW); standard cells at TT | release_1_2b (f40e9ef) |
+| SRAMs enabled in idle cycles | none | none of 17 | release_1_2b (f40e9ef) |
 
 Figures that rest on the assumed SRAM power or the typical-only SRAM timing
 views are estimates. Power is at TT. The power and IR reports of the three
@@ -96,7 +100,10 @@ Release 1.2: entry at the functional clocks). It removes three weaknesses that
   chain, each guard's scrub enables come from two new flops decided a cycle
   ahead, and the trees of the guards' outputs were repaired, nothing else.
 - The scrub writes zeros: each SRAM's write data is forced to 0 while the
-  scrub runs, by an AND gate on every write data bit. The probe builds of
+  scrub runs, by a gate on every write data bit; in the lane the gate takes
+  the place of the bit's last buffer or inverter wherever that cell drives
+  only the SRAM pin (522 of 640 bits), so the lane's frozen outline keeps its
+  utilisation within the plan's tolerance. The probe builds of
   both benches, with a new check that every SRAM word reads 0 after each
   scrub, pass every check on the patched RTL; on 1.1's RTL they fail it.
 - The lane's drop: the worst point at 1.1 was a BUFx12 clock buffer at a rail
@@ -118,21 +125,36 @@ mode, the lane's drop held to 0.25% as a goal, and a `[frozen]` table against
 1.1's routed layout.
 
 What release 1.2 changed, in cells (the `[frozen]` figures of run
-release_1_2): at the lane 706 cells added (640 write data gates, 3 inverters,
-26 cells of the scrub enables and their cones, and repair), 10 removed, 227
-resized and 114 moved, with 2,319 nets routed again; at the top 395 added,
-12 removed, 175 resized and 28 moved, with 1,359 nets. No port, pin or
-outline moved. The top's setup slack fell from +41.7 to +30.0 ps, since the
-new gate sits on the reorder SRAM's write data, which the review of the
-change had pointed out.
+release_1_2b): at the lane 761 cells added (640 write data gates, 3
+inverters, the scrub enables' cones, and repair), 531 removed (the 522
+buffers and inverters in whose place a gate stands, and the scrub's old
+enable logic), 231 resized and 117 moved, with 2,374 nets routed again; at
+the top 395 added, 12 removed, 176 resized and 28 moved, with 1,257 nets. No
+port, pin or outline moved. The lane's cell area grew by 40 um2 (67 um2 in
+the first round, where every gate stood beside its pin). The top's setup
+slack fell from +41.7 to +32.7 ps, since the new gate sits on the reorder
+SRAM's write data, which the review of the change had pointed out.
 
 Known weaknesses and open points of release 1.2:
 
-- the lane's utilisation rose from 57.6% to 58.3% (5,540 um2 of cells),
-  above the plan's 56% within 2 points, so the own target check fails and
-  1.2 is not signed off; the outline is unchanged, and gating the write
-  multiplexers' selects in place of every write data bit, as the review of
-  the change proposed, would add fewer cells but was not tried;
+- the lane's utilisation is 58.0% (5,514 um2 of cells over 9,508 um2),
+  within the plan's 56% +-2 by 1.1 um2 of cells; the requirements' 56% itself
+  is missed by 2 points, as at 1.1 (57.6%). Gating the context write
+  multiplexers' selects, in place of 384 of the bits' gates, might save
+  about 10 um2 more; it was weighed and not tried. Gates in the old buffers'
+  places stand up to 83 um from their pins, so the scrub enable's tree spans
+  the lane;
+- the lane's write-data gates of the second round were reviewed only after
+  the release run (the last six rows of the design review). The reviewer
+  found their function and hold correct, and these open points: faults on
+  the scrub side of every write-data gate (lane and top) and on the scrub
+  enable's tree cannot be seen by scan, since the enable is 0 in shift and
+  capture, and no production test that reads the SRAMs back as 0 after a
+  session is given yet; the script skips pins tied by any tie cell, and
+  replaces drivers on their cell names without checking their status, which
+  holds today (128 pins tied low, 522 plain buffers and inverters) but is
+  not checked by the script; the ECO's own final report and the views' SDC
+  logs of `entry` label the mode `shift`;
 - 40 guard flops are off the chains (1.1's 30 and the 10 scrub enable flops)
   and are tested only by the entry and exit sequence;
 - the shift enables keep 1.1's slow buffer chains (1.83 ns to the last flop
@@ -152,13 +174,12 @@ Known weaknesses and open points of release 1.2:
   what the ECO moved rather than bound it beforehand;
 - the review of the change came after its patches had been drafted and first
   laid out, not before as the change request asked;
-- the worst-path record was not rebuilt for 1.2: `make eco-worst-paths`
-  stops on its own check that the sessions read the run's inputs, since the
-  top's session names the lane's timing view of 1.1, and `runs/worst_paths.rst`
-  is still that of run release_1_1;
 - the lane probe build's check of words kept through the scrub now compares
   only words that held a value other than 0 (a word that held 0 cannot show
-  the zero scrub), beside the new check that every word reads 0.
+  the zero scrub), beside the new check that every word reads 0;
+- CI's early run of the top reads the lane as a block without views, so it
+  does not judge paths into and out of the lanes, nor whether the entry
+  constraints' exceptions match a path; the whole runs judge both.
 
 ## Release 1.1
 
@@ -229,18 +250,18 @@ first and the third, and the lane's drop under Open items):
 
 ## Open items
 
-- Mutants that the draws of release 1.2 leave alive, within the bars (run
-  release_1_2; the same as at 1.1). Top: a lane's context `pending` inverted
-  (26), which changes only power, and three in the core guard's interlock
-  (10, 99 and 100: the other domain's flushed flag inverted or held, or the
-  guard's own flushed flag inverted), which in RTL only move the cycle at
-  which the guard opens, and no port shows that, since `scan_out` is 0 and
-  shifting needs the netlist's chains. The top's probe build checks the
+- Mutants that the draws of release 1.2 leave alive, within the bars (the
+  `--release` runs of 4406ee9). Top, as at 1.1: a lane's context `pending`
+  inverted (26), which changes only power, and three in the core guard's
+  interlock (10, 99 and 100: the other domain's flushed flag inverted or
+  held, or the guard's own flushed flag inverted), which in RTL only move the
+  cycle at which the guard opens, and no port shows that, since `scan_out` is
+  0 and shifting needs the netlist's chains. The top's probe build checks the
   guards' open edges, but sign-off's draw runs without probes. Lane: bit 1 of
   ctx0's SRAM address inverted (3), which moves reads and writes alike, the
-  guard never opening or flushing on once open (91, 106), and the output
-  buffer's clock enable and ctx0's SRAM enable held (95, 103), which change
-  only power; 91 and 106 are caught by the lane's probe build.
+  guard's second `scan_mode` stage held at 0 in its open condition (91),
+  which the lane's probe build catches, and ctx0's SRAM enable held (103),
+  which changes only power. The first round's lane draw also left 95 and 106.
 - Branches not reached: one at the lane (`ice_context_bank.sv:104`), four at
   the top (`ice_cfg_cdc.sv:110` and `:120`, `ice_context_bank.sv:104`,
   `ice_ingress.sv:65`); coverage is 99.5% and 99.1% against 90%.
@@ -321,11 +342,11 @@ Verilator, KLayout, OpenROAD, OpenSTA and Python 3 with pytest do the rest.
 | `make model` | the reference model's tests |
 | `make synth` | synthesis of both levels |
 | `make layout` | the lane to GDS and its hand-off views, then the top |
-| `make signoff` | release 1.2: every level from a clean checkout to GDS, 1.1's layouts and the ECO on them, the ECO configurations' sign-off runs, the project's own checks on the ECO's netlists, the hand-off views and reports; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | release 1.2: every level from a clean checkout to GDS, 1.1's layouts and the ECO on them, the ECO configurations' sign-off runs, the project's own checks on the ECO's netlists, the worst-path page with `entry`, the hand-off views and reports, and the views' timing check in every mode; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make signoff-1.1` | release 1.1's sign-off runs, own checks and reports on 1.1's layouts |
 | `make eco-layout`, `make eco-views` | the ECO's patched sources and their synthesis, the ECO on each level's routed 1.1 database, and its final files, GDS, timing views and constraints, under `build/eco/` |
 | `make eco-checks`, `make eco-reports` | the project's own checks and the hand-off reports on the ECO's layouts, run in `build/eco/work/` |
-| `make eco-worst-paths` | the worst-path page of the ECO's runs with `entry`; it fails its own input check on the top (the top's session names the lane's 1.1 timing view), so `runs/worst_paths.rst` is still release 1.1's |
+| `make eco-worst-paths` | `runs/worst_paths.rst`, the worst-path page of the ECO's runs with `entry` (part of `make signoff`) |
 | `make eco-frozen` | the `[frozen]` tables of the ECO configurations, from the 1.1 and ECO layouts |
 | `make views` | the hand-off views of both levels: merged GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner, plain SDC of each mode at each corner and a README of what the timing models leave out; the abstract and the GDS are checked against the outline |
 | `make check-views-timing` | each level timed from its views alone in a fresh OpenSTA session, against the sign-off run (part of `make signoff`) |
@@ -334,24 +355,24 @@ Verilator, KLayout, OpenROAD, OpenSTA and Python 3 with pytest do the rest.
 
 `build/` should be a link to a folder under `/var/cache`; stages are redone
 when the checksums of their inputs change. The `make signoff CHECK_THREADS=6`
-of release 1.2 took 170 minutes from a clean checkout with an empty build
-folder, beside the release runs and CI: about 25 minutes for 1.1's synthesis,
-layouts and views, the ECO at both levels and the ECO's views (whose SDC
-writer runs a session for each level, mode and corner), 29 for the lane's
-sign-off run, 60 for the top's, and 56 for the own checks, the reports and the
-views' timing check, of which the power check, which compiles the whole chip's
-netlist for the simulator, took most. `signoff run --release` took about 30
-minutes at the lane and 60 at the top, beside the other runs.
+of release 1.2 (run release_1_2b) took 155 minutes from a clean checkout with
+an empty build folder: about 32 minutes for 1.1's synthesis, layouts and
+views, the ECO at both levels and the ECO's views (whose SDC writer runs a
+session for each level, mode and corner), 23 for the lane's sign-off run, 51
+for the top's, and 50 for the own checks, the worst-path page, the reports and
+the views' timing check, of which the power check, which compiles the whole
+chip's netlist for the simulator, took most. `signoff run --release` took
+about 21 minutes at the lane and 39 at the top, beside the other runs.
 
-`.ci/run` passed 9 of 9 steps in a fresh clone of f346467 (release 1.2's
-sources and configurations) with an empty HOME and an empty build folder in
-931 s (16 minutes), beside the release runs. Its steps run in three chains side
-by side at five threads each. The benches, coverage and mutants run on the
-patched sources of the ECO configurations; the longest chain is the top's
-design, bench, coverage and mutant run (921 s); the lane's bench took 321 s and
-the lane flow through placement with its equivalence check 141 s, beside the
-lock, the model's tests, the two early runs (the top's on the patched
-synthesis) and the floorplan check.
+`.ci/run` passed 9 of 9 steps in a fresh clone of 704bb90 with an empty
+HOME and an empty build folder in 904 s (15 minutes), beside the top's
+release run. Its steps run in three chains
+side by side at five threads each. The benches, coverage and mutants run on
+the patched sources of the ECO configurations; the longest chain is the top's
+design, bench, coverage and mutant run (894 s), beside the lane's bench,
+the lane flow through placement with its equivalence check, the lock, the
+model's tests, the two early runs (the top's on the patched synthesis) and
+the floorplan check.
 
 The top's early run reads the lane as a block without views, in a fresh and in
 a reused build folder alike. Before this was so, CI failed on a build folder
