@@ -14,7 +14,7 @@ LANE_PLACE_TARGET := lane-place
 LANE_PLACED_DEF := $(BUILD)/ice_lane/3_place.def
 LANE_PLACED_NETLIST := $(BUILD)/ice_lane/3_place.v
 FLOORPLAN_CHECK_TARGET := check-floorplan
-LAYOUT_TARGETS := lane-eco top-place
+LAYOUT_TARGETS := lane-place top-place
 VIEW_TARGETS :=
 SIGNOFF_SCRIPTS :=
 -include flow/layout.mk
@@ -24,12 +24,11 @@ SIGNOFF_SCRIPTS :=
 -include scripts/reports.mk
 -include scripts/worst_paths.mk
 -include scripts/views.mk
--include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: all sim model synth synth-lane synth-top equiv-lane equiv-top layout views signoff signoff-1.1 lock ci FORCE
+.PHONY: all sim model synth synth-lane synth-top equiv-lane equiv-top layout views signoff lock ci FORCE
 
 all: synth sim
 
@@ -121,7 +120,7 @@ equiv-top: $(SYNTH_DIR)/caraway_ice/ref.v $(SYNTH_DIR)/caraway_ice/synth.v
 layout: $(LAYOUT_TARGETS)
 
 VIEW_CORNERS := SS TT FF
-VIEW_MODES ?= func shift
+VIEW_MODES ?= func shift entry
 ABSTRACT_ice_lane := --side '*=south' --supply VDD=POWER=M6 --supply VSS=GROUND=M6
 ABSTRACT_caraway_ice := --side 's_axis_*=west' --side 'm_axis_*=east' --side '*=south' \
   --supply VDD=POWER=M9 --supply VSS=GROUND=M9
@@ -194,11 +193,8 @@ SIGNOFF_JOBS_LANE := 8
 SIGNOFF_JOBS_TOP := 6
 SIGNOFF_FLAGS ?=
 
-# Release 1.2 is signed off on the ECO's configurations (eco/eco.mk). signoff-1.1 runs release 1.1's, and
-# every step runs, so that one failure does not hide the next.
-signoff: eco-signoff
-
-signoff-1.1: views
+# Every step runs, so that one failure does not hide the next.
+signoff: views
 	@failed=0; \
 	signoff run signoff/ice_lane.toml -j $(SIGNOFF_JOBS_LANE) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	signoff run signoff/caraway_ice.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
@@ -214,10 +210,8 @@ CI_THREADS := 5
 CI_DIR := $(BUILD)/ci
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
-# The patched sources are made once, ahead of the chains that share them.
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); \
-	$(MAKE) --no-print-directory eco-src > $(CI_DIR)/eco-src.log 2>&1 || { cat $(CI_DIR)/eco-src.log; exit 1; }; \
 	for chain in $(subst $(comma), ,$(CI_CHAINS)); do \
 	  ( for step in $$(echo $$chain | tr : ' '); do \
 	      start=$$(date +%s); \
@@ -245,13 +239,12 @@ ci:
 ci-lock:
 	signoff lock
 
-# The benches run on the release's sources, which are 1.1's with the ECO's patches (eco/eco.mk).
-ci-bench-lane: $(ECO_SRC)/.patched
-	signoff run signoff/ice_lane_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+ci-bench-lane:
+	signoff run signoff/ice_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(RUNS_DIR)/ci-ice_lane-bench
 
-ci-bench-top: $(ECO_SRC)/.patched
-	signoff run signoff/caraway_ice_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+ci-bench-top:
+	signoff run signoff/caraway_ice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(RUNS_DIR)/ci-caraway_ice-bench
 
 ci-model: model
@@ -272,9 +265,9 @@ ci-early-lane: $(LANE_PLACE_TARGET)
 # two shift-enable lines in the entry constraints then match none, since the top's chains are stitched
 # only at placement; the whole run judges them on the stitched netlist.
 CI_NO_LAYOUT := $(CI_DIR)/no-layout
-ci-early-top: $(ECO_DIR)/synth/caraway_ice/synth.v
+ci-early-top: $(SYNTH_DIR)/caraway_ice/synth.v
 	@rm -rf $(CI_NO_LAYOUT); mkdir -p $(CI_NO_LAYOUT)
-	signoff run signoff/caraway_ice_eco.toml --early $(ECO_DIR)/synth/caraway_ice/synth.v -j $(THREADS) \
+	signoff run signoff/caraway_ice.toml --early $(SYNTH_DIR)/caraway_ice/synth.v -j $(THREADS) \
 	  -D layout=$(CI_NO_LAYOUT) --out $(RUNS_DIR)/ci-caraway_ice-early
 
 ci-floorplan: $(FLOORPLAN_CHECK_TARGET)

@@ -94,7 +94,8 @@
   "flow": {
     "config": "flow/caraway_ice/setup.tcl",
     "sdc": [
-      "constraints/caraway_ice.func.sdc"
+      "constraints/caraway_ice.func.sdc",
+      "constraints/caraway_ice.entry.sdc"
     ]
   },
   "goal": {

@@ -63,7 +63,8 @@
   "flow": {
     "config": "flow/ice_lane/setup.tcl",
     "sdc": [
-      "constraints/ice_lane.func.sdc"
+      "constraints/ice_lane.func.sdc",
+      "constraints/ice_lane.entry.sdc"
     ]
   },
   "goal": {

@@ -524,7 +524,7 @@ these checks come from that build alone.
   must read 0 and each macro's chip enable must be the scrub's. Every entry must
   write every word of every SRAM exactly once, and the first entry of a session
   must leave no word as it was before the session (the macro models' arrays).
-  From release 1.2 (``eco/03``) every word of every SRAM must also read 0
+  From release 1.2 every word of every SRAM must also read 0
   after each entry's scrub.
   The record in test must ask lane 0's round-key SRAM for data.
 * ``scan``, exit: without the chip's resets the core's exit reset must be high
@@ -744,7 +744,7 @@ build also fails:
   that is not high from the third to the 34th edge after ``scan_mode`` falls
   (without the chip's reset) or after a pulse across an edge, and a lane out
   of reset over those edges.
-From release 1.2 (``eco/03``) the probe build also fails a word of any of the
+From release 1.2 the probe build also fails a word of any of the
 three SRAMs that does not read 0 after an entry's scrub. Its check of words
 left as they were compares only words that held a value other than 0 before
 the session, since a word that held 0 cannot show whether the zero scrub wrote

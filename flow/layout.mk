@@ -37,7 +37,7 @@ LANE_NETLIST ?= build/synth/ice_lane/synth.v
 LANE_SDC ?= constraints/ice_lane.func.sdc
 LANE_SHIFT_SDC ?= constraints/ice_lane.shift.sdc
 LANE_COMMON := flow/ice_lane/setup.tcl flow/common/timing.tcl
-LANE_MODES := $(LANE_SDC) $(LANE_SHIFT_SDC)
+LANE_MODES := $(LANE_SDC) $(LANE_SHIFT_SDC) constraints/ice_lane.entry.sdc
 LANE_ENV := LAYOUT_NETLIST=$(LANE_NETLIST) LAYOUT_SDC=$(LANE_SDC) LAYOUT_SHIFT_SDC=$(LANE_SHIFT_SDC)
 
 $(eval $(call layout_stage,$(LANE_BUILD),1_floorplan,flow/ice_lane/floorplan.tcl,\
@@ -45,10 +45,10 @@ $(eval $(call layout_stage,$(LANE_BUILD),1_floorplan,flow/ice_lane/floorplan.tcl
 $(eval $(call layout_stage,$(LANE_BUILD),2_pdn,flow/ice_lane/pdn.tcl,\
   $(LANE_COMMON) flow/common/floorplan.tcl $(LANE_BUILD)/1_floorplan.sha,$(LANE_BUILD)/1_floorplan.odb,$(LANE_ENV)))
 $(eval $(call layout_stage,$(LANE_BUILD),3_place,flow/ice_lane/place.tcl,\
-  $(LANE_COMMON) flow/common/floorplan.tcl flow/common/scan.tcl $(LANE_MODES) $(LANE_BUILD)/2_pdn.sha,\
+  $(LANE_COMMON) flow/common/floorplan.tcl flow/common/scan.tcl flow/common/spares.tcl $(LANE_MODES) $(LANE_BUILD)/2_pdn.sha,\
   $(LANE_BUILD)/2_pdn.odb,$(LANE_ENV)))
 $(eval $(call layout_stage,$(LANE_BUILD),4_clock,flow/ice_lane/clock.tcl,\
-  $(LANE_COMMON) $(LANE_MODES) $(LANE_BUILD)/3_place.sha,$(LANE_BUILD)/3_place.odb,$(LANE_ENV)))
+  $(LANE_COMMON) flow/common/scan.tcl flow/common/spares.tcl $(LANE_MODES) $(LANE_BUILD)/3_place.sha,$(LANE_BUILD)/3_place.odb,$(LANE_ENV)))
 $(eval $(call layout_stage,$(LANE_BUILD),5_route,flow/ice_lane/route.tcl,\
   $(LANE_COMMON) $(LANE_MODES) $(LANE_BUILD)/4_clock.sha,$(LANE_BUILD)/4_clock.odb,$(LANE_ENV)))
 $(eval $(call layout_stage,$(LANE_BUILD),6_eco,flow/ice_lane/eco.tcl,\
@@ -85,7 +85,7 @@ define write_view_sdc
 VIEW_LEVEL=$(1) $(2) $(OPENROAD) -log build/$(1)/view_spef.log flow/common/view_spef.tcl > /dev/null \
   || { tail -n 20 build/$(1)/view_spef.log; exit 1; }; \
 for corner in SS TT FF; do \
-  for mode in func shift; do \
+  for mode in $(VIEW_MODES); do \
     log=build/$(1)/view_sdc_$${mode}_$$corner.log; \
     VIEW_LEVEL=$(1) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(2) $(OPENROAD) -log $$log flow/common/view_sdc.tcl > /dev/null \
       || { tail -n 20 $$log; exit 1; }; \
@@ -126,7 +126,7 @@ TOP_NETLIST ?= build/synth/caraway_ice/synth.v
 TOP_SDC ?= constraints/caraway_ice.func.sdc
 TOP_SHIFT_SDC ?= constraints/caraway_ice.shift.sdc
 TOP_COMMON := flow/caraway_ice/setup.tcl flow/common/timing.tcl
-TOP_MODES := $(TOP_SDC) $(TOP_SHIFT_SDC)
+TOP_MODES := $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/caraway_ice.entry.sdc
 TOP_ENV := LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) LAYOUT_SHIFT_SDC=$(TOP_SHIFT_SDC)
 
 # The top takes the routed lane's abstract and its timing views.
@@ -138,10 +138,10 @@ $(eval $(call layout_stage,$(TOP_BUILD),1_floorplan,flow/caraway_ice/floorplan.t
 $(eval $(call layout_stage,$(TOP_BUILD),2_pdn,flow/caraway_ice/pdn.tcl,\
   $(TOP_COMMON) flow/common/floorplan.tcl $(TOP_BUILD)/1_floorplan.sha,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV)))
 $(eval $(call layout_stage,$(TOP_BUILD),3_place,flow/caraway_ice/place.tcl,\
-  $(TOP_COMMON) flow/common/floorplan.tcl flow/common/scan.tcl $(TOP_MODES) $(LANE_VIEWS) $(TOP_BUILD)/2_pdn.sha,\
+  $(TOP_COMMON) flow/common/floorplan.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_MODES) $(LANE_VIEWS) $(TOP_BUILD)/2_pdn.sha,\
   $(TOP_BUILD)/2_pdn.odb $(LANE_BUILD)/ice_lane_SS.lib,$(TOP_ENV)))
 $(eval $(call layout_stage,$(TOP_BUILD),4_clock,flow/caraway_ice/clock.tcl,\
-  $(TOP_COMMON) $(TOP_MODES) $(TOP_BUILD)/3_place.sha,$(TOP_BUILD)/3_place.odb,$(TOP_ENV)))
+  $(TOP_COMMON) flow/common/scan.tcl flow/common/spares.tcl $(TOP_MODES) $(TOP_BUILD)/3_place.sha,$(TOP_BUILD)/3_place.odb,$(TOP_ENV)))
 $(eval $(call layout_stage,$(TOP_BUILD),5_route,flow/caraway_ice/route.tcl,\
   $(TOP_COMMON) $(TOP_MODES) $(TOP_BUILD)/4_clock.sha,$(TOP_BUILD)/4_clock.odb,$(TOP_ENV)))
 $(eval $(call layout_stage,$(TOP_BUILD),6_eco,flow/caraway_ice/eco.tcl,\

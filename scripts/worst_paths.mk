@@ -11,9 +11,11 @@ WORST_FLAT_RUN ?= $(WORST_RUN)
 WORST_COMMIT ?= HEAD
 WORST_DIR := $(BUILD)/worst_paths
 WORST_PAGE ?= runs/worst_paths.rst
-WORST_MODES ?= func shift
+WORST_MODES ?= func shift entry
 WORST_INPUTS_BUILD ?= $(WORST_BUILD)
 WORST_LANE_VIEW_INPUT ?= build/ice_lane/ice_lane_SS.lib
+
+SIGNOFF_SCRIPTS += worst-paths
 
 .PHONY: worst-paths
 

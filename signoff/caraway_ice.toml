@@ -1,17 +1,65 @@
 include = ["signoff/caraway_ice.limits.toml", "signoff/caraway_ice.bumps.toml"]
 design = "designs/caraway_ice.json"
 
+# CI's early run of the top points the layout folder at an empty one (-D layout=...).
+[vars]
+layout = "build"
+
+# Entry runs at the functional clocks.
+[[timing.clock]]
+name = ["clk"]
+modes = ["entry"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["entry"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.150]
+
 [files]
 synth = "build/synth/caraway_ice/synth.v"
-def = "build/caraway_ice/final.def"
-gds = "build/caraway_ice/final.gds"
+def = "$layout/caraway_ice/final.def"
+gds = "$layout/caraway_ice/final.gds"
 
 # Scan ports carry no data in functional mode, so they get the budget of a lane port.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func"]
+modes = ["func", "entry"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# scan_en has no path in entry, where the open flags gate it, and takes the scan ports' budget.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["entry"]
+input_ns = [0.0, 0.5]
+
+# The stream and ring ports keep their functional budgets in entry.
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["entry"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["entry"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["entry"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
 
 [[mode]]
 name = "func"
@@ -20,6 +68,10 @@ sdc = ["constraints/caraway_ice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/caraway_ice.shift.sdc"]
+
+[[mode]]
+name = "entry"
+sdc = ["constraints/caraway_ice.entry.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -35,9 +87,20 @@ model = ["sim/fakeram7_64x256.v"]
 
 [[macro]]
 name = "ice_lane"
-lef = "build/ice_lane/ice_lane.lef"
-gds = "build/ice_lane/final.gds"
-lib = { slow = "build/ice_lane/ice_lane_SS.lib", typical = "build/ice_lane/ice_lane_TT.lib", fast = "build/ice_lane/ice_lane_FF.lib" }
+lef = "$layout/ice_lane/ice_lane.lef"
+gds = "$layout/ice_lane/final.gds"
+lib = { slow = "$layout/ice_lane/ice_lane_SS.lib", typical = "$layout/ice_lane/ice_lane_TT.lib", fast = "$layout/ice_lane/ice_lane_FF.lib" }
+report = "build/signoff/ice_lane/report.json"
+
+# In entry the shift enables are free, so the stages of these synchronisers also shift through the scan
+# multiplexers of their chains. The flush moves only forced zeros through them, a metastable first stage is
+# shifted on and overwritten, and no guard opens until both domains have flushed. The same crossings are
+# verified in func.
+[[crossing]]
+scheme = "other"
+modes = ["entry"]
+from = ["rst_n", "ring_rst_n", "u_cfg_cdc.request_toggle", "u_cfg_cdc.acknowledge_toggle", "core_exit_held", "ring_exit_held"]
+reason = "entry flushes the chains that hold these synchronisers; their functional scheme is verified in func"
 
 [[crossing]]
 scheme = "reset"

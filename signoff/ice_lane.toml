@@ -1,15 +1,31 @@
-include = "signoff/ice_lane.limits.toml"
+include = ["signoff/ice_lane.limits.toml"]
 design = "designs/ice_lane.json"
+
+# CI's early run of the top points the layout folder at an empty one (-D layout=...).
+[vars]
+layout = "build"
+
+# Entry runs at the functional clocks.
+[[timing.clock]]
+name = ["clk"]
+modes = ["entry"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+# The release asks for the lane's drop at 0.25% on both rails, below the specification's 0.3%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.25
 
 [files]
 synth = "build/synth/ice_lane/synth.v"
-def = "build/ice_lane/final.def"
-gds = "build/ice_lane/final.gds"
+def = "$layout/ice_lane/final.def"
+gds = "$layout/ice_lane/final.gds"
 
 # The lane's ports meet registers of the top, so each side has half the period.
 [[timing.port]]
 name = ["*"]
-modes = ["func"]
+modes = ["func", "entry"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
@@ -18,7 +34,7 @@ load_ff = 10.0
 # The top's arbiter turns every lane's rsp_valid into rsp_ready within the same cycle.
 [[timing.port]]
 name = ["rsp_ready"]
-modes = ["func"]
+modes = ["func", "entry"]
 input_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
@@ -38,6 +54,10 @@ sdc = ["constraints/ice_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ice_lane.shift.sdc"]
+
+[[mode]]
+name = "entry"
+sdc = ["constraints/ice_lane.entry.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"

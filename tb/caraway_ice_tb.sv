@@ -1911,12 +1911,21 @@ module caraway_ice_tb;
         loaded[sram][macro_address[sram]] = 1'b1;
       end
 
+  // Every word must read 0 after the scrub, whatever the write registers held when it ran.
   task automatic check_scrub(string when, bit against_loaded);
     int missed = 0;
     int kept = 0;
     int compared = 0;
+    int nonzero = 0;
+    int words = 0;
     foreach (scan_srams[sram])
       for (int word = 0; word < SRAM_WORDS[scan_srams[sram]]; word++) begin
+        words++;
+        if (sram_word(sram, word) !== '0) begin
+          nonzero++;
+          if (nonzero <= 3)
+            fail($sformatf("%s: word %0d of SRAM %0d reads %h after the scrub", when, word, sram, sram_word(sram, word)));
+        end
         if (scrub_writes[sram][word] != 1) begin
           missed++;
           if (missed <= 3)
@@ -1931,6 +1940,7 @@ module caraway_ice_tb;
         end
       end
     $display("scrub, %s: %0d words not written once, %0d of %0d loaded words kept", when, missed, kept, compared);
+    $display("scrub zeros, %s: %0d of %0d words not 0", when, nonzero, words);
     clear_scrub_count();
   endtask
 
