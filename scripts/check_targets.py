@@ -10,6 +10,8 @@ from netlist import NetlistError, read_netlists
 
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 FILL = re.compile(r"^(FILLER|DECAP)")
+SPARE = re.compile(r"(^|\.)spare\d+_")
+FILL = re.compile(r"^(FILLER|DECAP)")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 LANES = 4
 
@@ -140,11 +142,14 @@ def gated_flops(netlist_path, level, roles):
     flops = 0
     gated = 0
     ungated = []
+    spares = 0
     for instance in module.instances:
         role = roles.get(instance.cell)
         if role is None or role["kind"] not in ("scan_flop", "sequential"):
             continue
         flops += 1
+        if SPARE.search(instance.name):
+            spares += 1
         net = instance.pins.get(role["clock"], [None])[0]
         found = False
         for depth in range(64):
@@ -170,7 +175,7 @@ def gated_flops(netlist_path, level, roles):
             ungated.append(instance.name)
     if flops == 0:
         raise InputError(f"{netlist_path}: no flops")
-    return flops, gated, ungated
+    return flops, gated, ungated, spares
 
 
 def percent(part, whole):
@@ -186,7 +191,6 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--site", default="asap7sc7p5t")
     parser.add_argument("--utilisation", type=float, required=True)
-    parser.add_argument("--utilisation-tolerance", type=float, required=True)
     parser.add_argument("--channel-um", type=float, required=True)
     parser.add_argument("--slvt-pct", type=float, required=True)
     parser.add_argument("--gated-pct", type=float, required=True)
@@ -208,16 +212,17 @@ def main():
     try:
         lane = Layout(args.lane_def)
         cells = standard_cells(lane, sizes)
-        cell_area = sum(sizes[master][0] * sizes[master][1] for master in cells)
+        # The plan counts taps and spare cells as cell area, and fill as free.
+        cell_area = sum(sizes[master][0] * sizes[master][1] for _, master, _ in lane.components
+                        if sizes[master][2] != "BLOCK" and not FILL.match(master))
         macro_area = sum(sizes[master][0] * sizes[master][1] for _, master, _ in lane.components
                          if sizes[master][2] == "BLOCK")
         x0, y0, x1, y1 = lane.core_box(site)
         free = (x1 - x0) * (y1 - y0) - macro_area
         utilisation = percent(cell_area, free)
-        low = args.utilisation - args.utilisation_tolerance
-        high = args.utilisation + args.utilisation_tolerance
-        verdict(f"lane_utilisation {utilisation:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2) "
-                f"within {args.utilisation:g}% +-{args.utilisation_tolerance:g}", low <= utilisation <= high)
+        high = args.utilisation
+        verdict(f"lane_utilisation {utilisation:.2f}% ({cell_area:.1f} um2 of cells, taps and spares included, "
+                f"over {free:.1f} um2) <= {high:g}%", utilisation <= high)
         slvt["ice_lane"] = (sum(1 for master in cells if SLVT.search(master)), len(cells))
     except InputError as error:
         verdict(f"lane layout: {error}", False)
@@ -262,10 +267,12 @@ def main():
         share = percent(count, total)
         verdict(f"slvt_share {level} {share:.1f}% ({count} of {total}) <= {args.slvt_pct:g}%",
                 share <= args.slvt_pct)
-    for level, (flops, gated, ungated) in gating.items():
+    # Spare flops run on the free clock, so each share is given with them and without them.
+    for level, (flops, gated, ungated, spares) in gating.items():
         share = percent(gated, flops)
         example = f", ungated {', '.join(ungated[:3])}" if ungated else ""
-        verdict(f"gated_flops {level} {share:.1f}% ({gated} of {flops}{example}) >= {args.gated_pct:g}%",
+        verdict(f"gated_flops {level} {share:.1f}% ({gated} of {flops}{example}; "
+                f"{percent(gated, flops - spares):.1f}% without its {spares} spare flops) >= {args.gated_pct:g}%",
                 share >= args.gated_pct)
     if len(slvt) == 2:
         count = LANES * slvt["ice_lane"][0] + slvt["caraway_ice"][0]
@@ -277,9 +284,10 @@ def main():
     if len(gating) == 2:
         flops = LANES * gating["ice_lane"][0] + gating["caraway_ice"][0]
         gated = LANES * gating["ice_lane"][1] + gating["caraway_ice"][1]
+        spares = LANES * gating["ice_lane"][3] + gating["caraway_ice"][3]
         share = percent(gated, flops)
-        verdict(f"gated_flops overall {share:.1f}% ({gated} of {flops}) >= {args.gated_pct:g}%",
-                share >= args.gated_pct)
+        verdict(f"gated_flops overall {share:.1f}% ({gated} of {flops}; {percent(gated, flops - spares):.1f}% "
+                f"without the {spares} spare flops) >= {args.gated_pct:g}%", share >= args.gated_pct)
     else:
         verdict("gated_flops overall needs both levels", False)
 

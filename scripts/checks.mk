@@ -30,18 +30,25 @@ CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach master,fakeram7_64x256 fakeram_256x128 fakeram7_256x32,$(CHECK_PLATFORM)/lef/$(master).lef)
 
 # TARGETS OF THE PLAN
-# The final lane is held within 2 points of its 56%, which leaves room for the cells that repair adds
-# after the outline is fixed.
+# The lane's outline is frozen, and its cells, spares included, take at most 56% of it.
 TARGET_UTILISATION := 56
-UTILISATION_TOLERANCE := 2
+# Margins that the release holds in flat timing, in every mode
+TARGET_SETUP_MARGIN_PS := 20
+TARGET_HOLD_MARGIN_PS := 5
 TARGET_CHANNEL_UM := 10
 TARGET_SLVT_PCT := 35
 TARGET_GATED_PCT := 92
 TARGET_IDLE_PCT := 15
 TARGET_QUARTER_PCT := 40
 
+# A metal-only fix at this scale reaches a spare about 25 um away.
+SPARE_MAX_DISTANCE_UM := 25
+# Spares are aimed at about 1% of each level's cell area. The floor lies lower, since the cells that later
+# steps of the flow add dilute the share.
+SPARE_MIN_PCT := 0.8
+
 OWN_CHECKS := check-scan-lane check-scan-top check-scan-keys-lane check-scan-keys-top check-xcheck-rtl \
-  check-xcheck-netlists check-flat-timing check-targets check-power
+  check-xcheck-netlists check-flat-timing check-targets check-power check-spares
 .PHONY: own-checks $(OWN_CHECKS) check-flat-timing-lane check-power-lane
 
 # Every check runs, and the closing line counts them.
@@ -123,11 +130,15 @@ define scan_flush
   fi
 endef
 
-# The guard's flops stay off the chains by their names alone, 4 in a lane and 14 in the top's own
-# logic. A chain may hold no more flops of its level than the flush covers before the scrub starts,
-# which is 2,048 less the words of the level's SRAMs less 1.
-SCAN_LANE_TRACE := --longest 1983 --guard-flops 4
-SCAN_TOP_TRACE := --block ice_lane=4:1983:4 --clock 19=ring_clk --longest 1791 --guard-flops 14
+# The guard's flops stay off the chains by their names alone, 6 in a lane and 16 in the top's own
+# logic, and so do the spare flops. A chain may hold no more flops of its level than the flush covers
+# before the scrub starts, which is 2,048 less the words of the level's SRAMs less 2, since the shift
+# enables take two cycles.
+SPARE_FLOPS_LANE := 42
+SPARE_FLOPS_TOP := 69
+SCAN_LANE_TRACE := --longest 1982 --guard-flops 6 --spare-flops $(SPARE_FLOPS_LANE)
+SCAN_TOP_TRACE := --block ice_lane=4:1982:6:$(SPARE_FLOPS_LANE) --clock 19=ring_clk --longest 1790 --guard-flops 16 \
+  --spare-flops $(SPARE_FLOPS_TOP)
 KEYS_TOP_TRACE := --block ice_lane=4 --clock 19=ring_clk
 
 check-scan-lane: $(KIT_CELL_DIR)/stamp
@@ -193,13 +204,14 @@ check-scan-keys-top: $(KIT_CELL_DIR)/stamp
 	  $(CHECK_SRAM_MODELS),$(KEYS_TOP_TRACE),u_key_store.u_sram.u_macro,+ring_stop)
 
 # FLAT TIMING
-# check-flat-timing-lane times the lane alone. FLAT_ENTRY=1 adds the entry mode.
+# check-flat-timing-lane times the lane alone.
 flat_timing = FLAT_LEVEL=$(1) FLAT_REPORTS=$(CHECK_DIR)/flat/$(1) CHECK_THREADS=$(CHECK_THREADS) \
+  FLAT_SETUP_MARGIN_PS=$(TARGET_SETUP_MARGIN_PS) FLAT_HOLD_MARGIN_PS=$(TARGET_HOLD_MARGIN_PS) \
   FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) \
   FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
   FLAT_FUNC_SDC=constraints/$(1).func.sdc FLAT_SHIFT_SDC=constraints/$(1).shift.sdc \
   FLAT_LANE_FUNC_SDC=constraints/ice_lane.func.sdc FLAT_LANE_SHIFT_SDC=constraints/ice_lane.shift.sdc \
-  $(if $(FLAT_ENTRY),FLAT_ENTRY_SDC=constraints/$(1).entry.sdc FLAT_LANE_ENTRY_SDC=constraints/ice_lane.entry.sdc) \
+  FLAT_ENTRY_SDC=constraints/$(1).entry.sdc FLAT_LANE_ENTRY_SDC=constraints/ice_lane.entry.sdc \
   $(PNR_RUN) -log $(CHECK_DIR)/flat/$(1).log scripts/flat_timing.tcl > /dev/null 2>&1; \
   status=$$?; grep -h -e '^flat_timing' -e '^insertion' $(CHECK_DIR)/flat/$(1).log; exit $$status
 
@@ -216,7 +228,7 @@ check-targets:
 	@python3 scripts/check_targets.py --lane-def $(CHECK_LANE_DEF) --lane-netlist $(CHECK_LANE_NETLIST) \
 	  --top-def $(CHECK_TOP_DEF) --top-netlist $(CHECK_TOP_NETLIST) \
 	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_LANE_LEF)) \
-	  --utilisation $(TARGET_UTILISATION) --utilisation-tolerance $(UTILISATION_TOLERANCE) \
+	  --utilisation $(TARGET_UTILISATION) \
 	  --channel-um $(TARGET_CHANNEL_UM) --slvt-pct $(TARGET_SLVT_PCT) --gated-pct $(TARGET_GATED_PCT) $(CHECK_TT_LIBS)
 
 # POWER
@@ -233,3 +245,17 @@ check-power:
 
 check-power-lane:
 	@$(call power_runs,ice_lane)
+
+# SPARE CELLS
+# spare_report: level, layout, LEF of the level's blocks
+spare_report = python3 scripts/spare_report.py --level $(1) --def $(2) $(addprefix --lef ,$(CHECK_LEFS) $(3)) \
+  --max-distance-um $(SPARE_MAX_DISTANCE_UM) --min-area-pct $(SPARE_MIN_PCT) --build $(BUILD) \
+  --out $(CHECK_DIR)/spares/$(1).rst
+
+# Both levels run, and either failing fails the check.
+check-spares:
+	@mkdir -p $(CHECK_DIR)/spares
+	@status=0; \
+	$(call spare_report,ice_lane,$(CHECK_LANE_DEF),) || status=1; \
+	$(call spare_report,caraway_ice,$(CHECK_TOP_DEF),$(CHECK_LANE_LEF)) || status=1; \
+	exit $$status

@@ -211,12 +211,15 @@ foreach line [split $annotation "\n"] {
 verdict "unannotated loaded nets $missing == 0" [expr {$missing == 0}]
 
 # SLACK
+# The release holds margins beyond zero in every mode: setup at SS and hold at FF.
+set setup_margin $::env(FLAT_SETUP_MARGIN_PS)
+set hold_margin $::env(FLAT_HOLD_MARGIN_PS)
 foreach {mode sdc} $modes {
   report_checks -path_delay max -scenes ${mode}_SS -group_path_count 20 -digits 1 > $report_dir/${mode}_setup.rpt
   report_checks -path_delay min -scenes ${mode}_FF -group_path_count 20 -digits 1 > $report_dir/${mode}_hold.rpt
-  foreach {side scene word} [list max ${mode}_SS setup min ${mode}_FF hold] {
+  foreach {side scene word margin} [list max ${mode}_SS setup $setup_margin min ${mode}_FF hold $hold_margin] {
     set slack [worst_slack -$side -scene $scene]
-    verdict [format "%s %s %s %.1f ps >= 0" $level $scene $word $slack] [expr {$slack >= 0}]
+    verdict [format "%s %s %s %.1f ps >= %g" $level $scene $word $slack $margin] [expr {$slack >= $margin}]
   }
 }
 

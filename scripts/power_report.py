@@ -60,7 +60,8 @@ def main():
             give_up(f"no {test} share of full load in {args.figures}")
     if "srams_enabled" not in tests["idle"]:
         give_up(f"no count of SRAMs enabled in idle cycles in {args.figures}")
-    gated = re.search(r"^check_targets gated_flops overall ([0-9.]+)% \((\d+) of (\d+)\) >= ([0-9.]+)% (PASS|FAIL)$",
+    gated = re.search(r"^check_targets gated_flops overall ([0-9.]+)% \((\d+) of (\d+); ([0-9.]+)% without the (\d+) "
+                      r"spare flops\) >= ([0-9.]+)% (PASS|FAIL)$",
                       targets, re.M)
     if not gated:
         give_up(f"no overall gated-flop share in {args.targets}")
@@ -109,9 +110,10 @@ def main():
         rows.append([f"{test} standard-cell power, share of full load", f"at most {limits[test]:g}%",
                      f"{share:.1f}% ({tests[test]['cells_mw']:.2f} of {tests['workload']['cells_mw']:.2f} mW)",
                      "met" if share <= limits[test] else "missed"])
-    rows.append(["flops behind a clock gate", f"at least {gated.group(4)}%",
-                 f"{gated.group(1)}% ({int(gated.group(2)):,} of {int(gated.group(3)):,})",
-                 "met" if gated.group(5) == "PASS" else "missed"])
+    rows.append(["flops behind a clock gate", f"at least {gated.group(6)}%",
+                 f"{gated.group(1)}% ({int(gated.group(2)):,} of {int(gated.group(3)):,}); {gated.group(4)}% "
+                 f"without the {int(gated.group(5)):,} spare flops",
+                 "met" if gated.group(7) == "PASS" else "missed"])
     rows.append(["SRAMs enabled in an idle cycle", "none",
                  f"{idle_enabled} of 17 ({idle_cycles:.0f} cycles)", "met" if idle_enabled == 0 else "missed"])
     page += ["Power targets", "-------------", "",

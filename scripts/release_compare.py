@@ -8,8 +8,9 @@ Usage: release_compare.py --before NAME BUILD --after NAME BUILD [--after-runs=S
 Each BUILD is a build folder of a whole `make signoff`: it must hold
 signoff/ice_lane/report.json, signoff/caraway_ice/report.json,
 reports/power_report.rst and reports/ir_report.rst. A release whose sign-off runs carry a suffix (an
-ECO's ice_lane-eco) names it with --after-runs, and its reports folder with
---after-reports. Where the earlier release had no entry mode, --before-entry
+ECO's ice_lane-eco) names it with --before-runs or --after-runs, and its
+reports folder with --before-reports or --after-reports. --area adds the
+lane's area by class from the JSON files of scripts/area_classes.py. Where the earlier release had no entry mode, --before-entry
 gives the runs that timed its layouts in that mode. Where the earlier
 release's build folder is gone, --before-table names a committed table that
 this script wrote from it, whose first column then gives the sign-off runs'
@@ -115,7 +116,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--before", nargs=2, metavar=("NAME", "BUILD"), required=True)
     parser.add_argument("--after", nargs=2, metavar=("NAME", "BUILD"), required=True)
+    parser.add_argument("--before-runs", default="", metavar="SUFFIX")
     parser.add_argument("--after-runs", default="", metavar="SUFFIX")
+    parser.add_argument("--area", nargs=2, metavar=("BEFORE_JSON", "AFTER_JSON"),
+                        help="the lane's area by class of each release, as scripts/area_classes.py wrote it")
     parser.add_argument("--after-reports", metavar="DIR")
     parser.add_argument("--before-entry", nargs=2, metavar=("LANE_RUN", "TOP_RUN"))
     parser.add_argument("--before-table", metavar="FILE")
@@ -125,7 +129,7 @@ def main():
     sides = [args.before, args.after]
     table = read_table(args.before_table) if args.before_table else None
     data = [None if index == 0 and table else {level: figures(build, level, suffix) for level in LEVELS}
-            for index, ((_, build), suffix) in enumerate(zip(sides, ("", args.after_runs)))]
+            for index, ((_, build), suffix) in enumerate(zip(sides, (args.before_runs, args.after_runs)))]
     if args.before_entry and data[0] is not None:
         for level, folder in zip(LEVELS, args.before_entry):
             data[0][level].update({key: value for key, value in run_figures(folder).items() if "_entry_" in key})
@@ -169,6 +173,26 @@ def main():
                            *[f"{d[label, rail]:.3f}%" for d in drops]))
     for name, _ in WORKLOADS:
         out.append(row(f"whole chip, {name} (estimate)", *[f"{p[name]:.2f} mW" for p in power]))
+    if args.area:
+        area = []
+        for path in args.area:
+            try:
+                area.append(json.loads(Path(path).read_text()))
+            except (OSError, ValueError) as error:
+                fail(f"cannot read {path}: {error}")
+        labels = []
+        for side in area:
+            labels += [entry["label"] for entry in side["rows"] if entry["label"] not in labels]
+        for label in labels:
+            cells = []
+            for path, side in zip(args.area, area):
+                entry = next((entry for entry in side["rows"] if entry["label"] == label), None)
+                cells.append("none" if entry is None else f"{entry['um2']:,.1f} um2 ({entry['count']:,})")
+            out.append(row(f"lane area, {label}", *cells))
+        for key, label in (("total", "lane standard-cell area"),):
+            out.append(row(label, *[f"{side[key]['um2']:,.1f} um2 ({side[key]['count']:,})" for side in area]))
+        out.append(row("lane utilisation (taps and spares included)",
+                       *[f"{side['utilisation_pct']['plan']:.2f}%" for side in area]))
     sys.stdout.write("".join(out))
 
 

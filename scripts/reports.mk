@@ -14,7 +14,7 @@ TARGET_IR_COMBINED_PCT := 3
 TARGET_IR_TOP_PCT := 2.1
 TARGET_IR_LANE_PCT := 0.3
 
-.PHONY: reports report-figures power-report ir-report
+.PHONY: reports report-figures power-report ir-report area-report
 
 # The checks' own verdicts are theirs, so a missed target there does not stop a report.
 report-figures:
@@ -33,11 +33,26 @@ ir-report: $(REPORT_SOURCES)
 	  --build $(REPORT_DIR)/ir --run $(REPORT_RUN) --out $(REPORT_DIR)/ir_report.rst \
 	  --combined-pct $(TARGET_IR_COMBINED_PCT) --top-pct $(TARGET_IR_TOP_PCT) --lane-pct $(TARGET_IR_LANE_PCT)
 
-# Both reports are written from one run of the checks, and the closing line counts them.
+# AREA BY CLASS
+AREA_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+area-report:
+	@python3 scripts/area_classes.py --def $(CHECK_LANE_DEF) --netlist $(CHECK_LANE_NETLIST) \
+	  $(addprefix --lef ,$(AREA_LEFS) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef) \
+	  --title "Lane standard-cell area by class ($(REPORT_RUN))" --out $(REPORT_DIR)/area_lane.rst \
+	  --json $(REPORT_DIR)/area_lane.json
+	@python3 scripts/area_classes.py --def $(CHECK_TOP_DEF) --netlist $(CHECK_TOP_NETLIST) \
+	  $(addprefix --lef ,$(AREA_LEFS) $(addprefix $(CHECK_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_256x32.lef) \
+	    $(CHECK_LANE_LEF)) \
+	  --title "Top standard-cell area by class ($(REPORT_RUN))" --out $(REPORT_DIR)/area_top.rst \
+	  --json $(REPORT_DIR)/area_top.json
+
+# The reports are written from one run of the checks, and the closing line counts them.
 reports:
 	@$(MAKE) --no-print-directory report-figures
 	@failed=0; \
-	for report in power-report ir-report; do \
+	for report in power-report ir-report area-report; do \
 	  $(MAKE) --no-print-directory $$report || { failed=$$((failed + 1)); echo "REPORT FAILED: $$report"; }; \
 	done; \
 	echo "reports: $$failed failed"; test $$failed -eq 0

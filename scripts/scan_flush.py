@@ -209,7 +209,7 @@ def describe(link):
 # Flops that match the guard pattern stay off the chains by design; every other flop must be on
 # one, and no chain may hold more of the level's own flops than the flush covers before the scrub.
 def level_chains(level_name, modules, roles, expected_chains, chain_clocks, block_chains, report, guard_pattern,
-                 guard_flops, longest):
+                 guard_flops, longest, spare_pattern, spare_flops):
     module = modules.get(level_name)
     if module is None:
         raise ChainError(f"no module {level_name} in the netlists")
@@ -239,8 +239,11 @@ def level_chains(level_name, modules, roles, expected_chains, chain_clocks, bloc
         report.append(f"{level_name}: {len(level.closed_gates)} clock gates of chain flops have a test enable "
                       f"that is not scan_en, first {sorted(level.closed_gates)[0]}")
     guard = re.compile(guard_pattern)
+    spare = re.compile(spare_pattern)
+    spares = [flop.name for flop in level.flops if flop.name not in on_chains and spare.search(flop.name)]
     guards = [flop.name for flop in level.flops if flop.name not in on_chains and guard.search(flop.name)]
-    off_chains = [flop.name for flop in level.flops if flop.name not in on_chains and not guard.search(flop.name)]
+    off_chains = [flop.name for flop in level.flops
+                  if flop.name not in on_chains and not guard.search(flop.name) and not spare.search(flop.name)]
     if off_chains:
         raise ChainError(f"{len(off_chains)} scan flops of {level_name} on no chain, "
                          f"first {off_chains[0]}")
@@ -254,7 +257,10 @@ def level_chains(level_name, modules, roles, expected_chains, chain_clocks, bloc
     report.append(f"{level_name}: {len(guards)} guard flops off the chains")
     if guard_flops is not None and len(guards) != guard_flops:
         raise ChainError(f"{len(guards)} flops of {level_name} match the guard pattern, {guard_flops} expected")
-    return chains, len(level.flops)
+    report.append(f"{level_name}: {len(spares)} spare flops off the chains")
+    if len(spares) != spare_flops:
+        raise ChainError(f"{len(spares)} spare flops of {level_name} off the chains, {spare_flops} expected")
+    return chains, len(level.flops) - len(spares)
 
 
 def main():
@@ -263,10 +269,12 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--netlist", action="append", required=True, help="the level's first, then its blocks'")
     parser.add_argument("--block", action="append", default=[],
-                        help="NAME=CHAINS:LONGEST:GUARD_FLOPS for a hardened block")
+                        help="NAME=CHAINS:LONGEST:GUARD_FLOPS:SPARE_FLOPS for a hardened block")
     parser.add_argument("--clock", action="append", default=[], help="CHAIN=CLOCK where it is not clk")
     parser.add_argument("--guard-pattern", default=r"(^|\.)noscan_\w*", help="flops kept off the chains by design")
     parser.add_argument("--guard-flops", type=int, help="how many flops of the level match the guard pattern")
+    parser.add_argument("--spare-pattern", default=r"(^|\.)spare\d+_\w*", help="spare flops, off the chains")
+    parser.add_argument("--spare-flops", type=int, required=True, help="how many spare flops the level has")
     parser.add_argument("--longest", type=int, help="most flops of the level in one chain")
     parser.add_argument("--chains-out", required=True)
     parser.add_argument("--order-out", help="JSON of each chain's flops and their inversions from scan_in")
@@ -284,12 +292,13 @@ def main():
         block_chains = {}
         for entry in args.block:
             name, figures = entry.split("=")
-            count, longest, guard_flops = (int(figure) for figure in figures.split(":"))
+            count, longest, guard_flops, spare_flops = (int(figure) for figure in figures.split(":"))
             block_chains[name] = level_chains(name, modules, roles, count, {}, {}, report, args.guard_pattern,
-                                              guard_flops, longest)[0]
+                                              guard_flops, longest, args.spare_pattern, spare_flops)[0]
         chain_clocks = {int(entry.split("=")[0]): entry.split("=")[1] for entry in args.clock}
         chains, flops = level_chains(args.level, modules, roles, args.chains, chain_clocks, block_chains, report,
-                                     args.guard_pattern, args.guard_flops, args.longest)
+                                     args.guard_pattern, args.guard_flops, args.longest, args.spare_pattern,
+                                     args.spare_flops)
     except (ChainError, NetlistError, RoleError, OSError) as error:
         print("\n".join(report))
         verdict(args.level, f"broken: {error}", False)

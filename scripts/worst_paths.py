@@ -243,7 +243,7 @@ def flat_level(flat_dir, level):
     log_path = os.path.join(flat_dir, f"{level}.log")
     log = read(log_path)
     verdicts = {}
-    for scene, check, value in re.findall(r"^flat_timing \S+ (\w+) (setup|hold) (-?[0-9.]+) ps >= 0 (?:PASS|FAIL)$",
+    for scene, check, value in re.findall(r"^flat_timing \S+ (\w+) (setup|hold) (-?[0-9.]+) ps >= [0-9.]+ (?:PASS|FAIL)$",
                                           log, re.M):
         verdicts[scene, check] = float(value)
     if not re.search(r"^flat_timing \S+ every check PASS$", log, re.M):

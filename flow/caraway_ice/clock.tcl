@@ -1,4 +1,6 @@
 source flow/caraway_ice/setup.tcl
+source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/clock.tcl
 
 read_db $build_dir/3_place.odb
@@ -20,6 +22,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 hang_on_nearest_leaf $sram_clocks $clock_root_buffer
 repair_clock_nets
 detailed_placement
+fix_spares 1
+
+# SCAN CHAINS BY LEAF
+# Chains stitched by location crossed from leaf to leaf at every few flops, and
+# each crossing to a later leaf took hold buffers in shift, 2,400 of them in a lane.
+restitch_scan_chains_by_leaf $scan_chains $scan_guards $scan_chain_limit $sync_first_stage_pattern 5.4
 
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again now that the tree exists.

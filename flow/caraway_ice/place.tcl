@@ -1,6 +1,7 @@
 source flow/caraway_ice/setup.tcl
 source flow/common/floorplan.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 read_db $build_dir/2_pdn.odb
 read_modes $modes
@@ -20,6 +21,10 @@ global_placement -timing_driven -density $place_density
 # Three chains on clk and one on ring_clk; each stays within its clock domain.
 stitch_scan_chains $scan_chains $scan_guards $scan_chain_limit $sync_first_stage_pattern 5.4
 global_placement -incremental -timing_driven -density $place_density
+
+# SPARE CELLS
+# Placed among the logic before repair, and fixed once legal.
+insert_spares $spare_pitch $spare_reach $spare_kinds $spare_extra_kinds $spare_tie clk
 
 # REPAIR
 # The shift enables are constant in both modes, and repair leaves a net under
@@ -69,6 +74,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
 detailed_placement
+fix_spares 0
 check_placement -verbose
 
 # TIMING AT PLACEMENT

@@ -41,7 +41,7 @@ set shift_sdc_file constraints/caraway_ice.shift.sdc
 if {[info exists ::env(LAYOUT_SHIFT_SDC)]} {
   set shift_sdc_file $::env(LAYOUT_SHIFT_SDC)
 }
-set modes [list func $sdc_file shift $shift_sdc_file]
+set modes [list func $sdc_file shift $shift_sdc_file entry constraints/caraway_ice.entry.sdc]
 
 # CELLS
 set site asap7sc7p5t
@@ -49,7 +49,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tie_high TIEHIx1_ASAP7_75t_R/H
 set tie_low TIELOx1_ASAP7_75t_R/L
 set port_buffer BUFx4_ASAP7_75t_R
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Synthesis maps to whole drives. Repair may size cells off the late paths down
+# to the kit's fractional drives (xp), and hold repair takes the HB delay cells,
+# whose HB4xp67 gives twice the delay of a BUFx4 in the same area.
+set dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
 set lane_master ice_lane
@@ -123,11 +126,30 @@ set scan_guards {clk u_core_guard ring_clk u_ring_guard}
 # short.
 set ::scan_count_enable_patterns {u_core_reset_sync.* u_ring_reset_sync.* lane_rst_n*}
 set scan_plain_pattern *noscan_*
-set scan_plain_flops 14
-set scan_chain_limit 1791
+set scan_plain_flops 16
+set scan_chain_limit 1790
 set scan_case_ports {scan_en scan_mode}
 set sync_first_stage_pattern *first_stage*
 set scan_case_pins {u_core_guard.u_*/* u_core_guard.g_*/* u_ring_guard.u_*/* u_ring_guard.g_*/*}
+
+# SPARE CELLS
+# The top's cells lie along the spine and down the channels between the lanes,
+# so a grid of 44 um covers the spine, and the smaller clusters added at the
+# farthest cells cover the rest. Cells added after placement stand up to a few
+# um beyond any placed one, so the reach at placement is 20 um.
+set spare_pitch 44
+set spare_reach 20
+set spare_tie TIELOx1_ASAP7_75t_R/L
+set spare_kinds {
+  inv_small INVx1_ASAP7_75t_R inv_large INVx4_ASAP7_75t_R buf_small BUFx2_ASAP7_75t_R buf_large BUFx4_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R and2 AND2x2_ASAP7_75t_R or2 OR2x2_ASAP7_75t_R
+  xor2 XOR2x2_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
+set spare_extra_kinds {
+  inv_small INVx1_ASAP7_75t_R buf_small BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L

@@ -195,7 +195,7 @@ proc scan_flops_of_clock {clock} {
   foreach cell [all_registers -clock [get_clocks $clock] -cells] {
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[string match SDF* $master] && ![string match spare* [$inst getName]]} {
       lappend flops $inst
     }
   }
@@ -244,6 +244,80 @@ proc split_list {items parts} {
   return $lists
 }
 
+# Once the tree is built, the flops of one leaf net stay together on a chain,
+# since their clocks arrive within a few ps of each other and the links between
+# them need no hold buffers in shift. Leaves are parted into columns of equal
+# flop count west to east, and each chain runs up one column and down the next.
+proc chains_by_leaf {flops chains band_height} {
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $leaves {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $members]
+    lappend keyed [list [expr {$x / $count}] [expr {$y / $count}] $members]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+
+  set parts [expr {2 * $chains}]
+  set columns {}
+  set column {}
+  set total [llength $flops]
+  set done 0
+  foreach leaf $keyed {
+    set size [llength [lindex $leaf 2]]
+    set boundary [expr {([llength $columns] + 1) * $total / double($parts)}]
+    if {[llength $column] > 0 && [llength $columns] < $parts - 1 && $done + $size / 2.0 > $boundary} {
+      lappend columns $column
+      set column {}
+    }
+    lappend column $leaf
+    incr done $size
+  }
+  lappend columns $column
+
+  set ordered {}
+  foreach {up down} $columns {
+    set chain {}
+    foreach leaf [lsort -integer -index 1 $up] {
+      lappend chain {*}[order_by_location [lindex $leaf 2] $band_height 1]
+    }
+    foreach leaf [lsort -integer -decreasing -index 1 $down] {
+      lappend chain {*}[order_by_location [lindex $leaf 2] $band_height 0]
+    }
+    lappend ordered $chain
+  }
+  return $ordered
+}
+
+# Takes every scan flop off its chain, with the buffers that fed only scan
+# inputs, and stitches the chains again by leaf.
+proc restitch_scan_chains_by_leaf {chains guards limit sync_pattern band_height} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare* [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  foreach inst $flops {
+    set pin [$inst findITerm SI]
+    set net [$pin getNet]
+    if {$net ne "NULL"} {
+      $pin disconnect
+      remove_dead_drivers $net
+    }
+  }
+  return [stitch_scan_chains $chains $guards $limit $sync_pattern $band_height chains_by_leaf]
+}
+
 # Scan flops that drive an output port, straight or through buffers and
 # inverters. Every output but scan_out comes from a flop.
 proc output_flops {} {
@@ -280,7 +354,7 @@ proc output_flops {} {
 # Stitches the chains of each clock domain by location, from the chain inputs
 # of the domain's guard to its scan_out gates, and fails on a chain longer than
 # the flush before the scrub or on a scan flop left off the chains.
-proc stitch_scan_chains {chains guards limit sync_pattern band_height} {
+proc stitch_scan_chains {chains guards limit sync_pattern band_height {order chains_by_column}} {
   set chains_of_clock [dict create]
   foreach {index clock} $chains {
     dict lappend chains_of_clock $clock $index
@@ -297,7 +371,7 @@ proc stitch_scan_chains {chains guards limit sync_pattern band_height} {
       dict set stitched [$inst getName] $clock
     }
     set chain 0
-    foreach index $indices part [chains_by_column $flops [llength $indices] $band_height] {
+    foreach index $indices part [$order $flops [llength $indices] $band_height] {
       if {[llength $part] > $limit} {
         error "scan: chain $index has [llength $part] flops, more than the $limit of the flush before the scrub"
       }
@@ -307,7 +381,7 @@ proc stitch_scan_chains {chains guards limit sync_pattern band_height} {
   }
   set scan_flops 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare* [$inst getName]]} {
       incr scan_flops
     }
   }
@@ -315,6 +389,23 @@ proc stitch_scan_chains {chains guards limit sync_pattern band_height} {
     error "scan: [dict size $stitched] of $scan_flops scan flops are on a chain"
   }
   return $scan_flops
+}
+
+# Cell behind an output port, through the buffers and inverters that repair added.
+proc port_driver {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
 # Stitches one chain of a guard, in the given order but with the flops that
@@ -366,7 +457,7 @@ proc stitch_scan_chain {index guard chain flops heads sync_pattern} {
   if {$gate eq "NULL"} {
     error "scan: no scan_out gate for chain $chain of $guard"
   }
-  if {[[$gate findITerm Y] getNet] ne [[$block findBTerm "scan_out\[$index\]"] getNet]} {
+  if {[port_driver "scan_out\[$index\]"] ne $gate} {
     error "scan: $guard chain $chain gate does not drive scan_out\[$index\]"
   }
   set end_pin [$gate findITerm B]

@@ -3,7 +3,7 @@ source flow/common/eco.tcl
 
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
-read_modes $modes
+read_flow_modes $modes
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

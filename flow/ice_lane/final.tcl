@@ -2,7 +2,7 @@ source flow/ice_lane/setup.tcl
 
 read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
-read_modes $modes
+read_flow_modes $modes
 source $platform_dir/setRC.tcl
 
 # HAND-OFF

@@ -1,9 +1,10 @@
 source flow/ice_lane/setup.tcl
 source flow/common/floorplan.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 read_db $build_dir/2_pdn.odb
-read_modes $modes
+read_flow_modes $modes
 set_dont_use $dont_use
 
 # WIRE ESTIMATES
@@ -20,6 +21,10 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chains $scan_guards $scan_chain_limit $sync_first_stage_pattern 5.4
 global_placement -incremental -timing_driven -density $place_density
 
+# SPARE CELLS
+# Placed among the logic before repair, and fixed once legal.
+insert_spares $spare_pitch $spare_reach $spare_kinds $spare_extra_kinds $spare_tie clk
+
 # REPAIR
 # The shift enable is constant in both modes, and repair leaves a net under
 # case analysis as it is. The cases are lifted while ports are buffered and
@@ -27,10 +32,11 @@ global_placement -incremental -timing_driven -density $place_density
 lift_constant_cases $modes $scan_case_ports $scan_case_pins
 buffer_ports -buffer_cell $port_buffer
 repair_design
-read_modes $modes
+read_flow_modes $modes
 
 # DETAILED PLACEMENT
 detailed_placement
+fix_spares 0
 check_placement -verbose
 
 # TIMING AT PLACEMENT

@@ -2,7 +2,7 @@ source flow/ice_lane/setup.tcl
 
 read_db $build_dir/4_clock.odb
 set ::clock_tree_built 1
-read_modes $modes
+read_flow_modes $modes
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

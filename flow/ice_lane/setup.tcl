@@ -38,7 +38,19 @@ set shift_sdc_file constraints/ice_lane.shift.sdc
 if {[info exists ::env(LAYOUT_SHIFT_SDC)]} {
   set shift_sdc_file $::env(LAYOUT_SHIFT_SDC)
 }
-set modes [list func $sdc_file shift $shift_sdc_file]
+set modes [list func $sdc_file shift $shift_sdc_file entry constraints/ice_lane.entry.sdc]
+
+# The top times each scan_out in func through the lane's timing view, which
+# cannot see the guard's gates hold it at 0, and from the lane's clock pin,
+# where the clock comes about 70 ps before the top's registers. The layout
+# stages therefore time these outputs in func against 330 ps after the clock
+# edge; the sign-off and hand-off constraints keep the gates closed.
+proc read_flow_modes {modes} {
+  read_modes $modes
+  set_mode func
+  unset_case_analysis [get_pins {u_guard.g_chain*.u_scan_out/Y}]
+  set_output_delay -clock clk -max -add_delay 330 [get_ports scan_out*]
+}
 
 # CELLS
 set site asap7sc7p5t
@@ -46,7 +58,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tie_high TIEHIx1_ASAP7_75t_R/H
 set tie_low TIELOx1_ASAP7_75t_R/L
 set port_buffer BUFx4_ASAP7_75t_R
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Synthesis maps to whole drives. Repair may size cells off the late paths down
+# to the kit's fractional drives (xp), and hold repair takes the HB delay cells,
+# whose HB4xp67 gives twice the delay of a BUFx4 in the same area.
+set dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
 # The width stays at 150 um so that two lanes and a channel fit the die. The
@@ -103,16 +118,36 @@ set sram_grid_halo 1.0
 set place_density 0.64
 # SCAN
 # Chains by index and clock, and the guard of each clock. The guard's three
-# synchronizer stages and open flag stay plain flops, off the chains, and no
-# chain may be longer than the 1,983 cycles of flush ahead of the scrub.
+# synchronizer stages, open flag and two scrub enables stay plain flops, off
+# the chains, and no chain may be longer than the 1,982 cycles of flush ahead
+# of the scrub.
 set scan_chains {0 clk 1 clk 2 clk 3 clk}
 set scan_guards {clk u_guard}
 set scan_plain_pattern *noscan_*
-set scan_plain_flops 4
-set scan_chain_limit 1983
+set scan_plain_flops 6
+set scan_chain_limit 1982
 set scan_case_ports {scan_en scan_mode}
 set sync_first_stage_pattern *first_stage*
 set scan_case_pins {u_guard.u_*/* u_guard.g_*/*}
+
+# SPARE CELLS
+# A cluster every 27 um, and a smaller one at the cell farthest from any until
+# every cell is within 22 um of one, which leaves the 25 um reach of a
+# metal-only fix after legalisation.
+set spare_pitch 27
+set spare_reach 22
+set spare_tie TIELOx1_ASAP7_75t_R/L
+set spare_kinds {
+  inv_small INVx1_ASAP7_75t_R inv_large INVx4_ASAP7_75t_R buf_small BUFx2_ASAP7_75t_R buf_large BUFx4_ASAP7_75t_R
+  nand2_a NAND2x1_ASAP7_75t_R nand2_b NAND2x1_ASAP7_75t_R nor2_a NOR2x1_ASAP7_75t_R nor2_b NOR2x1_ASAP7_75t_R
+  and2 AND2x2_ASAP7_75t_R or2 OR2x2_ASAP7_75t_R xor2 XOR2x2_ASAP7_75t_R xnor2 XNOR2x2_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R
+  flop_a SDFHx1_ASAP7_75t_R flop_b SDFHx1_ASAP7_75t_R
+}
+set spare_extra_kinds {
+  inv_small INVx1_ASAP7_75t_R buf_small BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
