@@ -22,22 +22,28 @@ review of the implementation after RTL freeze: the unused ``rsp_tag``, then
 four from a reviewer who had no part in the design and was given the
 requirements and the plan, on the changes after the freeze (unit clock gates,
 the ``rsp_ready`` budget, the removed ``rsp_tag`` and the 13.6 um mesh). Where a finding or a figure in it
-did not hold, the row says why. The last eleven rows are the review of the scan
+did not hold, the row says why. The next eleven rows are the review of the scan
 guard for release 1.1, before any RTL, by a reviewer who had no part in it and
 was given only the requirements, the plan and the interface. The two after
 them were found by the project's own checks once the guard's RTL was in: the
 four-state runs on its netlists, and reading the entry count's reset.
-The last seven rows are the review of release 1.2 (entry timed at the
+The seven rows after them are the review of release 1.2 (entry timed at the
 functional clocks, and the scrub that writes zeros) by a reviewer who had no
 part in it and was given only the requirements, the plan and the interface.
 That review came after the RTL patches had been drafted and first applied to
-the layouts, not before them. The last six rows are the review of the lane's
+the layouts, not before them. The six rows after those are the review of the lane's
 write-data gates of release 1.2's second round, which take the place of the
 bits' last buffers and inverters, by a reviewer who had no part in them and
 was given the layout scripts, both lane netlists, the plan and the
 requirements. It came after the release run. The reviewer found every gated
 bit 0 in the scrub and equal to 1.1's outside it, the replaced cells all plain
 buffers and inverters, and hold at the SRAM pins at least 20.8 ps at FF.
+
+The last ten rows are the review of release 1.3's spare-cell plan and the
+lane's area plan, by a reviewer who had no part in them and was given only the
+requirements, the plan and the interface. The plan was given after the first
+trial layouts of the lane and the top had run, and before the release's
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -564,15 +570,15 @@ buffers and inverters, and hold at the SRAM pins at least 20.8 ps at FF.
        so a pin tied high or left floating would write 1 or X in the scrub.
        Every tied pin today is tied low.
      - minor
-     - Open; the release was built with the script as it is. Skipping only
-       tie-low nets and stopping on anything else is the fix.
+     - Closed in release 1.3, whose gates come from synthesis of the
+       wrappers' RTL; the ECO script is gone.
      - ECO log (128 pins tied low); equivalence check against the patched RTL
    * - A driver is replaced on its cell name alone, with no check of its
        don't-touch or fixed status, net type or function.
      - minor
-     - Open; the reviewer found all 522 replaced cells plain buffers and
-       inverters on signal nets. The same checks as a stop in the script are
-       the fix.
+     - Closed in release 1.3, which has no ECO script. In 1.2 the reviewer
+       found all 522 replaced cells plain buffers and inverters on signal
+       nets.
      - equivalence check against the patched RTL
    * - The run record said that the 118 bits with a gate beside the pin all
        feed the key store's registers; one is a ctx0 bit driven by an OAI21,
@@ -583,12 +589,86 @@ buffers and inverters, and hold at the SRAM pins at least 20.8 ps at FF.
    * - The ECO's final report and the views' SDC logs of ``entry`` label the
        mode ``shift`` and time only ``func`` and ``shift``.
      - minor
-     - Open. Sign-off and the views' timing check time ``entry``.
+     - Closed in release 1.3: every layout stage times ``entry`` by name, and
+       the views' constraints are written for it by name.
      - ``entry`` in sign-off and in ``check-views-timing``
    * - The lane meets its utilisation tolerance by 1.1 um2 of cells, and gates
        in the old buffers' places stand up to 83 um from their pins, so the
        scrub enable's tree spans the lane.
      - minor
-     - Open. A later ECO in the context banks must keep that tree within
-       repair's reach.
+     - Closed in release 1.3: the gates are synthesised with the wrappers and
+       placed with the logic, and the lane stands at 53.9%.
      - the target check in ``make signoff``
+   * - Repair may size the cells between a lane port and its first or last
+       flop down to fractional drives, since the lane's own port budgets leave
+       them hundreds of ps. The top sees those arcs through the lane's view,
+       and a slower scan_out or rsp_ready arc takes flat setup below +20 ps.
+     - high
+     - The top's sign-off and the flat check judge the arcs. On the trial
+       with downsizing the top's sign-off setup at SS read +30.5 ps, and the
+       flat check now fails below +20 ps of setup and +5 ps of hold in each of
+       ``func``, ``shift`` and ``entry``.
+     - sign-off slack at the top; ``check-flat-timing``
+   * - A spare flop on the free clock draws clock power in every cycle: about
+       0.16 mW for the four lanes' and the top's spare flops, some 8% of the
+       chip's idle power, against the release's 1% ceiling, and it lowers the
+       gated share.
+     - high
+     - Each spare flop hangs on the gated clock of the nearest clock gate of
+       the core clock, and counts as gated. The clock pin is the one spare
+       input that is not tied, as the plan states. The flop loads 0 at the
+       first edge its gate passes and in every flush. No run shows the spare
+       flops' state after reset alone.
+     - power reports and ``check-power``; gated share with and without the
+       spare flops in ``check-targets``; ``check-spares`` (flop clocks)
+   * - A fix that turns a spare flop into a register keeps SE and SI tied, so
+       the flush never reaches it and it may hold key-derived state into
+       capture.
+     - moderate
+     - The integration notes ask a fix that uses a spare flop to join it to a
+       chain and the shift enable, and to run the flush check on the changed
+       netlist.
+     - ``check-scan-lane`` and ``check-scan-top`` on the changed netlist
+   * - Keeping each leaf's flops together could break the stitch's rules:
+       output flops at the head, no chain ending on a synchroniser's first
+       stage, the flush length, spares off the chains.
+     - moderate
+     - The stitch by leaf runs the same stitch as placement, which keeps all
+       four rules, and the plan states them.
+     - ``check-scan-lane`` and ``check-scan-top`` (chain lengths, guard and
+       spare flops off the chains); the flow stops on a longer chain
+   * - A 40 um grid at the top leaves corners 28 um from a cluster, and the
+       top's cells down the channels need more clusters than the 20 planned.
+     - moderate
+     - A 44 um grid over the spine and smaller clusters at the farthest cells
+       until every cell is within 20 um at placement; straight-line distance
+       is stated, and the report measures the final layout.
+     - ``check-spares``
+   * - HB4xp67 spends 2.75 ps of setup at SS for each ps of hold at FF, so a
+       hold fix on an SRAM input with little setup slack can break setup.
+     - moderate
+     - Hold repair in this flow sizes rather than break setup, and sign-off
+       and the flat check hold setup at +20 ps.
+     - sign-off slack; ``check-flat-timing``
+   * - The Clocking section said hold is repaired with 10 ps of margin where
+       the flow uses 6 ps, and the flat check failed only below 0.
+     - moderate
+     - The plan gives the 6 ps and 1.2's figures, and the flat check holds
+       +5 ps of hold and +20 ps of setup.
+     - ``check-flat-timing``
+   * - The utilisation base is not stated, and the class table did not sum to
+       the total.
+     - minor
+     - The base is the rows' box less the SRAMs, 9,507.8 um2, as the target
+       check has taken it since release 1.0; the table now sums to 5,562 um2.
+     - ``check-targets``; document
+   * - The trial that reached 53.9% gave no timing, drop or power figures.
+     - minor
+     - The release's run record gives them for the release layouts.
+     - runs/release_1_3.rst
+   * - One tie cell drives every input of a cluster, and a fix must cut one
+       pin off it; nothing checks that no spare input is left floating.
+     - minor
+     - The integration notes give the steps. The spare report fails on any
+       spare input that is not on its cluster's tie.
+     - ``check-spares`` on the changed layout

@@ -663,6 +663,51 @@ row (0.27 um) short of its south and north edges and the top's rows two rows
 (0.54 um) short, so the rails, cut layers and strap ends of the edge rows stay
 inside (run record Shapes inside the outlines).
 
+Spare cells
+-----------
+
+Each lane and the top's spine carry clusters of spare cells for logic fixes
+that change only metal. Every instance of cluster k is named
+``spare<k>_<kind>`` (for example ``spare7_nand2_a`` or ``spare7_flop_a``), and
+its tie cell ``spare<k>_tie_lo`` drives every input but the flops' clock pins.
+Outputs are open, the cells are fixed and marked don't-touch, and the flops'
+D, SI and SE are tied low, so they are off the chains. Each flop's clock pin
+is on the gated clock of the nearest clock gate of the core clock.
+
+=====  ==========================================================  ==================
+level  cluster                                                     placement
+=====  ==========================================================  ==================
+lane   INVx1, INVx4, BUFx2, BUFx4, two NAND2x1, two NOR2x1,        grid of 27 um
+       AND2x2, OR2x2, XOR2x2, XNOR2x2, AOI21x1, OAI21x1, AO22x1,
+       two SDFHx1
+top    INVx1, INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2,  grid of 44 um
+       XOR2x2, AOI21x1, OAI21x1, AO22x1, SDFHx1
+both   INVx1, BUFx2, NAND2x1, NOR2x1, SDFHx1                        at the farthest
+                                                                   cells
+=====  ==========================================================  ==================
+
+``make check-spares`` writes each level's spare report from its final layout:
+every cluster's place and cells, and the largest distance from any cell to
+its nearest cluster. A lane holds 21 clusters (42 spare flops, 48 um2) with
+every cell within 19.3 um of one; the top holds 69 (69 spare flops, 78 um2)
+with every cell within 21.5 um of one.
+
+A fix that uses spares changes the routing layers and vias only:
+
+- Take the spare input off its cluster's tie net and connect it to the new
+  signal. Every input that the fix does not use stays on the tie.
+- Connect the spare output. An output that the fix leaves open must stay open.
+- A spare flop that becomes a register must join a chain: SI from the chain,
+  SE from the shift enable of its domain, and the chain's length checked
+  against the flush (1,982 flops in a lane, 1,790 at the top). Its clock may
+  move to another gated clock of the same domain only.
+- Rename each spare that the fix uses out of the ``spare<k>_`` pattern, since
+  it is no longer a spare.
+- Route the changed nets, then rerun the spare report, the scan flush, the
+  equivalence check against the changed RTL and sign-off on the changed
+  layout. The report fails on any remaining spare input that is not on its
+  tie and on any remaining spare output that is connected.
+
 Figures to refresh
 ------------------
 

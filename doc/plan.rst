@@ -292,8 +292,8 @@ insertion delay, which the lane's timing view carries, so that lane and top
 registers at the two ends of a boundary path see the clock nearly together. In
 the same run the lanes' registers were within 22 ps of the top's at SS, with
 lanes 1 and 3 early. Hold inside a hardened block reads a few picoseconds
-worse flat than alone, so we repair the lane's hold with 10 ps of margin beyond
-its uncertainty.
+worse flat than alone, so we repair the lane's hold with 6 ps of margin beyond
+its 10 ps uncertainty (release 1.2 read +9.9 ps alone and +8.7 ps flat).
 
 The ring crossing
 ~~~~~~~~~~~~~~~~~
@@ -826,6 +826,146 @@ The ECO
    named above and routes the changed nets again. Each level has a sign-off
    configuration of its own with the same locked limits, the ``entry`` mode
    and a ``[frozen]`` table against the 1.1 database.
+
+Release 1.3: a new implementation with spare cells
+--------------------------------------------------
+
+Release 1.3 builds release 1.2's function afresh, with spare cells at both
+levels and the lane's cells back within its 56%. The ECO's RTL and bench
+patches are now the sources, the ``entry`` mode is timed in every layout stage
+and in both levels' sign-off configurations, and the lane's edge straps are
+drawn by the grid script. The outline (150.012 x 95.04 um), the pins and the
+top's floorplan are those of 1.2, so the top's die does not change. Function
+and benches are unchanged.
+
+The lane's area
+~~~~~~~~~~~~~~~
+
+Utilisation is counted as defined under Sizes, taps and spare cells included.
+By that count 1.2's lane stood at 58.5% (5,562 of 9,508 um2). The own target
+check left the taps out and read 58.0%; it now counts them. 1.2's cells by
+class (runs/area_1_2_lane.rst):
+
+=========================  =======  =======================================
+class                      um2      where it comes from
+=========================  =======  =======================================
+flops                      2,742    7,523 flops, of which scan adds 548
+logic                      1,961    synthesis, mapped to whole drives only
+hold buffers               275      2,293 of them on scan links (QN to SI)
+repair buffers             245      setup repair and rebuilt cones
+clock tree                 115      BUFx4 to BUFx12 leaves and trunk
+clock gates                71       256 ICGx2
+write-data gates           69       the ECO's 640 gates and its repair
+taps, ties, port buffers   85
+=========================  =======  =======================================
+
+Three causes account for most of the room that is needed.
+
+Scan links
+   The chains were stitched by location after global placement, before the
+   tree existed, so a chain crossed from one leaf of the clock tree to another
+   every few flops. Where the next flop's clock comes later, the link needs
+   more hold than the QN output's 35 ps gives beyond the SI pin's hold, the
+   10 ps uncertainty and the 6 ps repair margin, and hold repair buffered two
+   of every five links. The chains are now stitched again right after the
+   tree is built, with the flops of each leaf net kept together. Leaves are
+   parted into columns of equal flop count, and each chain runs up one column
+   and down the next as before. Only links between leaves can need buffers.
+   The stitch keeps its rules: the flops that drive output ports head their
+   chain, no chain ends on a synchroniser's first stage, none holds more than
+   the flush covers (1,982 in a lane, 1,790 at the top), and spare flops stay
+   off the chains.
+
+Hold cells
+   The kit's HB delay cells were barred with all the fractional drives. At FF,
+   HB4xp67 gives 34 to 40 ps in 0.102 um2, where BUFx4 gives 18 to 20 ps in
+   the same area and BUFx2 13 to 15 ps in 0.073 um2. Hold repair may now take
+   them.
+
+Sizing
+   Synthesis maps to whole drives, and layout repair may now size cells off
+   the late paths down to the fractional drives (XOR2xp5 is 0.131 um2 against
+   0.160 for XOR2x2, INVxp33 0.044 against 0.058 for INVx2). The late paths
+   keep their cells, and setup at SS must stay at +20 ps or more in sign-off.
+
+Measured on trial layouts of the lane, each change judged at the clock stage
+and after routing (own area script, utilisation as defined above):
+
+===========================================  ========  =========  =========  =======
+trial                                        hold um2  logic um2  repair um2 final
+===========================================  ========  =========  =========  =======
+1.2 (ECO on 1.1)                             275       1,961      245        58.5%
+1.3 sources, spares, chains by leaf          135       2,034      222        57.4%
+and hold cells and fractional drives free    79        1,759      229        53.9%
+and spare flops on gated clocks              79        1,761      271        54.6%
+and scan_out timed in func in the layout     84        1,744      288        54.5%
+===========================================  ========  =========  =========  =======
+
+The last step came from the top. Each lane's ``scan_out`` is held at 0 by
+the guard's gates in ``func``, so the lane's own constraints leave its cone
+untimed at the functional clock, and repair sized it down. The top times that
+arc through the lane's view, from the lane's clock pin, and read -19.5 ps at
+its ``scan_out`` ports in the layout's own timing. The lane's layout stages
+now time these outputs in ``func`` against 330 ps after the clock edge (the
+sign-off and hand-off constraints are unchanged), and the top's worst setup
+in the layout's timing went to +45.2 ps.
+
+The plan's window of 56% +-2 served to size the outline at RTL freeze. The
+outline is now frozen for the top, so the release holds only the ceiling of
+56.0%, and the room below it is left for later fixes.
+
+Spare cells
+~~~~~~~~~~~
+
+Each lane and the top's spine carry clusters of spare cells for logic fixes
+that change only metal. A cluster holds what such fixes mostly need:
+
+==============================  ============================  =================
+kind                            lane cluster                  top cluster
+==============================  ============================  =================
+inverters                       INVx1, INVx4                  INVx1, INVx4
+buffers                         BUFx2, BUFx4                  BUFx2, BUFx4
+NAND2, NOR2                     two of each (x1)              one of each (x1)
+AND2, OR2                       AND2x2, OR2x2                 AND2x2, OR2x2
+XOR2, XNOR2                     XOR2x2, XNOR2x2               XOR2x2
+AOI21, OAI21                    x1                            x1
+multiplexer                     AO22x1 (with the INVx1)       AO22x1
+flops                           two SDFHx1                    one SDFHx1
+tie                             TIELOx1                       TIELOx1
+area                            2.29 um2                      1.57 um2
+==============================  ============================  =================
+
+The kit has no MUX2, so an AO22 with an inverter on one select serves as one.
+The flops are the scan flop that the design uses everywhere, so a fixed
+register keeps the same timing model. Two inverter and two buffer strengths
+cover both a local fix and a longer net, and the AOI and OAI cover most
+two-level repairs of a control term.
+
+Every input of a spare is on its cluster's tie cell, every output is open,
+and the flop's D, SI and SE are tied low, so the flop is off the chains. Its
+clock pin is the one input that is not tied: it hangs on the gated clock of
+the nearest clock gate of the core clock, so a fix needs no new clock branch,
+and the flop draws no clock power while that gate is closed, as in idle. On
+the free clock the flops of the four lanes and the top would draw about
+0.16 mW, some 8% of the chip's idle power. The flop loads 0 at the first edge
+that its gate passes, and in every flush, since each gate passes the clock
+in shift. The spares are placed after the chains are first stitched and
+before repair and the tree, fixed once legal, and marked don't-touch, the
+flops once the tree is built since the tree builder refuses a don't-touch
+sink.
+
+Clusters stand on a grid (27 um in the lane, 44 um in the top), each at the
+cell nearest its grid square's centre, and smaller clusters (INVx1, BUFx2,
+NAND2x1, NOR2x1 and a flop) are added at the cell farthest from any cluster
+until every cell lies within 22 um of one (20 um at the top, whose repair adds
+cells where none stood at placement). Distances are straight lines between
+cell centres.
+Legalisation moves a cluster's cells by a few um, so a metal-only fix reaches
+a spare within 25 um of any cell, where a new wire adds a few ps. The lane
+takes 21 clusters (48 um2, 0.9% of its cell area). The top's cells stand
+along the spine, a band 88 um high and 310 um wide, and down the channels
+between the lanes, so the same reach takes 69 clusters there, 33 of them on
+the grid (78 um2, 2.7% of its smaller cell area, and 0.3% of the chip's).
 
 Status of the figures
 ---------------------
