@@ -319,14 +319,16 @@ proc restitch_scan_chains_by_leaf {chains guards limit sync_pattern band_height}
 }
 
 # Scan flops that drive an output port, straight or through buffers and
-# inverters. Every output but scan_out comes from a flop.
+# inverters, each with its port and whether the port shows the flop's state
+# or its complement. Every output but scan_out comes from a flop.
 proc output_flops {} {
   set flops [dict create]
-  foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bterm [lsort -command compare_bterms [[ord::get_db_block] getBTerms]] {
     if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} {
       continue
     }
     set net [$bterm getNet]
+    set inverters 0
     while 1 {
       set driver NULL
       foreach iterm [$net getITerms] {
@@ -339,16 +341,55 @@ proc output_flops {} {
       }
       set master [[$driver getMaster] getName]
       if {[string match SDF* $master]} {
-        dict set flops [$driver getName] 1
+        if {![dict exists $flops [$driver getName]]} {
+          dict set flops [$driver getName] [list [$bterm getName] [expr {$inverters % 2 == 1}]]
+        }
         break
       }
       if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
         error "scan: output [$bterm getName] is driven by $master [$driver getName], not by a flop"
       }
+      if {[regexp {^(INV|CKINV)} $master]} {
+        incr inverters
+      }
       set net [[$driver findITerm A] getNet]
     }
   }
   return $flops
+}
+
+proc compare_bterms {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# Orders the flops at the head of a chain so that their ports show 0 while
+# the chain flushes. The guard feeds the chain zeros and every scan flop's
+# only output is QN, so the flop in place k holds k mod 2. A port behind an
+# odd number of inverters shows the state and takes an even place, the others
+# an odd one. Where one kind runs out the rest follow in any place, and the
+# single-bit ports, the controls, come first in each kind.
+proc order_heads {flops heads} {
+  set kinds {{} {}}
+  foreach inst $flops {
+    lassign [dict get $heads [$inst getName]] port shows_state
+    set kind [expr {$shows_state ? 0 : 1}]
+    set control [expr {[string first {[} $port] < 0 ? 0 : 1}]
+    lset kinds $kind [concat [lindex $kinds $kind] [list [list $control $port $inst]]]
+  }
+  set queues {}
+  foreach kind $kinds {
+    lappend queues [lmap item [lsort -index 0 -integer $kind] {lindex $item 2}]
+  }
+  set ordered {}
+  while {[llength [lindex $queues 0]] > 0 || [llength [lindex $queues 1]] > 0} {
+    set want [expr {[llength $ordered] % 2}]
+    if {[llength [lindex $queues $want]] == 0} {
+      set want [expr {1 - $want}]
+    }
+    lappend ordered [lindex $queues $want 0]
+    lset queues $want [lrange [lindex $queues $want] 1 end]
+  }
+  return $ordered
 }
 
 # Stitches the chains of each clock domain by location, from the chain inputs
@@ -424,7 +465,7 @@ proc stitch_scan_chain {index guard chain flops heads sync_pattern} {
       lappend rest $inst
     }
   }
-  set flops [concat $first $rest]
+  set flops [concat [order_heads $first $heads] $rest]
 
   set last [expr {[llength $flops] - 1}]
   set position $last

@@ -15,6 +15,10 @@ global_route -start_incremental
 repair_constant_nets $modes $scan_case_ports $scan_case_pins
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Chained HB cells drive weakly, and a long run of them broke the constraints'
+# 250 ps slew limit at the top, so slew is repaired after hold and hold once more.
+repair_design -slew_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 puts "eco: [release_changed_wires $before] nets to route again"
 global_route -end_incremental
