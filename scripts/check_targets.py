@@ -143,13 +143,14 @@ def gated_flops(netlist_path, level, roles):
     gated = 0
     ungated = []
     spares = 0
+    gated_spares = 0
     for instance in module.instances:
         role = roles.get(instance.cell)
         if role is None or role["kind"] not in ("scan_flop", "sequential"):
             continue
         flops += 1
-        if SPARE.search(instance.name):
-            spares += 1
+        spare = bool(SPARE.search(instance.name))
+        spares += spare
         net = instance.pins.get(role["clock"], [None])[0]
         found = False
         for depth in range(64):
@@ -171,11 +172,12 @@ def gated_flops(netlist_path, level, roles):
                 break
         if found:
             gated += 1
+            gated_spares += spare
         else:
             ungated.append(instance.name)
     if flops == 0:
         raise InputError(f"{netlist_path}: no flops")
-    return flops, gated, ungated, spares
+    return flops, gated, ungated, spares, gated_spares
 
 
 def percent(part, whole):
@@ -268,11 +270,12 @@ def main():
         verdict(f"slvt_share {level} {share:.1f}% ({count} of {total}) <= {args.slvt_pct:g}%",
                 share <= args.slvt_pct)
     # Spare flops run on the free clock, so each share is given with them and without them.
-    for level, (flops, gated, ungated, spares) in gating.items():
+    for level, (flops, gated, ungated, spares, gated_spares) in gating.items():
         share = percent(gated, flops)
         example = f", ungated {', '.join(ungated[:3])}" if ungated else ""
         verdict(f"gated_flops {level} {share:.1f}% ({gated} of {flops}{example}; "
-                f"{percent(gated, flops - spares):.1f}% without its {spares} spare flops) >= {args.gated_pct:g}%",
+                f"{percent(gated - gated_spares, flops - spares):.1f}% without its {spares} spare flops) "
+                f">= {args.gated_pct:g}%",
                 share >= args.gated_pct)
     if len(slvt) == 2:
         count = LANES * slvt["ice_lane"][0] + slvt["caraway_ice"][0]
@@ -285,8 +288,9 @@ def main():
         flops = LANES * gating["ice_lane"][0] + gating["caraway_ice"][0]
         gated = LANES * gating["ice_lane"][1] + gating["caraway_ice"][1]
         spares = LANES * gating["ice_lane"][3] + gating["caraway_ice"][3]
+        gated_spares = LANES * gating["ice_lane"][4] + gating["caraway_ice"][4]
         share = percent(gated, flops)
-        verdict(f"gated_flops overall {share:.1f}% ({gated} of {flops}; {percent(gated, flops - spares):.1f}% "
+        verdict(f"gated_flops overall {share:.1f}% ({gated} of {flops}; {percent(gated - gated_spares, flops - spares):.1f}% "
                 f"without the {spares} spare flops) >= {args.gated_pct:g}%", share >= args.gated_pct)
     else:
         verdict("gated_flops overall needs both levels", False)

@@ -135,7 +135,7 @@ endef
 # before the scrub starts, which is 2,048 less the words of the level's SRAMs less 2, since the shift
 # enables take two cycles.
 SPARE_FLOPS_LANE := 42
-SPARE_FLOPS_TOP := 69
+SPARE_FLOPS_TOP := 70
 SCAN_LANE_TRACE := --longest 1982 --guard-flops 6 --spare-flops $(SPARE_FLOPS_LANE)
 SCAN_TOP_TRACE := --block ice_lane=4:1982:6:$(SPARE_FLOPS_LANE) --clock 19=ring_clk --longest 1790 --guard-flops 16 \
   --spare-flops $(SPARE_FLOPS_TOP)
