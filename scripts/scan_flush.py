@@ -258,7 +258,7 @@ def level_chains(level_name, modules, roles, expected_chains, chain_clocks, bloc
     if guard_flops is not None and len(guards) != guard_flops:
         raise ChainError(f"{len(guards)} flops of {level_name} match the guard pattern, {guard_flops} expected")
     report.append(f"{level_name}: {len(spares)} spare flops off the chains")
-    if len(spares) != spare_flops:
+    if spare_flops is not None and len(spares) != spare_flops:
         raise ChainError(f"{len(spares)} spare flops of {level_name} off the chains, {spare_flops} expected")
     return chains, len(level.flops) - len(spares)
 

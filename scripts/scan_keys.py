@@ -9,6 +9,9 @@ from cell_models import RoleError, cell_roles
 from netlist import NetlistError, read_netlists
 from scan_flush import ChainError, level_chains
 
+# Spare flops stay off the chains; the scan trace counts them.
+SPARE_PATTERN = r"(^|\.)spare\d+_\w*"
+
 
 def verdict(level, message, passed):
     print(f"scan_keys {level} {message} {'PASS' if passed else 'FAIL'}")
@@ -115,14 +118,14 @@ def netlist_step(args):
         for entry in args.block:
             name, count = entry.split("=")
             block_chains[name] = level_chains(name, modules, roles, int(count), {}, {}, report, r"(^|\.)noscan_\w*",
-                                              None, None)[0]
+                                              None, None, SPARE_PATTERN, None)[0]
         module = modules.get(args.level)
         if module is None:
             raise ChainError(f"no module {args.level} in the netlists")
         blocks = [instance.name for instance in module.instances if instance.cell in block_chains]
         chain_clocks = {int(entry.split("=")[0]): entry.split("=")[1] for entry in args.clock}
         chains = level_chains(args.level, modules, roles, args.chains, chain_clocks, block_chains, report,
-                              r"(^|\.)noscan_\w*", None, None)[0]
+                              r"(^|\.)noscan_\w*", None, None, SPARE_PATTERN, None)[0]
         longest, stages, macro = write_include(args.include_out, args.level, module, chains, roles, modules,
                                                args.read_sram, blocks)
     except (ChainError, NetlistError, RoleError, OSError) as error:
