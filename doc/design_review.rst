@@ -597,7 +597,7 @@ layouts.
        scrub enable's tree spans the lane.
      - minor
      - Closed in release 1.3: the gates are synthesised with the wrappers and
-       placed with the logic, and the lane stands at 53.9%.
+       placed with the logic, and the lane stands at 55.6%.
      - the target check in ``make signoff``
    * - Repair may size the cells between a lane port and its first or last
        flop down to fractional drives, since the lane's own port budgets leave
@@ -662,7 +662,8 @@ layouts.
      - The base is the rows' box less the SRAMs, 9,507.8 um2, as the target
        check has taken it since release 1.0; the table now sums to 5,562 um2.
      - ``check-targets``; document
-   * - The trial that reached 53.9% gave no timing, drop or power figures.
+   * - The trial that reached 53.9% (55.6% once its count was corrected) gave
+       no timing, drop or power figures.
      - minor
      - The release's run record gives them for the release layouts.
      - runs/release_1_3.rst

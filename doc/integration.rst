@@ -674,23 +674,29 @@ Outputs are open, the cells are fixed and marked don't-touch, and the flops'
 D, SI and SE are tied low, so they are off the chains. Each flop's clock pin
 is on the gated clock of the nearest clock gate of the core clock.
 
-=====  ==========================================================  ==================
-level  cluster                                                     placement
-=====  ==========================================================  ==================
-lane   INVx1, INVx4, BUFx2, BUFx4, two NAND2x1, two NOR2x1,        grid of 27 um
-       AND2x2, OR2x2, XOR2x2, XNOR2x2, AOI21x1, OAI21x1, AO22x1,
-       two SDFHx1
-top    INVx1, INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2,  grid of 44 um
-       XOR2x2, AOI21x1, OAI21x1, AO22x1, SDFHx1
-both   INVx1, BUFx2, NAND2x1, NOR2x1, SDFHx1                        at the farthest
-                                                                   cells
-=====  ==========================================================  ==================
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cluster
+     - placement
+   * - lane
+     - INVx1, INVx4, BUFx2, BUFx4, two NAND2x1, two NOR2x1, AND2x2, OR2x2,
+       XOR2x2, XNOR2x2, AOI21x1, OAI21x1, AO22x1, two SDFHx1
+     - grid of 27 um
+   * - top
+     - INVx1, INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2,
+       AOI21x1, OAI21x1, AO22x1, SDFHx1
+     - grid of 44 um
+   * - both
+     - INVx1, BUFx2, NAND2x1, NOR2x1, SDFHx1
+     - at the farthest cells
 
 ``make check-spares`` writes each level's spare report from its final layout:
 every cluster's place and cells, and the largest distance from any cell to
 its nearest cluster. A lane holds 21 clusters (42 spare flops, 48 um2) with
-every cell within 19.3 um of one; the top holds 69 (69 spare flops, 78 um2)
-with every cell within 21.5 um of one.
+every cell within 19.2 um of one; the top holds 70 (70 spare flops, 81 um2)
+with every cell within 22.7 um of one.
 
 A fix that uses spares changes the routing layers and vias only:
 

@@ -891,17 +891,25 @@ Sizing
 Measured on trial layouts of the lane, each change judged at the clock stage
 and after routing (own area script, utilisation as defined above):
 
-===========================================  ========  =========  =========  =======
-trial                                        hold um2  logic um2  repair um2 final
-===========================================  ========  =========  =========  =======
-1.2 (ECO on 1.1)                             275       1,961      245        58.5%
-1.3 sources, spares, chains by leaf          135       2,034      222        57.4%
-and hold cells and fractional drives free    79        1,759      229        53.9%
-and spare flops on gated clocks              79        1,761      271        54.6%
-and scan_out timed in func in the layout     84        1,744      288        54.5%
-===========================================  ========  =========  =========  =======
+=============================================  ========  =========  ==========  =======
+layout                                         hold um2  logic um2  repair um2  final
+=============================================  ========  =========  ==========  =======
+1.2 (ECO on 1.1)                               275       1,961      245         58.5%
+1.3 trial: sources, spares, chains by leaf     135       2,034      222         57.4%
+1.3 trial: and hold cells, fractional drives   79                               55.6%
+1.3 release                                    77        1,841      289         55.6%
+=============================================  ========  =========  ==========  =======
 
-The last step came from the top. Each lane's ``scan_out`` is held at 0 by
+The release adds to the second trial the spare flops on gated clocks, the
+``scan_out`` timing below, the heads' order and a slew repair after hold.
+Its figures come from the area script (runs/area_1_3_lane.rst). The trials'
+totals came from a quick count that took XOR2xp5 at a tenth of its area;
+the second trial's count of that cell (1,353) was kept, and its total here is
+corrected by it, but its logic and repair could not be split again. The
+trials between it and the release were counted the same way and their
+XOR2xp5 counts were not kept, so they are left out of the table.
+
+The ``scan_out`` step came from the top. Each lane's ``scan_out`` is held at 0 by
 the guard's gates in ``func``, so the lane's own constraints leave its cone
 untimed at the functional clock, and repair sized it down. The top times that
 arc through the lane's view, from the lane's clock pin, and read -19.5 ps at
@@ -932,7 +940,7 @@ AOI21, OAI21                    x1                            x1
 multiplexer                     AO22x1 (with the INVx1)       AO22x1
 flops                           two SDFHx1                    one SDFHx1
 tie                             TIELOx1                       TIELOx1
-area                            2.29 um2                      1.57 um2
+area                            2.29 um2                      1.59 um2
 ==============================  ============================  =================
 
 The kit has no MUX2, so an AO22 with an inverter on one select serves as one.
@@ -964,8 +972,8 @@ Legalisation moves a cluster's cells by a few um, so a metal-only fix reaches
 a spare within 25 um of any cell, where a new wire adds a few ps. The lane
 takes 21 clusters (48 um2, 0.9% of its cell area). The top's cells stand
 along the spine, a band 88 um high and 310 um wide, and down the channels
-between the lanes, so the same reach takes 69 clusters there, 33 of them on
-the grid (78 um2, 2.7% of its smaller cell area, and 0.3% of the chip's).
+between the lanes, so the same reach takes 70 clusters there, 36 of them on
+the grid (81 um2, 2.8% of its smaller cell area, and 0.3% of the chip's).
 
 Status of the figures
 ---------------------

@@ -1,7 +1,7 @@
 Static IR drop report
 =====================
 
-Written by scripts/ir_report.py in the run reports-f40e9ef (``make reports``) from commit f40e9ef with uncommitted changes.
+Written by scripts/ir_report.py in the run reports-6a28b9c (``make reports``) from commit 6a28b9c with uncommitted changes.
 
 The router's power-grid analysis solves each rail of the routed layouts at the typical supply (0.7 V), with every cell at its power from the power report of the same run. The top is fed at the M9 points under each 16 um bump pad of the 50 um array, and each lane over its own M6 supply pins, where the top's M7 straps land. A lane at the top draws its cells' and SRAMs' power through those pins.
 
@@ -19,53 +19,53 @@ Every figure is an estimate, since it rests on the assumed SRAM power.
      - lane (mV)
      - combined (mV)
    * - full load
-     - 64.37
+     - 60.97
      - VDD
-     - 7.29 (1.041%)
-     - 1.42 (0.202%, u_lane0)
-     - 7.39 (1.056%, u_lane3)
+     - 6.38 (0.912%)
+     - 1.31 (0.188%, u_lane0)
+     - 6.96 (0.994%, u_lane3)
    * - full load
-     - 64.37
+     - 60.97
      - VSS
-     - 7.55 (1.079%)
-     - 1.34 (0.191%, u_lane3)
-     - 7.55 (1.079%, a top cell)
+     - 5.44 (0.778%)
+     - 1.28 (0.182%, u_lane0)
+     - 6.46 (0.923%, u_lane1)
    * - full load, x1.25
-     - 80.46
+     - 76.21
      - VDD
-     - 9.11 (1.302%)
-     - 1.77 (0.253%, u_lane0)
-     - 9.24 (1.319%, u_lane3)
+     - 7.98 (1.140%)
+     - 1.64 (0.235%, u_lane3)
+     - 8.70 (1.243%, u_lane3)
    * - full load, x1.25
-     - 80.46
+     - 76.21
      - VSS
-     - 9.44 (1.349%)
-     - 1.67 (0.239%, u_lane3)
-     - 9.44 (1.349%, a top cell)
+     - 6.80 (0.972%)
+     - 1.59 (0.228%, u_lane0)
+     - 8.08 (1.154%, u_lane1)
    * - quarter load
-     - 19.36
+     - 18.27
      - VDD
-     - 5.15 (0.736%)
-     - 0.99 (0.142%, u_lane1)
-     - 5.15 (0.736%, a top cell)
+     - 4.46 (0.638%)
+     - 0.95 (0.135%, u_lane0)
+     - 4.46 (0.638%, a top cell)
    * - quarter load
-     - 19.36
+     - 18.27
      - VSS
-     - 5.23 (0.748%)
-     - 1.00 (0.142%, u_lane0)
-     - 5.23 (0.748%, a top cell)
+     - 3.82 (0.545%)
+     - 0.89 (0.127%, u_lane0)
+     - 3.82 (0.545%, a top cell)
    * - idle
-     - 2.09
+     - 1.81
      - VDD
-     - 4.41 (0.630%)
-     - 0.52 (0.074%, u_lane1)
-     - 4.41 (0.630%, a top cell)
+     - 3.74 (0.534%)
+     - 0.65 (0.092%, u_lane0)
+     - 3.74 (0.534%, a top cell)
    * - idle
-     - 2.09
+     - 1.81
      - VSS
-     - 4.34 (0.621%)
-     - 0.42 (0.060%, u_lane1)
-     - 4.34 (0.621%, a top cell)
+     - 3.24 (0.462%)
+     - 0.37 (0.053%, u_lane0)
+     - 3.24 (0.462%, a top cell)
 
 Limits
 ------
@@ -81,25 +81,25 @@ The specification allows 3% per rail at 1.25 times full-load power, for both lev
      - result
    * - top at full load, VDD
      - at most 2.1%
-     - 1.041%
+     - 0.912%
      - met
    * - lane at full load, VDD
      - at most 0.3%
-     - 0.202%
+     - 0.188%
      - met
    * - top at full load, VSS
      - at most 2.1%
-     - 1.079%
+     - 0.778%
      - met
    * - lane at full load, VSS
      - at most 0.3%
-     - 0.191%
+     - 0.182%
      - met
    * - combined at 1.25 times full load, VDD
      - at most 3%
-     - 1.319%
+     - 1.243%
      - met
    * - combined at 1.25 times full load, VSS
      - at most 3%
-     - 1.349%
+     - 1.154%
      - met

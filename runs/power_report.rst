@@ -1,7 +1,7 @@
 Power report
 ============
 
-Written by scripts/power_report.py in the run reports-f40e9ef (``make reports``) from commit f40e9ef with uncommitted changes.
+Written by scripts/power_report.py in the run reports-6a28b9c (``make reports``) from commit 6a28b9c with uncommitted changes.
 
 Each figure comes from the final routed netlists of both levels with their extracted parasitics, and the activity of a run of the top bench over its measuring window. Standard cells are at the typical corner (TT, 0.7 V, 25 C), which is also the corner of the sign-off power check.
 
@@ -10,7 +10,7 @@ SRAM power is an estimate. Each macro is taken at 3 mW (256x128 and 64x256) or 1
 Full load (``test=workload``)
 -----------------------------
 
-The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 13.25, 13.23, 13.23, 13.23 mW.
+The window is 6,941 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 12.46, 12.45, 12.44, 12.45 mW.
 
 .. list-table::
    :header-rows: 1
@@ -22,28 +22,28 @@ The window is 6,941 ns long, and 100.0% of the pins take their activity from the
      - SRAMs (estimate)
      - total (estimate)
    * - one lane (u_lane0, the highest)
-     - 1.53
-     - 3.37
-     - 4.52
+     - 1.54
+     - 3.36
+     - 3.74
      - 3.82
-     - 13.25
+     - 12.46
    * - top's own logic
-     - 1.31
+     - 1.39
      - 1.37
-     - 2.92
+     - 2.58
      - 5.83
-     - 11.43
+     - 11.17
    * - whole chip
-     - 7.44
-     - 14.84
-     - 20.98
+     - 7.56
+     - 14.78
+     - 17.52
      - 21.12
-     - 64.37
+     - 60.97
 
 Quarter load (``test=quarter``)
 -------------------------------
 
-The window is 11,081 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 3.77, 3.77, 3.77, 3.77 mW.
+The window is 11,081 ns long, and 100.0% of the pins take their activity from the run. The four lanes draw 3.58, 3.58, 3.58, 3.58 mW.
 
 .. list-table::
    :header-rows: 1
@@ -55,23 +55,23 @@ The window is 11,081 ns long, and 100.0% of the pins take their activity from th
      - SRAMs (estimate)
      - total (estimate)
    * - one lane (u_lane0, the highest)
-     - 0.60
+     - 0.61
      - 0.96
-     - 1.25
+     - 1.06
      - 0.96
-     - 3.77
+     - 3.58
    * - top's own logic
-     - 1.04
+     - 1.05
      - 0.51
-     - 1.26
+     - 0.92
      - 1.46
-     - 4.28
+     - 3.94
    * - whole chip
-     - 3.45
-     - 4.36
-     - 6.26
+     - 3.48
+     - 4.34
+     - 5.14
      - 5.30
-     - 19.36
+     - 18.27
 
 Idle (``test=idle``)
 --------------------
@@ -87,24 +87,24 @@ The window is 4,000 ns long, and 100.0% of the pins take their activity from the
      - combinational
      - SRAMs (estimate)
      - total (estimate)
-   * - one lane (u_lane1, the highest)
+   * - one lane (u_lane3, the highest)
      - 0.05
      - 0.03
      - 0.01
      - 0.00
      - 0.09
    * - top's own logic
-     - 0.96
+     - 0.95
      - 0.25
-     - 0.51
+     - 0.23
      - 0.00
-     - 1.72
+     - 1.44
    * - whole chip
-     - 1.17
+     - 1.16
      - 0.39
-     - 0.53
+     - 0.26
      - 0.00
-     - 2.09
+     - 1.81
 
 Power targets
 -------------
@@ -120,15 +120,15 @@ Standard-cell power leaves the SRAMs out. These figures are those of the own che
      - result
    * - idle standard-cell power, share of full load
      - at most 15%
-     - 4.8% (2.09 of 43.25 mW)
+     - 4.5% (1.81 of 39.85 mW)
      - met
    * - quarter standard-cell power, share of full load
      - at most 40%
-     - 32.5% (14.06 of 43.25 mW)
+     - 32.5% (12.96 of 39.85 mW)
      - met
    * - flops behind a clock gate
      - at least 92%
-     - 99.1% (33,444 of 33,751)
+     - 99.0% (33,664 of 33,989); 99.0% without the 238 spare flops
      - met
    * - SRAMs enabled in an idle cycle
      - none

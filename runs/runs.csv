@@ -92,3 +92,5 @@ top_eco_entry_on_1_1,sign-off timing,-218.3,-2988.0,7.7,,,3099
 lane_eco_gates_at_drivers,sign-off,37.8,0.0,9.9,,0,5514
 lane_release_1_2b,sign-off,37.8,0.0,9.9,,0,5514
 top_release_1_2b,sign-off,32.7,0.0,7.7,,0,3134
+lane_release_1_3,sign-off,44.3,0.0,9.9,,0,5240
+top_release_1_3,sign-off,45.4,0.0,10.8,,0,2945

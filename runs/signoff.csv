@@ -13,19 +13,20 @@ caraway_ice,bench_ring_refusals,66
 caraway_ice,bench_window_end_ns,16178
 caraway_ice,bench_window_start_ns,9237
 caraway_ice,bench_xts_mbps,70796
-caraway_ice,cell_area_um2,3098.72
+caraway_ice,cell_area_um2,2944.9
 caraway_ice,core_area_um2,85667.9
 caraway_ice,die_area_um2,86002.5
-caraway_ice,excepted_endpoints,366
-caraway_ice,exceptions,18
-caraway_ice,hold_slack_ns,0.007681
+caraway_ice,excepted_endpoints,8238
+caraway_ice,exceptions,33
+caraway_ice,hold_slack_ns,0.010757
 caraway_ice,max_delays_ns,1
+caraway_ice,multicycles,3
 caraway_ice,period_ns,1
-caraway_ice,power_mw,114.542
-caraway_ice,setup_slack_ns,0.041664
-caraway_ice,synth_cells,12315
-caraway_ice,timed_endpoints,16817
-caraway_ice,wire_length_um,273121
+caraway_ice,power_mw,111.718
+caraway_ice,setup_slack_ns,0.045382
+caraway_ice,synth_cells,12429
+caraway_ice,timed_endpoints,29189
+caraway_ice,wire_length_um,278649
 caraway_ice-eco,bench_quarter_xts_mbps,17731
 caraway_ice-eco,bench_rate_ccm128_flow_mbps,5818
 caraway_ice-eco,bench_rate_ccm256_flow_mbps,4267
@@ -58,18 +59,19 @@ ice_lane,bench_cycles,9311
 ice_lane,bench_window_end_ns,8275
 ice_lane,bench_window_start_ns,1345
 ice_lane,bench_xts_mbps,17713
-ice_lane,cell_area_um2,5473.38
+ice_lane,cell_area_um2,5239.54
 ice_lane,core_area_um2,14176.1
 ice_lane,die_area_um2,14257.1
-ice_lane,excepted_endpoints,0
-ice_lane,exceptions,12
-ice_lane,hold_slack_ns,0.009894
+ice_lane,excepted_endpoints,15510
+ice_lane,exceptions,17
+ice_lane,hold_slack_ns,0.009891
+ice_lane,multicycles,3
 ice_lane,period_ns,1
-ice_lane,power_mw,21.5745
-ice_lane,setup_slack_ns,0.036946
-ice_lane,synth_cells,26080
-ice_lane,timed_endpoints,31935
-ice_lane,wire_length_um,253468
+ice_lane,power_mw,20.9298
+ice_lane,setup_slack_ns,0.044348
+ice_lane,synth_cells,26616
+ice_lane,timed_endpoints,55789
+ice_lane,wire_length_um,269138
 ice_lane-eco,bench_cycles,9311
 ice_lane-eco,bench_window_end_ns,8275
 ice_lane-eco,bench_window_start_ns,1345

@@ -14,172 +14,160 @@ hardened once and placed four times. It has 17 SRAMs.
 
 ## Status
 
-Release 1.2, an ECO on release 1.1 (Release 1.2 below), is signed off at
-commit f40e9ef. The commits after it add the records of its runs
-(`runs/signoff.csv` first, in 4406ee9), the documents, and options of the
-before-and-after script (704bb90), which no build step runs. Release 1.1
-(commit 32a4605) stays buildable from its commit, and `make signoff-1.1` runs
-its sign-off.
+Release 1.3 (Release 1.3 below) is a new implementation of release 1.2's
+function, with spare cells at both levels and the lane at 55.6% of its
+outline. Its `make signoff` from a clean checkout gave SIGNOFF PASS at both levels, but `--release` has not run yet, so the release is not closed and release 1.2 stays the released one.
 
 - one `make signoff SIGNOFF_FLAGS=--record CHECK_THREADS=6` from a clean
-  checkout of f40e9ef with an empty build folder (run release_1_2b) gave
-  SIGNOFF PASS at `ice_lane-eco` (29 checks) and at `caraway_ice-eco` (30
-  checks, `levels` among them), every own check (9 of 9), the hand-off views,
-  the power and IR reports, the worst-path page with `entry`, and
-  `check-views-timing` (12 of 12, `entry` among them). It rebuilt 1.1's
-  layouts and the ECO's bit for bit as in the working build;
-- `signoff run --release` of 4406ee9 (f40e9ef with the run's
-  `runs/signoff.csv`), each in its own `--out`: SIGNOFF PASS at `ice_lane-eco`
-  (30 checks, record among them; mutants 29 of 30 and 17 of 20) and at
-  `caraway_ice-eco` (31 checks, `levels` and record among them; mutants 28 of
-  30 and 18 of 20);
-- `.ci/run` passed 9 of 9 in a fresh clone of 704bb90 (below).
+  checkout of 6a28b9c with an empty build folder (run release_1_3, 114
+  minutes) gave SIGNOFF PASS at `ice_lane` (28 checks), SIGNOFF PASS at
+  `caraway_ice` (29 checks, `levels` among them), own checks 8 of 10 (the netlist key check stopped at both levels on a fault of its own script, mended in e739f4b; both then passed on the same build), and the hand-off views, the
+  power, IR and area reports, the worst-path page with `entry` and the views'
+  timing check (12 of 12 within 1 ps, `entry` among them);
+- `.ci/run` passed 9 of 9 in a fresh clone of 0e70f64 with an empty HOME and
+  build folder (607 s); the later commits change only own checks and
+  records;
+- not run yet: `signoff run --release` at either level of the release commit,
+  so release 1.3 is not closed, and release 1.2 stays the released one.
 
-The first round of 1.2 (run release_1_2, commit f346467) did not close: the
-ECO's write-data gates took the lane's utilisation to 58.3%, over the plan's
-56% within 2 points. In the second round each lane gate takes the place of
-the bit's last buffer or inverter wherever that cell drives only the SRAM
-pin, and the lane is at 58.0%. The figures below are those of run
-release_1_2b (runs/release_1_2.rst, which also holds the before-and-after
-table against 1.1).
+Release 1.2 (commit f40e9ef, an ECO on 1.1, with its records in 4406ee9) is
+signed off: `make signoff` from a clean checkout and `--release` at both
+levels. It and release 1.1 (32a4605) are built from their commits:
+`git checkout f40e9ef && make signoff` (its `make` builds 1.1's layouts and
+the ECO on them) and `git checkout 32a4605 && make signoff`, each with a
+build folder of its own.
 
 | release | commit | date | what changed | signed off |
 | --- | --- | --- | --- | --- |
 | 1.0 | e85a696 | 2026-12-26 | first release (runs/release_1_0.rst) | yes: make signoff from a clean checkout of 6059f78, and `--release` at both levels |
 | 1.0.1 | 64c26f8 | 2026-12-26 | hand-off views that stand alone (plain SDC of each mode and corner, sign-off extraction), every shape inside the outline (rows clear of the south and north edges), worst paths on record; RTL and benches unchanged (runs/release_1_0_1.rst) | yes: make signoff from a clean checkout of ef3eaf0; `--release` not run |
 | 1.1 | 32a4605 | 2026-12-27 | a scan guard in each clock domain and the input `scan_mode`: flush of every chain and scrub of every SRAM on entry, SRAM read masking, exit reset; power-up reset of 40 ns (runs/release_1_1.rst) | yes: make signoff from a clean checkout of 1aac3e4, and `--release` at both levels |
-| 1.2 | f40e9ef (records in 4406ee9 and after) | 2026-12-27 | ECO on 1.1: test entry timed at the functional clocks (mode `entry`), a scrub that writes zeros, edge straps for the lane's drop (runs/release_1_2.rst); its first round (f346467) missed the lane's utilisation | yes: make signoff from a clean checkout of f40e9ef, and `--release` at both levels |
+| 1.2 | f40e9ef (records in 4406ee9 and after) | 2026-12-27 | ECO on 1.1: test entry timed at the functional clocks (mode `entry`), a scrub that writes zeros, edge straps for the lane's drop (runs/release_1_2.rst) | yes: make signoff from a clean checkout of f40e9ef, and `--release` at both levels |
+| 1.3 | 6a28b9c (records after it) | 2026-12-27 | new implementation of 1.2 with spare cells at both levels, the lane at 55.6% (1.2: 58.5%), chains stitched by clock leaf, HB hold cells and fractional drives in repair (runs/release_1_3.rst) | not closed: make signoff from a clean checkout of 6a28b9c passed at both levels (two own checks after a script fix); `--release` not run |
 
-`signoff/pending` is empty. What remains open is listed under Release 1.2
-and Open items. The figures in the table below are those of release 1.2 (run
-release_1_2b); those that moved from 1.1 give 1.1's in brackets.
+`signoff/pending` is empty, and no `tb/pending` is kept. The figures below are those of
+release 1.3 (run release_1_3), with 1.2's in brackets where they moved.
 
 | target | specification | measured | run (commit) |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | lane +37.8 ps (+36.9), top +32.7 ps (+41.7), flat across both levels +29.2 ps (+32.5) | release_1_2b (f40e9ef) |
-| hold at FF, 10 ps | slack >= 0 | lane +9.9 ps, top +7.7 ps, flat +8.7 ps | release_1_2b (f40e9ef) |
-| test entry at 1.0 GHz and 200 MHz (mode `entry`) | slack >= 0 | setup lane +37.8 ps, top +32.7 ps, flat +29.2 ps; hold +9.9, +7.7 and +8.7 ps (1.1's layouts: -113.5 and -218.3 ps) | release_1_2b (f40e9ef) |
-| scan shift, 100 MHz | slack >= 0; every chain flushes | lane +6,620.9 ps, top +5,939.4 ps setup; 4 lane and 20 top chains flush after the entry sequence | release_1_2b (f40e9ef) |
-| no key material through scan | no `scan_out` bit depends on keys or data from before the session | two sessions with other keys and data give equal and known outputs and `scan_out` at both levels (netlist key check) | release_1_2b (f40e9ef) |
-| scrub | every SRAM word reads 0 after each entry | probe builds: lane 10,251 checks passed, top 12 of 12 runs (1.1's RTL fails them) | probe builds of 263a1cd |
-| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 10.7 ps, 26.6 ps; top 20.4 ps, 34.2 ps | release_1_2b (f40e9ef) |
-| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s (top bench), 17,713 Mb/s a lane (lane bench) | release_1_2b (f40e9ef) |
-| CBC-MAC chain at AES-256 | <= 32 cycles | at most 30 cycles between MAC blocks entering a lane | lane bench `test=ccm`, probe build of `tests/lane/run.sh` |
-| lane utilisation | 56% (the plan holds it within 2 points) | 58.0% (57.6%; 58.3% in 1.2's first round), 5,514 um2 of cells over 9,508 um2 | release_1_2b (f40e9ef) |
-| outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um), unchanged and held by `[frozen]`; every shape inside | release_1_2b (f40e9ef) |
-| channel between lanes | <= 10 um | 9.83 um | release_1_2b (f40e9ef) |
-| routing layers | lane M1-M6, top M1-M7 | held by the routing check | release_1_2b (f40e9ef) |
-| static IR drop per rail at full load | lane 0.3% (0.25% asked of 1.2), top 2.1% | lane 0.177% (0.275%), top 1.80% | release_1_2b (f40e9ef) |
-| static IR drop per rail, both levels at 1.25 times full load | 3% | 1.32% VDD (at lane 3), 1.35% VSS (at a top cell); lane's own at full load 0.202% (0.302%); estimates | make reports in release_1_2b (f40e9ef) |
-| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | release_1_2b (f40e9ef) |
-| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 26,616, top 12,429 (patched sources) | release_1_2b (f40e9ef) |
-| line and branch coverage | >= 90% | lane 100% and 99.5%; top 99.6% and 99.1% | release_1_2b (f40e9ef) |
-| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | `--release` of 4406ee9 |
-| SLVT share | <= 35% of instances | 1.2% overall (lane 0.4%, top 6.0%) | release_1_2b (f40e9ef) |
-| flops behind clock gates | >= 92% | 99.1% overall (lane 99.7%, top's own 94.5%) | release_1_2b (f40e9ef) |
-| idle and quarter-load power | <= 15% and <= 40% of full load | idle 4.8%, quarter 32.5% (14.06 of 43.25 mW); standard cells at TT | release_1_2b (f40e9ef) |
-| SRAMs enabled in idle cycles | none | none of 17 | release_1_2b (f40e9ef) |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz; the release holds +20 ps | lane +44.3 ps (+37.8), top +45.4 ps (+32.7), flat across both levels +40.9 ps (+29.2) | release_1_3 (6a28b9c) |
+| hold at FF, 10 ps | slack >= 0; the release holds +5 ps | lane +9.9 ps, top +10.8 ps (+7.7), flat +10.0 ps (+8.7) | release_1_3 (6a28b9c) |
+| test entry at 1.0 GHz and 200 MHz (mode `entry`) | slack >= 0 | setup as in `func` at both levels and flat; hold as in `func` | release_1_3 (6a28b9c) |
+| scan shift, 100 MHz | slack >= 0; every chain flushes | lane +6,633.0 ps, top +5,968.0 ps setup; 4 lane and 20 top chains flush after the entry sequence | release_1_3 (6a28b9c) |
+| no key material through scan | no `scan_out` bit depends on keys or data from before the session | two sessions with other keys and data give equal and known outputs and `scan_out` at both levels (netlist key check, rerun with e739f4b's script) | release_1_3 build |
+| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 22.2 ps, 28.7 ps; top 21.2 ps, 34.4 ps | release_1_3 (6a28b9c) |
+| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s (top bench), 17,713 Mb/s a lane (lane bench), unchanged | release_1_3 (6a28b9c) |
+| lane utilisation, spares included | at most 56% | 55.6% (58.5%), 5,288 um2 of cells, taps and spares included, over 9,508 um2 | release_1_3 (6a28b9c) |
+| spare cells | a cluster within about 25 um of every cell, about 1% of each level's cells | lane 21 clusters, 48 um2 (0.9%), 19.2 um; top 70 clusters, 81 um2 (2.8%), 22.7 um | release_1_3 (6a28b9c) |
+| outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um), unchanged; every shape inside | release_1_3 (6a28b9c) |
+| channel between lanes | <= 10 um | 9.83 um | release_1_3 (6a28b9c) |
+| static IR drop per rail at full load | lane 0.3% (0.25% asked), top 2.1% | lane 0.178% (0.177%), top 1.79% (1.80%) | release_1_3 (6a28b9c) |
+| static IR drop per rail, both levels at 1.25 times full load | 3% | 1.24% VDD, 1.15% VSS (1.32%, 1.35%); lane's own at full load 0.188% and 0.182% (0.202%, 0.191%); estimates | make reports in release_1_3 |
+| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | release_1_3 (6a28b9c) |
+| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 26,616, top 12,429 | release_1_3 (6a28b9c) |
+| line and branch coverage | >= 90% | lane 100% and 99.5%; top 99.6% and 99.1% | release_1_3 (6a28b9c) |
+| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 (whole runs; `--release` not run) | release_1_3 (6a28b9c) |
+| SLVT share | <= 35% of instances | 2.0% overall (lane 0.8%, top 9.0%) | release_1_3 (6a28b9c) |
+| flops behind clock gates | >= 92%, spare flops counted | 99.0% overall, 99.0% without the 238 spare flops (lane 99.7%, top's own 94.1%) | release_1_3 (6a28b9c) |
+| power at each workload | at most 1% above 1.2's | whole chip at full load 60.97 mW (64.37), quarter load 18.27 mW (19.36), idle 1.81 mW (2.09); lane 20.9 mW (21.6) and top 111.7 mW (114.7) in sign-off; estimates | make reports in release_1_3 |
+| idle and quarter-load power | <= 15% and <= 40% of full load | idle 4.5%, quarter 32.5% (12.97 of 39.85 mW); standard cells at TT | release_1_3 (6a28b9c) |
+| SRAMs enabled in idle cycles | none | none of 17 | release_1_3 (6a28b9c) |
 
 Figures that rest on the assumed SRAM power or the typical-only SRAM timing
-views are estimates. Power is at TT. The power and IR reports of the three
-workloads are `runs/power_report.rst` and `runs/ir_report.rst`, written by `make
-eco-reports`; `runs/signoff.csv` holds the figures that sign-off recorded. The
-records in `runs/` quote the reports' lines.
+views are estimates. Power is at TT. The power, IR and area reports are
+`runs/power_report.rst`, `runs/ir_report.rst` and `runs/area_1_3_lane.rst`
+(written by `make reports`); `runs/signoff.csv` holds the figures that
+sign-off recorded. The records in `runs/` quote the reports' lines.
+
+## Release 1.3
+
+Release 1.3 builds release 1.2's function afresh (run record Release 1.3;
+Caraway-ICE plan, Release 1.3: a new implementation with spare cells). It
+changes no function, and its benches are the locked ones of 1.2.
+
+- The ECO's RTL and bench patches are the sources: `rtl/`, `tb/` and `tests/`
+  equal a copy of 1.2's patched by its patches, byte for byte. Both level
+  configurations time `func`, `shift` and `entry`, every layout stage times
+  `entry`, and the lane's edge straps are drawn by its grid script. The ECO's
+  patches, scripts, configurations and `[frozen]` tables left the head.
+- The lane's area, by cause (runs/area_1_2_lane.rst and
+  runs/area_1_3_lane.rst): the chains are stitched again after the clock
+  tree with each leaf's flops together, which took the hold buffers on scan
+  links from 2,293 to about 270; hold repair may take the HB delay cells, and
+  repair may size cells off the late paths down to the kit's fractional
+  drives, which synthesis still does not use. The lane went from 5,562 to
+  5,288 um2, 55.6% of its outline with 48 um2 of spares, against the
+  specification's 56%.
+- Spare cells: 21 clusters in each lane (48 um2, 0.9%) and 70 in the top
+  (81 um2, 2.8% of the top's own cells, 0.3% of the chip's), every cell within
+  19.2 um of a cluster in the lane and 22.7 um in the top. Inputs are on a tie
+  cell, outputs open, the cells fixed and kept, and each spare flop off the
+  chains on the nearest gated clock, so it draws no clock power in idle. The
+  integration notes say how a metal-only fix uses them; `make check-spares`
+  writes the report and failed on 1.2's layouts.
+- The lane's layout times `scan_out` in `func` against 330 ps after the
+  clock, since the top times that arc through the lane's view, which cannot
+  see the guard hold it at 0. The flops at a chain's head take places by the
+  parity of their outputs, so that each output shows 0 during a flush; 1.2
+  had the lane's `rsp_valid` flop at an even place by chance, and the first
+  stitch by leaf put it at an odd one, which the final netlist's bench run of
+  a session left before the scrub caught.
+- Own checks added or changed: the spare report, the lane's utilisation
+  with taps and spares at most 56%, the gated share with and without the
+  spare flops, the flat timing at +20 ps of setup and +5 ps of hold in each
+  mode, and the spare flops in the scan trace.
+
+The spare-cell plan and the area plan were reviewed by a reviewer who had no
+part in them and got only the requirements, the plan and the interface (the
+last ten rows of the design review). The review was given after the first
+trial layouts had run, not before, as the change request asked.
+
+Known weaknesses and open points of release 1.3:
+
+- `--release` has not run at either level, and the before-and-after table
+  against 1.2 in runs/release_1_3.rst is written from the clean run, with `--release` figures still to come;
+- the top's spares take 2.8% of its own cell area against the 1% aimed at,
+  because its cells stand along the spine and down the channels between the
+  lanes and every cell must be within 25 um of a cluster;
+- a spare flop is in a known state only after the first edge that its clock
+  gate passes or after a flush; no run shows its state after reset alone;
+- the lane's margin to its 56% is 0.4 points (38 um2 of cells);
+- the faults on the scrub side of every write-data gate and on the scrub
+  enable's tree cannot be seen by scan, and no production read-back test is
+  given (from 1.2);
+- 40 guard flops are off the chains (from 1.1 and 1.2), and the shift enables'
+  two cycles rest on a written proof, not a bench assertion;
+- the open flags' edges are timed only at the scan clock, and in `entry` six
+  of the top's synchronisers are listed with the scheme `other` (from 1.2);
+- mutant survivors: lane 3, 91, 103 and 106, top 10, 26, 99 and 100 in the whole runs (Open items).
 
 ## Release 1.2
 
 Release 1.2 is an ECO on release 1.1 (run record Release 1.2; Caraway-ICE plan,
-Release 1.2: entry at the functional clocks). It removes three weaknesses that
+Release 1.2: entry at the functional clocks). It removed three weaknesses that
 1.1 listed:
 
 - Test entry is timed as a mode of its own, `entry`, at 1.0 GHz and 200 MHz
   at both levels and in flat timing, so the interface no longer asks for the
-  scan clock before `scan_mode` rises. On 1.1's layouts that mode missed by
-  113.5 ps at the lane and 218.3 ps at the top in sign-off. The shift enables
-  get a two-cycle path whose proof is the flush's margin over the longest
-  chain, each guard's scrub enables come from two new flops decided a cycle
-  ahead, and the trees of the guards' outputs were repaired, nothing else.
+  scan clock before `scan_mode` rises. The shift enables get a two-cycle path
+  whose proof is the flush's margin over the longest chain, and each guard's
+  scrub enables come from two new flops decided a cycle ahead.
 - The scrub writes zeros: each SRAM's write data is forced to 0 while the
-  scrub runs, by a gate on every write data bit; in the lane the gate takes
-  the place of the bit's last buffer or inverter wherever that cell drives
-  only the SRAM pin (522 of 640 bits), so the lane's frozen outline keeps its
-  utilisation within the plan's tolerance. The probe builds of
-  both benches, with a new check that every SRAM word reads 0 after each
-  scrub, pass every check on the patched RTL; on 1.1's RTL they fail it.
-- The lane's drop: the worst point at 1.1 was a BUFx12 clock buffer at a rail
-  end beside the key SRAM, where the nearest straps lie in the SRAM's halo
-  and have no vias to the rails, so its current ran 2.4 um along the rails
-  from one side. The ECO adds M5 straps over such rail ends and M3 stubs to
-  the south VSS rail, moves no cell and keeps the lane's supply pins.
+  scrub runs. The probe builds of both benches check that every SRAM word
+  reads 0 after each scrub.
+- The lane's drop: M5 straps over the rail ends beside the SRAMs and M3 stubs
+  to the south VSS rail took the lane from 0.275% to 0.177%.
 
-The ECO follows the requirements' form: 1.1's RTL, benches, constraints and
-layout scripts are unchanged and `make` still builds 1.1's routed databases
-(`make signoff-1.1` runs 1.1's sign-off); the RTL and bench changes are the
-patches in `eco/`, applied by `make` to a copy that is synthesised for the
-equivalence check and that the benches, coverage and mutants run on; the
-change is a script on each level's routed 1.1 database
-(`flow/ice_lane/eco_1_2.tcl`, `flow/caraway_ice/eco_1_2.tcl`); and each level
-has its own sign-off configuration (`signoff/ice_lane_eco.toml`,
-`signoff/caraway_ice_eco.toml`) with the same locked limits, the `entry`
-mode, the lane's drop held to 0.25% as a goal, and a `[frozen]` table against
-1.1's routed layout.
+At its commit, `make` builds 1.1's routed databases from 1.1's sources, applies
+the patches in `eco/` to a copy of the sources, and changes each level's
+routed 1.1 database by script; each level has an ECO sign-off configuration
+with a `[frozen]` table. Release 1.3 folded all of this into the sources.
 
-What release 1.2 changed, in cells (the `[frozen]` figures of run
-release_1_2b): at the lane 761 cells added (640 write data gates, 3
-inverters, the scrub enables' cones, and repair), 531 removed (the 522
-buffers and inverters in whose place a gate stands, and the scrub's old
-enable logic), 231 resized and 117 moved, with 2,374 nets routed again; at
-the top 395 added, 12 removed, 176 resized and 28 moved, with 1,257 nets. No
-port, pin or outline moved. The lane's cell area grew by 40 um2 (67 um2 in
-the first round, where every gate stood beside its pin). The top's setup
-slack fell from +41.7 to +32.7 ps, since the new gate sits on the reorder
-SRAM's write data, which the review of the change had pointed out.
-
-Known weaknesses and open points of release 1.2:
-
-- the lane's utilisation is 58.0% (5,514 um2 of cells over 9,508 um2),
-  within the plan's 56% +-2 by 1.1 um2 of cells; the requirements' 56% itself
-  is missed by 2 points, as at 1.1 (57.6%). Gating the context write
-  multiplexers' selects, in place of 384 of the bits' gates, might save
-  about 10 um2 more; it was weighed and not tried. Gates in the old buffers'
-  places stand up to 83 um from their pins, so the scrub enable's tree spans
-  the lane;
-- the lane's write-data gates of the second round were reviewed only after
-  the release run (the last six rows of the design review). The reviewer
-  found their function and hold correct, and these open points: faults on
-  the scrub side of every write-data gate (lane and top) and on the scrub
-  enable's tree cannot be seen by scan, since the enable is 0 in shift and
-  capture, and no production test that reads the SRAMs back as 0 after a
-  session is given yet; the script skips pins tied by any tie cell, and
-  replaces drivers on their cell names without checking their status, which
-  holds today (128 pins tied low, 522 plain buffers and inverters) but is
-  not checked by the script; the ECO's own final report and the views' SDC
-  logs of `entry` label the mode `shift`;
-- 40 guard flops are off the chains (1.1's 30 and the 10 scrub enable flops)
-  and are tested only by the entry and exit sequence;
-- the shift enables keep 1.1's slow buffer chains (1.83 ns to the last flop
-  at the lane) and are timed with two cycles, whose proof is the flush's
-  margin over the longest chain (1,880 flops against 1,982 shifts) that the
-  scan trace holds; no bench assertion checks it;
-- the open flags' edges are timed only at the scan clock, so the interface
-  asks for the scan clock before the first shift and at exit; a domain that
-  opens at the functional clock with `scan_en` high shifts untimed, among
-  flushed flops only;
-- in `entry` six of the top's synchronisers shift through their chains, and
-  sign-off lists them with the scheme `other`, not verified there; their
-  schemes are verified in `func`;
-- the flush protects the flops only where the shift-enable and test-enable
-  network is intact, which the interface now states;
-- the `[frozen]` tables are written from the ECO's result, so they record
-  what the ECO moved rather than bound it beforehand;
-- the review of the change came after its patches had been drafted and first
-  laid out, not before as the change request asked;
-- the lane probe build's check of words kept through the scrub now compares
-  only words that held a value other than 0 (a word that held 0 cannot show
-  the zero scrub), beside the new check that every word reads 0;
-- CI's early run of the top reads the lane as a block without views, so it
-  does not judge paths into and out of the lanes, nor whether the entry
-  constraints' exceptions match a path; the whole runs judge both.
+Of 1.2's open points, 1.3 removes the lane's utilisation miss (58.5% by the
+plan's count, 58.0% by the target check's, which left the taps out), the
+gates standing up to 83 um from their pins, the ECO script's tie-cell and
+cell-name assumptions, and `entry` labelled `shift` in the ECO's logs. Those
+that 1.3 keeps are listed under Release 1.3.
 
 ## Release 1.1
 
@@ -250,30 +238,22 @@ first and the third, and the lane's drop under Open items):
 
 ## Open items
 
-- Mutants that the draws of release 1.2 leave alive, within the bars (the
-  `--release` runs of 4406ee9). Top, as at 1.1: a lane's context `pending`
-  inverted (26), which changes only power, and three in the core guard's
-  interlock (10, 99 and 100: the other domain's flushed flag inverted or
-  held, or the guard's own flushed flag inverted), which in RTL only move the
-  cycle at which the guard opens, and no port shows that, since `scan_out` is
-  0 and shifting needs the netlist's chains. The top's probe build checks the
-  guards' open edges, but sign-off's draw runs without probes. Lane: bit 1 of
-  ctx0's SRAM address inverted (3), which moves reads and writes alike, the
-  guard's second `scan_mode` stage held at 0 in its open condition (91),
-  which the lane's probe build catches, and ctx0's SRAM enable held (103),
-  which changes only power. The first round's lane draw also left 95 and 106.
-- Branches not reached: one at the lane (`ice_context_bank.sv:104`), four at
-  the top (`ice_cfg_cdc.sv:110` and `:120`, `ice_context_bank.sv:104`,
-  `ice_ingress.sv:65`); coverage is 99.5% and 99.1% against 90%.
+- Mutants that the draws leave alive, within the bars. Release 1.3's whole
+  run at the lane left 3, 91, 103 and 106; at the top 10, 26, 99 and 100. At 1.2's
+  `--release` the lane left 3, 91 and 103 and the top 10, 26, 99 and 100:
+  bit 1 of ctx0's SRAM address inverted (3), which moves reads and writes
+  alike, the guard's second `scan_mode` stage held at 0 in its open condition
+  (91) and its open flag held in the flush condition (106), which the lane's
+  probe build catches, ctx0's SRAM enable held (103) and a lane's context
+  `pending` inverted (26), which change only power, and the core guard's
+  interlock (10, 99, 100), which in RTL only moves the cycle at which the
+  guard opens.
 - Every power and drop figure rests on the assumed SRAM power and the
   typical-only SRAM views, and is an estimate. Only static drop has been
-  analysed; dynamic drop and current density have not. The lane's drop is
-  0.177% at release 1.2 (0.275% at 1.1), with its worst point at the key
-  SRAM's supply pins, no longer at a cell in an edge row.
+  analysed; dynamic drop and current density have not.
 - The hand-off power report reads each lane at about 13 mW in the top bench's
   full-load window, while sign-off loads each lane in the top's drop with the
-  21.6 mW of the lane bench's workload run, which keeps four XTS-AES-256 slots
-  busy from start to end.
+  lane bench's workload run, which keeps four XTS-AES-256 slots busy.
 
 ## RTL freeze
 
@@ -300,8 +280,8 @@ These RTL changes came after the freeze, each with its reason:
 | the units' simulation checks start after the first reset | the top's gate-level runs, which simulate the lanes as RTL from random start states, failed on them before any reset (run record Unit gate checks from a random start) |
 | a scan guard in each clock domain with the new input `scan_mode`: flush of every chain and scrub of every SRAM on entry, SRAM read masking, exit reset (release 1.1) | Caraway-ICE integration notes of release 1.0, section Scan: key material sits in scan flops and can be shifted out (run record Scan guard) |
 | at the top, each guard's exit reset registered and taken through a synchronizer into the other clock domain (release 1.1) | the top bench's `scan` run: a pulse on `scan_mode` seen by the `clk` domain alone reset the core without `STATUS.reset_seen` (run record Scan guard checks) |
-| each SRAM wrapper drives 0 on the macro's write data while its guard scrubs (release 1.2, patch `eco/01`) | the lane's probe build: the scrub wrote the context write buffer's last word back into ctx0 and ctx1 (6 of 256 checks), and would write key-dependent state on a part whose chain is broken (run record Release 1.2) |
-| each guard's scrub enable and scrub write come from flops, decided a cycle ahead from the next cycle's flush and the count (release 1.2, patch `eco/02`) | the mode `entry` on 1.1's layouts: the top's reorder SRAM addresses and write enables missed by 235 and 161 ps behind the scrub enable's decode of the entry count (run record Release 1.2) |
+| each SRAM wrapper drives 0 on the macro's write data while its guard scrubs (release 1.2, an ECO patch; part of the sources from 1.3) | the lane's probe build: the scrub wrote the context write buffer's last word back into ctx0 and ctx1 (6 of 256 checks), and would write key-dependent state on a part whose chain is broken (run record Release 1.2) |
+| each guard's scrub enable and scrub write come from flops, decided a cycle ahead from the next cycle's flush and the count (release 1.2, an ECO patch; part of the sources from 1.3) | the mode `entry` on 1.1's layouts: the top's reorder SRAM addresses and write enables missed by 235 and 161 ps behind the scrub enable's decode of the entry count (run record Release 1.2) |
 
 Quarter-load power was 40.5% of full load before the power changes, and 31.8%
 after them, with idle at 4.3% (run record Quarter-load power and unit clock
@@ -342,43 +322,23 @@ Verilator, KLayout, OpenROAD, OpenSTA and Python 3 with pytest do the rest.
 | `make model` | the reference model's tests |
 | `make synth` | synthesis of both levels |
 | `make layout` | the lane to GDS and its hand-off views, then the top |
-| `make signoff` | release 1.2: every level from a clean checkout to GDS, 1.1's layouts and the ECO on them, the ECO configurations' sign-off runs, the project's own checks on the ECO's netlists, the worst-path page with `entry`, the hand-off views and reports, and the views' timing check in every mode; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make signoff-1.1` | release 1.1's sign-off runs, own checks and reports on 1.1's layouts |
-| `make eco-layout`, `make eco-views` | the ECO's patched sources and their synthesis, the ECO on each level's routed 1.1 database, and its final files, GDS, timing views and constraints, under `build/eco/` |
-| `make eco-checks`, `make eco-reports` | the project's own checks and the hand-off reports on the ECO's layouts, run in `build/eco/work/` |
-| `make eco-worst-paths` | `runs/worst_paths.rst`, the worst-path page of the ECO's runs with `entry` (part of `make signoff`) |
-| `make eco-frozen` | the `[frozen]` tables of the ECO configurations, from the 1.1 and ECO layouts |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the project's own checks, the worst-path page with `entry`, the hand-off views and reports, and the views' timing check in every mode; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make own-checks` | the project's own checks: scan flush and netlist key check at both levels, four-state runs, flat timing with margins, targets, power, spare cells |
+| `make check-spares` | the spare report of each level from its final layout, under `build/checks/spares/` |
 | `make views` | the hand-off views of both levels: merged GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner, plain SDC of each mode at each corner and a README of what the timing models leave out; the abstract and the GDS are checked against the outline |
 | `make check-views-timing` | each level timed from its views alone in a fresh OpenSTA session, against the sign-off run (part of `make signoff`) |
-| `make reports` | the hand-off power and static IR drop reports of the three workloads, under `build/reports/`; copies stand in `runs/power_report.rst` and `runs/ir_report.rst` |
-| `make worst-paths` | `runs/worst_paths.rst`, the worst paths of a sign-off run from its timing reports, the flat timing check and a register-path session of each level; `WORST_BUILD`, `WORST_RUN` and `WORST_COMMIT` name another run |
+| `make reports` | the hand-off power, static IR drop and area-by-class reports, under `build/reports/`; copies stand in `runs/` |
+| `make worst-paths` | `runs/worst_paths.rst`, the worst paths of a sign-off run from its timing reports, the flat timing check and a register-path session of each level |
 
 `build/` should be a link to a folder under `/var/cache`; stages are redone
 when the checksums of their inputs change. The `make signoff CHECK_THREADS=6`
-of release 1.2 (run release_1_2b) took 155 minutes from a clean checkout with
-an empty build folder: about 32 minutes for 1.1's synthesis, layouts and
-views, the ECO at both levels and the ECO's views (whose SDC writer runs a
-session for each level, mode and corner), 23 for the lane's sign-off run, 51
-for the top's, and 50 for the own checks, the worst-path page, the reports and
-the views' timing check, of which the power check, which compiles the whole
-chip's netlist for the simulator, took most. `signoff run --release` took
-about 21 minutes at the lane and 39 at the top, beside the other runs.
+of release 1.3 (run release_1_3) took 114 minutes from a clean checkout
+with an empty build folder. Laying out both levels takes about 15 minutes at
+three threads.
 
-`.ci/run` passed 9 of 9 steps in a fresh clone of 704bb90 with an empty
-HOME and an empty build folder in 904 s (15 minutes), beside the top's
-release run. Its steps run in three chains
-side by side at five threads each. The benches, coverage and mutants run on
-the patched sources of the ECO configurations; the longest chain is the top's
-design, bench, coverage and mutant run (894 s), beside the lane's bench,
-the lane flow through placement with its equivalence check, the lock, the
-model's tests, the two early runs (the top's on the patched synthesis) and
-the floorplan check.
-
-The top's early run reads the lane as a block without views, in a fresh and in
-a reused build folder alike. Before this was so, CI failed on a build folder
-that still held the lane's views from a whole run: with views, the early run
-also judges whether each exception matches a path, and the ring guard's two
-shift-enable lines in the entry constraints match none on the synthesis
-netlist, where the top's chains are not yet stitched (they are stitched at
-placement). The whole runs of the top judge those lines on the routed
-netlist, where they match.
+`.ci/run` passed 9 of 9 steps in a fresh clone of 0e70f64 with an empty HOME
+and an empty build folder in 607 s. Its steps run in three chains side by
+side at five threads each; the longest is the top's design, bench, coverage
+and mutant run. The top's early run reads the lane as a block without views,
+so that its verdict does not depend on views that an earlier whole run left
+in a reused build folder.
