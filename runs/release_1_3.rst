@@ -338,5 +338,16 @@ their hold buffers and repair sized cells down: 60.97 against 64.37 mW at
 full load, 18.27 against 19.36 at quarter load and 1.81 against 2.09 at
 idle (estimates, SRAMs at their assumed figures).
 
-Not run in this session: ``signoff run --release`` at either level, so
-release 1.3 is not closed.
+Release runs
+------------
+
+``signoff run --release`` of d672b88 (e739f4b with the run's
+``runs/signoff.csv``), each level in its own ``--out`` and side by side::
+
+   SIGNOFF PASS ice_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS caraway_ice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Mutants 29 of 30 and 17 of 20 at the lane (survivors 3, 91, 103, 106) and 28
+of 30 and 18 of 20 at the top (10, 26, 99, 100). Release 1.3 is still not
+closed: no single clean run of the final commit has passed every own check,
+since the key check's script was mended after the clean run.

@@ -16,7 +16,7 @@ hardened once and placed four times. It has 17 SRAMs.
 
 Release 1.3 (Release 1.3 below) is a new implementation of release 1.2's
 function, with spare cells at both levels and the lane at 55.6% of its
-outline. Its `make signoff` from a clean checkout gave SIGNOFF PASS at both levels, but `--release` has not run yet, so the release is not closed and release 1.2 stays the released one.
+outline. Its `make signoff` from a clean checkout of 6a28b9c and `--release` of d672b88 gave SIGNOFF PASS at both levels. It is not yet closed as a release: two own checks of that clean run failed on a fault of their own script, mended after it (e739f4b) and then passed on the same build, so no single clean run of the final commit has passed every own check, and the review of its plans came after the first trial layouts. Release 1.2 stays the released one until a clean `make signoff` of the final commit passes.
 
 - one `make signoff SIGNOFF_FLAGS=--record CHECK_THREADS=6` from a clean
   checkout of 6a28b9c with an empty build folder (run release_1_3, 114
@@ -27,8 +27,11 @@ outline. Its `make signoff` from a clean checkout gave SIGNOFF PASS at both leve
 - `.ci/run` passed 9 of 9 in a fresh clone of 0e70f64 with an empty HOME and
   build folder (607 s); the later commits change only own checks and
   records;
-- not run yet: `signoff run --release` at either level of the release commit,
-  so release 1.3 is not closed, and release 1.2 stays the released one.
+- `signoff run --release` of d672b88 (e739f4b with the run's
+  `runs/signoff.csv`), each in its own `--out`: SIGNOFF PASS at `ice_lane` (29
+  checks, record among them; mutants 29 of 30 and 17 of 20, 19 min) and at
+  `caraway_ice` (30 checks, `levels` and record among them; mutants 28 of 30
+  and 18 of 20, 35 min), run side by side.
 
 Release 1.2 (commit f40e9ef, an ECO on 1.1, with its records in 4406ee9) is
 signed off: `make signoff` from a clean checkout and `--release` at both
@@ -66,7 +69,7 @@ release 1.3 (run release_1_3), with 1.2's in brackets where they moved.
 | router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | release_1_3 (6a28b9c) |
 | synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 26,616, top 12,429 | release_1_3 (6a28b9c) |
 | line and branch coverage | >= 90% | lane 100% and 99.5%; top 99.6% and 99.1% | release_1_3 (6a28b9c) |
-| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 (whole runs; `--release` not run) | release_1_3 (6a28b9c) |
+| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | `--release` of d672b88 |
 | SLVT share | <= 35% of instances | 2.0% overall (lane 0.8%, top 9.0%) | release_1_3 (6a28b9c) |
 | flops behind clock gates | >= 92%, spare flops counted | 99.0% overall, 99.0% without the 238 spare flops (lane 99.7%, top's own 94.1%) | release_1_3 (6a28b9c) |
 | power at each workload | at most 1% above 1.2's | whole chip at full load 60.97 mW (64.37), quarter load 18.27 mW (19.36), idle 1.81 mW (2.09); lane 20.9 mW (21.6) and top 111.7 mW (114.7) in sign-off; estimates | make reports in release_1_3 |
@@ -124,8 +127,11 @@ trial layouts had run, not before, as the change request asked.
 
 Known weaknesses and open points of release 1.3:
 
-- `--release` has not run at either level, and the before-and-after table
-  against 1.2 in runs/release_1_3.rst is written from the clean run, with `--release` figures still to come;
+- no single clean `make signoff` of the final commit has passed every own
+  check: in the clean run of 6a28b9c the netlist key check stopped on a fault
+  of its own script at both levels, and passed on the same build once
+  mended (e739f4b); the before-and-after table against 1.2 is in
+  runs/release_1_3.rst;
 - the top's spares take 2.8% of its own cell area against the 1% aimed at,
   because its cells stand along the spine and down the channels between the
   lanes and every cell must be within 25 um of a cluster;
@@ -139,7 +145,8 @@ Known weaknesses and open points of release 1.3:
   two cycles rest on a written proof, not a bench assertion;
 - the open flags' edges are timed only at the scan clock, and in `entry` six
   of the top's synchronisers are listed with the scheme `other` (from 1.2);
-- mutant survivors: lane 3, 91, 103 and 106, top 10, 26, 99 and 100 in the whole runs (Open items).
+- mutant survivors: lane 3, 91, 103 and 106, top 10, 26, 99 and 100 in the whole runs and in
+  `--release` (Open items).
 
 ## Release 1.2
 
