@@ -46,7 +46,7 @@ build folder of its own.
 | 1.0.1 | 64c26f8 | 2026-12-26 | hand-off views that stand alone (plain SDC of each mode and corner, sign-off extraction), every shape inside the outline (rows clear of the south and north edges), worst paths on record; RTL and benches unchanged (runs/release_1_0_1.rst) | yes: make signoff from a clean checkout of ef3eaf0; `--release` not run |
 | 1.1 | 32a4605 | 2026-12-27 | a scan guard in each clock domain and the input `scan_mode`: flush of every chain and scrub of every SRAM on entry, SRAM read masking, exit reset; power-up reset of 40 ns (runs/release_1_1.rst) | yes: make signoff from a clean checkout of 1aac3e4, and `--release` at both levels |
 | 1.2 | f40e9ef (records in 4406ee9 and after) | 2026-12-27 | ECO on 1.1: test entry timed at the functional clocks (mode `entry`), a scrub that writes zeros, edge straps for the lane's drop (runs/release_1_2.rst) | yes: make signoff from a clean checkout of f40e9ef, and `--release` at both levels |
-| 1.3 | 6a28b9c (records after it) | 2026-12-27 | new implementation of 1.2 with spare cells at both levels, the lane at 55.6% (1.2: 58.5%), chains stitched by clock leaf, HB hold cells and fractional drives in repair (runs/release_1_3.rst) | not closed: make signoff from a clean checkout of 6a28b9c passed at both levels (two own checks after a script fix); `--release` not run |
+| 1.3 | 6a28b9c (records after it) | 2026-12-27 | new implementation of 1.2 with spare cells at both levels, the lane at 55.6% (1.2: 58.5%), chains stitched by clock leaf, HB hold cells and fractional drives in repair (runs/release_1_3.rst) | not closed: make signoff from a clean checkout of 6a28b9c passed at both levels (two own checks only after a script fix), and `--release` of d672b88 at both levels |
 
 `signoff/pending` is empty, and no `tb/pending` is kept. The figures below are those of
 release 1.3 (run release_1_3), with 1.2's in brackets where they moved.
