@@ -74,7 +74,12 @@
       "+test=ccm",
       "+test=mixed",
       "+test=keys",
+      "+test=keyslots",
+      "+test=rekey",
+      "+test=tablehold",
       "+test=ring",
+      "+test=readpair",
+      "+test=pending",
       "+test=resets",
       "+test=rates",
       "+test=keysize",

@@ -42,6 +42,7 @@
       "+test=workload",
       "+test=fips",
       "+test=keys",
+      "+test=keyslots",
       "+test=rates",
       "+test=ccm",
       "+test=stall",

@@ -216,6 +216,12 @@ module caraway_ice_tb;
   beat_t lineup [256][$];               // records waiting for release, per flow
   int input_beats = 0;
   int expected_peak = 0;
+  longint core_edges = 0;
+  longint ready_edges = 0;              // edges with s_axis_tready high
+  longint header_edge [256];            // edge that took each flow's last header
+  longint header_ready_mark [256];      // ready_edges at that edge
+  int header_ahead [256];               // output beats still expected when it went in
+  int records_ended [256];
   bit first_after_reset = 1'b0;
   int first_after_reset_edge = 0;
 
@@ -223,8 +229,14 @@ module caraway_ice_tb;
   int sink_ready_percent = 100;
   bit sink_long_stalls = 1'b0;          // now and then hold ready low long enough to fill the reorder buffer
   int sink_stall = 0;
+  int sink_gap_min = 0;                 // with sink_gap_max set, ready is high one cycle in a gap drawn between the two
+  int sink_gap_max = 0;
+  int sink_countdown = 0;
+  int sink_hold_flow = -1;              // ready goes low for good at the edge that takes this flow's next header
+  int own_check_flow = -1;              // a run that compares this flow's records itself reports them once
   int output_beats = 0;
   beat_t output_log [$];
+  beat_t expected_log [$];              // the model's beat in the place of each logged one
   real output_time [$];
 
   function automatic void check_output();
@@ -238,10 +250,12 @@ module caraway_ice_tb;
     output_log.push_back(got);
     output_time.push_back(now_ns());
     if (model.expected.size() == 0) begin
+      expected_log.push_back('x);
       fail($sformatf("extra output beat: tid %0d tuser %b tlast %b data %h", got.id, got.user, got.last, got.data));
       return;
     end
     want = model.expected.pop_front();
+    expected_log.push_back(want);
     if (expect_changed) begin
       if ({got.id, got.last, got.user} !== {want.id, want.last, want.user})
         fail($sformatf("output beat %0d: tid %0d tuser %b tlast %b, expected tid %0d tuser %b tlast %b", output_beats,
@@ -249,7 +263,7 @@ module caraway_ice_tb;
       else if (want.user != USER_ERROR && got.data === want.data)
         fail($sformatf("output beat %0d of flow %0d is %h, as with the keys from before the test session",
                        output_beats, got.id, got.data));
-    end else if (got !== want)
+    end else if (got !== want && !(int'(got.id) == own_check_flow && want.id == got.id))
       fail($sformatf("output beat %0d: tid %0d tuser %b tlast %b data %h, expected tid %0d tuser %b tlast %b data %h",
                      output_beats, got.id, got.user, got.last, got.data, want.id, want.user, want.last, want.data));
   endfunction
@@ -257,6 +271,9 @@ module caraway_ice_tb;
   // Every stream event of an edge is handled here, in a fixed order, so that no two processes race on the model.
   always @(posedge clk) begin
     source_item_t item;
+    core_edges++;
+    if (s_axis_tready === 1'b1)
+      ready_edges++;
 
     // OUTPUT
     if (core_judge && !core_quiet && !session && m_axis_tvalid === 1'b1 && m_axis_tready)
@@ -264,6 +281,18 @@ module caraway_ice_tb;
 
     // INPUT
     if (core_judge && !core_quiet && !session && s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (!model.in_record(s_axis_tid)) begin
+        header_edge[s_axis_tid] = core_edges;
+        header_ready_mark[s_axis_tid] = ready_edges;
+        header_ahead[s_axis_tid] = model.expected.size();
+        if (int'(s_axis_tid) == sink_hold_flow) begin
+          sink_gap_max = 0;
+          sink_ready_percent = 0;
+          sink_hold_flow = -1;
+        end
+      end
+      if (s_axis_tlast)
+        records_ended[s_axis_tid]++;
       model.take(s_axis_tid, s_axis_tdata, s_axis_tlast);
       input_beats++;
       if (model.expected.size() > expected_peak)
@@ -294,7 +323,15 @@ module caraway_ice_tb;
     end
 
     // OUTPUT READY
-    if (sink_stall > 0) begin
+    if (sink_gap_max > 0) begin
+      if (sink_countdown > 0) begin
+        sink_countdown--;
+        m_axis_tready <= 1'b0;
+      end else begin
+        sink_countdown = $urandom_range(sink_gap_max, sink_gap_min) - 1;
+        m_axis_tready <= 1'b1;
+      end
+    end else if (sink_stall > 0) begin
       sink_stall--;
       m_axis_tready <= 1'b0;
     end else begin
@@ -388,6 +425,7 @@ module caraway_ice_tb;
 
   function automatic void clear_log();
     output_log.delete();
+    expected_log.delete();
     output_time.delete();
   endfunction
 
@@ -417,6 +455,9 @@ module caraway_ice_tb;
     logic [31:0] command;
     logic [31:0] data;
     longint edge_sent;
+    bit chained;                        // waits until packet AFTER has come back accepted, and GAP cycles more
+    int after;
+    int gap;
   } ring_packet_t;
 
   typedef struct packed {
@@ -429,6 +470,9 @@ module caraway_ice_tb;
   ring_packet_t ring_flight [$];
   ring_result_t ring_results [int];
   real ring_sent_ns [int];
+  longint ring_sent_edge [int];
+  longint ring_accept_edge [int];       // edge at which a write's command word came back accepted
+  bit ring_refused [int];
   int ring_next_serial = 0;
   bit ring_filler_on = 1'b0;
   longint ring_edges = 0;
@@ -486,6 +530,15 @@ module caraway_ice_tb;
     ring_flight.delete();
   endfunction
 
+  function automatic bit ring_head_due();
+    if (ring_send_queue.size() == 0)
+      return 1'b0;
+    if (!ring_send_queue[0].chained)
+      return 1'b1;
+    return ring_accept_edge.exists(ring_send_queue[0].after)
+           && ring_edges >= ring_accept_edge[ring_send_queue[0].after] + longint'(ring_send_queue[0].gap);
+  endfunction
+
   always @(posedge ring_clk) begin
     ring_edges++;
 
@@ -504,6 +557,13 @@ module caraway_ice_tb;
           ring_receive_command = ring_out_data;
           ring_receive_edge = ring_edges;
           ring_receive_phase = 1'b1;
+          if (ring_flight.size() != 0 && !ring_flight[0].filler && ring_flight[0].command[31:28] == NODE
+              && ring_flight[0].command[26]) begin
+            if (ring_out_data[27] === 1'b1)
+              ring_accept_edge[ring_flight[0].serial] = ring_edges;
+            else
+              ring_refused[ring_flight[0].serial] = 1'b1;
+          end
         end else begin
           ring_receive_phase = 1'b0;
           ring_match(ring_receive_command, ring_out_data, ring_receive_edge);
@@ -517,6 +577,14 @@ module caraway_ice_tb;
     end
 
     // SEND
+    // A packet chained to a refused write is dropped with it.
+    while (ring_send_queue.size() != 0 && ring_send_queue[0].chained && ring_refused.exists(ring_send_queue[0].after)) begin
+      ring_result_t dropped;
+      dropped = '0;
+      dropped.dropped = 1'b1;
+      ring_results[ring_send_queue[0].serial] = dropped;
+      void'(ring_send_queue.pop_front());
+    end
     if (ring_send_phase) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= ring_sending.data;
@@ -524,8 +592,8 @@ module caraway_ice_tb;
     end else if (!ring_rst_n && ring_quiet && ring_filler_on) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= {OTHER_NODE, 12'($urandom), 16'($urandom)};
-    end else if (ring_send_allowed && (ring_send_queue.size() != 0 || ring_filler_on)) begin
-      if (ring_send_queue.size() != 0) begin
+    end else if (ring_send_allowed && (ring_head_due() || ring_filler_on)) begin
+      if (ring_head_due()) begin
         ring_sending = ring_send_queue.pop_front();
       end else begin
         ring_sending.serial = -1;
@@ -534,8 +602,10 @@ module caraway_ice_tb;
         ring_sending.data = $urandom;
       end
       ring_sending.edge_sent = ring_edges;
-      if (!ring_sending.filler)
+      if (!ring_sending.filler) begin
         ring_sent_ns[ring_sending.serial] = now_ns();
+        ring_sent_edge[ring_sending.serial] = ring_edges;
+      end
       ring_flight.push_back(ring_sending);
       ring_packets++;
       ring_in_valid <= 1'b1;
@@ -574,6 +644,70 @@ module caraway_ice_tb;
     ring_results.delete(serial);
     last_sent_ns = ring_sent_ns.exists(serial) ? ring_sent_ns[serial] : 0.0;
     ring_sent_ns.delete(serial);
+    ring_sent_edge.delete(serial);
+    ring_accept_edge.delete(serial);
+    ring_refused.delete(serial);
+  endtask
+
+  // CHAINED PACKETS
+  // The packets of a chain go out in order, a chained one as soon as the packet that it names has come back
+  // accepted. Results, send edges and accept edges are left in the queues beside the chain.
+  ring_packet_t chain [$];
+  ring_result_t chain_results [$];
+  longint chain_sent [$];
+  longint chain_accepted [$];           // -1 for a read or a write that was not taken
+
+  function automatic void chain_add(bit write, logic [15:0] address, logic [31:0] data, int after = -1, int gap = 0);
+    ring_packet_t packet;
+    packet = '0;
+    packet.serial = ring_next_serial++;
+    packet.command = ring_command(NODE, write, address);
+    packet.data = data;
+    if (after >= 0) begin
+      packet.chained = 1'b1;
+      packet.after = chain[after].serial;
+      packet.gap = gap;
+    end
+    chain.push_back(packet);
+  endfunction
+
+  task automatic send_chain();
+    int serial;
+    int waited;
+    ring_result_t result;
+    chain_results.delete();
+    chain_sent.delete();
+    chain_accepted.delete();
+    foreach (chain[i])
+      ring_send_queue.push_back(chain[i]);
+    foreach (chain[i]) begin
+      serial = chain[i].serial;
+      waited = 0;
+      while (!ring_results.exists(serial) && waited < 4000) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      result = '0;
+      result.dropped = 1'b1;
+      if (ring_results.exists(serial))
+        result = ring_results[serial];
+      else
+        fail($sformatf("chained ring packet %h %h never came back", chain[i].command, chain[i].data));
+      chain_results.push_back(result);
+      ring_results.delete(serial);
+    end
+
+    // Accept edges are kept until the whole chain is back, since later packets wait on them.
+    foreach (chain[i]) begin
+      serial = chain[i].serial;
+      chain_sent.push_back(ring_sent_edge.exists(serial) ? ring_sent_edge[serial] : -1);
+      chain_accepted.push_back(ring_accept_edge.exists(serial) ? ring_accept_edge[serial] : -1);
+      ring_sent_ns.delete(serial);
+      ring_sent_edge.delete(serial);
+      ring_accept_edge.delete(serial);
+      ring_refused.delete(serial);
+    end
+    chain.delete();
   endtask
 
   // One try of a write, which reports whether the node took it.
@@ -2252,6 +2386,684 @@ module caraway_ice_tb;
       scan_session(kinds[i]);
   endtask
 
+  // OWN CHECKS OF ONE FLOW
+  function automatic string beat_text(beat_t beat);
+    return $sformatf("tuser %b tlast %b data %h", beat.user, beat.last, beat.data);
+  endfunction
+
+  // Output beats of one record under the model's present entries and keys.
+  function automatic void reference_record(beat_t beats [$], ref beat_t out [$]);
+    ice_model reference;
+    reference = new();
+    reference.entries = model.entries;
+    reference.keys = model.keys;
+    foreach (beats[i])
+      reference.take(beats[i].id, beats[i].data, beats[i].last);
+    out = reference.expected;
+  endfunction
+
+  // Compares the flow's output beats in the log, from index FIRST on, with the model's beats in their
+  // places, moves FIRST to the end of the log and returns the number of beats compared.
+  function automatic int compare_flow(string what, int flow, ref int first);
+    int compared = 0;
+    for (int i = first; i < output_log.size(); i++)
+      if (output_log[i].id == flow) begin
+        compared++;
+        if (output_log[i] !== expected_log[i])
+          fail($sformatf("%s: output beat of flow %0d is tuser %b tlast %b data %h, the reference has tid %0d tuser %b tlast %b data %h",
+                         what, flow, output_log[i].user, output_log[i].last, output_log[i].data, expected_log[i].id,
+                         expected_log[i].user, expected_log[i].last, expected_log[i].data));
+      end
+    first = output_log.size();
+    return compared;
+  endfunction
+
+  function automatic int count_flow_records(int flow, int first);
+    int records = 0;
+    for (int i = first; i < output_log.size(); i++)
+      if (output_log[i].id == flow && output_log[i].last)
+        records++;
+    return records;
+  endfunction
+
+  task automatic await_records(int flow, int first, int records, int limit_cycles = 20000);
+    for (int waited = 0; waited < limit_cycles && count_flow_records(flow, first) < records; waited++)
+      @(posedge clk);
+  endtask
+
+  // Takes the beats not yet presented out of the source queue, back to the front of their flows' lineups.
+  function automatic void withdraw_source();
+    for (int i = source_queue.size() - 1; i >= 0; i--)
+      lineup[source_queue[i].beat.id].push_front(source_queue[i].beat);
+    source_queue.delete();
+  endfunction
+
+  // Loops that call ring tasks run over queues, which the simulator does not unroll.
+  int round_numbers [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14};
+
+  // TEST: TABLEHOLD
+  // 512 reorder entries and the four beats that the egress holds.
+  localparam int REORDER_REACH = 516;
+  int hold_periods [$] = '{15, 25};
+  int hold_cases = 0;
+  int hold_reached = 0;
+  int hold_beats = 0;
+
+  // Flow 6 fills the reorder buffer with the output stopped. The output then opens one cycle in PERIOD
+  // until flow 5's header is taken behind a beat of flow 6 that has no reorder entry, and stops again,
+  // so that the header waits in the input registers while flow 5 is written.
+  task automatic hold_case(string change, logic [16:0] written, int period);
+    logic [16:0] enabled;
+    logic [31:0] value;
+    bit busy;
+    bit reached;
+    longint mark;
+    longint ready_high;
+    int inputs_before;
+    int outputs_before;
+    string what;
+    string got_text;
+    string want_text;
+    beat_t record [$];
+    beat_t want [$];
+    beat_t got [$];
+    bit same;
+
+    what = $sformatf("table write of flow 5 changing the %s, output open one cycle in %0d", change, period);
+    enabled = model.entries[5];
+    hold_cases++;
+
+    // FILL
+    clear_log();
+    sink_gap_max = 0;
+    sink_ready_percent = 0;
+    for (int unit = 0; unit < 72; unit++)
+      add_xts(6, 8, 64'(1000 * period + unit));
+    release_flow(6);
+    wait_cycles(8000);
+    if (s_axis_tready !== 1'b0 || source_queue.size() == 0)
+      fail($sformatf("%s: flow 6 did not fill the reorder buffer in 8000 cycles", what));
+    withdraw_source();
+
+    // HEADER OF FLOW 5
+    add_xts(5, 2, 64'(period));
+    record = lineup[5];
+    reference_record(record, want);
+    queue_beat(lineup[5].pop_front(), 0);
+    mark = header_edge[5];
+    sink_hold_flow = 5;
+    sink_gap_min = period;
+    sink_gap_max = period;
+    for (int waited = 0; header_edge[5] == mark && waited < 40000; waited++)
+      @(posedge clk);
+    if (header_edge[5] == mark) begin
+      fail($sformatf("%s: flow 5's header was never taken", what));
+      sink_hold_flow = -1;
+      sink_gap_max = 0;
+    end
+    inputs_before = input_beats;
+    outputs_before = output_beats;
+
+    // TABLE WRITE
+    wait_cycles(int'(2000.0 / period_ns));
+    table_write_raw(5, written, busy);
+    ready_high = ready_edges - header_ready_mark[5];
+    reached = header_ahead[5] >= REORDER_REACH && ready_high == 0 && input_beats == inputs_before
+              && output_beats == outputs_before;
+    $display("%s: header taken with %0d beats ahead of it, s_axis_tready high at %0d edges until the write's result",
+             what, header_ahead[5], ready_high);
+    if (reached)
+      hold_reached++;
+    else
+      fail($sformatf("%s: flow 5's header was not held in the input registers through the write, so the case was not reached",
+                     what));
+    table_read(5, value);
+    if (!busy || value !== {15'h0, entry_readback(enabled)})
+      fail($sformatf("%s: the write was carried out although the header had been taken, STATUS.flow_busy %b and TABLE_READ %h, the enabled entry is %h",
+                     what, busy, value, {15'h0, entry_readback(enabled)}));
+    clear_status();
+
+    // FLOW 5'S RECORD
+    // Flow 6's remaining beats wait until flow 5's record is out, so that a record of the wrong length
+    // can be taken out of the model's queue before anything else follows it.
+    sink_ready_percent = 100;
+    own_check_flow = 5;
+    release_flow(5);
+    await_records(5, 0, 1);
+    wait_cycles(20);
+    foreach (output_log[i])
+      if (output_log[i].id == 5)
+        got.push_back(output_log[i]);
+    hold_beats += got.size();
+    same = got.size() == want.size();
+    foreach (got[j])
+      if (same && got[j] !== want[j])
+        same = 1'b0;
+    if (!same) begin
+      got_text = "";
+      want_text = "";
+      foreach (got[j])
+        got_text = {got_text, j == 0 ? "" : ", ", beat_text(got[j])};
+      foreach (want[j])
+        want_text = {want_text, j == 0 ? "" : ", ", beat_text(want[j])};
+      fail($sformatf("%s: flow 5's record came out as %0d beats (%s), the reference gives %0d (%s)", what, got.size(),
+                     got_text, want.size(), want_text));
+      for (int i = model.expected.size() - 1; i >= 0; i--)
+        if (model.expected[i].id == 5)
+          model.expected.delete(i);
+    end
+    own_check_flow = -1;
+    release_flow(6);
+    drain(what);
+    table_write(5, enabled);
+  endtask
+
+  task automatic test_tablehold();
+    logic [16:0] enabled;
+    logic [16:0] changed [$];
+    string changes [$];
+    logic [3:0] key_lanes [$] = '{4'b0011, 4'b0011, 4'b0001, 4'b0001};
+    int flows [$] = '{5, 6};
+
+    foreach (key_lanes[slot])
+      load_key(key_lanes[slot], slot, test_key(100 + slot), AES256);
+    foreach (flows[f])
+      configure_flow(flows[f], XTS, AES256, 0, 1 + f, 0, 1);
+    enabled = model.entries[5];
+
+    // Lane 1 holds lane 0's keys and slot 3 is free, so that a write carried out in error changes no
+    // ciphertext there. Keys 2 and 3 and the AES-128 size do.
+    changes = '{"enable", "lane", "lane slot", "keys", "key size"};
+    changed = '{enabled & ~17'h1, flow_entry(1'b1, XTS, AES256, 1, 1, 0, 1), flow_entry(1'b1, XTS, AES256, 0, 3, 0, 1),
+                flow_entry(1'b1, XTS, AES256, 0, 1, 2, 3), flow_entry(1'b1, XTS, AES128, 0, 1, 0, 1)};
+    foreach (changes[c])
+      foreach (hold_periods[p])
+        hold_case(changes[c], changed[c], hold_periods[p]);
+
+    $display("FIGURE tablehold_cases %0d", hold_cases);
+    $display("FIGURE tablehold_reached %0d", hold_reached);
+    $display("FIGURE tablehold_beats_checked %0d", hold_beats);
+  endtask
+
+  // TEST: KEYSLOTS
+  // Round key r of the first slot, then round key r of the second, each with its own key words.
+  task automatic test_keyslots();
+    int pairs [$] = '{0, 5, 3, 6};
+    schedule_t schedules [2];
+    int flows [$];
+    int first;
+    int beats = 0;
+    int commits = 0;
+
+    for (int pass = 0; pass < pairs.size() / 2; pass++) begin
+      int slots [$];
+      slots = '{pairs[2 * pass], pairs[2 * pass + 1]};
+      schedules[0] = expand_key(test_key(110 + 2 * pass), AES256);
+      schedules[1] = expand_key(test_key(111 + 2 * pass), AES256);
+
+      // LOAD IN TURN
+      foreach (round_numbers[number])
+        foreach (slots[k]) begin
+          write_key_data(schedules[k][number]);
+          commit_key(2, slots[k], number, schedules[k][number]);
+          commits++;
+        end
+
+      // ONE RECORD ON EACH
+      clear_log();
+      if (pass == 0) begin
+        configure_flow(30, CCM, AES256, 2, 0, slots[0], 0);
+        configure_flow(31, CCM, AES256, 2, 1, slots[1], 0);
+        flows = '{30, 31};
+        foreach (flows[f])
+          add_ccm(flows[f], 0, 2);
+      end else begin
+        configure_flow(32, XTS, AES256, 2, 2, slots[1], slots[0]);
+        flows = '{32};
+        add_xts(32, 2, 64'h5a5a);
+      end
+      release_round_robin(flows, 0);
+      drain($sformatf("key slots %0d and %0d loaded in turn", slots[0], slots[1]));
+      foreach (flows[f]) begin
+        string what;
+        int got;
+        what = pass == 0 ? $sformatf("CCM-AES-256 flow %0d on key slot %0d of lane 2, slots %0d and %0d loaded in turn",
+                                     flows[f], slots[f], slots[0], slots[1])
+                         : $sformatf("XTS-AES-256 flow %0d with data key slot %0d and tweak key slot %0d, loaded in turn",
+                                     flows[f], slots[1], slots[0]);
+        first = 0;
+        got = compare_flow(what, flows[f], first);
+        beats += got;
+        if (got != (pass == 0 ? 3 : 2))
+          fail($sformatf("%s: %0d output beats", what, got));
+      end
+    end
+
+    $display("FIGURE keyslots_commits_in_turn %0d", commits);
+    $display("FIGURE keyslots_beats_checked %0d", beats);
+  endtask
+
+  // TEST: REKEY
+  // Flow 80 shares lane 2 with three busy XTS flows. Right after each record's last beat is taken,
+  // software disables it, loads its key slots with new keys and enables it again, and every record
+  // must come out under the keys that were in force when its last beat went in.
+  localparam int STALLED_REKEYS = 100;
+  localparam int CLOCKED_REKEYS = 50;
+  int rekey_others [$] = '{81, 82, 83};
+  string rekey_names [$];               // one for each record of flow 80, in input order
+  int rekey_record = 0;
+  int rekey_cursor = 0;
+  beat_t rekey_got [$];                 // beats of the record being compared, and the model's
+  beat_t rekey_want [$];
+  int rekey_beats = 0;
+  int rekey_stalled = 0;                // round key 0 committed while the last beat had no reorder entry
+  int rekey_open = 0;                   // round key 0 committed before the last output beat left
+  int rekey_retries = 0;
+
+  function automatic logic [16:0] rekey_entry(bit enable, bit ccm);
+    return flow_entry(enable, ccm, AES256, 2, 7, 0, ccm ? 0 : 1);
+  endfunction
+
+  // Keeps at least BEATS beats of the other flows in the source queue.
+  function automatic void rekey_traffic(int beats);
+    while (source_queue.size() < beats) begin
+      foreach (rekey_others[i])
+        add_xts(rekey_others[i], 3, 64'($urandom));
+      release_round_robin(rekey_others, 0);
+    end
+  endfunction
+
+  // Puts flow 80's next record into the source queue behind its first POSITION beats.
+  function automatic void rekey_record_in(bit ccm, int position, string name);
+    source_item_t item;
+    if (ccm)
+      add_ccm(80, 0, 2);
+    else
+      add_xts(80, 2, 64'($urandom));
+    item = '0;
+    item.valid = 1'b1;
+    if (position > source_queue.size())
+      position = source_queue.size();
+    while (lineup[80].size() != 0) begin
+      item.beat = lineup[80].pop_front();
+      source_queue.insert(position++, item);
+    end
+    rekey_names.push_back(name);
+  endfunction
+
+  // Place in the expected output of the first beat that flow 80's last input beat produces, -1 once
+  // it has left.
+  function automatic int rekey_last_place(bit ccm);
+    for (int i = model.expected.size() - 1; i >= 0; i--)
+      if (model.expected[i].id == 80)
+        return ccm ? i - 1 : i;
+    return -1;
+  endfunction
+
+  // One failure for each record of flow 80 that differs, at its first differing beat.
+  function automatic void rekey_compare();
+    int differs;
+    for (; rekey_cursor < output_log.size(); rekey_cursor++)
+      if (output_log[rekey_cursor].id == 80) begin
+        rekey_beats++;
+        rekey_got.push_back(output_log[rekey_cursor]);
+        rekey_want.push_back(expected_log[rekey_cursor]);
+        if (!output_log[rekey_cursor].last)
+          continue;
+        differs = -1;
+        foreach (rekey_got[j])
+          if (differs < 0 && rekey_got[j] !== rekey_want[j])
+            differs = j;
+        if (differs >= 0)
+          fail($sformatf("flow 80 record %0d (%s): beat %0d of %0d is %s, the keys in force when its last beat was taken give %s",
+                         rekey_record, rekey_record < rekey_names.size() ? rekey_names[rekey_record] : "?", differs,
+                         rekey_got.size(), beat_text(rekey_got[differs]), beat_text(rekey_want[differs])));
+        rekey_record++;
+        rekey_got.delete();
+        rekey_want.delete();
+      end
+  endfunction
+
+  task automatic rekey_once(int number, bit ccm, bit next_ccm, bit stalled);
+    schedule_t schedule;
+    int slots [$];
+    int place;
+    bit busy;
+
+    // DISABLE
+    busy = 1'b1;
+    for (int attempt = 0; attempt < 400 && busy; attempt++) begin
+      table_write_raw(80, rekey_entry(1'b0, ccm), busy);
+      if (busy) begin
+        rekey_retries++;
+        clear_status();
+      end
+    end
+    if (busy)
+      fail($sformatf("re-key %0d: flow 80 stayed in mid-record after its last beat", number));
+    model.write_entry(80, rekey_entry(1'b0, ccm));
+
+    // NEW KEYS
+    slots.push_back(0);
+    if (!ccm)
+      slots.push_back(1);
+    foreach (slots[k]) begin
+      schedule = expand_key(test_key(300 + 2 * number + k), AES256);
+      foreach (round_numbers[round]) begin
+        write_key_data(schedule[round]);
+        commit_key(2, slots[k], round, schedule[round]);
+        if (k == 0 && round == 0) begin
+          place = rekey_last_place(ccm);
+          if (stalled && place >= REORDER_REACH)
+            rekey_stalled++;
+          if (!stalled && place >= 0)
+            rekey_open++;
+        end
+      end
+    end
+
+    // ENABLE
+    table_write(80, rekey_entry(1'b1, next_ccm));
+  endtask
+
+  task automatic set_clk_period(real period);
+    @(negedge clk);
+    period_ns = period;
+    @(negedge clk);
+  endtask
+
+  task automatic rekey_pass(int number, bit stalled);
+    bit ccm;
+    int ended;
+    real period;
+    ccm = number % 2 == 1;
+    period = stalled ? 1.0 : number % 4 == 3 ? 10.0 : 20.0;
+    if (period_ns != period)
+      set_clk_period(period);
+    ended = records_ended[80];
+    rekey_record_in(ccm, 2, $sformatf("%s, before re-key %0d, clk %0.0f ns%s", ccm ? "CCM" : "XTS", number, period,
+                                      stalled ? ", output stalled" : ""));
+    rekey_traffic(stalled ? 24 : period > 10.0 ? 32 : 56);
+    for (int waited = 0; records_ended[80] == ended && waited < 200000; waited++)
+      @(posedge clk);
+    if (records_ended[80] == ended)
+      fail($sformatf("re-key %0d: the record of flow 80 was never taken", number));
+    rekey_once(number, ccm, !ccm, stalled);
+    rekey_compare();
+  endtask
+
+  task automatic test_rekey();
+    int slots [$] = '{0, 1, 2, 3};
+    int number;
+    foreach (slots[slot])
+      load_key(4'b0100, slot, test_key(290 + slot), AES256);
+    foreach (rekey_others[i])
+      configure_flow(rekey_others[i], XTS, AES256, 2, i, 2, 3);
+    table_write(80, rekey_entry(1'b1, 1'b0));
+    clear_status();
+    clear_log();
+    own_check_flow = 80;
+
+    // STALLED OUTPUT
+    // The output runs one cycle in 160 to 400 from the start rather than from the record's last beat,
+    // so that the reorder buffer is already full when the record goes in and its last op waits at the
+    // dispatch for a reorder entry while the key is written.
+    sink_gap_min = 160;
+    sink_gap_max = 400;
+    rekey_traffic(700);
+    for (int waited = 0; model.expected.size() < REORDER_REACH + 4 && waited < 40000; waited++)
+      @(posedge clk);
+    for (number = 0; number < STALLED_REKEYS + CLOCKED_REKEYS; number++) begin
+
+      // SLOW CLOCK
+      // At 20 ns and 10 ns the ring outruns the core and the lane's queue is full, so that the record's
+      // last ops wait for the lane while the key is written.
+      if (number == STALLED_REKEYS) begin
+        sink_gap_max = 0;
+        sink_ready_percent = 100;
+        drain("re-keys with the output stalled");
+        rekey_compare();
+        set_clk_period(20.0);
+        rekey_traffic(40);
+        wait_cycles(40);
+      end
+      rekey_pass(number, number < STALLED_REKEYS);
+    end
+    drain("re-keys on a slow clock");
+    rekey_compare();
+    own_check_flow = -1;
+    set_clk_period(1.0);
+
+    $display("FIGURE rekey_count %0d", number);
+    $display("FIGURE rekey_records_checked %0d", rekey_record);
+    $display("FIGURE rekey_beats_checked %0d", rekey_beats);
+    $display("FIGURE rekey_stalled_commits %0d", rekey_stalled);
+    $display("FIGURE rekey_open_commits %0d", rekey_open);
+    $display("FIGURE rekey_busy_retries %0d", rekey_retries);
+    if (rekey_record != STALLED_REKEYS + CLOCKED_REKEYS)
+      fail($sformatf("%0d records of flow 80 checked, %0d sent", rekey_record, STALLED_REKEYS + CLOCKED_REKEYS));
+    if (rekey_stalled < STALLED_REKEYS / 2)
+      fail($sformatf("round key 0 was committed before the last beat's reorder entry in only %0d of %0d re-keys with the output stalled, so the case was not reached",
+                     rekey_stalled, STALLED_REKEYS));
+    if (rekey_open < CLOCKED_REKEYS / 2)
+      fail($sformatf("round key 0 was committed before the record's last output beat in only %0d of %0d re-keys on the slow clock, so the case was not reached",
+                     rekey_open, CLOCKED_REKEYS));
+  endtask
+
+  // TEST: READPAIR
+  // The second TABLE_READ goes out GAP ring cycles after the first has come back accepted, and STATUS
+  // and READ_DATA are read in turn behind it.
+  int pair_gaps [$] = '{0, 1, 2, 3, 4, 5, 7, 10};
+
+  task automatic test_readpair();
+    int flows [2] = '{1, 2};
+    logic [31:0] entries [2];
+    logic [31:0] value;
+    logic [31:0] status;
+    int spacings [16];
+    int read_pairs = 12;
+    int checked = 0;
+    int caught_late = 0;
+    int first;
+    int second;
+    int gap;
+    int spacing;
+    bit valid_seen;
+
+    configure_flow(1, XTS, AES256, 1, 3, 2, 5);
+    configure_flow(2, CCM, AES128, 3, 9, 4, 0);
+    foreach (flows[i])
+      entries[i] = {15'h0, entry_readback(model.entries[flows[i]])};
+
+    for (int pair = 0; pair < 320; pair++) begin
+      first = pair % 2;
+      second = 1 - first;
+      gap = pair_gaps[(pair / 2) % pair_gaps.size()];
+      chain_add(1'b1, ADDRESS_TABLE_READ, 32'(flows[first]));
+      chain_add(1'b1, ADDRESS_TABLE_READ, 32'(flows[second]), 0, gap);
+      chain_add(1'b0, ADDRESS_STATUS, $urandom, 1, 0);
+      chain_add(1'b0, ADDRESS_READ_DATA, $urandom);
+      for (int k = 1; k < read_pairs; k++) begin
+        chain_add(1'b0, ADDRESS_STATUS, $urandom);
+        chain_add(1'b0, ADDRESS_READ_DATA, $urandom);
+      end
+      send_chain();
+      if (chain_accepted[0] < 0 || chain_accepted[1] < 0) begin
+        fail($sformatf("pair %0d: a TABLE_READ was refused", pair));
+        continue;
+      end
+      spacing = int'(chain_sent[1] - chain_sent[0]) - 2;
+      if (spacing >= 0 && spacing < 16)
+        spacings[spacing]++;
+
+      // READ_DATA behind a STATUS word with read_valid set
+      valid_seen = 1'b0;
+      status = '0;
+      for (int i = 2; i < chain_results.size(); i++) begin
+        value = chain_results[i].data;
+        if (i % 2 == 0) begin
+          status = value;
+          valid_seen |= value[STATUS_READ_VALID] === 1'b1;
+        end else if (valid_seen) begin
+          checked++;
+          if (value !== entries[second])
+            fail($sformatf("pair %0d, second TABLE_READ %0d ring cycles after the first: READ_DATA %h with read_valid set, flow %0d's entry is %h (flow %0d's %h)",
+                           pair, spacing, value, flows[second], entries[second], flows[first], entries[first]));
+        end
+      end
+
+      // Requests that end after the reads are followed up one read at a time.
+      for (int poll = 0; poll < 100 && (status[STATUS_PENDING] !== 1'b0 || status[STATUS_READ_VALID] !== 1'b1); poll++)
+        read_status(status);
+      if (status[STATUS_READ_VALID] !== 1'b1) begin
+        fail($sformatf("pair %0d: read_valid never set after the second TABLE_READ", pair));
+      end else if (!valid_seen) begin
+        caught_late++;
+        ring_read(ADDRESS_READ_DATA, value);
+        checked++;
+        if (value !== entries[second])
+          fail($sformatf("pair %0d, second TABLE_READ %0d ring cycles after the first: READ_DATA %h with read_valid set, flow %0d's entry is %h (flow %0d's %h)",
+                         pair, spacing, value, flows[second], entries[second], flows[first], entries[first]));
+      end
+    end
+
+    for (int s = 0; s < 16; s++)
+      if (spacings[s] != 0)
+        $display("second TABLE_READ %0d ring cycles after the first: %0d pairs", s, spacings[s]);
+    $display("FIGURE readpair_pairs 320");
+    $display("FIGURE readpair_spacing0 %0d", spacings[0]);
+    $display("FIGURE readpair_spacing1 %0d", spacings[1]);
+    $display("FIGURE readpair_read_data_checked %0d", checked);
+    if (spacings[0] == 0 || spacings[1] == 0)
+      fail("no pair had its second TABLE_READ 0 or 1 ring cycles after the first, so the case was not reached");
+  endtask
+
+  // TEST: PENDING
+  // Waits for the ring edge whose place between two clk edges is at FRACTION of the period.
+  task automatic align_ring_phase(real fraction);
+    real place;
+    for (int edge_count = 0; edge_count < 400; edge_count++) begin
+      @(posedge ring_clk);
+      place = (now_ns() - 0.5 * period_ns) / period_ns;
+      place = place - $floor(place);
+      if (place >= fraction && place < fraction + 0.004)
+        return;
+    end
+  endtask
+
+  task automatic test_pending();
+    int kinds [$] = '{0, 1, 2};
+    string kind_names [3] = '{"refused FLOW write", "TABLE_READ", "KEY_COMMIT"};
+    int read_flows [2] = '{9, 12};
+    schedule_t schedule;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] earlier;
+    int status_reads = 20;
+    int first_low;
+    int rises;
+    int bursts = 0;
+    int high_first = 0;
+    int polled = 0;
+    int flow;
+    string what;
+    int slots [$] = '{0, 1};
+
+    foreach (slots[slot])
+      load_key(4'b1000, slot, test_key(120 + slot), AES256);
+    configure_flow(9, XTS, AES256, 3, 4, 0, 1);
+    table_write(12, flow_entry(1'b0, CCM, AES128, 1, 8, 3, 0));
+    schedule = expand_key(test_key(122), AES256);
+
+    // FLOW 9 IN MID-RECORD
+    add_xts(9, 4, 64'd9);
+    queue_beat(lineup[9].pop_front(), 0);
+    queue_beat(lineup[9].pop_front(), 0);
+    wait_source_empty();
+    wait_cycles(50);
+
+    for (int pass = 0; pass < 24; pass++)
+      foreach (kinds[k]) begin
+        what = $sformatf("pass %0d, %s", pass, kind_names[kinds[k]]);
+        flow = read_flows[pass % 2];
+        if (kinds[k] == 2)
+          write_key_data(schedule[pass % 15]);
+        else
+          clear_status();
+        read_status(earlier);
+        align_ring_phase(real'(3 * pass + k) / 72.0);
+        case (kinds[k])
+          0: chain_add(1'b1, ADDRESS_FLOW + 16'd9, 32'(flow_entry(1'b1, XTS, AES128, 3, 5, 2, 2)));
+          1: chain_add(1'b1, ADDRESS_TABLE_READ, 32'(flow));
+          default: begin
+            chain_add(1'b1, ADDRESS_KEY_COMMIT, {23'h0, 4'(pass % 15), 3'd6, 2'd1});
+            model.write_round_key(1, 6, pass % 15, schedule[pass % 15]);
+          end
+        endcase
+        chain_add(1'b0, ADDRESS_STATUS, $urandom, 0, 0);
+        for (int r = 1; r < status_reads; r++)
+          chain_add(1'b0, ADDRESS_STATUS, $urandom);
+        if (kinds[k] == 1)
+          chain_add(1'b0, ADDRESS_READ_DATA, $urandom);
+        send_chain();
+        bursts++;
+        if (chain_accepted[0] < 0) begin
+          fail($sformatf("%s: the request was refused", what));
+          continue;
+        end
+
+        // FIRST WORD WITH PENDING LOW
+        first_low = -1;
+        rises = 0;
+        for (int r = 1; r <= status_reads; r++) begin
+          value = chain_results[r].data;
+          if (value[STATUS_PENDING] === 1'b0 && first_low < 0)
+            first_low = r;
+          else if (value[STATUS_PENDING] !== 1'b0 && first_low >= 0)
+            rises++;
+        end
+        if (first_low == 1)
+          fail($sformatf("%s: the first STATUS read already shows pending low, so the case was not reached", what));
+        else
+          high_first++;
+        if (rises != 0)
+          fail($sformatf("%s: STATUS.pending rose again after it had read low, with no new request", what));
+        if (first_low > 0) begin
+          status = chain_results[first_low].data;
+        end else begin
+          polled++;
+          for (int poll = 0; poll < 200; poll++) begin
+            read_status(status);
+            if (status[STATUS_PENDING] === 1'b0)
+              break;
+          end
+        end
+
+        case (kinds[k])
+          0: if (status[STATUS_FLOW_BUSY] !== 1'b1)
+            fail($sformatf("%s: first STATUS word with pending low is %h, without flow_busy for the write to flow 9 in mid-record",
+                           what, status));
+          1: begin
+            if (status[STATUS_READ_VALID] !== 1'b1)
+              fail($sformatf("%s: first STATUS word with pending low is %h, without read_valid for the read of flow %0d",
+                             what, status, flow));
+            value = chain_results[status_reads + 1].data;
+            if (value !== {15'h0, entry_readback(model.entries[flow])})
+              fail($sformatf("%s: READ_DATA %h after the reads, flow %0d's entry is %h", what, value, flow,
+                             {15'h0, entry_readback(model.entries[flow])}));
+          end
+          default: if ((status & 32'h12) !== (earlier & 32'h12))
+            fail($sformatf("%s: first STATUS word with pending low is %h, %h before the commit", what, status, earlier));
+        endcase
+      end
+
+    release_flow(9);
+    drain("pending");
+    $display("FIGURE pending_bursts %0d", bursts);
+    $display("FIGURE pending_high_first %0d", high_first);
+    $display("FIGURE pending_polled_after %0d", polled);
+  endtask
+
   // WATCHDOG
   // Limits in microseconds of simulated time at a 1 ns clock. They are not scaled below 1 ns, because the ring
   // part of a run keeps its own clock.
@@ -2261,6 +3073,8 @@ module caraway_ice_tb;
       "scan": return 600.0;
       "mixed": return 200.0;
       "workload", "quarter", "keys", "ring", "resets": return 80.0;
+      "tablehold", "readpair", "pending": return 300.0;
+      "rekey": return 1500.0;
       default: return 40.0;
     endcase
   endfunction
@@ -2298,6 +3112,11 @@ module caraway_ice_tb;
       "ring": test_ring();
       "resets": test_resets();
       "scan": test_scan();
+      "tablehold": test_tablehold();
+      "keyslots": test_keyslots();
+      "rekey": test_rekey();
+      "readpair": test_readpair();
+      "pending": test_pending();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 

@@ -599,6 +599,122 @@ module ice_lane_tb;
     record("key slot loaded under traffic on other slots", verdict(earlier_errors));
   endtask
 
+  // KEY SLOTS LOADED IN TURN
+  // Two or three idle key slots are loaded round key by round key in turn, so another slot's
+  // write always comes between the odd key of a slot and the even key that completes its
+  // SRAM word. XTS and CCM ops on every slot then show what each slot holds.
+  typedef struct {
+    int slot;
+    int round;
+    longint cycle;
+    bit busy;                                // lane still busy with earlier work at the take
+  } key_take_t;
+
+  key_take_t key_takes [$];
+  bit watch_key_takes = 1'b0;
+
+  always @(posedge clk) begin
+    if (watch_key_takes && req_valid && req_ready && req.op == OP_KEY)
+      key_takes.push_back('{int'(req.key), int'(req.flow[3:0]), cycle, busy});
+  end
+
+  // Even keys parted from their odd key by another slot's write
+  function automatic int split_pairs();
+    int count = 0;
+    foreach (key_takes[i]) begin
+      bit other = 1'b0;
+      if (key_takes[i].round == 0 || key_takes[i].round % 2 != 0) continue;
+      for (int j = i - 1; j >= 0; j--) begin
+        if (key_takes[j].slot == key_takes[i].slot) begin
+          if (key_takes[j].round == key_takes[i].round - 1 && other) count++;
+          break;
+        end
+        other = 1'b1;
+      end
+    end
+    return count;
+  endfunction
+
+  // XTS and CCM ops on every slot
+  task automatic use_key_slots(int slots [$], logic aes256);
+    foreach (slots[i]) begin
+      send(OP_XTS_TWEAK, 56 + i, slots[(i + 1) % slots.size()], aes256, random_block());
+      for (int n = 0; n < 4; n++) send(OP_XTS_DATA, 56 + i, slots[i], aes256, random_block());
+    end
+    foreach (slots[i]) ccm_record(59 + i, slots[i], aes256, 1, 2);
+    drain();
+  endtask
+
+  task automatic key_slots_in_turn(int slots [$], logic aes256, bit spaced);
+    int earlier_errors = errors;
+    int start = responses;
+    int last_round = aes256 ? 14 : 10;
+    int writes = slots.size() * (last_round + 1);
+    int pairs = slots.size() * (last_round / 2);
+    int split;
+    int overlapped = 0;
+    longint longest = 0;
+    string slot_list = "";
+    string size_name;
+    string order_name;
+    ice_ref_pkg::schedule_t schedules [8];
+
+    foreach (slots[i]) begin
+      schedules[slots[i]] = reference::schedule({random_block(), random_block()}, aes256);
+      slot_list = {slot_list, i == 0 ? "" : ", ", $sformatf("%0d", slots[i])};
+    end
+
+    // Load in turn
+    drain();
+    key_takes.delete();
+    watch_key_takes = 1'b1;
+    for (int r = 0; r <= last_round; r++) begin
+      foreach (slots[i]) begin
+        send(OP_KEY, r, slots[i], aes256, schedules[slots[i]][r]);
+        if (spaced) drain();
+      end
+    end
+    drain();
+    watch_key_takes = 1'b0;
+
+    // Stimulus reached the hazard
+    split = split_pairs();
+    foreach (key_takes[i]) begin
+      if (key_takes[i].busy) overlapped++;
+      if (i > 0 && key_takes[i].cycle - key_takes[i - 1].cycle > longest) longest = key_takes[i].cycle - key_takes[i - 1].cycle;
+    end
+    if (key_takes.size() != writes) fail($sformatf("key slots %s: %0d of %0d key writes taken", slot_list, key_takes.size(), writes));
+    if (split != pairs) fail($sformatf("key slots %s: %0d of %0d key pairs split by another slot's write", slot_list, split, pairs));
+    if (spaced && overlapped != 0) fail($sformatf("key slots %s: %0d spaced writes taken by a busy lane", slot_list, overlapped));
+    if (!spaced && overlapped != writes - 1) fail($sformatf("key slots %s: %0d of %0d back-to-back writes taken while the lane held the one before", slot_list, overlapped, writes - 1));
+
+    use_key_slots(slots, aes256);
+    // String variables, since a conditional of two literals pads the shorter one
+    size_name = aes256 ? "AES-256" : "AES-128";
+    order_name = spaced ? "lane idle between writes" : "back to back";
+    record($sformatf("%s key slots %s in turn, %s", size_name, slot_list, order_name),
+           $sformatf("%0d writes, %0d of %0d pairs split, %0d taken while busy, at most %0d cycles between takes, %0d responses checked, %s",
+                     key_takes.size(), split, pairs, overlapped, longest, responses - start, verdict(earlier_errors)));
+  endtask
+
+  task automatic test_key_slots();
+    int two [$] = '{0, 5};
+    int three [$] = '{1, 6, 3};
+    int touched [5] = '{0, 1, 3, 5, 6};
+    for (int size = 1; size >= 0; size--) begin
+      key_slots_in_turn(two, size == 1, 1'b1);
+      key_slots_in_turn(two, size == 1, 1'b0);
+      key_slots_in_turn(three, size == 1, 1'b1);
+      key_slots_in_turn(three, size == 1, 1'b0);
+    end
+
+    // Original keys, one slot after the other
+    foreach (touched[i])
+      for (int r = 0; r <= (key_aes256[touched[i]] ? 14 : 10); r++)
+        send(OP_KEY, r, touched[i], key_aes256[touched[i]], loaded_keys[touched[i]][r]);
+    drain();
+  endtask
+
   task automatic test_response_stall();
     int earlier_errors = errors;
     int start;
@@ -1403,7 +1519,7 @@ module ice_lane_tb;
   endtask
 
   // MAIN
-  localparam string ALL_TESTS [12] = '{"workload", "fips", "keys", "rates", "ccm", "stall", "mixed", "buffer", "collide", "busy", "resets", "scan"};
+  localparam string ALL_TESTS [13] = '{"workload", "fips", "keys", "keyslots", "rates", "ccm", "stall", "mixed", "buffer", "collide", "busy", "resets", "scan"};
 
   task automatic run_test(string name);
     case (name)
@@ -1413,6 +1529,7 @@ module ice_lane_tb;
         test_four_keys();
         test_key_under_traffic();
       end
+      "keyslots": test_key_slots();
       "rates": test_xts_rate();
       "ccm": begin
         test_ccm_chain();
@@ -1444,6 +1561,7 @@ module ice_lane_tb;
       "scan": return 400.0;
       "collide": return 400.0;
       "buffer": return 100.0;
+      "keyslots": return 30.0;
       "mixed", "rates", "ccm", "keys": return 100.0;
       default: return 50.0;
     endcase
