@@ -1,4 +1,5 @@
-// Round keys of the eight key slots, key 0 in flops and keys 1 to 14 in pairs in the round-key SRAM.
+// Round keys of the eight key slots, key 0 in flops and keys 1 to 14 in pairs in the round-key SRAM,
+// with a parked odd key in each slot's spare word.
 module ice_key_store
   import ice_pkg::*;
 (
@@ -21,17 +22,20 @@ module ice_key_store
 
   // key writes
   input  logic write_valid,
+  input  logic write_read,                  // first block of an even key
   input  logic [3:0] write_number,
   input  logic [2:0] write_key,
   input  logic [127:0] write_data
 );
 
   // WRITE CLOCK
-  // Round key 0 and the odd-key register change only on a key write or a reset.
+  // Round key 0 and the odd-key register change only on a key write, in the cycle after an
+  // even key reads its slot's spare word, or on a reset.
+  logic odd_load;
   logic write_enable;
   logic write_clk;
 
-  assign write_enable = reset || write_valid;
+  assign write_enable = reset || write_valid || odd_load;
 
   ice_clock_gate u_write_gate (
     .clk(clk),
@@ -56,18 +60,18 @@ module ice_key_store
   assign entry_round_key = round_key0[entry_key];
 
   // PAIRING OF ODD AND EVEN KEYS
+  // The SRAM has no write mask, so an odd key is parked in the lower half of its slot's
+  // spare word, pass 7, which the loop never reads. The first block of an even key reads it
+  // back into the odd-key register, and the second writes the pair into the pass's word, so
+  // each pair holds its own slot's keys whatever the order of the slots.
   logic [127:0] odd_key;
+  logic word_access;
   logic word_write;
   logic [2:0] word_pass;
 
-  always_ff @(posedge write_clk) begin
-    if (write_valid && write_number[0]) begin
-      odd_key <= write_data;
-    end
-  end
-
-  assign word_write = write_valid && write_number != 4'd0 && !write_number[0];
-  assign word_pass = write_number[3:1] - 3'd1;
+  assign word_access = write_valid && write_number != 4'd0;
+  assign word_write = word_access && !write_read;
+  assign word_pass = (write_number[0] || write_read) ? 3'd7 : write_number[3:1] - 3'd1;
 
   // ROUND-KEY SRAM
   logic [255:0] read_data;
@@ -75,12 +79,27 @@ module ice_key_store
   ice_sram_64x256 u_sram (
     .clk(clk),
     .sram_guard(sram_guard),
-    .enable((read_enable || word_write) && !reset),
+    .enable((read_enable || word_access) && !reset),
     .write(word_write),
-    .address(word_write ? {write_key, word_pass} : read_address),
+    .address(word_access ? {write_key, word_pass} : read_address),
     .write_data({odd_key, write_data}),
     .read_data(read_data)
   );
+
+  // ODD-KEY REGISTER
+  always_ff @(posedge write_clk) begin
+    if (reset) begin
+      odd_load <= 1'b0;
+    end else begin
+      odd_load <= word_access && write_read;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (odd_load) begin
+      odd_key <= read_data[127:0];
+    end
+  end
 
   // KEY WORD AND UNIT 1 DELAY
   // Unit 1 reaches AddRoundKey two cycles after unit 0, and the word register is
@@ -93,7 +112,7 @@ module ice_key_store
     if (reset) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= read_enable && !word_write;
+      read_pending <= read_enable && !word_access;
     end
   end
 
@@ -131,7 +150,7 @@ module ice_key_store
   always_ff @(posedge clk) begin
     if (checks_armed) begin
       if (!write_enable) begin
-        assert (!reset && !write_valid)
+        assert (!reset && !write_valid && !odd_load)
           else $error("key register loads while the write clock is closed");
       end
     end

@@ -88,6 +88,7 @@ module ice_lane
   lane_req_t request;
   stage_status_t first_status;
   stage_status_t second_status;
+  logic first_key_write;
   stage_status_t [LOOP_STAGES-1:0] loop_status;
   logic position_free;
   logic response_room;
@@ -113,6 +114,7 @@ module ice_lane
     .req_ready(req_ready),
     .request(request),
     .flight_status({loop_status, second_status, first_status}),
+    .first_key_write(first_key_write),
     .position_free(position_free),
     .response_room(response_room),
     .context_room0(context_room0),
@@ -137,6 +139,7 @@ module ice_lane
   logic [2:0] entry_key;
   logic [127:0] entry_round_key;
   logic key_write_valid;
+  logic key_write_read;
   logic [3:0] key_write_number;
   logic [2:0] key_write_key;
   logic [127:0] key_write_data;
@@ -157,6 +160,7 @@ module ice_lane
     .issue_block(issue_block),
     .first_status(first_status),
     .second_status(second_status),
+    .first_key_write(first_key_write),
     .read0(read0),
     .read1(read1),
     .read_slot(read_slot),
@@ -170,6 +174,7 @@ module ice_lane
     .entry_key(entry_key),
     .entry_round_key(entry_round_key),
     .key_write_valid(key_write_valid),
+    .key_write_read(key_write_read),
     .key_write_number(key_write_number),
     .key_write_key(key_write_key),
     .key_write_data(key_write_data),
@@ -231,6 +236,7 @@ module ice_lane
     .entry_key(entry_key),
     .entry_round_key(entry_round_key),
     .write_valid(key_write_valid),
+    .write_read(key_write_read),
     .write_number(key_write_number),
     .write_key(key_write_key),
     .write_data(key_write_data)

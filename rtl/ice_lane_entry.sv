@@ -12,6 +12,7 @@ module ice_lane_entry
   input  block_t issue_block,
   output stage_status_t first_status,
   output stage_status_t second_status,
+  output logic first_key_write,
 
   // context
   output logic read0,
@@ -29,6 +30,7 @@ module ice_lane_entry
   output logic [2:0] entry_key,
   input  logic [127:0] entry_round_key,
   output logic key_write_valid,
+  output logic key_write_read,
   output logic [3:0] key_write_number,
   output logic [2:0] key_write_key,
   output logic [127:0] key_write_data,
@@ -108,6 +110,8 @@ module ice_lane_entry
   assign first_status.slot = first_block.slot;
   assign first_status.exit_write0 = first_block.exit_write0;
   assign first_status.exit_write1 = first_block.exit_write1;
+
+  assign first_key_write = first_valid && first_block.key_write;
 
   assign reserve0 = first_valid && (first_block.entry_write0 || first_block.exit_write0);
   assign reserve1 = first_valid && (first_block.entry_write1 || first_block.exit_write1);
@@ -192,6 +196,7 @@ module ice_lane_entry
 
   // KEY WRITE
   assign key_write_valid = second_valid && second_block.key_write;
+  assign key_write_read = second_block.key_read;
   assign key_write_number = second_block.slot[3:0];
   assign key_write_key = second_block.key;
   assign key_write_data = second_block.data;

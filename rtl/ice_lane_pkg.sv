@@ -31,6 +31,7 @@ package ice_lane_pkg;
   typedef struct packed {
     logic loop;                             // runs through the AES loop
     logic key_write;
+    logic key_read;                         // reads the odd key back, first block of an even key
     logic [5:0] slot;                       // lane slot, or the round key number of a key write
     logic [2:0] key;
     logic aes256;
@@ -67,11 +68,14 @@ package ice_lane_pkg;
     logic exit_write1;
   } exit_info_t;
 
-  function automatic logic two_blocks(logic [3:0] op);
-    return op == OP_CCM_DATA || op == OP_CCM_DATA_FINAL;
+  function automatic logic two_blocks(logic [3:0] op, logic [3:0] key_number);
+    logic even_key;
+    even_key = op == OP_KEY && key_number != 4'd0 && !key_number[0];
+    return even_key || op == OP_CCM_DATA || op == OP_CCM_DATA_FINAL;
   endfunction
 
-  // A CCM data op issues its counter block first and its MAC block second.
+  // A CCM data op issues its counter block first and its MAC block second. An even round
+  // key other than key 0 issues a block that reads its word, then one that writes it.
   function automatic block_t decode_block(lane_req_t request, logic second);
     block_t block;
     block = '0;
@@ -86,6 +90,7 @@ package ice_lane_pkg;
     case (request.op)
       OP_KEY: begin
         block.key_write = 1'b1;
+        block.key_read = two_blocks(request.op, request.flow[3:0]) && !second;
       end
 
       OP_XTS_TWEAK: begin

@@ -13,6 +13,7 @@ module ice_lane_queue
 
   // blocks in flight: [0] and [1] the entry stages, then the loop stages in order
   input  stage_status_t [LOOP_STAGES+1:0] flight_status,
+  input  logic first_key_write,             // a key write in the first entry stage
   input  logic position_free,
   input  logic response_room,
   input  logic context_room0,
@@ -131,6 +132,12 @@ module ice_lane_queue
         end
       end
 
+      // Key writes issue at least two cycles apart. The second block of an even key then
+      // writes after the odd key read by its first block has reached the key store's register.
+      if (block.key_write && first_key_write) begin
+        waiting = 1'b1;
+      end
+
       // A key write takes an empty position so that its SRAM cycle is free.
       resources = 1'b1;
       if ((block.loop || block.key_write) && !position_free) begin
@@ -158,7 +165,7 @@ module ice_lane_queue
     issue_block = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       grant[i] = ready[i] && !(|(ready & older[i]));
-      leaving[i] = grant[i] && !(two_blocks(entry[i].op) && !entry_second[i]);
+      leaving[i] = grant[i] && !(two_blocks(entry[i].op, entry[i].flow[3:0]) && !entry_second[i]);
       issue_block = issue_block | ({$bits(block_t){grant[i]}} & entry_block[i]);
     end
   end
