@@ -171,12 +171,16 @@ module caraway_ice
   logic [127:0] head_data;
   logic [7:0] head_id;
   logic head_last;
+  logic back_valid;
+  logic [7:0] back_id;
+  logic port_hold;
   logic issue;
 
   ice_ingress u_ingress (
     .clk(clk),
     .reset(core_reset),
     .lanes_running(lane_rst_n),
+    .hold(port_hold),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
     .s_axis_tdata(s_axis_tdata),
@@ -186,7 +190,9 @@ module caraway_ice
     .head_data(head_data),
     .head_id(head_id),
     .head_last(head_last),
-    .head_pop(issue)
+    .head_pop(issue),
+    .back_valid(back_valid),
+    .back_id(back_id)
   );
 
   // FLOW TABLE
@@ -224,6 +230,10 @@ module caraway_ice
     .head_last(head_last),
     .head_aad_bytes(head_data[31:16]),
     .head_payload_low(head_data[3:0]),
+    .back_valid(back_valid),
+    .back_id(back_id),
+    .port_ready(s_axis_tready),
+    .port_hold(port_hold),
     .queue_space(queue_space),
     .issue(issue),
     .item_valid(item_valid),

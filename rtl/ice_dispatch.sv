@@ -173,6 +173,7 @@ module ice_dispatch
   logic bus_transfer;
   logic bus_free;
   logic key_waited;
+  logic key_clear;
   logic phase;
   logic take_key;
   logic load_counter;
@@ -183,7 +184,7 @@ module ice_dispatch
   assign bus_transfer = |(req_valid & req_ready);
   assign bus_free = ~|req_valid | bus_transfer;
 
-  assign take_key = key_valid & key_waited & bus_free;
+  assign take_key = key_valid & key_waited & key_clear & bus_free;
   assign op_room = head_alloc_two ? alloc_room_two : (~head_alloc_one | alloc_room_one);
   assign load_counter = ~take_key & bus_free & head_ready & head_needs_bus & head_counter_first & ~phase;
   assign load_op = ~take_key & bus_free & head_ready & head_needs_bus
@@ -203,6 +204,44 @@ module ice_dispatch
       else if (load_op)
         phase <= 1'b0;
     end
+
+  // KEY WRITE ORDER
+  // A key write goes ahead of the queue, but never ahead of an op of its lane and key slot
+  // that the queue held when the key write arrived, since that op may be a record's last
+  // under the old key. Entries held at arrival are flagged, and the key write waits while a
+  // flagged entry is not yet classified or uses its lane and key slot. Beats before the flow
+  // table need no flag: software disables every flow of the slot first, and that table write
+  // is refused while a beat of the flow waits there. The key write also stays out from
+  // between the A0 and B0 of a CCM header of its slot.
+  logic key_arrives;
+  logic [3:0] held_entries;
+  logic [3:0] flagged;
+  logic [3:0] blocking;
+  logic head_matches;
+
+  assign key_arrives = key_valid & ~key_waited;
+
+  always_comb
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] distance;
+      distance = 2'(i) - read_pointer[1:0];
+      held_entries[i] = {1'b0, distance} < queue_count & ~(pop & read_pointer[1:0] == 2'(i));
+      blocking[i] = flagged[i] & (~queue_ready[i]
+                  | (~queue_skip[i] & ~queue_error[i] & queue_lane[i] == key_lane & queue_key[i] == key_slot));
+    end
+
+  assign head_matches = queue_lane[head] == key_lane & queue_key[head] == key_slot;
+  assign key_clear = ~|blocking & ~(phase & head_matches);
+
+  always_ff @(posedge clk)
+    if (reset)
+      flagged <= '0;
+    else if (key_arrives)
+      flagged <= held_entries;
+    else
+      for (int i = 0; i < 4; i++)
+        if (pop && read_pointer[1:0] == 2'(i))
+          flagged[i] <= 1'b0;
 
   // ALLOCATION
   assign alloc = take_error | (load_op & (head_alloc_one | head_alloc_two));

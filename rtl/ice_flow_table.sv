@@ -13,6 +13,10 @@ module ice_flow_table
   input  logic head_last,
   input  logic [15:0] head_aad_bytes,   // header bytes 12 and 13, a of a CCM header
   input  logic [3:0] head_payload_low,  // low bits of header byte 15, p of a CCM header
+  input  logic back_valid,
+  input  logic [7:0] back_id,
+  input  logic port_ready,              // s_axis_tready
+  output logic port_hold,
   input  logic queue_space,
   output logic issue,
 
@@ -129,6 +133,9 @@ module ice_flow_table
   // PORT ARBITRATION
   // A write-back owns the SRAM in its cycle. A configuration request goes next, ahead of
   // the ingress, and a table write is refused while any beat of its flow is in flight.
+  // A table write also waits for a cycle with s_axis_tready low, which the ingress gives it
+  // an edge later. No beat is then taken at the edge of the write, and every beat taken
+  // before it sits in the ingress registers or further on, where the busy check sees it.
   logic cfg_flow_busy;
   logic table_enable;
   logic table_we;
@@ -137,12 +144,14 @@ module ice_flow_table
   logic [31:0] table_read_data;
 
   assign writeback_now = g_writeback;
-  assign cfg_now = cfg_valid & ~writeback_now;
+  assign cfg_now = cfg_valid & ~writeback_now & ~(cfg_write & port_ready);
   assign cfg_grant = cfg_now;
+  assign port_hold = cfg_valid & cfg_write & ~cfg_now;
   assign issue = head_valid & queue_space & ~writeback_now & ~cfg_now;
 
   assign cfg_flow_busy = lookup_in_record
                        | (head_valid & head_id == cfg_flow)
+                       | (back_valid & back_id == cfg_flow)
                        | (f_valid & f_id == cfg_flow)
                        | (g_valid & g_id == cfg_flow);
   assign table_write = cfg_now & cfg_write & ~cfg_flow_busy;

@@ -3,6 +3,7 @@ module ice_ingress (
   input  logic clk,
   input  logic reset,
   input  logic lanes_running,           // lanes out of reset, and the port opens an edge later
+  input  logic hold,                    // a table write waits for a cycle without a transfer
   input  logic s_axis_tvalid,
   output logic s_axis_tready,
   input  logic [127:0] s_axis_tdata,
@@ -12,7 +13,9 @@ module ice_ingress (
   output logic [127:0] head_data,       // AES byte order
   output logic [7:0] head_id,
   output logic head_last,
-  input  logic head_pop
+  input  logic head_pop,
+  output logic back_valid,              // port register behind a full skid register
+  output logic [7:0] back_id
 );
 
   // PORT REGISTER
@@ -65,7 +68,7 @@ module ice_ingress (
       else if (~skid_valid & head_pop)
         port_valid <= 1'b0;
       skid_valid <= skid_valid_next;
-      ready_q <= lanes_running & ~skid_valid_next;
+      ready_q <= lanes_running & ~skid_valid_next & ~hold;
     end
 
   assign s_axis_tready = ready_q;
@@ -75,5 +78,9 @@ module ice_ingress (
   assign head_data = skid_valid ? skid_data : port_data;
   assign head_id = skid_valid ? skid_id : port_id;
   assign head_last = skid_valid ? skid_last : port_last;
+
+  // SECOND BEAT
+  assign back_valid = skid_valid & port_valid;
+  assign back_id = port_id;
 
 endmodule
