@@ -126,12 +126,17 @@ module ice_ring_node
   logic flow_busy;
   logic read_valid;
   logic [16:0] read_data;
+  logic pending;
   logic replace;
   logic [31:0] register_value;
 
+  // A result is applied to STATUS and READ_DATA one edge after the handshake clears, so
+  // pending covers that cycle too.
+  assign pending = (reserved != 3'd0) | handshake_busy | result_valid;
+
   assign replace = is_data & taken & ~taken_write;
   assign register_value = (taken_register == TAKEN_STATUS)
-                        ? {26'b0, reset_seen, read_valid, core_reset, (reserved != 3'd0) | handshake_busy, flow_busy, lost}
+                        ? {26'b0, reset_seen, read_valid, core_reset, pending, flow_busy, lost}
                         : {15'b0, read_data};
 
   always_ff @(posedge ring_clk)
@@ -198,7 +203,13 @@ module ice_ring_node
   logic [16:0] entry_data [4];
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
+  logic [2:0] reads_waiting;            // TABLE_READs in the FIFO or the handshake
   logic reserve;
+  logic read_taken;
+  logic read_result;
+
+  assign read_taken = action & (taken_register == TAKEN_TABLE_READ);
+  assign read_result = result_valid & (result_kind == KIND_READ);
 
   assign reserve = is_command & accept & command_write & (is_flow | is_commit | is_table_read);
 
@@ -216,12 +227,14 @@ module ice_ring_node
       write_pointer <= '0;
       read_pointer <= '0;
       reserved <= '0;
+      reads_waiting <= '0;
     end else begin
       if (queue_push)
         write_pointer <= write_pointer + 3'd1;
       if (request_pop)
         read_pointer <= read_pointer + 3'd1;
       reserved <= reserved + 3'(reserve) - 3'(request_pop);
+      reads_waiting <= reads_waiting + 3'(read_taken) - 3'(read_result);
     end
 
   assign request_valid = write_pointer != read_pointer;
@@ -231,9 +244,16 @@ module ice_ring_node
 
   // STATUS
   logic status_write;
+  logic read_last;
   logic drop;
 
   assign status_write = action & (taken_register == TAKEN_STATUS);
+
+  // Only the answer to the newest TABLE_READ may set read_valid, since an earlier one can
+  // come back after a later one has been taken. A TABLE_READ that a core reset drops before
+  // the FIFO still clears read_valid.
+  assign read_last = read_result & (reads_waiting == 3'd1) & ~read_taken;
+
   assign drop = core_reset & ((reserved != 3'd0) | handshake_busy | (action & taken_register != TAKEN_KEY_DATA & taken_register != TAKEN_STATUS));
 
   // A ring reset clears the FIFO, so it leaves lost and reset_seen set.
@@ -249,10 +269,10 @@ module ice_ring_node
       reset_seen <= (reset_seen & ~(status_write & word[5])) | core_reset;
       flow_busy <= (flow_busy & ~(status_write & word[1]))
                  | (result_valid & result_kind == KIND_FLOW & result_busy);
-      if (result_valid & result_kind == KIND_READ)
-        read_valid <= 1'b1;
-      else if (queue_push & taken_register == TAKEN_TABLE_READ)
+      if (read_taken)
         read_valid <= 1'b0;
+      else if (read_last)
+        read_valid <= 1'b1;
       if (core_reset | (result_valid & result_kind == KIND_KEY))
         commit_busy <= 1'b0;
       else if (is_command & accept & command_write & is_commit)
@@ -262,7 +282,7 @@ module ice_ring_node
   always_ff @(posedge ring_clk)
     if (ring_reset)
       read_data <= '0;
-    else if (result_valid & result_kind == KIND_READ)
+    else if (read_last)
       read_data <= result_data;
 
 endmodule
