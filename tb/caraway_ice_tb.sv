@@ -1578,6 +1578,157 @@ module caraway_ice_tb;
     measure_rate("xts256_lane", -1, 7);
   endtask
 
+  // TEST: RATETABLE
+  // Every beat of a flow after its header is counted as payload, which holds for XTS records and for CCM
+  // records without AAD.
+  localparam int RATE_SEED = 1619;     // random orders repeat from run to run, so their floors hold
+  bit payload_capture = 1'b0;
+  bit payload_in_record [256];
+  real payload_time [$];
+
+  always @(posedge clk)
+    if (payload_capture && s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (payload_in_record[s_axis_tid])
+        payload_time.push_back(now_ns());
+      payload_in_record[s_axis_tid] = !s_axis_tlast;
+    end
+
+  longint unsigned rate_unit = 0;
+
+  function automatic void add_rate_records(int flows [$], bit ccm, int blocks, int records);
+    for (int record = 0; record < records; record++)
+      foreach (flows[i])
+        if (ccm) begin
+          add_ccm(flows[i], 0, blocks);
+        end else begin
+          add_xts(flows[i], blocks, rate_unit);
+          rate_unit++;
+        end
+  endfunction
+
+  // Sends the waiting records with the output always ready and reports the payload rate at s_axis over the
+  // beats between the first and last eighth, in Gb/s at 1.0 GHz.
+  task automatic measure_payload(string name, string workload, int flows [$], bit random_order, real floor);
+    int first;
+    int last;
+    real cycles;
+    real rate;
+    payload_time.delete();
+    foreach (payload_in_record[flow])
+      payload_in_record[flow] = 1'b0;
+    payload_capture = 1'b1;
+    if (random_order) begin
+      void'($urandom(RATE_SEED));
+      release_random(0);
+    end else begin
+      release_round_robin(flows, 0);
+    end
+    drain(workload);
+    payload_capture = 1'b0;
+
+    if (payload_time.size() < 64) begin
+      fail($sformatf("%s: %0d payload beats taken, too few for a rate", workload, payload_time.size()));
+      return;
+    end
+    first = payload_time.size() / 8;
+    last = payload_time.size() - 1 - first;
+    cycles = (payload_time[last] - payload_time[first]) / period_ns;
+    rate = 128.0 * (last - first) / cycles;
+    $display("FIGURE rate_%s=%0.2f", name, rate);
+    $display("%s: %0.2f Gb/s, %0.3f cycles a payload block over %0d blocks, floor %0.1f Gb/s", workload, rate,
+             cycles / (last - first), last - first, floor);
+    if (rate < 0.97 * floor)
+      fail($sformatf("%s: %0.2f Gb/s is more than 3%% below the floor of %0.1f Gb/s", workload, rate, floor));
+  endtask
+
+  task automatic test_ratetable();
+    // Floors in Gb/s at 1.0 GHz, the measured rates rounded down. A rate more than 3% below its floor fails.
+    localparam real FLOOR_XTS256_FLOW = 16.1;
+    localparam real FLOOR_XTS128_FLOW = 22.6;
+    localparam real FLOOR_XTS256_LONG = 18.2;
+    localparam real FLOOR_XTS128_LONG = 25.4;
+    localparam real FLOOR_XTS256_LANES = 64.8;
+    localparam real FLOOR_XTS256_12FLOWS = 70.0;
+    localparam real FLOOR_XTS256_32FLOWS = 70.2;
+    localparam real FLOOR_XTS256_LANES_RANDOM = 58.3;
+    localparam real FLOOR_XTS256_32FLOWS_RANDOM = 63.4;
+    localparam real FLOOR_CCM256_FLOW = 4.2;
+    localparam real FLOOR_CCM128_FLOW = 5.8;
+    localparam real FLOOR_CCM256_12FLOWS = 35.7;
+    int xts256_flow [$] = '{100};
+    int xts128_flow [$] = '{101};
+    int ccm256_flow [$] = '{180};
+    int ccm128_flow [$] = '{181};
+    int lane_flows [$];
+    int flows12 [$];
+    int flows32 [$];
+    int ccm_flows12 [$];
+
+    // KEYS
+    load_key(4'hf, 0, test_key(70), AES256);
+    load_key(4'hf, 1, test_key(71), AES256);
+    load_key(4'b0001, 2, test_key(72), AES128);
+    load_key(4'b0001, 3, test_key(73), AES128);
+
+    // FLOWS
+    // Flow i of a group sits on lane i % 4, so that the order of a group is also round robin over the lanes.
+    for (int i = 0; i < 4; i++)
+      lane_flows.push_back(110 + i);
+    for (int i = 0; i < 12; i++) begin
+      flows12.push_back(120 + i);
+      ccm_flows12.push_back(190 + i);
+    end
+    for (int i = 0; i < 32; i++)
+      flows32.push_back(140 + i);
+    configure_flow(100, XTS, AES256, 0, 0, 0, 1);
+    configure_flow(101, XTS, AES128, 0, 1, 2, 3);
+    configure_flow(180, CCM, AES256, 0, 2, 0, 0);
+    configure_flow(181, CCM, AES128, 0, 3, 2, 0);
+    foreach (lane_flows[i])
+      configure_flow(lane_flows[i], XTS, AES256, i % 4, 4, 0, 1);
+    foreach (flows12[i])
+      configure_flow(flows12[i], XTS, AES256, i % 4, 5 + i / 4, 0, 1);
+    foreach (flows32[i])
+      configure_flow(flows32[i], XTS, AES256, i % 4, 8 + i / 4, 0, 1);
+    foreach (ccm_flows12[i])
+      configure_flow(ccm_flows12[i], CCM, AES256, i % 4, 16 + i / 4, 0, 0);
+
+    // ONE FLOW
+    add_rate_records(xts256_flow, XTS, 32, 48);
+    measure_payload("xts256_flow", "one XTS-AES-256 flow", xts256_flow, 1'b0, FLOOR_XTS256_FLOW);
+    add_rate_records(xts128_flow, XTS, 32, 48);
+    measure_payload("xts128_flow", "one XTS-AES-128 flow", xts128_flow, 1'b0, FLOOR_XTS128_FLOW);
+    add_rate_records(xts256_flow, XTS, 1024, 4);
+    measure_payload("xts256_long", "one XTS-AES-256 flow, 16 KiB records", xts256_flow, 1'b0, FLOOR_XTS256_LONG);
+    add_rate_records(xts128_flow, XTS, 1024, 4);
+    measure_payload("xts128_long", "one XTS-AES-128 flow, 16 KiB records", xts128_flow, 1'b0, FLOOR_XTS128_LONG);
+
+    // FOUR LANES IN TURN
+    add_rate_records(lane_flows, XTS, 32, 32);
+    measure_payload("xts256_lanes", "four XTS-AES-256 flows, one a lane", lane_flows, 1'b0, FLOOR_XTS256_LANES);
+    add_rate_records(flows12, XTS, 32, 12);
+    measure_payload("xts256_12flows", "12 XTS-AES-256 flows, three a lane", flows12, 1'b0, FLOOR_XTS256_12FLOWS);
+    add_rate_records(flows32, XTS, 32, 6);
+    measure_payload("xts256_32flows", "32 XTS-AES-256 flows, eight a lane", flows32, 1'b0, FLOOR_XTS256_32FLOWS);
+
+    // FOUR LANES IN RANDOM ORDER
+    add_rate_records(lane_flows, XTS, 32, 32);
+    measure_payload("xts256_lanes_random", "four XTS-AES-256 flows in random order", lane_flows, 1'b1,
+                    FLOOR_XTS256_LANES_RANDOM);
+    add_rate_records(flows32, XTS, 32, 6);
+    measure_payload("xts256_32flows_random", "32 XTS-AES-256 flows in random order", flows32, 1'b1,
+                    FLOOR_XTS256_32FLOWS_RANDOM);
+
+    // CCM
+    add_rate_records(ccm256_flow, CCM, 32, 16);
+    measure_payload("ccm256_flow", "one CCM-AES-256 flow", ccm256_flow, 1'b0, FLOOR_CCM256_FLOW);
+    add_rate_records(ccm128_flow, CCM, 32, 16);
+    measure_payload("ccm128_flow", "one CCM-AES-128 flow", ccm128_flow, 1'b0, FLOOR_CCM128_FLOW);
+    add_rate_records(ccm_flows12, CCM, 32, 8);
+    measure_payload("ccm256_12flows", "12 CCM-AES-256 flows, three a lane", ccm_flows12, 1'b0,
+                    FLOOR_CCM256_12FLOWS);
+  endtask
+
   // TEST: RING
   task automatic test_ring();
     int flows [$];
@@ -3075,6 +3226,7 @@ module caraway_ice_tb;
       "workload", "quarter", "keys", "ring", "resets": return 80.0;
       "tablehold", "readpair", "pending": return 300.0;
       "rekey": return 1500.0;
+      "ratetable": return 350.0;
       default: return 40.0;
     endcase
   endfunction
@@ -3109,6 +3261,7 @@ module caraway_ice_tb;
       "keys": test_keys();
       "keysize": test_keysize();
       "rates": test_rates();
+      "ratetable": test_ratetable();
       "ring": test_ring();
       "resets": test_resets();
       "scan": test_scan();
