@@ -39,11 +39,19 @@ requirements. It came after the release run. The reviewer found every gated
 bit 0 in the scrub and equal to 1.1's outside it, the replaced cells all plain
 buffers and inverters, and hold at the SRAM pins at least 20.8 ps at FF.
 
-The last ten rows are the review of release 1.3's spare-cell plan and the
+The ten rows after those are the review of release 1.3's spare-cell plan and the
 lane's area plan, by a reviewer who had no part in them and was given only the
 requirements, the plan and the interface. The plan was given after the first
 trial layouts of the lane and the top had run, and before the release's
 layouts.
+
+The last ten rows are release 1.4. The first six are the defects found at the
+ports after release 1.3, each with the test that fails on 1.3's RTL. The four
+after them are the review of the repair by a reviewer who had no part in it and
+was given the interface, the integration notes, the defects and the repaired
+RTL. The reviewer found no case of wrong data, a lost beat, a hang or a counter
+out of range, and found the spare-word pairing, the table write's hold and both
+ring fixes sound.
 
 .. list-table::
    :header-rows: 1
@@ -673,3 +681,74 @@ layouts.
      - The integration notes give the steps. The spare report fails on any
        spare input that is not on its cluster's tie.
      - ``check-spares`` on the changed layout
+   * - A table write is checked against the ingress head only, so a header
+       that ``s_axis`` took and that waits in the port register behind a full
+       skid register is missed. Disabling its flow turns the record into an
+       error beat.
+     - serious
+     - The busy check also reads the port register behind the skid register,
+       and a table write is done only in a cycle with ``s_axis_tready`` low, so
+       no beat is taken at the write's edge.
+     - top bench ``tablehold``
+   * - One odd-key register serves all eight slots of a lane, so two slots
+       loaded in turn pair one slot's even keys with the other's odd keys.
+     - serious
+     - An odd key is parked in its slot's spare word (pass 7). An even key
+       reads it back and then writes the pair, as two blocks.
+     - lane bench ``keyslots``, top bench ``keyslots``
+   * - A key write takes the lane bus ahead of the dispatch queue, so a re-key
+       right after a record's last beat overtakes that record's last ops when
+       they wait for a reorder entry or for the lane.
+     - serious
+     - The key write waits for every op of its lane and key slot that the
+       queue held when it arrived.
+     - top bench ``rekey``
+   * - ``read_valid`` is set by every ``TABLE_READ`` answer, so the first of
+       two reads in flight sets it while ``READ_DATA`` holds the older entry.
+     - moderate
+     - The node counts reads in flight, and only the answer to the newest
+       sets ``read_valid`` and loads ``READ_DATA``.
+     - top bench ``readpair``
+   * - ``STATUS.pending`` falls one ``ring_clk`` edge before the result is
+       applied, so the first word with ``pending`` low can lack ``flow_busy``
+       or ``read_valid``.
+     - serious
+     - ``pending`` is also high while the result is on its way to ``STATUS``.
+     - top bench ``pending``
+   * - The lane's layout constraint on ``scan_out`` and its description
+       disagree: an output delay of 330 ps bounds arrival to 640 ps after the
+       clock edge, not 330 ps.
+     - minor
+     - The constraint stays, and the plan and the layout script state what it
+       bounds and that 330 ps after the edge is missed.
+     - Caraway-ICE plan, Release 1.3
+   * - A key write first waited for every beat held in the ingress and the
+       queue, on any lane. With the output stalled and the reorder buffer
+       full, a ``KEY_COMMIT`` to an unused slot stayed pending for as long as
+       the stall, the ring requests behind it were refused, and the top
+       bench's ``ring`` and ``rekey`` runs failed.
+     - serious
+     - Only entries of the queue held at arrival count, and only while they
+       are unclassified or of the key write's lane and key slot. Beats before
+       the flow table cannot be of a slot being loaded, because the disable
+       of each of its flows is refused while one waits there.
+     - top bench ``ring``, ``rekey``
+   * - The lane description still said an op leaves the queue as one block
+       or two for a CCM data op.
+     - minor
+     - Even round keys other than key 0 are named there too.
+     - Caraway-ICE lane, Pipeline
+   * - An even key pairs with the odd key last committed to its slot, so
+       committing one even key again without its odd key stores the wrong
+       pair. Limits said only that a slot loaded in the wrong order encrypts
+       with the keys as written.
+     - minor
+     - Limits states the pairing.
+     - Caraway-ICE interface, Limits
+   * - An odd key write fills the upper half of its slot's spare word with
+       whatever the holding register last held, which may be another slot's
+       key.
+     - none
+     - None needed: the loop never reads the spare word, round keys cannot be
+       read back, and the scrub at test entry clears it.
+     - reasoning only

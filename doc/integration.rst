@@ -280,18 +280,18 @@ handshake.
      - clears, in short
    * - ``rst_n``
      - ``clk``
-     - 20 ns (four ``ring_clk`` cycles), both clocks running
+     - 20 ns and four cycles of the slower clock, both clocks running
      - the core, round key 0 of every slot and the ring FIFO, not the SRAM
        contents
    * - ``ring_rst_n``
      - ``ring_clk``
-     - 20 ns (four ``ring_clk`` cycles), both clocks running
+     - 20 ns and four cycles of the slower clock, both clocks running
      - the ring node, not the core
 
 The full lists, the cycles at which the ports close and reopen, and what
 software must do after each reset are in Caraway-ICE interface, section Resets.
-At power-up both resets must be held for the power-up minimum of 40 ns with
-both clocks running and ``scan_mode`` low, since the scan guards' synchronizers
+At power-up both resets must be held for at least 40 ns and at least eight
+cycles of the slower clock with both clocks running and ``scan_mode`` low, since the scan guards' synchronizers
 settle in the first three edges of each clock, during which the chains may shift.
 The lanes take the core reset from the top, registered once more, and have no
 reset port of their own at the block's edge. Paths from the reset pins to the
@@ -323,8 +323,11 @@ specified in the section of Caraway-ICE interface named beside it.
        increasing number.
      - Loading keys
    * - When a table write sets ``STATUS.flow_busy``, the entry was left
-       unchanged because its flow was in mid-record. Write it again after the
-       record's last beat, and clear the bit by writing 1.
+       unchanged because its flow was in mid-record. The write is refused in
+       the same way while a beat of the flow that ``s_axis`` has taken still
+       waits before the flow table, which can last as long as the output is
+       stalled. Clear the bit by writing 1 and write again until the write
+       leaves ``flow_busy`` clear.
      - Register ring, Requests that meet
    * - Give no two enabled flows the same lane and lane slot.
      - Flow table
@@ -337,8 +340,10 @@ specified in the section of Caraway-ICE interface named beside it.
      - Register ring
 
 The time from an accepted request to its effect in the core is not specified.
-Software that must know a table write has taken effect reads
-``STATUS.pending`` until it is low, as the testbench does.
+Software that must know a table write has taken effect, or that waits for the
+result of a ``TABLE_READ``, reads ``STATUS.pending`` until it is low, as the
+testbench does. ``pending`` stays high until the request's result is in
+``STATUS`` and ``READ_DATA``.
 
 Scan
 ----

@@ -17,7 +17,8 @@ is held in the order of the AES standard, byte 0 in bits ``[127:120]``. The
 ingress reverses the bytes of each beat and the egress reverses them back.
 
 A transfer on a stream or on a lane bus happens at a rising edge of ``clk``
-where both valid and ready are high. A valid never waits for its ready.
+where both valid and ready are high. A valid never waits for its ready. On the
+lane buses too, a valid stays high and its payload unchanged until the transfer.
 
 Top ports
 ---------
@@ -188,26 +189,52 @@ Rates
 ~~~~~
 
 A flow stays on the lane that its table entry names. A lane takes one AES-256
-block every 7 cycles and one AES-128 block every 5.
+block every 7 cycles and one AES-128 block every 5. The rates below are payload
+taken at ``s_axis`` with the output always ready, on 512-byte XTS records (a
+header and 32 payload beats) and on CCM records of 32 payload blocks without
+AAD, as measured by the top testbench runs ``ratetable`` and ``workload`` (16
+flows) and, for one lane, the lane testbench run ``workload``.
 
 .. list-table::
    :header-rows: 1
 
    * - traffic
      - rate at 1.0 GHz
-   * - four lanes, XTS-AES-256, beats interleaved over flows on all lanes
-     - 73.1 Gb/s of payload, less one block time a record for the tweak
-   * - one XTS-AES-256 flow
-     - 18.3 Gb/s (one lane)
-   * - one XTS-AES-128 flow
-     - 25.6 Gb/s
-   * - one CCM flow, AES-256
-     - one payload block each 32 cycles, 4.0 Gb/s
-   * - one CCM flow, AES-128
-     - one payload block each 24 cycles, 5.3 Gb/s
+   * - one XTS-AES-256 flow, records back to back
+     - 16.2 Gb/s, one payload block each 7.91 cycles
+   * - one XTS-AES-128 flow, records back to back
+     - 22.6 Gb/s, one payload block each 5.66 cycles
+   * - one XTS-AES-256 flow, records of 1,024 blocks
+     - 18.2 Gb/s, one payload block each 7.03 cycles
+   * - one XTS-AES-128 flow, records of 1,024 blocks
+     - 25.5 Gb/s, one payload block each 5.02 cycles
+   * - one lane, XTS-AES-256, four flows, beats in turn (a tweak op in every unit)
+     - 17.7 Gb/s, one payload block each 7.23 cycles
+   * - four lanes, XTS-AES-256, one flow a lane, beats in turn
+     - 64.8 Gb/s
+   * - four lanes, XTS-AES-256, four flows a lane, beats in turn over all 16 (the workload of the 63 Gb/s target)
+     - 70.8 Gb/s
+   * - four lanes, XTS-AES-256, three flows a lane, beats in turn over all 12
+     - 70.0 Gb/s
+   * - four lanes, XTS-AES-256, eight flows a lane, beats in turn over all 32
+     - 70.2 Gb/s
+   * - four lanes, XTS-AES-256, one flow a lane, beats in random order
+     - 58.3 Gb/s
+   * - four lanes, XTS-AES-256, eight flows a lane, beats in random order
+     - 63.4 Gb/s
+   * - one CCM-AES-256 flow
+     - 4.27 Gb/s, one payload block each 30 cycles
+   * - one CCM-AES-128 flow
+     - 5.82 Gb/s, one payload block each 22 cycles
+   * - four lanes, CCM-AES-256, three flows a lane, beats in turn over all 12
+     - 35.8 Gb/s
 
-Full rate needs records of several flows interleaved beat by beat, with flows on
-all four lanes. Records sent whole, one after another, run at one lane's rate.
+The first data block of a record waits for its tweak, so one flow alone takes
+about 29 cycles a record (21 at AES-128) on top of its data blocks. Full rate
+needs beats of several flows interleaved, with flows on every lane. Records sent
+whole, one after another, run at one lane's rate. Beats in random order lose rate,
+because the input stops whenever the beat at its head is for a lane whose queue is
+full. The rate for other traffic is not specified.
 
 Flow table
 ----------
@@ -305,7 +332,10 @@ has room and the core is out of reset. A ``KEY_COMMIT`` also needs the previous
 ``KEY_COMMIT`` to have reached the core, because the node keeps one copy of the
 key words for the FIFO. A packet that comes back without it was not taken, and the
 master sends it again. A read of any other address, and a write to an address not
-listed, passes on unchanged without the accept bit.
+listed, passes on unchanged without the accept bit. A write to ``READ_DATA`` and a
+read of a write-only register pass on unchanged without the accept bit. Data bits
+that a register does not use are ignored, and ``READ_DATA`` returns bits 31:17 as
+0.
 
 The master sends a write to this node only after its previous write to this
 node has come back accepted. Requests therefore reach the core in the order the
@@ -325,7 +355,7 @@ master sent them, and a refused round key cannot be overtaken by a later word.
      - sticky: a table write found its flow in mid-record and left the entry unchanged
    * - 2
      - ``pending``
-     - a request is in the FIFO or the handshake
+     - a request is in the FIFO or the handshake; ``pending`` stays high until the request's result is in ``STATUS`` and ``READ_DATA``
    * - 3
      - ``core_reset``
      - the core is in reset
@@ -357,12 +387,17 @@ A key slot holds round keys 0 to 14 (AES-256) or 0 to 10 (AES-128) of the
 expanded key. Software writes each with four ``KEY_DATA`` words and a
 ``KEY_COMMIT``. The lane keeps round key 0 in flip-flops and stores keys 1 to 14
 in pairs, one SRAM word for keys ``2p+1`` and ``2p+2``. Keys must be committed in
-increasing number, so that each pair is complete when its even key arrives.
+increasing number, so that each pair is complete when its even key arrives. An
+odd key waits in a spare SRAM word of its own slot, and its even key reads it
+from there and writes the pair, so several slots may be loaded in turn.
 
 Every flow that uses a key slot must stay disabled from the first ``KEY_COMMIT``
-of that slot to the last. A key write waits in its lane until every earlier op
-that uses that slot, queued or in the loop, has finished, so records whose last
-beat has passed before the flow was disabled still finish with the old key.
+of that slot to the last. A key write waits until every earlier op that uses that
+slot has finished, so records whose last beat has passed before the flow was
+disabled still finish with the old key. In the top it waits for every op of
+that slot taken before it reached the core, and in its lane for every queued op
+of that slot and every block of it in the loop. Ops of other slots do not hold
+it.
 
 Requests that meet
 ------------------
@@ -373,11 +408,11 @@ Requests that meet
    * - case
      - outcome
    * - table write to a flow in mid-record
-     - done at once without changing the entry; ``flow_busy`` is set; software writes again after the record's last beat
+     - done at once without changing the entry, and ``flow_busy`` is set. The write is refused in the same way while a beat of the flow that ``s_axis`` has taken still waits before the flow table, which can last as long as the output is stalled. Software writes again until the write leaves ``flow_busy`` clear.
    * - table write and a header of the same flow in one cycle
-     - the header is taken first; the write is treated as mid-record
-   * - key write against ops of the same slot in the lane
-     - the key write waits for all earlier ops of that slot; later ops wait for it
+     - the header is taken first; the write is treated as mid-record. A table write holds ``s_axis_tready`` low for the cycle in which it is done.
+   * - key write against ops of the same slot
+     - the key write waits for all earlier ops of that slot, in the top and in the lane; later ops wait for it
    * - two lanes finishing into one reorder bank in one cycle
      - the order of their writes is free; each entry is written once
    * - egress read and a lane write on one reorder bank
@@ -393,12 +428,12 @@ Resets
 ------
 
 Both resets are asynchronous inputs, synchronized inside to each clock that they
-reset. Each must be held low for at least 20 ns, four ``ring_clk`` cycles, with
-both clocks running. That covers the two-flop synchronizers of both domains and
-the clearing of the other domain's half of the ring handshake.
+reset. Each must be held low for at least 20 ns and at least four cycles of the
+slower clock, with both clocks running. That covers the two-flop synchronizers of
+both domains and the clearing of the other domain's half of the ring handshake.
 
-At power-up both resets must be held low for at least 40 ns, eight ``ring_clk``
-cycles, from when both clocks run, with ``scan_mode`` low. The scan guards'
+At power-up both resets must be held low for at least 40 ns and at least eight
+cycles of the slower clock, from when both clocks run, with ``scan_mode`` low. The scan guards'
 synchronizers of ``scan_mode`` take the first three edges of each clock to
 settle, and until then the chains may shift, the reset synchronizers among
 them. The outputs are in their reset state from the seventh edge of each clock.
@@ -415,15 +450,18 @@ them. The outputs are in their reset state from the seventh edge of each clock.
        the ring handshake, and the ring FIFO (setting ``lost`` for accepted requests)
      - the ring node's registers, round keys 1 to 14 and the context and table SRAMs
    * - ``ring_rst_n`` alone
-     - the ring node, its FIFO, ``KEY_DATA``, ``STATUS``, ``READ_DATA``, the ring half of
-       the handshake
-     - all core state; a request that the core has started is finished
+     - the ring node, its FIFO, ``STATUS``, ``READ_DATA``, the ring half of the
+       handshake
+     - ``KEY_DATA`` and all core state; a request that the core has started is
+       finished
 
 While ``scan_mode`` is high the resets have no effect on the entry flush, and
 the exit reset of a test session acts as both resets (Test access).
 
-While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low and the
-ring node refuses writes. While the ring is in reset ``ring_out_valid`` is low and
+While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low. The
+ring node refuses ``FLOW``, ``KEY_COMMIT`` and ``TABLE_READ`` writes from the third
+``ring_clk`` edge after ``rst_n`` falls to the third after it rises, and a request
+accepted before that is cleared with ``lost`` set. While the ring is in reset ``ring_out_valid`` is low and
 arriving words are dropped. The core is in reset from the third ``clk`` edge
 after ``rst_n`` falls until the third edge after it rises; ``s_axis_tready`` may
 rise on the following edge, and a beat taken in that first cycle is handled
@@ -542,7 +580,7 @@ the spine. Every input and output is registered inside the lane.
      - core clock, ungated
    * - ``rst_n``
      - in
-     - synchronous reset, active low, from the top
+     - synchronous reset, active low, from the top; low for at least four ``clk`` cycles, which the top gives it
    * - ``clk_en``
      - in
      - wake: the top raises it one cycle before the lane's first request and holds it while ``busy``
@@ -614,5 +652,7 @@ Limits
 * The engine does not count a CCM record's payload beats against the header's
   payload length. A record that disagrees gets a tag over the beats that came and
   a ``B0`` as the header states, which the read path rejects.
-* Round keys are not checked against each other; a slot loaded in the wrong order
-  encrypts with the keys as written.
+* Round keys are not checked against each other. An even key is stored with the
+  odd key last committed to its slot, so a slot loaded in the wrong order, or an
+  even key committed again without its odd key, encrypts with the keys so
+  paired.

@@ -38,7 +38,8 @@ The lane is built from these units:
 Pipeline
 --------
 
-An op leaves the queue as one loop block, or as two for a CCM data op. Each block
+An op leaves the queue as one block, or as two for a CCM data op and for an even
+round key other than key 0. Each loop block
 goes through two entry stages, a whole number of passes round the loop and one exit
 stage. Counting from the cycle in which the issue logic picks the block (cycle 0),
 a block of ``P`` passes (7 for AES-256, 5 for AES-128) sees:
@@ -136,11 +137,15 @@ word register is reloaded in between for the next block. Unit 1's half is theref
 carried through two more registers, so it meets its own block. With a full loop the
 SRAM is read in every cycle.
 
-A key write op carries one round key. Key 0 goes to the flops. An odd key waits
-in a holding register, and the following even key writes the whole word with it,
-because the SRAM has no write mask. The write happens at the key write's second
-entry stage, in the SRAM cycle of the loop position that the issue logic kept
-empty for it.
+A key write op carries one round key. Key 0 goes to the flops. Because the SRAM
+has no write mask, an odd key is written into the lower half of its slot's spare
+word, pass 7, which the loop never reads. An even key issues two blocks: the
+first reads the spare word into a holding register, and the second writes the
+pair into the pass's word. Each pair is therefore made of its own slot's keys,
+whatever the order in which slots are loaded. Key write blocks issue at least two
+cycles apart, so the holding register is loaded before the second block writes.
+Each SRAM access happens at the block's second entry stage, in the SRAM cycle of
+the loop position that the issue logic kept empty for it.
 
 Context
 -------
@@ -290,6 +295,8 @@ block has issued. An op waits while any rule below holds.
      - earlier ops finish with the old key, and keys of a slot pair up in order
    * - (key write) a block with its key slot is in the entry stages or the loop
      - such a block still reads round keys
+   * - (key write) a key write block is in the first entry stage
+     - the second block of an even key needs the odd key that the first block read
    * - (op after a key write) the key write for its key slot is still queued
      - later ops use the new key
    * - the loop position that reaches unit 0 three cycles later is busy and not in its last pass
@@ -370,7 +377,7 @@ works.
      - reset, a read, a reservation, an entry or exit write, a buffered write
    * - ``u_key_store.u_write_gate``
      - round key 0 of every slot, the odd-key register
-     - reset, a key write at the second entry stage
+     - reset, a key write at the second entry stage, the cycle after an even key's read
    * - ``u_loop.u_record_gate``
      - position records, exit stage
      - reset, a block entering the loop, a block leaving it, ``exit_valid``
@@ -406,17 +413,21 @@ Reset, from ``rst_n`` or from the scan guard's exit reset, clears the queue, the
 pipeline, both context buffers (their pending writes are lost), the response
 buffer and round key 0 of every slot. Round keys 1 to 14
 and the context SRAMs keep their contents, and no SRAM is enabled during reset.
-``req_ready`` is low from the second cycle after ``rst_n`` falls. It rises again in
-the second cycle after ``rst_n`` rises if ``clk_en`` is high in the first, since
-the root gate then passes that edge; otherwise it rises in the cycle after
-``clk_en`` is first seen high. The top's dispatcher holds ``clk_en`` high through a
-lane reset and the cycle after it. A request offered in the first cycle after
-reset is therefore taken one cycle later.
+Counted in ``clk`` edges, ``req_ready`` is low from the second edge after
+``rst_n`` falls. It rises at the second edge after ``rst_n`` rises if the first
+edge samples ``clk_en`` high, since the root gate then passes that edge, and
+otherwise at the edge after the first edge that samples ``clk_en`` high. A
+request offered from the rise of ``rst_n`` is taken at the third edge. The top's
+dispatcher holds ``clk_en`` high through a lane reset and the cycle after it.
+``rst_n`` must be held low for at least four ``clk`` cycles, which the top gives
+it.
 
 Reset takes effect in the second cycle after ``rst_n`` falls. A key write that
 the lane still holds in that cycle is dropped, so the SRAM word that it would
-complete keeps its old keys. A lone key write is held up to the cycle before
-``busy`` falls, and its SRAM write comes at the end of that cycle.
+complete keeps its old keys, and an odd key parked in the spare word stays there.
+``busy`` stays high until the SRAM access of a key write's last block, which
+comes at the end of the cycle before ``busy`` falls, so no key write waits in the
+lane once ``busy`` is low.
 
 The SRAMs are enabled only for an access: the round-key SRAM for a block's pass or
 a key word, a context SRAM for a read or a buffer drain. An idle lane enables none.

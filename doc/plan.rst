@@ -62,29 +62,53 @@ flops at the loop entry, because the SRAM has no eighth read slot for it.
 Throughput
 ----------
 
-============================================  =================================  ==========
-traffic at 1.0 GHz                            derivation                         rate
-============================================  =================================  ==========
-four lanes, AES-256, peak                     4 x 128 bits / 7 cycles            73.1 Gb/s
-four lanes, XTS-AES-256, 512-byte data units  32 data blocks and 1 tweak op a    70.9 Gb/s
-                                              unit, 73.1 x 32 / 33
-four lanes, AES-128, peak                     4 x 128 bits / 5 cycles            102.4 Gb/s
-one XTS-AES-256 flow                          128 bits / 7 cycles                18.3 Gb/s
-one XTS-AES-128 flow                          128 bits / 5 cycles                25.6 Gb/s
-one CCM-AES-256 flow                          one block a chain turn,            4.0 Gb/s
-                                              2 + 28 + 2 = 32 cycles
-one CCM-AES-128 flow                          2 + 20 + 2 = 24 cycles             5.3 Gb/s
-============================================  =================================  ==========
+The measured rates are those of the top testbench run ``ratetable`` unless stated, with the
+output always ready. XTS records are 512-byte data units and CCM records carry
+32 payload blocks without AAD unless stated.
 
-The write stream of a PCIe Gen4 x4 link is 63 Gb/s, so sustained XTS-AES-256
-has 12% of margin with a tweak op in every 512-byte data unit. The full rates
-hold only when beats of several flows interleave with flows on all four lanes,
-because a flow stays on its lane.
+==============================================  ============================================  ==========
+traffic at 1.0 GHz                              derivation                                    rate
+==============================================  ============================================  ==========
+four lanes, AES-256, peak                       4 x 128 bits / 7 cycles, a bound              73.1 Gb/s
+four lanes, AES-128, peak                       4 x 128 bits / 5 cycles, a bound              102.4 Gb/s
+four lanes, XTS-AES-256, three or more flows    33 ops of 7 cycles a unit on each lane,       70.0 Gb/s
+a lane, beats in turn                           4 x 128 x 32 / 231 = 70.9; measured 70.0
+                                                (three flows a lane) and 70.2 (eight)
+four lanes, XTS-AES-256, four flows a lane,     as above; measured 70.8 by the run            70.8 Gb/s
+beats in turn (the 63 Gb/s target)              ``workload``
+one lane, XTS-AES-256, four flows in turn       33 ops of 7 cycles a unit, 128 x 32 / 231;    17.7 Gb/s
+                                                measured 7.23 cycles a payload block by
+                                                the lane testbench's ``workload``
+four lanes, XTS-AES-256, one flow a lane,       four times one flow, 4 x 16.19                64.8 Gb/s
+beats in turn
+four lanes, XTS-AES-256, beats in random        none; the input stops while the lane queue    58.3 Gb/s
+order                                           of its head beat is full; measured 58.3
+                                                (one flow a lane) and 63.4 (eight)
+one XTS-AES-256 flow                            32 x 7 cycles for the data ops and about 29   16.2 Gb/s
+                                                from the tweak op to the first data op,
+                                                which needs the tweak; 128 x 32 / 253
+one XTS-AES-128 flow                            32 x 5 + 21 = 181 cycles, 128 x 32 / 181      22.6 Gb/s
+one XTS-AES-256 flow, 1,024-block records       1,024 x 7 + 29 = 7,197 cycles                 18.2 Gb/s
+one XTS-AES-128 flow, 1,024-block records       1,024 x 5 + 21 = 5,141 cycles                 25.5 Gb/s
+one CCM-AES-256 flow                            one MAC block each 30 cycles, 128 / 30        4.27 Gb/s
+one CCM-AES-128 flow                            one MAC block each 22 cycles, 128 / 22        5.82 Gb/s
+four lanes, CCM-AES-256, three flows a lane,    66 ops a record (A0, B0, a counter and a      35.8 Gb/s
+beats in turn                                   MAC op a block), 4 x 128 x 32 / (66 x 7)
+                                                = 35.5; measured 35.8 in a short window
+==============================================  ============================================  ==========
+
+The write stream of a PCIe Gen4 x4 link is 63 Gb/s. XTS-AES-256 on 512-byte data
+units holds it with 11% of margin when every lane carries three or more flows
+and the beats come in turn, and with 3% at one flow a lane, because each data
+unit's first block waits for its tweak and no other flow fills the gap. With
+beats in random order the input stalls behind a full lane queue: four flows give
+58.3 Gb/s, below the link, and eight flows a lane 63.4 Gb/s. Three flows a lane
+measure about 1% under the op count, and the cause is not known.
 
 A CCM payload op runs two AES ops, one for the counter and one for the MAC, so
-CCM on all lanes carries at most half the AES rate (36.6 Gb/s at AES-256). One
-CCM flow issues two AES ops each 32 cycles against the lane's 4.6, so a lane is
-full only with three or more CCM flows on it.
+CCM on all lanes carries at most half the AES rate. One CCM flow issues a MAC
+block each 30 cycles (22 at AES-128), so a lane is full only with three or more
+CCM flows on it.
 
 Sizes
 -----
@@ -914,9 +938,15 @@ the guard's gates in ``func``, so the lane's own constraints leave its cone
 untimed at the functional clock, and repair sized it down. The top times that
 arc through the lane's view, from the lane's clock pin, and read -19.5 ps at
 its ``scan_out`` ports in the layout's own timing. The lane's layout stages
-now time these outputs in ``func`` against 330 ps after the clock edge (the
-sign-off and hand-off constraints are unchanged), and the top's worst setup
-in the layout's timing went to +45.2 ps.
+now give these outputs in ``func`` an output delay of 330 ps at the lane's clock
+pin, which bounds their arrival to 640 ps after the clock edge there (the period
+less 330 ps and the 30 ps setup uncertainty); the sign-off and hand-off
+constraints are unchanged. The ``func`` budget of 500 ps on every output is
+taken from the registers' mean clock arrival and allows about 740 ps, so the
+330 ps line is the one that binds. The top's worst setup in the layout's timing
+went to +45.2 ps. A bound of 330 ps after the clock edge is missed and cannot
+be met, because the clock reaches the chains' last flops about 300 ps after the
+lane's clock pin and their ``scan_out`` arrives about 460 ps after it.
 
 The plan's window of 56% +-2 served to size the outline at RTL freeze. The
 outline is now frozen for the top, so the release holds only the ceiling of

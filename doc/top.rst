@@ -98,7 +98,9 @@ Ingress
 ``s_axis_tvalid`` are both high, and a beat that the issue does not take moves into the
 skid register.
 Ready falls as the skid register fills and rises the cycle it empties. The head of the
-ingress is the skid register when it is full and the port register otherwise.
+ingress is the skid register when it is full and the port register otherwise, and the
+port register behind a full skid register is the second beat. A waiting table write
+holds ready low, so that no beat is taken at the edge at which the write is done.
 
 Until after the RTL freeze the port register loaded in every cycle with ready high,
 whatever ``s_axis_tvalid`` was, and so took the stream's idle data. The quarter-load
@@ -179,9 +181,11 @@ Port order and table requests
 The SRAM goes to the write-back first, then to a configuration request, then to the
 issue. A configuration request is done in the cycle it is granted and never waits for
 a record. A table write is refused (the entry and enable stay, ``flow_busy`` is set)
-when its flow is in mid-record, or has a beat at the ingress head, in stage F or in
-stage G. The head check gives the outcome for a header that meets a table write in one
-cycle: the header uses the old entry, and the write counts as mid-record. A
+when its flow is in mid-record, or has a beat in either ingress register, in stage F
+or in stage G. A table write is granted only in a cycle with ``s_axis_tready`` low, and
+asks the ingress for one a cycle ahead, so every beat taken before the write is in
+one of those places when the check is made. A header taken in the cycle that a table
+write arrives therefore uses the old entry, and the write counts as mid-record. A
 ``TABLE_READ`` returns the SRAM word a cycle later, with the enable flop beside it and
 the tweak key field of a CCM flow cleared.
 
@@ -236,7 +240,14 @@ tag SRAM. An error entry needs no lane, and the reorder buffer completes it when
 tag word is written.
 
 A key write from ``ice_cfg`` takes the bus ahead of the queue, as ``OP_KEY`` to the lane
-named by ``KEY_COMMIT``, with the round key number in ``req_flow[3:0]``.
+named by ``KEY_COMMIT``, with the round key number in ``req_flow[3:0]``. It never passes an
+op of its lane and key slot that the queue held when the key write arrived, since that
+op may be the last of a record under the old key. The dispatcher flags the entries held
+at arrival, from issue on, and the key write waits while a flagged entry is not yet
+classified or uses its lane and key slot. It also never goes between the two ops of a
+CCM header of its slot. Beats before the flow table need no flag, because every flow of
+the slot must be disabled first and that table write is refused while a beat of the
+flow waits there. Ops of other slots and later beats do not hold the key write.
 
 Lane clock enables
 ~~~~~~~~~~~~~~~~~~
@@ -325,6 +336,13 @@ the 1.0 ns limit of the crossing.
 through the bus. A table request is done one cycle after its grant, a key write when
 the request register takes it.
 
+The ring node applies a result to ``STATUS`` and ``READ_DATA`` one ``ring_clk`` edge
+after the handshake clears, so ``STATUS.pending`` stays high in that cycle too. The
+node counts the ``TABLE_READ`` requests taken and not yet answered. A new one clears
+``read_valid``, and only the answer that brings the count to zero sets it and loads
+``READ_DATA``, so an earlier read's answer that comes back after a later read was
+taken is dropped.
+
 Resets
 ------
 
@@ -401,12 +419,12 @@ Requests that meet
      - ``ice_flow_table``, port grant
    * - table write and a header of the same flow in one cycle
      - the header keeps the old entry, the write counts as mid-record
-     - ``ice_flow_table``, head check
+     - ``ice_flow_table``, port grant with ``s_axis_tready`` held low
    * - CCM write-back, configuration request and issue on the table SRAM
      - write-back first, then configuration, then the issue waits a cycle
      - ``ice_flow_table``, port grant
    * - key write and a queue item for the bus in one cycle
-     - the key write goes first
+     - the key write goes first, unless an op of its lane and key slot held when it arrived is still ahead of it
      - ``ice_dispatch``
    * - two lanes finishing into one reorder bank
      - round-robin from the lane after the last granted, each entry written once

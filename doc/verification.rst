@@ -262,6 +262,35 @@ sections of the Caraway-ICE interface that each run covers.
        That record must finish with the old key, and its tag must leave after
        the commit was taken, or the case was not reached.
      - review (unit 1 key, key write pairing, key write behind queued ops)
+   * - ``keyslots``
+     - Two key slots of one lane (0 and 5, then 3 and 6) loaded in turn, round
+       key ``r`` of one slot and then of the other, each with its own key
+       words, and then a CCM-AES-256 record on each slot. Every beat must match
+       the model.
+     - review (key pairs of slots loaded in turn), specification (loading keys)
+   * - ``rekey``
+     - Flow 80 shares lane 2 with three busy XTS flows. Right after each of its
+       records' last beat is taken, it is disabled (again while the write comes
+       back with ``flow_busy``), slot 0 (and slot 1 for XTS) gets new round
+       keys, and the flow is enabled again, alternating XTS and CCM. 100
+       re-keys run with the output ready one cycle in 160 to 400 and the
+       reorder buffer full, and 50 with the output always ready and ``clk`` at
+       20 ns or 10 ns against the 5 ns ``ring_clk``. Every record must come out
+       under the keys in force when its last beat was taken. Round key 0 must
+       be accepted before the last beat's reorder entry (stalled) or before its
+       last output beat (slow clock) in at least half the re-keys, or the case
+       was not reached.
+     - review (key write behind ops in the dispatch queue), specification
+       (loading keys, requests that meet)
+   * - ``tablehold``
+     - Flows 5 and 6 on lane 0. Flow 6 fills the reorder buffer with the output
+       stopped, and the output then opens one cycle in 15 or 25 until flow 5's
+       header is taken behind a beat of flow 6 and waits in the ingress. Flow
+       5's entry is then written with its enable, lane, lane slot, keys or key
+       size changed. The write must come back with ``flow_busy`` and leave the
+       entry, and flow 5's record must come out under the old entry.
+     - review (table write against a header in the ingress), specification
+       (requests that meet, records)
    * - ``ring``
      - A 60-word AES-256 key load with filler packets between the writes, so
        that ``ring_in_valid`` is high in every cycle, while 16 flows run on all
@@ -275,6 +304,22 @@ sections of the Caraway-ICE interface that each run covers.
        it. A full reload follows before flow 9 is used again.
      - review (ring writes lost, resend order, table write deadlock, ring reset
        that drops requests), specification (register ring, requests that meet)
+   * - ``readpair``
+     - 320 pairs of ``TABLE_READ`` of flows 1 and 2, the second sent 0 to 10
+       ring cycles after the first came back accepted, each followed by
+       ``STATUS`` and ``READ_DATA`` read in turn. Whenever ``read_valid`` is set,
+       ``READ_DATA`` must hold the second read's entry. Pairs 0 and 1 ring cycles
+       apart must occur, or the case was not reached.
+     - review (``read_valid`` from an earlier read), specification (``STATUS``)
+   * - ``pending``
+     - Flow 9 held in mid-record. A refused ``FLOW`` write, a ``TABLE_READ`` and
+       a ``KEY_COMMIT`` are each followed at once by 20 ``STATUS`` reads back to
+       back, 24 times each at ring phases spread over the ``clk`` period. The
+       first word with ``pending`` low must show ``flow_busy`` or ``read_valid``
+       as the request's result, ``READ_DATA`` the entry, and ``pending`` must not
+       rise again.
+     - review (``pending`` before the result), specification (``STATUS``,
+       integration notes' register ring)
    * - ``resets``
      - A core reset in mid-traffic with the next beat waiting, so that it is
        taken in the first cycle after the reset. A ring reset in mid-traffic
@@ -295,6 +340,18 @@ sections of the Caraway-ICE interface that each run covers.
        32, 24 and 7.
      - review (round key 0 read slot, records sent whole), specification
        (rates)
+   * - ``ratetable``
+     - The rates of Caraway-ICE interface, section Rates: one XTS flow at both key
+       sizes with 512-byte and 1,024-block records, four lanes of XTS-AES-256
+       with one, three and eight flows a lane in turn and in a seeded random
+       order, one CCM flow at both key sizes and four lanes of CCM-AES-256. The
+       payload rate of each is taken between the first and last eighth of its
+       payload beats, and each must stay within 3% of a floor set from its
+       measurement. ``tb/run.sh`` runs it; sign-off's bench list leaves it out,
+       because its length would be repeated on the netlists and for every
+       mutant. Its rate check was seen to fail once, with a floor set 10% above
+       the measured rate.
+     - specification (rates)
    * - ``keysize``
      - A CCM AES-256 record followed at once, on the same flow and lane slot, by
        an AES-128 record and then an AES-256 record, and an XTS flow switched
@@ -744,6 +801,7 @@ build also fails:
   that is not high from the third to the 34th edge after ``scan_mode`` falls
   (without the chip's reset) or after a pulse across an edge, and a lane out
   of reset over those edges.
+
 From release 1.2 the probe build also fails a word of any of the
 three SRAMs that does not read 0 after an entry's scrub. Its check of words
 left as they were compares only words that held a value other than 0 before

@@ -43,8 +43,13 @@ set modes [list func $sdc_file shift $shift_sdc_file entry constraints/ice_lane.
 # The top times each scan_out in func through the lane's timing view, which
 # cannot see the guard's gates hold it at 0, and from the lane's clock pin,
 # where the clock comes about 70 ps before the top's registers. The layout
-# stages therefore time these outputs in func against 330 ps after the clock
-# edge; the sign-off and hand-off constraints keep the gates closed.
+# stages therefore give these outputs in func an output delay of 330 ps at the
+# lane's clock pin, which bounds their arrival to 640 ps after the clock edge
+# there (the period less 330 ps and the 30 ps setup uncertainty). The func
+# budget of 500 ps, taken from the registers' mean clock arrival, allows about
+# 740 ps and does not bind. Arrival within 330 ps of the edge is missed: the
+# chains' last flops are clocked about 300 ps after the pin. The sign-off and
+# hand-off constraints keep the gates closed.
 proc read_flow_modes {modes} {
   read_modes $modes
   set_mode func
