@@ -74,12 +74,7 @@
       "+test=ccm",
       "+test=mixed",
       "+test=keys",
-      "+test=keyslots",
-      "+test=rekey",
-      "+test=tablehold",
       "+test=ring",
-      "+test=readpair",
-      "+test=pending",
       "+test=resets",
       "+test=rates",
       "+test=keysize",

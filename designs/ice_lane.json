@@ -42,7 +42,6 @@
       "+test=workload",
       "+test=fips",
       "+test=keys",
-      "+test=keyslots",
       "+test=rates",
       "+test=ccm",
       "+test=stall",

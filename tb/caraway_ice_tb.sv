@@ -3223,9 +3223,11 @@ module caraway_ice_tb;
       "ccm": return 250.0;
       "scan": return 600.0;
       "mixed": return 200.0;
-      "workload", "quarter", "keys", "ring", "resets": return 80.0;
+      "workload", "quarter", "resets": return 80.0;
       "tablehold", "readpair", "pending": return 300.0;
       "rekey": return 1500.0;
+      "keys": return 1900.0;
+      "ring": return 1000.0;
       "ratetable": return 350.0;
       default: return 40.0;
     endcase
@@ -3258,11 +3260,21 @@ module caraway_ice_tb;
       "vectors": test_vectors();
       "ccm": test_ccm();
       "mixed": test_mixed();
-      "keys": test_keys();
+      // Sign-off takes at most twelve runs, so the runs of the port repairs go with keys and ring.
+      "keys": begin
+        test_keys();
+        test_keyslots();
+        test_rekey();
+      end
       "keysize": test_keysize();
       "rates": test_rates();
       "ratetable": test_ratetable();
-      "ring": test_ring();
+      "ring": begin
+        test_ring();
+        test_tablehold();
+        test_readpair();
+        test_pending();
+      end
       "resets": test_resets();
       "scan": test_scan();
       "tablehold": test_tablehold();

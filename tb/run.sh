@@ -9,7 +9,7 @@ mode=${1:-verilator}
 shift || true
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload quarter idle vectors ccm mixed keys keyslots rekey tablehold ring readpair pending resets rates ratetable keysize scan)
+  tests=(workload quarter idle vectors ccm mixed keys ring resets rates ratetable keysize scan)
 fi
 
 # FILE LIST

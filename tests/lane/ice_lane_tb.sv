@@ -1519,7 +1519,7 @@ module ice_lane_tb;
   endtask
 
   // MAIN
-  localparam string ALL_TESTS [13] = '{"workload", "fips", "keys", "keyslots", "rates", "ccm", "stall", "mixed", "buffer", "collide", "busy", "resets", "scan"};
+  localparam string ALL_TESTS [12] = '{"workload", "fips", "keys", "rates", "ccm", "stall", "mixed", "buffer", "collide", "busy", "resets", "scan"};
 
   task automatic run_test(string name);
     case (name)
@@ -1528,6 +1528,7 @@ module ice_lane_tb;
       "keys": begin
         test_four_keys();
         test_key_under_traffic();
+        test_key_slots();
       end
       "keyslots": test_key_slots();
       "rates": test_xts_rate();
@@ -1562,7 +1563,8 @@ module ice_lane_tb;
       "collide": return 400.0;
       "buffer": return 100.0;
       "keyslots": return 30.0;
-      "mixed", "rates", "ccm", "keys": return 100.0;
+      "keys": return 130.0;
+      "mixed", "rates", "ccm": return 100.0;
       default: return 50.0;
     endcase
   endfunction
