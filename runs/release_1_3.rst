@@ -76,10 +76,12 @@ XOR2xp5 counts were not kept, so they are left out of the table.
   ``scan_out`` at 0 in ``func``, so the lane's constraints leave the cone
   untimed, and repair had sized it down: on lane 0 the last flop's QN went
   through a repair inverter with nine loads (92 ps) and a downsized INVxp33
-  (64 ps) before the scan_out gate. The lane's layout stages now time
-  ``scan_out`` in ``func`` against 330 ps after the clock edge, and the top's
-  worst setup in the layout's timing went to +45.2 ps. Sign-off's
-  constraints are unchanged.
+  (64 ps) before the scan_out gate. The lane's layout stages now give
+  ``scan_out`` in ``func`` an output delay of 330 ps, which bounds its
+  arrival to 640 ps after the clock edge at the lane's clock pin (this record
+  first said "330 ps after the clock edge", which the constraint does not
+  bound; see Caraway-ICE plan, Release 1.3), and the top's worst setup in the
+  layout's timing went to +45.2 ps. Sign-off's constraints are unchanged.
 
 Spare cells
 -----------
