@@ -16,9 +16,11 @@ repair_constant_nets $modes $scan_case_ports $scan_case_pins
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # Chained HB cells drive weakly, and a long run of them broke the constraints'
-# 250 ps slew limit at the top, so slew is repaired after hold and hold once more.
+# 250 ps slew limit at the top, so slew is repaired after each hold repair. The
+# second hold repair alone left five pins at up to 306 ps.
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin 10
 detailed_placement
 puts "eco: [release_changed_wires $before] nets to route again"
 global_route -end_incremental
