@@ -194,7 +194,10 @@ Runs
 ----
 
 The last column names the failing cases of the Caraway-ICE design review and the
-sections of the Caraway-ICE interface that each run covers.
+sections of the Caraway-ICE interface that each run covers. Sign-off takes at
+most twelve runs a level, so the runs added for release 1.4 are parts of
+``keys`` and ``ring``, which run them after their own checks. Each part also
+runs alone under its own name (``+test=rekey``).
 
 .. list-table::
    :header-rows: 1
@@ -262,13 +265,13 @@ sections of the Caraway-ICE interface that each run covers.
        That record must finish with the old key, and its tag must leave after
        the commit was taken, or the case was not reached.
      - review (unit 1 key, key write pairing, key write behind queued ops)
-   * - ``keyslots``
+   * - ``keys``, part ``keyslots``
      - Two key slots of one lane (0 and 5, then 3 and 6) loaded in turn, round
        key ``r`` of one slot and then of the other, each with its own key
        words, and then a CCM-AES-256 record on each slot. Every beat must match
        the model.
      - review (key pairs of slots loaded in turn), specification (loading keys)
-   * - ``rekey``
+   * - ``keys``, part ``rekey``
      - Flow 80 shares lane 2 with three busy XTS flows. Right after each of its
        records' last beat is taken, it is disabled (again while the write comes
        back with ``flow_busy``), slot 0 (and slot 1 for XTS) gets new round
@@ -282,7 +285,7 @@ sections of the Caraway-ICE interface that each run covers.
        was not reached.
      - review (key write behind ops in the dispatch queue), specification
        (loading keys, requests that meet)
-   * - ``tablehold``
+   * - ``ring``, part ``tablehold``
      - Flows 5 and 6 on lane 0. Flow 6 fills the reorder buffer with the output
        stopped, and the output then opens one cycle in 15 or 25 until flow 5's
        header is taken behind a beat of flow 6 and waits in the ingress. Flow
@@ -304,14 +307,14 @@ sections of the Caraway-ICE interface that each run covers.
        it. A full reload follows before flow 9 is used again.
      - review (ring writes lost, resend order, table write deadlock, ring reset
        that drops requests), specification (register ring, requests that meet)
-   * - ``readpair``
+   * - ``ring``, part ``readpair``
      - 320 pairs of ``TABLE_READ`` of flows 1 and 2, the second sent 0 to 10
        ring cycles after the first came back accepted, each followed by
        ``STATUS`` and ``READ_DATA`` read in turn. Whenever ``read_valid`` is set,
        ``READ_DATA`` must hold the second read's entry. Pairs 0 and 1 ring cycles
        apart must occur, or the case was not reached.
      - review (``read_valid`` from an earlier read), specification (``STATUS``)
-   * - ``pending``
+   * - ``ring``, part ``pending``
      - Flow 9 held in mid-record. A refused ``FLOW`` write, a ``TABLE_READ`` and
        a ``KEY_COMMIT`` are each followed at once by 20 ``STATUS`` reads back to
        back, 24 times each at ring phases spread over the ``clk`` period. The
@@ -637,7 +640,7 @@ sees ``busy`` and the timing of the context write buffers, neither of
 which reaches the top's ports. The expected responses are computed
 with the cipher, key schedule and tweak doubling of the reference package
 (``tb/ice_ref_pkg.sv``), applied to the ops in request order. Each run is
-chosen by ``+test=NAME``, and without it the eleven runs follow each other in
+chosen by ``+test=NAME``, and without it the twelve runs follow each other in
 one simulation. ``+seed=N`` changes the random traffic and ``+period_ns`` the clock.
 
 .. list-table::
@@ -699,6 +702,14 @@ AES-128 in odd ones.
    * - ``keys``
      - XTS blocks of four key slots in the loop at once, then a key slot
        reloaded with a key of the other size under XTS traffic on other slots.
+       Then, as part ``keyslots``, two idle slots (0 and 5) and three (1, 6 and
+       3) loaded in turn, round key by round key, once with the lane drained
+       between writes and once back to back, at both key sizes, after which
+       XTS and CCM ops on every slot must match the model. The run fails when
+       another slot's write does not come between each odd key and its even
+       key, or when back-to-back writes are not taken while the lane holds
+       the one before; that check was seen to fail once with every write
+       drained first.
    * - ``rates``
      - 400 XTS data blocks a case, with the steady rate taken over the last 352
        (a whole number of loop turns). XTS-AES-256 on four flows and on one
