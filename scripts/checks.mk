@@ -133,9 +133,9 @@ endef
 # The guard's flops stay off the chains by their names alone, 6 in a lane and 16 in the top's own
 # logic, and so do the spare flops. A chain may hold no more flops of its level than the flush covers
 # before the scrub starts, which is 2,048 less the words of the level's SRAMs less 2, since the shift
-# enables take two cycles.
+# enables take two cycles. The top's spare flops, one a cluster, follow its placement.
 SPARE_FLOPS_LANE := 42
-SPARE_FLOPS_TOP := 70
+SPARE_FLOPS_TOP := 67
 SCAN_LANE_TRACE := --longest 1982 --guard-flops 6 --spare-flops $(SPARE_FLOPS_LANE)
 SCAN_TOP_TRACE := --block ice_lane=4:1982:6:$(SPARE_FLOPS_LANE) --clock 19=ring_clk --longest 1790 --guard-flops 16 \
   --spare-flops $(SPARE_FLOPS_TOP)
