@@ -448,7 +448,9 @@ Results
 The Verilator column and the figures come from the bench check of sign-off run
 ``bench-top-bench``, but for ``mixed`` and ``scan``, which come from run
 ``guardtb-top-bench3`` on the RTL with the scan guard, and ``scan`` again from
-run ``s5-top-bench`` after the fix. The event simulator column was taken before
+run ``s5-top-bench`` after the fix. The rows of ``keys`` and ``ring`` come from
+the bench check of the whole run release_1_4a (465cebf), and ``ratetable``
+from a Verilator run of the bench on that RTL. The event simulator column was taken before
 the ``STATUS`` checks and the full reloads were added.
 
 .. list-table::
@@ -491,14 +493,17 @@ the ``STATUS`` checks and the full reloads were added.
      - at most 522 output beats outstanding
    * - ``keys``
      - pass
-     - pass
-     - 20 us
-     -
+     - pass, before the parts ``keyslots`` and ``rekey``
+     - 791 us
+     - ``rekey_records_checked`` 150, ``rekey_stalled_commits`` 89 of 100,
+       ``rekey_open_commits`` 50 of 50, ``keyslots_commits_in_turn`` 60
    * - ``ring``
      - pass
-     - pass
-     - 40 us
-     - ``ring_refusals`` 66
+     - pass, before the parts ``tablehold``, ``readpair`` and ``pending``
+     - 381 us
+     - ``ring_refusals`` 83, ``tablehold_reached`` 10 of 10,
+       ``readpair_spacing0`` 40 and ``readpair_spacing1`` 40 of 320 pairs,
+       ``pending_high_first`` 72 of 72
    * - ``resets``
      - pass
      - not rerun
@@ -511,6 +516,13 @@ the ``STATUS`` checks and the full reloads were added.
      - pass
      - 11 us
      - 7.04, 5.00, 30.0, 22.0 and 7.01 cycles a block
+   * - ``ratetable``
+     - pass
+     - not run
+     - 174 us
+     - Gb/s: 16.19, 22.63, 18.21, 25.49 for one flow; 64.80, 70.01, 70.24 in
+       turn and 58.34, 63.40 in random order for four lanes; 4.27, 5.82 and
+       35.79 for CCM
    * - ``keysize``
      - pass
      - pass

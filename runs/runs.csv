@@ -94,3 +94,7 @@ lane_release_1_2b,sign-off,37.8,0.0,9.9,,0,5514
 top_release_1_2b,sign-off,32.7,0.0,7.7,,0,3134
 lane_release_1_3,sign-off,44.3,0.0,9.9,,0,5240
 top_release_1_3,sign-off,45.4,0.0,10.8,,0,2945
+lane_release_1_4a,sign-off,20.1,0.0,11.3,,0,5232
+top_release_1_4a,sign-off,69.4,0.0,11.4,,0,2897
+lane_release_1_4,sign-off,20.1,0.0,11.3,,0,5232
+top_release_1_4,sign-off,68.5,0.0,11.4,,0,2897

@@ -14,31 +14,41 @@ hardened once and placed four times. It has 17 SRAMs.
 
 ## Status
 
-Release 1.3 (Release 1.3 below) is a new implementation of release 1.2's
-function, with spare cells at both levels and the lane at 55.6% of its
-outline. Its `make signoff` from a clean checkout of 6a28b9c and `--release` of d672b88 gave SIGNOFF PASS at both levels. It is not yet closed as a release: two own checks of that clean run failed on a fault of their own script, mended after it (e739f4b) and then passed on the same build, so no single clean run of the final commit has passed every own check, and the review of its plans came after the first trial layouts. Release 1.2 stays the released one until a clean `make signoff` of the final commit passes.
+Release 1.4 (Release 1.4 below) repairs five defects at the ports of release
+1.3 and lays out both levels again. Its clean `make signoff` gave SIGNOFF PASS at both levels. It is not closed as a release: the top's scan flush check of that run failed on its expected count of spare flops, which the new placement changed (fixed in 30ad65d and then passed on the same build), the worst-path page's own consistency check failed at the top, the power check and the hand-off reports had not ended when these records were written, and `--release` has not been run.
 
 - one `make signoff SIGNOFF_FLAGS=--record CHECK_THREADS=6` from a clean
-  checkout of 6a28b9c with an empty build folder (run release_1_3, 114
-  minutes) gave SIGNOFF PASS at `ice_lane` (28 checks), SIGNOFF PASS at
-  `caraway_ice` (29 checks, `levels` among them), own checks 8 of 10 (the netlist key check stopped at both levels on a fault of its own script, mended in e739f4b; both then passed on the same build), and the hand-off views, the
-  power, IR and area reports, the worst-path page with `entry` and the views'
-  timing check (12 of 12 within 1 ps, `entry` among them);
-- `.ci/run` passed 9 of 9 in a fresh clone of 0e70f64 with an empty HOME and
-  build folder (607 s); the later commits change only own checks and
-  records;
-- `signoff run --release` of d672b88 (e739f4b with the run's
-  `runs/signoff.csv`), each in its own `--out`: SIGNOFF PASS at `ice_lane` (29
-  checks, record among them; mutants 29 of 30 and 17 of 20, 19 min) and at
-  `caraway_ice` (30 checks, `levels` and record among them; mutants 28 of 30
-  and 18 of 20, 35 min), run side by side.
+  checkout of d49169d with an empty build folder (run release_1_4) gave
+  SIGNOFF PASS at `ice_lane` (28 checks) and at `caraway_ice` (29 checks,
+  `levels` among them) 94 minutes after its start, run beside other work.
+  Of its own checks, the lane's scan flush, both netlist key checks, the
+  four-state runs, flat timing and the target check passed, and the top's
+  scan flush failed on its expected count of spare flops (70, 1.3's); the
+  power check and the hand-off reports had not ended when these records were
+  written, so 1.4 has no power, idle or quarter-load figures of its own yet;
+- on the same build with 30ad65d's scripts: the top's scan flush (67 spare
+  flops) and the spare report passed, the views' timing check gave 12 of 12
+  within 1 ps of sign-off, `entry` among them, and the worst-path page's own
+  check failed at the top (below);
+- an earlier whole run of 465cebf (run release_1_4a) gave SIGNOFF PASS at
+  `ice_lane` and failed the top's electrical check on five pins over the
+  250 ps slew limit, which the top's ECO stage now repairs (c86d89c);
+- `.ci/run` passed 9 of 9 in a fresh clone of 465cebf with an empty HOME and
+  build folder (899 s, beside the whole run); and 9 of 9 in a fresh clone of 30ad65d (1,070 s, beside the whole run);
+- `signoff run --release` has not been run for 1.4.
 
-Release 1.2 (commit f40e9ef, an ECO on 1.1, with its records in 4406ee9) is
-signed off: `make signoff` from a clean checkout and `--release` at both
-levels. It and release 1.1 (32a4605) are built from their commits:
-`git checkout f40e9ef && make signoff` (its `make` builds 1.1's layouts and
-the ECO on them) and `git checkout 32a4605 && make signoff`, each with a
-build folder of its own.
+What is closed: the five defects (each with a bench run that fails on 1.3's
+RTL and passes on 1.4's), the `scan_out` constraint stated as it is, the
+rates with their workloads, the reset limits and the other gaps of the
+interface. What is open is under Known weaknesses of release 1.4 and Open
+items.
+
+Release 1.3 (6a28b9c, records after it) was never closed as a release; release
+1.2 (commit f40e9ef, an ECO on 1.1, with its records in 4406ee9) is the last
+one signed off with `--release` at both levels. Releases 1.2 and 1.1
+(32a4605) are built from their commits: `git checkout f40e9ef && make signoff`
+(its `make` builds 1.1's layouts and the ECO on them) and
+`git checkout 32a4605 && make signoff`, each with a build folder of its own.
 
 | release | commit | date | what changed | signed off |
 | --- | --- | --- | --- | --- |
@@ -47,40 +57,122 @@ build folder of its own.
 | 1.1 | 32a4605 | 2026-12-27 | a scan guard in each clock domain and the input `scan_mode`: flush of every chain and scrub of every SRAM on entry, SRAM read masking, exit reset; power-up reset of 40 ns (runs/release_1_1.rst) | yes: make signoff from a clean checkout of 1aac3e4, and `--release` at both levels |
 | 1.2 | f40e9ef (records in 4406ee9 and after) | 2026-12-27 | ECO on 1.1: test entry timed at the functional clocks (mode `entry`), a scrub that writes zeros, edge straps for the lane's drop (runs/release_1_2.rst) | yes: make signoff from a clean checkout of f40e9ef, and `--release` at both levels |
 | 1.3 | 6a28b9c (records after it) | 2026-12-27 | new implementation of 1.2 with spare cells at both levels, the lane at 55.6% (1.2: 58.5%), chains stitched by clock leaf, HB hold cells and fractional drives in repair (runs/release_1_3.rst) | not closed: make signoff from a clean checkout of 6a28b9c passed at both levels (two own checks only after a script fix), and `--release` of d672b88 at both levels |
+| 1.4 | 30ad65d (records after it) | 2026-12-28 | repair of five defects at the ports (a table write against a header in the ingress, key pairs of slots loaded in turn, a re-key passing a record's last ops, two `STATUS` races), new layouts of both levels, the rates with their workloads (runs/release_1_4.rst) | not closed: make signoff from a clean checkout of d49169d passed at both levels; own checks and `--release` as in Status |
 
-`signoff/pending` is empty, and no `tb/pending` is kept. The figures below are those of
-release 1.3 (run release_1_3), with 1.2's in brackets where they moved.
+`tb/pending` holds no rows and is not kept (during the repair it listed the
+new runs while they failed on 1.3's RTL). The figures below are those of
+release 1.4 (run release_1_4), with 1.3's in brackets where they moved.
 
 | target | specification | measured | run (commit) |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz; the release holds +20 ps | lane +44.3 ps (+37.8), top +45.4 ps (+32.7), flat across both levels +40.9 ps (+29.2) | release_1_3 (6a28b9c) |
-| hold at FF, 10 ps | slack >= 0; the release holds +5 ps | lane +9.9 ps, top +10.8 ps (+7.7), flat +10.0 ps (+8.7) | release_1_3 (6a28b9c) |
-| test entry at 1.0 GHz and 200 MHz (mode `entry`) | slack >= 0 | setup as in `func` at both levels and flat; hold as in `func` | release_1_3 (6a28b9c) |
-| scan shift, 100 MHz | slack >= 0; every chain flushes | lane +6,633.0 ps, top +5,968.0 ps setup; 4 lane and 20 top chains flush after the entry sequence | release_1_3 (6a28b9c) |
-| no key material through scan | no `scan_out` bit depends on keys or data from before the session | two sessions with other keys and data give equal and known outputs and `scan_out` at both levels (netlist key check, rerun with e739f4b's script) | release_1_3 build |
-| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 22.2 ps, 28.7 ps; top 21.2 ps, 34.4 ps | release_1_3 (6a28b9c) |
-| XTS-AES-256 sustained throughput | >= 63,000 Mb/s | 70,796 Mb/s (top bench), 17,713 Mb/s a lane (lane bench), unchanged | release_1_3 (6a28b9c) |
-| lane utilisation, spares included | at most 56% | 55.6% (58.5%), 5,288 um2 of cells, taps and spares included, over 9,508 um2 | release_1_3 (6a28b9c) |
-| spare cells | a cluster within about 25 um of every cell, about 1% of each level's cells | lane 21 clusters, 48 um2 (0.9%), 19.2 um; top 70 clusters, 81 um2 (2.8%), 22.7 um | release_1_3 (6a28b9c) |
-| outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um), unchanged; every shape inside | release_1_3 (6a28b9c) |
-| channel between lanes | <= 10 um | 9.83 um | release_1_3 (6a28b9c) |
-| static IR drop per rail at full load | lane 0.3% (0.25% asked), top 2.1% | lane 0.178% (0.177%), top 1.79% (1.80%) | release_1_3 (6a28b9c) |
-| static IR drop per rail, both levels at 1.25 times full load | 3% | 1.24% VDD, 1.15% VSS (1.32%, 1.35%); lane's own at full load 0.188% and 0.182% (0.202%, 0.191%); estimates | make reports in release_1_3 |
-| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | release_1_3 (6a28b9c) |
-| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 26,616, top 12,429 | release_1_3 (6a28b9c) |
-| line and branch coverage | >= 90% | lane 100% and 99.5%; top 99.6% and 99.1% | release_1_3 (6a28b9c) |
-| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | lane 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | `--release` of d672b88 |
-| SLVT share | <= 35% of instances | 2.0% overall (lane 0.8%, top 9.0%) | release_1_3 (6a28b9c) |
-| flops behind clock gates | >= 92%, spare flops counted | 99.0% overall, 99.0% without the 238 spare flops (lane 99.7%, top's own 94.1%) | release_1_3 (6a28b9c) |
-| power at each workload | at most 1% above 1.2's | whole chip at full load 60.97 mW (64.37), quarter load 18.27 mW (19.36), idle 1.81 mW (2.09); lane 20.9 mW (21.6) and top 111.7 mW (114.7) in sign-off; estimates | make reports in release_1_3 |
-| idle and quarter-load power | <= 15% and <= 40% of full load | idle 4.5%, quarter 32.5% (12.97 of 39.85 mW); standard cells at TT | release_1_3 (6a28b9c) |
-| SRAMs enabled in idle cycles | none | none of 17 | release_1_3 (6a28b9c) |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz; the release holds +20 ps | lane +20.1 ps (+44.3), top +68.5 ps (+45.4), flat across both levels +25.5 ps (+40.9) | release_1_4 (d49169d) |
+| hold at FF, 10 ps | slack >= 0; the release holds +5 ps | lane +11.3 ps (+9.9), top +11.4 ps (+10.8), flat +11.3 ps (+10.0) | release_1_4 (d49169d) |
+| test entry at 1.0 GHz and 200 MHz (mode `entry`) | slack >= 0 | setup as in `func` at both levels and flat; hold as in `func` | release_1_4 (d49169d) |
+| scan shift, 100 MHz | slack >= 0; every chain flushes | lane +6,656.1 ps, top +5,850.7 ps setup; 4 lane and 20 top chains flush after the entry sequence | release_1_4 (d49169d), top flush with 30ad65d's count |
+| no key material through scan | no `scan_out` bit depends on keys or data from before the session | two sessions with other keys and data give equal and known outputs and `scan_out` at both levels (netlist key check) | release_1_4 (d49169d) |
+| clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 20.7 ps, 28.1 ps; top 15.4 ps, 33.3 ps | release_1_4 (d49169d) |
+| XTS-AES-256 sustained throughput, four flows a lane, beats in turn | >= 63,000 Mb/s | 70,796 Mb/s (top bench `workload`), 17,713 Mb/s a lane (lane bench `workload`, four slots with a tweak op in every unit), unchanged; other workloads in Caraway-ICE interface, Rates | release_1_4 (d49169d) |
+| lane utilisation, spares included | at most 56% | 55.54% (55.62%), 5,281 um2 of cells, taps and spares included, over 9,508 um2 | release_1_4 (d49169d) |
+| spare cells | a cluster within about 25 um of every cell, about 1% of each level's cells | lane 21 clusters, 48 um2 (0.9%), 19.1 um; top 67 clusters (70), 78 um2 (2.7%), 23.7 um | release_1_4 (d49169d) |
+| outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um), unchanged; every shape inside | release_1_4 (d49169d) |
+| channel between lanes | <= 10 um | 9.83 um | release_1_4 (d49169d) |
+| static IR drop per rail at full load | lane 0.3% (0.25% asked), top 2.1% | lane 0.177% (0.178%), top 1.79% | release_1_4 (d49169d) |
+| static IR drop per rail, both levels at 1.25 times full load | 3% | not measured for 1.4 (the reports had not ended); 1.3: 1.24% VDD, 1.15% VSS; estimates | make reports in release_1_3 |
+| router violations, DRC, LVS | none | lane 0, clean, clean; top 0, clean, clean | release_1_4 (d49169d) |
+| synthesized cells | lane 48,000 and top 26,000 planned (at most 1.5 times) | lane 26,620 (26,616), top 12,479 (12,429) | release_1_4 (d49169d) |
+| line and branch coverage | >= 90% | lane 100% and 99.5%; top 99.6% and 99.1% | release_1_4 (d49169d) |
+| mutants, with each level's own bench alone | 26 of 30 and 14 of 20 | whole runs with both benches: lane 29 of 30 and 17 of 20, top 28 of 30 and 18 of 20; `--release` not run | release_1_4 (d49169d) |
+| SLVT share | <= 35% of instances | 1.4% overall (lane 0.6%, top 6.4%) | release_1_4 (d49169d) |
+| flops behind clock gates | >= 92%, spare flops counted | 99.0% overall, 99.0% without the 235 spare flops (lane 99.7%, top's own 93.9%, 93.8% without its spares) | release_1_4 (d49169d) |
+| power at each workload | at most 1% above 1.2's | not measured for 1.4 (the power check had not ended); 1.3: whole chip at full load 60.97 mW, quarter load 18.27 mW, idle 1.81 mW; lane 20.8 mW (20.9) and top 111.3 mW (111.7) in sign-off; estimates | sign-off of release_1_4; make reports in release_1_3 |
+| idle and quarter-load power | <= 15% and <= 40% of full load | not measured for 1.4; 1.3: idle 4.5%, quarter 32.5%; standard cells at TT | release_1_3 (6a28b9c) |
+| SRAMs enabled in idle cycles | none | not measured for 1.4; none of 17 in 1.3 | release_1_3 (6a28b9c) |
 
 Figures that rest on the assumed SRAM power or the typical-only SRAM timing
 views are estimates. Power is at TT. The power, IR and area reports are
-`runs/power_report.rst`, `runs/ir_report.rst` and `runs/area_1_3_lane.rst`
+`runs/power_report.rst`, `runs/ir_report.rst` and `runs/area_1_3_lane.rst` (1.3's lane)
 (written by `make reports`); `runs/signoff.csv` holds the figures that
 sign-off recorded. The records in `runs/` quote the reports' lines.
+
+## Release 1.4
+
+Release 1.4 repairs five defects that were found at the ports of release 1.3,
+and lays out both levels again from the repaired RTL (run record Release 1.4).
+Outline, pins, floorplan, constraints and flow settings are those of 1.3.
+
+| defect | repair | test (fails on 1.3's RTL, passes on 1.4's) |
+| --- | --- | --- |
+| a table write was done while a header of its flow that `s_axis` had taken waited in the ingress port register behind the skid register, and the record became an error beat | the busy check reads both ingress registers, and a table write is done only in a cycle with `s_axis_tready` low | top bench `ring`, part `tablehold` |
+| one odd-key register served all eight slots of a lane, so two slots loaded in turn paired each other's keys | an odd key waits in its slot's spare SRAM word; an even key reads it and writes the pair | lane bench `keys`, part `keyslots`; top bench `keys`, part `keyslots` |
+| a key write took the lane bus ahead of a record's last ops in the dispatch queue | the key write waits for the queue entries held at its arrival that are unclassified or of its lane and key slot | top bench `keys`, part `rekey` |
+| `read_valid` was set by the answer to an older `TABLE_READ` | only the newest read in flight sets it and loads `READ_DATA` | top bench `ring`, part `readpair` |
+| `STATUS.pending` fell an edge before the result was in `STATUS` | `pending` is also high while the result is on its way | top bench `ring`, part `pending` |
+
+- The review of the repair, by a reviewer who had no part in it, found that
+  a first version of the key write order held a key write behind every beat
+  on any lane, so a `KEY_COMMIT` stayed pending for as long as the output was
+  stalled; the version that stands holds it only behind ops of its own slot
+  (design review, last ten rows).
+- Sign-off takes at most twelve bench runs a level, so the new runs are parts
+  of the `keys` and `ring` runs; each part also runs alone by its name.
+- The lane's layout constraint on `scan_out` in `func` is an output delay of
+  330 ps at the lane's clock pin, which bounds arrival to 640 ps after the
+  edge there. The figure of 330 ps after the edge that 1.3's comment and plan
+  gave is missed and cannot be met, since the chains' last flops are clocked
+  about 300 ps after the pin (Caraway-ICE plan, Release 1.3).
+- The interface's Rates and the plan's Throughput now give each rate with its
+  workload, measured by the new top run `ratetable` (`tb/run.sh`; not in
+  sign-off's list of twelve): 70.8 Gb/s for XTS-AES-256 with four flows a
+  lane in turn (the workload of the 63 Gb/s target), 64.8 with one flow a
+  lane, 58.3 with one flow a lane in random order, which is below 63 Gb/s,
+  and 16.2 Gb/s for one flow of 512-byte units.
+- The specification's reset lengths now hold at slow clocks (20 ns and four
+  cycles of the slower clock, 40 ns and eight at power-up), and the ring
+  node's refusal window in a core reset, `KEY_DATA` across a ring reset, the
+  register ring's unused bits and the lane's `rst_n` length are stated.
+- The scripts, patches and `[frozen]` tables of the 1.2 ECO stand in
+  `eco/release_1_2/`, outside every build and CI step. They run at f40e9ef,
+  where they stand without that prefix: `git checkout f40e9ef && make signoff`.
+
+Known weaknesses and open points of release 1.4:
+
+- `signoff run --release` has not been run for 1.4;
+- the power check (idle and quarter-load shares, SRAMs enabled in idle
+  cycles) and the hand-off power, IR and area reports of release_1_4 had not
+  ended when these records were written, so 1.4 has no power figures of its
+  own beyond sign-off's; the reports in `runs/` are 1.3's;
+- the worst-path page's own check failed at the top: its register-path
+  session read 70.23 ps of setup against sign-off's 68.5 ps, whose worst path
+  starts at a lane's `rsp_valid` output in the lane's timing view, so the page
+  in `runs/worst_paths.rst` is still release 1.3's; the cause is not found;
+- the lane alone reads +20.1 ps of setup at SS (1.3: +44.3 ps); its worst
+  paths run from `rsp_ready` to the response FIFO's count, with two hold
+  buffers on them, and flat timing across both levels reads +25.5 ps,
+  against the release's +20 ps;
+- with beats in random order over one flow a lane, four lanes of XTS-AES-256
+  carry 58.3 Gb/s, below the 63 Gb/s of the link; the target's workload
+  (four flows a lane, beats in turn) gives 70.8 Gb/s. Three flows a lane
+  measure 1% under the op count, and the cause is not known;
+- the `scan_out` bound of 330 ps after the clock edge, which 1.3's comment and
+  plan gave, is missed and cannot be met; the constraint bounds arrival to
+  640 ps after the edge;
+- a key write is held only behind ops already past the flow table; beats
+  before it are not counted, which is safe only because the interface asks
+  software to disable every flow of a slot before its first `KEY_COMMIT`;
+- `rekey` reaches its stalled case in 89 of 100 re-keys (at least 50 are
+  asked), since its first re-keys start before the reorder buffer is full;
+- the top's scan trace expects exactly 67 spare flops, a count that follows
+  the top's placement and must be set again for any new top layout;
+- `ratetable`'s random orders come from a fixed seed of the simulator's
+  `$urandom`, so another simulator draws other orders and may miss the 3%
+  floor of the eight-flows-a-lane case; the run is not in sign-off's list;
+- from 1.3: the top's spares take 2.7% of its own cell area (2.8% in 1.3); a spare flop's
+  state after reset alone is unknown; the faults on the scrub side of every
+  write-data gate cannot be seen by scan; 40 guard flops are off the chains
+  and the shift enables' two cycles rest on a written proof; the open flags'
+  edges are timed only at the scan clock;
+- mutant survivors: lane 3, 91, 103 and 106, top 9, 26, 99 and 100 (Open
+  items).
 
 ## Release 1.3
 
@@ -108,9 +200,10 @@ changes no function, and its benches are the locked ones of 1.2.
   chains on the nearest gated clock, so it draws no clock power in idle. The
   integration notes say how a metal-only fix uses them; `make check-spares`
   writes the report and failed on 1.2's layouts.
-- The lane's layout times `scan_out` in `func` against 330 ps after the
-  clock, since the top times that arc through the lane's view, which cannot
-  see the guard hold it at 0. The flops at a chain's head take places by the
+- The lane's layout gives `scan_out` in `func` an output delay of 330 ps,
+  which bounds its arrival to 640 ps after the edge at the lane's clock pin,
+  since the top times that arc through the lane's view, which cannot see the
+  guard hold it at 0. The flops at a chain's head take places by the
   parity of their outputs, so that each output shows 0 during a flush; 1.2
   had the lane's `rsp_valid` flop at an even place by chance, and the first
   stitch by leaf put it at an odd one, which the final netlist's bench run of
@@ -245,7 +338,10 @@ first and the third, and the lane's drop under Open items):
 
 ## Open items
 
-- Mutants that the draws leave alive, within the bars. Release 1.3's whole
+- Mutants that the draws leave alive, within the bars. Release 1.4's whole
+  runs at the lane left 3, 91, 103 and 106; at the top 9, 26, 99 and 100,
+  where 9 (the core guard's second stage of the other domain's flag inverted)
+  takes the place of 1.3's 10 in the same interlock. Release 1.3's whole
   run at the lane left 3, 91, 103 and 106; at the top 10, 26, 99 and 100. At 1.2's
   `--release` the lane left 3, 91 and 103 and the top 10, 26, 99 and 100:
   bit 1 of ctx0's SRAM address inverted (3), which moves reads and writes
@@ -253,7 +349,7 @@ first and the third, and the lane's drop under Open items):
   (91) and its open flag held in the flush condition (106), which the lane's
   probe build catches, ctx0's SRAM enable held (103) and a lane's context
   `pending` inverted (26), which change only power, and the core guard's
-  interlock (10, 99, 100), which in RTL only moves the cycle at which the
+  interlock (9, 10, 99, 100), which in RTL only moves the cycle at which the
   guard opens.
 - Every power and drop figure rests on the assumed SRAM power and the
   typical-only SRAM views, and is an estimate. Only static drop has been
@@ -289,6 +385,10 @@ These RTL changes came after the freeze, each with its reason:
 | at the top, each guard's exit reset registered and taken through a synchronizer into the other clock domain (release 1.1) | the top bench's `scan` run: a pulse on `scan_mode` seen by the `clk` domain alone reset the core without `STATUS.reset_seen` (run record Scan guard checks) |
 | each SRAM wrapper drives 0 on the macro's write data while its guard scrubs (release 1.2, an ECO patch; part of the sources from 1.3) | the lane's probe build: the scrub wrote the context write buffer's last word back into ctx0 and ctx1 (6 of 256 checks), and would write key-dependent state on a part whose chain is broken (run record Release 1.2) |
 | each guard's scrub enable and scrub write come from flops, decided a cycle ahead from the next cycle's flush and the count (release 1.2, an ECO patch; part of the sources from 1.3) | the mode `entry` on 1.1's layouts: the top's reorder SRAM addresses and write enables missed by 235 and 161 ps behind the scrub enable's decode of the entry count (run record Release 1.2) |
+| the ingress gives the flow table its second beat, and a table write is done only in a cycle with `s_axis_tready` low (release 1.4) | a table write changed the entry under a header that waited in the ingress port register (top bench `ring`, part `tablehold`; run record Release 1.4) |
+| each lane slot parks its odd round key in its own spare SRAM word, and an even key is written as two blocks (release 1.4) | two slots loaded in turn paired each other's keys (lane and top benches, part `keyslots`) |
+| a key write waits for the queue entries of its lane and key slot held when it arrived (release 1.4) | a re-key overtook a record's last ops in the dispatch queue (top bench `keys`, part `rekey`) |
+| `read_valid` and `READ_DATA` only from the newest `TABLE_READ` in flight, and `STATUS.pending` high until the result is applied (release 1.4) | top bench `ring`, parts `readpair` and `pending` |
 
 Quarter-load power was 40.5% of full load before the power changes, and 31.8%
 after them, with idle at 4.3% (run record Quarter-load power and unit clock
@@ -343,8 +443,8 @@ of release 1.3 (run release_1_3) took 114 minutes from a clean checkout
 with an empty build folder. Laying out both levels takes about 15 minutes at
 three threads.
 
-`.ci/run` passed 9 of 9 steps in a fresh clone of 0e70f64 with an empty HOME
-and an empty build folder in 607 s. Its steps run in three chains side by
+`.ci/run` passed 9 of 9 steps in a fresh clone of 465cebf with an empty HOME
+and an empty build folder in 899 s, beside a whole `make signoff`. Its steps run in three chains side by
 side at five threads each; the longest is the top's design, bench, coverage
 and mutant run. The top's early run reads the lane as a block without views,
 so that its verdict does not depend on views that an earlier whole run left
