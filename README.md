@@ -34,7 +34,10 @@ Release 1.4 (Release 1.4 below) repairs five defects at the ports of release
   `ice_lane` and failed the top's electrical check on five pins over the
   250 ps slew limit, which the top's ECO stage now repairs (c86d89c);
 - `.ci/run` passed 9 of 9 in a fresh clone of 465cebf with an empty HOME and
-  build folder (899 s, beside the whole run); and 9 of 9 in a fresh clone of 30ad65d (1,070 s, beside the whole run);
+  build folder (899 s, beside the whole run), 9 of 9 in a fresh clone of
+  30ad65d (1,070 s, beside the whole run), and 9 of 9 in a fresh clone of
+  e83c17d, the records commit (848 s); the commit after it changes only this
+  line;
 - `signoff run --release` has not been run for 1.4.
 
 What is closed: the five defects (each with a bench run that fails on 1.3's
