@@ -209,11 +209,14 @@ flows) and, for one lane, the lane testbench run ``workload``.
    * - one XTS-AES-128 flow, records of 1,024 blocks
      - 25.5 Gb/s, one payload block each 5.02 cycles
    * - one lane, XTS-AES-256, four flows, beats in turn (a tweak op in every unit)
-     - 17.7 Gb/s, one payload block each 7.23 cycles
+     - 17.7 Gb/s, one payload block each 7.23 cycles, over ten units a flow between the first
+       and last eighth of the responses, a window that takes in the end of the run
    * - four lanes, XTS-AES-256, one flow a lane, beats in turn
      - 64.8 Gb/s
    * - four lanes, XTS-AES-256, four flows a lane, beats in turn over all 16 (the workload of the 63 Gb/s target)
-     - 70.8 Gb/s
+     - 70.8 Gb/s over ten units a flow between the first and last eighth of the output beats,
+       a window that takes in the end of the run, where the lanes finish their last units
+       with no tweak ops among them
    * - four lanes, XTS-AES-256, three flows a lane, beats in turn over all 12
      - 70.0 Gb/s
    * - four lanes, XTS-AES-256, eight flows a lane, beats in turn over all 32
@@ -227,7 +230,9 @@ flows) and, for one lane, the lane testbench run ``workload``.
    * - one CCM-AES-128 flow
      - 5.82 Gb/s, one payload block each 22 cycles
    * - four lanes, CCM-AES-256, three flows a lane, beats in turn over all 12
-     - 35.8 Gb/s
+     - 35.8 Gb/s over eight records a flow between the first and last eighth of the payload
+       beats, a window that takes in the end of the run; the op count bounds it at 35.5
+       (Caraway-ICE plan, Throughput)
 
 The first data block of a record waits for its tweak, so one flow alone takes
 about 29 cycles a record (21 at AES-128) on top of its data blocks. Full rate

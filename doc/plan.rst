@@ -75,10 +75,17 @@ four lanes, XTS-AES-256, three or more flows    33 ops of 7 cycles a unit on eac
 a lane, beats in turn                           4 x 128 x 32 / 231 = 70.9; measured 70.0
                                                 (three flows a lane) and 70.2 (eight)
 four lanes, XTS-AES-256, four flows a lane,     as above; measured 70.8 by the run            70.8 Gb/s
-beats in turn (the 63 Gb/s target)              ``workload``
+beats in turn (the 63 Gb/s target)              ``workload`` over ten units a flow, between
+                                                the first and last eighth of the output
+                                                beats, a window that takes in the end of
+                                                the run, where no tweak ops come between
+                                                the last units' data ops
 one lane, XTS-AES-256, four flows in turn       33 ops of 7 cycles a unit, 128 x 32 / 231;    17.7 Gb/s
                                                 measured 7.23 cycles a payload block by
-                                                the lane testbench's ``workload``
+                                                the lane testbench's ``workload`` over ten
+                                                units a flow, between the first and last
+                                                eighth of the responses, a window that
+                                                takes in the end of the run
 four lanes, XTS-AES-256, one flow a lane,       four times one flow, 4 x 16.19                64.8 Gb/s
 beats in turn
 four lanes, XTS-AES-256, beats in random        none; the input stops while the lane queue    58.3 Gb/s
@@ -94,7 +101,10 @@ one CCM-AES-256 flow                            one MAC block each 30 cycles, 12
 one CCM-AES-128 flow                            one MAC block each 22 cycles, 128 / 22        5.82 Gb/s
 four lanes, CCM-AES-256, three flows a lane,    66 ops a record (A0, B0, a counter and a      35.8 Gb/s
 beats in turn                                   MAC op a block), 4 x 128 x 32 / (66 x 7)
-                                                = 35.5; measured 35.8 in a short window
+                                                = 35.5, a bound; measured 35.8 over eight
+                                                records a flow, between the first and last
+                                                eighth of the payload beats, a window that
+                                                takes in the end of the run
 ==============================================  ============================================  ==========
 
 The write stream of a PCIe Gen4 x4 link is 63 Gb/s. XTS-AES-256 on 512-byte data
@@ -515,8 +525,8 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each is taken through an
 ``ice_sync`` two-flop synchronizer into a synchronous reset, so every flop is a
 scan flop. A reset also clears the other domain's half of the ring handshake
-through a synchronizer there. The minimum length is therefore four ``ring_clk``
-cycles, 20 ns, with both clocks running. The lane takes ``rst_n`` from the top as
+through a synchronizer there. The minimum length is therefore 20 ns and four
+cycles of the slower clock, with both clocks running. The lane takes ``rst_n`` from the top as
 a synchronous input. What each reset clears is in Caraway-ICE interface, Resets.
 
 Floorplan

@@ -376,7 +376,8 @@ exit count and cut the exit reset to 4 cycles in the routed netlist.
 
 From power-up the guards' synchronizers take three edges of each clock to settle, and
 until then the shift enables are unknown, so the reset synchronizers may shift too.
-The interface therefore asks for 40 ns of both resets at power-up.
+The interface therefore asks for at least 40 ns and eight cycles of the slower clock of
+both resets at power-up.
 
 .. list-table:: Core reset, counted in ``clk`` edges after ``rst_n`` changes
    :header-rows: 1

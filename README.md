@@ -74,7 +74,7 @@ release 1.4 (run release_1_4), with 1.3's in brackets where they moved.
 | scan shift, 100 MHz | slack >= 0; every chain flushes | lane +6,656.1 ps, top +5,850.7 ps setup; 4 lane and 20 top chains flush after the entry sequence | release_1_4 (d49169d), top flush with 30ad65d's count |
 | no key material through scan | no `scan_out` bit depends on keys or data from before the session | two sessions with other keys and data give equal and known outputs and `scan_out` at both levels (netlist key check) | release_1_4 (d49169d) |
 | clock skew at port registers, clock slew | at most 50 ps, 60 ps | lane 20.7 ps, 28.1 ps; top 15.4 ps, 33.3 ps | release_1_4 (d49169d) |
-| XTS-AES-256 sustained throughput, four flows a lane, beats in turn | >= 63,000 Mb/s | 70,796 Mb/s (top bench `workload`), 17,713 Mb/s a lane (lane bench `workload`, four slots with a tweak op in every unit), unchanged; other workloads in Caraway-ICE interface, Rates | release_1_4 (d49169d) |
+| XTS-AES-256 sustained throughput, four flows a lane, beats in turn | >= 63,000 Mb/s | 70,796 Mb/s (top bench `workload`, ten units a flow, between the first and last eighth of the output beats, a window that takes in the end of the run), 17,713 Mb/s a lane (lane bench `workload`, four slots with a tweak op in every unit, ten units a slot, the same window over the responses), unchanged; other workloads in Caraway-ICE interface, Rates | release_1_4 (d49169d) |
 | lane utilisation, spares included | at most 56% | 55.54% (55.62%), 5,281 um2 of cells, taps and spares included, over 9,508 um2 | release_1_4 (d49169d) |
 | spare cells | a cluster within about 25 um of every cell, about 1% of each level's cells | lane 21 clusters, 48 um2 (0.9%), 19.1 um; top 67 clusters (70), 78 um2 (2.7%), 23.7 um | release_1_4 (d49169d) |
 | outline | lane at most 14,400 um2, top at most 86,600 um2 | 14,257 um2 (150.01 x 95.04 um), 86,003 um2 (309.85 x 277.56 um), unchanged; every shape inside | release_1_4 (d49169d) |
