@@ -14,6 +14,10 @@ WORST_PAGE ?= runs/worst_paths.rst
 WORST_MODES ?= func shift entry
 WORST_INPUTS_BUILD ?= $(WORST_BUILD)
 WORST_LANE_VIEW_INPUT ?= build/ice_lane/ice_lane_SS.lib
+# The sessions run in OpenROAD, the timer that sign-off runs. On release 1.4's top the router's timer gave
+# 70.23 ps where sign-off gave 68.5: it gives a net that case analysis holds constant no slew, where OpenROAD
+# and sign-off carry its driver's slew on into the gates it feeds (68.46 ps from the same files).
+WORST_STA_RUN ?= openroad -no_splash -no_init -threads $(THREADS) -exit
 
 SIGNOFF_SCRIPTS += worst-paths
 
@@ -23,7 +27,7 @@ worst_session = WORST_LEVEL=$(1) WORST_OUT=$(WORST_DIR)/$(1) WORST_THREADS=$(THR
   WORST_NETLIST=$(WORST_BUILD)/$(1)/final.v WORST_SPEF=$(WORST_SIGNOFF_DIR)/$(1)/parasitics/SS.spef \
   WORST_SDC=$(WORST_BUILD)/$(1)/views/$(1).func.SS.sdc WORST_LANE_LEF=$(WORST_BUILD)/ice_lane/ice_lane.lef \
   WORST_LANE_LIB=$(WORST_BUILD)/ice_lane/ice_lane_SS.lib \
-  $(PNR_RUN) -log $(WORST_DIR)/$(1).log scripts/worst_paths.tcl > /dev/null 2>&1; \
+  $(WORST_STA_RUN) -log $(WORST_DIR)/$(1).log scripts/worst_paths.tcl > /dev/null 2>&1; \
   status=$$?; grep -h '^worst_paths' $(WORST_DIR)/$(1).log; exit $$status
 
 worst-paths:
