@@ -80,8 +80,9 @@ def build_bench(args, design, netlists, rtl, bench):
         give_up("cell models could not be written")
 
     sources = rtl + [models] + args.model + netlists + bench + [args.harness]
+    # POWER_RUNS keeps the bench to the runs measured here (see the bench's MAIN).
     verilate = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace", "--trace-depth", "3",
-                "--trace-underscore",
+                "--trace-underscore", "+define+POWER_RUNS",
                 "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                 "-j", args.threads, "--build-jobs", args.threads, "--top-module", design["bench"]["top"],
                 "-Mdir", os.path.join(args.build, "obj"), "-o", "../bench"] + sources
