@@ -69,8 +69,43 @@ def bench_sources(args):
     return design, netlists, rtl, design["bench"]["files"]
 
 
+# The simulator builds every task that waits into the block that calls it, and with every run of the
+# bench that block of the gate-level model was one source file of 170 MB, whose compile took over an
+# hour. The model is built from a copy of the bench whose test dispatch keeps only the measured runs.
+def measured_bench(path, out_dir):
+    lines = open(path).read().split("\n")
+    starts = [number for number, line in enumerate(lines) if re.match(r"^\s*case \(test_name\)\s*$", line)]
+    if not starts:
+        give_up(f"{path} has no test dispatch")
+    start = starts[-1]
+    end = next((number for number in range(start, len(lines)) if re.match(r"^\s*endcase\b", lines[number])), None)
+    if end is None:
+        give_up(f"{path}: the test dispatch has no end")
+    kept = []
+    keep = False
+    for line in lines[start + 1:end]:
+        item = re.match(r'^\s*"(\w+)":', line)
+        if item:
+            keep = item.group(1) in TESTS
+        elif re.match(r"^\s*default\s*:", line):
+            keep = True
+        elif re.match(r"^\s*//", line):
+            continue
+        if keep:
+            kept.append(line)
+    found = {name for line in kept for name in re.findall(r'^\s*"(\w+)":', line)}
+    if found != set(TESTS):
+        give_up(f"{path}: the test dispatch gives {sorted(found)}, not the runs {sorted(TESTS)}")
+    copy = os.path.join(out_dir, os.path.basename(path))
+    with open(copy, "w") as handle:
+        handle.write("\n".join(lines[:start + 1] + kept + lines[end:]))
+    return copy
+
+
 def build_bench(args, design, netlists, rtl, bench):
     os.makedirs(args.build, exist_ok=True)
+    bench = [measured_bench(path, args.build) if os.path.basename(path) == f"{design['bench']['top']}.sv" else path
+             for path in bench]
     models = os.path.join(args.build, "cells.v")
     command = [sys.executable, os.path.join(os.path.dirname(__file__), "cell_models.py"), "--out", models,
                "--clock-to-q-ps", "10"]
@@ -80,9 +115,8 @@ def build_bench(args, design, netlists, rtl, bench):
         give_up("cell models could not be written")
 
     sources = rtl + [models] + args.model + netlists + bench + [args.harness]
-    # POWER_RUNS keeps the bench to the runs measured here (see the bench's MAIN).
     verilate = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace", "--trace-depth", "3",
-                "--trace-underscore", "+define+POWER_RUNS",
+                "--trace-underscore",
                 "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                 "-j", args.threads, "--build-jobs", args.threads, "--top-module", design["bench"]["top"],
                 "-Mdir", os.path.join(args.build, "obj"), "-o", "../bench"] + sources

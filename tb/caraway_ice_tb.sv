@@ -3253,13 +3253,10 @@ module caraway_ice_tb;
     wait_core_ready();
     check_status_after_reset("after power-up", 32'h0000_0021);
 
-    // The gate-level power bench defines POWER_RUNS and keeps only the three runs that it measures: the
-    // simulator builds every task that waits into this block, and with all the runs the build took over an hour.
     case (test_name)
       "workload": test_throughput(1'b0);
       "quarter": test_throughput(1'b1);
       "idle": test_idle();
-`ifndef POWER_RUNS
       "vectors": test_vectors();
       "ccm": test_ccm();
       "mixed": test_mixed();
@@ -3285,7 +3282,6 @@ module caraway_ice_tb;
       "rekey": test_rekey();
       "readpair": test_readpair();
       "pending": test_pending();
-`endif
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
