@@ -13,8 +13,8 @@ reports folder with --before-reports or --after-reports. --area adds the
 lane's area by class from the JSON files of scripts/area_classes.py. Where the earlier release had no entry mode, --before-entry
 gives the runs that timed its layouts in that mode. Where the earlier
 release's build folder is gone, --before-table names a committed table that
-this script wrote from it, whose first column then gives the sign-off runs'
-figures, and --before-reports a folder with that release's committed power
+this script wrote, whose column headed with the earlier release's name then
+gives the sign-off runs' figures, and --before-reports a folder with that release's committed power
 and IR reports. The table is printed as
 reStructuredText. A figure that a report lacks stops the script with an error,
 so no cell is left blank.
@@ -98,17 +98,23 @@ def row(label, before, after):
     return f"   * - {label}\n     - {before}\n     - {after}\n"
 
 
-def read_table(path):
-    """Label and first value column of each row of a table that this script wrote."""
+def read_table(path, name):
+    """Label and value of each row, in the column headed NAME, of a table that this script wrote."""
     try:
         text = Path(path).read_text()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     for start in [match.start() for match in re.finditer(r"^   \* - figure\n", text, re.M)]:
         end = text.find("\n\n", start)
-        rows = dict(re.findall(r"^   \* - (.+)\n     - (.+)\n     - .+$", text[start:end if end > 0 else None], re.M))
-        if f"``{LEVELS[0]}`` synthesized cells" in rows:
-            return rows
+        block = text[start:end if end > 0 else None]
+        rows = re.findall(r"^   \* - (.+)\n     - (.+)\n     - (.+)$", block, re.M)
+        if not rows or f"``{LEVELS[0]}`` synthesized cells" not in [row[0] for row in rows]:
+            continue
+        header = rows[0]
+        if name not in header[1:]:
+            fail(f"{path}: the table's columns are {header[1]} and {header[2]}, not {name}")
+        column = header.index(name)
+        return {row[0]: row[column] for row in rows[1:]}
     fail(f"{path} holds no table of this script")
 
 
@@ -127,7 +133,7 @@ def main():
     args = parser.parse_args()
 
     sides = [args.before, args.after]
-    table = read_table(args.before_table) if args.before_table else None
+    table = read_table(args.before_table, args.before[0]) if args.before_table else None
     data = [None if index == 0 and table else {level: figures(build, level, suffix) for level in LEVELS}
             for index, ((_, build), suffix) in enumerate(zip(sides, (args.before_runs, args.after_runs)))]
     if args.before_entry and data[0] is not None:
