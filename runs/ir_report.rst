@@ -1,7 +1,7 @@
 Static IR drop report
 =====================
 
-Written by scripts/ir_report.py in the run reports-6a28b9c (``make reports``) from commit 6a28b9c with uncommitted changes.
+Written by scripts/ir_report.py in the run reports-d799007 (``make reports``) from commit d799007.
 
 The router's power-grid analysis solves each rail of the routed layouts at the typical supply (0.7 V), with every cell at its power from the power report of the same run. The top is fed at the M9 points under each 16 um bump pad of the 50 um array, and each lane over its own M6 supply pins, where the top's M7 straps land. A lane at the top draws its cells' and SRAMs' power through those pins.
 
@@ -19,53 +19,53 @@ Every figure is an estimate, since it rests on the assumed SRAM power.
      - lane (mV)
      - combined (mV)
    * - full load
-     - 60.97
+     - 61.33
      - VDD
-     - 6.38 (0.912%)
-     - 1.31 (0.188%, u_lane0)
-     - 6.96 (0.994%, u_lane3)
+     - 5.66 (0.809%)
+     - 1.21 (0.173%, u_lane2)
+     - 6.87 (0.982%, u_lane3)
    * - full load
-     - 60.97
+     - 61.33
      - VSS
-     - 5.44 (0.778%)
-     - 1.28 (0.182%, u_lane0)
-     - 6.46 (0.923%, u_lane1)
+     - 5.30 (0.757%)
+     - 1.24 (0.177%, u_lane0)
+     - 6.47 (0.924%, u_lane1)
    * - full load, x1.25
-     - 76.21
+     - 76.66
      - VDD
-     - 7.98 (1.140%)
-     - 1.64 (0.235%, u_lane3)
-     - 8.70 (1.243%, u_lane3)
+     - 7.08 (1.011%)
+     - 1.51 (0.216%, u_lane2)
+     - 8.59 (1.227%, u_lane3)
    * - full load, x1.25
-     - 76.21
+     - 76.66
      - VSS
-     - 6.80 (0.972%)
-     - 1.59 (0.228%, u_lane0)
-     - 8.08 (1.154%, u_lane1)
+     - 6.62 (0.946%)
+     - 1.55 (0.221%, u_lane0)
+     - 8.09 (1.155%, u_lane1)
    * - quarter load
-     - 18.27
+     - 18.48
      - VDD
-     - 4.46 (0.638%)
-     - 0.95 (0.135%, u_lane0)
-     - 4.46 (0.638%, a top cell)
+     - 3.22 (0.459%)
+     - 1.18 (0.168%, u_lane0)
+     - 3.22 (0.459%, a top cell)
    * - quarter load
-     - 18.27
+     - 18.48
      - VSS
-     - 3.82 (0.545%)
-     - 0.89 (0.127%, u_lane0)
-     - 3.82 (0.545%, a top cell)
+     - 3.73 (0.533%)
+     - 1.22 (0.175%, u_lane0)
+     - 3.73 (0.533%, a top cell)
    * - idle
-     - 1.81
+     - 1.82
      - VDD
-     - 3.74 (0.534%)
-     - 0.65 (0.092%, u_lane0)
-     - 3.74 (0.534%, a top cell)
+     - 2.81 (0.401%)
+     - 0.38 (0.054%, u_lane1)
+     - 2.81 (0.401%, a top cell)
    * - idle
-     - 1.81
+     - 1.82
      - VSS
-     - 3.24 (0.462%)
-     - 0.37 (0.053%, u_lane0)
-     - 3.24 (0.462%, a top cell)
+     - 3.16 (0.452%)
+     - 0.30 (0.043%, u_lane1)
+     - 3.16 (0.452%, a top cell)
 
 Limits
 ------
@@ -81,25 +81,25 @@ The specification allows 3% per rail at 1.25 times full-load power, for both lev
      - result
    * - top at full load, VDD
      - at most 2.1%
-     - 0.912%
+     - 0.809%
      - met
    * - lane at full load, VDD
      - at most 0.3%
-     - 0.188%
+     - 0.173%
      - met
    * - top at full load, VSS
      - at most 2.1%
-     - 0.778%
+     - 0.757%
      - met
    * - lane at full load, VSS
      - at most 0.3%
-     - 0.182%
+     - 0.177%
      - met
    * - combined at 1.25 times full load, VDD
      - at most 3%
-     - 1.243%
+     - 1.227%
      - met
    * - combined at 1.25 times full load, VSS
      - at most 3%
-     - 1.154%
+     - 1.155%
      - met

@@ -98,3 +98,5 @@ lane_release_1_4a,sign-off,20.1,0.0,11.3,,0,5232
 top_release_1_4a,sign-off,69.4,0.0,11.4,,0,2897
 lane_release_1_4,sign-off,20.1,0.0,11.3,,0,5232
 top_release_1_4,sign-off,68.5,0.0,11.4,,0,2897
+lane_release_1_4b,sign-off,20.1,0.0,11.3,,0,5232
+top_release_1_4b,sign-off,68.5,0.0,11.4,,0,2897
