@@ -103,8 +103,8 @@ dispatcher logic; the check now expects 67 (30ad65d). Every other own check of
 that run passed, flat timing at +25.5 ps of setup and +11.3 ps of hold.
 
 
-The release run
----------------
+The run release_1_4
+-------------------
 
 ``make signoff SIGNOFF_FLAGS=--record CHECK_THREADS=6`` ran from a clean
 checkout of d49169d with an empty build folder (run release_1_4). It gave
@@ -167,23 +167,193 @@ was not found, and the page was not rewritten.
 
 
 
+Own checks mended after run release_1_4
+---------------------------------------
+
+- The top's scan trace expected 1.3's 70 spare flops; the new placement has
+  67 (30ad65d).
+- The power check's gate-level model of the top did not build in 50
+  minutes: the simulator puts every waiting task into the bench's main
+  block, which with 1.4's new runs was one 170 MB source file. The check now
+  builds from a copy of the locked bench in its build folder whose test
+  dispatch keeps only ``workload``, ``quarter`` and ``idle`` (d799007; an
+  11 MB file, 16 minutes to build).
+- The worst-path page's session read 70.23 ps at the top against sign-off's
+  68.5 ps. The worst path passes a NAND gate whose other input case analysis
+  holds constant (the guard's scrub enable in ``func``). The router's timer
+  gives that net no slew, so the gate's output slew was 56.7 ps against
+  sign-off's 63.3 ps. The sessions now run in OpenROAD, which read 68.46 ps
+  on the same files (cd8030a; tools/README.rst).
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record CHECK_THREADS=6`` ran from a clean
+checkout of d799007 with an empty build folder (run release_1_4b; its
+generated pages name it signoff-d799007 and reports-d799007). It took 119
+minutes, and every step passed::
+
+   SIGNOFF PASS ice_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS caraway_ice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   scan_flush ice_lane 4 chains shifted PASS
+   scan_flush caraway_ice 20 chains shifted PASS
+   scan_keys ice_lane every record equal and known PASS
+   scan_keys caraway_ice every record equal and known PASS
+   flat_timing caraway_ice every check PASS
+   check_targets every check PASS
+   power caraway_ice idle_cell_power 4.5% of full load (1.821 of 40.208 mW) <= 15% PASS
+   power caraway_ice quarter_cell_power 32.8% of full load (13.181 of 40.208 mW) <= 40% PASS
+   power idle sram_enables 0 cycles on 0 of 17 SRAMs == 0 PASS
+   own-checks: 10 passed, 0 failed
+   reports: 0 failed
+   worst_paths caraway_ice func SS worst setup 68.46 ps
+   check_views_timing: 12 of 12 within 1 ps of sign-off (slacks in ps) PASS
+   signoff: 0 steps failed
+
+Sign-off's figures equal those of run release_1_4 (the layouts are the same),
+so ``runs/signoff.csv`` did not change. The hand-off reports give 61.33 mW at
+full load, 18.48 mW at quarter load and 1.82 mW at idle for the whole chip,
+and a combined static drop of 1.227% (VDD) and 1.155% (VSS) at 1.25 times
+full load (estimates; runs/power_report.rst, runs/ir_report.rst).
+
+In the same checkout, ``signoff run --release`` gave SIGNOFF PASS at
+``ice_lane`` (29 checks) and ``caraway_ice`` (30 checks), with the same
+mutant survivors as the whole run (lane 3, 91, 103, 106; top 9, 26, 99, 100).
+
 Before and after
 ----------------
 
-The before-and-after table against 1.3 is written by
-``scripts/release_compare.py`` from both releases' power reports, and 1.4's
-had not been written, so the table is not given. The sign-off figures of both
-releases stand in ``runs/runs.csv`` (rows ``lane_release_1_3``,
-``top_release_1_3``, ``lane_release_1_4`` and ``top_release_1_4``) and in the
-README's targets table.
+1.3's column is read from the table of run record Release 1.3 and from 1.3's
+committed power and IR reports; 1.4's from run release_1_4b. Written by
+``scripts/release_compare.py --before 1.3 - --before-table
+runs/release_1_3.rst --before-reports DIR_1_3 --after 1.4 BUILD_1_4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3
+     - 1.4
+   * - ``ice_lane`` synthesized cells
+     - 26,616
+     - 26,620
+   * - ``ice_lane`` registers
+     - 7,523
+     - 7,526
+   * - ``ice_lane`` placed cells
+     - 31,508
+     - 31,367
+   * - ``ice_lane`` cell area
+     - 5,240 um2
+     - 5,232 um2
+   * - ``ice_lane`` func SS setup / hold slack
+     - +44.3 / +31.7 ps
+     - +20.1 / +35.5 ps
+   * - ``ice_lane`` func TT setup / hold slack
+     - +127.2 / +18.7 ps
+     - +109.1 / +18.8 ps
+   * - ``ice_lane`` func FF setup / hold slack
+     - +167.3 / +9.9 ps
+     - +155.4 / +11.3 ps
+   * - ``ice_lane`` shift SS setup / hold slack
+     - +6633.0 / +31.7 ps
+     - +6656.1 / +35.5 ps
+   * - ``ice_lane`` shift TT setup / hold slack
+     - +6738.0 / +18.7 ps
+     - +6756.1 / +18.8 ps
+   * - ``ice_lane`` shift FF setup / hold slack
+     - +6798.4 / +9.9 ps
+     - +6805.4 / +11.3 ps
+   * - ``ice_lane`` entry SS setup / hold slack
+     - +44.3 / +31.7 ps
+     - +20.1 / +35.5 ps
+   * - ``ice_lane`` entry TT setup / hold slack
+     - +127.2 / +18.7 ps
+     - +109.1 / +18.8 ps
+   * - ``ice_lane`` entry FF setup / hold slack
+     - +167.3 / +9.9 ps
+     - +155.4 / +11.3 ps
+   * - ``ice_lane`` power, sign-off workload
+     - 20.9 mW
+     - 20.8 mW
+   * - ``ice_lane`` static drop, worse rail
+     - 0.178%
+     - 0.177%
+   * - ``caraway_ice`` synthesized cells
+     - 12,429
+     - 12,479
+   * - ``caraway_ice`` registers
+     - 3,659
+     - 3,666
+   * - ``caraway_ice`` placed cells
+     - 20,411
+     - 20,294
+   * - ``caraway_ice`` cell area
+     - 2,945 um2
+     - 2,897 um2
+   * - ``caraway_ice`` func SS setup / hold slack
+     - +45.4 / +42.6 ps
+     - +68.5 / +34.3 ps
+   * - ``caraway_ice`` func TT setup / hold slack
+     - +194.3 / +24.1 ps
+     - +214.5 / +21.3 ps
+   * - ``caraway_ice`` func FF setup / hold slack
+     - +273.9 / +10.8 ps
+     - +293.2 / +11.4 ps
+   * - ``caraway_ice`` shift SS setup / hold slack
+     - +5968.0 / +42.6 ps
+     - +5850.7 / +34.3 ps
+   * - ``caraway_ice`` shift TT setup / hold slack
+     - +6259.3 / +24.1 ps
+     - +6179.9 / +21.3 ps
+   * - ``caraway_ice`` shift FF setup / hold slack
+     - +6419.1 / +10.8 ps
+     - +6364.0 / +11.4 ps
+   * - ``caraway_ice`` entry SS setup / hold slack
+     - +45.4 / +42.6 ps
+     - +68.5 / +34.3 ps
+   * - ``caraway_ice`` entry TT setup / hold slack
+     - +194.3 / +24.1 ps
+     - +214.5 / +21.3 ps
+   * - ``caraway_ice`` entry FF setup / hold slack
+     - +273.9 / +10.8 ps
+     - +293.2 / +11.4 ps
+   * - ``caraway_ice`` power, sign-off workload
+     - 111.7 mW
+     - 111.3 mW
+   * - ``caraway_ice`` static drop, worse rail
+     - 1.788%
+     - 1.786%
+   * - lane's own static drop at full load, VDD (hand-off report, estimate)
+     - 0.188%
+     - 0.173%
+   * - lane's own static drop at full load, VSS (hand-off report, estimate)
+     - 0.182%
+     - 0.177%
+   * - combined static drop at 1.25 times full load, VDD (hand-off report, estimate)
+     - 1.243%
+     - 1.227%
+   * - combined static drop at 1.25 times full load, VSS (hand-off report, estimate)
+     - 1.154%
+     - 1.155%
+   * - whole chip, full load (estimate)
+     - 60.97 mW
+     - 61.33 mW
+   * - whole chip, quarter load (estimate)
+     - 18.27 mW
+     - 18.48 mW
+   * - whole chip, idle (estimate)
+     - 1.81 mW
+     - 1.82 mW
+
+The lane lost 24 ps of setup at SS to the hold cells on the ``rsp_ready``
+paths, and the top gained 36 ps. Power rose 0.6% at full load and 1.1% at
+quarter load against 1.3, with the new ingress and key-store logic, and stays
+below 1.2's at all three workloads.
 
 Not run or not checked
 ----------------------
 
-- the power check, the hand-off power, IR and area reports and the
-  before-and-after table of 1.4;
-- the worst-path page, whose own check failed at the top;
-- ``signoff run --release``;
 - the event simulator on the new runs;
 - the first re-keys of ``rekey`` start before the reorder buffer is full, so
   its stalled case is reached in 89 of 100 (at least 50 are asked).
