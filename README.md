@@ -195,7 +195,7 @@ when the checksums of their inputs change. The whole `make signoff CHECK_THREADS
 run release_1_4b took 119 minutes from a clean checkout with an empty build
 folder.
 
-`.ci/run` passes 9 of 9 steps in a fresh clone with an empty HOME and an
-empty build folder (run and time in the commit that records it). Its steps run in three chains side by
+`.ci/run` passed 9 of 9 steps in a fresh clone of e34fb9d with an empty HOME
+and an empty build folder in 731 s; the commit after it changes only this line. Its steps run in three chains side by
 side at five threads each; the longest is the top's design, bench, coverage
 and mutant run.
